@@ -1,0 +1,35 @@
+# Jannu-MBIST channel partition: the specification's limits
+kind = "block"
+kit = "asap7"
+cells = 136000
+
+[limits]
+ir_drop_pct = 1.0
+
+[routing]
+top_layer = "M5"
+top_supply_layer = "M5"
+
+[[timing.clock]]
+name = "ck_dfi"
+modes = ["func"]
+period_ns = 0.67797
+uncertainty_ns = [0.008, 0.02034]
+
+[[timing.clock]]
+name = "ck_half"
+modes = ["func"]
+period_ns = 1.35593
+uncertainty_ns = [0.008, 0.04068]
+
+[[timing.clock]]
+name = "ck_qtr"
+modes = ["func"]
+period_ns = 2.71186
+uncertainty_ns = [0.008, 0.08136]
+
+[[timing.clock]]
+name = "scan_clk"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.3]
