@@ -1,0 +1,161 @@
+Jannu-MBIST design review
+=========================
+
+The plan was reviewed before design work by working concrete cases through it
+(area and pins against the floorplan, budgets across boundaries and corners,
+clocks, power and the design's own hazards). Findings R1 to R11 come from the
+review of the first plan. S1 to S5 come from the review of the revised design.
+Each fix is written into the Jannu-MBIST specification and the
+Jannu-MBIST interface, and each row names the run or check that covers it.
+Bench runs are named ``test=<name>``, on the top bench (``tb/jannu_mbist_tb.sv``)
+and, where they apply, the partition bench (``tb/jannu_chan_tb.sv``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 10 32 20
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - With RL 20 and WL 8, a write two cycles after a read on one open row
+       drives DQ while read data is still returning, so a correct engine needs
+       about 18 cycles between the two and the rate target cannot be measured
+       on a read-write element.
+     - serious
+     - The command generator enforces tCCD_S, tCCD_L, tRTW and tWTR_S/L. The
+       rate is measured on a one-direction, bank-fast element with no fails,
+       between same-direction column commands with no row command or refresh
+       between them.
+     - memory model checks on every run, ``test=workload``
+       (``column_gap_cycles``), ``test=turnaround``
+   * - R2
+     - PRBS was refused on descending elements, so no standard March test
+       could use it, and mixed orders or a per-beat advance gave false fails
+       on a good memory.
+     - serious
+     - The PRBS state advances once per address, descending elements step
+       back from a saved end state, and PRBS on butterfly or on a changed
+       order, complement or range is an illegal instruction.
+     - ``test=march_prbs``, ``test=illegal``
+   * - R3
+     - A channel in bypass kept echoing an old tag, so when it rejoined, its
+       first element counted as done at once and the sequencer moved on while
+       that channel was still running.
+     - moderate
+     - A partition that skips an element echoes its tag at once from the
+       ck_qtr receiver, the echo resets to the sequencer's reset tag, and
+       done needs the last read retired and the last record accepted.
+     - ``test=rejoin``
+   * - R4
+     - DFI packs the 288 bits by phase, so a lane-major split put engine 0 on
+       two beats of all 72 lanes and pseudo-channel 0's ECC lanes with
+       pseudo-channel 1.
+     - moderate
+     - Phase-major packing (bit 72p + l) and one package function for the
+       lane map, used by every unit and the model.
+     - ``test=lanes``
+   * - R5
+     - A switch to test with a controller read outstanding gave the engine the
+       controller's data as its first return, and a switch to bypass
+       mid-element sent engine reads to the controller and left banks open.
+     - serious
+     - Each read's owner is queued at ``rddata_en``, a mode change waits for a
+       quiet point, and a mode write while an engine is busy is refused.
+     - ``test=mode_switch``
+   * - R6
+     - A reset of the core alone cleared the FIFO read pointer while the
+       ck_cfg write pointer kept its value, so the endpoint replayed stale
+       words, and a 2 ns reset could be missed by the 4 ns clock.
+     - serious
+     - Either reset clears both FIFOs on both sides, each side synchronizes the
+       other's raw reset and waits to see it leave, a reader waits for the
+       cleared pointer, and each reset lasts at least three ck_cfg cycles.
+     - ``test=resets``, ``test=config``
+   * - R7
+     - At the PHY outputs about 217 ps remain from the mean clock, and with an
+       RVT launch flop and two buffers a register that is 5 ps late fails,
+       while FF hold allows only about 8 ps early.
+     - serious
+     - All DFI port registers within 15 ps of one mean at SS, strong buffers,
+       LVT or SLVT on port registers and buffers, and the top's reference
+       registers on a padded branch.
+     - sign-off's port budgets and clocks check at both levels, flat timing
+       script (port register spread)
+   * - R8
+     - 4 x 120 + 2 x 10 + 165 is 665 um, not 680, and over the die less the
+       partitions the top came to 48 to 54%, so the floorplan check would fail
+       at once.
+     - serious
+     - Die 665 x 136.08 um (504 rows), partitions 120 x 131.76 um (488 rows),
+       top utilization taken over the column, 62.5%.
+     - floorplan check (``scripts/check_floorplan.py``)
+   * - R9
+     - With 2 engines at 90,000 cells and 1 at 50,000, the nearest-to-68,000
+       rule picks 1 and halves each pseudo-channel's rate. The partition's
+       level also had only the top's bench.
+     - serious
+     - No change to the sizing rule, which the requirements set and whose
+       half rate they accept at 1 (the rate target is per engine). The
+       partition gets a bench of its own at its ports.
+     - first synthesis cell counts at both settings, sign-off's bench check
+       at the partition level with ``tb/jannu_chan_tb.sv``
+   * - R10
+     - About 430 ps of separate clock path per clock at 5% OCV puts 43 ps between a late
+       ck_qtr sink and an early ck_dfi sink, leaving 17 ps of the 60 ps rule
+       for any real difference.
+     - serious
+     - Latency is the midpoint of early and late arrival, each ck_half and
+       ck_qtr sink is compared with its partition's mean ck_dfi latency, trees
+       match within about 20 ps and partition trees are kept to about 250 ps.
+     - clock target scripts on flat timing (later)
+   * - R11
+     - The divider counter near the root is about 420 ps early against the
+       sinks, which breaks the skew target and misses shift-mode hold at FF by
+       about 190 ps.
+     - moderate
+     - The counter and the ck_dfi reset synchronizer sit on a branch padded to
+       the common sink latency and still meet the gates' enable setup. No sink
+       is excluded.
+     - clock target scripts with no exclusion list (later), shift hold at FF
+       in sign-off
+   * - S1
+     - The quiet point for a mode change ignored controller writes still in
+       flight, the controller's open banks and a refresh still running, so the
+       engines could start on a busy memory.
+     - serious
+     - Into test, the data of accepted commands still passes and the engines
+       wait for max(WL + 2, tWR, tRAS, tRFC) and start with PREA and tRP. Into
+       bypass, the engines close every bank and wait tRP and tRFC.
+     - ``test=mode_switch``
+   * - S2
+     - Once the log was full, lane analysis had no records left to tell a TSV
+       fault from a cell fault on the remaining lanes.
+     - moderate
+     - Sticky read-0-right and read-1-right bits per lane and stack ID in the
+       fail map, which the classing rule uses first.
+     - ``test=lanes``
+   * - S3
+     - An engine could report an element finished before its last write had
+       been issued, when a refresh fell in the gap or the element had no
+       reads.
+     - serious
+     - Finished means every command issued, the last write's data sent, the
+       last read retired and the last record accepted.
+     - ``test=turnaround``
+   * - S4
+     - The PRBS start rule gave false fails on the second of two descending
+       elements, which started from the wrong saved state.
+     - serious
+     - Two saved states per lane, LOW for ascending and HIGH for descending
+       elements, set by the first PRBS element of a sequence.
+     - ``test=march_prbs``
+   * - S5
+     - A reset of one domain left half a packet on the other side of the
+       endpoint, so the next header was taken as data.
+     - serious
+     - Either reset clears all packet and response state on both sides, and
+       the first word after a reset is a header.
+     - ``test=resets``

@@ -1,0 +1,866 @@
+Jannu-MBIST specification
+=========================
+
+Jannu-MBIST is the memory BIST subsystem for four HBM channels of an HBM4-class
+base die, built in ASAP7 and closed at 1.475 GHz (SS, 0.63 V, 100 C). Each
+channel's DFI, between the memory controller and the PHY, runs through a
+channel partition, ``jannu_chan``. In bypass the partition registers the
+controller's traffic through a fixed three-cycle pipeline. In test its engines
+drive March and non-March traffic to the PHY and compare all the data
+that returns. The top level, ``jannu_mbist``, holds the four partitions, the
+microcode sequencer, the fail logger with its SRAMs, lane analysis, the
+configuration endpoint and the clock divider.
+
+What is seen at the ports and in the registers is given in the Jannu-MBIST
+interface. This document covers the structure, clocking, resets,
+timing budgets, floorplan, test and verification. The tools directory
+(``tools/``) lists which tool runs synthesis, placement and routing,
+simulation and equivalence checking.
+
+Levels
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 16 14 22 11 11
+
+   * - level
+     - module
+     - instances
+     - cells (estimate)
+     - macros
+     - signal layers
+     - supply layers
+   * - partition
+     - ``jannu_chan``
+     - ``u_chan0`` to ``u_chan3``
+     - 68,000
+     - none
+     - M1 to M5
+     - M1, M2, M5
+   * - top
+     - ``jannu_mbist``
+     - 1
+     - 31,000 of its own
+     - 13 ``fakeram_256x64``, 4 ``jannu_chan``
+     - M1 to M7
+     - M1 to M9
+
+The whole block is about 4 x 68,000 + 31,000 = 303,000 cells. The partition is
+hardened once and placed four times. ``u_chan2`` and ``u_chan3`` are mirrored
+about the vertical axis (MY), so that each partition faces the column with the
+same edge.
+
+ENGINES
+~~~~~~~
+
+The sizing parameter is ``ENGINES``, the number of engines per partition,
+from 1 to 2 (planned 2). It is one constant of ``jannu_pkg`` and is not
+overridden on any instance. With 2, engine ``e`` serves pseudo-channel ``e``.
+With 1, a single engine runs each element on pseudo-channel 0 and then on
+pseudo-channel 1, so each pseudo-channel gets half the test rate. The column
+rate target is per engine and holds at either setting.
+
+The first synthesis counts the partition at both settings, and ``ENGINES`` is
+then set to the one that comes nearer to 68,000 cells. The count and the
+choice are recorded with that run.
+
+Partition
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 14 10 52
+
+   * - unit
+     - clock
+     - count
+     - function
+   * - write path
+     - ck_dfi
+     - 1
+     - controller to PHY, with the test mux
+   * - read path
+     - ck_dfi
+     - 1
+     - PHY to controller, with the read owner queues
+   * - engine control
+     - ck_half, ck_dfi
+     - per engine
+     - address generator, command generator with bank table and timers,
+       refresh, element sequencing, command launch, read enable delay line
+   * - engine data
+     - ck_dfi
+     - per engine
+     - write data and expected data generators, compare, fail maps, read tag
+       queue, fail FIFO write side
+   * - record link
+     - ck_qtr
+     - 1
+     - round robin over the engines' fail FIFOs, one record per cycle
+   * - broadcast receiver and registers
+     - ck_qtr
+     - 1
+     - decodes the broadcast bus, holds the channel registers, answers reads,
+       echoes done tags
+   * - mode control
+     - ck_qtr, ck_dfi
+     - 1
+     - drop counters, drain and quiet point, hand-over of the PHY side
+   * - reset pipeline
+     - all three
+     - 1
+     - local copies of ``rst_n`` for each domain
+
+Write and read paths
+~~~~~~~~~~~~~~~~~~~~
+
+The write path has three ck_dfi stages. The north capture register sits at the
+controller pins, a middle stage sits halfway across the partition, and the
+south launch register sits at the PHY pins. The test mux is placed in front of
+the south launch register, so that in test the launch register takes the
+engines' already registered outputs. Each launch register drives its pin
+through at most one buffer.
+
+The read path is the mirror image. The 288 read bits are captured by flops at
+their south pins, pass a middle stage and leave from the north launch
+register. The south capture flops also feed the engines' compare, one cycle
+later. So the PHY's read window, 677.97 - 441 = 237 ps at the top's pins, only
+has to carry the wire from the pin to its flop, and the fanout to the compare
+and the bypass path is taken in the next cycle.
+
+Three stages are enough to cross the 131.76 um partition height at 677.97 ps,
+and the fixed bypass latency of three cycles allows no more. The middle stage
+splits the crossing so that neither half carries the tight pin windows and a
+long wire together.
+
+Each pseudo-channel has a read owner queue (ck_dfi). An entry is pushed when a
+burst's ``rddata_en`` leaves the south launch register and popped when the
+burst returns. A burst is in flight for at most 2 + 16 + 2 = 20 ck_dfi cycles
+(the enable, the PHY's longest return and the data), and a pseudo-channel
+carries at most one burst every 2 cycles, so the queue needs at least 10
+entries.
+
+Engine
+~~~~~~
+
+An engine is split into a control half and a data half. The control half runs
+the address generator and the command generator on ck_half. It keeps a bank
+table for all 4 stack IDs by 16 banks of each pseudo-channel it serves (open
+row and timers), enforces the rules of the Jannu-MBIST interface, section
+Bank timing, and issues at most one column command per ck_half cycle. Its ck_dfi launch stage
+puts each command on the engine's outputs for one ck_dfi cycle, using
+the phase flag described under Clocks, and delays ``rddata_en`` by RL cycles.
+The data half drives ``wrdata_en`` and the write data WL cycles after each
+write command. The shell adds its south launch register to all engine
+outputs alike, so WL and RL hold at the pins.
+
+The control half tells the data half about each column command in the cycle it
+leaves the engine, with the address, operation, value, element index and the
+flags that mark the first and last operation and read at an address. The data
+half uses these flags to step its PRBS states. For each read, the control half
+also writes an entry into the read tag queue (32 entries, written on ck_half,
+read on ck_dfi). An entry holds the address, pseudo-channel, operation index,
+value, element index and a PRBS advance flag.
+
+When a burst returns, the data half pops its tag, the expected data generator
+produces the expected burst from a separate copy of the PRBS states, and the
+compare checks all 288 bits (144 per cycle for two cycles). The per-lane
+results update the fail map, and the entry retires into the fail FIFO, as a
+record if it failed and silently if not. The fail FIFO holds eight 192-bit
+records, written on ck_dfi and read on ck_qtr by the record link.
+
+We size the tag queue from the read loop. A read issued at time 0 reaches the
+PHY after about 3 ck_dfi cycles of launch stages, its ``rddata_en`` follows RL
+(20) cycles later, and its data has returned by RL + 18. Capture, compare and
+retirement add about 4 cycles. So a tag is held for about 3 + 20 + 18 + 4 = 45
+ck_dfi cycles, and at one read every 2 cycles about 23 reads are in flight. The
+control half issues a read only while fewer than 31 are outstanding, so the
+full read rate holds for RL up to about 37 ck_dfi cycles (2 x 31 - 25), and
+the pipeline figures here are our estimate until the RTL is written.
+
+The fail FIFO pauses the engine when it is full. Retirement then stops, the
+results wait in the tag queue, and the control half stops issuing reads when
+the queue is full. No record is lost, and the pause costs nothing while fails
+are sparse.
+
+Record link and registers
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The record link alternates between the engines' fail FIFOs and sends one record
+per ck_qtr cycle from a register at the pins. The broadcast receiver registers
+``bc_valid`` and ``bc_op`` at the pins, decodes them in the next cycle and
+writes the register file, so a write takes effect in the cycle after it is
+received. A read answer leaves from a register two cycles after the read
+arrives. The echo of a skipped element's tag is also done here, on ck_qtr,
+which keeps running while the engines are gated off.
+
+Top
+---
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 16 60
+
+   * - unit
+     - clock
+     - function
+   * - clock unit
+     - ck_dfi, ck_cfg
+     - root muxes, divider counter and gates, reset synchronizers, core reset
+       release
+   * - sequencer
+     - ck_qtr
+     - fetches instructions from the microcode SRAM, runs elements, pauses,
+       loops and register writes
+   * - broadcast arbiter
+     - ck_qtr
+     - one operation per cycle in the priority sequencer, lane analysis,
+       configuration, and collects read answers
+   * - fail logger
+     - ck_qtr
+     - three SRAMs per channel, one record per channel per cycle, counts
+   * - lane analysis
+     - ck_qtr
+     - classes each lane of each stack ID as no fail, cell fault or TSV fault
+   * - configuration endpoint
+     - ck_cfg, ck_qtr
+     - packet stream, two asynchronous FIFOs, address decode, responses
+
+The sequencer reads one instruction per fetch from the microcode SRAM, whose
+read data comes one cycle after the address. It decodes the instruction and
+hands its broadcast to the arbiter, which drives ``bc_valid`` and ``bc_op``
+from a register to all four partitions. The arbiter keeps REG_READs at least
+three cycles apart and captures the addressed channel's ``st_rdata`` two cycles
+after each read. The logger registers each channel's ``fr_data`` and writes it
+into the channel's three SRAMs in the next cycle. Lane analysis reads the fail
+maps through the arbiter and the log through the SRAM read ports. The
+configuration endpoint registers ``cfg_in`` and ``cfg_out`` on ck_cfg and
+carries the words through an asynchronous FIFO in each direction to its packet
+engine on ck_qtr. The FIFOs have Gray pointers and a power-of-two depth.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 38 14 18 18
+
+   * - clock
+     - source
+     - period (ps)
+     - setup uncertainty (ps)
+     - logic
+   * - ck_dfi
+     - top port ``ck_dfi``, south edge of the column
+     - 677.97
+     - 20.34
+     - DFI pipelines, engine data half, command launch
+   * - ck_half
+     - divider gate, 2:1
+     - 1355.93
+     - 40.68
+     - address and command generators, bank timers
+   * - ck_qtr
+     - divider gate, 4:1
+     - 2711.86
+     - 81.36
+     - sequencer, broadcast, registers, record link, logger, lane analysis
+   * - ck_cfg
+     - top port ``ck_cfg``, asynchronous
+     - 4000
+     - 120
+     - configuration endpoint, outer side
+   * - scan_clk
+     - top port ``scan_clk``, shift only
+     - 10000
+     - 300
+     - every scan flop
+
+Setup uncertainty is 3% of each period and hold uncertainty is 8 ps on all
+clocks. Derates are 5% early and late on cells and nets, and 10% on the SRAMs,
+whose timing view is typical only. Figures that rest on the SRAM view are
+estimates.
+
+Divider
+~~~~~~~
+
+The divider sits at the centre of the column, at mid-height. A clock mux
+(``jannu_clk_mux``) selects ``scan_clk`` when ``scan_mode`` is high, and its
+output feeds three clock gates (``jannu_clk_gate``) of one cell type and
+drive, placed side by side. The ck_dfi gate is enabled while the block runs.
+A 2-bit counter, ``div_count``, runs on ck_dfi. The ck_half gate is enabled when
+it sees ``div_count[0]`` at 0 and the ck_qtr gate when it sees ``div_count`` at
+0. So ck_half and ck_qtr are trains of ck_dfi pulses. The rising edges of
+ck_half fall on every second ck_dfi rising edge and those of ck_qtr on every
+fourth, and each ck_qtr edge is also a ck_half edge. They are declared as
+generated clocks on the gate outputs with master ck_dfi and edges {1 2 5} and
+{1 2 9}. While the synchronized reset is low, the counter is held at 0 and
+both gates are held closed, so the divided clocks stop without a short pulse.
+
+The counter and the ck_dfi reset synchronizer are clocked from a branch padded
+to the common sink latency, about 470 ps from the port, while the gates see
+the clock about 110 ps from the port. The counter therefore changes about 360
+ps plus its clock-to-output delay (about 410 ps in all) after the gates' rising
+edge, in their low phase, and leaves about 270 ps of enable setup before the
+next rising edge. These are estimates from the latency budget below.
+
+Phase inside a slow cycle
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Logic on ck_dfi that needs to know where it stands inside a ck_half cycle
+samples a toggle register of the slower domain. ``half_toggle`` flips on each
+ck_half edge, a ck_dfi register takes ``half_seen <= half_toggle``, and
+``half_first = half_toggle ^ half_seen`` is 1 in the first ck_dfi cycle of each
+ck_half cycle. For ck_qtr, ``qtr_toggle`` starts a 2-bit ck_dfi count in the
+same way. Logic on ck_dfi does not count ck_dfi cycles freely to track the phase,
+because a free count has no way back into step after a reset or a glitch, while
+the toggle is an ordinary timed path that is right in each cycle.
+
+A pulse sent from a slower clock to a faster one is seen for 2 or 4 cycles of
+the faster clock, so it is sent as a toggle or qualified with the first-cycle
+flag. A pulse from a faster clock to a slower one is held as a level, or sent
+as a toggle, until the slower domain has sampled it.
+
+Crossings
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 36 40
+
+   * - clocks
+     - signals
+     - handling
+   * - ck_half to ck_dfi
+     - engine commands and events to the launch stage and the data half
+     - single-cycle path, taken once per ck_half cycle with ``half_first``
+   * - ck_dfi to ck_half
+     - retired tag count, pending flags
+     - counts and levels on a single-cycle path
+   * - ck_half to ck_dfi
+     - read tag queue (written on ck_half, read on ck_dfi)
+     - pointers compared directly, single-cycle path
+   * - ck_dfi to ck_qtr
+     - fail FIFO (written on ck_dfi, read on ck_qtr)
+     - pointers compared directly, single-cycle path
+   * - ck_qtr to ck_half and ck_dfi
+     - element start, configuration, clear pulses, mode
+     - start and clears sent as toggles or qualified pulses, the rest held
+       from start to done
+   * - ck_half and ck_dfi to ck_qtr
+     - busy, done, quiet, fail, counters
+     - levels held until sampled
+   * - ck_cfg and ck_qtr
+     - endpoint FIFO pointers and data, reset flags
+     - asynchronous, Gray pointers through two-flop ``jannu_sync``
+   * - port to ck_dfi, ck_cfg, ck_qtr
+     - ``rst_n``, ``cfg_rst_n``
+     - two-flop ``jannu_sync`` on each clock that must see them
+
+Each path between ck_dfi, ck_half and ck_qtr is a normal single-cycle path of
+one ck_dfi period, which is the edge relation the generated clocks give. So
+each crossing has a register at both ends and shallow logic between them.
+
+Timing exceptions
+~~~~~~~~~~~~~~~~~
+
+No multicycle path is planned. The exception list is complete as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - exception
+     - reason
+   * - ck_cfg to ck_qtr and ck_qtr to ck_cfg, in the endpoint only:
+       ``set_max_delay -ignore_clock_latency`` of 2711.86 ps (one ck_qtr
+       period) and no hold check
+     - The clocks are asynchronous, so a normal check between them has no
+       meaning. The bound keeps the skew between the bits of a Gray pointer,
+       and between a FIFO word and the pointer that exposes it, below one
+       period of the faster clock, so a synchronized pointer cannot show a
+       word that is not yet stable
+   * - ``scan_clk`` defined in mode ``shift`` only
+     - Shift is the only mode in which the root muxes select it. In ``func``
+       the functional clocks are defined instead
+   * - case analysis, ``scan_mode`` and ``scan_en`` at 0 in ``func`` and at 1
+       in ``shift``
+     - Each mode is timed with the muxes and clock gates in the state that
+       mode uses
+
+The reset ports are asynchronous, and each is given an input delay on each
+clock whose synchronizer it feeds, so these paths are timed as ordinary inputs
+and need no exception. Apart from that hold check there are no false paths.
+
+Clock latency budget
+~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20
+
+   * - segment (SS, with derates)
+     - latency (ps)
+   * - ``ck_dfi`` port to the divider at the column centre
+     - 70
+   * - mux and gate
+     - 40
+   * - top trunk to a partition's clock pins
+     - 110
+   * - partition tree to its sinks
+     - 250
+   * - port to sink
+     - 470
+
+The insertion limits are 646 ps for ck_dfi and 765 ps for ck_half and ck_qtr,
+so the budget leaves 176 ps and 295 ps. The three clocks leave the divider
+through identical gates with matched loads, and the trunks are one balanced
+structure for all three. The branches to ``u_chan1`` and ``u_chan2`` are padded
+to the delay of those to ``u_chan0`` and ``u_chan3``. Each partition builds its
+three trees to one common latency at its clock pins, and the top's sinks
+(the divider counter and the ck_dfi reset synchronizer included) sit on
+branches padded to the same latency.
+
+A sink's latency is taken midway between its early and late arrival at SS with
+derates, as sign-off does. Insertion is the largest latency of a clock from
+its port, and skew is the spread over all sinks of the clock in the whole
+block, with no sink left out. The 60 ps rule compares each ck_half and ck_qtr
+sink of a partition with the mean ck_dfi latency of that partition's sinks.
+After the mux the three clocks have no cell in common, and about 400 ps of
+separate path at 5% early and late derate gives about 40 ps between an early
+and a late sink.
+The paths between the three clocks are timed with that spread, so we hold the
+trees within about 20 ps of each other nominally, and keep the partition trees
+short.
+
+The PHY output window leaves little room for the launch register clocks, so
+each DFI port register, in all four partitions, is held within 15 ps of one
+mean at SS. The top's budgets are counted from the mean arrival at the top's
+ck_dfi registers, which sit on a branch padded to the partitions' port
+register latency. Port registers and port buffers may use LVT or SLVT (about
+3,000 cells, 1% of the block).
+
+Resets
+------
+
+There are two reset ports, both active low and asynchronous to every clock.
+ASAP7 scan flops have no asynchronous reset, so all registers reset
+synchronously.
+
+Core reset
+~~~~~~~~~~
+
+``rst_n`` resets the ck_dfi, ck_half and ck_qtr domains. A two-flop
+synchronizer on the padded ck_dfi branch takes it into the clock unit. While
+the synchronized reset is low, the divider counter is held at 0 and the
+ck_half and ck_qtr gates are closed. The internal reset ``core_rst_n`` is a
+ck_dfi register of the clock unit. It falls in the ck_dfi cycle after the
+synchronizer output falls. After release the counter runs again, and
+``core_rst_n`` rises on a ck_dfi edge that is also a ck_qtr edge, 16 ck_qtr
+cycles after the counter restarts, so it is synchronous to all three clocks.
+Each partition takes ``core_rst_n`` on its ``rst_n`` port.
+
+Inside the partition the ck_dfi copy of the reset must follow a falling
+``rst_n`` on the next ck_dfi edge, because ck_qtr is already stopped. The
+release goes through one ck_qtr stage and then into the local copy of each
+domain, and all copies rise on the same ck_qtr edge, no later than the second
+ck_qtr edge after ``rst_n`` rises at the pin.
+
+Counting from the top's port, the DFI outputs are idle (valid and enable low,
+commands NOP) from the sixth ck_dfi edge after ``rst_n`` falls, at the latest
+(up to three edges in the synchronizer, one for ``core_rst_n``, one for the
+partition's copy and one for the output registers). The ck_half and ck_qtr
+logic gets its synchronous reset during the 16 ck_qtr cycles after the clocks
+restart. The partitions take their inputs again at most 3 + 64 + 4 + 8 = 79
+ck_dfi cycles after ``rst_n`` rises (synchronizer, 16 ck_qtr cycles, the
+alignment to a ck_qtr edge and the partition's two stages), so a testbench may
+count on 80 ck_dfi cycles (54.2 ns).
+
+Configuration reset and the endpoint
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``cfg_rst_n`` resets the ck_cfg domain, which is the outer side of the
+configuration endpoint. Whenever either reset is asserted, both asynchronous
+FIFOs and all packet and response state on both sides of the endpoint are
+cleared. Each side synchronizes the other side's raw reset itself, because the
+ck_cfg side cannot rely on ck_qtr, which stops during ``rst_n``. Each side
+holds itself in reset while its own reset or the other side's synchronized
+reset is asserted, and leaves reset only after it has seen the other side leave
+reset. A reader leaves reset only after the writer's cleared pointer has
+passed its synchronizer. While either side is in reset, ``cfg_in_ready`` and
+``cfg_out_valid`` are low, and the first word accepted afterwards is taken as a
+header.
+
+Minimum lengths
+~~~~~~~~~~~~~~~
+
+Both resets must be held low for at least 12 ns, three ck_cfg cycles. The
+slowest synchronizer that must see either reset is on ck_cfg (4 ns), and a
+pulse of three periods is sampled low by at least two ck_cfg edges whatever its
+phase, so at least one of them is clean even when the other falls in the
+flop's aperture. The same 12 ns is 17.7 ck_dfi cycles and 4.4 ck_qtr cycles,
+which covers the other synchronizers. Everything after that is stretched
+inside the design. The core stays in reset for 16 ck_qtr cycles after the
+clocks restart, and the endpoint holds each side until it has seen the other.
+
+Reset cases
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 26 30
+
+   * - reset
+     - core (sequencer, engines, registers, log counts)
+     - configuration endpoint
+     - first access afterwards
+   * - ``rst_n`` alone
+     - reset. Registers at their reset values, bypass mode, engines idle,
+       fail maps, counters and sequence numbers 0, PRBS end states invalid,
+       sequencer idle with tag 0, log counts and lane classes 0. Transfers in
+       flight on the DFI are cut off. SRAM contents are kept
+     - both sides cleared, a packet in progress is lost without a response
+     - a controller command is passed with the bypass latency, a register read
+       returns the reset value, and the first word accepted on ``cfg_in``
+       is a header
+   * - ``cfg_rst_n`` alone
+     - not disturbed. A running test goes on and its records are logged
+     - both sides cleared, a packet in progress is lost without a response.
+       Words of a WRITE already applied stay written
+     - the first word accepted on ``cfg_in`` is a header
+   * - both, in any order and overlap
+     - as for ``rst_n`` alone
+     - cleared, leaves reset once both resets have been released and each side
+       has seen the other
+     - as for ``rst_n`` alone
+
+Note that a reset cuts DFI transfers in flight. The memory model in the
+testbench must accept a write burst that stops after one cycle and a read
+whose data never comes back.
+
+Port budgets
+------------
+
+The top's port budgets, in ``func``, are counted from the mean clock arrival at
+the port registers. The driver is a BUFx4_ASAP7_75t_R and the load 5 fF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - ports (top)
+     - delay max (ps)
+     - delay min (ps)
+     - clock
+   * - PHY inputs (``ch*_phy_dfi_rddata*``)
+     - 441
+     - 70
+     - ck_dfi
+   * - PHY outputs
+     - 441
+     - -30
+     - ck_dfi
+   * - controller inputs and outputs
+     - 271
+     - 0
+     - ck_dfi
+   * - configuration stream
+     - 2000
+     - 0
+     - ck_cfg
+
+Between a partition's DFI pin and the die edge there is only the top's port
+buffer and its wire across the 2.16 um strip. We estimate that path at 30 ps
+at most and 8 ps at least. A strong LVT buffer (BUFx12f) drives 3 to 6 fF in
+21 to 25 ps at SS, which becomes about 27 ps with the late derate and the wire,
+and an SLVT one takes about 9 ps at FF, which becomes 8 ps with the early
+derate. The partition's budgets are the top's with this path added, the
+maximum to the maximum delay and the minimum to the minimum delay.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - ports (partition)
+     - delay max (ps)
+     - delay min (ps)
+     - margin left in the cycle (ps)
+   * - PHY inputs, ``phy_dfi_rddata*``
+     - 441 + 30 = 471
+     - 70 + 8 = 78
+     - 677.97 - 471 - 20.34 = 186.6
+   * - PHY outputs
+     - 441 + 30 = 471
+     - -30 + 8 = -22
+     - 186.6
+   * - controller inputs and outputs
+     - 271 + 30 = 301
+     - 0 + 8 = 8
+     - 677.97 - 301 - 20.34 = 356.6
+
+For a PHY output, the margin of 186.6 ps carries the launch register's clock to
+output, one buffer and the pin. For a PHY input it carries the pin to its
+capture flop and that flop's setup. A launch register that is late by the
+allowed 15 ps still fits. Hold at the PHY outputs asks for the data to change
+no earlier than 22 ps plus the 8 ps uncertainty after the mean clock at FF,
+and a port register that is clocked early loses that much of its hold margin,
+which is the other reason for the 15 ps window.
+
+The partition's other ports are on ck_qtr and cross up to about 300 um of the
+top's wiring to the column. They get half a ck_qtr period each, 1356 ps of
+input or output delay and 0 ps minimum, which leaves the partition
+2711.86 - 1356 - 81.36 = 1274.5 ps from pin to register. The scan ports get
+half a scan_clk period in ``shift``.
+
+These budgets assume that the partition's mean port register latency equals
+the top's reference. The padding holds them within 15 ps, and the flat timing
+script reports the real figure.
+
+Floorplan
+---------
+
+The die is 665 um by 136.08 um, about 4.9 to 1. From west to east it holds
+``u_chan0``, a 10 um channel, ``u_chan1``, the 165 um column, ``u_chan2``, a
+10 um channel and ``u_chan3``.
+
+::
+
+   north: controller DFI ch0   ch1       cfg, scan, resets      ch2   ch3
+   +---------+----+---------+----------------------------+---------+----+---------+
+   | u_chan0 | 10 | u_chan1 | SRAM: ch0 log, ucode, ch2  | u_chan2 | 10 | u_chan3 |
+   |   R0    | um |   R0    | loggers  sequencer+divider |   MY    | um |   MY    |
+   |         |    |         | SRAM: ch1 log,        ch3  |         |    |         |
+   +---------+----+---------+----------------------------+---------+----+---------+
+   south: PHY DFI ch0          ch1           ck_dfi             ch2   ch3
+
+Sizes
+~~~~~
+
+The rows are 0.27 um high. The die has 504 rows, 504 x 0.27 = 136.08 um. Each
+partition is 120 um wide and 488 rows high, 488 x 0.27 = 131.76 um, which
+leaves (504 - 488) / 2 = 8 rows, 2.16 um, at the north and at the south. That
+strip holds the top's port buffers. The width adds up as
+4 x 120 + 2 x 10 + 165 = 665 um. The channels hold the top's repeaters, and the
+ratio 665 / 136.08 = 4.89 gives the required aspect of about 5.
+
+Utilization counts standard cells (taps included, fill and decap not) and
+macros over the core. The partition's core is its whole outline,
+120 x 131.76 = 15,811 um^2, and 68% of it is 10,752 um^2 of cells, or
+0.158 um^2 per cell at 68,000 cells. The top's utilization is taken over the
+column, 165 x 136.08 = 22,453 um^2, because the channels and port strips are
+sized by the floorplan and hold only repeaters and port buffers. The 13 SRAMs
+are 16.72 x 42 um each, 9,129 um^2 in all, and the top's 31,000 cells at the
+same 0.158 um^2 are about 4,910 um^2, so the column comes to
+(9,129 + 4,910) / 22,453 = 62.5%. The outline is fixed after the first
+synthesis from the measured cell area, keeping these two figures. A partition
+that synthesizes larger grows in width, area / (0.68 x 131.76), and the die
+grows with it.
+
+SRAMs and the column
+~~~~~~~~~~~~~~~~~~~~
+
+The column's 13 SRAMs stand in two rows along its north and south edges,
+2.16 um inside the die edge like the partitions. The north row holds, from
+west to east, the three log SRAMs of channel 0, the microcode store and the
+three of channel 2. The south row holds those of channel 1 and channel 3. The
+SRAM pins are on one side edge on M4, so they are placed in back-to-back pairs
+(R0 and MY) and each pin edge faces a 4 um pin channel. The north row needs
+7 x 16.72 + 7 x 4 = 145.0 um of the 165 um and the south row
+6 x 16.72 + 6 x 4 = 124.3 um.
+
+Between the rows, 136.08 - 2 x (2.16 + 42) = 47.76 um, about 176 rows, is the
+logic band. The loggers sit beside their SRAMs, the sequencer and the divider
+at the centre, lane analysis beside the microcode store and the
+configuration endpoint near its north pins.
+
+Pins
+~~~~
+
+Each partition has 678 DFI pins on each of its north and south edges, on M5,
+in bit order across its width. At three M5 tracks (0.144 um) per pin they take
+678 x 0.144 = 97.6 um of the 120 um. The clock, reset, broadcast, status,
+record and scan pins, 321 in all, are on the edge that faces the column, on
+M4, around mid-height, with the three clock pins together at the centre. At
+three M4 tracks per pin they take 46 um of the 131.76 um edge.
+
+The top's nets to ``u_chan0`` and ``u_chan3`` cross ``u_chan1`` and ``u_chan2``
+on M6 and M7, which the partitions leave free. That is about 330 nets per
+partition against 131.76 / 0.064 = 2,058 M6 tracks over its height.
+
+Power
+~~~~~
+
+The partitions have M1 and M2 rails and M5 straps, with their supply pins on
+M5. The top has M5 straps in the column and over the SRAMs, down to their M4
+pins, and M6 to M9 straps over the whole die, with M8 and M9 the main grid.
+Sign-off feeds the top at its bump sites, a 50 um grid per rail on M9, with
+each SRAM drawing 2 mW.
+
+The static IR drop limit is 3% per rail, 18.9 mV of 0.63 V. Because the drops
+of the two levels add, it is divided into 1% (6.3 mV) inside a partition and
+2% (12.6 mV) at the top, and each level is signed off against its share.
+
+Test
+----
+
+The design has full scan with SDFH flops, stitched after placement. Each
+partition has 8 chains. The top has 8 chains at its ports (``scan_in`` and
+``scan_out``), and chain ``i`` runs from ``scan_in[i]`` through chain ``i`` of
+``u_chan0`` and of ``u_chan1``, the top's own segment ``i``, and chain ``i`` of
+``u_chan2`` and of ``u_chan3``, to ``scan_out[i]``. This is the floorplan order
+from west to east. A lockup latch is placed at the end of each segment,
+because the segments are clocked from different trees whose latencies differ
+in shift. No chain ends on the first stage of a synchronizer. In RTL the
+partition's ``scan_out`` is tied low, and the stitching fills it in.
+
+In ``shift`` the root muxes select ``scan_clk`` and ``scan_mode`` holds the
+divider gates' test enables high, so all three partition clock pins carry
+scan_clk. Every other clock gate has its test enable on ``scan_en``. The
+functional mode holds ``scan_mode`` and ``scan_en`` at 0 and ``shift`` holds
+them at 1, by case analysis in each mode's constraints.
+
+Verification
+------------
+
+The interface document and the reference model come before the RTL. The
+reference model is a SystemVerilog package of classes, without DPI. It gives
+the address sequences, backgrounds and PRBS states, the expected data of each
+read, the expected records and fail map bits for injected faults, the lane
+classes and the bypass pipeline.
+
+The top-level testbench (``tb/jannu_mbist_tb.sv``) is written from this
+specification by someone other than the RTL's author and tests all four
+partitions where they stand. It holds a memory and PHY model per
+pseudo-channel that checks all bank timing rules and the WL and RL of the
+enables, returns bursts after 1 to 16 cycles, and injects stuck cells and
+failing lanes. It also holds a controller traffic source for bypass and a test
+controller on the configuration stream. The partition has a bench of its own
+(``tb/jannu_chan_tb.sv``) at its ports, with the DFI on both sides, the
+broadcast bus in and the status and records out, built from the same models,
+so its sign-off level needs no top. The top bench checks in each run that each
+ck_half edge falls on a ck_dfi edge and each ck_qtr edge on every fourth, which
+the phase flags rely on.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 62 11 11
+
+   * - run
+     - checks
+     - top
+     - partition
+   * - workload
+     - sustained element with no fails (one direction, bank-fast, rows open, so
+       tCCD_S binds). Prints ``FIGURE column_gap_cycles N``, the longest gap in
+       ck_dfi cycles between consecutive column commands of one engine, of the
+       same direction with no row command or refresh between them. Gives the
+       activity for power
+     - yes
+     - yes
+   * - log_rate
+     - a failing lane on both pseudo-channels of every channel. Prints
+       ``FIGURE log_gap_cycles N``, the longest gap in ck_qtr cycles between
+       records that the log accepts from one channel while it has records
+       waiting. Checks that no record is lost
+     - yes
+     - yes (at ``fr_*``)
+   * - bypass
+     - controller traffic through each partition, latency 3 in each direction,
+       data unchanged
+     - yes
+     - yes
+   * - march_prbs
+     - March C- with a PRBS background on a fault-free memory (no fails) and
+       with stuck cells (exact records), including two descending elements in
+       a row
+     - yes
+     - yes
+   * - lanes
+     - a stuck DQ and a stuck ECC pin on each pseudo-channel, records and fail
+       maps name the right lane and pseudo-channel, lane classes with the log
+       full, TSV and cell faults told apart
+     - yes
+     - maps and records
+   * - mode_switch
+     - switches in each direction with controller writes and reads in flight,
+       open banks and a refresh in progress. Bypass data, engine compares, the
+       refused status and the model's bank checks
+     - yes
+     - yes
+   * - rejoin
+     - a channel in bypass for one test and back in test for the next, with a
+       failing lane, each element finishing on all channels before the next
+       starts
+     - yes
+     - done tag echo
+   * - illegal
+     - each refused PRBS combination and an unknown op give the illegal status
+       and the address
+     - yes
+     - no
+   * - turnaround
+     - a read-write element on one open row, checked by the model for
+       turnaround, and write-only elements with refresh due near their end,
+       checking that done comes only after the last write's data
+     - yes
+     - yes
+   * - resets
+     - each reset alone and both together, in mid-traffic, at the minimum
+       length, from a random start state, in each cycle of a transfer between
+       clocks, then an access in the first cycle after the reset ends
+     - yes
+     - yes
+   * - config
+     - all packet types and status codes, the address map, busy answers while
+       the sequencer runs, microcode and log access
+     - yes
+     - no
+
+The project's own scripts cover what sign-off does not: a scan shift simulation
+through each chain, a short four-state simulation in which no control output
+is unknown after reset, flat timing across the hierarchy (skew, insertion, the
+60 ps rule and each edge's port register spread), and the floorplan check
+(``scripts/check_floorplan.py``), which holds the placed design to the
+utilizations, keep-outs, pin sides, macro orientations, chains and routing
+layers given here.
+
+Targets
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - target
+     - limit
+     - measured by
+   * - setup and hold, both modes, SS and FF, 5% OCV
+     - no negative slack
+     - sign-off at each level, flat timing script
+   * - SLVT share of cells
+     - at most 32%
+     - project script, each level and the whole block
+   * - skew within each clock, across the hierarchy
+     - at most 120 ps
+     - flat timing script
+   * - insertion delay
+     - ck_dfi 646 ps, ck_half and ck_qtr 765 ps
+     - flat timing script
+   * - ck_half and ck_qtr latency against ck_dfi
+     - within 60 ps at each partition's sinks
+     - flat timing script
+   * - static IR drop
+     - 1% partition, 2% top (3% per rail in all)
+     - sign-off at each level
+   * - column access rate
+     - one BL8 access every 2 ck_dfi cycles per engine
+     - ``column_gap_cycles`` at most 2
+   * - log rate
+     - one record per channel per ck_qtr cycle
+     - ``log_gap_cycles`` at most 1
+   * - floorplan, pins, macros, layers, chains
+     - as given in the sections Floorplan and Test
+     - floorplan check in CI
+
+These are the specification's limits, and none of them is relaxed.
