@@ -1,0 +1,172 @@
+// Test engine of one or both pseudo-channels: control half and data half
+module jannu_engine
+  import jannu_pkg::*;
+#(
+  parameter int INDEX = 0
+) (
+  input  logic ck_dfi,
+  input  logic ck_half,
+  input  logic ck_qtr,
+  input  logic rst_dfi_n,
+  input  logic rst_half_n,
+  input  logic rst_qtr_n,
+  input  logic scan_en,
+
+  input  logic start,
+  input  element_t element,
+  input  logic tag,
+  input  logic [7:0] element_index,
+  input  engine_cfg_t cfg,
+  input  logic run_enable,
+  input  logic idle_refresh,
+  input  logic clear_map,
+  input  logic clear_prbs,
+  input  logic clear_counters,
+  output logic busy,
+  output logic done_tag,
+  output logic quiet,
+  output logic fail_sticky,
+  output logic [15:0] record_count,
+  input  logic [4:0] map_index,
+  output logic [31:0] map_word,
+
+  output logic [PCS_PER_ENGINE-1:0][CMD_BITS-1:0] row_cmd,
+  output logic [PCS_PER_ENGINE-1:0][CMD_BITS-1:0] col_cmd,
+  output logic [PCS_PER_ENGINE-1:0] wrdata_en,
+  output logic [PCS_PER_ENGINE-1:0] rddata_en,
+  output logic [PCS_PER_ENGINE-1:0][PC_BITS-1:0] wrdata,
+  input  logic [PCS_PER_ENGINE-1:0] rd_valid,
+  input  logic [PCS_PER_ENGINE-1:0][PC_BITS-1:0] rd_data,
+
+  output logic rec_valid,
+  output logic [RECORD_BITS-1:0] rec_data,
+  input  logic rec_ready
+);
+
+  localparam int PCS = PCS_PER_ENGINE;
+
+  // control to data half
+  logic elem_start;
+  logic elem_end;
+  background_e elem_background;
+  logic elem_descending;
+  prbs_from_e elem_prbs_from;
+  logic elem_prbs_save;
+  logic elem_pc;
+  logic ev_valid;
+  logic ev_write;
+  logic ev_pc;
+  mem_addr_t ev_addr;
+  logic ev_value;
+  logic [1:0] ev_op_index;
+  logic [7:0] ev_element_index;
+  logic ev_first_op;
+  logic ev_last_op;
+  logic ev_first_read;
+  logic ev_last_read;
+  logic [5:0] retired_count;
+  logic reads_pending;
+  logic writes_pending;
+  logic records_pending;
+  row_cmd_t [PCS-1:0] row_word;
+  col_cmd_t [PCS-1:0] col_word;
+
+  assign row_cmd = row_word;
+  assign col_cmd = col_word;
+
+  jannu_engine_ctrl #(
+    .INDEX(INDEX),
+    .PCS(PCS)
+  ) u_ctrl (
+    .ck_dfi(ck_dfi),
+    .ck_half(ck_half),
+    .ck_qtr(ck_qtr),
+    .rst_dfi_n(rst_dfi_n),
+    .rst_half_n(rst_half_n),
+    .rst_qtr_n(rst_qtr_n),
+    .start(start),
+    .element(element),
+    .tag(tag),
+    .element_index(element_index),
+    .cfg(cfg),
+    .run_enable(run_enable),
+    .idle_refresh(idle_refresh),
+    .clear_prbs(clear_prbs),
+    .busy(busy),
+    .done_tag(done_tag),
+    .quiet(quiet),
+    .row_cmd(row_word),
+    .col_cmd(col_word),
+    .rddata_en(rddata_en),
+    .elem_start(elem_start),
+    .elem_end(elem_end),
+    .elem_background(elem_background),
+    .elem_descending(elem_descending),
+    .elem_prbs_from(elem_prbs_from),
+    .elem_prbs_save(elem_prbs_save),
+    .elem_pc(elem_pc),
+    .ev_valid(ev_valid),
+    .ev_write(ev_write),
+    .ev_pc(ev_pc),
+    .ev_addr(ev_addr),
+    .ev_value(ev_value),
+    .ev_op_index(ev_op_index),
+    .ev_element_index(ev_element_index),
+    .ev_first_op(ev_first_op),
+    .ev_last_op(ev_last_op),
+    .ev_first_read(ev_first_read),
+    .ev_last_read(ev_last_read),
+    .retired_count(retired_count),
+    .reads_pending(reads_pending),
+    .writes_pending(writes_pending),
+    .records_pending(records_pending)
+  );
+
+  jannu_engine_data #(
+    .INDEX(INDEX)
+  ) u_data (
+    .ck_dfi(ck_dfi),
+    .ck_qtr(ck_qtr),
+    .rst_dfi_n(rst_dfi_n),
+    .rst_qtr_n(rst_qtr_n),
+    .cfg_prbs_seed(cfg.prbs_seed),
+    .cfg_write_latency(cfg.write_latency),
+    .clear_map(clear_map),
+    .clear_prbs(clear_prbs),
+    .clear_counters(clear_counters),
+    .fail_sticky(fail_sticky),
+    .record_count(record_count),
+    .map_index(map_index),
+    .map_word(map_word),
+    .elem_start(elem_start),
+    .elem_end(elem_end),
+    .elem_background(elem_background),
+    .elem_descending(elem_descending),
+    .elem_prbs_from(elem_prbs_from),
+    .elem_prbs_save(elem_prbs_save),
+    .elem_pc(elem_pc),
+    .ev_valid(ev_valid),
+    .ev_write(ev_write),
+    .ev_pc(ev_pc),
+    .ev_addr(ev_addr),
+    .ev_value(ev_value),
+    .ev_op_index(ev_op_index),
+    .ev_element_index(ev_element_index),
+    .ev_first_op(ev_first_op),
+    .ev_last_op(ev_last_op),
+    .ev_first_read(ev_first_read),
+    .ev_last_read(ev_last_read),
+    .wrdata_en(wrdata_en),
+    .wrdata(wrdata),
+    .rd_valid(rd_valid),
+    .rd_data(rd_data),
+    .retired_count(retired_count),
+    .reads_pending(reads_pending),
+    .writes_pending(writes_pending),
+    .records_pending(records_pending),
+    .rec_valid(rec_valid),
+    .rec_data(rec_data),
+    .rec_ready(rec_ready)
+  );
+
+endmodule
