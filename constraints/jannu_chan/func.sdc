@@ -1,0 +1,84 @@
+# jannu_chan, mode func (bypass and test). Times in ps, loads in fF.
+
+# clocks
+set dfi_period 677.97
+
+create_clock -name ck_dfi -period $dfi_period [get_ports ck_dfi]
+
+# ck_half and ck_qtr are ck_dfi pulse trains cut by the divider gates at the top, so
+# their rising edges fall on every second and fourth ck_dfi edge. Declared from the
+# ck_dfi port, every path between the three clocks is timed at one ck_dfi period.
+create_generated_clock -name ck_half -source [get_ports ck_dfi] -edges {1 2 5} [get_ports ck_half]
+create_generated_clock -name ck_qtr -source [get_ports ck_dfi] -edges {1 2 9} [get_ports ck_qtr]
+
+set_clock_uncertainty -setup [expr {0.03 * $dfi_period}] [get_clocks ck_dfi]
+set_clock_uncertainty -setup [expr {0.03 * 2 * $dfi_period}] [get_clocks ck_half]
+set_clock_uncertainty -setup [expr {0.03 * 4 * $dfi_period}] [get_clocks ck_qtr]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# on-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# mode
+# Scan shift is off in this mode, so every scan mux selects D and every clock gate follows its enable.
+set_case_analysis 0 [get_ports scan_en]
+
+# drive and load, the top's port buffer
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+# The top's port buffer and its 35 ps hold only for a sharp edge at our pins.
+set_max_transition 80 [all_outputs]
+
+# port budgets count from the mean clock arrival at the port registers
+source /opt/signoff/sdc.tcl
+
+# The top's budgets at its die edge, less its port buffer and the wire to our pin. That is
+# an estimate, 15 ps early and 35 ps late, until the top is laid out.
+set buffer_early 15
+set buffer_late 35
+
+# PHY interface, south edge
+set dfi_clock [at_mean_arrival ck_dfi]
+set phy_inputs [get_ports {phy_dfi_rddata[*] phy_dfi_rddata_valid[*]}]
+set phy_outputs [get_ports {phy_dfi_row[*] phy_dfi_col[*] phy_dfi_wrdata[*] phy_dfi_wrdata_en[*] phy_dfi_rddata_en[*]}]
+set_input_delay {*}$dfi_clock -max [expr {441 + $buffer_late}] $phy_inputs
+set_input_delay {*}$dfi_clock -min [expr {70 + $buffer_early}] $phy_inputs
+set_output_delay {*}$dfi_clock -max [expr {441 + $buffer_late}] $phy_outputs
+set_output_delay {*}$dfi_clock -min [expr {-30 + $buffer_early}] $phy_outputs
+
+# controller interface, north edge
+set mc_inputs [get_ports {mc_dfi_row[*] mc_dfi_col[*] mc_dfi_wrdata[*] mc_dfi_wrdata_en[*] mc_dfi_rddata_en[*]}]
+set mc_outputs [get_ports {mc_dfi_rddata[*] mc_dfi_rddata_valid[*]}]
+set_input_delay {*}$dfi_clock -max [expr {271 + $buffer_late}] $mc_inputs
+set_input_delay {*}$dfi_clock -min $buffer_early $mc_inputs
+set_output_delay {*}$dfi_clock -max [expr {271 + $buffer_late}] $mc_outputs
+set_output_delay {*}$dfi_clock -min $buffer_early $mc_outputs
+
+# reset
+# It comes from a ck_dfi register of the top's clock unit, at the middle of the column and
+# some 200 um of wire from the farthest copy.
+set_input_delay {*}$dfi_clock -max 300 [get_ports rst_n]
+set_input_delay {*}$dfi_clock -min 0 [get_ports rst_n]
+
+# column interface on ck_qtr: broadcast, register answers, status and records
+# The top's column logic and its wire across the neighbouring partition keep the rest of the period.
+set qtr_clock [at_mean_arrival ck_qtr]
+set column_inputs [get_ports {chan_id[*] bc_valid bc_op[*] fr_ready}]
+set column_outputs [get_ports {st_done_tag[*] st_busy[*] st_fail[*] st_rdata[*] st_rvalid fr_valid fr_data[*]}]
+set_input_delay {*}$qtr_clock -max 1000 $column_inputs
+set_input_delay {*}$qtr_clock -min 0 $column_inputs
+set_output_delay {*}$qtr_clock -max 1000 $column_outputs
+set_output_delay {*}$qtr_clock -min 0 $column_outputs
+
+# scan
+# Scan data moves only in shift, where scan_clk times it. The chain ends get a nominal
+# delay here so that every port is constrained.
+set_input_delay -clock ck_dfi 0 [get_ports {scan_in[*]}]
+set_output_delay -clock ck_dfi 0 [get_ports {scan_out[*]}]
+# The chain inputs reach only SI pins, which the case on scan_en holds off in this mode.
+set_false_path -from [get_ports {scan_in[*]}]
+# The chain outputs carry the last flop of each chain, which is read only in shift.
+set_false_path -to [get_ports {scan_out[*]}]

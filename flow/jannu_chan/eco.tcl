@@ -1,0 +1,16 @@
+# jannu_chan ECO on a saved stage
+
+source flow/jannu_chan/setup.tcl
+
+set stage $::env(ECO_STAGE)
+read_db $build/$stage/$top.odb
+read_sdc constraints/jannu_chan/func.sdc
+source $platform/setRC.tcl
+apply_routing_layers
+
+source $::env(ECO_EDITS)
+
+estimate_parasitics -placement
+detailed_placement
+check_placement
+save_stage $build/$stage-eco $top

@@ -1,0 +1,30 @@
+# jannu_chan timing of a saved stage in one mode, at SS
+
+source flow/jannu_chan/setup.tcl
+
+set stage $::env(STAGE)
+set mode $::env(MODE)
+set report_dir $build/$stage
+
+read_db $build/$stage/$top.odb
+
+# Behind the tree, the port budgets count from the built clocks.
+set tree_built [expr {$stage ni {floorplan scan place}}]
+if {$tree_built} {
+  set ::clock_tree_built 1
+}
+read_sdc constraints/jannu_chan/$mode.sdc
+if {$tree_built} {
+  set_propagated_clock [all_clocks]
+}
+source $platform/setRC.tcl
+apply_routing_layers
+estimate_parasitics -placement
+
+clock_summary $report_dir/clocks_$mode.rpt
+report_checks -path_delay max -group_path_count 5 -fields {fanout cap slew input_pins} -digits 1 > $report_dir/paths_$mode.rpt
+report_checks -path_delay min -group_path_count 3 -digits 1 > $report_dir/hold_$mode.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/electrical_$mode.rpt
+if {$mode eq "func" && [info exists ::env(PLACE_REPORT_HOOK)]} {
+  source $::env(PLACE_REPORT_HOOK)
+}
