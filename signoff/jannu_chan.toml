@@ -1,0 +1,78 @@
+# Channel partition, hardened once and placed four times
+include = "signoff/jannu_chan.limits.toml"
+design = "designs/jannu_chan.json"
+patience = 4
+
+[files]
+synth = "build/jannu_chan/synth/jannu_chan.v"
+def = "build/jannu_chan/final/jannu_chan.def"
+gds = "build/jannu_chan/final/jannu_chan.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/jannu_chan/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/jannu_chan/shift.sdc"]
+
+# Partition port budgets: the top's budgets less its port buffer and the wire
+# from the die edge to the partition pin, estimated at 15 ps (early) to 35 ps (late).
+[[timing.port]]
+name = "phy_dfi_*"
+modes = ["func"]
+input_ns = [0.085, 0.476]
+output_ns = [-0.015, 0.476]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "mc_dfi_*"
+modes = ["func"]
+input_ns = [0.015, 0.306]
+output_ns = [0.015, 0.306]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "rst_n"
+modes = ["func"]
+input_ns = [0.0, 0.339]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+# Column-facing ports: half a ck_qtr period on each side of the boundary
+[[timing.port]]
+name = ["bc_*", "chan_id*", "fr_ready"]
+modes = ["func"]
+input_ns = [0.0, 1.356]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = ["st_*", "fr_valid", "fr_data*"]
+modes = ["func"]
+output_ns = [0.0, 1.356]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+# Shift: half a scan_clk period on each side
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "*"
+modes = ["func", "shift"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are put in after the floorplan"
