@@ -78,3 +78,6 @@ $(CHAN)/place/jannu_chan.odb: $(CHAN)/place/inputs.md5
 
 build/jannu_chan_placed.png: $(CHAN)/place/jannu_chan.odb flow/common/picture.tcl
 	$(call picture_run,$(CHAN)/place/jannu_chan.def,$@)
+
+include flow/jannu_mbist/jannu_mbist.mk
+include ci.mk

@@ -1,0 +1,46 @@
+# jannu_mbist, mode shift. Times in ps, loads in fF.
+
+# clocks
+# scan_mode puts scan_clk through both root muxes and holds the three divider gates open.
+create_clock -name scan_clk -period 10000 [get_ports scan_clk]
+set_clock_uncertainty -setup 300 [get_clocks scan_clk]
+set_clock_uncertainty -hold 8 [get_clocks scan_clk]
+
+# on-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+# The SRAMs have a typical view only, so they get twice the derate.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x64]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x64]
+
+# mode
+# The root muxes select scan_clk and the divider gates are held open.
+set_case_analysis 1 [get_ports scan_mode]
+# Every scan mux selects SI and the partitions' clock gates are held open.
+set_case_analysis 1 [get_ports scan_en]
+# The functional clocks are stopped while the chains shift, and the root muxes pass no edge of them.
+set_case_analysis 0 [get_ports {ck_dfi ck_cfg}]
+
+# drive and load
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set scan_clock [at_mean_arrival scan_clk]
+
+# scan chains
+set_input_delay {*}$scan_clock -max 2000 [get_ports {scan_in[*]}]
+set_input_delay {*}$scan_clock -min 0 [get_ports {scan_in[*]}]
+set_output_delay {*}$scan_clock -max 2000 [get_ports {scan_out[*]}]
+set_output_delay {*}$scan_clock -min 0 [get_ports {scan_out[*]}]
+
+# functional ports
+# Their registers shift with the chains, so the ports get the same room as the chain ends.
+set other_inputs [get_ports {ch*_mc_dfi_row[*] ch*_mc_dfi_col[*] ch*_mc_dfi_wrdata[*] ch*_mc_dfi_wrdata_en[*] ch*_mc_dfi_rddata_en[*] ch*_phy_dfi_rddata[*] ch*_phy_dfi_rddata_valid[*] cfg_in_data[*] cfg_in_valid cfg_out_ready rst_n cfg_rst_n}]
+set other_outputs [get_ports {ch*_mc_dfi_rddata[*] ch*_mc_dfi_rddata_valid[*] ch*_phy_dfi_row[*] ch*_phy_dfi_col[*] ch*_phy_dfi_wrdata[*] ch*_phy_dfi_wrdata_en[*] ch*_phy_dfi_rddata_en[*] cfg_in_ready cfg_out_data[*] cfg_out_valid}]
+set_input_delay {*}$scan_clock -max 2000 $other_inputs
+set_input_delay {*}$scan_clock -min 0 $other_inputs
+set_output_delay {*}$scan_clock -max 2000 $other_outputs
+set_output_delay {*}$scan_clock -min 0 $other_outputs

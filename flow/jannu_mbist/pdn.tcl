@@ -1,0 +1,44 @@
+# jannu_mbist power grid
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# M8 and M9 have no resistance in the platform's rules, which stops drop analysis.
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
+
+# core grid
+# M5 straps serve the top's rows. The partitions' obstruction on M5 cuts them, so they stand in
+# the column, the channels and the edge strips, and run on over the SRAMs. M6 to M9 cover the
+# whole die, with M8 and M9 the main grid under the bumps.
+define_pdn_grid -name top -voltage_domains CORE -pins M9
+add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.128 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.0 -pitch 12.5 -offset 3.0
+add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.0 -pitch 12.5 -offset 3.0
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M5}
+add_pdn_connect -grid top -layers {M5 M6}
+# The default V6 and V8 arrays break the cut spacing rules.
+add_pdn_connect -grid top -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid top -layers {M7 M8}
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
+
+# SRAMs
+# Their supply pins are M4 bars across the whole macro; the M5 straps above take them.
+define_pdn_grid -name sram -macro -cells $sram_master -voltage_domains CORE
+add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.0
+add_pdn_connect -grid sram -layers {M4 M5}
+add_pdn_connect -grid sram -layers {M5 M6}
+
+# partitions
+# Their supply pins are the M5 straps of their own grid; the top's M6 straps land on them.
+define_pdn_grid -name chan -macro -cells $chan_master -voltage_domains CORE
+add_pdn_connect -grid chan -layers {M5 M6}
+
+pdngen
