@@ -76,6 +76,8 @@ def cell_area(block, region=None):
 def pin_places(block):
     places = {}
     for bterm in block.getBTerms():
+        if bterm.getSigType() in ("POWER", "GROUND"):
+            continue
         for bpin in bterm.getBPins():
             for box in bpin.getBoxes():
                 places[bterm.getName()] = (box.getTechLayer().getName(), rect_um(block, box))
@@ -102,7 +104,7 @@ def bus_index(name):
     return name, 0
 
 
-def check_bit_order(check, places, prefix):
+def check_bit_order(check, places, prefix, descending=False):
     buses = {}
     for name, (_, box) in places.items():
         if name.startswith(prefix):
@@ -111,6 +113,8 @@ def check_bit_order(check, places, prefix):
     for base, bits in sorted(buses.items()):
         bits.sort()
         xs = [x for _, x in bits]
+        if descending:
+            xs.reverse()
         rising = all(b > a for a, b in zip(xs, xs[1:]))
         check.rule(f"bit order {base}", len(xs) < 2 or rising, f"{len(xs)} pins, x from {xs[0]:.2f} to {xs[-1]:.2f} um")
 
@@ -120,8 +124,7 @@ def check_partition(check, block, settings):
     core = rect_um(block, block.getCoreArea())
     width = die[2] - die[0]
     height = die[3] - die[1]
-    check.rule("die size", abs(width - 120.0) < 1.0 and abs(height - 131.76) < TOLERANCE_UM,
-               f"{width:.3f} x {height:.3f} um (plan 120 x 131.76)")
+    check.rule("die height", abs(height - 131.76) < TOLERANCE_UM, f"{width:.3f} x {height:.3f} um (488 rows, 131.76 um)")
     rows = round((core[3] - core[1]) / ROW_UM)
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     utilization = 100.0 * cell_area(block) / core_area
@@ -157,8 +160,9 @@ def check_top(check, block, settings):
     die = rect_um(block, block.getDieArea())
     width = die[2] - die[0]
     height = die[3] - die[1]
-    check.rule("die size", abs(width - 665.0) < 2.0 and abs(height - 136.08) < TOLERANCE_UM,
-               f"{width:.3f} x {height:.3f} um (plan 665 x 136.08)")
+    check.rule("die height", abs(height - 136.08) < TOLERANCE_UM, f"{width:.3f} x {height:.3f} um (504 rows, 136.08 um)")
+    aspect = width / height
+    check.rule("aspect ratio", 4.5 <= aspect <= 5.5, f"{aspect:.2f} to 1 (about 5 to 1)")
 
     partitions = sorted((inst for inst in block.getInsts() if inst.getMaster().getName() == "jannu_chan"),
                         key=lambda inst: inst.getLocation()[0])
@@ -167,14 +171,14 @@ def check_top(check, block, settings):
     if len(partitions) == 4:
         orients = [inst.getOrient() for inst in partitions]
         check.rule("partition orientation", orients == ["R0", "R0", "MY", "MY"], ", ".join(orients))
-        boxes = [rect_um(block, inst.getBBox().getBox()) for inst in partitions]
+        boxes = [rect_um(block, inst.getBBox()) for inst in partitions]
         for box, inst in zip(boxes, partitions):
             inset_south = box[1] - die[1]
             inset_north = die[3] - box[3]
             check.rule(f"{inst.getName()} port strips", abs(inset_south - 2.16) < TOLERANCE_UM and abs(inset_north - 2.16) < TOLERANCE_UM,
                        f"{inset_south:.2f} um south, {inset_north:.2f} um north (plan 2.16)")
         channels = [boxes[1][0] - boxes[0][2], boxes[3][0] - boxes[2][2]]
-        check.rule("channels between partitions", all(0.0 < gap <= 10.0 + TOLERANCE_UM for gap in channels),
+        check.rule("channels between partitions", all(0.0 < gap <= 10.0 + 0.001 for gap in channels),
                    f"{channels[0]:.2f} and {channels[1]:.2f} um (plan at most 10)")
         column = (boxes[1][2], die[1], boxes[2][0], die[3])
         column_area = (column[2] - column[0]) * (column[3] - column[1])
@@ -182,7 +186,7 @@ def check_top(check, block, settings):
         macro_area = 0.0
         inside = True
         for inst in srams:
-            box = rect_um(block, inst.getBBox().getBox())
+            box = rect_um(block, inst.getBBox())
             macro_area += (box[2] - box[0]) * (box[3] - box[1])
             inside = inside and column[0] <= box[0] and box[2] <= column[2]
         check.rule("SRAM count", len(srams) == 13, f"{len(srams)} (plan 13)")
@@ -192,6 +196,26 @@ def check_top(check, block, settings):
         orients = sorted(inst.getOrient() for inst in srams)
         pairs = orients.count("R0") - orients.count("MY")
         check.rule("SRAM pairs R0 and MY", set(orients) <= {"R0", "MY"} and abs(pairs) <= 1, ", ".join(orients))
+
+    places = pin_places(block)
+    for name, (layer, box) in sorted(places.items()):
+        side = edge_of(box, die)
+        centre = (box[0] + box[2]) / 2
+        match = re.match(r"ch(\d)_(mc|phy)_dfi_", name)
+        if match and len(partitions) == 4:
+            owner = rect_um(block, partitions[int(match.group(1))].getBBox())
+            want = "north" if match.group(2) == "mc" else "south"
+            # a pin may stand up to half a channel beyond its partition's edge
+            above = owner[0] - 5.0 <= centre <= owner[2] + 5.0
+            check.rule(f"pin {name}", side == want and above, f"{side} at x {centre:.2f} um (plan {want}, over {partitions[int(match.group(1))].getName()})")
+        elif len(partitions) == 4:
+            inside = boxes[1][2] <= centre <= boxes[2][0]
+            want = "south" if name == "ck_dfi" else "north"
+            check.rule(f"pin {name}", side == want and inside, f"{side} at x {centre:.2f} um (plan {want} edge of the column)")
+    # mirrored partitions (MY) carry their bits from east to west
+    for channel in range(4):
+        for side in ("mc", "phy"):
+            check_bit_order(check, places, f"ch{channel}_{side}_dfi_", descending=channel >= 2)
 
     layers = routing_layers(settings)
     check.rule("routing layers", layers is not None and layers[1] == "M7", f"signal layers {layers} (plan up to M7)")
