@@ -7,7 +7,7 @@ KIT_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/asap
 TOP_LEF := $(KIT_LEF) $(PLATFORM_DIR)/lef/fakeram_256x64.lef build/jannu_chan/views/jannu_chan.lef
 FLOORPLAN_CHECK = openroad -no_splash -python -exit scripts/check_floorplan.py --
 
-ci: ci-function ci-flow ci-early ci-floorplan
+ci: ci-function check-reset-x check-reset-x-selftest ci-flow ci-early ci-floorplan
 
 # lock, design description and the benches at both levels
 ci-function:
@@ -33,3 +33,20 @@ check-floorplan-selftest: ci-flow
 	! $(FLOORPLAN_CHECK) jannu_chan build/jannu_chan/place/jannu_chan.def tests/cases/bad_layers_setup.tcl $(KIT_LEF) \
 	  > build/ci/floorplan_selftest.log 2>&1
 	grep -q "FAIL routing layers" build/ci/floorplan_selftest.log
+
+# four-state reset check: no control output unknown once reset has acted
+.PHONY: check-reset-x check-reset-x-selftest
+RESET_X_FAULT := build/reset_x/fault
+
+check-reset-x:
+	@mkdir -p build/reset_x
+	$(call sim_four_state,tests/reset_x/jannu_mbist_reset_x.f,jannu_mbist_reset_x_tb,build/reset_x/top.log)
+	grep "RESET X PASS" build/reset_x/top.log
+
+# the check must fail on a copy whose FIFO read pointer keeps its unknown start value
+check-reset-x-selftest:
+	rm -rf $(RESET_X_FAULT) && mkdir -p $(RESET_X_FAULT)
+	cp -r rtl tb tests $(RESET_X_FAULT)/
+	cd $(RESET_X_FAULT) && patch -p1 < tests/cases/reset_x_fifo_pointer.patch
+	! (cd $(RESET_X_FAULT) && $(call sim_four_state,tests/reset_x/jannu_mbist_reset_x.f,jannu_mbist_reset_x_tb,fault.log))
+	grep -q "RESET X FAIL" $(RESET_X_FAULT)/fault.log
