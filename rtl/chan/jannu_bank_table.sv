@@ -26,6 +26,7 @@ module jannu_bank_table
   output logic [SID_BITS-1:0] open_sid,
   output logic all_pre_ready,
   output logic any_open,
+  output logic timers_zero,
 
   input  logic do_act,
   input  logic do_pre,
@@ -77,6 +78,7 @@ module jannu_bank_table
   assign open_sid = entry_sid[bank];
   assign all_pre_ready = (entry_open & ~entry_pre_ready) == '0;
   assign any_open = entry_open != '0;
+  assign timers_zero = &{column_zero, pre_zero, act_zero};
 
   // entry updates
   always_ff @(posedge clk) begin

@@ -51,6 +51,7 @@ module jannu_cmd_gen
   output logic state_quiet,
   output logic reads_done,
   output logic writes_done,
+  output logic settled,
 
   output row_op_e row_op,
   output logic [SID_BITS-1:0] row_sid,
@@ -110,6 +111,7 @@ module jannu_cmd_gen
   logic [SID_BITS-1:0] open_sid;
   logic all_pre_ready;
   logic any_open;
+  logic bank_timers_zero;
   logic issue_act;
   logic issue_pre;
   logic issue_column;
@@ -136,6 +138,7 @@ module jannu_cmd_gen
     .open_sid(open_sid),
     .all_pre_ready(all_pre_ready),
     .any_open(any_open),
+    .timers_zero(bank_timers_zero),
     .do_act(issue_act),
     .do_pre(issue_pre),
     .do_read(issue_column && !head_write),
@@ -317,6 +320,23 @@ module jannu_cmd_gen
   end
 
   assign close_idle = !block;
+
+  // settled state for the clock gate
+  logic timers_zero;
+
+  always_comb begin
+    timers_zero = rrd_wait == '0 && ccd_wait == '0 && rtw_wait == '0 && wtr_wait == '0;
+    for (int g = 0; g < 4; g++)
+      timers_zero = timers_zero && faw_wait[g] == '0 && ccd_group_wait[g] == '0 && wtr_group_wait[g] == '0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      settled <= 1'b0;
+    else
+      settled <= !block && !refresh_restart && !refresh_enable && refresh_count > 16'd16 && timers_zero
+                 && bank_timers_zero && reads_done && writes_done;
+  end
 
   // A refresh that is about to fall due clears the quiet state 16 cycles early. That covers the round trip
   // through the partition's mode control, so the bus is never handed back just as a PREA leaves.

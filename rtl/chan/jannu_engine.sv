@@ -1,4 +1,7 @@
-// Test engine of one or both pseudo-channels: control half and data half
+// Test engine of one or both pseudo-channels: control half and data half. The ck_dfi and ck_half logic
+// runs on gated clocks that stop once the engine is out of test, quiet and has nothing pending, as in
+// bypass. Each enable is a register on the free clock of its domain; the ck_qtr status logic, the FIFO
+// read side and the fail map read stay on the free ck_qtr clock.
 module jannu_engine
   import jannu_pkg::*;
 #(
@@ -70,6 +73,58 @@ module jannu_engine
   logic records_pending;
   row_cmd_t [PCS-1:0] row_word;
   col_cmd_t [PCS-1:0] col_word;
+  logic half_settled;
+
+  // clock enables
+  // Every term is a register of ck_qtr, ck_half or ck_dfi, so each crossing into an enable register is one
+  // OR deep. The hold keeps a gate open three cycles past the last term, which lets registered flags such
+  // as half_settled catch up with the state behind them.
+  logic half_wanted;
+  logic [1:0] half_hold;
+  logic half_enable;
+  logic dfi_wanted;
+  logic [1:0] dfi_hold;
+  logic dfi_enable;
+  logic ck_half_gated;
+  logic ck_dfi_gated;
+
+  assign half_wanted = !rst_half_n || run_enable || busy || !quiet || clear_prbs || reads_pending
+                       || writes_pending || records_pending || !half_settled;
+
+  always_ff @(posedge ck_half) begin
+    if (half_wanted)
+      half_hold <= 2'd3;
+    else if (half_hold != 2'd0)
+      half_hold <= half_hold - 2'd1;
+    half_enable <= half_wanted || half_hold != 2'd0;
+  end
+
+  // A read leaves the launch delay line before its burst returns, so reads_pending covers the line. The
+  // ck_half enable is a term so that ck_dfi sees every ck_half edge and the edge after it.
+  assign dfi_wanted = !rst_dfi_n || half_enable || run_enable || busy || !quiet || clear_map || clear_prbs
+                      || clear_counters || reads_pending || writes_pending || records_pending;
+
+  always_ff @(posedge ck_dfi) begin
+    if (dfi_wanted)
+      dfi_hold <= 2'd3;
+    else if (dfi_hold != 2'd0)
+      dfi_hold <= dfi_hold - 2'd1;
+    dfi_enable <= dfi_wanted || dfi_hold != 2'd0;
+  end
+
+  jannu_clk_gate u_half_gate (
+    .clk(ck_half),
+    .enable(half_enable),
+    .test_enable(scan_en),
+    .gated_clk(ck_half_gated)
+  );
+
+  jannu_clk_gate u_dfi_gate (
+    .clk(ck_dfi),
+    .enable(dfi_enable),
+    .test_enable(scan_en),
+    .gated_clk(ck_dfi_gated)
+  );
 
   assign row_cmd = row_word;
   assign col_cmd = col_word;
@@ -78,8 +133,9 @@ module jannu_engine
     .INDEX(INDEX),
     .PCS(PCS)
   ) u_ctrl (
-    .ck_dfi(ck_dfi),
-    .ck_half(ck_half),
+    .ck_dfi(ck_dfi_gated),
+    .ck_half(ck_half_gated),
+    .ck_half_free(ck_half),
     .ck_qtr(ck_qtr),
     .rst_dfi_n(rst_dfi_n),
     .rst_half_n(rst_half_n),
@@ -95,6 +151,7 @@ module jannu_engine
     .busy(busy),
     .done_tag(done_tag),
     .quiet(quiet),
+    .half_settled(half_settled),
     .row_cmd(row_word),
     .col_cmd(col_word),
     .rddata_en(rddata_en),
@@ -125,7 +182,7 @@ module jannu_engine
   jannu_engine_data #(
     .INDEX(INDEX)
   ) u_data (
-    .ck_dfi(ck_dfi),
+    .ck_dfi(ck_dfi_gated),
     .ck_qtr(ck_qtr),
     .rst_dfi_n(rst_dfi_n),
     .rst_qtr_n(rst_qtr_n),

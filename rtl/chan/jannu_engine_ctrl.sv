@@ -10,6 +10,7 @@ module jannu_engine_ctrl
 ) (
   input  logic ck_dfi,
   input  logic ck_half,
+  input  logic ck_half_free,
   input  logic ck_qtr,
   input  logic rst_dfi_n,
   input  logic rst_half_n,
@@ -26,6 +27,7 @@ module jannu_engine_ctrl
   output logic busy,
   output logic done_tag,
   output logic quiet,
+  output logic half_settled,
 
   output row_cmd_t [PCS-1:0] row_cmd,
   output col_cmd_t [PCS-1:0] col_cmd,
@@ -102,6 +104,8 @@ module jannu_engine_ctrl
   end
 
   // ck_qtr and ck_dfi inputs seen in ck_half
+  // These samples run on the free ck_half clock. The first edge of the gated clock after run_enable rises
+  // then finds entry_request already set, as it did without the gate.
   logic start_sample;
   logic start_seen;
   logic run_enable_sample;
@@ -115,7 +119,7 @@ module jannu_engine_ctrl
   logic start_capture;
   logic entry_request;
 
-  always_ff @(posedge ck_half) begin
+  always_ff @(posedge ck_half_free) begin
     if (!rst_half_n) begin
       start_sample <= 1'b0;
       start_seen <= 1'b0;
@@ -216,6 +220,7 @@ module jannu_engine_ctrl
   logic pass_done;
   logic close_idle;
   logic state_quiet;
+  logic command_settled;
   logic reads_done;
   logic writes_done;
   logic running;
@@ -229,7 +234,8 @@ module jannu_engine_ctrl
 
   assign running = pass_state != PASS_IDLE;
   assign pass_start = pass_state == PASS_START;
-  assign refresh_enable = run_enable_sample && (running ? elem_cfg.refresh_enable : idle_refresh_sample);
+  assign refresh_enable = run_enable_sample
+                          && (running ? elem_cfg.refresh_enable && elem.refresh : idle_refresh_sample);
   assign drained = reads_done && writes_done && !reads_pending_sample && !writes_pending_sample
                    && !records_pending_sample;
 
@@ -244,8 +250,10 @@ module jannu_engine_ctrl
       prbs_save <= 1'b0;
       drain_count <= '0;
       quiet_half <= 1'b0;
+      half_settled <= 1'b0;
     end else begin
       half_toggle <= !half_toggle;
+      half_settled <= pass_state == PASS_IDLE && command_settled && !start_sample && !clear_prbs_sample;
       quiet_half <= pass_state == PASS_IDLE && !start_sample && state_quiet && reads_done && writes_done;
       if (clear_prbs_sample)
         prbs_valid <= 1'b0;
@@ -407,6 +415,7 @@ module jannu_engine_ctrl
     .state_quiet(state_quiet),
     .reads_done(reads_done),
     .writes_done(writes_done),
+    .settled(command_settled),
     .row_op(row_op),
     .row_sid(row_sid),
     .row_bank(row_bank),
