@@ -47,8 +47,7 @@ set_design_rules -same_polarity
 read_rtl -top $top {*}$::env(SYNTH_FILES)
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
-# The ck_dfi divider gate has a constant enable and would be dropped; it stays so that
-# the three clocks pass the same cell.
+# instances kept as written (SYNTH_KEEP in tools.mk)
 if {[info exists ::env(SYNTH_KEEP)]} {
   foreach cell $::env(SYNTH_KEEP) {
     set_dont_touch $cell
