@@ -2,7 +2,7 @@
 
 include tools/tools.mk
 
-.PHONY: synth synth-engines1 synth-engines2 floorplan place FORCE
+.PHONY: synth synth-engines1 synth-engines2 floorplan place chains clock groute droute final chan-views FORCE
 .DELETE_ON_ERROR:
 .SECONDARY:
 
@@ -63,21 +63,105 @@ $(CHAN)/scan/inputs.md5: $(CHAN)/floorplan/jannu_chan.odb FORCE
 $(CHAN)/scan/jannu_chan.odb: $(CHAN)/scan/inputs.md5
 	$(call layout_run,flow/jannu_chan/scan.tcl,$(CHAN),$(CHAN)/scan/scan.log)
 
+# timing of a saved stage in both modes, at SS and FF
+define stage_timing
+	$(call layout_run,flow/jannu_chan/timing.tcl,$(CHAN),$(CHAN)/$(1)/timing_func_SS.log,STAGE=$(1) MODE=func CORNER=SS)
+	$(call layout_run,flow/jannu_chan/timing.tcl,$(CHAN),$(CHAN)/$(1)/timing_func_FF.log,STAGE=$(1) MODE=func CORNER=FF)
+	$(call layout_run,flow/jannu_chan/timing.tcl,$(CHAN),$(CHAN)/$(1)/timing_shift_SS.log,STAGE=$(1) MODE=shift CORNER=SS)
+	$(call layout_run,flow/jannu_chan/timing.tcl,$(CHAN),$(CHAN)/$(1)/timing_shift_FF.log,STAGE=$(1) MODE=shift CORNER=FF)
+	@for report in $(CHAN)/$(1)/clocks_*.rpt; do echo $$report; cat $$report; done
+endef
+STAGE_TIMING := $(CHAN_SDC) flow/jannu_chan/timing.tcl $(PLACE_REPORT_HOOK)
+
 # placement
 place: $(CHAN)/place/jannu_chan.odb build/jannu_chan_placed.png
 
 $(CHAN)/place/inputs.md5: $(CHAN)/scan/jannu_chan.odb FORCE
-	$(call content_sum,$(CHAN)/scan/jannu_chan.odb $(FLOW_COMMON) $(CHAN_SDC) flow/jannu_chan/setup.tcl \
-	  flow/jannu_chan/place.tcl flow/jannu_chan/timing.tcl $(PLACE_REPORT_HOOK) tools/tools.mk)
+	$(call content_sum,$(CHAN)/scan/jannu_chan.odb $(FLOW_COMMON) $(STAGE_TIMING) flow/jannu_chan/setup.tcl \
+	  flow/jannu_chan/place.tcl tools/tools.mk)
 
 $(CHAN)/place/jannu_chan.odb: $(CHAN)/place/inputs.md5
 	$(call layout_run,flow/jannu_chan/place.tcl,$(CHAN),$(CHAN)/place/place.log)
-	$(call layout_run,flow/jannu_chan/timing.tcl,$(CHAN),$(CHAN)/place/timing_func.log,STAGE=place MODE=func)
-	$(call layout_run,flow/jannu_chan/timing.tcl,$(CHAN),$(CHAN)/place/timing_shift.log,STAGE=place MODE=shift)
-	@cat $(CHAN)/place/clocks_func.rpt $(CHAN)/place/clocks_shift.rpt
+	$(call stage_timing,place)
 
 build/jannu_chan_placed.png: $(CHAN)/place/jannu_chan.odb flow/common/picture.tcl
 	$(call picture_run,$(CHAN)/place/jannu_chan.def,$@)
+
+# scan chains, stitched by location
+chains: $(CHAN)/chains/jannu_chan.odb
+
+$(CHAN)/chains/inputs.md5: $(CHAN)/place/jannu_chan.odb FORCE
+	$(call content_sum,$(CHAN)/place/jannu_chan.odb $(FLOW_COMMON) constraints/jannu_chan/func.sdc \
+	  flow/jannu_chan/setup.tcl flow/jannu_chan/chains.tcl tools/tools.mk)
+
+$(CHAN)/chains/jannu_chan.odb: $(CHAN)/chains/inputs.md5
+	$(call layout_run,flow/jannu_chan/chains.tcl,$(CHAN),$(CHAN)/chains/chains.log)
+	@cat $(CHAN)/chains/chains.rpt
+
+# clock trees, then repair behind them
+clock: $(CHAN)/clock/jannu_chan.odb
+
+$(CHAN)/clock/inputs.md5: $(CHAN)/chains/jannu_chan.odb FORCE
+	$(call content_sum,$(CHAN)/chains/jannu_chan.odb $(FLOW_COMMON) $(STAGE_TIMING) \
+	  flow/jannu_chan/setup.tcl flow/jannu_chan/clock.tcl flow/jannu_chan/clock_shift.tcl tools/tools.mk)
+
+$(CHAN)/clock/jannu_chan.odb: $(CHAN)/clock/inputs.md5
+	$(call layout_run,flow/jannu_chan/clock.tcl,$(CHAN),$(CHAN)/clock/clock.log)
+	$(call layout_run,flow/jannu_chan/clock_shift.tcl,$(CHAN),$(CHAN)/clock/clock_shift.log)
+	@cat $(CHAN)/clock/latency_SS.rpt
+	$(call stage_timing,clock)
+
+# global route
+groute: $(CHAN)/groute/jannu_chan.odb
+
+$(CHAN)/groute/inputs.md5: $(CHAN)/clock/jannu_chan.odb FORCE
+	$(call content_sum,$(CHAN)/clock/jannu_chan.odb $(FLOW_COMMON) $(STAGE_TIMING) \
+	  flow/jannu_chan/setup.tcl flow/jannu_chan/groute.tcl tools/tools.mk)
+
+$(CHAN)/groute/jannu_chan.odb: $(CHAN)/groute/inputs.md5
+	$(call layout_run,flow/jannu_chan/groute.tcl,$(CHAN),$(CHAN)/groute/groute.log)
+	$(call stage_timing,groute)
+
+# detailed route and fill
+droute: $(CHAN)/droute/jannu_chan.odb
+
+$(CHAN)/droute/inputs.md5: $(CHAN)/groute/jannu_chan.odb FORCE
+	$(call content_sum,$(CHAN)/groute/jannu_chan.odb $(FLOW_COMMON) $(STAGE_TIMING) \
+	  flow/jannu_chan/setup.tcl flow/jannu_chan/droute.tcl tools/tools.mk)
+
+$(CHAN)/droute/jannu_chan.odb: $(CHAN)/droute/inputs.md5
+	$(call layout_run,flow/jannu_chan/droute.tcl,$(CHAN),$(CHAN)/droute/droute.log)
+	$(call stage_timing,droute)
+
+# final DEF, netlist and GDS
+final: $(CHAN)/final/jannu_chan.gds build/jannu_chan_final.png
+
+$(CHAN)/final/inputs.md5: $(CHAN)/droute/jannu_chan.odb FORCE
+	$(call content_sum,$(CHAN)/droute/jannu_chan.def $(CHAN)/droute/jannu_chan.v flow/common/gds_merge.py tools/tools.mk)
+
+$(CHAN)/final/jannu_chan.gds: $(CHAN)/final/inputs.md5
+	cp $(CHAN)/droute/jannu_chan.def $(CHAN)/droute/jannu_chan.v $(CHAN)/final/
+	$(call gds_run,$(CHAN)/final/jannu_chan.def,$@)
+
+build/jannu_chan_final.png: $(CHAN)/final/jannu_chan.gds flow/common/picture.tcl
+	$(call picture_run,$(CHAN)/final/jannu_chan.def,$@)
+
+# views for the top, from the routed layout unless VIEWS_STAGE names another stage
+VIEWS_STAGE ?= droute
+VIEWS := $(CHAN)/views
+VIEW_FILES := $(VIEWS)/jannu_chan.lef $(VIEWS)/jannu_chan.lib $(VIEWS)/jannu_chan_ff.lib $(VIEWS)/jannu_chan_tt.lib
+chan-views: $(VIEW_FILES)
+
+$(VIEWS)/inputs.md5: $(CHAN)/$(VIEWS_STAGE)/jannu_chan.odb FORCE
+	$(call content_sum,$(CHAN)/$(VIEWS_STAGE)/jannu_chan.odb $(FLOW_COMMON) constraints/jannu_chan/func.sdc \
+	  flow/jannu_chan/setup.tcl flow/jannu_chan/views.tcl tools/tools.mk,$(VIEWS_STAGE))
+
+# Each corner's view is written in a session of its own.
+$(VIEW_FILES) &: $(VIEWS)/inputs.md5
+	grep -v '^set_driving_cell' constraints/jannu_chan/func.sdc > $(VIEWS)/func_views.sdc
+	$(call layout_run,flow/jannu_chan/views.tcl,$(CHAN),$(VIEWS)/views_SS.log,VIEWS_STAGE=$(VIEWS_STAGE) VIEWS_DIR=$(VIEWS) CORNER=SS)
+	$(call layout_run,flow/jannu_chan/views.tcl,$(CHAN),$(VIEWS)/views_FF.log,VIEWS_STAGE=$(VIEWS_STAGE) VIEWS_DIR=$(VIEWS) CORNER=FF)
+	$(call layout_run,flow/jannu_chan/views.tcl,$(CHAN),$(VIEWS)/views_TT.log,VIEWS_STAGE=$(VIEWS_STAGE) VIEWS_DIR=$(VIEWS) CORNER=TT)
 
 include flow/jannu_mbist/jannu_mbist.mk
 include ci.mk

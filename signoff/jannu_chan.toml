@@ -76,3 +76,13 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are put in after the floorplan"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "one DLLx1 lockup latch ends each scan chain, open while its last flop's clock is low, so the next segment of the top's chain may be clocked up to half a period later"
+
+[[allow]]
+what = "unread_input"
+names = ["bc_op[32]", "bc_op[33]", "bc_op[34]", "bc_op[35]", "bc_op[36]", "bc_op[37]", "bc_op[38]", "bc_op[39]"]
+reason = "bits 39 to 32 of the broadcast operation are reserved in every operation kind"

@@ -60,17 +60,18 @@ set_output_delay {*}$dfi_clock -min $buffer_early $mc_outputs
 # reset
 # It comes from a ck_dfi register of the top's clock unit, at the middle of the column and
 # some 200 um of wire from the farthest copy.
-set_input_delay {*}$dfi_clock -max 300 [get_ports rst_n]
+set_input_delay {*}$dfi_clock -max 339 [get_ports rst_n]
 set_input_delay {*}$dfi_clock -min 0 [get_ports rst_n]
 
 # column interface on ck_qtr: broadcast, register answers, status and records
-# The top's column logic and its wire across the neighbouring partition keep the rest of the period.
+# Half a ck_qtr period on each side of the boundary, so the top's column logic and its wire
+# across the neighbouring partition keep the other half.
 set qtr_clock [at_mean_arrival ck_qtr]
 set column_inputs [get_ports {chan_id[*] bc_valid bc_op[*] fr_ready}]
 set column_outputs [get_ports {st_done_tag[*] st_busy[*] st_fail[*] st_rdata[*] st_rvalid fr_valid fr_data[*]}]
-set_input_delay {*}$qtr_clock -max 1000 $column_inputs
+set_input_delay {*}$qtr_clock -max 1356 $column_inputs
 set_input_delay {*}$qtr_clock -min 0 $column_inputs
-set_output_delay {*}$qtr_clock -max 1000 $column_outputs
+set_output_delay {*}$qtr_clock -max 1356 $column_outputs
 set_output_delay {*}$qtr_clock -min 0 $column_outputs
 
 # scan

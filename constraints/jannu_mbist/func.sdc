@@ -100,5 +100,8 @@ set_false_path -hold -from $reset_inputs
 # scan
 # Scan data moves only in shift. Here every SI pin is held off by the case on scan_en.
 set_false_path -from [get_ports {scan_in[*]}]
+# The kit's scan flops check SI whatever SE is, so the stitched chains would be timed here,
+# across clocks that meet nowhere else. With scan_en low the muxes take D, and shift times SI.
+set_false_path -to [get_pins */SI]
 # The chains end on scan_out, which carries nothing in this mode.
 set_false_path -to [get_ports {scan_out[*]}]

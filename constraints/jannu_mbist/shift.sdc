@@ -44,3 +44,8 @@ set_input_delay {*}$scan_clock -max 2000 $other_inputs
 set_input_delay {*}$scan_clock -min 0 $other_inputs
 set_output_delay {*}$scan_clock -max 2000 $other_outputs
 set_output_delay {*}$scan_clock -min 0 $other_outputs
+# While scan_en is high every scan mux takes SI, so no flop captures a functional input, and
+# what the functional outputs show while the chains shift is not observed. The partitions'
+# timing views are written for func and know nothing of this.
+set_false_path -from $other_inputs
+set_false_path -to $other_outputs

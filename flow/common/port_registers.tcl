@@ -122,7 +122,8 @@ proc compare_row_y {a b} {
 }
 
 # Each output keeps exactly one cell between its launch register and the pin, the inverter
-# behind QN. It starts strong, and its net to the pin is held so that no repair buffers it.
+# behind QN. It starts strong, and its nets on both sides are held so that no repair buffers
+# them. Hold repair would otherwise pad the output hold with a buffer before the inverter.
 proc hold_output_drivers {port_names strength} {
   set db [ord::get_db]
   set block [ord::get_db_block]
@@ -138,7 +139,23 @@ proc hold_output_drivers {port_names strength} {
     if {$driver eq "" || ![regexp {^INVx[0-9p]+_ASAP7_75t_([A-Z]+)$} [[$driver getMaster] getName] -> vt]} continue
     replace_cell [$driver getName] INV${strength}_ASAP7_75t_$vt
     set_dont_touch [$net getName]
+    set_dont_touch [[[$driver findITerm A] getNet] getName]
     incr held
   }
   puts "hold_output_drivers: $held outputs driven by one INV$strength"
+}
+
+# A DFI output has about 8 ps of hold room at FF for its launch register, and an SLVT flop
+# with its inverter comes out a few ps short of it. Setup repair may pick SLVT there, so such
+# launch registers go back to LVT before hold repair, which would otherwise leave them be.
+proc slow_output_launchers {port_names} {
+  set block [ord::get_db_block]
+  set changed 0
+  foreach name $port_names {
+    set inst [port_register $name]
+    if {$inst eq "" || ![regexp {^(SDFHx[0-9]+)_ASAP7_75t_SL$} [[$inst getMaster] getName] -> base]} continue
+    replace_cell [$inst getName] ${base}_ASAP7_75t_L
+    incr changed
+  }
+  puts "slow_output_launchers: $changed launch registers from SLVT to LVT"
 }

@@ -15,15 +15,44 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 pdngen
 
-# The rails end on the die edge, and pdngen gives them pin shapes there. Only the M5
-# straps are to be the partition's supply pins, so the rest are taken off.
+# The straps come out of pdngen 9 nm past the north and south edges, to cover the vias on
+# the edge rails. They are cut back to the die, since the router counts metal outside it.
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set strap_layer [[ord::get_db_tech] findLayer M5]
 foreach net_name {VDD VSS} {
-  foreach bterm [[[ord::get_db_block] findNet $net_name] getBTerms] {
-    foreach bpin [$bterm getBPins] {
-      set layers [lsort -unique [lmap box [$bpin getBoxes] {[$box getTechLayer] getName}]]
-      if {$layers ne "M5"} {
-        odb::dbBPin_destroy $bpin
-      }
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [$box getTechLayer] ne $strap_layer} continue
+      if {[$box yMin] >= [$die yMin] && [$box yMax] <= [$die yMax]} continue
+      odb::dbSBox_create $swire $strap_layer [$box xMin] [expr {max([$box yMin], [$die yMin])}] \
+        [$box xMax] [expr {min([$box yMax], [$die yMax])}] STRIPE
+      odb::dbSBox_destroy $box
     }
   }
+}
+
+# supply pins
+# Each M5 strap becomes a pin of its net over the die's height, where the top's M6 grid
+# lands on the partition.
+foreach net_name {VDD VSS} {
+  set net [$block findNet $net_name]
+  set bterm [$block findBTerm $net_name]
+  if {$bterm eq "NULL"} {
+    set bterm [odb::dbBTerm_create $net $net_name]
+  }
+  $bterm setSigType [$net getSigType]
+  $bterm setIoType INOUT
+  foreach bpin [$bterm getBPins] {
+    odb::dbBPin_destroy $bpin
+  }
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [$box getTechLayer] ne $strap_layer} continue
+      set bpin [odb::dbBPin_create $bterm]
+      odb::dbBox_create $bpin $strap_layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+      $bpin setPlacementStatus FIRM
+    }
+  }
+  puts "supply pins: $net_name has [llength [$bterm getBPins]] M5 pins"
 }

@@ -37,7 +37,7 @@ foreach inst $port_registers {
 
 # repair and legalization
 estimate_parasitics -placement
-repair_design -case_ports
+repair_design {*}$repair_design_args
 detailed_placement
 
 # The spreading after the placer's last repair leaves weak gates on long wires (an xp5

@@ -7,7 +7,15 @@ set_thread_count 8
 
 source flow/common/kit.tcl
 source flow/common/timing.tcl
-read_kit $platform {R L SL} SS
+# Stages behind the tree repair hold at FF too, and set corners before this file.
+if {![info exists corners]} {
+  set corners SS
+}
+if {[llength $corners] > 1} {
+  read_kit_corners $platform {R L SL} $corners
+} else {
+  read_kit $platform {R L SL} $corners
+}
 
 # cells for repair
 # Hold buffers stay out until hold is repaired after the tree, and plain flops, latches and
@@ -15,9 +23,12 @@ read_kit $platform {R L SL} SS
 set_dont_use {*xp2_ASAP7* *xp25_ASAP7* *xp33_ASAP7* HB* DFF* DHL* DLL* SDFL* ICG*}
 
 # floorplan
-# The die is 488 rows of 0.27 um high. The top places the four copies on a 120 um pitch
-# with 10 um channels between them.
-set die_width 120.0
+# The die is 488 rows of 0.27 um high (131.76 um), which the top's die height rests on.
+# The width is sized for 68% after the tree, repair and hold buffers. At 120 um the placed
+# cells and taps took 10,033 um2 (63.5%), and a trial tree with its repair added 1.9%. With
+# about 2.8% in all for tree, repair, hold and scan, 10,314 um2 / (0.68 x 131.76 um) = 115.1 um,
+# so 2130 sites of 0.054 um: 115.02 um, with placement at 66.2% and the end near 68%.
+set die_width 115.02
 set row_height 0.27
 set row_count 488
 set site asap7sc7p5t
@@ -35,4 +46,10 @@ set column_pin_layer M4
 
 # placement
 set place_density 0.74
+# Hold is repaired with a little in hand for routed wires and for the hold of a copy in
+# flat timing at the top.
+set hold_margin 4
+# scan_en is held by case analysis in both modes, and repair buffers its net only when the
+# layout tool is told so; the option comes from REPAIR_DESIGN_ARGS (tools/tools.mk).
+set repair_design_args [expr {[info exists ::env(REPAIR_DESIGN_ARGS)] ? $::env(REPAIR_DESIGN_ARGS) : {}}]
 set utilization_limit 0.75

@@ -22,7 +22,16 @@ lassign [master_size $chan_master] chan_width chan_height
 lassign [master_size $sram_master] sram_width sram_height
 
 # die
-# The width is rounded up to whole sites, and the column takes what the rounding adds.
+# The column is as narrow as the north SRAM row allows: seven SRAMs of 16.72 um, each with
+# its own 4 um pin channel, and 1 um between the microcode store and the east log, whose
+# backs would otherwise face each other closer than the M4 spacing. That is 7 x (16.72 + 4)
+# + 1 = 146.04 um. The top's cells in the column came to about 3,430 um2 after the tree and
+# repair, with 9,129 um2 of SRAMs: 12,560 / (146.04 x 136.08) = 63.2%. With partitions of
+# 115.02 um, 4 x 115.02 + 2 x 10 + 146.04 = 626.12 um, rounded up to whole sites (11,595 of
+# 0.054 um, 626.13 um); the column takes what the rounding adds.
+set srams_in_row 7
+set sram_gap 1.0
+set column_width [expr {$srams_in_row * ($sram_width + $pin_channel) + $sram_gap}]
 set die_height [expr {$row_count * $row_height}]
 set die_sites [expr {int(ceil((4 * $chan_width + 2 * $channel_width + $column_width) / $site_width - 1e-6))}]
 set die_width [expr {$die_sites * $site_width}]
@@ -83,8 +92,27 @@ foreach inst [insts_of $sram_master] {
   place_macro -macro_name $name -location [list $x $y] -orientation $orient
 }
 
-# The microcode store sits in the middle of the north row with its pins to the west.
-place_macro -macro_name $ucode -location [list [expr {($column_west + $column_east - $sram_width) / 2}] $sram_north] -orientation R0
+# The microcode store sits in the middle of the north row with its pins to the west. It is
+# centred together with its pin channel, which then just clears bank 2 of the west log.
+set ucode_x [expr {($column_west + $column_east - $sram_width + $pin_channel - $sram_gap) / 2}]
+place_macro -macro_name $ucode -location [list $ucode_x $sram_north] -orientation R0
+
+# Snapping to the grid must leave every SRAM its pin channel and no overlap.
+set row_boxes {}
+foreach inst [insts_of $sram_master] {
+  set box [$inst getBBox]
+  set west [expr {[$inst getOrient] eq "R0"}]
+  set channel [ord::microns_to_dbu $pin_channel]
+  lappend row_boxes [list [$box yMin] [expr {$west ? [$box xMin] - $channel : [$box xMin]}] \
+    [expr {$west ? [$box xMax] : [$box xMax] + $channel}] [$inst getName]]
+}
+set row_boxes [lsort -integer -index 0 [lsort -integer -index 1 $row_boxes]]
+foreach a $row_boxes b [lrange $row_boxes 1 end] {
+  if {$b eq "" || [lindex $a 0] != [lindex $b 0]} continue
+  if {[lindex $b 1] < [lindex $a 2] - 1} {
+    error "SRAM [lindex $b 3] or its pin channel overlaps [lindex $a 3]"
+  }
+}
 
 foreach inst [concat [insts_of $chan_master] [insts_of $sram_master]] {
   $inst setPlacementStatus FIRM
@@ -119,8 +147,12 @@ foreach inst [insts_of $sram_master] {
 }
 
 # taps
+# Rows are cut a little way clear of every macro. A rail that ends on a macro's edge, or runs
+# along it, touches the obstruction there and is a short to the router; one that ends a few nm
+# short of it breaks the spacing rule. The strips keep seven full rows beside the partitions.
+set macro_row_gap 0.1
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
-  -halo_width_x 0 -halo_width_y 0
+  -halo_width_x $macro_row_gap -halo_width_y $macro_row_gap
 
 # clock unit
 # The root muxes and the three divider gates stand at the centre of the column at mid-height,

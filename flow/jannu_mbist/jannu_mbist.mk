@@ -1,24 +1,33 @@
 # jannu_mbist: synthesis of the top's own logic, floorplan and placement
 
-.PHONY: top-synth top-floorplan top-place
+.PHONY: top-synth top-floorplan top-place top-chains top-clock top-route top-final top-signoff
 
 TOP := build/jannu_mbist
 TOP_RTL := rtl/jannu_pkg.sv $(sort $(wildcard rtl/lib/*.sv)) $(sort $(wildcard rtl/top/*.sv))
 TOP_SDC := constraints/jannu_mbist/func.sdc constraints/jannu_mbist/shift.sdc
 TOP_FLOW := flow/jannu_mbist/setup.tcl $(FLOW_COMMON) tools/tools.mk
 
-# The partitions are macros here: their abstract and SS timing view come from the partition's
+# The partitions are macros here: their abstract and timing views per corner come from the partition's
 # flow. Until that exists, CHAN_VIEWS can name a folder with placeholder views.
 CHAN_VIEWS ?= build/jannu_chan/views
-CHAN_VIEW_FILES := $(CHAN_VIEWS)/jannu_chan.lef $(CHAN_VIEWS)/jannu_chan.lib
-TOP_MACRO_LIBS := $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(CHAN_VIEWS)/jannu_chan.lib
+CHAN_VIEW_FILES := $(CHAN_VIEWS)/jannu_chan.lef $(CHAN_VIEWS)/jannu_chan_ss.lib $(CHAN_VIEWS)/jannu_chan_ff.lib
+TOP_MACRO_LIBS := $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(CHAN_VIEWS)/jannu_chan_ss.lib
 TOP_LAYOUT_VARS := CHAN_VIEWS=$(CHAN_VIEWS)
+
+# timing of a saved stage in both modes, at SS and FF
+define top_timing
+	$(call layout_run,flow/jannu_mbist/timing.tcl,$(TOP),$(TOP)/$(1)/timing_func_SS.log,$(TOP_LAYOUT_VARS) STAGE=$(1) MODE=func CORNER=SS)
+	$(call layout_run,flow/jannu_mbist/timing.tcl,$(TOP),$(TOP)/$(1)/timing_func_FF.log,$(TOP_LAYOUT_VARS) STAGE=$(1) MODE=func CORNER=FF)
+	$(call layout_run,flow/jannu_mbist/timing.tcl,$(TOP),$(TOP)/$(1)/timing_shift_SS.log,$(TOP_LAYOUT_VARS) STAGE=$(1) MODE=shift CORNER=SS)
+	$(call layout_run,flow/jannu_mbist/timing.tcl,$(TOP),$(TOP)/$(1)/timing_shift_FF.log,$(TOP_LAYOUT_VARS) STAGE=$(1) MODE=shift CORNER=FF)
+	@for report in $(TOP)/$(1)/clocks_*.rpt; do echo $$report; cat $$report; done
+endef
 
 # synthesis
 top-synth: $(TOP)/synth/jannu_mbist.v
 
 $(TOP)/synth/inputs.md5: FORCE
-	$(call content_sum,$(TOP_RTL) constraints/jannu_mbist/func.sdc $(CHAN_VIEWS)/jannu_chan.lib tools/synth.tcl tools/tools.mk)
+	$(call content_sum,$(TOP_RTL) constraints/jannu_mbist/func.sdc $(CHAN_VIEWS)/jannu_chan_ss.lib tools/synth.tcl tools/tools.mk)
 
 $(TOP)/synth/jannu_mbist.v: $(TOP)/synth/inputs.md5
 	$(call synth_run,jannu_mbist,$(TOP)/synth,constraints/jannu_mbist/func.sdc,$(TOP_RTL),$(TOP_MACRO_LIBS))
@@ -49,9 +58,77 @@ $(TOP)/place/inputs.md5: $(TOP)/scan/jannu_mbist.odb FORCE
 
 $(TOP)/place/jannu_mbist.odb: $(TOP)/place/inputs.md5
 	$(call layout_run,flow/jannu_mbist/place.tcl,$(TOP),$(TOP)/place/place.log,$(TOP_LAYOUT_VARS))
-	$(call layout_run,flow/jannu_mbist/timing.tcl,$(TOP),$(TOP)/place/timing_func.log,$(TOP_LAYOUT_VARS) STAGE=place MODE=func)
-	$(call layout_run,flow/jannu_mbist/timing.tcl,$(TOP),$(TOP)/place/timing_shift.log,$(TOP_LAYOUT_VARS) STAGE=place MODE=shift)
-	@cat $(TOP)/place/clocks_func.rpt $(TOP)/place/clocks_shift.rpt
+	$(call top_timing,place)
+
+# scan chains stitched by location
+top-chains: $(TOP)/chains/jannu_mbist.odb
+
+$(TOP)/chains/inputs.md5: $(TOP)/place/jannu_mbist.odb FORCE
+	$(call content_sum,$(TOP)/place/jannu_mbist.odb $(TOP_FLOW) $(CHAN_VIEW_FILES) constraints/jannu_mbist/func.sdc \
+	  flow/jannu_mbist/chains.tcl,$(TOP_LAYOUT_VARS))
+
+$(TOP)/chains/jannu_mbist.odb: $(TOP)/chains/inputs.md5
+	$(call layout_run,flow/jannu_mbist/chains.tcl,$(TOP),$(TOP)/chains/chains.log,$(TOP_LAYOUT_VARS))
+	@cat $(TOP)/chains/chains.rpt
+
+# clock trunks and trees, then repair in func and in shift
+top-clock: $(TOP)/clock/jannu_mbist.odb
+
+$(TOP)/clock/inputs.md5: $(TOP)/chains/jannu_mbist.odb FORCE
+	$(call content_sum,$(TOP)/chains/jannu_mbist.odb $(TOP_FLOW) $(CHAN_VIEW_FILES) $(TOP_SDC) \
+	  flow/jannu_mbist/clock.tcl flow/jannu_mbist/shift_hold.tcl flow/jannu_mbist/timing.tcl,$(TOP_LAYOUT_VARS))
+
+$(TOP)/clock/jannu_mbist.odb: $(TOP)/clock/inputs.md5
+	$(call layout_run,flow/jannu_mbist/clock.tcl,$(TOP),$(TOP)/clock/clock.log,$(TOP_LAYOUT_VARS))
+	@cat $(TOP)/cts/latency.rpt
+	$(call layout_run,flow/jannu_mbist/shift_hold.tcl,$(TOP),$(TOP)/clock/shift_hold.log,$(TOP_LAYOUT_VARS) STAGE=clock)
+	$(call top_timing,clock)
+
+# global route and repair on its wires
+top-groute: $(TOP)/groute/jannu_mbist.odb
+
+$(TOP)/groute/inputs.md5: $(TOP)/clock/jannu_mbist.odb FORCE
+	$(call content_sum,$(TOP)/clock/jannu_mbist.odb $(TOP_FLOW) $(CHAN_VIEW_FILES) $(TOP_SDC) \
+	  flow/jannu_mbist/groute.tcl flow/jannu_mbist/timing.tcl,$(TOP_LAYOUT_VARS))
+
+$(TOP)/groute/jannu_mbist.odb: $(TOP)/groute/inputs.md5
+	$(call layout_run,flow/jannu_mbist/groute.tcl,$(TOP),$(TOP)/groute/groute.log,$(TOP_LAYOUT_VARS))
+	@grep -h "overflow\|Total" $(TOP)/groute/groute.log | tail -4
+
+# detailed route, antennas and fill
+top-droute: $(TOP)/droute/jannu_mbist.odb
+
+$(TOP)/droute/inputs.md5: $(TOP)/groute/jannu_mbist.odb FORCE
+	$(call content_sum,$(TOP)/groute/jannu_mbist.odb $(TOP_FLOW) $(CHAN_VIEW_FILES) $(TOP_SDC) \
+	  flow/jannu_mbist/droute.tcl flow/jannu_mbist/timing.tcl,$(TOP_LAYOUT_VARS))
+
+$(TOP)/droute/jannu_mbist.odb: $(TOP)/droute/inputs.md5
+	$(call layout_run,flow/jannu_mbist/droute.tcl,$(TOP),$(TOP)/droute/droute.log,$(TOP_LAYOUT_VARS))
+	$(call top_timing,droute)
+
+# final DEF, netlist and GDS with the SRAMs' and the partition's layouts
+top-final: $(TOP)/final/jannu_mbist.gds build/jannu_mbist_final.png
+
+TOP_GDS_CELLS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
+  $(PLATFORM_DIR)/gds/fakeram_256x64.gds build/jannu_chan/final/jannu_chan.gds
+TOP_GDS_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(CHAN_VIEWS)/jannu_chan.lef
+
+$(TOP)/final/inputs.md5: $(TOP)/droute/jannu_mbist.odb FORCE
+	$(call content_sum,$(TOP)/droute/jannu_mbist.def $(TOP)/droute/jannu_mbist.v flow/common/gds_merge.py $(TOP_GDS_CELLS) tools/tools.mk)
+
+$(TOP)/final/jannu_mbist.gds: $(TOP)/final/inputs.md5
+	cp $(TOP)/droute/jannu_mbist.def $(TOP)/droute/jannu_mbist.v $(TOP)/final/
+	$(GDS_TOOL) -zz -r flow/common/gds_merge.py -rd def_file=$(TOP)/final/jannu_mbist.def -rd out=$@ \
+	  -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lefs="$(TOP_GDS_LEFS)" -rd cells="$(TOP_GDS_CELLS)" > $(@:.gds=.log) 2>&1
+
+build/jannu_mbist_final.png: $(TOP)/final/jannu_mbist.gds flow/jannu_mbist/picture.tcl
+	env PICTURE_DEF=$(TOP)/final/jannu_mbist.def PICTURE_PNG=$@ $(TOP_LAYOUT_VARS) QT_QPA_PLATFORM=offscreen \
+	  $(PICTURE_TOOL) -threads $(THREADS) -no_splash -exit flow/jannu_mbist/picture.tcl > $(@:.png=.log) 2>&1
+
+# sign-off of the routed top's timing, electrical limits and clocks
+top-signoff: $(TOP)/final/jannu_mbist.gds
+	signoff run signoff/jannu_mbist.toml --only slack,electrical,clocks --out build/signoff/top_timing
 
 # The picture script in flow/common reads no macro abstracts, so the top has its own.
 build/jannu_mbist_placed.png: $(TOP)/place/jannu_mbist.odb flow/jannu_mbist/picture.tcl

@@ -16,6 +16,18 @@ foreach port {scan_mode scan_en} {
   insert_buffer -buffer_cell $port_buffer -net $port -buffer_name ${port}_port -net_name ${port}_port
 }
 
+# Repair would shrink the port buffers to what the 5 fF load needs, but the DFI windows want
+# a strong one at every pin.
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL"} continue
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] getName] eq $port_buffer} {
+      set_dont_touch [get_cells [[$iterm getInst] getName]]
+    }
+  }
+}
+
 # global placement
 global_placement -timing_driven -density $place_density
 

@@ -7,15 +7,27 @@ set_thread_count 8
 
 source flow/common/kit.tcl
 source flow/common/timing.tcl
-read_kit $platform {R L SL} SS
+# Stages from the tree on repair hold at FF too, and set corners before this file.
+if {![info exists corners]} {
+  set corners SS
+}
+if {[llength $corners] > 1} {
+  read_kit_corners $platform {R L SL} $corners
+} else {
+  read_kit $platform {R L SL} $corners
+}
 
 # macros
-# The partition's abstract and SS view come from its own flow, in the folder CHAN_VIEWS.
+# The partition's abstract and its timing view per corner come from its own flow, in the
+# folder CHAN_VIEWS. fakeram has a typical view only, which stands for every corner.
 set chan_views $::env(CHAN_VIEWS)
 read_lef $platform/lef/fakeram_256x64.lef
 read_lef $chan_views/jannu_chan.lef
-read_liberty $platform/lib/NLDM/fakeram_256x64.lib
-read_liberty $chan_views/jannu_chan.lib
+foreach corner $corners {
+  set corner_args [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
+  read_liberty {*}$corner_args $platform/lib/NLDM/fakeram_256x64.lib
+  read_liberty {*}$corner_args $chan_views/jannu_chan_[string tolower $corner].lib
+}
 
 # cells for repair
 # As in the partition: no hold buffers before the tree, and no flops, latches or clock gates
@@ -32,7 +44,6 @@ set row_height 0.27
 set row_count 504
 set edge_strip [expr {8 * $row_height}]
 set channel_width 10.0
-set column_width 165.0
 set chan_master jannu_chan
 set sram_master fakeram_256x64
 set tap_cell TAPCELL_ASAP7_75t_R
@@ -58,40 +69,54 @@ set port_layer M7
 proc apply_routing_layers {} {
   set_routing_layers -signal M2-M7 -clock M2-M7
 }
+set global_route_args {-allow_congestion}
 
 # placement
-set port_buffer BUFx4_ASAP7_75t_R
+set port_buffer BUFx4_ASAP7_75t_SL
 set place_density 0.62
+
+# clock tree and repair
+# Hold is repaired with 10 ps to spare, for the routed wires and for flat timing against the
+# partition's view (a few ps worse inside it). More would pad the PHY outputs, whose setup at
+# SS has no room for a hold buffer. In shift the chains run through the top's own trees only, whose skew grows by some 10 ps
+# once routed, so 15 ps is kept there. On extracted wires 5 ps is kept.
+set hold_margin 10
+set shift_hold_margin 15
+set routed_hold_margin 5
 
 # repair
 # scan_en and scan_mode are constant in both modes, so repair leaves their nets unbuffered
 # unless the layout tool is told otherwise; tools/ gives that option in REPAIR_DESIGN_ARGS.
 set repair_design_args [expr {[info exists ::env(REPAIR_DESIGN_ARGS)] ? $::env(REPAIR_DESIGN_ARGS) : {}}]
 
-# utilization over the column: the top's standard cells, taps and port buffers included, and
-# the SRAMs, against the column's area
+# utilization over the column
+# Only cells whose origin lies in the column count, taps included and fill left out; the
+# channels and edge strips hold repeaters and port buffers and are sized by the floorplan.
 proc report_column_utilization {file} {
   global chan_master sram_master
   set block [ord::get_db_block]
+  set west [[[$block findInst u_chan1] getBBox] xMax]
+  set east [[[$block findInst u_chan2] getBBox] xMin]
   set cells 0.0
   set srams 0.0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
+    set name [$master getName]
+    if {$name eq $chan_master || [regexp {^(FILLER|DECAP)} $name]} continue
     set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
-    if {[$master getName] eq $sram_master} {
+    if {$name eq $sram_master} {
       set srams [expr {$srams + $area}]
-    } elseif {[$master getName] ne $chan_master} {
+      continue
+    }
+    set x [lindex [$inst getLocation] 0]
+    if {$x >= $west && $x < $east} {
       set cells [expr {$cells + $area}]
     }
   }
-  set chans [lsort [lmap inst [$block getInsts] {
-    expr {[[$inst getMaster] getName] eq $chan_master ? [$inst getName] : [continue]}
-  }]]
-  set west [[[$block findInst [lindex $chans 1]] getBBox] xMax]
-  set east [[[$block findInst [lindex $chans 2]] getBBox] xMin]
-  set column [expr {[ord::dbu_to_microns [expr {$east - $west}]] * [ord::dbu_to_microns [[$block getDieArea] dy]]}]
+  set width [ord::dbu_to_microns [expr {$east - $west}]]
+  set column [expr {$width * [ord::dbu_to_microns [[$block getDieArea] dy]]}]
   set out [open $file w]
-  puts $out [format "standard cells %.1f um2, SRAMs %.1f um2, column %.1f um2, utilization %.1f%%" \
-    $cells $srams $column [expr {100 * ($cells + $srams) / $column}]]
+  puts $out [format "column %.3f um wide: standard cells %.1f um2, SRAMs %.1f um2, column %.1f um2, utilization %.1f%%" \
+    $width $cells $srams $column [expr {100 * ($cells + $srams) / $column}]]
   close $out
 }

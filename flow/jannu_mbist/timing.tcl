@@ -1,5 +1,6 @@
-# jannu_mbist timing of a saved stage in one mode, at SS
+# jannu_mbist timing of a saved stage in one mode and corner
 
+set corners [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "SS"}]
 source flow/jannu_mbist/setup.tcl
 
 set stage $::env(STAGE)
@@ -7,15 +8,32 @@ set mode $::env(MODE)
 set report_dir $build/$stage
 
 read_db $build/$stage/$top.odb
+
+# Behind the tree, the port budgets count from the built clocks.
+set tree_built [expr {$stage ni {floorplan scan place chains}}]
+if {$tree_built} {
+  set ::clock_tree_built 1
+}
 read_sdc constraints/jannu_mbist/$mode.sdc
+if {$tree_built} {
+  set_propagated_clock [all_clocks]
+}
 source $platform/setRC.tcl
 apply_routing_layers
-estimate_parasitics -placement
+if {$stage in {droute final}} {
+  extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+} elseif {$stage eq "groute"} {
+  global_route {*}$global_route_args
+  estimate_parasitics -global_routing
+} else {
+  estimate_parasitics -placement
+}
 
-clock_summary $report_dir/clocks_$mode.rpt
-report_checks -path_delay max -group_path_count 5 -fields {fanout cap slew input_pins} -digits 1 > $report_dir/paths_$mode.rpt
-report_checks -path_delay min -group_path_count 3 -digits 1 > $report_dir/hold_$mode.rpt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/electrical_$mode.rpt
-if {$mode eq "func" && [info exists ::env(PLACE_REPORT_HOOK)]} {
+set suffix ${mode}_$corners
+clock_summary $report_dir/clocks_$suffix.rpt
+report_checks -path_delay max -group_path_count 5 -fields {fanout cap slew input_pins} -digits 1 > $report_dir/paths_$suffix.rpt
+report_checks -path_delay min -group_path_count 3 -digits 1 > $report_dir/hold_$suffix.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/electrical_$suffix.rpt
+if {$mode eq "func" && $corners eq "SS" && [info exists ::env(PLACE_REPORT_HOOK)]} {
   source $::env(PLACE_REPORT_HOOK)
 }

@@ -1,0 +1,26 @@
+# jannu_chan global route and repair on its wires
+
+set corners {SS FF}
+source flow/jannu_chan/setup.tcl
+source flow/common/port_registers.tcl
+
+read_db $build/clock/$top.odb
+set ::clock_tree_built 1
+read_sdc constraints/jannu_chan/func.sdc
+source $platform/setRC.tcl
+apply_routing_layers
+
+file mkdir $build/groute
+global_route -verbose -congestion_report_file $build/groute/congestion.rpt
+estimate_parasitics -global_routing
+
+# repair on routed wires
+repair_timing -setup -skip_pin_swap
+slow_output_launchers [lmap port [get_ports {mc_dfi_* phy_dfi_*} -filter "direction == output"] {get_name $port}]
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement
+global_route -start_incremental
+global_route -verbose -end_incremental -congestion_report_file $build/groute/congestion_repaired.rpt
+
+save_stage $build/groute $top

@@ -1,0 +1,208 @@
+# jannu_mbist scan chains, stitched by location after placement
+
+source flow/jannu_mbist/setup.tcl
+
+read_db $build/place/$top.odb
+read_sdc constraints/jannu_mbist/func.sdc
+source $platform/setRC.tcl
+apply_routing_layers
+
+set block [ord::get_db_block]
+set chain_count 8
+set lockup_master [[ord::get_db] findMaster DLLx1_ASAP7_75t_R]
+set chan_names {u_chan0 u_chan1 u_chan2 u_chan3}
+
+proc net_of {iterm name} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create [ord::get_db_block] $name]
+    $iterm connect $net
+  }
+  return $net
+}
+
+proc is_buffer {inst} {
+  regexp {^(BUF|HB)} [[$inst getMaster] getName]
+}
+
+# The net that a chain input drives: behind its port buffer if it has one.
+proc port_input_net {port} {
+  set bterm [[ord::get_db_block] findBTerm $port]
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create [ord::get_db_block] $port]
+    $bterm connect $net
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [is_buffer [$iterm getInst]]} {
+      return [net_of [[$iterm getInst] findITerm Y] ${port}_buffered]
+    }
+  }
+
+  # The netlist leaves scan_in unread, so placement gave it no port buffer.
+  set block [ord::get_db_block]
+  set name [string map {[ _ ] {}} $port]_port
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::port_buffer] $name]
+  [$buffer findITerm A] connect $net
+  set out [odb::dbNet_create $block $name]
+  [$buffer findITerm Y] connect $out
+  set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+  set y [expr {min([$box yMin], [[$block getDieArea] yMax] - [ord::microns_to_dbu 1.0])}]
+  $buffer setLocation [$box xMin] $y
+  $buffer setPlacementStatus PLACED
+  return $out
+}
+
+# Ties and buffers left without a load go, and so do the nets they drove.
+proc sweep_dead {net} {
+  while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        return
+      }
+      set driver [$iterm getInst]
+    }
+    set next NULL
+    if {$driver ne ""} {
+      set name [[$driver getMaster] getName]
+      if {![regexp {^(TIE|BUF|HB)} $name]} {
+        return
+      }
+      set input [$driver findITerm A]
+      if {$input ne "NULL"} {
+        set next [$input getNet]
+      }
+      odb::dbInst_destroy $driver
+    }
+    odb::dbNet_destroy $net
+    set net $next
+  }
+}
+
+# Moves a load pin off its tie or constant net onto the chain.
+proc join_chain {iterm net} {
+  set old [$iterm getNet]
+  if {$old ne "NULL"} {
+    $iterm disconnect
+    sweep_dead $old
+  }
+  $iterm connect $net
+}
+
+# A lockup latch closes a segment: it holds the segment's last bit through the high phase of
+# its clock, so the next segment may be clocked later than this one by up to half a period.
+proc add_lockup {name data_net clock_net x y} {
+  set block [ord::get_db_block]
+  set latch [odb::dbInst_create $block $::lockup_master $name]
+  [$latch findITerm D] connect $data_net
+  [$latch findITerm CLK] connect $clock_net
+  set out [odb::dbNet_create $block ${name}_q]
+  [$latch findITerm Q] connect $out
+  $latch setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+  $latch setPlacementStatus PLACED
+  return $out
+}
+
+proc center_of {iterm} {
+  set box [[$iterm getInst] getBBox]
+  list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+    [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc pin_center {iterm} {
+  set box [$iterm getBBox]
+  list [ord::dbu_to_microns [$box xCenter]] [ord::dbu_to_microns [$box yCenter]]
+}
+
+# top segments
+# The top's scan flops are cut into vertical slices of equal count, west to east, and each slice
+# is walked in a serpentine of 5 um bands from the north edge, where scan_in enters.
+set flops {}
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  lassign [$inst getLocation] x y
+  lappend flops [list $inst $x $y]
+}
+set flops [lsort -integer -index 1 $flops]
+set per_chain [expr {int(ceil(double([llength $flops]) / $chain_count))}]
+set band [ord::microns_to_dbu 5.0]
+set segments {}
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set slice [lrange $flops [expr {$chain * $per_chain}] [expr {($chain + 1) * $per_chain - 1}]]
+  set keyed [lmap flop $slice {
+    lassign $flop inst x y
+    set row [expr {-$y / $band}]
+    list $inst [expr {$row % 2 ? -$x : $x}] $row
+  }]
+  set ordered [lmap flop [lsort -integer -index 2 [lsort -integer -index 1 $keyed]] {lindex $flop 0}]
+
+  # A chain must not end on a synchronizer's first stage, whose input is asynchronous in
+  # function: such a flop moves to the front of its segment.
+  while {[regexp {stage_q\[0\]} [[lindex $ordered end] getName]]} {
+    set ordered [linsert [lrange $ordered 0 end-1] 0 [lindex $ordered end]]
+  }
+  lappend segments $ordered
+}
+
+# stitching
+# Each chain runs scan_in, its top segment, then chain i of u_chan0 to u_chan3 in floorplan
+# order, and ends on scan_out. Every segment ends on a lockup latch: the top's on the clock
+# of its last flop, a partition's on the top's ck_qtr net, which the tree balances to the
+# partitions' own sinks.
+set qtr_net [[[$block findInst $clock_unit.u_gate_qtr.u_icg] findITerm GCLK] getNet]
+set lockups 0
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set net [port_input_net "scan_in\[$chain\]"]
+  foreach inst [lindex $segments $chain] {
+    join_chain [$inst findITerm SI] $net
+    set net [net_of [$inst findITerm QN] [$inst getName]_qn]
+  }
+  set last [lindex [lindex $segments $chain] end]
+  lassign [center_of [$last findITerm CLK]] x y
+  set net [add_lockup scan_lockup_${chain}_top $net [[$last findITerm CLK] getNet] $x $y]
+  incr lockups
+
+  foreach chan $chan_names {
+    set chan_inst [$block findInst $chan]
+    join_chain [$chan_inst findITerm "scan_in\[$chain\]"] $net
+    set out_pin [$chan_inst findITerm "scan_out\[$chain\]"]
+    set data [net_of $out_pin ${chan}_scan_out_$chain]
+    lassign [pin_center $out_pin] x y
+    set net [add_lockup scan_lockup_${chain}_$chan $data $qtr_net $x $y]
+    incr lockups
+  }
+
+  # scan_out: behind its port buffer, whose input the netlist ties low
+  set port_net [[$block findBTerm "scan_out\[$chain\]"] getNet]
+  set driver ""
+  foreach iterm [$port_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq "" || ![is_buffer $driver]} {
+    error "scan_out\[$chain\] has no port buffer"
+  }
+  join_chain [$driver findITerm A] $net
+}
+puts "scan chains: $chain_count chains, [llength $flops] top flops, $lockups lockup latches"
+
+# The long wires between segments and scan_en get buffers, then everything is legalized.
+estimate_parasitics -placement
+repair_design {*}$repair_design_args
+detailed_placement
+check_placement
+global_connect
+
+file mkdir $build/chains
+set out [open $build/chains/chains.rpt w]
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set segment [lindex $segments $chain]
+  puts $out [format "chain %d: %d top flops, first %s, last %s, then u_chan0 to u_chan3" $chain \
+    [llength $segment] [[lindex $segment 0] getName] [[lindex $segment end] getName]]
+}
+close $out
+
+report_design_area
+save_stage $build/chains $top

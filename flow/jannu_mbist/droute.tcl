@@ -1,0 +1,37 @@
+# jannu_mbist detailed route, antennas and fill
+
+set corners {SS FF}
+source flow/jannu_mbist/setup.tcl
+
+read_db $build/groute/$top.odb
+set ::clock_tree_built 1
+read_sdc constraints/jannu_mbist/func.sdc
+set_propagated_clock [all_clocks]
+source $platform/setRC.tcl
+apply_routing_layers
+
+# The guides are not kept in the database, so the global route is made again; it repeats exactly.
+global_route -verbose {*}$global_route_args
+repair_antennas
+file mkdir $build/droute
+detailed_route -output_drc $build/droute/drc.rpt -verbose 1
+check_antennas
+
+# repair on extracted wires
+set_dont_use {*xp2_ASAP7* *xp25_ASAP7* *xp33_ASAP7* DFF* DHL* DLL* SDFL* ICG*}
+repair_routed_timing -hold_margin $routed_hold_margin \
+  -extract_args [list -ext_model_file $platform/rcx_patterns.rules] -route_args [list -output_drc $build/droute/drc.rpt]
+check_antennas
+
+# fill
+# Plain fill in every flavour, and no decaps, which would count as cells.
+set fillers {}
+foreach vt {R L SL} {
+  lappend fillers FILLERxp5_ASAP7_75t_$vt FILLER_ASAP7_75t_$vt
+}
+filler_placement $fillers
+global_connect
+check_placement
+
+save_stage $build/droute $top
+write_verilog $build/droute/$top.v
