@@ -61,9 +61,9 @@ With 1, a single engine runs each element on pseudo-channel 0 and then on
 pseudo-channel 1, so each pseudo-channel gets half the test rate. The column
 rate target is per engine and holds at either setting.
 
-The first synthesis counts the partition at both settings, and ``ENGINES`` is
-then set to the one that comes nearer to 68,000 cells. The count and the
-choice are recorded with that run.
+The first synthesis counted the partition at both settings: 57,580 cells at 1
+and 93,844 at 2 (run record r01). One is the nearer to 68,000, so ``ENGINES``
+is 1. At 2 the cells alone would have filled 99% of the planned core.
 
 Partition
 ---------
@@ -620,8 +620,8 @@ script reports the real figure.
 Floorplan
 ---------
 
-The die is 665 um by 136.08 um, about 4.9 to 1. From west to east it holds
-``u_chan0``, a 10 um channel, ``u_chan1``, the 165 um column, ``u_chan2``, a
+The die is 626.13 um by 136.08 um, about 4.6 to 1. From west to east it holds
+``u_chan0``, a 10 um channel, ``u_chan1``, the 146.04 um column, ``u_chan2``, a
 10 um channel and ``u_chan3``.
 
 ::
@@ -638,24 +638,28 @@ Sizes
 ~~~~~
 
 The rows are 0.27 um high. The die has 504 rows, 504 x 0.27 = 136.08 um. Each
-partition is 120 um wide and 488 rows high, 488 x 0.27 = 131.76 um, which
-leaves (504 - 488) / 2 = 8 rows, 2.16 um, at the north and at the south. That
-strip holds the top's port buffers. The width adds up as
-4 x 120 + 2 x 10 + 165 = 665 um. The channels hold the top's repeaters, and the
-ratio 665 / 136.08 = 4.89 gives the required aspect of about 5.
+partition is 488 rows high, 488 x 0.27 = 131.76 um, which leaves
+(504 - 488) / 2 = 8 rows, 2.16 um, at the north and at the south. That strip
+holds the top's port buffers.
 
 Utilization counts standard cells (taps included, fill and decap not) and
-macros over the core. The partition's core is its whole outline,
-120 x 131.76 = 15,811 um^2, and 68% of it is 10,752 um^2 of cells, or
-0.158 um^2 per cell at 68,000 cells. The top's utilization is taken over the
-column, 165 x 136.08 = 22,453 um^2, because the channels and port strips are
-sized by the floorplan and hold only repeaters and port buffers. The 13 SRAMs
-are 16.72 x 42 um each, 9,129 um^2 in all, and the top's 31,000 cells at the
-same 0.158 um^2 are about 4,910 um^2, so the column comes to
-(9,129 + 4,910) / 22,453 = 62.5%. The outline is fixed after the first
-synthesis from the measured cell area, keeping these two figures. A partition
-that synthesizes larger grows in width, area / (0.68 x 131.76), and the die
-grows with it.
+macros over the core. The plan sized the partition at 120 um for 68,000 cells.
+The partition as built has about 58,000 cells after synthesis. At 120 um it
+placed at 63.5%, and the clock trees, repair and hold buffers add about 3
+points, so we narrowed it to 115.02 um (2,130 sites of 0.054 um): the cells
+and taps after placement, 10,033 um^2, plus 2.8% for the trees and repair,
+divided by 0.68 x 131.76 um. The routed partition comes to 68.7%.
+
+The top's utilization is taken over the column, because the channels and port
+strips are sized by the floorplan and hold only repeaters and port buffers.
+The 13 SRAMs are 16.72 x 42 um each, 9,129 um^2 in all. The top's own logic is
+about 17,000 cells against the 31,000 of the estimate, so the planned 165 um
+column would have come to 53.5%. The column is as narrow as its north SRAM row
+allows, seven SRAMs with a 4 um pin channel each and 1 um between the
+microcode store and the next log SRAM, 7 x (16.72 + 4) + 1 = 146.04 um. The
+column then comes to 63.0% after placement. The die width adds up as
+4 x 115.02 + 2 x 10 + 146.04 = 626.12 um, 626.13 um after rounding to the
+site grid, and 626.13 / 136.08 = 4.6.
 
 SRAMs and the column
 ~~~~~~~~~~~~~~~~~~~~
@@ -665,9 +669,8 @@ The column's 13 SRAMs stand in two rows along its north and south edges,
 west to east, the three log SRAMs of channel 0, the microcode store and the
 three of channel 2. The south row holds those of channel 1 and channel 3. The
 SRAM pins are on one side edge on M4, so they are placed in back-to-back pairs
-(R0 and MY) and each pin edge faces a 4 um pin channel. The north row needs
-7 x 16.72 + 7 x 4 = 145.0 um of the 165 um and the south row
-6 x 16.72 + 6 x 4 = 124.3 um.
+(R0 and MY) and each pin edge faces a 4 um pin channel. The north row sets the column's width, as above, and the south row needs
+6 x 16.72 + 6 x 4 = 124.3 um of it.
 
 Between the rows, 136.08 - 2 x (2.16 + 42) = 47.76 um, about 176 rows, is the
 logic band. The loggers sit beside their SRAMs, the sequencer and the divider
@@ -679,7 +682,7 @@ Pins
 
 Each partition has 678 DFI pins on each of its north and south edges, on M5,
 in bit order across its width. At three M5 tracks (0.144 um) per pin they take
-678 x 0.144 = 97.6 um of the 120 um. The clock, reset, broadcast, status,
+678 x 0.144 = 97.6 um of the 115.02 um. The clock, reset, broadcast, status,
 record and scan pins, 321 in all, are on the edge that faces the column, on
 M4, around mid-height, with the three clock pins together at the centre. At
 three M4 tracks per pin they take 46 um of the 131.76 um edge.
