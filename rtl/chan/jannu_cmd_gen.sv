@@ -237,26 +237,34 @@ module jannu_cmd_gen
   assign writes_done = drain_wait == '0;
 
   // refresh interval
-  // The count holds while refresh is off, so that short elements with gaps between them still get their
-  // refresh, and it stays above the quiet margin then, so that a refresh that resumes is announced by quiet.
+  // The count starts when refresh turns on and again at each REF, then holds at zero until the REF is out.
+  // It starts a cycle late because the element's tREFI is captured on the edge that turns refresh on. While
+  // off it stays above the quiet margin, so that a refresh that resumes is announced by quiet.
+  logic [15:0] refresh_start;
+  logic refresh_busy;
+  logic refresh_on;
+
+  assign refresh_start = (t_refi > 16'd18) ? t_refi - 1'b1 : 16'd17;
+  assign refresh_busy = close_take || (close_state != CLOSE_IDLE && close_with_ref);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       refresh_restart <= 1'b0;
+      refresh_on <= 1'b0;
       refresh_count <= '0;
       refresh_due <= 1'b0;
     end else begin
       refresh_restart <= entry_request;
-      if (refresh_restart) begin
-        refresh_count <= t_refi;
-      end else if (refresh_enable) begin
-        if (refresh_count == '0)
-          refresh_count <= t_refi - 1'b1;
-        else
-          refresh_count <= refresh_count - 1'b1;
-      end else if (refresh_count <= 16'd16) begin
+      refresh_on <= refresh_enable;
+      if (refresh_restart || (refresh_enable && !refresh_on))
+        refresh_count <= refresh_start;
+      else if (!refresh_on)
         refresh_count <= 16'd17;
-      end
-      if (refresh_enable && refresh_count == '0 && !refresh_restart)
+      else if (issue_ref)
+        refresh_count <= t_refi - 1'b1;
+      else if (refresh_count != '0)
+        refresh_count <= refresh_count - 1'b1;
+      if (refresh_enable && refresh_on && refresh_count == '0 && !refresh_restart && !refresh_busy)
         refresh_due <= 1'b1;
       else if (!refresh_enable || close_take)
         refresh_due <= 1'b0;

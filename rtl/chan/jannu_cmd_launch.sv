@@ -73,7 +73,7 @@ module jannu_cmd_launch
   col_cmd_t col_word;
 
   assign row_word.op = row_op;
-  assign row_word.sid = row_sid;
+  assign row_word.sid = (row_op == ROW_PREA || row_op == ROW_REF) ? '0 : row_sid;
   assign row_word.bank = (row_op == ROW_PREA || row_op == ROW_REF) ? '0 : row_bank;
   assign row_word.row = (row_op == ROW_ACT) ? row_row : '0;
   assign col_word.op = col_op;
