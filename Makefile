@@ -149,7 +149,7 @@ build/jannu_chan_final.png: $(CHAN)/final/jannu_chan.gds flow/common/picture.tcl
 # views for the top, from the routed layout unless VIEWS_STAGE names another stage
 VIEWS_STAGE ?= droute
 VIEWS := $(CHAN)/views
-VIEW_FILES := $(VIEWS)/jannu_chan.lef $(VIEWS)/jannu_chan.lib $(VIEWS)/jannu_chan_ff.lib $(VIEWS)/jannu_chan_tt.lib
+VIEW_FILES := $(VIEWS)/jannu_chan.lef $(VIEWS)/jannu_chan_ss.lib $(VIEWS)/jannu_chan_ff.lib $(VIEWS)/jannu_chan_tt.lib
 chan-views: $(VIEW_FILES)
 
 $(VIEWS)/inputs.md5: $(CHAN)/$(VIEWS_STAGE)/jannu_chan.odb FORCE

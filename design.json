@@ -71,8 +71,8 @@
     "top": "jannu_mbist_tb",
     "files": [
       "tb/jannu_ref_pkg.sv",
-      "tb/jannu_bench_pkg.sv",
       "tb/jannu_mem_model.sv",
+      "tb/jannu_bench_pkg.sv",
       "tb/jannu_mbist_tb.sv"
     ],
     "inc": [],
@@ -88,7 +88,7 @@
       "+test=rejoin",
       "+test=illegal",
       "+test=turnaround",
-      "+test=resets +seed=1",
+      "+test=resets",
       "+test=config"
     ]
   },

@@ -56,8 +56,8 @@
     "top": "jannu_chan_tb",
     "files": [
       "tb/jannu_ref_pkg.sv",
-      "tb/jannu_bench_pkg.sv",
       "tb/jannu_mem_model.sv",
+      "tb/jannu_bench_pkg.sv",
       "tb/jannu_chan_tb.sv"
     ],
     "inc": [],
@@ -65,16 +65,14 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=log_rate",
       "+test=bypass",
       "+test=march_prbs",
       "+test=lanes",
+      "+test=log_rate",
       "+test=mode_switch",
-      "+test=rejoin",
-      "+test=illegal",
       "+test=turnaround",
-      "+test=resets +seed=1",
-      "+test=config"
+      "+test=config",
+      "+test=resets"
     ]
   },
   "spec": "doc/plan.rst",

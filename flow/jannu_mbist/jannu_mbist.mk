@@ -23,6 +23,9 @@ define top_timing
 	@for report in $(TOP)/$(1)/clocks_*.rpt; do echo $$report; cat $$report; done
 endef
 
+# The partition's views are made by its own flow when the top asks for them.
+$(TOP)/synth/inputs.md5 $(TOP)/floorplan/inputs.md5: $(CHAN_VIEW_FILES)
+
 # synthesis
 top-synth: $(TOP)/synth/jannu_mbist.v
 
@@ -106,11 +109,11 @@ $(TOP)/droute/jannu_mbist.odb: $(TOP)/droute/inputs.md5
 	$(call layout_run,flow/jannu_mbist/droute.tcl,$(TOP),$(TOP)/droute/droute.log,$(TOP_LAYOUT_VARS))
 	$(call top_timing,droute)
 
-# final DEF, netlist and GDS with the SRAMs' and the partition's layouts
+# final DEF, netlist and GDS with the partition's layout; the SRAMs have no layout in the kit and stay as their abstracts
 top-final: $(TOP)/final/jannu_mbist.gds build/jannu_mbist_final.png
 
 TOP_GDS_CELLS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
-  $(PLATFORM_DIR)/gds/fakeram_256x64.gds build/jannu_chan/final/jannu_chan.gds
+  build/jannu_chan/final/jannu_chan.gds
 TOP_GDS_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
   $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(CHAN_VIEWS)/jannu_chan.lef
 

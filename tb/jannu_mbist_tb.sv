@@ -1,0 +1,1598 @@
+// Testbench of the four-channel top level at its ports
+module jannu_mbist_tb;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import jannu_pkg::*;
+  import jannu_ref_pkg::*;
+  import jannu_mem_pkg::*;
+  import jannu_bench_pkg::*;
+
+  localparam logic [23:0] ADDR_CTRL = 24'h000000;
+  localparam logic [23:0] ADDR_UCODE_START = 24'h000001;
+  localparam logic [23:0] ADDR_TOP_STATUS = 24'h000002;
+  localparam logic [23:0] ADDR_TSV_ROWS = 24'h000003;
+  localparam logic [23:0] ADDR_LOG_COUNT = 24'h000004;
+  localparam logic [23:0] ADDR_LANE_CLASS = 24'h000100;
+  localparam logic [23:0] ADDR_UCODE = 24'h010000;
+  localparam logic [23:0] ADDR_LOG = 24'h020000;
+  localparam logic [23:0] ADDR_CHANNEL = 24'h100000;
+
+  localparam logic [3:0] OP_WRITE = 4'd1;
+  localparam logic [3:0] OP_READ = 4'd2;
+  localparam logic [3:0] CODE_OK = 4'd0;
+  localparam logic [3:0] CODE_BAD_ADDRESS = 4'd1;
+  localparam logic [3:0] CODE_BUSY = 4'd2;
+  localparam logic [3:0] CODE_BAD_OP = 4'd3;
+
+  real period_ns;
+  string test_name;
+  int errors;
+  bit finished;
+
+  // clocks, resets and static inputs
+  logic ck_dfi;
+  logic ck_cfg;
+  logic scan_clk;
+  logic rst_n;
+  logic cfg_rst_n;
+  logic scan_mode;
+  logic scan_en;
+  logic [SCAN_CHAINS-1:0] scan_in;
+  logic [SCAN_CHAINS-1:0] scan_out;
+
+  // configuration stream
+  logic [31:0] cfg_in_data;
+  logic cfg_in_valid;
+  logic cfg_in_ready;
+  logic [31:0] cfg_out_data;
+  logic cfg_out_valid;
+  logic cfg_out_ready;
+
+  // DFI of every channel
+  logic [2*CMD_BITS-1:0] mc_row [CHANNELS];
+  logic [2*CMD_BITS-1:0] mc_col [CHANNELS];
+  logic [DFI_BITS-1:0] mc_wrdata [CHANNELS];
+  logic [1:0] mc_wrdata_en [CHANNELS];
+  logic [1:0] mc_rddata_en [CHANNELS];
+  logic [DFI_BITS-1:0] mc_rddata [CHANNELS];
+  logic [1:0] mc_rddata_valid [CHANNELS];
+  logic [2*CMD_BITS-1:0] phy_row [CHANNELS];
+  logic [2*CMD_BITS-1:0] phy_col [CHANNELS];
+  logic [DFI_BITS-1:0] phy_wrdata [CHANNELS];
+  logic [1:0] phy_wrdata_en [CHANNELS];
+  logic [1:0] phy_rddata_en [CHANNELS];
+  logic [DFI_BITS-1:0] phy_rddata [CHANNELS];
+  logic [1:0] phy_rddata_valid [CHANNELS];
+
+  jannu_mbist dut (
+    .ch0_mc_dfi_row(mc_row[0]),
+    .ch0_mc_dfi_col(mc_col[0]),
+    .ch0_mc_dfi_wrdata(mc_wrdata[0]),
+    .ch0_mc_dfi_wrdata_en(mc_wrdata_en[0]),
+    .ch0_mc_dfi_rddata_en(mc_rddata_en[0]),
+    .ch0_mc_dfi_rddata(mc_rddata[0]),
+    .ch0_mc_dfi_rddata_valid(mc_rddata_valid[0]),
+    .ch0_phy_dfi_row(phy_row[0]),
+    .ch0_phy_dfi_col(phy_col[0]),
+    .ch0_phy_dfi_wrdata(phy_wrdata[0]),
+    .ch0_phy_dfi_wrdata_en(phy_wrdata_en[0]),
+    .ch0_phy_dfi_rddata_en(phy_rddata_en[0]),
+    .ch0_phy_dfi_rddata(phy_rddata[0]),
+    .ch0_phy_dfi_rddata_valid(phy_rddata_valid[0]),
+    .ch1_mc_dfi_row(mc_row[1]),
+    .ch1_mc_dfi_col(mc_col[1]),
+    .ch1_mc_dfi_wrdata(mc_wrdata[1]),
+    .ch1_mc_dfi_wrdata_en(mc_wrdata_en[1]),
+    .ch1_mc_dfi_rddata_en(mc_rddata_en[1]),
+    .ch1_mc_dfi_rddata(mc_rddata[1]),
+    .ch1_mc_dfi_rddata_valid(mc_rddata_valid[1]),
+    .ch1_phy_dfi_row(phy_row[1]),
+    .ch1_phy_dfi_col(phy_col[1]),
+    .ch1_phy_dfi_wrdata(phy_wrdata[1]),
+    .ch1_phy_dfi_wrdata_en(phy_wrdata_en[1]),
+    .ch1_phy_dfi_rddata_en(phy_rddata_en[1]),
+    .ch1_phy_dfi_rddata(phy_rddata[1]),
+    .ch1_phy_dfi_rddata_valid(phy_rddata_valid[1]),
+    .ch2_mc_dfi_row(mc_row[2]),
+    .ch2_mc_dfi_col(mc_col[2]),
+    .ch2_mc_dfi_wrdata(mc_wrdata[2]),
+    .ch2_mc_dfi_wrdata_en(mc_wrdata_en[2]),
+    .ch2_mc_dfi_rddata_en(mc_rddata_en[2]),
+    .ch2_mc_dfi_rddata(mc_rddata[2]),
+    .ch2_mc_dfi_rddata_valid(mc_rddata_valid[2]),
+    .ch2_phy_dfi_row(phy_row[2]),
+    .ch2_phy_dfi_col(phy_col[2]),
+    .ch2_phy_dfi_wrdata(phy_wrdata[2]),
+    .ch2_phy_dfi_wrdata_en(phy_wrdata_en[2]),
+    .ch2_phy_dfi_rddata_en(phy_rddata_en[2]),
+    .ch2_phy_dfi_rddata(phy_rddata[2]),
+    .ch2_phy_dfi_rddata_valid(phy_rddata_valid[2]),
+    .ch3_mc_dfi_row(mc_row[3]),
+    .ch3_mc_dfi_col(mc_col[3]),
+    .ch3_mc_dfi_wrdata(mc_wrdata[3]),
+    .ch3_mc_dfi_wrdata_en(mc_wrdata_en[3]),
+    .ch3_mc_dfi_rddata_en(mc_rddata_en[3]),
+    .ch3_mc_dfi_rddata(mc_rddata[3]),
+    .ch3_mc_dfi_rddata_valid(mc_rddata_valid[3]),
+    .ch3_phy_dfi_row(phy_row[3]),
+    .ch3_phy_dfi_col(phy_col[3]),
+    .ch3_phy_dfi_wrdata(phy_wrdata[3]),
+    .ch3_phy_dfi_wrdata_en(phy_wrdata_en[3]),
+    .ch3_phy_dfi_rddata_en(phy_rddata_en[3]),
+    .ch3_phy_dfi_rddata(phy_rddata[3]),
+    .ch3_phy_dfi_rddata_valid(phy_rddata_valid[3]),
+    .cfg_in_data(cfg_in_data),
+    .cfg_in_valid(cfg_in_valid),
+    .cfg_in_ready(cfg_in_ready),
+    .cfg_out_data(cfg_out_data),
+    .cfg_out_valid(cfg_out_valid),
+    .cfg_out_ready(cfg_out_ready),
+    .ck_dfi(ck_dfi),
+    .ck_cfg(ck_cfg),
+    .scan_clk(scan_clk),
+    .rst_n(rst_n),
+    .cfg_rst_n(cfg_rst_n),
+    .scan_mode(scan_mode),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // models
+  pc_memory memory [CHANNELS][2];
+  controller_source source [CHANNELS][2];
+  engine_checker results [CHANNELS*ENGINES];
+  prbs_track track [CHANNELS][2];
+  engine_cfg_t cfg [CHANNELS];
+  bit in_test [CHANNELS];
+  bit models_on;
+  bit started;
+
+  // Clocks: ck_cfg is asynchronous to ck_dfi and starts at a random phase.
+  initial begin
+    period_ns = 0.67797;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    ck_dfi = 1'b0;
+    forever begin
+      #(period_ns / 2.0);
+      ck_dfi = ~ck_dfi;
+    end
+  end
+
+  initial begin
+    ck_cfg = 1'b0;
+    #(real'($urandom_range(3999, 1)) / 1000.0);
+    forever begin
+      #2.0;
+      ck_cfg = ~ck_cfg;
+    end
+  end
+
+  // ck_dfi side: PHY models, controller sources, bypass checks. The bench drives and samples on falling
+  // edges, because the design muxes and gates its clocks and the simulator may run those flops on either
+  // side of the bench's own updates at a rising edge.
+  longint now;
+  typedef struct {
+    logic [2*CMD_BITS-1:0] row;
+    logic [2*CMD_BITS-1:0] col;
+    logic [DFI_BITS-1:0] wrdata;
+    logic [1:0] wrdata_en;
+    logic [1:0] rddata_en;
+  } mc_bundle_t;
+
+  typedef enum int {
+    CHECK_OFF = 0,
+    CHECK_STRICT = 1,
+    CHECK_ACCOUNT = 2
+  } bypass_check_e;
+
+  mc_bundle_t mc_history [CHANNELS][$];
+  logic [DFI_BITS-1:0] phy_read_history [CHANNELS][$];
+  logic [1:0] phy_valid_history [CHANNELS][$];
+  bypass_check_e bypass_check [CHANNELS];
+  int dropped_commands [CHANNELS];
+  int dropped_write_cycles [CHANNELS];
+  int forwarded_commands [CHANNELS];
+
+  initial begin
+    now = 0;
+    models_on = 0;
+    for (int c = 0; c < CHANNELS; c++) begin
+      bypass_check[c] = CHECK_OFF;
+      dropped_commands[c] = 0;
+      dropped_write_cycles[c] = 0;
+      forwarded_commands[c] = 0;
+    end
+  end
+
+  always @(negedge ck_dfi) begin
+    now++;
+    for (int c = 0; c < CHANNELS; c++)
+      channel_cycle(c);
+  end
+
+  function automatic void channel_cycle(input int c);
+    logic [DFI_BITS-1:0] rddata;
+    logic [1:0] rddata_valid;
+    logic [2*CMD_BITS-1:0] row;
+    logic [2*CMD_BITS-1:0] col;
+    logic [1:0] write_en;
+    logic [1:0] read_en;
+    logic [DFI_BITS-1:0] wrdata;
+    mc_bundle_t sampled;
+
+    // PHY and memory
+    rddata = '0;
+    rddata_valid = '0;
+    if (models_on)
+      for (int pc = 0; pc < 2; pc++) begin
+        logic valid;
+        valid = 1'b0;
+        memory[c][pc].cycle(now, phy_row[c][CMD_BITS*pc +: CMD_BITS], phy_col[c][CMD_BITS*pc +: CMD_BITS],
+                            phy_wrdata_en[c][pc], phy_rddata_en[c][pc], phy_wrdata[c], rddata, valid);
+        rddata_valid[pc] = valid;
+      end
+    if (rddata_valid == '0)
+      for (int i = 0; i < DFI_BITS; i += 32)
+        rddata[i +: 32] = $urandom;
+    phy_rddata[c] <= rddata;
+    phy_rddata_valid[c] <= rddata_valid;
+
+    // bypass pipeline in both directions
+    sampled.row = mc_row[c];
+    sampled.col = mc_col[c];
+    sampled.wrdata = mc_wrdata[c];
+    sampled.wrdata_en = mc_wrdata_en[c];
+    sampled.rddata_en = mc_rddata_en[c];
+    mc_history[c].push_back(sampled);
+    phy_read_history[c].push_back(phy_rddata[c]);
+    phy_valid_history[c].push_back(phy_rddata_valid[c]);
+    if (mc_history[c].size() > 4) begin
+      void'(mc_history[c].pop_front());
+      void'(phy_read_history[c].pop_front());
+      void'(phy_valid_history[c].pop_front());
+    end
+    if (models_on && mc_history[c].size() == 4)
+      check_bypass(c, mc_history[c][0], phy_read_history[c][0], phy_valid_history[c][0]);
+
+    // controller side
+    row = '0;
+    col = '0;
+    write_en = '0;
+    read_en = '0;
+    wrdata = '0;
+    if (models_on)
+      for (int pc = 0; pc < 2; pc++) begin
+        source[c][pc].receive(now, mc_rddata_valid[c][pc], mc_rddata[c]);
+        source[c][pc].drive(now + 1, row, col, write_en, read_en, wrdata);
+      end
+    mc_row[c] <= row;
+    mc_col[c] <= col;
+    mc_wrdata_en[c] <= write_en;
+    mc_rddata_en[c] <= read_en;
+    mc_wrdata[c] <= wrdata;
+  endfunction
+
+  function automatic logic [PC_BITS-1:0] pc_slice(input logic [DFI_BITS-1:0] word, input int pc);
+    logic [PC_BITS-1:0] bits;
+    for (int k = 0; k < PC_LANES; k++)
+      for (int p = 0; p < PHASES; p++)
+        bits[PC_LANES*p + k] = word[dfi_bit(pc, k, p)];
+    return bits;
+  endfunction
+
+  function automatic void bench_fail(input string message);
+    errors++;
+    $error("cycle %0d: %s", now, message);
+  endfunction
+
+  function automatic void check_bypass(input int c, input mc_bundle_t past, input logic [DFI_BITS-1:0] past_read,
+                                       input logic [1:0] past_valid);
+    if (bypass_check[c] == CHECK_STRICT) begin
+      if (phy_row[c] !== past.row || phy_col[c] !== past.col)
+        bench_fail($sformatf("channel %0d bypass command: row %h col %h at the PHY, %h %h from the controller", c,
+                             phy_row[c], phy_col[c], past.row, past.col));
+      if (phy_wrdata_en[c] !== past.wrdata_en || phy_rddata_en[c] !== past.rddata_en)
+        bench_fail($sformatf("channel %0d bypass enables differ", c));
+      if (phy_wrdata[c] !== past.wrdata)
+        bench_fail($sformatf("channel %0d bypass write data differs", c));
+      if (mc_rddata_valid[c] !== past_valid)
+        bench_fail($sformatf("channel %0d bypass rddata_valid %b, PHY gave %b", c, mc_rddata_valid[c], past_valid));
+      else if (past_valid != '0 && mc_rddata[c] !== past_read)
+        bench_fail($sformatf("channel %0d bypass read data differs", c));
+      for (int pc = 0; pc < 2; pc++)
+        if (past.col[CMD_BITS*pc +: CMD_BITS] != '0)
+          forwarded_commands[c]++;
+    end
+    if (bypass_check[c] == CHECK_ACCOUNT)
+      for (int pc = 0; pc < 2; pc++) begin
+        logic [CMD_BITS-1:0] past_row;
+        logic [CMD_BITS-1:0] past_col;
+        past_row = past.row[CMD_BITS*pc +: CMD_BITS];
+        past_col = past.col[CMD_BITS*pc +: CMD_BITS];
+        if (past_row[CMD_BITS-1 -: 3] != 3'd0) begin
+          if (phy_row[c][CMD_BITS*pc +: CMD_BITS] === past_row)
+            forwarded_commands[c]++;
+          else
+            dropped_commands[c]++;
+        end
+        if (past_col[CMD_BITS-1 -: 3] != 3'd0) begin
+          if (phy_col[c][CMD_BITS*pc +: CMD_BITS] === past_col) begin
+            forwarded_commands[c]++;
+          end else begin
+            dropped_commands[c]++;
+            if (past_col[CMD_BITS-1 -: 3] == 3'(COL_RD))
+              source[c][pc].discard_read(now - 3);
+          end
+        end
+        if (past.wrdata_en[pc] && !(phy_wrdata_en[c][pc] === 1'b1
+                                     && pc_slice(phy_wrdata[c], pc) === pc_slice(past.wrdata, pc)))
+          dropped_write_cycles[c]++;
+        if (mc_rddata_valid[c][pc] === 1'b1 && past_valid[pc] !== 1'b1)
+          bench_fail($sformatf("channel %0d: controller rddata_valid on pc %0d with no PHY burst three cycles earlier",
+                               c, pc));
+        if (mc_rddata_valid[c][pc] === 1'b1 && pc_slice(mc_rddata[c], pc) !== pc_slice(past_read, pc))
+          bench_fail($sformatf("channel %0d: controller read data on pc %0d differs from the PHY burst", c, pc));
+      end
+    if (bypass_check[c] == CHECK_OFF)
+      for (int pc = 0; pc < 2; pc++)
+        if (mc_rddata_valid[c][pc] === 1'b1 && source[c][pc].reads.size() == 0)
+          bench_fail($sformatf("channel %0d: read data reached the controller on pc %0d in test", c, pc));
+  endfunction
+
+  // Configuration stream
+  logic [31:0] responses[$];
+  bit out_ready_random;
+
+  initial begin
+    out_ready_random = 0;
+    cfg_reset_edges = 0;
+    errors = 0;
+  end
+
+  int cfg_reset_edges;
+
+  always @(negedge ck_cfg) begin
+    if (!cfg_rst_n || !rst_n)
+      cfg_reset_edges++;
+    else
+      cfg_reset_edges = 0;
+    if (cfg_reset_edges > 3 && (cfg_in_ready !== 1'b0 || cfg_out_valid !== 1'b0))
+      bench_fail($sformatf("cfg_in_ready %b cfg_out_valid %b in reset", cfg_in_ready, cfg_out_valid));
+    if (cfg_rst_n && rst_n && cfg_out_valid === 1'b1 && cfg_out_ready)
+      responses.push_back(cfg_out_data);
+    cfg_out_ready <= out_ready_random ? 1'($urandom) : 1'b1;
+  end
+
+  // The words go out from an always block, so that a word counts as sent only in the cycle it moved.
+  logic [31:0] send_queue[$];
+  int words_sent;
+
+  initial
+    words_sent = 0;
+
+  always @(negedge ck_cfg) begin
+    if (cfg_in_valid === 1'b1 && cfg_in_ready === 1'b1 && send_queue.size() != 0) begin
+      void'(send_queue.pop_front());
+      words_sent++;
+    end
+    if (!cfg_rst_n || !rst_n)
+      send_queue.delete();
+    cfg_in_valid <= send_queue.size() != 0;
+    cfg_in_data <= (send_queue.size() != 0) ? send_queue[0] : '0;
+  end
+
+  task automatic send_words(input logic [31:0] words[$]);
+    int target;
+    int waited;
+    target = words_sent + words.size();
+    foreach (words[i])
+      send_queue.push_back(words[i]);
+    waited = 0;
+    while (words_sent < target && waited < 20000) begin
+      @(negedge ck_cfg);
+      waited++;
+    end
+    if (words_sent < target)
+      bench_fail("cfg_in_ready stayed low");
+  endtask
+
+  task automatic take_words(input int count, output logic [31:0] words[$]);
+    int waited;
+    words.delete();
+    waited = 0;
+    while (responses.size() < count && waited < 20000) begin
+      @(negedge ck_cfg);
+      waited++;
+    end
+    if (responses.size() < count)
+      bench_fail($sformatf("%0d response words missing", count - responses.size()));
+    while (words.size() < count && responses.size() != 0)
+      words.push_back(responses.pop_front());
+  endtask
+
+  // One packet: the header, its data words and the whole response
+  task automatic packet(input logic [3:0] op, input logic [23:0] address, input int length,
+                        input logic [31:0] data[$], output logic [3:0] code, output logic [31:0] read_data[$]);
+    logic [31:0] words[$];
+    logic [31:0] status[$];
+    words.push_back({op, 4'(length - 1), address});
+    if (op == OP_WRITE)
+      foreach (data[i])
+        words.push_back(data[i]);
+    send_words(words);
+    take_words(1, status);
+    code = 4'hf;
+    read_data.delete();
+    if (status.size() == 0)
+      return;
+    if (status[0][31:28] !== 4'ha || status[0][27:24] !== op || status[0][23:4] !== '0)
+      bench_fail($sformatf("status word %08h for op %0d at %06h", status[0], op, address));
+    code = status[0][3:0];
+    if (op == OP_READ && code == CODE_OK)
+      take_words(length, read_data);
+    repeat ($urandom_range(2, 0))
+      @(negedge ck_cfg);
+    if (responses.size() != 0)
+      bench_fail($sformatf("%0d stale response words after a packet to %06h", responses.size(), address));
+  endtask
+
+  task automatic top_write(input logic [23:0] address, input logic [31:0] data, input logic [3:0] expected = CODE_OK);
+    logic [3:0] code;
+    logic [31:0] none[$];
+    packet(OP_WRITE, address, 1, '{data}, code, none);
+    if (code !== expected)
+      bench_fail($sformatf("write of %06h answered %0d, expected %0d", address, code, expected));
+  endtask
+
+  task automatic top_read(input logic [23:0] address, output logic [31:0] data, input logic [3:0] expected = CODE_OK);
+    logic [3:0] code;
+    logic [31:0] words[$];
+    packet(OP_READ, address, 1, '{}, code, words);
+    if (code !== expected)
+      bench_fail($sformatf("read of %06h answered %0d, expected %0d", address, code, expected));
+    data = (words.size() != 0) ? words[0] : 'x;
+  endtask
+
+  // Channel registers through the broadcast bus
+  task automatic chan_write(input int c, input logic [7:0] address, input logic [31:0] data);
+    top_write(ADDR_CHANNEL + 24'(256 * c) + 24'(address), data);
+    note_register(c, address, data);
+  endtask
+
+  task automatic chan_read(input int c, input logic [7:0] address, output logic [31:0] data);
+    top_read(ADDR_CHANNEL + 24'(256 * c) + 24'(address), data);
+  endtask
+
+  function automatic void note_register(input int c, input logic [7:0] address, input logic [31:0] data);
+    case (address)
+      REG_ROW_RANGE: begin
+        cfg[c].row_lo = data[14:0];
+        cfg[c].row_hi = data[30:16];
+      end
+      REG_COL_RANGE: begin
+        cfg[c].col_lo = data[5:0];
+        cfg[c].col_hi = data[13:8];
+      end
+      REG_BANK_RANGE: begin
+        cfg[c].bank_lo = data[3:0];
+        cfg[c].bank_hi = data[7:4];
+        cfg[c].sid_lo = data[9:8];
+        cfg[c].sid_hi = data[11:10];
+      end
+      REG_TIMING0: {cfg[c].t_rc, cfg[c].t_ras, cfg[c].t_rp, cfg[c].t_rcd} = data;
+      REG_TIMING1: {cfg[c].t_faw, cfg[c].t_rrd, cfg[c].t_rtp, cfg[c].t_wr} = data;
+      REG_TIMING2: {cfg[c].t_wtr_l, cfg[c].t_wtr_s, cfg[c].t_ccd_l, cfg[c].t_ccd_s} = data;
+      REG_TIMING3: {cfg[c].write_latency, cfg[c].read_latency, cfg[c].t_rtw} = data[23:0];
+      REG_REFRESH: begin
+        cfg[c].t_refi = data[15:0];
+        cfg[c].t_rfc = data[25:16];
+        cfg[c].refresh_enable = data[31];
+      end
+      REG_PRBS_SEED: cfg[c].prbs_seed = data;
+      REG_GEOMETRY: begin
+        cfg[c].row_bits = data[3:0];
+        cfg[c].col_bits = data[6:4];
+      end
+      REG_CLEAR: begin
+        if (data[0])
+          for (int e = 0; e < ENGINES; e++)
+            results[c * ENGINES + e].clear_map();
+        if (data[2])
+          for (int e = 0; e < ENGINES; e++)
+            results[c * ENGINES + e].clear_counters();
+        if (data[3])
+          for (int ch = 0; ch < CHANNELS; ch++)
+            for (int pc = 0; pc < 2; pc++)
+              track[ch][pc].clear();
+      end
+      default: ;
+    endcase
+    if (address == REG_ROW_RANGE || address == REG_COL_RANGE || address == REG_BANK_RANGE)
+      for (int ch = 0; ch < CHANNELS; ch++)
+        for (int pc = 0; pc < 2; pc++)
+          track[ch][pc].note_range_write();
+    for (int pc = 0; pc < 2; pc++) begin
+      memory[c][pc].cfg = cfg[c];
+      source[c][pc].cfg = cfg[c];
+    end
+  endfunction
+
+  task automatic set_box(input int c, input int row_lo, input int row_hi, input int col_lo, input int col_hi,
+                         input int bank_lo, input int bank_hi, input int sid_lo, input int sid_hi);
+    chan_write(c, REG_ROW_RANGE, {1'b0, 15'(row_hi), 1'b0, 15'(row_lo)});
+    chan_write(c, REG_COL_RANGE, {18'd0, 6'(col_hi), 2'd0, 6'(col_lo)});
+    chan_write(c, REG_BANK_RANGE, {20'd0, 2'(sid_hi), 2'(sid_lo), 4'(bank_hi), 4'(bank_lo)});
+  endtask
+
+  task automatic set_box_all(input int row_lo, input int row_hi, input int col_lo, input int col_hi,
+                             input int bank_lo, input int bank_hi, input int sid_lo, input int sid_hi);
+    for (int c = 0; c < CHANNELS; c++)
+      set_box(c, row_lo, row_hi, col_lo, col_hi, bank_lo, bank_hi, sid_lo, sid_hi);
+  endtask
+
+  task automatic wait_status(input int c, input int bit_index, input logic value, input int limit, input string what);
+    logic [31:0] status;
+    for (int i = 0; i < limit; i++) begin
+      chan_read(c, REG_STATUS, status);
+      if (status[bit_index] === value)
+        return;
+    end
+    bench_fail($sformatf("channel %0d timed out waiting for %s", c, what));
+  endtask
+
+  task automatic set_mode(input int c, input bit test);
+    chan_write(c, REG_MODE, test ? 32'h7 : 32'h6);
+    wait_status(c, 0, test, 200, test ? "test_active" : "test_active to fall");
+    in_test[c] = test;
+  endtask
+
+  // Sequencer runs
+  element_t program_elements[$];
+  logic last_tag;
+  longint run_started;
+  longint run_ended;
+
+  function automatic void expect_program(input bit participates [CHANNELS]);
+    access_t accesses[$];
+    for (int c = 0; c < CHANNELS; c++)
+      for (int pc = 0; pc < 2; pc++) begin
+        memory[c][pc].disarm_stream();
+        memory[c][pc].element_first.delete();
+        memory[c][pc].element_last.delete();
+      end
+    foreach (program_elements[i])
+      for (int c = 0; c < CHANNELS; c++)
+        if (participates[c])
+          for (int pc = 0; pc < 2; pc++) begin
+            element_model::build(program_elements[i], cfg[c], pc, 8'(i), track[c][pc], accesses);
+            memory[c][pc].expect_accesses(accesses);
+          end
+    for (int c = 0; c < CHANNELS; c++)
+      if (participates[c])
+        for (int pc = 0; pc < 2; pc++)
+          memory[c][pc].arm_stream(results[c * ENGINES + engine_of_pc(pc)]);
+    last_tag ^= 1'(program_elements.size());
+  endfunction
+
+  task automatic load_program(input logic [63:0] words[$]);
+    for (int i = 0; i < words.size(); i += 8) begin
+      logic [31:0] data[$];
+      logic [3:0] code;
+      logic [31:0] none[$];
+      for (int j = i; j < i + 8 && j < words.size(); j++) begin
+        data.push_back(words[j][31:0]);
+        data.push_back(words[j][63:32]);
+      end
+      packet(OP_WRITE, ADDR_UCODE + 24'(2 * i), data.size(), data, code, none);
+      if (code !== CODE_OK)
+        bench_fail($sformatf("microcode write at %0d answered %0d", i, code));
+    end
+  endtask
+
+  task automatic start_and_wait(output logic [31:0] status, input int limit = 4000);
+    top_write(ADDR_UCODE_START, 32'h0);
+    top_write(ADDR_CTRL, 32'h1);
+    run_started = now;
+    for (int i = 0; i < limit; i++) begin
+      top_read(ADDR_TOP_STATUS, status);
+      if (status[0] === 1'b0 && (status[1] === 1'b1 || status[2] === 1'b1))
+        break;
+      if (i == limit - 1)
+        bench_fail($sformatf("sequencer still busy, TOP_STATUS %08h", status));
+    end
+    run_ended = now;
+  endtask
+
+  // Elements of a run on the participating channels, then the model's and the log's checks
+  task automatic run_program(input bit participates [CHANNELS], input int log_limit = 256);
+    logic [63:0] words[$];
+    logic [31:0] status;
+    foreach (program_elements[i])
+      words.push_back(element_word(4'(INS_ELEMENT), program_elements[i]));
+    words.push_back('0);
+    expect_program(participates);
+    load_program(words);
+    start_and_wait(status);
+    if (status[2] !== 1'b0)
+      bench_fail($sformatf("illegal instruction at %0d in a legal program", status[10:3]));
+    check_run_end(participates);
+    check_logs(log_limit);
+  endtask
+
+  task automatic check_run_end(input bit participates [CHANNELS]);
+    for (int c = 0; c < CHANNELS; c++)
+      for (int pc = 0; pc < 2; pc++) begin
+        if (memory[c][pc].expected.size() != 0)
+          bench_fail($sformatf("channel %0d pc %0d: %0d accesses not issued when the run ended", c, pc,
+                               memory[c][pc].expected.size()));
+        if (!memory[c][pc].idle())
+          bench_fail($sformatf("channel %0d pc %0d: data phases in flight when the run ended", c, pc));
+        memory[c][pc].disarm_stream();
+        memory[c][pc].disarm_refresh();
+      end
+
+    // every element ends on every channel before the next one starts anywhere
+    for (int i = 1; i < program_elements.size(); i++) begin
+      longint last_end;
+      longint next_start;
+      last_end = -1;
+      next_start = -1;
+      for (int c = 0; c < CHANNELS; c++)
+        for (int pc = 0; pc < 2; pc++) begin
+          if (memory[c][pc].element_last.exists(i - 1) && memory[c][pc].element_last[i - 1] > last_end)
+            last_end = memory[c][pc].element_last[i - 1];
+          if (memory[c][pc].element_first.exists(i)
+              && (next_start < 0 || memory[c][pc].element_first[i] < next_start))
+            next_start = memory[c][pc].element_first[i];
+        end
+      if (last_end >= 0 && next_start >= 0 && next_start <= last_end)
+        bench_fail($sformatf("element %0d started in cycle %0d before element %0d ended in cycle %0d", i,
+                             next_start, i - 1, last_end));
+    end
+  endtask
+
+  record_t logged [CHANNELS][$];
+
+  // Log counts, then up to limit records of each channel against the model, in engine order
+  task automatic check_logs(input int limit);
+    logic [31:0] value;
+    for (int c = 0; c < CHANNELS; c++) begin
+      int total;
+      int stored;
+      logged[c].delete();
+      total = 0;
+      for (int e = 0; e < ENGINES; e++)
+        total += results[c * ENGINES + e].expected.size();
+      top_read(ADDR_LOG_COUNT + 24'(c), value);
+      stored = (total > 256) ? 256 : total;
+      $display("channel %0d: %0d records expected, LOG_COUNT %08h", c, total, value);
+      if (value[8:0] !== 9'(stored) || value[31:16] !== 16'(total - stored))
+        bench_fail($sformatf("channel %0d LOG_COUNT %08h, expected %0d stored and %0d discarded", c, value, stored,
+                             total - stored));
+      for (int r = 0; r < stored && r < limit; r++) begin
+        logic [3:0] code;
+        logic [31:0] words[$];
+        record_t record;
+        packet(OP_READ, ADDR_LOG + 24'(4096 * c + 8 * r), 6, '{}, code, words);
+        if (code !== CODE_OK || words.size() != 6) begin
+          bench_fail($sformatf("log read of channel %0d record %0d answered %0d", c, r, code));
+          break;
+        end
+        record = record_t'({words[5], words[4], words[3], words[2], words[1], words[0]});
+        logged[c].push_back(record);
+        check_record(c, record);
+      end
+      for (int e = 0; e < ENGINES; e++)
+        results[c * ENGINES + e].expected.delete();
+    end
+  endtask
+
+  function automatic void check_record(input int c, input record_t record);
+    int engine;
+    engine = int'(record.engine);
+    if (engine >= ENGINES || results[c * ENGINES + engine].expected.size() == 0) begin
+      bench_fail($sformatf("channel %0d: record not expected: %s", c, record_text(record)));
+      return;
+    end
+    if (record !== results[c * ENGINES + engine].expected[0])
+      bench_fail($sformatf("channel %0d record\n  got      %s\n  expected %s", c, record_text(record),
+                           record_text(results[c * ENGINES + engine].expected[0])));
+    void'(results[c * ENGINES + engine].expected.pop_front());
+  endfunction
+
+  task automatic check_maps(input int c);
+    logic [31:0] word;
+    for (int e = 0; e < ENGINES; e++)
+      for (int w = 0; w < MAP_WORDS * PCS_PER_ENGINE; w++) begin
+        logic [31:0] expected;
+        expected = '0;
+        for (int b = 0; b < 32; b++)
+          if (32 * w + b < MAP_BITS * PCS_PER_ENGINE)
+            expected[b] = results[c * ENGINES + e].map[32 * w + b];
+        chan_read(c, 8'(REG_FAILMAP + 16 * e + w), word);
+        if (word !== expected)
+          bench_fail($sformatf("channel %0d fail map engine %0d word %0d: %08h, expected %08h", c, e, w, word,
+                               expected));
+      end
+  endtask
+
+  // Lane analysis against the model's classes, from the model's maps and the records in the log
+  task automatic check_lane_classes();
+    logic [31:0] status;
+    top_write(ADDR_CTRL, 32'h4);
+    for (int i = 0; i < 4000; i++) begin
+      top_read(ADDR_TOP_STATUS, status);
+      if (status[11] === 1'b0 && status[12] === 1'b1)
+        break;
+      if (i == 3999)
+        bench_fail($sformatf("lane analysis not done, TOP_STATUS %08h", status));
+    end
+    for (int c = 0; c < CHANNELS; c++) begin
+      logic [1:0] classes [SIDS][LANES];
+      logic [MAP_BITS*PCS_PER_ENGINE-1:0] maps [ENGINES];
+      logic [31:0] words[$];
+      logic [3:0] code;
+      for (int e = 0; e < ENGINES; e++)
+        maps[e] = results[c * ENGINES + e].map;
+      lane_classifier::classify(maps, logged[c], 8, classes);
+      packet(OP_READ, ADDR_LANE_CLASS + 24'(32 * c), 16, '{}, code, words);
+      begin
+        logic [31:0] more[$];
+        packet(OP_READ, ADDR_LANE_CLASS + 24'(32 * c + 16), 2, '{}, code, more);
+        foreach (more[i])
+          words.push_back(more[i]);
+      end
+      if (words.size() != 18) begin
+        bench_fail($sformatf("channel %0d: LANE_CLASS read gave %0d words", c, words.size()));
+        continue;
+      end
+      for (int s = 0; s < SIDS; s++)
+        for (int lane = 0; lane < LANES; lane++) begin
+          int entry;
+          logic [1:0] got;
+          entry = s * LANES + lane;
+          got = words[entry / 16][2 * (entry % 16) +: 2];
+          if (got !== classes[s][lane])
+            bench_fail($sformatf("channel %0d sid %0d lane %0d: class %0d, expected %0d", c, s, lane, got,
+                                 classes[s][lane]));
+          else if (got != 0)
+            $display("channel %0d sid %0d lane %0d: class %0d", c, s, lane, got);
+        end
+    end
+  endtask
+
+  task automatic wait_dfi(input int count);
+    repeat (count)
+      @(negedge ck_dfi);
+  endtask
+
+  task automatic wait_sources_idle(input int limit);
+    for (int i = 0; i < limit; i++) begin
+      bit busy;
+      busy = 0;
+      for (int c = 0; c < CHANNELS; c++)
+        for (int pc = 0; pc < 2; pc++)
+          if (source[c][pc].busy(now) || !memory[c][pc].idle())
+            busy = 1;
+      if (!busy)
+        return;
+      @(negedge ck_dfi);
+    end
+    bench_fail("controller traffic did not drain");
+  endtask
+
+  function automatic void reset_models();
+    last_tag = 1'b0;
+    for (int c = 0; c < CHANNELS; c++) begin
+      cfg[c] = default_cfg();
+      in_test[c] = 0;
+      for (int pc = 0; pc < 2; pc++) begin
+        track[c][pc].clear();
+        memory[c][pc].cfg = cfg[c];
+        source[c][pc].cfg = cfg[c];
+      end
+      for (int e = 0; e < ENGINES; e++) begin
+        results[c * ENGINES + e].clear_map();
+        results[c * ENGINES + e].clear_counters();
+        results[c * ENGINES + e].expected.delete();
+      end
+    end
+  endfunction
+
+  function automatic void march_c_minus(input background_e background, input order_e order);
+    program_elements.delete();
+    program_elements.push_back(make_element(order, 1'b0, background, 1, op_write(0)));
+    program_elements.push_back(make_element(order, 1'b0, background, 2, op_read(0), op_write(1)));
+    program_elements.push_back(make_element(order, 1'b0, background, 2, op_read(1), op_write(0)));
+    program_elements.push_back(make_element(order, 1'b1, background, 2, op_read(0), op_write(1)));
+    program_elements.push_back(make_element(order, 1'b1, background, 2, op_read(1), op_write(0)));
+    program_elements.push_back(make_element(order, 1'b0, background, 1, op_read(0)));
+  endfunction
+
+  function automatic void all_channels(output bit participates [CHANNELS]);
+    for (int c = 0; c < CHANNELS; c++)
+      participates[c] = 1;
+  endfunction
+
+  task automatic all_into_test();
+    for (int c = 0; c < CHANNELS; c++)
+      set_mode(c, 1);
+  endtask
+
+  // Runs
+  task automatic run_workload();
+    bit everyone [CHANNELS];
+    int gap;
+    all_channels(everyone);
+    set_box_all(0, 0, 0, 63, 0, 15, 0, 0);
+    all_into_test();
+    for (int c = 0; c < CHANNELS; c++)
+      for (int pc = 0; pc < 2; pc++)
+        memory[c][pc].keep_column_log = 1;
+    program_elements.delete();
+    program_elements.push_back(make_element(ORDER_BANK_FAST, 1'b0, BG_CHECKER, 1, op_write(0)));
+    program_elements.push_back(make_element(ORDER_BANK_FAST, 1'b0, BG_CHECKER, 1, op_read(0)));
+    run_program(everyone);
+    gap = 0;
+    for (int c = 0; c < CHANNELS; c++)
+      for (int pc = 0; pc < 2; pc++) begin
+        int pc_gap;
+        pc_gap = column_gap(memory[c][pc].column_log, memory[c][pc].row_command_log, 0, now);
+        if (pc_gap > gap)
+          gap = pc_gap;
+      end
+    $display("FIGURE column_gap_cycles %0d", gap);
+  endtask
+
+  // The log's acceptance cannot be seen at the top's ports. Once the fail FIFOs and tag queues are full, each
+  // accepted record lets its engine issue one more read, so the gaps between a channel's reads at the PHY pins
+  // in that stretch, in ck_qtr cycles, bound the log's gaps from above.
+  task automatic run_log_rate();
+    bit everyone [CHANNELS];
+    int gap_dfi;
+    all_channels(everyone);
+    set_box_all(0, 0, 0, 7, 0, 15, 0, 0);
+    all_into_test();
+    for (int c = 0; c < CHANNELS; c++)
+      for (int pc = 0; pc < 2; pc++) begin
+        memory[c][pc].set_lane_fault(3 + 9 * c, LANE_STUCK1);
+        memory[c][pc].keep_column_log = 1;
+      end
+    program_elements.delete();
+    program_elements.push_back(make_element(ORDER_BANK_FAST, 1'b0, BG_SOLID, 1, op_write(0)));
+    program_elements.push_back(make_element(ORDER_BANK_FAST, 1'b0, BG_SOLID, 1, op_read(0)));
+    run_program(everyone, 24);
+    gap_dfi = 0;
+    for (int c = 0; c < CHANNELS; c++) begin
+      longint reads[$];
+      longint rows[$];
+      for (int pc = 0; pc < 2; pc++) begin
+        foreach (memory[c][pc].column_log[i])
+          if (!memory[c][pc].column_log[i].write)
+            reads.push_back(memory[c][pc].column_log[i].at);
+        foreach (memory[c][pc].row_command_log[i])
+          rows.push_back(memory[c][pc].row_command_log[i]);
+      end
+      reads.sort();
+      rows.sort();
+      for (int i = 2 * (32 + 8) + 8; i < reads.size(); i++) begin
+        bit row_between;
+        row_between = 0;
+        foreach (rows[j])
+          if (rows[j] > reads[i-1] && rows[j] < reads[i])
+            row_between = 1;
+        if (!row_between && reads[i] - reads[i-1] > gap_dfi)
+          gap_dfi = int'(reads[i] - reads[i-1]);
+      end
+    end
+    $display("longest gap between paced reads of one channel: %0d ck_dfi cycles", gap_dfi);
+    $display("FIGURE log_gap_cycles %0d", (gap_dfi + 3) / 4);
+  endtask
+
+  task automatic run_bypass();
+    for (int c = 0; c < CHANNELS; c++) begin
+      bypass_check[c] = CHECK_STRICT;
+      for (int pc = 0; pc < 2; pc++)
+        source[c][pc].start(now);
+    end
+    for (int c = 0; c < CHANNELS; c++)
+      while (source[c][0].transactions < 6 || source[c][1].transactions < 6)
+        @(negedge ck_dfi);
+    for (int c = 0; c < CHANNELS; c++)
+      for (int pc = 0; pc < 2; pc++)
+        source[c][pc].stop();
+    wait_sources_idle(3000);
+    for (int c = 0; c < CHANNELS; c++) begin
+      logic [31:0] value;
+      for (int pc = 0; pc < 2; pc++)
+        if (source[c][pc].reads_checked != 4 * source[c][pc].transactions)
+          bench_fail($sformatf("channel %0d pc %0d: %0d of %0d controller reads returned", c, pc,
+                               source[c][pc].reads_checked, 4 * source[c][pc].transactions));
+      chan_read(c, REG_DROP_CMD, value);
+      if (value !== 0)
+        bench_fail($sformatf("channel %0d DROP_CMD %0d in bypass", c, value));
+    end
+  endtask
+
+  task automatic run_march_prbs();
+    bit everyone [CHANNELS];
+    mem_addr_t a;
+    all_channels(everyone);
+    set_box_all(0, 3, 0, 3, 0, 1, 0, 0);
+    for (int c = 0; c < CHANNELS; c++)
+      chan_write(c, REG_PRBS_SEED, $urandom);
+    all_into_test();
+    march_c_minus(BG_PRBS, ORDER_ROW_FAST);
+    run_program(everyone);
+    for (int c = 0; c < CHANNELS; c++)
+      for (int e = 0; e < ENGINES; e++)
+        if (results[c * ENGINES + e].fails_seen != 0)
+          bench_fail($sformatf("channel %0d engine %0d: fails on a fault-free memory", c, e));
+
+    // stuck cells, one per pseudo-channel in a different place on each channel
+    for (int c = 0; c < CHANNELS; c++) begin
+      a = '{sid: 0, bank: BANK_BITS'(c % 2), row: ROW_BITS'(c), col: COL_BITS'(3 - c)};
+      memory[c][0].add_stuck_cell(a, 5 + c, c, 1'b1);
+      a = '{sid: 0, bank: 1, row: ROW_BITS'(3 - c), col: COL_BITS'(c)};
+      memory[c][1].add_stuck_cell(a, 32 + c, 7 - c, 1'b0);
+    end
+    run_program(everyone);
+    for (int c = 0; c < CHANNELS; c++)
+      check_maps(c);
+  endtask
+
+  task automatic run_lanes();
+    bit everyone [CHANNELS];
+    mem_addr_t a;
+    all_channels(everyone);
+    set_box_all(0, 15, 0, 7, 0, 1, 0, 1);
+    all_into_test();
+    for (int c = 0; c < CHANNELS; c++) begin
+      memory[c][0].set_lane_fault(7, LANE_STUCK0);
+      memory[c][0].set_lane_fault(34, LANE_STUCK1);
+      memory[c][1].set_lane_fault(12 + c, LANE_OPEN);
+      memory[c][1].set_lane_fault(35, LANE_STUCK0);
+      a = '{sid: 1, bank: 0, row: 2, col: 5};
+      memory[c][0].add_stuck_cell(a, 20, 3, 1'b1);
+    end
+    program_elements.delete();
+    program_elements.push_back(make_element(ORDER_ROW_FAST, 1'b0, BG_CHECKER, 1, op_write(0)));
+    program_elements.push_back(make_element(ORDER_ROW_FAST, 1'b0, BG_CHECKER, 3, op_read(0), op_write(1), op_read(1)));
+    run_program(everyone, 256);
+    for (int c = 0; c < CHANNELS; c++)
+      check_maps(c);
+    check_lane_classes();
+  endtask
+
+  task automatic run_rejoin();
+    bit participates [CHANNELS];
+    logic [31:0] value;
+    set_box_all(0, 3, 0, 7, 0, 3, 0, 0);
+    for (int c = 0; c < CHANNELS - 1; c++)
+      set_mode(c, 1);
+    memory[3][1].set_lane_fault(9, LANE_STUCK1);
+    source[3][1].lane_mask[9] = 1'b0;
+    for (int c = 0; c < CHANNELS; c++)
+      participates[c] = (c != 3);
+
+    // channel 3 in bypass carries controller traffic meanwhile
+    bypass_check[3] = CHECK_STRICT;
+    for (int pc = 0; pc < 2; pc++)
+      source[3][pc].start(now);
+    march_c_minus(BG_CHECKER, ORDER_BANK_FAST);
+    run_program(participates);
+    for (int pc = 0; pc < 2; pc++)
+      source[3][pc].stop();
+    wait_sources_idle(3000);
+    bypass_check[3] = CHECK_OFF;
+    chan_read(3, REG_STATUS, value);
+    if (value[7 +: ENGINES] !== {ENGINES{last_tag}})
+      bench_fail($sformatf("channel 3 in bypass: done tags %b, last tag sent %b", value[7 +: ENGINES], last_tag));
+
+    // back into test for the next run, with the failing lane
+    set_mode(3, 1);
+    all_channels(participates);
+    run_program(participates, 64);
+  endtask
+
+  task automatic run_illegal();
+    bit everyone [CHANNELS];
+    logic [63:0] words[$];
+    logic [31:0] status;
+    element_t prbs_up;
+    element_t prbs_down;
+    element_t solid_up;
+    element_t changed;
+    all_channels(everyone);
+    set_box_all(0, 1, 0, 3, 0, 0, 0, 0);
+    all_into_test();
+    prbs_up = make_element(ORDER_ROW_FAST, 1'b0, BG_PRBS, 1, op_write(0));
+    prbs_down = make_element(ORDER_ROW_FAST, 1'b1, BG_PRBS, 1, op_read(0));
+    solid_up = make_element(ORDER_ROW_FAST, 1'b0, BG_SOLID, 1, op_write(0));
+
+    for (int variant = 0; variant < 6; variant++) begin
+      int legal;
+      words.delete();
+      program_elements.delete();
+      program_elements.push_back(solid_up);
+      program_elements.push_back(prbs_up);
+      case (variant)
+        0: begin
+          changed = prbs_up;
+          changed.butterfly = 1'b1;
+          changed.op_count_m1 = 2'd1;
+        end
+        1: begin
+          changed = prbs_down;
+          changed.order = ORDER_COL_FAST;
+        end
+        2: begin
+          changed = prbs_down;
+          changed.complement = 1'b1;
+        end
+        default: changed = prbs_down;
+      endcase
+      legal = 2;
+      foreach (program_elements[i])
+        words.push_back(element_word(4'(INS_ELEMENT), program_elements[i]));
+      if (variant == 3) begin
+        logic [63:0] write_word;
+        write_word = '0;
+        write_word[63:60] = 4'(INS_WRITE);
+        write_word[57] = 1'b1;
+        write_word[47:40] = REG_ROW_RANGE;
+        write_word[31:0] = cfg_register(cfg[0], REG_ROW_RANGE);
+        words.push_back(write_word);
+      end
+      if (variant == 4) begin
+        program_elements.delete();
+        program_elements.push_back(solid_up);
+        words.delete();
+        words.push_back(element_word(4'(INS_ELEMENT), solid_up));
+        legal = 1;
+      end
+      if (variant == 5)
+        words.push_back({4'd9, 60'd0});
+      else
+        words.push_back(element_word(4'(INS_ELEMENT), changed));
+      words.push_back('0);
+      expect_program(everyone);
+      load_program(words);
+      start_and_wait(status);
+      if (status[2] !== 1'b1 || status[10:3] !== 8'(words.size() - 2))
+        bench_fail($sformatf("illegal case %0d: TOP_STATUS %08h, expected illegal at %0d", variant, status,
+                             words.size() - 2));
+      check_run_end(everyone);
+      check_logs(0);
+    end
+  endtask
+
+  task automatic run_turnaround();
+    bit everyone [CHANNELS];
+    bit refresh_between;
+    int refi_values[4] = '{40, 53, 70, 91};
+    all_channels(everyone);
+    set_box_all(0, 0, 0, 15, 0, 0, 0, 0);
+    all_into_test();
+    for (int c = 0; c < CHANNELS; c++)
+      for (int pc = 0; pc < 2; pc++)
+        memory[c][pc].keep_column_log = 1;
+    refresh_between = 0;
+    foreach (refi_values[i]) begin
+      element_t element;
+      longint last_read;
+      longint last_write;
+      for (int c = 0; c < CHANNELS; c++) begin
+        chan_write(c, REG_REFRESH, {1'b1, 5'd0, 10'd10, 16'(refi_values[i])});
+        for (int pc = 0; pc < 2; pc++) begin
+          memory[c][pc].column_log.delete();
+          memory[c][pc].ref_log.delete();
+        end
+      end
+      program_elements.delete();
+      program_elements.push_back(make_element(ORDER_COL_FAST, 1'b0, BG_ROW_STRIPE, 1, op_write(0)));
+      element = make_element(ORDER_COL_FAST, 1'b0, BG_ROW_STRIPE, 2, op_read(0), op_write(1));
+      element.refresh = 1'b1;
+      program_elements.push_back(element);
+      element = make_element(ORDER_COL_FAST, 1'b0, BG_ROW_STRIPE, 1, op_write(0));
+      element.refresh = 1'b1;
+      program_elements.push_back(element);
+      run_program(everyone);
+      last_read = -1;
+      last_write = -1;
+      foreach (memory[0][0].column_log[j])
+        if (memory[0][0].column_log[j].element != 1)
+          continue;
+        else if (memory[0][0].column_log[j].write)
+          last_write = memory[0][0].column_log[j].at;
+        else
+          last_read = memory[0][0].column_log[j].at;
+      foreach (memory[0][0].ref_log[j])
+        if (memory[0][0].ref_log[j] > last_read && memory[0][0].ref_log[j] < last_write)
+          refresh_between = 1;
+      $display("tREFI %0d: %0d refreshes, refresh between last read and last write: %0d", refi_values[i],
+               memory[0][0].ref_log.size(), refresh_between);
+      if (refresh_between)
+        break;
+    end
+    if (!refresh_between)
+      bench_fail("no refresh fell between the last read and the last write of an element");
+  endtask
+
+  task automatic run_mode_switch();
+    bit participates [CHANNELS];
+    logic [31:0] value;
+    for (int c = 0; c < CHANNELS; c++)
+      participates[c] = (c == 1);
+    bypass_check[1] = CHECK_STRICT;
+    for (int pc = 0; pc < 2; pc++)
+      source[1][pc].start(now);
+    while (source[1][0].transactions < 3)
+      @(negedge ck_dfi);
+
+    // into test with controller reads outstanding
+    while (!(source[1][0].reads.size() != 0 && source[1][0].col_at.num() != 0))
+      @(negedge ck_dfi);
+    bypass_check[1] = CHECK_ACCOUNT;
+    chan_write(1, REG_MODE, 32'h7);
+    wait_dfi(60);
+    for (int pc = 0; pc < 2; pc++)
+      source[1][pc].stop();
+    wait_status(1, 0, 1'b1, 200, "test_active");
+    in_test[1] = 1;
+    wait_sources_idle(3000);
+    bypass_check[1] = CHECK_OFF;
+    chan_read(1, REG_DROP_CMD, value);
+    if (value !== 32'(dropped_commands[1]))
+      bench_fail($sformatf("DROP_CMD %0d, %0d commands dropped", value, dropped_commands[1]));
+    chan_read(1, REG_DROP_WR, value);
+    if (value !== 32'(dropped_write_cycles[1]))
+      bench_fail($sformatf("DROP_WR %0d, %0d write data cycles dropped", value, dropped_write_cycles[1]));
+
+    // refused while busy: a long element on channel 1 alone
+    set_box(1, 0, 15, 0, 15, 0, 3, 0, 0);
+    program_elements.delete();
+    program_elements.push_back(make_element(ORDER_ROW_FAST, 1'b0, BG_CHECKER, 1, op_write(1)));
+    expect_program(participates);
+    begin
+      logic [63:0] words[$];
+      words.push_back(element_word(4'(INS_ELEMENT), program_elements[0]));
+      words.push_back('0);
+      load_program(words);
+    end
+    top_write(ADDR_UCODE_START, 32'h0);
+    top_write(ADDR_CTRL, 32'h1);
+    top_write(ADDR_CHANNEL + 24'(256 + REG_MODE), 32'h6);
+    chan_read(1, REG_STATUS, value);
+    if (value[6] !== 1'b1)
+      bench_fail($sformatf("mode write while busy not refused, STATUS %08h", value));
+    chan_read(1, REG_MODE, value);
+    if (value[0] !== 1'b1)
+      bench_fail($sformatf("MODE %08h after a refused write", value));
+    for (int i = 0; i < 4000; i++) begin
+      top_read(ADDR_TOP_STATUS, value);
+      if (value[0] === 1'b0)
+        break;
+    end
+    check_run_end(participates);
+    check_logs(0);
+
+    // into bypass, then controller traffic at once
+    set_mode(1, 0);
+    bypass_check[1] = CHECK_STRICT;
+    for (int pc = 0; pc < 2; pc++) begin
+      source[1][pc].transactions = 0;
+      source[1][pc].start(now);
+    end
+    while (source[1][0].transactions < 3 || source[1][1].transactions < 3)
+      @(negedge ck_dfi);
+    for (int pc = 0; pc < 2; pc++)
+      source[1][pc].stop();
+    wait_sources_idle(3000);
+  endtask
+
+  task automatic run_config();
+    logic [31:0] value;
+    logic [3:0] code;
+    logic [31:0] words[$];
+    logic [63:0] program_words[$];
+    out_ready_random = 1;
+
+    // reset values and read-write registers of the top
+    top_read(ADDR_TSV_ROWS, value);
+    if (value[7:0] !== 8'd8)
+      bench_fail($sformatf("TSV_ROWS reset value %08h", value));
+    top_read(ADDR_UCODE_START, value);
+    if (value[7:0] !== 8'd0)
+      bench_fail($sformatf("UCODE_START reset value %08h", value));
+    top_write(ADDR_TSV_ROWS, 32'h5);
+    top_read(ADDR_TSV_ROWS, value);
+    if (value[7:0] !== 8'd5)
+      bench_fail($sformatf("TSV_ROWS reads %08h after writing 5", value));
+    top_write(ADDR_TSV_ROWS, 32'h8);
+    top_read(ADDR_CTRL, value);
+    if (value !== 0)
+      bench_fail($sformatf("CTRL reads %08h", value));
+
+    // microcode words back
+    for (int i = 0; i < 12; i++)
+      program_words.push_back({$urandom, $urandom});
+    load_program(program_words);
+    packet(OP_READ, ADDR_UCODE, 16, '{}, code, words);
+    if (code !== CODE_OK || words.size() != 16)
+      bench_fail($sformatf("microcode read answered %0d", code));
+    else
+      for (int i = 0; i < 8; i++)
+        if ({words[2*i+1], words[2*i]} !== program_words[i])
+          bench_fail($sformatf("microcode word %0d reads %h, written %h", i, {words[2*i+1], words[2*i]},
+                               program_words[i]));
+
+    // channel registers through the broadcast bus
+    for (int c = 0; c < CHANNELS; c++) begin
+      logic [31:0] seed;
+      seed = $urandom;
+      chan_write(c, REG_PRBS_SEED, seed);
+      chan_read(c, REG_PRBS_SEED, value);
+      if (value !== seed)
+        bench_fail($sformatf("channel %0d PRBS_SEED %08h, written %08h", c, value, seed));
+      chan_read(c, REG_MODE, value);
+      if (value !== 32'h6)
+        bench_fail($sformatf("channel %0d MODE reset value %08h", c, value));
+      chan_read(c, REG_TIMING3, value);
+      if (value !== cfg_register(default_cfg(), REG_TIMING3))
+        bench_fail($sformatf("channel %0d TIMING3 %08h", c, value));
+    end
+
+    // bad addresses, bad op, read-only address
+    top_read(24'h000040, value, CODE_BAD_ADDRESS);
+    top_write(24'h030000, 32'h1, CODE_BAD_ADDRESS);
+    top_write(ADDR_TOP_STATUS, 32'h1, CODE_BAD_ADDRESS);
+    packet(OP_READ, ADDR_LANE_CLASS + 24'(16), 4, '{}, code, words);
+    if (code !== CODE_BAD_ADDRESS)
+      bench_fail($sformatf("LANE_CLASS read past word 17 answered %0d", code));
+    packet(4'd5, 24'h000000, 1, '{}, code, words);
+    if (code !== CODE_BAD_OP)
+      bench_fail($sformatf("op 5 answered %0d", code));
+    packet(4'd0, 24'h000003, 1, '{}, code, words);
+    if (code !== CODE_BAD_OP)
+      bench_fail($sformatf("op 0 answered %0d", code));
+    top_read(ADDR_TSV_ROWS, value);
+    if (value[7:0] !== 8'd8)
+      bench_fail("the word after a bad op was not taken as a header");
+
+    // busy answers while the sequencer runs
+    set_box_all(0, 15, 0, 15, 0, 3, 0, 0);
+    all_into_test();
+    program_elements.delete();
+    program_elements.push_back(make_element(ORDER_ROW_FAST, 1'b0, BG_SOLID, 1, op_write(0)));
+    begin
+      bit everyone [CHANNELS];
+      logic [63:0] ucode[$];
+      all_channels(everyone);
+      expect_program(everyone);
+      ucode.push_back(element_word(4'(INS_ELEMENT), program_elements[0]));
+      ucode.push_back('0);
+      load_program(ucode);
+      top_write(ADDR_UCODE_START, 32'h0);
+      top_write(ADDR_CTRL, 32'h1);
+      top_write(ADDR_UCODE + 24'd4, 32'h0, CODE_BUSY);
+      top_read(ADDR_UCODE, value, CODE_BUSY);
+      top_read(ADDR_LOG, value, CODE_BUSY);
+      top_read(ADDR_TOP_STATUS, value);
+      if (value[0] !== 1'b1)
+        bench_fail($sformatf("TOP_STATUS %08h while running", value));
+      for (int i = 0; i < 4000; i++) begin
+        top_read(ADDR_TOP_STATUS, value);
+        if (value[0] === 1'b0)
+          break;
+      end
+      if (value[1] !== 1'b1)
+        bench_fail($sformatf("TOP_STATUS %08h after the run", value));
+      check_run_end(everyone);
+      check_logs(0);
+    end
+    out_ready_random = 0;
+  endtask
+
+  // Resets: each alone and both, mid-packet and mid-element, at the minimum length of 12 ns
+  task automatic pulse_reset(input bit core, input bit configuration, input real offset_ns);
+    #(offset_ns);
+    if (core) begin
+      rst_n = 1'b0;
+      for (int c = 0; c < CHANNELS; c++)
+        for (int pc = 0; pc < 2; pc++)
+          memory[c][pc].partition_reset(1);
+    end
+    if (configuration)
+      cfg_rst_n = 1'b0;
+    #12.0;
+    rst_n = 1'b1;
+    cfg_rst_n = 1'b1;
+  endtask
+
+  task automatic check_idle_in_reset(input longint from);
+    while (now < from + 6)
+      @(negedge ck_dfi);
+    while (!rst_n || now < from + 20) begin
+      for (int c = 0; c < CHANNELS; c++)
+        for (int pc = 0; pc < 2; pc++)
+          if (phy_row[c][CMD_BITS*pc + CMD_BITS - 1 -: 3] !== 3'd0 || phy_col[c][CMD_BITS*pc + CMD_BITS - 1 -: 3] !== 3'd0
+              || phy_wrdata_en[c][pc] !== 1'b0 || phy_rddata_en[c][pc] !== 1'b0)
+            bench_fail($sformatf("channel %0d DFI not idle %0d cycles after rst_n fell", c, now - from));
+      @(negedge ck_dfi);
+    end
+  endtask
+
+  task automatic run_resets();
+    bit everyone [CHANNELS];
+    logic [31:0] value;
+    all_channels(everyone);
+
+    // each reset alone and both, started at each ck_dfi offset after a header word moved
+    for (int variant = 0; variant < 9; variant++) begin
+      bit core;
+      bit configuration;
+      longint fell;
+      core = (variant % 3) != 1;
+      configuration = (variant % 3) != 0;
+      set_box_all(0, 3, 0, 7, 0, 3, 0, 0);
+      all_into_test();
+      program_elements.delete();
+      program_elements.push_back(make_element(ORDER_BANK_FAST, 1'b0, BG_CHECKER, 1, op_write(0)));
+      expect_program(everyone);
+      begin
+        logic [63:0] ucode[$];
+        ucode.push_back(element_word(4'(INS_ELEMENT), program_elements[0]));
+        ucode.push_back('0);
+        load_program(ucode);
+      end
+      top_write(ADDR_UCODE_START, 32'h0);
+      top_write(ADDR_CTRL, 32'h1);
+
+      // A WRITE header with no data: a stale packet would take the next header as its data.
+      begin
+        int target;
+        target = words_sent + 1;
+        send_queue.push_back({OP_WRITE, 4'd3, ADDR_TSV_ROWS});
+        while (words_sent < target)
+          @(negedge ck_cfg);
+      end
+      fell = now;
+      pulse_reset(core, configuration, real'(variant) * period_ns);
+      if (core)
+        check_idle_in_reset(fell);
+      if (core) begin
+        reset_models();
+        for (int c = 0; c < CHANNELS; c++)
+          for (int pc = 0; pc < 2; pc++)
+            memory[c][pc].partition_reset(0);
+      end
+
+      // the first access afterwards
+      responses.delete();
+      top_read(ADDR_TSV_ROWS, value);
+      if (value[7:0] !== 8'd8)
+        bench_fail($sformatf("reset case %0d: TSV_ROWS %08h, the cut packet was applied", variant, value));
+      if (core) begin
+        chan_read(variant % CHANNELS, REG_TIMING0, value);
+        if (value !== cfg_register(default_cfg(), REG_TIMING0))
+          bench_fail($sformatf("reset case %0d: TIMING0 %08h after reset", variant, value));
+        chan_read(variant % CHANNELS, REG_STATUS, value);
+        if (value !== 0)
+          bench_fail($sformatf("reset case %0d: STATUS %08h after reset", variant, value));
+        top_read(ADDR_TOP_STATUS, value);
+        if (value[2:0] !== 3'b000)
+          bench_fail($sformatf("reset case %0d: TOP_STATUS %08h after reset", variant, value));
+        for (int c = 0; c < CHANNELS; c++)
+          for (int pc = 0; pc < 2; pc++)
+            memory[c][pc].disarm_stream();
+      end else begin
+        for (int i = 0; i < 4000; i++) begin
+          top_read(ADDR_TOP_STATUS, value);
+          if (value[0] === 1'b0)
+            break;
+        end
+        if (value[1] !== 1'b1)
+          bench_fail($sformatf("reset case %0d: the run did not survive cfg_rst_n, TOP_STATUS %08h", variant, value));
+        check_run_end(everyone);
+        check_logs(0);
+      end
+      $display("reset case %0d (core %0d, configuration %0d, offset %0d ck_dfi) done", variant, core, configuration,
+               variant);
+    end
+
+    // a full run afterwards
+    set_box_all(0, 3, 0, 7, 0, 3, 0, 0);
+    all_into_test();
+    march_c_minus(BG_CHECKER, ORDER_BANK_FAST);
+    run_program(everyone);
+  endtask
+
+  // Sequence of a run
+  initial begin
+    rst_n = 1'b0;
+    cfg_rst_n = 1'b0;
+    scan_clk = 1'b0;
+    scan_mode = 1'b0;
+    scan_en = 1'b0;
+    scan_in = '0;
+    cfg_in_valid = 1'b0;
+    cfg_in_data = '0;
+    cfg_out_ready = 1'b1;
+    finished = 0;
+    started = 0;
+    for (int c = 0; c < CHANNELS; c++) begin
+      mc_row[c] = '0;
+      mc_col[c] = '0;
+      mc_wrdata[c] = '0;
+      mc_wrdata_en[c] = '0;
+      mc_rddata_en[c] = '0;
+      phy_rddata[c] = '0;
+      phy_rddata_valid[c] = '0;
+    end
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    for (int c = 0; c < CHANNELS; c++) begin
+      for (int pc = 0; pc < 2; pc++) begin
+        memory[c][pc] = new($sformatf("channel %0d pc%0d memory", c, pc), c, pc);
+        source[c][pc] = new($sformatf("channel %0d pc%0d controller", c, pc), pc);
+        track[c][pc] = new();
+      end
+      for (int e = 0; e < ENGINES; e++)
+        results[c * ENGINES + e] = new(c, e);
+    end
+    reset_models();
+
+    #(real'($urandom_range(30, 15)));
+    cfg_rst_n = 1'b1;
+    #(real'($urandom_range(8, 0)));
+    rst_n = 1'b1;
+    wait_dfi(400);
+    models_on = 1;
+
+    started = 1;
+    if (!(test_name inside {"workload", "log_rate", "bypass", "march_prbs", "lanes", "mode_switch", "rejoin", "illegal", "turnaround", "resets", "config"})) begin
+      bench_fail($sformatf("unknown test %s", test_name));
+      finish_run();
+    end
+  end
+
+  // One process per run keeps each simulated process small
+  initial begin
+    while (!started)
+      @(negedge ck_dfi);
+    if (test_name == "workload") begin
+      run_workload();
+      wait_dfi(40);
+      finish_run();
+    end
+  end
+
+  initial begin
+    while (!started)
+      @(negedge ck_dfi);
+    if (test_name == "log_rate") begin
+      run_log_rate();
+      wait_dfi(40);
+      finish_run();
+    end
+  end
+
+  initial begin
+    while (!started)
+      @(negedge ck_dfi);
+    if (test_name == "bypass") begin
+      run_bypass();
+      wait_dfi(40);
+      finish_run();
+    end
+  end
+
+  initial begin
+    while (!started)
+      @(negedge ck_dfi);
+    if (test_name == "march_prbs") begin
+      run_march_prbs();
+      wait_dfi(40);
+      finish_run();
+    end
+  end
+
+  initial begin
+    while (!started)
+      @(negedge ck_dfi);
+    if (test_name == "lanes") begin
+      run_lanes();
+      wait_dfi(40);
+      finish_run();
+    end
+  end
+
+  initial begin
+    while (!started)
+      @(negedge ck_dfi);
+    if (test_name == "mode_switch") begin
+      run_mode_switch();
+      wait_dfi(40);
+      finish_run();
+    end
+  end
+
+  initial begin
+    while (!started)
+      @(negedge ck_dfi);
+    if (test_name == "rejoin") begin
+      run_rejoin();
+      wait_dfi(40);
+      finish_run();
+    end
+  end
+
+  initial begin
+    while (!started)
+      @(negedge ck_dfi);
+    if (test_name == "illegal") begin
+      run_illegal();
+      wait_dfi(40);
+      finish_run();
+    end
+  end
+
+  initial begin
+    while (!started)
+      @(negedge ck_dfi);
+    if (test_name == "turnaround") begin
+      run_turnaround();
+      wait_dfi(40);
+      finish_run();
+    end
+  end
+
+  initial begin
+    while (!started)
+      @(negedge ck_dfi);
+    if (test_name == "resets") begin
+      run_resets();
+      wait_dfi(40);
+      finish_run();
+    end
+  end
+
+  initial begin
+    while (!started)
+      @(negedge ck_dfi);
+    if (test_name == "config") begin
+      run_config();
+      wait_dfi(40);
+      finish_run();
+    end
+  end
+
+  function automatic void finish_run();
+    int model_errors;
+    model_errors = 0;
+    for (int c = 0; c < CHANNELS; c++)
+      for (int pc = 0; pc < 2; pc++)
+        model_errors += memory[c][pc].errors + source[c][pc].errors;
+    finished = 1;
+    if (errors == 0 && model_errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL (%0d bench errors, %0d model errors)", errors, model_errors);
+    $finish;
+  endfunction
+
+  // watchdog
+  initial begin
+    #(2000000.0);
+    if (!finished) begin
+      $display("watchdog: run %s did not finish", test_name);
+      errors++;
+      finish_run();
+    end
+  end
+
+endmodule

@@ -1,0 +1,9 @@
+// Behavioural inverter for own simulations
+module INVx2_ASAP7_75t_R (
+  output logic Y,
+  input  logic A
+);
+
+  assign Y = ~A;
+
+endmodule
