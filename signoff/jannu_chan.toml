@@ -56,12 +56,13 @@ output_ns = [0.0, 1.356]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
 
-# Shift: half a scan_clk period on each side
+# Shift: 2 ns of the 10 ns scan_clk period outside the partition on each side, since
+# the chain's last lockup latch releases scan_out only at mid-period
 [[timing.port]]
 name = "*"
 modes = ["shift"]
-input_ns = [0.0, 5.0]
-output_ns = [0.0, 5.0]
+input_ns = [0.085, 2.0]
+output_ns = [0.015, 2.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
 

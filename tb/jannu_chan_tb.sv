@@ -367,21 +367,25 @@ module jannu_chan_tb;
       bench_fail("unknown status or record valid after reset");
   end
 
+  // The queue is popped through a local handle. Popping it through results[engine] made the simulator pop an
+  // empty copy and write that back, which emptied the whole queue.
   function automatic void check_record(input record_t record);
     int engine;
+    engine_checker engine_results;
     engine = int'(record.engine);
     if (engine >= ENGINES) begin
       bench_fail($sformatf("record from engine %0d: %s", engine, record_text(record)));
       return;
     end
-    if (results[engine].expected.size() == 0) begin
+    engine_results = results[engine];
+    if (engine_results.expected.size() == 0) begin
       bench_fail($sformatf("record not expected: %s", record_text(record)));
       return;
     end
-    if (record !== results[engine].expected[0])
+    if (record !== engine_results.expected[0])
       bench_fail($sformatf("record\n  got      %s\n  expected %s", record_text(record),
-                           record_text(results[engine].expected[0])));
-    void'(results[engine].expected.pop_front());
+                           record_text(engine_results.expected[0])));
+    void'(engine_results.expected.pop_front());
   endfunction
 
   // Broadcast and registers
@@ -504,6 +508,8 @@ module jannu_chan_tb;
     reg_write(REG_MODE, 32'h6);
     wait_status(0, 1'b0, 400, "test_active to fall");
     wait_status(1, 1'b0, 50, "changing to fall");
+    for (int pc = 0; pc < 2; pc++)
+      memory[pc].disarm_stream();
   endtask
 
   // Elements
@@ -843,6 +849,8 @@ module jannu_chan_tb;
     run_element(make_element(ORDER_ROW_FAST, 1'b0, BG_CHECKER, 2, op_read(1), op_write(0)));
     reg_write(REG_MODE, 32'h6);
     wait_status(0, 1'b0, 400, "test_active to fall");
+    for (int pc = 0; pc < 2; pc++)
+      memory[pc].disarm_stream();
     broadcast({4'(BC_REFRESH), 1'b0, 59'd0});
     drops_before = dropped_commands;
     write_drops_before = dropped_write_cycles;

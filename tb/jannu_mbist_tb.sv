@@ -240,23 +240,6 @@ module jannu_mbist_tb;
     phy_rddata[c] <= rddata;
     phy_rddata_valid[c] <= rddata_valid;
 
-    // bypass pipeline in both directions
-    sampled.row = mc_row[c];
-    sampled.col = mc_col[c];
-    sampled.wrdata = mc_wrdata[c];
-    sampled.wrdata_en = mc_wrdata_en[c];
-    sampled.rddata_en = mc_rddata_en[c];
-    mc_history[c].push_back(sampled);
-    phy_read_history[c].push_back(phy_rddata[c]);
-    phy_valid_history[c].push_back(phy_rddata_valid[c]);
-    if (mc_history[c].size() > 4) begin
-      void'(mc_history[c].pop_front());
-      void'(phy_read_history[c].pop_front());
-      void'(phy_valid_history[c].pop_front());
-    end
-    if (models_on && mc_history[c].size() == 4)
-      check_bypass(c, mc_history[c][0], phy_read_history[c][0], phy_valid_history[c][0]);
-
     // controller side
     row = '0;
     col = '0;
@@ -268,6 +251,25 @@ module jannu_mbist_tb;
         source[c][pc].receive(now, mc_rddata_valid[c][pc], mc_rddata[c]);
         source[c][pc].drive(now + 1, row, col, write_en, read_en, wrdata);
       end
+
+    // Bypass pipeline in both directions. The history holds the values driven at this falling edge, which the
+    // design takes at the next rising edge, so they reach the far pins three falling edges from now.
+    sampled.row = row;
+    sampled.col = col;
+    sampled.wrdata = wrdata;
+    sampled.wrdata_en = write_en;
+    sampled.rddata_en = read_en;
+    mc_history[c].push_back(sampled);
+    phy_read_history[c].push_back(rddata);
+    phy_valid_history[c].push_back(rddata_valid);
+    if (mc_history[c].size() > 4) begin
+      void'(mc_history[c].pop_front());
+      void'(phy_read_history[c].pop_front());
+      void'(phy_valid_history[c].pop_front());
+    end
+    if (models_on && mc_history[c].size() == 4)
+      check_bypass(c, mc_history[c][0], phy_read_history[c][0], phy_valid_history[c][0]);
+
     mc_row[c] <= row;
     mc_col[c] <= col;
     mc_wrdata_en[c] <= write_en;
@@ -324,7 +326,7 @@ module jannu_mbist_tb;
           end else begin
             dropped_commands[c]++;
             if (past_col[CMD_BITS-1 -: 3] == 3'(COL_RD))
-              source[c][pc].discard_read(now - 3);
+              source[c][pc].discard_read(now - 2);
           end
         end
         if (past.wrdata_en[pc] && !(phy_wrdata_en[c][pc] === 1'b1
@@ -348,11 +350,16 @@ module jannu_mbist_tb;
 
   initial begin
     out_ready_random = 0;
+    out_valid_last = 1'b0;
+    in_ready_last = 1'b0;
     cfg_reset_edges = 0;
     errors = 0;
   end
 
   int cfg_reset_edges;
+  logic out_valid_last;
+  logic [31:0] out_data_last;
+  logic in_ready_last;
 
   always @(negedge ck_cfg) begin
     if (!cfg_rst_n || !rst_n)
@@ -361,8 +368,11 @@ module jannu_mbist_tb;
       cfg_reset_edges = 0;
     if (cfg_reset_edges > 3 && (cfg_in_ready !== 1'b0 || cfg_out_valid !== 1'b0))
       bench_fail($sformatf("cfg_in_ready %b cfg_out_valid %b in reset", cfg_in_ready, cfg_out_valid));
-    if (cfg_rst_n && rst_n && cfg_out_valid === 1'b1 && cfg_out_ready)
-      responses.push_back(cfg_out_data);
+    // a word moved at the last rising edge if valid was high in the cycle before it
+    if (cfg_rst_n && rst_n && out_valid_last === 1'b1 && cfg_out_ready)
+      responses.push_back(out_data_last);
+    out_valid_last = cfg_out_valid;
+    out_data_last = cfg_out_data;
     cfg_out_ready <= out_ready_random ? 1'($urandom) : 1'b1;
   end
 
@@ -374,10 +384,11 @@ module jannu_mbist_tb;
     words_sent = 0;
 
   always @(negedge ck_cfg) begin
-    if (cfg_in_valid === 1'b1 && cfg_in_ready === 1'b1 && send_queue.size() != 0) begin
+    if (cfg_in_valid === 1'b1 && in_ready_last === 1'b1 && send_queue.size() != 0) begin
       void'(send_queue.pop_front());
       words_sent++;
     end
+    in_ready_last = cfg_in_ready;
     if (!cfg_rst_n || !rst_n)
       send_queue.delete();
     cfg_in_valid <= send_queue.size() != 0;
@@ -690,17 +701,25 @@ module jannu_mbist_tb;
     end
   endtask
 
+  // The queue is popped through a local handle. Popping it through an indexed element of results made the
+  // simulator pop an empty copy and write that back, which emptied the whole queue.
   function automatic void check_record(input int c, input record_t record);
     int engine;
+    engine_checker engine_results;
     engine = int'(record.engine);
-    if (engine >= ENGINES || results[c * ENGINES + engine].expected.size() == 0) begin
+    if (engine >= ENGINES) begin
       bench_fail($sformatf("channel %0d: record not expected: %s", c, record_text(record)));
       return;
     end
-    if (record !== results[c * ENGINES + engine].expected[0])
+    engine_results = results[c * ENGINES + engine];
+    if (engine_results.expected.size() == 0) begin
+      bench_fail($sformatf("channel %0d: record not expected: %s", c, record_text(record)));
+      return;
+    end
+    if (record !== engine_results.expected[0])
       bench_fail($sformatf("channel %0d record\n  got      %s\n  expected %s", c, record_text(record),
-                           record_text(results[c * ENGINES + engine].expected[0])));
-    void'(results[c * ENGINES + engine].expected.pop_front());
+                           record_text(engine_results.expected[0])));
+    void'(engine_results.expected.pop_front());
   endfunction
 
   task automatic check_maps(input int c);
@@ -948,7 +967,7 @@ module jannu_mbist_tb;
     bit everyone [CHANNELS];
     mem_addr_t a;
     all_channels(everyone);
-    set_box_all(0, 15, 0, 7, 0, 1, 0, 1);
+    set_box_all(0, 11, 4, 5, 0, 1, 0, 1);
     all_into_test();
     for (int c = 0; c < CHANNELS; c++) begin
       memory[c][0].set_lane_fault(7, LANE_STUCK0);

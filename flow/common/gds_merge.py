@@ -20,7 +20,10 @@ layout.read(def_file, options)
 tops = layout.top_cells()
 if len(tops) != 1:
     raise RuntimeError(f"expected one top cell, found {[cell.name for cell in tops]}")
-empty = [cell.name for cell in layout.each_cell() if cell.is_empty() and not cell.name.startswith("VIA")]
+# Macros that the kit ships with no layout (fakeram) stay as empty cells, named here.
+allowed = set(globals().get("abstract_only", "").split())
+empty = [cell.name for cell in layout.each_cell()
+         if cell.is_empty() and not cell.name.startswith("VIA") and cell.name not in allowed]
 if empty:
     raise RuntimeError(f"cells without layout: {' '.join(sorted(empty)[:20])}")
 

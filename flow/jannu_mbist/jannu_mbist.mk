@@ -113,9 +113,9 @@ $(TOP)/droute/jannu_mbist.odb: $(TOP)/droute/inputs.md5
 top-final: $(TOP)/final/jannu_mbist.gds build/jannu_mbist_final.png
 
 TOP_GDS_CELLS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
-  build/jannu_chan/final/jannu_chan.gds
+  $(abspath build/jannu_chan/final/jannu_chan.gds)
 TOP_GDS_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
-  $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(CHAN_VIEWS)/jannu_chan.lef
+  $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(abspath $(CHAN_VIEWS)/jannu_chan.lef)
 
 $(TOP)/final/inputs.md5: $(TOP)/droute/jannu_mbist.odb FORCE
 	$(call content_sum,$(TOP)/droute/jannu_mbist.def $(TOP)/droute/jannu_mbist.v flow/common/gds_merge.py $(TOP_GDS_CELLS) tools/tools.mk)
@@ -123,7 +123,7 @@ $(TOP)/final/inputs.md5: $(TOP)/droute/jannu_mbist.odb FORCE
 $(TOP)/final/jannu_mbist.gds: $(TOP)/final/inputs.md5
 	cp $(TOP)/droute/jannu_mbist.def $(TOP)/droute/jannu_mbist.v $(TOP)/final/
 	$(GDS_TOOL) -zz -r flow/common/gds_merge.py -rd def_file=$(TOP)/final/jannu_mbist.def -rd out=$@ \
-	  -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lefs="$(TOP_GDS_LEFS)" -rd cells="$(TOP_GDS_CELLS)" > $(@:.gds=.log) 2>&1
+	  -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lefs="$(TOP_GDS_LEFS)" -rd cells="$(TOP_GDS_CELLS)" -rd abstract_only=fakeram_256x64 > $(@:.gds=.log) 2>&1
 
 build/jannu_mbist_final.png: $(TOP)/final/jannu_mbist.gds flow/jannu_mbist/picture.tcl
 	env PICTURE_DEF=$(TOP)/final/jannu_mbist.def PICTURE_PNG=$@ $(TOP_LAYOUT_VARS) QT_QPA_PLATFORM=offscreen \
