@@ -4,13 +4,16 @@ Runs
 One row per run that reached a stage. Slack is at SS in mode ``func`` on ck_dfi unless
 the row says otherwise.
 
-======  ============  =================  ==========  ========  ========  =========  ====  ===========
-record  commit        level              stage       WNS (ps)  TNS (ps)  hold (ps)  DRC   area
-======  ============  =================  ==========  ========  ========  =========  ====  ===========
-r01     4636c76       jannu_chan         synthesis   -53       n/a       n/a        n/a   8,329 um2
-r02     2f86c57       jannu_chan         placement   +30.4     0         +35.0      n/a   util 63.5%
-r03     b6b1e64       jannu_mbist        placement   +7.7      0         n/a        n/a   util 55.8%
-======  ============  =================  ==========  ========  ========  =========  ====  ===========
+======  ============  =================  ==========  ========  ========  ==========  ====  ===========
+record  commit        level              stage       WNS (ps)  TNS (ps)  hold (ps)   DRC   area
+======  ============  =================  ==========  ========  ========  ==========  ====  ===========
+r01     4636c76       jannu_chan         synthesis   -53       n/a       n/a         n/a   8,329 um2
+r02     2f86c57       jannu_chan         placement   +30.4     0         +35.0       n/a   util 63.5%
+r03     b6b1e64       jannu_mbist        placement   +7.7      0         n/a         n/a   util 55.8%
+r04     586f21d       jannu_chan         route       +21.5     0         +5.3 (FF)   0     util 68.7%
+r05     52d88e6       jannu_mbist        route       +7.8      0         -7.5 (FF)   0     util 63.6%
+======  ============  =================  ==========  ========  ========  ==========  ====  ===========
 
-Overflow: none at the trial global routes of r02 and r03. The hold figures are with ideal
-clocks.
+Overflow: none at any global route. The hold figures of r02 and r03 are with ideal
+clocks. Those of r04 come from sign-off; r05's slack comes from the flow and its hold
+from sign-off (shift mode, FF).
