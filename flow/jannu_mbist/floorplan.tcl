@@ -52,6 +52,21 @@ foreach name $chan_names x $chan_x orient $chan_orient {
   place_macro -macro_name $name -location [list $x $edge_strip] -orientation $orient
 }
 
+# place_macro snaps to the track grid, which can widen a repeater channel past its 10 um.
+# The eastern partition of each pair is then moved west until the channel fits.
+foreach {west east} [list [lindex $chan_names 0] [lindex $chan_names 1] [lindex $chan_names 2] [lindex $chan_names 3]] \
+        east_orient {R0 MY} {
+  set west_edge [ord::dbu_to_microns [[[[ord::get_db_block] findInst $west] getBBox] xMax]]
+  for {set try 0} {$try < 8} {incr try} {
+    set east_x [ord::dbu_to_microns [[[[ord::get_db_block] findInst $east] getBBox] xMin]]
+    if {$east_x - $west_edge <= $channel_width + 1e-6} {
+      break
+    }
+    [[ord::get_db_block] findInst $east] setPlacementStatus PLACED
+    place_macro -macro_name $east -location [list [expr {$east_x - 0.1}] $edge_strip] -orientation $east_orient
+  }
+}
+
 # place_macro puts each partition on the track grid, so the column's edges are read back.
 set column_west [ord::dbu_to_microns [[[[ord::get_db_block] findInst [lindex $chan_names 1]] getBBox] xMax]]
 set column_east [ord::dbu_to_microns [[[[ord::get_db_block] findInst [lindex $chan_names 2]] getBBox] xMin]]
