@@ -42,3 +42,9 @@ export PLACE_REPORT_HOOK := tools/hooks/place_report.tcl
 # sim_four_state FILE LIST, TOP, log: a four-state simulation that exits 1 on $error
 SIM_TOOL := poppy
 sim_four_state = $(SIM_TOOL) sim -f $(1) --top $(2) --seed 1 > $(3) 2>&1
+
+# sim_gate FILE LIST, TOP, plusargs, log: a four-state run of a routed netlist on the kit's cell
+# models, with their specify blocks left out, so without delays
+SIM_THREADS := 4
+sim_gate = $(SIM_TOOL) sim -f $(1) --top $(2) --seed 1 -nospecify --threads $(SIM_THREADS) \
+  --build-threads $(SIM_THREADS) $(3) > $(4) 2>&1
