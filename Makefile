@@ -165,3 +165,5 @@ $(VIEW_FILES) &: $(VIEWS)/inputs.md5
 
 include flow/jannu_mbist/jannu_mbist.mk
 include ci.mk
+
+include tests/scan_flush/scan_flush.mk
