@@ -48,3 +48,8 @@ sim_four_state = $(SIM_TOOL) sim -f $(1) --top $(2) --seed 1 > $(3) 2>&1
 SIM_THREADS := 4
 sim_gate = $(SIM_TOOL) sim -f $(1) --top $(2) --seed 1 -nospecify --threads $(SIM_THREADS) \
   --build-threads $(SIM_THREADS) $(3) > $(4) 2>&1
+
+# check_run SCRIPT, log, variables: a session of the checks on the final layouts, held to
+# fewer threads than the flow because it may run beside a whole sign-off
+CHECK_THREADS := 4
+check_run = env $(3) $(LAYOUT_TOOL) -threads $(CHECK_THREADS) -no_splash -exit -log $(2) $(1) > /dev/null
