@@ -167,3 +167,4 @@ include flow/jannu_mbist/jannu_mbist.mk
 include ci.mk
 
 include tests/scan_flush/scan_flush.mk
+include flow/checks.mk

@@ -1,0 +1,99 @@
+# Checks on the final layouts: parasitics, flat timing, clock targets and the SLVT share
+
+.PHONY: parasitics flat-timing clock-targets slvt-share checks-selftest \
+  flat-timing-selftest clock-targets-selftest slvt-share-selftest check-reports-selftest
+
+CHECKS ?= build/checks
+CHAN_FINAL ?= build/jannu_chan/final
+TOP_FINAL ?= build/jannu_mbist/final
+CHECK_CHAN_LEF ?= build/jannu_chan/views/jannu_chan.lef
+CHECK_JUDGE := python3 scripts/check_targets.py
+CHECK_VARS = CHAN_FINAL=$(CHAN_FINAL) TOP_FINAL=$(TOP_FINAL) CHECKS_DIR=$(CHECKS)
+FLAT_REPORTS = $(foreach session,func_SS func_FF shift_SS shift_FF,$(CHECKS)/flat_$(session).rpt)
+corner_ss := SS
+corner_ff := FF
+
+# parasitics of each level, one session per corner
+SPEF_FILES = $(foreach corner,ss ff,$(CHAN_FINAL)/jannu_chan_$(corner).spef $(TOP_FINAL)/jannu_mbist_$(corner).spef)
+parasitics: $(SPEF_FILES)
+
+$(CHAN_FINAL)/jannu_chan_%.spef: $(CHAN_FINAL)/jannu_chan.def flow/checks/parasitics.tcl
+	$(call check_run,flow/checks/parasitics.tcl,$(@:.spef=_spef.log),LEVEL=jannu_chan CORNER=$(corner_$*) FINAL_DIR=$(CHAN_FINAL))
+
+$(TOP_FINAL)/jannu_mbist_%.spef: $(TOP_FINAL)/jannu_mbist.def $(CHECK_CHAN_LEF) flow/checks/parasitics.tcl
+	$(call check_run,flow/checks/parasitics.tcl,$(@:.spef=_spef.log),LEVEL=jannu_mbist CORNER=$(corner_$*) \
+	  FINAL_DIR=$(TOP_FINAL) CHAN_LEF=$(CHECK_CHAN_LEF))
+
+# flat timing in both modes at SS and FF
+# A session that stops leaves no report, which the judge then fails, so the sessions'
+# own errors are let through and every old report is removed first.
+flat-timing: $(SPEF_FILES)
+	@mkdir -p $(CHECKS)
+	rm -f $(FLAT_REPORTS)
+	-$(call check_run,flow/checks/flat_timing.tcl,$(CHECKS)/flat_func_SS.log,$(CHECK_VARS) MODE=func CORNER=SS)
+	-$(call check_run,flow/checks/flat_timing.tcl,$(CHECKS)/flat_func_FF.log,$(CHECK_VARS) MODE=func CORNER=FF)
+	-$(call check_run,flow/checks/flat_timing.tcl,$(CHECKS)/flat_shift_SS.log,$(CHECK_VARS) MODE=shift CORNER=SS)
+	-$(call check_run,flow/checks/flat_timing.tcl,$(CHECKS)/flat_shift_FF.log,$(CHECK_VARS) MODE=shift CORNER=FF)
+	$(CHECK_JUDGE) flat $(FLAT_REPORTS) > $(CHECKS)/flat_timing.txt; status=$$?; cat $(CHECKS)/flat_timing.txt; exit $$status
+
+# clock latency, skew and port registers on the flat block at SS
+clock-targets: $(SPEF_FILES)
+	@mkdir -p $(CHECKS)
+	rm -f $(CHECKS)/clock_targets_func.rpt $(CHECKS)/clock_targets_shift.rpt
+	-$(call check_run,flow/checks/clock_targets.tcl,$(CHECKS)/clock_targets_func.log,$(CHECK_VARS) MODE=func)
+	-$(call check_run,flow/checks/clock_targets.tcl,$(CHECKS)/clock_targets_shift.log,$(CHECK_VARS) MODE=shift)
+	$(CHECK_JUDGE) clocks $(CHECKS)/clock_targets_func.rpt $(CHECKS)/clock_targets_shift.rpt \
+	  > $(CHECKS)/clock_targets.txt; status=$$?; cat $(CHECKS)/clock_targets.txt; exit $$status
+
+# share of SLVT cells in each level and in the whole block
+slvt-share:
+	@mkdir -p $(CHECKS)
+	rm -f $(CHECKS)/slvt_share.rpt
+	-$(call check_run,flow/checks/slvt_share.tcl,$(CHECKS)/slvt_share.log,$(CHECK_VARS))
+	$(CHECK_JUDGE) slvt $(CHECKS)/slvt_share.rpt > $(CHECKS)/slvt_share.txt; status=$$?; cat $(CHECKS)/slvt_share.txt; exit $$status
+
+# Each selftest passes only when its check fails on a bad input as expected.
+SELFTEST := $(CHECKS)/selftest
+checks-selftest: flat-timing-selftest clock-targets-selftest slvt-share-selftest check-reports-selftest
+
+# the partition's SPEF missing, and a func SDC whose ck_dfi is declared on the scan clock port
+flat-timing-selftest: $(SPEF_FILES)
+	rm -rf $(SELFTEST)/no_spef $(SELFTEST)/wrong_clock && mkdir -p $(SELFTEST)/no_spef $(SELFTEST)/wrong_clock
+	ln -s $(abspath $(CHAN_FINAL)/jannu_chan.v) $(SELFTEST)/no_spef/jannu_chan.v
+	! $(call check_run,flow/checks/flat_timing.tcl,$(SELFTEST)/no_spef/flat_func_SS.log,\
+	  $(CHECK_VARS) CHAN_FINAL=$(SELFTEST)/no_spef CHECKS_DIR=$(SELFTEST)/no_spef MODE=func CORNER=SS)
+	! $(CHECK_JUDGE) flat $(SELFTEST)/no_spef/flat_func_SS.rpt > $(SELFTEST)/no_spef/judge.txt
+	grep -q "^FAIL .*flat_func_SS.rpt: report missing" $(SELFTEST)/no_spef/judge.txt
+	patch -s -o - constraints/jannu_mbist/func.sdc tests/cases/wrong_clock_func.patch > $(SELFTEST)/wrong_clock/func.sdc
+	-$(call check_run,flow/checks/flat_timing.tcl,$(SELFTEST)/wrong_clock/flat_func_SS.log,\
+	  $(CHECK_VARS) CHECKS_DIR=$(SELFTEST)/wrong_clock FLAT_SDC=$(SELFTEST)/wrong_clock/func.sdc MODE=func CORNER=SS)
+	! $(CHECK_JUDGE) flat $(SELFTEST)/wrong_clock/flat_func_SS.rpt > $(SELFTEST)/wrong_clock/judge.txt
+	grep -q "^FAIL clocks func SS: [1-9][0-9]* generated clocks without their master" $(SELFTEST)/wrong_clock/judge.txt
+
+# the same wrong clock, which leaves ck_dfi without sinks
+clock-targets-selftest: $(SPEF_FILES)
+	rm -rf $(SELFTEST)/clock_targets && mkdir -p $(SELFTEST)/clock_targets
+	patch -s -o - constraints/jannu_mbist/func.sdc tests/cases/wrong_clock_func.patch > $(SELFTEST)/clock_targets/func.sdc
+	-$(call check_run,flow/checks/clock_targets.tcl,$(SELFTEST)/clock_targets/clock_targets_func.log,\
+	  $(CHECK_VARS) CHECKS_DIR=$(SELFTEST)/clock_targets FLAT_SDC=$(SELFTEST)/clock_targets/func.sdc MODE=func)
+	! $(CHECK_JUDGE) clocks $(SELFTEST)/clock_targets/clock_targets_func.rpt $(SELFTEST)/clock_targets/none.rpt \
+	  > $(SELFTEST)/clock_targets/judge.txt
+	grep -q "^FAIL .*clock ck_dfi absent or without sinks" $(SELFTEST)/clock_targets/judge.txt
+	grep -q "^FAIL .*none.rpt: report missing" $(SELFTEST)/clock_targets/judge.txt
+
+# a copy of the partition's netlist with every RVT cell made SLVT
+slvt-share-selftest:
+	rm -rf $(SELFTEST)/slvt && mkdir -p $(SELFTEST)/slvt
+	sed -f tests/cases/slvt_all_rvt.sed $(CHAN_FINAL)/jannu_chan.v > $(SELFTEST)/slvt/jannu_chan.v
+	-$(call check_run,flow/checks/slvt_share.tcl,$(SELFTEST)/slvt/slvt_share.log,\
+	  $(CHECK_VARS) CHAN_FINAL=$(SELFTEST)/slvt CHECKS_DIR=$(SELFTEST)/slvt)
+	! $(CHECK_JUDGE) slvt $(SELFTEST)/slvt/slvt_share.rpt > $(SELFTEST)/slvt/judge.txt
+	grep -q "^FAIL SLVT share jannu_chan:" $(SELFTEST)/slvt/judge.txt
+	grep -q "^FAIL SLVT share whole block:" $(SELFTEST)/slvt/judge.txt
+
+# a flat report with a line that does not parse and no hold paths
+check-reports-selftest:
+	@mkdir -p $(SELFTEST)/reports
+	! $(CHECK_JUDGE) flat tests/cases/damaged_flat_report.rpt > $(SELFTEST)/reports/judge.txt
+	grep -q "^FAIL .*line does not parse: 'hold_wns_ps" $(SELFTEST)/reports/judge.txt
+	grep -q "^FAIL .*section 'hold paths' absent" $(SELFTEST)/reports/judge.txt

@@ -1,0 +1,130 @@
+# flat timing of the whole block in one mode at one corner
+
+set mode $::env(MODE)
+set corner $::env(CORNER)
+set report_dir $::env(CHECKS_DIR)
+set start [clock seconds]
+
+source flow/checks/flat_design.tcl
+set load_seconds [expr {[clock seconds] - $start}]
+
+# A driver with no parasitics counts only where its net has a load, since dangling
+# outputs (the carry of a full adder, say) have no wire to extract.
+with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
+set unannotated {}
+set unannotated_loaded {}
+foreach line [split $annotation "\n"] {
+  if {![regexp {^\s+(\S+)$} $line -> name]} continue
+  lappend unannotated $name
+  set net [get_nets -of_objects [get_pins $name]]
+  if {[llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
+    lappend unannotated_loaded $name
+  }
+}
+
+# port budget references
+# The SDC's helper takes the register nearest the mean of every register of the clock. In
+# the flat block that includes the copies' registers, whereas sign-off at the top, where the
+# copies are macros, takes the top's own. Both means are reported with the pin chosen, for
+# each clock from a port.
+set references {}
+foreach clock [all_clocks] {
+  if {[$clock is_generated]} continue
+  set name [get_name $clock]
+  set words [at_mean_arrival $name]
+  if {[set at [lsearch $words -reference_pin]] < 0} continue
+  set reference [get_full_name [lindex $words $at+1]]
+  set found [::clock_arrival::sinks $name]
+  set sinks [dict get $found [lindex [dict keys $found] 0]]
+  set all {}
+  set own {}
+  dict for {pin latency} $sinks {
+    set pin_name [get_full_name $pin]
+    lappend all $latency
+    if {![string match u_chan?/* $pin_name]} {
+      lappend own $latency
+    }
+    if {$pin_name eq $reference} {
+      set reference_latency $latency
+    }
+  }
+  lappend references [format "reference %s pin %s latency_ps %.3f block_mean_ps %.3f top_registers %d top_mean_ps %.3f" \
+    $name $reference $reference_latency [expr {[tcl::mathop::+ {*}$all] / [llength $all]}] [llength $own] \
+    [expr {[llength $own] ? [tcl::mathop::+ {*}$own] / [llength $own] : 0.0}]]
+}
+
+# constraint gaps
+with_output_to_variable unconstrained_text {check_setup -verbose -unconstrained_endpoints}
+set unconstrained [lmap line [split $unconstrained_text "\n"] {
+  if {![regexp {^\s+(\S+)$} $line -> name]} continue
+  set name
+}]
+with_output_to_variable unclocked_text {check_setup -verbose -no_clock}
+set unclocked [regexp -all -line {^\s+\S+$} $unclocked_text]
+with_output_to_variable generated_text {check_setup -verbose -generated_clocks}
+set generated_unlinked [regexp -all -line {^\s+\S+$} $generated_text]
+
+# slack
+set setup_wns [worst_slack -max]
+set setup_tns [total_negative_slack -max]
+set hold_wns [worst_slack -min]
+set hold_tns [total_negative_slack -min]
+
+# SRAM paths
+# fakeram has a typical view only, so these slacks are estimates at every corner.
+set srams [get_cells -hierarchical -filter "ref_name == fakeram_256x64" *]
+set sram_slack {}
+foreach side {max min} {
+  set worst {}
+  foreach direction {-from -to} {
+    foreach end [find_timing_paths -path_delay $side $direction $srams -group_path_count 1 -endpoint_path_count 1] {
+      lappend worst [get_property $end slack]
+    }
+  }
+  dict set sram_slack $side [expr {[llength $worst] ? [format %.3f [tcl::mathfunc::min {*}$worst]] : "none"}]
+}
+set timing_seconds [expr {[clock seconds] - $start - $load_seconds}]
+
+set out [open $report_dir/flat_${mode}_$corner.rpt w]
+puts $out "## summary"
+puts $out "mode $mode"
+puts $out "corner $corner"
+puts $out [format "setup_wns_ps %.3f" $setup_wns]
+puts $out [format "setup_tns_ps %.3f" $setup_tns]
+puts $out [format "hold_wns_ps %.3f" $hold_wns]
+puts $out [format "hold_tns_ps %.3f" $hold_tns]
+puts $out "srams [llength $srams]"
+puts $out "sram_setup_wns_ps [dict get $sram_slack max]"
+puts $out "sram_hold_wns_ps [dict get $sram_slack min]"
+puts $out "unconstrained_endpoints [llength $unconstrained]"
+puts $out "unclocked_register_pins $unclocked"
+puts $out "generated_clocks_unlinked $generated_unlinked"
+puts $out "unannotated_drivers [llength $unannotated]"
+puts $out "unannotated_loaded_drivers [llength $unannotated_loaded]"
+puts $out "load_seconds $load_seconds"
+puts $out "timing_seconds $timing_seconds"
+puts $out "## port references"
+puts $out [join $references "\n"]
+puts $out "## unconstrained endpoints"
+puts $out [join $unconstrained "\n"]
+puts $out "## unannotated drivers"
+puts $out [join $unannotated "\n"]
+close $out
+
+# the 20 worst paths of each side, summary first
+foreach {side title} {max setup min hold} {
+  set ends [find_timing_paths -path_delay $side -group_path_count 20 -endpoint_path_count 1 -sort_by_slack]
+  set ends [lrange $ends 0 19]
+  set out [open $report_dir/flat_${mode}_$corner.rpt a]
+  puts $out "## $title paths"
+  foreach end $ends {
+    puts $out [format "%10.3f %s -> %s" [get_property $end slack] \
+      [get_full_name [get_property $end startpoint]] [get_full_name [get_property $end endpoint]]]
+  }
+  close $out
+  foreach end $ends {
+    report_checks -path_delay $side -to [get_property $end endpoint] -format full_clock_expanded \
+      -fields {slew cap fanout} -digits 1 >> $report_dir/flat_${mode}_$corner.rpt
+  }
+}
+puts "flat timing $mode $corner: setup [format %.1f $setup_wns] ps, hold [format %.1f $hold_wns] ps, [expr {[clock seconds] - $start}] s"
