@@ -16,6 +16,11 @@ estimate_parasitics -global_routing
 
 # repair on routed wires
 repair_timing -setup -skip_pin_swap
+
+# Setup repair can leave a small inverter driving a dozen rebuffers. Slew is then held 10%
+# under the limit, because extracted wires came out up to 3% slower than these estimates.
+repair_design -slew_margin 10 {*}$repair_design_args
+
 slow_output_launchers [lmap port [get_ports {mc_dfi_* phy_dfi_*} -filter "direction == output"] {get_name $port}]
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

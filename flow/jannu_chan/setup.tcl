@@ -46,9 +46,9 @@ set column_pin_layer M4
 
 # placement
 set place_density 0.74
-# Hold is repaired with a little in hand for routed wires and for the hold of a copy in
-# flat timing at the top.
-set hold_margin 4
+# Hold is repaired with margin for routed wires and for a copy in flat timing at the top,
+# where hold inside the partition read up to 6 ps worse than in the partition alone.
+set hold_margin 10
 # scan_en is held by case analysis in both modes, and repair buffers its net only when the
 # layout tool is told so; the option comes from REPAIR_DESIGN_ARGS (tools/tools.mk).
 set repair_design_args [expr {[info exists ::env(REPAIR_DESIGN_ARGS)] ? $::env(REPAIR_DESIGN_ARGS) : {}}]
