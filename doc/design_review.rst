@@ -82,8 +82,9 @@ and, where they apply, the partition bench (``tb/jannu_chan_tb.sv``).
      - All DFI port registers within 15 ps of one mean at SS, strong buffers,
        LVT or SLVT on port registers and buffers, and the top's reference
        registers on a padded branch.
-     - sign-off's port budgets and clocks check at both levels, flat timing
-       script (port register spread)
+     - sign-off's port budgets and clocks check at both levels, and the
+       port-register spread of each DFI edge over all four copies in
+       ``make clock-targets`` (``flow/checks/clock_targets.tcl``)
    * - R8
      - 4 x 120 + 2 x 10 + 165 is 665 um, not 680, and over the die less the
        partitions the top came to 48 to 54%, so the floorplan check would fail
@@ -110,7 +111,7 @@ and, where they apply, the partition bench (``tb/jannu_chan_tb.sv``).
      - Latency is the midpoint of early and late arrival, each ck_half and
        ck_qtr sink is compared with its partition's mean ck_dfi latency, trees
        match within about 20 ps and partition trees are kept to about 250 ps.
-     - clock target scripts on flat timing (later)
+     - the 60 ps rule per copy in ``make clock-targets`` on the flat block
    * - R11
      - The divider counter near the root is about 420 ps early against the
        sinks, which breaks the skew target and misses shift-mode hold at FF by
@@ -119,8 +120,9 @@ and, where they apply, the partition bench (``tb/jannu_chan_tb.sv``).
      - The counter and the ck_dfi reset synchronizer sit on a branch padded to
        the common sink latency and still meet the gates' enable setup. No sink
        is excluded.
-     - clock target scripts with no exclusion list (later), shift hold at FF
-       in sign-off
+     - skew and insertion over every sink with no exclusion list in
+       ``make clock-targets``, shift hold at FF in sign-off and in
+       ``make flat-timing``
    * - S1
      - The quiet point for a mode change ignored controller writes still in
        flight, the controller's open banks and a refresh still running, so the
