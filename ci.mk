@@ -1,21 +1,35 @@
-# Continuous integration and the floorplan check
+# Continuous integration, the project's checks and the whole sign-off
 
-.PHONY: ci ci-function ci-flow ci-early ci-floorplan check-floorplan check-floorplan-selftest
+include tools/checks.mk
+
+.PHONY: ci ci-scan-flush ci-function ci-flow ci-early ci-floorplan check-floorplan check-floorplan-selftest \
+  ci-layout check-layout check-layout-chan check-layout-top check-layout-selftest ci-equivalence check-equivalence check-equivalence-chan check-equivalence-top \
+  check-equivalence-selftest \
+  signoff signoff-scripts
 
 KIT_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
   $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 TOP_LEF := $(KIT_LEF) $(PLATFORM_DIR)/lef/fakeram_256x64.lef build/jannu_chan/views/jannu_chan.lef
 FLOORPLAN_CHECK = openroad -no_splash -python -exit scripts/check_floorplan.py --
 
-ci: ci-function check-reset-x check-reset-x-selftest ci-flow ci-early ci-floorplan
+ci: ci-function check-reset-x check-reset-x-selftest ci-flow ci-layout ci-equivalence ci-early ci-floorplan \
+  ci-scan-flush
 
-# lock, design description and the benches at both levels
+# every chain of both routed levels, and a broken chain that the flush must refuse
+ci-scan-flush: ci-flow
+	$(MAKE) scan-flush scan-flush-selftest
+
+# function at both levels
+# The top's coverage joins its list once its bench passes every run.
+CI_FUNCTION_CHAN := lock,design,bench,coverage,mutants
+CI_FUNCTION_TOP := lock,design,bench
+
 ci-function:
-	signoff run signoff/jannu_chan.toml --only lock,design,bench --out build/ci/jannu_chan.function
-	signoff run signoff/jannu_mbist.toml --only lock,design,bench --out build/ci/jannu_mbist.function
+	signoff run signoff/jannu_chan.toml --only $(CI_FUNCTION_CHAN) --out build/ci/jannu_chan.function
+	signoff run signoff/jannu_mbist.toml --only $(CI_FUNCTION_TOP) --out build/ci/jannu_mbist.function
 
-# the flow at full size, as far as it goes at each level
-ci-flow: place top-place
+# the flow at full size through detailed routing and GDS at both levels
+ci-flow: final chan-views top-final
 
 # constraints and taps of each placed level
 ci-early: ci-flow
@@ -30,9 +44,69 @@ check-floorplan: ci-flow
 
 # the check must refuse a partition whose settings route above M5
 check-floorplan-selftest: ci-flow
+	@mkdir -p build/ci
 	! $(FLOORPLAN_CHECK) jannu_chan build/jannu_chan/place/jannu_chan.def tests/cases/bad_layers_setup.tcl $(KIT_LEF) \
 	  > build/ci/floorplan_selftest.log 2>&1
 	grep -q "FAIL routing layers" build/ci/floorplan_selftest.log
+
+# routed layout of each level
+ci-layout: check-layout check-layout-selftest
+
+check-layout: check-layout-chan check-layout-top
+
+check-layout-chan: ci-flow
+	@mkdir -p build/ci
+	$(call check_layout_run,jannu_chan,build/ci/jannu_chan.layout.rpt,STAGE_ROOT=build/jannu_chan) \
+	  || { cat build/ci/jannu_chan.layout.rpt; exit 1; }
+	cat build/ci/jannu_chan.layout.rpt
+
+check-layout-top: ci-flow
+	@mkdir -p build/ci
+	$(call check_layout_run,jannu_mbist,build/ci/jannu_mbist.layout.rpt,STAGE_ROOT=build/jannu_mbist $(TOP_LAYOUT_VARS)) \
+	  || { cat build/ci/jannu_mbist.layout.rpt; exit 1; }
+	cat build/ci/jannu_mbist.layout.rpt
+
+# The check must fail on a copy of the routed partition with the wires of one net taken out,
+# read with an SDC line that names a missing pin.
+LAYOUT_FAULT := build/ci/layout_fault
+check-layout-selftest: ci-flow
+	rm -rf $(LAYOUT_FAULT) && mkdir -p $(LAYOUT_FAULT)
+	$(call layout_run,tests/cases/remove_net_wires.tcl,build/jannu_chan,$(LAYOUT_FAULT)/fault.log,FAULT_NET=bc_valid FAULT_DB=$(LAYOUT_FAULT)/jannu_chan.odb)
+	! $(call check_layout_run,jannu_chan,$(LAYOUT_FAULT)/check.rpt,STAGE_ROOT=build/jannu_chan \
+	  CHECK_DB=$(LAYOUT_FAULT)/jannu_chan.odb CHECK_EXTRA_SDC=tests/cases/missing_pin.sdc)
+	cat $(LAYOUT_FAULT)/check.rpt
+	grep -Eq "^FAIL +routing +1 of" $(LAYOUT_FAULT)/check.rpt
+	grep -Eq "^FAIL +constraints/func +1 unmatched" $(LAYOUT_FAULT)/check.rpt
+
+# equivalence of each level's last netlist and its RTL, with scan held off
+EQUIVALENCE := build/equivalence
+CHAN_EQUIVALENCE_RTL := rtl/jannu_pkg.sv $(sort $(wildcard rtl/lib/*.sv)) $(sort $(wildcard rtl/chan/*.sv))
+TOP_EQUIVALENCE_RTL := rtl/jannu_pkg.sv $(sort $(wildcard rtl/lib/*.sv)) $(sort $(wildcard rtl/top/*.sv))
+TOP_BOXES := jannu_chan fakeram_256x64
+TOP_BOX_LIBS := $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(CHAN_VIEWS)/jannu_chan_ss.lib
+
+ci-equivalence: check-equivalence check-equivalence-selftest
+
+# The top's netlist feeds its chains into the partitions' scan_in, which the RTL ties low.
+# The partition's own proof shows that scan_in is not read while scan_en is low, so the
+# copy of the top's netlist ties those pins low too.
+check-equivalence: check-equivalence-chan check-equivalence-top
+
+check-equivalence-chan: ci-flow
+	$(call equivalence_inputs,jannu_chan,$(EQUIVALENCE)/jannu_chan,$(CHAN_EQUIVALENCE_RTL),build/jannu_chan/final/jannu_chan.v)
+	$(call equivalence_check,$(EQUIVALENCE)/jannu_chan)
+
+check-equivalence-top: ci-flow
+	$(call equivalence_inputs,jannu_mbist,$(EQUIVALENCE)/jannu_mbist,$(TOP_EQUIVALENCE_RTL),build/jannu_mbist/final/jannu_mbist.v,$(TOP_BOXES),$(TOP_BOX_LIBS),--tie-low jannu_chan.scan_in)
+	$(call equivalence_check,$(EQUIVALENCE)/jannu_mbist)
+
+# the check must fail on a copy of the partition's netlist with two output bits swapped
+check-equivalence-selftest: ci-flow
+	@mkdir -p build/ci
+	sed -f tests/cases/swap_outputs.sed build/jannu_chan/final/jannu_chan.v > build/ci/jannu_chan_swapped.v
+	$(call equivalence_inputs,jannu_chan,$(EQUIVALENCE)/swapped,$(CHAN_EQUIVALENCE_RTL),build/ci/jannu_chan_swapped.v)
+	! ($(call equivalence_check,$(EQUIVALENCE)/swapped))
+	grep -q "NOT-EQUIVALENT" $(EQUIVALENCE)/swapped/eqcheck.out
 
 # four-state reset check: no control output unknown once reset has acted
 .PHONY: check-reset-x check-reset-x-selftest
@@ -50,3 +124,20 @@ check-reset-x-selftest:
 	cd $(RESET_X_FAULT) && patch -p1 < tests/cases/reset_x_fifo_pointer.patch
 	! (cd $(RESET_X_FAULT) && $(call sim_four_state,tests/reset_x/jannu_mbist_reset_x.f,jannu_mbist_reset_x_tb,fault.log))
 	grep -q "RESET X FAIL" $(RESET_X_FAULT)/fault.log
+
+# whole sign-off of both levels from their GDS, then the project's own checks
+# Both levels are run and recorded even when the first fails, and the target fails after.
+# The top's levels check reads the partition's run, so the partition goes first. The flat
+# timing and the scan flush run after them.
+SIGNOFF_FLAT_TIMING ?= flat-timing clock-targets slvt-share
+SIGNOFF_SCAN_FLUSH ?= scan-flush
+
+signoff: final chan-views top-final
+	@mkdir -p build/signoff && rm -f build/signoff/failed.txt
+	signoff run signoff/jannu_chan.toml --record || echo jannu_chan >> build/signoff/failed.txt
+	signoff run signoff/jannu_mbist.toml --record || echo jannu_mbist >> build/signoff/failed.txt
+	$(MAKE) signoff-scripts || echo scripts >> build/signoff/failed.txt
+	@if [ -s build/signoff/failed.txt ]; then echo "failed: $$(cat build/signoff/failed.txt)"; exit 1; fi
+
+signoff-scripts:
+	$(MAKE) -k check-layout check-equivalence $(SIGNOFF_FLAT_TIMING) $(SIGNOFF_SCAN_FLUSH)
