@@ -758,6 +758,11 @@ due point by at most ``max(tRAS, tRTP, tWR + ceil((WL+2)/2)) + tRP + 2``
 ck_half cycles. With ``ENGINES`` at 1, the engine refreshes both
 pseudo-channels at each due point.
 
+The bound needs room for an access between refreshes, so tREFI must be at least
+``max(19, tRFC + tRP + tRCD + 2)`` ck_half cycles. With a shorter tREFI the
+engine can spend every interval on PREA and REF, so an element may never
+finish and the bound is not kept.
+
 Element boundaries and passes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

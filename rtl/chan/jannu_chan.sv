@@ -86,6 +86,7 @@ module jannu_chan
   logic [ENGINES-1:0] rec_valid;
   logic [ENGINES-1:0][RECORD_BITS-1:0] rec_data;
   logic [ENGINES-1:0] rec_ready;
+  logic [ENGINES-1:0] rec_held;
 
   // pin-order views of the engine buses
   logic [2*CMD_BITS-1:0] test_row;
@@ -303,7 +304,8 @@ module jannu_chan
       .rd_data(engine_rd_data[e]),
       .rec_valid(rec_valid[e]),
       .rec_data(rec_data[e]),
-      .rec_ready(rec_ready[e])
+      .rec_ready(rec_ready[e]),
+      .rec_held(rec_held[e])
     );
   end
 
@@ -314,6 +316,7 @@ module jannu_chan
     .rec_valid(rec_valid),
     .rec_data(rec_data),
     .rec_ready(rec_ready),
+    .rec_held(rec_held),
     .fr_valid(fr_valid),
     .fr_data(fr_data),
     .fr_ready(fr_ready)

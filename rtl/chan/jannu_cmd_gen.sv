@@ -98,6 +98,7 @@ module jannu_cmd_gen
   logic [15:0] refresh_count;
   logic refresh_restart;
   logic close_take;
+  logic close_promote;
   logic block;
 
   assign block = close_state != CLOSE_IDLE || refresh_due || entry_pending || close_pending;
@@ -245,7 +246,7 @@ module jannu_cmd_gen
   logic refresh_on;
 
   assign refresh_start = (t_refi > 16'd18) ? t_refi - 1'b1 : 16'd17;
-  assign refresh_busy = close_take || (close_state != CLOSE_IDLE && close_with_ref);
+  assign refresh_busy = close_take || close_promote || (close_state != CLOSE_IDLE && close_with_ref);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -266,13 +267,17 @@ module jannu_cmd_gen
         refresh_count <= refresh_count - 1'b1;
       if (refresh_enable && refresh_on && refresh_count == '0 && !refresh_restart && !refresh_busy)
         refresh_due <= 1'b1;
-      else if (!refresh_enable || close_take)
+      else if (!refresh_enable || close_take || close_promote)
         refresh_due <= 1'b0;
     end
   end
 
   // close unit
+  // A refresh that falls due while a pass-end or entry close is still before its REF joins that close. Taken
+  // after it instead, it would wait for a second PREA and tRP and could miss its bound by tRP.
   assign close_take = close_state == CLOSE_IDLE && (refresh_due || entry_pending || close_pending);
+  assign close_promote = refresh_due && !close_with_ref
+                         && (close_state == CLOSE_PREA || close_state == CLOSE_WAIT_RP);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -289,6 +294,10 @@ module jannu_cmd_gen
         close_pending <= 1'b1;
       if (close_wait != '0)
         close_wait <= close_wait - 1'b1;
+      if (close_promote) begin
+        close_with_ref <= 1'b1;
+        close_mask <= '1;
+      end
 
       case (close_state)
         CLOSE_IDLE: begin
@@ -313,7 +322,7 @@ module jannu_cmd_gen
         end
         CLOSE_WAIT_RP: begin
           if (close_wait == '0)
-            close_state <= close_with_ref ? CLOSE_REF : CLOSE_IDLE;
+            close_state <= (close_with_ref || close_promote) ? CLOSE_REF : CLOSE_IDLE;
         end
         CLOSE_REF: begin
           close_state <= CLOSE_WAIT_RFC;

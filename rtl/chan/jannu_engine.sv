@@ -43,7 +43,8 @@ module jannu_engine
 
   output logic rec_valid,
   output logic [RECORD_BITS-1:0] rec_data,
-  input  logic rec_ready
+  input  logic rec_ready,
+  input  logic rec_held
 );
 
   localparam int PCS = PCS_PER_ENGINE;
@@ -223,7 +224,8 @@ module jannu_engine
     .records_pending(records_pending),
     .rec_valid(rec_valid),
     .rec_data(rec_data),
-    .rec_ready(rec_ready)
+    .rec_ready(rec_ready),
+    .rec_held(rec_held)
   );
 
 endmodule

@@ -60,7 +60,8 @@ module jannu_engine_data
   // record link (ck_qtr)
   output logic rec_valid,
   output logic [RECORD_BITS-1:0] rec_data,
-  input  logic rec_ready
+  input  logic rec_ready,
+  input  logic rec_held
 );
 
   localparam int PCS = PCS_PER_ENGINE;
@@ -364,7 +365,8 @@ module jannu_engine_data
     .record_count(record_count),
     .rec_valid(rec_valid),
     .rec_data(rec_data),
-    .rec_ready(rec_ready)
+    .rec_ready(rec_ready),
+    .rec_held(rec_held)
   );
 
 endmodule

@@ -21,7 +21,8 @@ module jannu_fail_fifo
   output logic [15:0] record_count,
   output logic rec_valid,
   output logic [RECORD_BITS-1:0] rec_data,
-  input  logic rec_ready
+  input  logic rec_ready,
+  input  logic rec_held
 );
 
   localparam int DEPTH = 8;
@@ -59,11 +60,12 @@ module jannu_fail_fifo
   assign used = write_ptr - free_seen;
   assign space = used + 4'(push) < 4'(DEPTH);
 
+  // A record still counts once it has left for the record port, until the port has handed it on.
   always_ff @(posedge ck_dfi) begin
     if (!rst_dfi_n)
       records_pending <= 1'b0;
     else
-      records_pending <= push || used != 4'd0;
+      records_pending <= push || used != 4'd0 || rec_held;
   end
 
   // Read side (ck_qtr)

@@ -41,13 +41,13 @@ module jannu_prbs_lanes
   prbs_t expect_state [PC_LANES];
   prbs_t low_state [PCS][PC_LANES];
   prbs_t low_mix [PCS];
-  logic low_zero [PCS][PC_LANES];
+  logic [PC_LANES-1:0] low_zero [PCS];
   prbs_t high_state [PCS][PC_LANES];
   prbs_t seed_state [PCS][PC_LANES];
   logic [29:0] seed_taken;
   logic seed_fold;
   prbs_t seed_mix;
-  logic seed_zero [PCS][PC_LANES];
+  logic [PC_LANES-1:0] seed_zero [PCS];
   prbs_from_e write_from;
   logic [PCS-1:0] saved_valid;
 

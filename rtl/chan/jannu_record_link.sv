@@ -9,6 +9,7 @@ module jannu_record_link
   input  logic [ENGINES-1:0] rec_valid,
   input  logic [ENGINES-1:0][RECORD_BITS-1:0] rec_data,
   output logic [ENGINES-1:0] rec_ready,
+  output logic [ENGINES-1:0] rec_held,
   output logic fr_valid,
   output logic [RECORD_BITS-1:0] fr_data,
   input  logic fr_ready
@@ -59,6 +60,14 @@ module jannu_record_link
       fr_valid <= 1'b0;
     else if (load)
       fr_valid <= |rec_valid;
+  end
+
+  // owner of the record in the output register, until it is accepted
+  always_ff @(posedge ck_qtr) begin
+    if (!rst_n)
+      rec_held <= '0;
+    else if (load)
+      rec_held <= grant;
   end
 
 endmodule

@@ -130,9 +130,12 @@ module jannu_write_path
   logic [7:0] read_latency_q;
   logic [7:0] since_write;
   logic [7:0] since_read;
+  logic [7:0] since_drop;
   logic write_expired;
   logic read_expired;
+  logic drop_expired;
   logic [7:0] writes_owed [2];
+  logic [7:0] writes_dropped [2];
   logic [7:0] reads_owed [2];
   logic [1:0] pass_write;
   logic [1:0] pass_read;
@@ -147,8 +150,10 @@ module jannu_write_path
     if (!rst_n) begin
       since_write <= '1;
       since_read <= '1;
+      since_drop <= '1;
       write_expired <= 1'b1;
       read_expired <= 1'b1;
+      drop_expired <= 1'b1;
     end else begin
       if (|(col_write & {2{!block_q}}))
         since_write <= '0;
@@ -158,21 +163,39 @@ module jannu_write_path
         since_read <= '0;
       else if (since_read != '1)
         since_read <= since_read + 1'b1;
+      if (|(col_write & {2{block_q}}))
+        since_drop <= '0;
+      else if (since_drop != '1)
+        since_drop <= since_drop + 1'b1;
       write_expired <= !(|(col_write & {2{!block_q}})) && since_write >= write_latency_q;
+      drop_expired <= !(|(col_write & {2{block_q}})) && since_drop >= write_latency_q;
       read_expired <= !(|(col_read & {2{!block_q}})) && since_read >= read_latency_q;
     end
   end
 
+  // The data of a dropped WR follows the owed data of the WRs accepted before it, so it is
+  // counted too and dropped even when the change into test is abandoned. A WR accepted while
+  // dropped data is still due is not counted, because its data comes after that and passes.
   for (genvar pc = 0; pc < 2; pc++) begin : g_owed
-    assign pass_write[pc] = pass_q && (!block_q || writes_owed[pc] != '0);
+    logic use_drop;
+
+    assign pass_write[pc] = pass_q && (writes_owed[pc] != '0 || (!block_q && writes_dropped[pc] == '0));
+    assign use_drop = north_wrdata_en[pc] && writes_owed[pc] == '0 && writes_dropped[pc] != '0;
     assign pass_read[pc] = pass_q && (!block_q || reads_owed[pc] != '0);
 
     always_ff @(posedge ck_dfi) begin
       if (!rst_n) begin
         writes_owed[pc] <= '0;
+        writes_dropped[pc] <= '0;
         reads_owed[pc] <= '0;
       end else begin
-        if (col_write[pc] && !block_q && writes_owed[pc] < 8'd254)
+        if (col_write[pc] && block_q && writes_dropped[pc] < 8'd254)
+          writes_dropped[pc] <= writes_dropped[pc] + 8'd2 - 8'(use_drop);
+        else if (drop_expired)
+          writes_dropped[pc] <= '0;
+        else if (use_drop)
+          writes_dropped[pc] <= writes_dropped[pc] - 8'd1;
+        if (col_write[pc] && !block_q && writes_dropped[pc] == '0 && writes_owed[pc] < 8'd254)
           writes_owed[pc] <= writes_owed[pc] + 8'd2 - 8'(north_wrdata_en[pc]);
         else if (write_expired)
           writes_owed[pc] <= '0;
