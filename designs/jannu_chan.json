@@ -72,7 +72,8 @@
       "+test=mode_switch",
       "+test=turnaround",
       "+test=config",
-      "+test=resets"
+      "+test=resets",
+      "+test=record_hold"
     ]
   },
   "spec": "doc/plan.rst",

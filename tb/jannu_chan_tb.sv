@@ -301,8 +301,14 @@ module jannu_chan_tb;
   int broadcasts_sent;
   logic record_valid_last;
   logic [RECORD_BITS-1:0] record_data_last;
+  bit ready_stalls;
+  bit ready_held;
+  int stall_left;
 
   initial begin
+    ready_stalls = 0;
+    ready_held = 0;
+    stall_left = 0;
     broadcasts_sent = 0;
     record_valid_last = 1'b0;
     qcycle = 0;
@@ -363,9 +369,23 @@ module jannu_chan_tb;
     end
     record_valid_last = fr_valid;
     record_data_last = fr_data;
+
+    // Back-pressure: stalls of 1 to 24 cycles, long enough to fill a fail FIFO and pause its engine. They end
+    // once the element's last command is out, and test=record_hold covers a stall at the element's end.
+    if (!commands_due())
+      stall_left = 0;
+    else if (ready_stalls && stall_left == 0 && $urandom_range(5, 0) == 0)
+      stall_left = $urandom_range(24, 1);
+    fr_ready <= stall_left == 0 && !ready_held;
+    if (stall_left != 0)
+      stall_left--;
     if (rst_n && $isunknown({st_done_tag, st_busy, st_fail, st_rvalid, fr_valid}))
       bench_fail("unknown status or record valid after reset");
   end
+
+  function automatic bit commands_due();
+    return models_on && (memory[0].expected.size() != 0 || memory[1].expected.size() != 0);
+  endfunction
 
   // The queue is popped through a local handle. Popping it through results[engine] made the simulator pop an
   // empty copy and write that back, which emptied the whole queue.
@@ -749,14 +769,24 @@ module jannu_chan_tb;
     check_maps();
     reg_write(REG_CLEAR, 32'h1);
     check_maps();
+
+    // New chain after CLEAR[3], from a seed whose state comes out 0 on pc lane 5 of pc 1 and is replaced by 1
+    reg_write(REG_CLEAR, 32'h8);
+    reg_write(REG_PRBS_SEED, 32'(15'((pc_lane(1, 5) + 1) * 15'h2f1b)));
+    run_element(make_element(ORDER_ROW_FAST, 1'b0, BG_PRBS, 1, op_write(1)));
+    run_element(make_element(ORDER_ROW_FAST, 1'b0, BG_PRBS, 1, op_read(1)));
+    run_element(make_element(ORDER_ROW_FAST, 1'b1, BG_PRBS, 1, op_read(1)));
+    check_maps();
   endtask
 
   task automatic run_lanes();
     logic [1:0] classes [SIDS][LANES];
     logic [MAP_BITS*PCS_PER_ENGINE-1:0] maps [ENGINES];
     record_t none[$];
+    element_t butterfly;
     set_box(0, 1, 0, 3, 0, 1, 0, 1);
     enter_test();
+    ready_stalls = 1;
     memory[0].set_lane_fault(7, LANE_STUCK0);
     memory[0].set_lane_fault(34, LANE_STUCK1);
     memory[1].set_lane_fault(12, LANE_OPEN);
@@ -773,10 +803,36 @@ module jannu_chan_tb;
           $display("sid %0d lane %0d: class %0d", s, lane, classes[s][lane]);
     if (records_seen == 0)
       bench_fail("failing lanes gave no record");
+
+    // butterfly over the same cells, which still hold ones: failing reads at a neighbour carry its address
+    butterfly = make_element(ORDER_ROW_FAST, 1'b0, BG_CHECKER, 4, op_read(1), op_read(1), op_write(1), op_read(1));
+    butterfly.butterfly = 1'b1;
+    run_element(butterfly);
+    butterfly = make_element(ORDER_COL_FAST, 1'b1, BG_CHECKER, 2, op_read(1), op_read(1));
+    butterfly.butterfly = 1'b1;
+    run_element(butterfly);
+
+    // A long tRAS leaves a write soon after its ACT with the longer precharge wait.
+    reg_write(REG_TIMING0, {8'd48, 8'd40, 8'd7, 8'd7});
+    butterfly = make_element(ORDER_BANK_FAST, 1'b0, BG_CHECKER, 1, op_write(0));
+    butterfly.butterfly = 1'b1;
+    run_element(butterfly);
+
+    // complemented addresses
+    butterfly = make_element(ORDER_ROW_FAST, 1'b0, BG_ROW_STRIPE, 1, op_write(1));
+    butterfly.complement = 1'b1;
+    run_element(butterfly);
+    butterfly = make_element(ORDER_ROW_FAST, 1'b0, BG_ROW_STRIPE, 2, op_read(1), op_read(1));
+    butterfly.complement = 1'b1;
+    butterfly.butterfly = 1'b1;
+    run_element(butterfly);
+    check_maps();
+    ready_stalls = 0;
   endtask
 
   task automatic run_log_rate();
-    set_box(0, 1, 0, 15, 0, 3, 0, 0);
+    logic [31:0] value;
+    set_box(0, 1, 0, 15, 4, 7, 0, 0);
     enter_test();
     memory[0].set_lane_fault(3, LANE_STUCK1);
     memory[1].set_lane_fault(3, LANE_STUCK1);
@@ -788,12 +844,43 @@ module jannu_chan_tb;
     $display("FIGURE log_gap_cycles %0d", log_gap);
     if (records_seen != 2 * 128)
       bench_fail($sformatf("%0d records, expected 256", records_seen));
+    reg_read(REG_RECORDS, value);
+    if (value !== {16'(ENGINES > 1 ? results[ENGINES - 1].fails_seen : 0), 16'(results[0].fails_seen)})
+      bench_fail($sformatf("RECORDS %08h after %0d records", value, records_seen));
+  endtask
+
+  // fr_ready held low from the element's last command until well after its last read: done must wait for the
+  // last record to be accepted
+  task automatic run_record_hold();
+    element_t read_all;
+    mem_addr_t last;
+    set_box(0, 0, 0, 3, 0, 1, 0, 0);
+    enter_test();
+    last = '{sid: 0, bank: 1, row: 0, col: 3};
+    memory[0].add_stuck_cell(last, 9, 2, 1'b1);
+    memory[1].add_stuck_cell(last, 30, 5, 1'b1);
+    run_element(make_element(ORDER_COL_FAST, 1'b0, BG_SOLID, 1, op_write(0)));
+    read_all = make_element(ORDER_COL_FAST, 1'b0, BG_SOLID, 1, op_read(0));
+    fork
+      run_element(read_all);
+      begin
+        while (commands_due())
+          @(negedge ck_qtr);
+        ready_held = 1;
+        repeat (200)
+          @(negedge ck_qtr);
+        ready_held = 0;
+      end
+    join
+    if (records_seen != 2)
+      bench_fail($sformatf("%0d records, expected 2", records_seen));
   endtask
 
   task automatic run_mode_switch();
     logic [31:0] value;
     int drops_before;
     int write_drops_before;
+    int transactions_before;
     bypass_check = CHECK_STRICT;
     for (int pc = 0; pc < 2; pc++)
       source[pc].start(now);
@@ -866,12 +953,83 @@ module jannu_chan_tb;
     wait_sources_idle(2000);
     if (dropped_commands != drops_before || dropped_write_cycles != write_drops_before)
       bench_fail("controller traffic dropped in bypass");
+
+    // into test again in the write phase of a transaction, so that the data of accepted writes is still owed
+    reg_write(REG_CLEAR, 32'h4);
+    dropped_commands = 0;
+    dropped_write_cycles = 0;
+    bypass_check = CHECK_STRICT;
+    for (int pc = 0; pc < 2; pc++)
+      source[pc].start(now);
+    transactions_before = source[0].transactions + 1;
+    while (source[0].transactions <= transactions_before)
+      @(negedge ck_dfi);
+    wait_dfi(2 * int'(cfg.t_rcd));
+    bypass_check = CHECK_ACCOUNT;
+    reg_write(REG_MODE, 32'h7);
+    wait_dfi(60);
+    for (int pc = 0; pc < 2; pc++)
+      source[pc].stop();
+    wait_status(0, 1'b1, 400, "test_active");
+    wait_sources_idle(2000);
+    bypass_check = CHECK_OFF;
+    reg_read(REG_DROP_CMD, value);
+    if (value !== 32'(dropped_commands))
+      bench_fail($sformatf("DROP_CMD %0d, %0d commands dropped", value, dropped_commands));
+    reg_read(REG_DROP_WR, value);
+    if (value !== 32'(dropped_write_cycles))
+      bench_fail($sformatf("DROP_WR %0d, %0d write data cycles dropped", value, dropped_write_cycles));
+    $display("into test in the write phase: %0d commands dropped, %0d write data cycles dropped", dropped_commands,
+             dropped_write_cycles);
+
+    // MODE[0] changed back in the next cycle, before the quiet point: the channel stays in test
+    broadcast_queue.push_back(register_word(BC_REG_WRITE, CHANNEL, 1'b0, REG_MODE, 32'h6));
+    broadcast(register_word(BC_REG_WRITE, CHANNEL, 1'b0, REG_MODE, 32'h7));
+    wait_status(1, 1'b0, 50, "changing to fall after an abandoned switch into bypass");
+    reg_read(REG_STATUS, value);
+    if (value[0] !== 1'b1)
+      bench_fail($sformatf("abandoned switch into bypass left STATUS %08h", value));
+    run_element(make_element(ORDER_ROW_FAST, 1'b0, BG_CHECKER, 1, op_read(0)));
+  endtask
+
+  // MODE[0] set and cleared again in the next cycle, in the write phase of a controller transaction: the
+  // channel stays in bypass, and a WR dropped meanwhile must not leave its data phases at the PHY
+  task automatic run_mode_abandon();
+    logic [31:0] value;
+    int transactions_before;
+    bypass_check = CHECK_STRICT;
+    for (int pc = 0; pc < 2; pc++)
+      source[pc].start(now);
+    transactions_before = source[0].transactions + 1;
+    while (source[0].transactions <= transactions_before)
+      @(negedge ck_dfi);
+    wait_dfi(2 * int'(cfg.t_rcd));
+    bypass_check = CHECK_ACCOUNT;
+    broadcast_queue.push_back(register_word(BC_REG_WRITE, CHANNEL, 1'b0, REG_MODE, 32'h7));
+    broadcast(register_word(BC_REG_WRITE, CHANNEL, 1'b0, REG_MODE, 32'h6));
+    wait_status(1, 1'b0, 50, "changing to fall after an abandoned switch into test");
+    reg_read(REG_STATUS, value);
+    if (value[0] !== 1'b0)
+      bench_fail($sformatf("abandoned switch into test left STATUS %08h", value));
+    wait_dfi(100);
+    for (int pc = 0; pc < 2; pc++)
+      source[pc].stop();
+    wait_sources_idle(2000);
+    bypass_check = CHECK_OFF;
+    reg_read(REG_DROP_CMD, value);
+    if (value !== 32'(dropped_commands))
+      bench_fail($sformatf("DROP_CMD %0d, %0d commands dropped", value, dropped_commands));
+    reg_read(REG_DROP_WR, value);
+    if (value !== 32'(dropped_write_cycles))
+      bench_fail($sformatf("DROP_WR %0d, %0d write data cycles dropped", value, dropped_write_cycles));
+    $display("abandoned switch into test: %0d commands dropped, %0d write data cycles dropped", dropped_commands,
+             dropped_write_cycles);
   endtask
 
   task automatic run_turnaround();
     bit refresh_between;
     int refi_values[6] = '{40, 47, 53, 61, 70, 83};
-    set_box(0, 0, 0, 15, 0, 0, 0, 0);
+    set_box(0, 0, 0, 15, 0, 3, 0, 0);
     enter_test();
     for (int pc = 0; pc < 2; pc++)
       memory[pc].keep_column_log = 1;
@@ -1099,6 +1257,12 @@ module jannu_chan_tb;
     end
     for (int e = 0; e < ENGINES; e++)
       results[e] = new(int'(CHANNEL), e);
+
+    // one engine counts refresh for both pseudo-channels from the element's start
+    if (ENGINES == 1) begin
+      memory[0].refresh_partner = memory[1];
+      memory[1].refresh_partner = memory[0];
+    end
     reset_models();
 
     repeat ($urandom_range(24, 16))
@@ -1115,7 +1279,9 @@ module jannu_chan_tb;
       "march_prbs": run_march_prbs();
       "lanes": run_lanes();
       "log_rate": run_log_rate();
+      "record_hold": run_record_hold();
       "mode_switch": run_mode_switch();
+      "mode_abandon": run_mode_abandon();
       "turnaround": run_turnaround();
       "config": run_config();
       "resets": run_resets();

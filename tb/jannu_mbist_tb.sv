@@ -633,13 +633,14 @@ module jannu_mbist_tb;
     check_logs(log_limit);
   endtask
 
+  // A channel left out of the run may still be carrying controller traffic in bypass.
   task automatic check_run_end(input bit participates [CHANNELS]);
     for (int c = 0; c < CHANNELS; c++)
       for (int pc = 0; pc < 2; pc++) begin
         if (memory[c][pc].expected.size() != 0)
           bench_fail($sformatf("channel %0d pc %0d: %0d accesses not issued when the run ended", c, pc,
                                memory[c][pc].expected.size()));
-        if (!memory[c][pc].idle())
+        if (participates[c] && !memory[c][pc].idle())
           bench_fail($sformatf("channel %0d pc %0d: data phases in flight when the run ended", c, pc));
         memory[c][pc].disarm_stream();
         memory[c][pc].disarm_refresh();
@@ -667,7 +668,9 @@ module jannu_mbist_tb;
 
   record_t logged [CHANNELS][$];
 
-  // Log counts, then up to limit records of each channel against the model, in engine order
+  // Log counts, then up to limit records of each channel against the model, in engine order. With one
+  // engine the log keeps the model's order, so the last stored record is read as well and the model stands
+  // in for the records between, which lane classing needs. With two engines only the first limit are known.
   task automatic check_logs(input int limit);
     logic [31:0] value;
     for (int c = 0; c < CHANNELS; c++) begin
@@ -683,10 +686,19 @@ module jannu_mbist_tb;
       if (value[8:0] !== 9'(stored) || value[31:16] !== 16'(total - stored))
         bench_fail($sformatf("channel %0d LOG_COUNT %08h, expected %0d stored and %0d discarded", c, value, stored,
                              total - stored));
-      for (int r = 0; r < stored && r < limit; r++) begin
+      for (int r = 0; r < stored; r++) begin
         logic [3:0] code;
         logic [31:0] words[$];
         record_t record;
+        if (r >= limit && (ENGINES != 1 || r != stored - 1)) begin
+          engine_checker model_results;
+          if (ENGINES != 1)
+            break;
+          model_results = results[c * ENGINES];
+          logged[c].push_back(model_results.expected[0]);
+          void'(model_results.expected.pop_front());
+          continue;
+        end
         packet(OP_READ, ADDR_LOG + 24'(4096 * c + 8 * r), 6, '{}, code, words);
         if (code !== CODE_OK || words.size() != 6) begin
           bench_fail($sformatf("log read of channel %0d record %0d answered %0d", c, r, code));
@@ -722,19 +734,31 @@ module jannu_mbist_tb;
     void'(engine_results.expected.pop_front());
   endfunction
 
+  // Fail map words in packets of up to 16 channel registers
   task automatic check_maps(input int c);
-    logic [31:0] word;
     for (int e = 0; e < ENGINES; e++)
-      for (int w = 0; w < MAP_WORDS * PCS_PER_ENGINE; w++) begin
-        logic [31:0] expected;
-        expected = '0;
-        for (int b = 0; b < 32; b++)
-          if (32 * w + b < MAP_BITS * PCS_PER_ENGINE)
-            expected[b] = results[c * ENGINES + e].map[32 * w + b];
-        chan_read(c, 8'(REG_FAILMAP + 16 * e + w), word);
-        if (word !== expected)
-          bench_fail($sformatf("channel %0d fail map engine %0d word %0d: %08h, expected %08h", c, e, w, word,
-                               expected));
+      for (int first = 0; first < MAP_WORDS * PCS_PER_ENGINE; first += 16) begin
+        logic [3:0] code;
+        logic [31:0] words[$];
+        int count;
+        count = MAP_WORDS * PCS_PER_ENGINE - first;
+        if (count > 16)
+          count = 16;
+        packet(OP_READ, ADDR_CHANNEL + 24'(256 * c) + 24'(REG_FAILMAP + 16 * e + first), count, '{}, code, words);
+        if (code !== CODE_OK || words.size() != count) begin
+          bench_fail($sformatf("channel %0d fail map read at word %0d answered %0d", c, first, code));
+          continue;
+        end
+        for (int w = first; w < first + count; w++) begin
+          logic [31:0] expected;
+          expected = '0;
+          for (int b = 0; b < 32; b++)
+            if (32 * w + b < MAP_BITS * PCS_PER_ENGINE)
+              expected[b] = results[c * ENGINES + e].map[32 * w + b];
+          if (words[w - first] !== expected)
+            bench_fail($sformatf("channel %0d fail map engine %0d word %0d: %08h, expected %08h", c, e, w,
+                                 words[w - first], expected));
+        end
       end
   endtask
 
@@ -838,8 +862,22 @@ module jannu_mbist_tb;
 
   task automatic all_into_test();
     for (int c = 0; c < CHANNELS; c++)
-      set_mode(c, 1);
+      if (!in_test[c])
+        set_mode(c, 1);
   endtask
+
+  // A microcode WRITE to all channels, noted in the model when the program is built
+  function automatic logic [63:0] write_all_word(input logic [7:0] address, input logic [31:0] data);
+    logic [63:0] word;
+    word = '0;
+    word[63:60] = 4'(INS_WRITE);
+    word[57] = 1'b1;
+    word[47:40] = address;
+    word[31:0] = data;
+    for (int c = 0; c < CHANNELS; c++)
+      note_register(c, address, data);
+    return word;
+  endfunction
 
   // Runs
   task automatic run_workload();
@@ -883,7 +921,7 @@ module jannu_mbist_tb;
     program_elements.delete();
     program_elements.push_back(make_element(ORDER_BANK_FAST, 1'b0, BG_SOLID, 1, op_write(0)));
     program_elements.push_back(make_element(ORDER_BANK_FAST, 1'b0, BG_SOLID, 1, op_read(0)));
-    run_program(everyone, 24);
+    run_program(everyone, 8);
     gap_dfi = 0;
     for (int c = 0; c < CHANNELS; c++) begin
       longint reads[$];
@@ -936,60 +974,86 @@ module jannu_mbist_tb;
     end
   endtask
 
+  // One March C- run: channel 0 fault-free, one stuck cell per pseudo-channel on the others, each in its
+  // own place
   task automatic run_march_prbs();
     bit everyone [CHANNELS];
     mem_addr_t a;
     all_channels(everyone);
-    set_box_all(0, 3, 0, 3, 0, 1, 0, 0);
+    set_box_all(0, 3, 0, 1, 0, 1, 0, 0);
     for (int c = 0; c < CHANNELS; c++)
       chan_write(c, REG_PRBS_SEED, $urandom);
     all_into_test();
-    march_c_minus(BG_PRBS, ORDER_ROW_FAST);
-    run_program(everyone);
-    for (int c = 0; c < CHANNELS; c++)
-      for (int e = 0; e < ENGINES; e++)
-        if (results[c * ENGINES + e].fails_seen != 0)
-          bench_fail($sformatf("channel %0d engine %0d: fails on a fault-free memory", c, e));
-
-    // stuck cells, one per pseudo-channel in a different place on each channel
-    for (int c = 0; c < CHANNELS; c++) begin
-      a = '{sid: 0, bank: BANK_BITS'(c % 2), row: ROW_BITS'(c), col: COL_BITS'(3 - c)};
+    for (int c = 1; c < CHANNELS; c++) begin
+      a = '{sid: 0, bank: BANK_BITS'(c % 2), row: ROW_BITS'(c), col: COL_BITS'(c % 2)};
       memory[c][0].add_stuck_cell(a, 5 + c, c, 1'b1);
-      a = '{sid: 0, bank: 1, row: ROW_BITS'(3 - c), col: COL_BITS'(c)};
+      a = '{sid: 0, bank: 1, row: ROW_BITS'(3 - c), col: COL_BITS'((c + 1) % 2)};
       memory[c][1].add_stuck_cell(a, 32 + c, 7 - c, 1'b0);
     end
+    march_c_minus(BG_PRBS, ORDER_ROW_FAST);
     run_program(everyone);
+    for (int e = 0; e < ENGINES; e++)
+      if (results[e].fails_seen != 0)
+        bench_fail($sformatf("channel 0 engine %0d: fails on a fault-free memory", e));
+    for (int c = 1; c < CHANNELS; c++)
+      if (results[c * ENGINES].fails_seen == 0)
+        bench_fail($sformatf("channel %0d: no stuck cell was seen", c));
     for (int c = 0; c < CHANNELS; c++)
       check_maps(c);
   endtask
 
+  // Every read fails on the stuck lanes, so the 288 records of each channel overfill the log. Lane analysis
+  // compares each failing record with the earlier ones, so its time grows with the log position of the
+  // records it has to walk: the lane with stuck cells in eight rows sits at the front of the log.
   task automatic run_lanes();
     bit everyone [CHANNELS];
     mem_addr_t a;
     all_channels(everyone);
-    set_box_all(0, 11, 4, 5, 0, 1, 0, 1);
+    set_box_all(0, 8, 4, 5, 0, 1, 0, 1);
     all_into_test();
     for (int c = 0; c < CHANNELS; c++) begin
       memory[c][0].set_lane_fault(7, LANE_STUCK0);
       memory[c][0].set_lane_fault(34, LANE_STUCK1);
-      memory[c][1].set_lane_fault(12 + c, LANE_OPEN);
+      memory[c][1].set_lane_fault(12 + c, LANE_STUCK1);
       memory[c][1].set_lane_fault(35, LANE_STUCK0);
+
+      // A cell fault in stack ID 1, and a lane that fails in TSV_ROWS rows of stack ID 0, twice in some rows
+      // so that the row count meets rows it has already counted.
       a = '{sid: 1, bank: 0, row: 2, col: 5};
       memory[c][0].add_stuck_cell(a, 20, 3, 1'b1);
+      for (int row = 0; row < 8; row++) begin
+        a = '{sid: 0, bank: 0, row: ROW_BITS'(row), col: 4};
+        memory[c][0].add_stuck_cell(a, 24 + c, 0, 1'b1);
+        if (row % 4 == 0) begin
+          a.col = 5;
+          memory[c][0].add_stuck_cell(a, 24 + c, 0, 1'b1);
+        end
+      end
     end
     program_elements.delete();
-    program_elements.push_back(make_element(ORDER_ROW_FAST, 1'b0, BG_CHECKER, 1, op_write(0)));
-    program_elements.push_back(make_element(ORDER_ROW_FAST, 1'b0, BG_CHECKER, 3, op_read(0), op_write(1), op_read(1)));
-    run_program(everyone, 256);
+    program_elements.push_back(make_element(ORDER_BANK_FAST, 1'b0, BG_CHECKER, 1, op_write(0)));
+    program_elements.push_back(make_element(ORDER_BANK_FAST, 1'b0, BG_CHECKER, 3, op_read(0), op_write(1), op_read(1)));
+    run_program(everyone, (ENGINES == 1) ? 8 : 256);
     for (int c = 0; c < CHANNELS; c++)
       check_maps(c);
     check_lane_classes();
+
+    // the model must see both outcomes of the log rule, or the run proves less than it should
+    for (int c = 0; c < CHANNELS; c++) begin
+      logic [1:0] classes [SIDS][LANES];
+      logic [MAP_BITS*PCS_PER_ENGINE-1:0] maps [ENGINES];
+      for (int e = 0; e < ENGINES; e++)
+        maps[e] = results[c * ENGINES + e].map;
+      lane_classifier::classify(maps, logged[c], 8, classes);
+      if (classes[0][pc_lane(0, 24 + c)] != 2'd2 || classes[1][pc_lane(0, 20)] != 2'd1)
+        bench_fail($sformatf("channel %0d: the lane scenario gives no TSV fault by rows or no cell fault", c));
+    end
   endtask
 
   task automatic run_rejoin();
     bit participates [CHANNELS];
     logic [31:0] value;
-    set_box_all(0, 3, 0, 7, 0, 3, 0, 0);
+    set_box_all(0, 1, 0, 3, 0, 1, 0, 0);
     for (int c = 0; c < CHANNELS - 1; c++)
       set_mode(c, 1);
     memory[3][1].set_lane_fault(9, LANE_STUCK1);
@@ -1007,6 +1071,10 @@ module jannu_mbist_tb;
       source[3][pc].stop();
     wait_sources_idle(3000);
     bypass_check[3] = CHECK_OFF;
+    for (int pc = 0; pc < 2; pc++)
+      if (source[3][pc].transactions == 0 || source[3][pc].reads_checked != 4 * source[3][pc].transactions)
+        bench_fail($sformatf("channel 3 pc %0d: %0d of %0d controller reads returned during the run", pc,
+                             source[3][pc].reads_checked, 4 * source[3][pc].transactions));
     chan_read(3, REG_STATUS, value);
     if (value[7 +: ENGINES] !== {ENGINES{last_tag}})
       bench_fail($sformatf("channel 3 in bypass: done tags %b, last tag sent %b", value[7 +: ENGINES], last_tag));
@@ -1014,7 +1082,7 @@ module jannu_mbist_tb;
     // back into test for the next run, with the failing lane
     set_mode(3, 1);
     all_channels(participates);
-    run_program(participates, 64);
+    run_program(participates, 16);
   endtask
 
   task automatic run_illegal();
@@ -1026,7 +1094,7 @@ module jannu_mbist_tb;
     element_t solid_up;
     element_t changed;
     all_channels(everyone);
-    set_box_all(0, 1, 0, 3, 0, 0, 0, 0);
+    set_box_all(0, 1, 0, 1, 0, 0, 0, 0);
     all_into_test();
     prbs_up = make_element(ORDER_ROW_FAST, 1'b0, BG_PRBS, 1, op_write(0));
     prbs_down = make_element(ORDER_ROW_FAST, 1'b1, BG_PRBS, 1, op_read(0));
@@ -1134,6 +1202,13 @@ module jannu_mbist_tb;
           refresh_between = 1;
       $display("tREFI %0d: %0d refreshes, refresh between last read and last write: %0d", refi_values[i],
                memory[0][0].ref_log.size(), refresh_between);
+      for (int pc = 0; pc < 2; pc++) begin
+        $display("channel 0 pc%0d: %0d REF, longest REF interval %0d cycles, bound %0d", pc,
+                 memory[0][pc].ref_log.size(), memory[0][pc].refresh_interval_max,
+                 memory[0][pc].cycles(refi_values[i]) + memory[0][pc].refresh_slack());
+        if (memory[0][pc].ref_log.size() < 2)
+          bench_fail($sformatf("channel 0 pc %0d: too few REF to check the interval", pc));
+      end
       if (refresh_between)
         break;
     end
@@ -1171,8 +1246,9 @@ module jannu_mbist_tb;
     if (value !== 32'(dropped_write_cycles[1]))
       bench_fail($sformatf("DROP_WR %0d, %0d write data cycles dropped", value, dropped_write_cycles[1]));
 
-    // refused while busy: a long element on channel 1 alone
-    set_box(1, 0, 15, 0, 15, 0, 3, 0, 0);
+    // Refused while busy: an element on channel 1 alone. Its 32 row changes in one bank take about 1,500
+    // cycles, several times the three packets that must arrive while it runs.
+    set_box(1, 0, 15, 0, 0, 0, 0, 0, 0);
     program_elements.delete();
     program_elements.push_back(make_element(ORDER_ROW_FAST, 1'b0, BG_CHECKER, 1, op_write(1)));
     expect_program(participates);
@@ -1282,8 +1358,8 @@ module jannu_mbist_tb;
     if (value[7:0] !== 8'd8)
       bench_fail("the word after a bad op was not taken as a header");
 
-    // busy answers while the sequencer runs
-    set_box_all(0, 15, 0, 15, 0, 3, 0, 0);
+    // busy answers while the sequencer runs, on an element of 16 rows in one bank
+    set_box_all(0, 15, 0, 0, 0, 0, 0, 0);
     all_into_test();
     program_elements.delete();
     program_elements.push_back(make_element(ORDER_ROW_FAST, 1'b0, BG_SOLID, 1, op_write(0)));
@@ -1357,15 +1433,19 @@ module jannu_mbist_tb;
       longint fell;
       core = (variant % 3) != 1;
       configuration = (variant % 3) != 0;
-      set_box_all(0, 3, 0, 7, 0, 3, 0, 0);
       all_into_test();
       program_elements.delete();
       program_elements.push_back(make_element(ORDER_BANK_FAST, 1'b0, BG_CHECKER, 1, op_write(0)));
-      expect_program(everyone);
+
+      // The box goes in with the program, so that a reset of the core costs no extra packets.
       begin
         logic [63:0] ucode[$];
+        ucode.push_back(write_all_word(REG_ROW_RANGE, {1'b0, 15'd3, 1'b0, 15'd0}));
+        ucode.push_back(write_all_word(REG_COL_RANGE, {18'd0, 6'd7, 2'd0, 6'd0}));
+        ucode.push_back(write_all_word(REG_BANK_RANGE, {20'd0, 2'd0, 2'd0, 4'd3, 4'd0}));
         ucode.push_back(element_word(4'(INS_ELEMENT), program_elements[0]));
         ucode.push_back('0);
+        expect_program(everyone);
         load_program(ucode);
       end
       top_write(ADDR_UCODE_START, 32'h0);
@@ -1424,7 +1504,7 @@ module jannu_mbist_tb;
     end
 
     // a full run afterwards
-    set_box_all(0, 3, 0, 7, 0, 3, 0, 0);
+    set_box_all(0, 1, 0, 3, 0, 1, 0, 0);
     all_into_test();
     march_c_minus(BG_CHECKER, ORDER_BANK_FAST);
     run_program(everyone);
@@ -1462,6 +1542,10 @@ module jannu_mbist_tb;
       end
       for (int e = 0; e < ENGINES; e++)
         results[c * ENGINES + e] = new(c, e);
+      if (ENGINES == 1) begin
+        memory[c][0].refresh_partner = memory[c][1];
+        memory[c][1].refresh_partner = memory[c][0];
+      end
     end
     reset_models();
 

@@ -102,6 +102,10 @@ package jannu_mem_pkg;
     longint refresh_from;
     longint refresh_interval_max;
     int refreshes;
+    int refresh_element;
+
+    // other pseudo-channel of the same engine, which refreshes with this one (ENGINES at 1)
+    pc_memory refresh_partner;
 
     // column activity for figures
     column_event_t column_log[$];
@@ -124,6 +128,8 @@ package jannu_mem_pkg;
       return_latency_max = 16;
       keep_column_log = 0;
       in_reset = 0;
+      refresh_partner = null;
+      refresh_element = -1;
       for (int k = 0; k < PC_LANES; k++)
         lane_faults[k] = LANE_GOOD;
       reset_state();
@@ -200,6 +206,23 @@ package jannu_mem_pkg;
 
     function void disarm_refresh();
       refresh_armed = 0;
+    endfunction
+
+    // The engine starts its refresh count with the element, on every pseudo-channel it serves. So the second
+    // pass of a one-engine element keeps the count that the first pass started.
+    function void start_refresh_window(int element, bit refresh, longint now);
+      if (refresh_armed && refresh_element == element)
+        return;
+      refresh_element = element;
+      if (refresh)
+        arm_refresh(now);
+      else
+        disarm_refresh();
+    endfunction
+
+    // Refresh stops with the element, so the count is checked up to the engine's last access of it.
+    function bit element_pending(logic [7:0] element);
+      return expected.size() != 0 && expected[0].element_index == element;
     endfunction
 
     // latest REF after its due point, in ck_dfi cycles
@@ -408,12 +431,17 @@ package jannu_mem_pkg;
           due.access = access;
           if (!element_first.exists(int'(access.element_index))) begin
             element_first[int'(access.element_index)] = now;
-            if (access.refresh)
-              arm_refresh(now);
-            else
-              disarm_refresh();
+            start_refresh_window(int'(access.element_index), access.refresh, now);
+            if (refresh_partner != null)
+              refresh_partner.start_refresh_window(int'(access.element_index), access.refresh, now);
           end
           element_last[int'(access.element_index)] = now;
+          if (access.refresh && !element_pending(access.element_index)
+              && (refresh_partner == null || !refresh_partner.element_pending(access.element_index))) begin
+            disarm_refresh();
+            if (refresh_partner != null)
+              refresh_partner.disarm_refresh();
+          end
         end
         engine_columns++;
       end
