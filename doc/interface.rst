@@ -372,6 +372,17 @@ Into bypass
   controller command accepted reaches the PHY three cycles later, as in
   bypass.
 
+Controller data phases follow the command they belong to, not the mode in
+force when they arrive. A wrdata_en or rddata_en cycle passes to the PHY
+exactly when its WR or RD (WL or RL cycles earlier, one more for the second
+cycle of a burst) was passed, and is dropped when that command was dropped.
+This also holds when a change into test is abandoned, and when a new change
+starts while data of an earlier attempt is still due. Dropped write data
+cycles are counted in DROP_WR. A dropped rddata_en cycle is not counted and
+queues no read owner, so the controller sees no rddata_valid for a dropped RD.
+The rule needs the controller to pair its enables with its commands as
+described under write and read timing.
+
 MODE[2:1] enables engine 0 and engine 1 (reset 1 for both). An engine runs an
 element only if the channel is in test and the engine is enabled when the
 element arrives. A change of MODE[2:1] during an element applies from the next

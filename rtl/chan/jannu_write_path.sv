@@ -122,20 +122,18 @@ module jannu_write_path
   end
 
   // Data phases owed to accepted commands, two enable cycles per RD or WR. While commands
-  // are blocked but data still passes, only owed enables go on, so the data of a dropped
-  // WR or RD is dropped too. A count is cleared once WL + 2 (RL + 2) cycles have passed
-  // since the last accepted WR (RD), so traffic that does not pair enables with commands
-  // cannot leave a stale count behind.
+  // are blocked but data still passes, only owed enables go on. A count is cleared once
+  // WL + 2 (RL + 2) cycles have passed since the last accepted WR (RD), so traffic that
+  // does not pair enables with commands cannot leave a stale count behind.
   logic [7:0] write_latency_q;
   logic [7:0] read_latency_q;
+  logic [7:0] write_tap;
+  logic [7:0] read_tap;
   logic [7:0] since_write;
   logic [7:0] since_read;
-  logic [7:0] since_drop;
   logic write_expired;
   logic read_expired;
-  logic drop_expired;
   logic [7:0] writes_owed [2];
-  logic [7:0] writes_dropped [2];
   logic [7:0] reads_owed [2];
   logic [1:0] pass_write;
   logic [1:0] pass_read;
@@ -143,6 +141,8 @@ module jannu_write_path
   always_ff @(posedge ck_dfi) begin
     write_latency_q <= write_latency;
     read_latency_q <= read_latency;
+    write_tap <= write_latency - 8'd1;
+    read_tap <= read_latency - 8'd1;
   end
 
   // window counters, expired flags registered from the count before its step
@@ -150,10 +150,8 @@ module jannu_write_path
     if (!rst_n) begin
       since_write <= '1;
       since_read <= '1;
-      since_drop <= '1;
       write_expired <= 1'b1;
       read_expired <= 1'b1;
-      drop_expired <= 1'b1;
     end else begin
       if (|(col_write & {2{!block_q}}))
         since_write <= '0;
@@ -163,49 +161,89 @@ module jannu_write_path
         since_read <= '0;
       else if (since_read != '1)
         since_read <= since_read + 1'b1;
-      if (|(col_write & {2{block_q}}))
-        since_drop <= '0;
-      else if (since_drop != '1)
-        since_drop <= since_drop + 1'b1;
       write_expired <= !(|(col_write & {2{!block_q}})) && since_write >= write_latency_q;
-      drop_expired <= !(|(col_write & {2{block_q}})) && since_drop >= write_latency_q;
       read_expired <= !(|(col_read & {2{!block_q}})) && since_read >= read_latency_q;
     end
   end
 
-  // The data of a dropped WR follows the owed data of the WRs accepted before it, so it is
-  // counted too and dropped even when the change into test is abandoned. A WR accepted while
-  // dropped data is still due is not counted, because its data comes after that and passes.
-  for (genvar pc = 0; pc < 2; pc++) begin : g_owed
-    logic use_drop;
+  // Block history. A command is dropped exactly when block_q is high in its north capture
+  // cycle, so block_q of WL (RL) cycles ago tells whether the burst starting now belongs to
+  // a dropped command. We keep one bit per cycle rather than a count of dropped commands,
+  // because a change can be abandoned and started again while data is still due.
+  logic [254:0] block_history;
+  logic [255:0] block_seen;
+  logic write_blocked;
+  logic write_blocked_last;
+  logic read_blocked;
+  logic read_blocked_last;
 
-    assign pass_write[pc] = pass_q && (writes_owed[pc] != '0 || (!block_q && writes_dropped[pc] == '0));
-    assign use_drop = north_wrdata_en[pc] && writes_owed[pc] == '0 && writes_dropped[pc] != '0;
-    assign pass_read[pc] = pass_q && (!block_q || reads_owed[pc] != '0);
+  assign block_seen = {block_history, block_q};
+
+  always_ff @(posedge ck_dfi) begin
+    if (!rst_n) begin
+      block_history <= '0;
+      write_blocked <= 1'b0;
+      write_blocked_last <= 1'b0;
+      read_blocked <= 1'b0;
+      read_blocked_last <= 1'b0;
+    end else begin
+      block_history <= {block_history[253:0], block_q};
+      write_blocked <= block_seen[write_tap];
+      write_blocked_last <= write_blocked;
+      read_blocked <= block_seen[read_tap];
+      read_blocked_last <= read_blocked;
+    end
+  end
+
+  // Enables come in pairs, so an enable right after a first one is the second phase of
+  // the same burst and takes the block state of one cycle further back.
+  logic [1:0] write_first;
+  logic [1:0] write_first_q;
+  logic [1:0] read_first;
+  logic [1:0] read_first_q;
+  logic [1:0] write_dropped;
+  logic [1:0] read_dropped;
+
+  assign write_first = north_wrdata_en & ~write_first_q;
+  assign read_first = north_rddata_en & ~read_first_q;
+
+  always_ff @(posedge ck_dfi) begin
+    if (!rst_n) begin
+      write_first_q <= '0;
+      read_first_q <= '0;
+    end else begin
+      write_first_q <= write_first;
+      read_first_q <= read_first;
+    end
+  end
+
+  for (genvar pc = 0; pc < 2; pc++) begin : g_owed
+    logic write_taken;
+    logic read_taken;
+
+    assign write_dropped[pc] = write_first[pc] ? write_blocked : write_blocked_last;
+    assign read_dropped[pc] = read_first[pc] ? read_blocked : read_blocked_last;
+    assign pass_write[pc] = pass_q && !write_dropped[pc] && (!block_q || writes_owed[pc] != '0);
+    assign pass_read[pc] = pass_q && !read_dropped[pc] && (!block_q || reads_owed[pc] != '0);
+    assign write_taken = north_wrdata_en[pc] && !write_dropped[pc];
+    assign read_taken = north_rddata_en[pc] && !read_dropped[pc];
 
     always_ff @(posedge ck_dfi) begin
       if (!rst_n) begin
         writes_owed[pc] <= '0;
-        writes_dropped[pc] <= '0;
         reads_owed[pc] <= '0;
       end else begin
-        if (col_write[pc] && block_q && writes_dropped[pc] < 8'd254)
-          writes_dropped[pc] <= writes_dropped[pc] + 8'd2 - 8'(use_drop);
-        else if (drop_expired)
-          writes_dropped[pc] <= '0;
-        else if (use_drop)
-          writes_dropped[pc] <= writes_dropped[pc] - 8'd1;
-        if (col_write[pc] && !block_q && writes_dropped[pc] == '0 && writes_owed[pc] < 8'd254)
-          writes_owed[pc] <= writes_owed[pc] + 8'd2 - 8'(north_wrdata_en[pc]);
+        if (col_write[pc] && !block_q && writes_owed[pc] < 8'd254)
+          writes_owed[pc] <= writes_owed[pc] + 8'd2 - 8'(write_taken);
         else if (write_expired)
           writes_owed[pc] <= '0;
-        else if (north_wrdata_en[pc] && writes_owed[pc] != '0)
+        else if (write_taken && writes_owed[pc] != '0)
           writes_owed[pc] <= writes_owed[pc] - 8'd1;
         if (col_read[pc] && !block_q && reads_owed[pc] < 8'd254)
-          reads_owed[pc] <= reads_owed[pc] + 8'd2 - 8'(north_rddata_en[pc]);
+          reads_owed[pc] <= reads_owed[pc] + 8'd2 - 8'(read_taken);
         else if (read_expired)
           reads_owed[pc] <= '0;
-        else if (north_rddata_en[pc] && reads_owed[pc] != '0)
+        else if (read_taken && reads_owed[pc] != '0)
           reads_owed[pc] <= reads_owed[pc] - 8'd1;
       end
     end

@@ -195,6 +195,14 @@ module jannu_sequencer
 
   assign tags_match = (done_tags == {(CHANNELS * ENGINES){tag}});
 
+  // abort request
+  // An abort waits for a broadcast element to finish and ends a pause early, so it is held
+  // until the sequencer reaches a point where it can stop.
+  logic abort_held;
+  logic stop_request;
+
+  assign stop_request = abort_held || (abort && busy);
+
   // instruction flow
   always_ff @(posedge ck_qtr) begin
     if (!rst_n) begin
@@ -206,15 +214,19 @@ module jannu_sequencer
       tag <= 1'b0;
       loop_active <= 1'b0;
       log_clear <= 1'b0;
+      abort_held <= 1'b0;
     end else begin
       log_clear <= 1'b0;
-      if (abort && busy) begin
+      abort_held <= stop_request;
+      if (stop_request && (state == STATE_FETCH || state == STATE_LATCH || state == STATE_EXECUTE)) begin
         state <= STATE_IDLE;
         busy <= 1'b0;
+        abort_held <= 1'b0;
         stop_pc <= pc;
       end else begin
         case (state)
           STATE_IDLE: begin
+            abort_held <= 1'b0;
             if (start) begin
               pc <= start_pc;
               element_index <= '0;
@@ -284,6 +296,11 @@ module jannu_sequencer
               tag <= !tag;
               element_index <= element_index + 1'b1;
               state <= STATE_TAG_WAIT;
+            end else if (stop_request) begin
+              state <= STATE_IDLE;
+              busy <= 1'b0;
+              abort_held <= 1'b0;
+              stop_pc <= pc;
             end
           end
 
@@ -298,11 +315,16 @@ module jannu_sequencer
             if (bc_grant) begin
               pause_remaining <= instruction[31:0];
               state <= STATE_PAUSE_COUNT;
+            end else if (stop_request) begin
+              state <= STATE_IDLE;
+              busy <= 1'b0;
+              abort_held <= 1'b0;
+              stop_pc <= pc;
             end
           end
 
           STATE_PAUSE_COUNT: begin
-            if (pause_remaining == '0)
+            if (pause_remaining == '0 || stop_request)
               state <= STATE_PAUSE_END;
             else
               pause_remaining <= pause_remaining - 1'b1;
@@ -319,6 +341,11 @@ module jannu_sequencer
             if (bc_grant) begin
               pc <= pc + 1'b1;
               state <= STATE_FETCH;
+            end else if (stop_request) begin
+              state <= STATE_IDLE;
+              busy <= 1'b0;
+              abort_held <= 1'b0;
+              stop_pc <= pc;
             end
           end
 
