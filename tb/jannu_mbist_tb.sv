@@ -1155,6 +1155,110 @@ module jannu_mbist_tb;
       check_run_end(everyone);
       check_logs(0);
     end
+    run_legal_instructions();
+    run_abort();
+  endtask
+
+  // The other instructions: register writes to all channels, a loop over a butterfly element, and a pause with
+  // refresh between elements. The loop runs its body twice, so the model sees it twice.
+  task automatic run_legal_instructions();
+    bit everyone [CHANNELS];
+    logic [63:0] words[$];
+    logic [63:0] loop_word;
+    logic [63:0] pause_word;
+    logic [31:0] status;
+    element_t butterfly;
+    all_channels(everyone);
+    words.push_back(write_all_word(REG_ROW_RANGE, {1'b0, 15'd1, 1'b0, 15'd0}));
+    words.push_back(write_all_word(REG_COL_RANGE, {18'd0, 6'd2, 2'd0, 6'd0}));
+    words.push_back(write_all_word(REG_REFRESH, {1'b1, 5'd0, 10'd10, 16'd40}));
+    butterfly = make_element(ORDER_ROW_FAST, 1'b0, BG_CHECKER, 3, op_write(1), op_read(0), op_write(0));
+    butterfly.butterfly = 1'b1;
+    program_elements.delete();
+    program_elements.push_back(make_element(ORDER_ROW_FAST, 1'b0, BG_CHECKER, 1, op_write(0)));
+    program_elements.push_back(butterfly);
+    program_elements.push_back(butterfly);
+    program_elements.push_back(make_element(ORDER_COL_FAST, 1'b1, BG_CHECKER, 1, op_read(0)));
+    words.push_back(element_word(4'(INS_ELEMENT), program_elements[0]));
+    words.push_back(element_word(4'(INS_ELEMENT), butterfly));
+    words.push_back(write_all_word(REG_TIMING0, cfg_register(default_cfg(), REG_TIMING0)));
+    loop_word = '0;
+    loop_word[63:60] = 4'(INS_LOOP);
+    loop_word[59:52] = 8'd4;
+    loop_word[47:32] = 16'd1;
+    words.push_back(loop_word);
+    pause_word = '0;
+    pause_word[63:60] = 4'(INS_PAUSE);
+    pause_word[59] = 1'b1;
+    pause_word[31:0] = 32'd200;
+    words.push_back(pause_word);
+    words.push_back(element_word(4'(INS_ELEMENT), program_elements[3]));
+    words.push_back('0);
+    for (int c = 0; c < CHANNELS; c++)
+      for (int pc = 0; pc < 2; pc++)
+        memory[c][pc].ref_log.delete();
+    expect_program(everyone);
+    load_program(words);
+    start_and_wait(status);
+    if (status[1] !== 1'b1 || status[2] !== 1'b0 || status[10:3] !== 8'(words.size() - 1))
+      bench_fail($sformatf("loop and pause program: TOP_STATUS %08h, expected done at %0d", status, words.size() - 1));
+    check_run_end(everyone);
+    check_logs(0);
+    for (int c = 0; c < CHANNELS; c++)
+      for (int pc = 0; pc < 2; pc++)
+        if (memory[c][pc].ref_log.size() < 2)
+          bench_fail($sformatf("channel %0d pc %0d: %0d REF in a pause of 200 ck_qtr cycles at tREFI 40", c, pc,
+                               memory[c][pc].ref_log.size()));
+  endtask
+
+  // Abort while an element runs: that element finishes, the next is never sent, and pc names the instruction
+  // after the element. The element's 16 rows in one bank keep it running well past the abort.
+  task automatic run_abort();
+    bit everyone [CHANNELS];
+    logic [63:0] words[$];
+    logic [31:0] status;
+    bit early;
+    all_channels(everyone);
+    set_box_all(0, 15, 0, 0, 0, 0, 0, 0);
+    program_elements.delete();
+    program_elements.push_back(make_element(ORDER_ROW_FAST, 1'b0, BG_SOLID, 1, op_write(1)));
+    words.push_back(element_word(4'(INS_ELEMENT), program_elements[0]));
+    words.push_back(element_word(4'(INS_ELEMENT), make_element(ORDER_ROW_FAST, 1'b0, BG_SOLID, 1, op_write(0))));
+    words.push_back('0);
+    expect_program(everyone);
+    load_program(words);
+    top_write(ADDR_UCODE_START, 32'h0);
+    top_write(ADDR_CTRL, 32'h1);
+    top_write(ADDR_CTRL, 32'h2);
+    early = 0;
+    for (int i = 0; i < 4000; i++) begin
+      top_read(ADDR_TOP_STATUS, status);
+      if (status[0] === 1'b0)
+        break;
+    end
+    for (int c = 0; c < CHANNELS; c++)
+      for (int pc = 0; pc < 2; pc++)
+        if (memory[c][pc].expected.size() != 0)
+          early = 1;
+    if (early)
+      bench_fail($sformatf("abort: the sequencer stopped (TOP_STATUS %08h) before the element it had sent finished",
+                           status));
+    if (status[2:0] !== 3'b000 || status[10:3] !== 8'd1)
+      bench_fail($sformatf("abort: TOP_STATUS %08h, expected neither done nor illegal and pc 1", status));
+    for (int i = 0; i < 3000; i++) begin
+      bit pending;
+      pending = 0;
+      for (int c = 0; c < CHANNELS; c++)
+        for (int pc = 0; pc < 2; pc++)
+          if (memory[c][pc].expected.size() != 0 || !memory[c][pc].idle())
+            pending = 1;
+      if (!pending)
+        break;
+      @(negedge ck_dfi);
+    end
+    wait_dfi(200);
+    check_run_end(everyone);
+    check_logs(0);
   endtask
 
   task automatic run_turnaround();
