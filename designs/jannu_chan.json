@@ -73,7 +73,8 @@
       "+test=turnaround",
       "+test=config",
       "+test=resets",
-      "+test=record_hold"
+      "+test=record_hold",
+      "+test=mode_abandon"
     ]
   },
   "spec": "doc/plan.rst",

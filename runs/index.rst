@@ -12,6 +12,7 @@ r02     2f86c57       jannu_chan         placement   +30.4     0         +35.0  
 r03     b6b1e64       jannu_mbist        placement   +7.7      0         n/a         n/a   util 55.8%
 r04     586f21d       jannu_chan         route       +21.5     0         +5.3 (FF)   0     util 68.7%
 r05     52d88e6       jannu_mbist        route       +7.8      0         -7.5 (FF)   0     util 63.6%
+r06     494784e       jannu_chan         sign-off    +28.3     0         +10.5 (FF)  0     util 69.9%
 ======  ============  =================  ==========  ========  ========  ==========  ====  ===========
 
 Overflow: none at any global route. The hold figures of r02 and r03 are with ideal

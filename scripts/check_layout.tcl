@@ -131,8 +131,27 @@ foreach mode {func shift} {
     if {$count != [llength $endpoints]} {
       error "$count unconstrained endpoints counted, [llength $endpoints] listed in $endpoint_file"
     }
-    item "endpoints/$mode" [expr {$count == 0}] "$count unconstrained"
-    foreach endpoint [lrange $endpoints 0 9] {
+    # In func the chain heads' SI pins are reached only from scan_in, which the func SDC cuts
+    # with a written reason, so they are listed apart. Any other endpoint fails.
+    set excepted {}
+    set open {}
+    foreach endpoint $endpoints {
+      set starts [get_fanin -to [get_pins -quiet $endpoint] -startpoints_only]
+      set from_scan_in [expr {$mode eq "func" && [llength $starts] > 0}]
+      foreach start $starts {
+        if {![string match {scan_in*} [get_full_name $start]]} {
+          set from_scan_in 0
+        }
+      }
+      if {$from_scan_in} {
+        lappend excepted $endpoint
+      } else {
+        lappend open $endpoint
+      }
+    }
+    item "endpoints/$mode" [expr {[llength $open] == 0}] \
+      "[llength $open] unconstrained, [llength $excepted] reached only from scan_in"
+    foreach endpoint [lrange $open 0 9] {
       puts "  $endpoint"
     }
   }
@@ -324,8 +343,10 @@ run_step "slack" {
         set name "$check/$mode/$corner"
         set passed [expr {$worst >= 0}]
         if {!$passed} {
+          # The flow's own figure is listed under a key of the project's own, since
+          # sign-off may read the same path as met.
           foreach key $pending {
-            if {[string match $key "$top:slack:$name"]} {
+            if {$key eq "flow_slack_${top}_${check}_${mode}_$corner"} {
               set passed pending
             }
           }

@@ -33,6 +33,8 @@ package jannu_bench_pkg;
 
   typedef struct {
     longint issued;
+    longint written;
+    bit unknown;
     burst_t data;
   } expected_read_t;
 
@@ -140,7 +142,7 @@ package jannu_bench_pkg;
         write_en_at[write_at[i] + cfg.write_latency + 1] = 1'b1;
         write_data_at[write_at[i] + cfg.write_latency] = pc_bits(data, 0);
         write_data_at[write_at[i] + cfg.write_latency + 1] = pc_bits(data, 4);
-        reads.push_back('{issued: -1, data: data});
+        reads.push_back('{issued: -1, written: write_at[i], unknown: 0, data: data});
       end
       data_end = write_at[3] + cfg.write_latency + 1;
       for (int i = 0; i < 4; i++) begin
@@ -196,6 +198,13 @@ package jannu_bench_pkg;
       write_data_at.delete(now);
     endfunction
 
+    // A WR that the partition dropped never reaches the memory, so its read-back may return any data.
+    function void discard_write(longint issued);
+      foreach (reads[i])
+        if (reads[i].written == issued)
+          reads[i].unknown = 1;
+    endfunction
+
     // a read that the partition dropped never returns
     function void discard_read(longint issued);
       foreach (reads[i])
@@ -227,7 +236,7 @@ package jannu_bench_pkg;
       begin
         logic [PC_LANES-1:0] bad;
         for (int k = 0; k < PC_LANES; k++)
-          bad[k] = lane_mask[k] && (read_burst[8*k +: 8] !== reads[0].data[8*k +: 8]);
+          bad[k] = lane_mask[k] && !reads[0].unknown && (read_burst[8*k +: 8] !== reads[0].data[8*k +: 8]);
         if (bad != '0)
           fail($sformatf("read of cycle %0d returned wrong data on lanes %09h", reads[0].issued, bad), now);
       end

@@ -268,6 +268,8 @@ module jannu_chan_tb;
             dropped_commands++;
             if (past_col[CMD_BITS-1 -: 3] == 3'(COL_RD))
               source[pc].discard_read(now - 3);
+            if (past_col[CMD_BITS-1 -: 3] == 3'(COL_WR))
+              source[pc].discard_write(now - 3);
           end
         end
         if (past.wrdata_en[pc]) begin
@@ -679,6 +681,10 @@ module jannu_chan_tb;
     write_all = make_element(ORDER_BANK_FAST, 1'b0, BG_CHECKER, 1, op_write(0));
     read_all = make_element(ORDER_BANK_FAST, 1'b0, BG_CHECKER, 1, op_read(0));
     run_element(write_all);
+
+    // the PHY's longest return on every read, which fills the read owner queues
+    for (int pc = 0; pc < 2; pc++)
+      memory[pc].return_latency_min = memory[pc].return_latency_max;
     run_element(read_all);
     gap = 0;
     for (int pc = 0; pc < 2; pc++) begin
@@ -828,6 +834,17 @@ module jannu_chan_tb;
     run_element(butterfly);
     check_maps();
     ready_stalls = 0;
+
+    // Each map kind on every lane of all four stack IDs: reads of 1 from zeros set only the fail bits, then
+    // reads of 0 and of 1 set the two right-value bits.
+    reg_write(REG_CLEAR, 32'h1);
+    for (int pc = 0; pc < 2; pc++)
+      memory[pc].clear_faults();
+    set_box(0, 0, 0, 0, 0, 0, 0, 3);
+    run_element(make_element(ORDER_ROW_FAST, 1'b0, BG_SOLID, 2, op_write(0), op_read(1)));
+    check_maps();
+    run_element(make_element(ORDER_ROW_FAST, 1'b0, BG_SOLID, 3, op_read(0), op_write(1), op_read(1)));
+    check_maps();
   endtask
 
   task automatic run_log_rate();
@@ -918,6 +935,7 @@ module jannu_chan_tb;
         while (!(st_busy != '0))
           @(negedge ck_dfi);
         broadcast(register_word(BC_REG_WRITE, CHANNEL, 1'b0, REG_MODE, 32'h6));
+        broadcast(register_word(BC_REG_WRITE, CHANNEL, 1'b0, REG_COL_RANGE, 32'h0000_0200));
         reg_read(REG_STATUS, value);
         if (value[6] !== 1'b1)
           bench_fail($sformatf("mode write while busy not refused, STATUS %08h", value));
@@ -926,6 +944,7 @@ module jannu_chan_tb;
           bench_fail($sformatf("MODE changed to %08h while busy", value));
       end
     join
+    reg_write(REG_COL_RANGE, cfg_register(cfg, REG_COL_RANGE));
     reg_write(REG_CLEAR, 32'h2);
     reg_read(REG_STATUS, value);
     if (value[6] !== 1'b0)
@@ -990,6 +1009,31 @@ module jannu_chan_tb;
     if (value[0] !== 1'b1)
       bench_fail($sformatf("abandoned switch into bypass left STATUS %08h", value));
     run_element(make_element(ORDER_ROW_FAST, 1'b0, BG_CHECKER, 1, op_read(0)));
+
+    // into test in the read phase of a transaction, so that the read enables of accepted RDs are still owed
+    enter_bypass();
+    reg_write(REG_CLEAR, 32'h4);
+    dropped_commands = 0;
+    dropped_write_cycles = 0;
+    bypass_check = CHECK_STRICT;
+    for (int pc = 0; pc < 2; pc++)
+      source[pc].start(now);
+    transactions_before = source[0].transactions + 1;
+    while (source[0].transactions <= transactions_before)
+      @(negedge ck_dfi);
+    wait_dfi(2 * int'(cfg.t_rcd) + 3 * (2 * int'(cfg.t_ccd_l) + 2) + int'(cfg.write_latency) + 1 + 2 * int'(cfg.t_wtr_l) + 2);
+    bypass_check = CHECK_ACCOUNT;
+    reg_write(REG_MODE, 32'h7);
+    wait_dfi(60);
+    for (int pc = 0; pc < 2; pc++)
+      source[pc].stop();
+    wait_status(0, 1'b1, 400, "test_active");
+    wait_sources_idle(2000);
+    bypass_check = CHECK_OFF;
+    reg_read(REG_DROP_CMD, value);
+    if (value !== 32'(dropped_commands))
+      bench_fail($sformatf("DROP_CMD %0d, %0d commands dropped", value, dropped_commands));
+    $display("into test in the read phase: %0d commands dropped", dropped_commands);
   endtask
 
   // MODE[0] set and cleared again in the next cycle, in the write phase of a controller transaction: the
@@ -1138,6 +1182,15 @@ module jannu_chan_tb;
       @(negedge ck_qtr);
     foreach (rw_registers[i])
       reg_write(rw_registers[i], cfg_register(defaults, rw_registers[i]));
+
+    // elements with timing values above 64 ck_half
+    set_box(0, 1, 0, 0, 0, 15, 0, 0);
+    reg_write(REG_TIMING0, {8'd200, 8'd130, 8'd70, 8'd70});
+    enter_test();
+    run_element(make_element(ORDER_BANK_FAST, 1'b0, BG_CHECKER, 1, op_write(1)));
+    run_element(make_element(ORDER_BANK_FAST, 1'b0, BG_CHECKER, 1, op_read(1)));
+    enter_bypass();
+    reg_write(REG_TIMING0, cfg_register(defaults, REG_TIMING0));
 
     // engine 1 disabled: it echoes the tag while engine 0 runs
     if (ENGINES == 2) begin

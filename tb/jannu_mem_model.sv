@@ -76,6 +76,7 @@ package jannu_mem_pkg;
     burst_due_t write_current;
     bit write_half;
     bit read_half;
+    int return_latency_min;
     int return_latency_max;
     longint last_return_end;
 
@@ -125,6 +126,7 @@ package jannu_mem_pkg;
       this.pc = pc;
       cfg = default_cfg();
       errors = 0;
+      return_latency_min = 1;
       return_latency_max = 16;
       keep_column_log = 0;
       in_reset = 0;
@@ -546,7 +548,7 @@ package jannu_mem_pkg;
         longint at;
         read_half = 0;
         current = read_due.pop_front();
-        at = now + 1 + longint'($urandom_range(return_latency_max - 1, 0));
+        at = now + longint'($urandom_range(return_latency_max, return_latency_min));
         if (at < last_return_end + 1)
           at = last_return_end + 1;
         entry.at = at;

@@ -17,9 +17,13 @@ estimate_parasitics -global_routing
 # repair on routed wires
 repair_timing -setup -skip_pin_swap
 
-# Setup repair can leave a small inverter driving a dozen rebuffers. Slew is then held 10%
-# under the limit, because extracted wires came out up to 3% slower than these estimates.
+# Setup repair can leave a small inverter driving a dozen loads, and on the scan_en tree the
+# case analysis hides its slew from repair, while sign-off still checks it. The case is lifted
+# for this repair, and slew is held 10% under the limit because extracted wires came out up
+# to 3% slower than these estimates.
+unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 10 {*}$repair_design_args
+set_case_analysis 0 [get_ports scan_en]
 
 slow_output_launchers [lmap port [get_ports {mc_dfi_* phy_dfi_*} -filter "direction == output"] {get_name $port}]
 repair_timing -hold -hold_margin $hold_margin
