@@ -41,10 +41,10 @@ proc port_input_net {port} {
 
   # The netlist leaves scan_in unread, so placement gave it no port buffer.
   set block [ord::get_db_block]
-  set name [string map {[ _ ] {}} $port]_port
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::port_buffer] $name]
+  set name [string map {[ _ ] {}} $port]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::port_buffer] ${name}_port]
   [$buffer findITerm A] connect $net
-  set out [odb::dbNet_create $block $name]
+  set out [odb::dbNet_create $block ${name}_buffered]
   [$buffer findITerm Y] connect $out
   set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
   set y [expr {min([$box yMin], [[$block getDieArea] yMax] - [ord::microns_to_dbu 1.0])}]

@@ -133,7 +133,8 @@ dict for {clock gate} $gates {
 # each column edge, so that the gate itself drives a short wire. It drives a
 # leaf buffer beside the inner partition's clock pin and, over the inner partition on M6 and
 # M7, one in the repeater channel beside the outer partition's pin. The three clocks take
-# three adjacent rows, so their trunks match.
+# three adjacent rows, so their trunks match. Nets are named apart from the cells, because a
+# Verilog netlist can't hold a wire and a cell of one name.
 set column_west [ord::dbu_to_microns [[[$block findInst u_chan1] getBBox] xMax]]
 set column_east [ord::dbu_to_microns [[[$block findInst u_chan2] getBBox] xMin]]
 set channel_west [ord::dbu_to_microns [[[$block findInst u_chan0] getBBox] xMax]]
@@ -162,7 +163,7 @@ dict for {clock gate} $gates {
   foreach {side trunk} [list west $west east $east] {
     set outer [expr {$side eq "west" ? "u_chan0" : "u_chan3"}]
     set inner [expr {$side eq "west" ? "u_chan1" : "u_chan2"}]
-    new_net ${clock}_trunk_$side [list [$trunk findITerm Y] \
+    new_net ${clock}_branch_$side [list [$trunk findITerm Y] \
       [[dict get $leaves $clock $outer] findITerm A] [[dict get $leaves $clock $inner] findITerm A]]
   }
 }
@@ -187,21 +188,44 @@ detailed_placement
 estimate_parasitics -placement
 clock_tree_synthesis -clk_nets $tap_nets -buf_list $tree_buffers -root_buf [lindex $tree_buffers 0] -max_skew 15
 
-# Each SRAM then hangs on the leaf net of the nearest flop of its clock.
+# SRAM clocks
+# Each SRAM gets a leaf buffer of its own at its clock pin, a copy of a leaf buffer of its
+# clock on the same input net, so it sits at the flops' depth. The leaf is the one whose input
+# net's driver is nearest the pin, since that wire is the new one. Hung straight on the
+# nearest flop's leaf net, the north row's pins (at the die's top edge) all chose one leaf,
+# four SRAMs and 60 um of wire on one buffer, and its 36 pins broke the clock slew limit.
+set leaf_drivers {}
+dict for {clock gate} $gates {
+  dict set leaf_drivers $clock {}
+  foreach sink [dict get $top_sinks $clock] {
+    set driver [[[$sink getNet] getFirstOutput] getInst]
+    if {[$driver findITerm A] eq "NULL" || $driver in [dict get $leaf_drivers $clock]} continue
+    set parent [[[$driver findITerm A] getNet] getFirstOutput]
+    if {$parent ne "NULL"} {
+      dict lappend leaf_drivers $clock $driver
+    }
+  }
+}
+set sram_index 0
 foreach {iterm clock} $srams {
   set box [$iterm getBBox]
   set best ""
   set best_distance 1e30
-  foreach sink [dict get $top_sinks $clock] {
-    if {![string match SDFH* [[[$sink getInst] getMaster] getName]]} continue
-    set sink_box [$sink getBBox]
-    set distance [expr {abs([$sink_box xCenter] - [$box xCenter]) + abs([$sink_box yCenter] - [$box yCenter])}]
+  foreach driver [dict get $leaf_drivers $clock] {
+    lassign [[[[[$driver findITerm A] getNet] getFirstOutput] getInst] getLocation] x y
+    set distance [expr {abs($x - [$box xCenter]) + abs($y - [$box yCenter])}]
     if {$distance < $best_distance} {
       set best_distance $distance
-      set best $sink
+      set best $driver
     }
   }
-  $iterm connect [$best getNet]
+  set sram_box [[$iterm getInst] getBBox]
+  set pin_x [ord::dbu_to_microns [$box xCenter]]
+  set x [expr {[$box xCenter] <= [$sram_box xCenter] ? $pin_x - 2.0 : $pin_x + 0.5}]
+  set leaf [new_buffer ${clock}_sram_leaf_$sram_index [[$best getMaster] getName] $x [ord::dbu_to_microns [$box yCenter]]]
+  [$leaf findITerm A] connect [[$best findITerm A] getNet]
+  new_net ${clock}_sram_$sram_index [list [$leaf findITerm Y] $iterm]
+  incr sram_index
 }
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -289,6 +313,9 @@ dict for {clock gate} $gates {
 set values [lmap pin $cfg_pins {pin_latency [get_pins $pin] ck_cfg SS}]
 puts $out [format "ck_cfg  sinks %d: mean %.1f, min %.1f, max %.1f ps at SS" [llength $values] \
   [mean_of $values] [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+foreach {iterm clock} $srams {
+  puts $out [format "%-7s %s %6.1f ps at SS" $clock [pin_name $iterm] [pin_latency [get_pins [pin_name $iterm]] $clock SS]]
+}
 close $out
 save_stage $build/cts $top
 

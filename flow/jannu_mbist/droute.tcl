@@ -24,11 +24,6 @@ repair_routed_timing -hold_margin $routed_hold_margin \
 check_antennas
 
 # fill
-# Plain fill in every flavour, and no decaps, which would count as cells.
-set fillers {}
-foreach vt {R L SL} {
-  lappend fillers FILLERxp5_ASAP7_75t_$vt FILLER_ASAP7_75t_$vt
-}
 filler_placement $fillers
 global_connect
 check_placement

@@ -1,6 +1,6 @@
 # jannu_mbist: synthesis of the top's own logic, floorplan and placement
 
-.PHONY: top-synth top-floorplan top-place top-chains top-clock top-route top-final top-signoff
+.PHONY: top-synth top-floorplan top-place top-chains top-clock top-route top-final top-signoff top-bumps
 
 TOP := build/jannu_mbist
 TOP_RTL := rtl/jannu_pkg.sv $(sort $(wildcard rtl/lib/*.sv)) $(sort $(wildcard rtl/top/*.sv))
@@ -98,15 +98,16 @@ $(TOP)/groute/jannu_mbist.odb: $(TOP)/groute/inputs.md5
 	$(call layout_run,flow/jannu_mbist/groute.tcl,$(TOP),$(TOP)/groute/groute.log,$(TOP_LAYOUT_VARS))
 	@grep -h "overflow\|Total" $(TOP)/groute/groute.log | tail -4
 
-# detailed route, antennas and fill
+# detailed route, antennas and fill, then shift hold on the routed wires
 top-droute: $(TOP)/droute/jannu_mbist.odb
 
 $(TOP)/droute/inputs.md5: $(TOP)/groute/jannu_mbist.odb FORCE
 	$(call content_sum,$(TOP)/groute/jannu_mbist.odb $(TOP_FLOW) $(CHAN_VIEW_FILES) $(TOP_SDC) \
-	  flow/jannu_mbist/droute.tcl flow/jannu_mbist/timing.tcl,$(TOP_LAYOUT_VARS))
+	  flow/jannu_mbist/droute.tcl flow/jannu_mbist/shift_hold.tcl flow/jannu_mbist/timing.tcl,$(TOP_LAYOUT_VARS))
 
 $(TOP)/droute/jannu_mbist.odb: $(TOP)/droute/inputs.md5
 	$(call layout_run,flow/jannu_mbist/droute.tcl,$(TOP),$(TOP)/droute/droute.log,$(TOP_LAYOUT_VARS))
+	$(call layout_run,flow/jannu_mbist/shift_hold.tcl,$(TOP),$(TOP)/droute/shift_hold.log,$(TOP_LAYOUT_VARS) STAGE=droute)
 	$(call top_timing,droute)
 
 # final DEF, netlist and GDS with the partition's layout; the SRAMs have no layout in the kit and stay as their abstracts
@@ -132,6 +133,13 @@ build/jannu_mbist_final.png: $(TOP)/final/jannu_mbist.gds flow/jannu_mbist/pictu
 # sign-off of the routed top's timing, electrical limits and clocks
 top-signoff: $(TOP)/final/jannu_mbist.gds
 	signoff run signoff/jannu_mbist.toml --only slack,electrical,clocks --out build/signoff/top_timing
+
+# bump feed points for sign-off's drop analysis, to be copied into [power] of signoff/jannu_mbist.toml
+top-bumps: $(TOP)/droute/bumps.toml
+
+$(TOP)/droute/bumps.toml: $(TOP)/droute/jannu_mbist.odb flow/jannu_mbist/bumps.tcl
+	$(call layout_run,flow/jannu_mbist/bumps.tcl,$(TOP),$(@:.toml=.log),STAGE=droute)
+	@tail -2 $(@:.toml=.log)
 
 # The picture script in flow/common reads no macro abstracts, so the top has its own.
 build/jannu_mbist_placed.png: $(TOP)/place/jannu_mbist.odb flow/jannu_mbist/picture.tcl

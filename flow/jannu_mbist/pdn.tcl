@@ -12,15 +12,20 @@ set_layer_rc -layer M9 -resistance 8.9e-3
 # core grid
 # M5 straps serve the top's rows. The partitions' obstruction on M5 cuts them, so they stand in
 # the column, the channels and the edge strips, and run on over the SRAMs. M6 to M9 cover the
-# whole die, with M8 and M9 the main grid under the bumps.
+# whole die, with M8 and M9 the main grid under the bumps. No signal uses M8 or M9, so their
+# straps are as dense as the spacing rules allow.
 define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
-add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.344
+# Sign-off's drop analysis draws a partition's whole current from each of its M5 supply pins at
+# the partition's middle row (y 68.04), so a wide M6 pair straddles that row and lands on every
+# pin within a few tenths of a micron of it. The fine straps above keep clear of the pair.
+add_pdn_stripe -grid top -layer M6 -width 1.152 -spacing 0.096 -pitch 136.08 -offset 67.416 -number_of_straps 1
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.128 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.0 -pitch 12.5 -offset 3.0
-add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.0 -pitch 12.5 -offset 3.0
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.0 -pitch 6.25 -offset 3.0
+add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.0 -pitch 6.25 -offset 3.0
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}

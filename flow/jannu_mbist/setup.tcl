@@ -3,7 +3,6 @@
 set top jannu_mbist
 set platform $::env(PLATFORM_DIR)
 set build $::env(STAGE_ROOT)
-set_thread_count 8
 
 source flow/common/kit.tcl
 source flow/common/timing.tcl
@@ -84,6 +83,11 @@ set hold_margin 10
 set shift_hold_margin 15
 set routed_hold_margin 5
 
+# Shift hold is repaired again on the routed wires. At FF the flow's timer reads the lightly
+# loaded port and hold buffers of the scan inputs about 3 ps a cell slower than sign-off does
+# (10 ps on scan_in[0]), so 15 ps is kept there.
+set routed_shift_hold_margin 15
+
 # repair
 # scan_en and scan_mode are constant in both modes, so repair leaves their nets unbuffered
 # unless the layout tool is told otherwise; tools/ gives that option in REPAIR_DESIGN_ARGS.
@@ -119,4 +123,26 @@ proc report_column_utilization {file} {
   puts $out [format "column %.3f um wide: standard cells %.1f um2, SRAMs %.1f um2, column %.1f um2, utilization %.1f%%" \
     $width $cells $srams $column [expr {100 * ($cells + $srams) / $column}]]
   close $out
+}
+
+# fill
+# Plain fill in every flavour, and no decaps, which would count as cells.
+set fillers {}
+foreach vt {R L SL} {
+  lappend fillers FILLERxp5_ASAP7_75t_$vt FILLER_ASAP7_75t_$vt
+}
+
+# netlist names
+# A net and a cell of one name can't both stand in the written netlist, and later readers stop on it.
+proc check_netlist_names {} {
+  set block [ord::get_db_block]
+  set clashes {}
+  foreach net [$block getNets] {
+    if {[$block findInst [$net getName]] ne "NULL"} {
+      lappend clashes [$net getName]
+    }
+  }
+  if {[llength $clashes]} {
+    error "check_netlist_names: [llength $clashes] nets share a cell's name: [lrange $clashes 0 9]"
+  }
 }

@@ -38,9 +38,9 @@ pitch.
 ==============================  ==============  =================
 figure                          r05             this run
 ==============================  ==============  =================
-clock slew at TT                110.6 ps        28.9 ps
+clock slew at TT                110.6 ps        28.6 ps
 hold, shift, FF                 -7.5 ps         +8.0 ps
-hold, func, FF                  +13.9 ps        +12.9 ps
+hold, func, FF                  +13.9 ps        +8.0 ps
 setup, ck_dfi, SS (flow)        +7.8 ps         +5.3 ps
 static drop VDD, VSS            not run         1.36%, 1.83%
 power at TT                     not run         229.8 mW
@@ -53,6 +53,6 @@ analysis only; drc has not been run on the wider M6 pair or the denser M8 and M9
 runs of the last layout used the partition's views of 17:06, while the layout was built on
 those of r04. With them, setup in func fails by 2.39 ns at SS at 19 ends, from the lockup
 latch after ``u_chan1``'s chains into ``u_chan2/scan_in[0]``: the new views time scan_in
-against ck_dfi in func, where scan_en holds the scan muxes off. Clock slew on the last
-layout was not yet read when this was written, and the top has not been rebuilt on the new
+against ck_dfi in func, where scan_en holds the scan muxes off. Clocks and electrical
+pass on that layout (skew 40 ps, port skew 19.5 ps). The top has not been rebuilt on the new
 views.
