@@ -15,7 +15,7 @@ apply_routing_layers
 unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
 
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $shift_hold_margin
 detailed_placement
 check_placement
 

@@ -49,6 +49,9 @@ set place_density 0.74
 # Hold is repaired with margin for routed wires and for a copy in flat timing at the top,
 # where hold inside the partition read up to 6 ps worse than in the partition alone.
 set hold_margin 10
+# Chain links between the partition's clock domains see the top's trunk mismatch in shift,
+# which read 6 ps of hold in flat timing beyond the partition's own figure.
+set shift_hold_margin 20
 # scan_en is held by case analysis in both modes, and repair buffers its net only when the
 # layout tool is told so; the option comes from REPAIR_DESIGN_ARGS (tools/tools.mk).
 set repair_design_args [expr {[info exists ::env(REPAIR_DESIGN_ARGS)] ? $::env(REPAIR_DESIGN_ARGS) : {}}]
