@@ -126,17 +126,25 @@ module jannu_lane_analysis
   always_ff @(posedge ck_qtr)
     class_data <= class_words[class_word];
 
+  // Both table writes decode their index against constants. A part-select at a variable offset
+  // is written back by Yosys as a select at a negative offset, which Verilator then misreads.
   always_ff @(posedge ck_qtr) begin
     if (!rst_n || (start && !busy))
       class_table <= '0;
     else if (state == STATE_NEXT_LANE)
-      class_table[channel][2 * entry +: 2] <= lane_result;
+      for (int c = 0; c < CHANNELS; c++)
+        for (int e = 0; e < LANE_ENTRIES; e++)
+          if (channel == 2'(c) && entry == 9'(e))
+            class_table[c][2 * e +: 2] <= lane_result;
   end
 
   // map buffer
   always_ff @(posedge ck_qtr) begin
     if (state == STATE_MAP_WAIT && answer_valid)
-      map_buffer[engine][32 * map_word +: 32] <= answer_data;
+      for (int e = 0; e < ENGINES; e++)
+        for (int w = 0; w < ENGINE_WORDS; w++)
+          if (engine == ($bits(engine))'(e) && map_word == 5'(w))
+            map_buffer[e][32 * w +: 32] <= answer_data;
   end
 
   // walk
