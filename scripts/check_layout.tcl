@@ -131,26 +131,34 @@ foreach mode {func shift} {
     if {$count != [llength $endpoints]} {
       error "$count unconstrained endpoints counted, [llength $endpoints] listed in $endpoint_file"
     }
-    # In func the chain heads' SI pins are reached only from scan_in, which the func SDC cuts
-    # with a written reason, so they are listed apart. Any other endpoint fails.
+    # Two kinds of endpoint are listed apart, and any other fails. In func, the chain heads'
+    # SI pins are reached only from scan_in, which the func SDC cuts with a written reason. In
+    # shift, endpoints reached only from functional input ports are read by no register, since
+    # every register takes SI (the partitions' views carry only their func arcs).
     set excepted {}
     set open {}
+    set inputs [get_full_name [all_inputs]]
     foreach endpoint $endpoints {
       set starts [get_fanin -to [get_pins -quiet $endpoint] -startpoints_only]
-      set from_scan_in [expr {$mode eq "func" && [llength $starts] > 0}]
+      set listed [expr {[llength $starts] > 0}]
       foreach start $starts {
-        if {![string match {scan_in*} [get_full_name $start]]} {
-          set from_scan_in 0
+        set name [get_full_name $start]
+        if {$mode eq "func" && ![string match {scan_in*} $name]} {
+          set listed 0
+        }
+        if {$mode eq "shift" && ($name ni $inputs || [string match {scan_*} $name])} {
+          set listed 0
         }
       }
-      if {$from_scan_in} {
+      if {$listed} {
         lappend excepted $endpoint
       } else {
         lappend open $endpoint
       }
     }
+    set reason [expr {$mode eq "func" ? "reached only from scan_in" : "reached only from functional inputs"}]
     item "endpoints/$mode" [expr {[llength $open] == 0}] \
-      "[llength $open] unconstrained, [llength $excepted] reached only from scan_in"
+      "[llength $open] unconstrained, [llength $excepted] $reason"
     foreach endpoint [lrange $open 0 9] {
       puts "  $endpoint"
     }

@@ -470,8 +470,17 @@ lef = "build/jannu_chan/views/jannu_chan.lef"
 gds = "build/jannu_chan/final/jannu_chan.gds"
 lib = { slow = "build/jannu_chan/views/jannu_chan_ss.lib", typical = "build/jannu_chan/views/jannu_chan_tt.lib", fast = "build/jannu_chan/views/jannu_chan_ff.lib" }
 
+# Shift: the tester's scan ports get 2 ns of the 10 ns scan_clk period on each side.
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
 [[inserted]]
 hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
+ports = ["scan_in*", "scan_out*", "u_chan*/scan_in*"]
 stage = "layout"
-reason = "scan flops, chains and lockup latches are put in after the floorplan"
+reason = "scan flops, chains and lockup latches are put in after the floorplan, and the chains are led through the partitions' scan_in pins, which the RTL ties low; the partition's own checks show scan_in unread while scan_en is low"

@@ -98,10 +98,22 @@ set_max_delay -ignore_clock_latency $qtr_period -from $reset_inputs
 set_false_path -hold -from $reset_inputs
 
 # scan
-# Scan data moves only in shift. Here every SI pin is held off by the case on scan_en.
-set_false_path -from [get_ports {scan_in[*]}]
-# The kit's scan flops check SI whatever SE is, so the stitched chains would be timed here,
-# across clocks that meet nowhere else. With scan_en low the muxes take D, and shift times SI.
-set_false_path -to [get_pins */SI]
+# Scan data moves only in shift, where scan_clk times it. The chain ends get a nominal delay
+# here so that every port is constrained.
+set_input_delay -clock ck_qtr 0 [get_ports {scan_in[*]}]
+set_output_delay -clock ck_qtr 0 [get_ports {scan_out[*]}]
+# The kit's scan flops check SI whatever SE is, so the stitched chains are timed here too,
+# across clocks that meet nowhere else. With scan_en low the muxes take D and no SI value is
+# ever captured, so hold is cut. Setup keeps a bound of one ck_dfi period from pin to pin,
+# because links between ck_cfg and the other clocks must keep one.
+set_false_path -hold -to [get_pins */SI]
+set_max_delay -ignore_clock_latency 677.97 -to [get_pins */SI]
+# The top's lockup latches hold only scan data, which no SI reads while scan_en is low. They
+# exist from the chain stage on, so the stages before it skip these two lines.
+set lockup_inputs [get_pins -quiet scan_lockup_*/D]
+if {[llength $lockup_inputs] > 0} {
+  set_false_path -hold -to $lockup_inputs
+  set_max_delay -ignore_clock_latency 677.97 -to $lockup_inputs
+}
 # The chains end on scan_out, which carries nothing in this mode.
 set_false_path -to [get_ports {scan_out[*]}]

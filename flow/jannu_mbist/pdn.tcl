@@ -22,7 +22,8 @@ add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offse
 # Sign-off's drop analysis draws a partition's whole current from each of its M5 supply pins at
 # the partition's middle row (y 68.04), so a wide M6 pair straddles that row and lands on every
 # pin within a few tenths of a micron of it. The fine straps above keep clear of the pair.
-add_pdn_stripe -grid top -layer M6 -width 1.152 -spacing 0.096 -pitch 136.08 -offset 67.416 -number_of_straps 1
+# M6 is at most 0.64 um wide, so each strap of the pair is 0.576 um.
+add_pdn_stripe -grid top -layer M6 -width 0.576 -spacing 0.096 -pitch 136.08 -offset 67.416 -number_of_straps 1
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.128 -pitch 10.8 -offset 2.0
 add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.0 -pitch 6.25 -offset 3.0
 add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.0 -pitch 6.25 -offset 3.0
