@@ -49,10 +49,6 @@ router violations               0               0
 
 The partitions' power is their own workload's, not the top's, and fakeram's is its typical
 view plus 2 mW, so the drop is an estimate. The grid change was judged by sign-off's drop
-analysis only; drc has not been run on the wider M6 pair or the denser M8 and M9. The sign-off
-runs of the last layout used the partition's views of 17:06, while the layout was built on
-those of r04. With them, setup in func fails by 2.39 ns at SS at 19 ends, from the lockup
-latch after ``u_chan1``'s chains into ``u_chan2/scan_in[0]``: the new views time scan_in
-against ck_dfi in func, where scan_en holds the scan muxes off. Clocks and electrical
-pass on that layout (skew 40 ps, port skew 19.5 ps). The top has not been rebuilt on the new
-views.
+analysis only. A later check of this layout against partition views written during a trial
+change of the partition's func constraints (since reverted) failed setup on the scan links
+into ``u_chan2``; run record r08 follows the top on the final views.

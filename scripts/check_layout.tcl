@@ -137,9 +137,17 @@ foreach mode {func shift} {
     # every register takes SI (the partitions' views carry only their func arcs).
     set excepted {}
     set open {}
-    set inputs [get_full_name [all_inputs]]
+    set inputs [lmap port [all_inputs] {get_full_name $port}]
     foreach endpoint $endpoints {
-      set starts [get_fanin -to [get_pins -quiet $endpoint] -startpoints_only]
+      set pattern [string map {[ \\[ ] \\]} $endpoint]
+      set object [get_pins -quiet $pattern]
+      if {[llength $object] == 0} {
+        set object [get_ports -quiet $pattern]
+      }
+      if {[llength $object] != 1} {
+        error "endpoint $endpoint found [llength $object] times"
+      }
+      set starts [get_fanin -to $object -startpoints_only]
       set listed [expr {[llength $starts] > 0}]
       foreach start $starts {
         set name [get_full_name $start]

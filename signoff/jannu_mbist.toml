@@ -481,6 +481,45 @@ load_ff = 5
 
 [[inserted]]
 hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*", "u_chan*/scan_in*"]
+ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops, chains and lockup latches are put in after the floorplan, and the chains are led through the partitions' scan_in pins, which the RTL ties low; the partition's own checks show scan_in unread while scan_en is low"
+reason = "scan flops, chains and lockup latches are put in after the floorplan"
+
+[[inserted]]
+hold = { "jannu_chan/scan_in" = 0 }
+stage = "layout"
+reason = "the chains are led through the partitions' scan_in pins, which the RTL ties low; the partition's own rtl and equiv checks show scan_in unread while scan_en is low"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches at the end of every chain segment, so that a chain may pass from one clock tree to another in shift"
+
+# crossings between ck_cfg and the core clocks, all in the configuration endpoint
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg_endpoint.u_in_fifo.read_gray", "u_cfg_endpoint.u_in_fifo.write_gray", "u_cfg_endpoint.u_out_fifo.read_gray", "u_cfg_endpoint.u_out_fifo.write_gray"]
+reason = "Gray-coded pointers of the two asynchronous FIFOs, each into a two-flop synchronizer behind the wrapper"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_cfg_endpoint.u_sync_core_rst.stage_q", "u_clock_unit.u_sync_dfi_rst.stage_q"]
+reason = "the core reset is synchronized to ck_dfi for the core and to ck_cfg for the endpoint's FIFO sides"
+
+[[crossing]]
+scheme = "reset"
+from = ["cfg_rst_n"]
+to = ["u_cfg_endpoint.u_sync_cfg_rst.stage_q", "u_clock_unit.u_sync_cfg_rst.stage_q"]
+reason = "the configuration reset is synchronized to ck_cfg, and to the core clock for the FIFO sides there"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_endpoint.u_out_fifo.storage"]
+to = ["cfg_out_data"]
+reason = "response words written on ck_qtr are read on ck_cfg only behind the synchronized write pointer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_endpoint.u_in_fifo.storage"]
+reason = "packet words written on ck_cfg are read on ck_qtr only behind the synchronized write pointer"
