@@ -20,9 +20,9 @@ ci-scan-flush: ci-flow
 	$(MAKE) scan-flush scan-flush-selftest
 
 # function at both levels
-# The top's coverage joins its list once its bench passes every run.
+# Coverage and mutants run at both levels.
 CI_FUNCTION_CHAN := lock,design,bench,coverage,mutants
-CI_FUNCTION_TOP := lock,design,bench
+CI_FUNCTION_TOP := lock,design,bench,coverage,mutants
 
 ci-function:
 	signoff run signoff/jannu_chan.toml --only $(CI_FUNCTION_CHAN) --out build/ci/jannu_chan.function
