@@ -195,6 +195,10 @@ module jannu_mbist_tb;
   int dropped_commands [CHANNELS];
   int dropped_write_cycles [CHANNELS];
   int forwarded_commands [CHANNELS];
+  longint last_forwarded_at [CHANNELS];
+  longint first_engine_at [CHANNELS];
+  longint first_dropped_at [CHANNELS];
+  int reads_after_block [CHANNELS];
 
   initial begin
     now = 0;
@@ -204,6 +208,10 @@ module jannu_mbist_tb;
       dropped_commands[c] = 0;
       dropped_write_cycles[c] = 0;
       forwarded_commands[c] = 0;
+      last_forwarded_at[c] = -1;
+      first_engine_at[c] = -1;
+      first_dropped_at[c] = -1;
+      reads_after_block[c] = 0;
     end
   end
 
@@ -315,14 +323,24 @@ module jannu_mbist_tb;
         past_row = past.row[CMD_BITS*pc +: CMD_BITS];
         past_col = past.col[CMD_BITS*pc +: CMD_BITS];
         if (past_row[CMD_BITS-1 -: 3] != 3'd0) begin
-          if (phy_row[c][CMD_BITS*pc +: CMD_BITS] === past_row)
+          if (phy_row[c][CMD_BITS*pc +: CMD_BITS] === past_row) begin
             forwarded_commands[c]++;
-          else
+            last_forwarded_at[c] = now;
+          end else begin
             dropped_commands[c]++;
+            if (first_dropped_at[c] < 0)
+              first_dropped_at[c] = now;
+          end
         end
+        if (first_dropped_at[c] >= 0 && past.rddata_en[pc] && phy_rddata_en[c][pc] === 1'b1)
+          reads_after_block[c]++;
+        if (phy_row[c][CMD_BITS*pc + CMD_BITS - 1 -: 3] === 3'(ROW_PREA) && phy_row[c][CMD_BITS*pc +: CMD_BITS] !== past_row
+            && first_engine_at[c] < 0)
+          first_engine_at[c] = now;
         if (past_col[CMD_BITS-1 -: 3] != 3'd0) begin
           if (phy_col[c][CMD_BITS*pc +: CMD_BITS] === past_col) begin
             forwarded_commands[c]++;
+            last_forwarded_at[c] = now;
           end else begin
             dropped_commands[c]++;
             if (past_col[CMD_BITS-1 -: 3] == 3'(COL_RD))
@@ -884,7 +902,9 @@ module jannu_mbist_tb;
     bit everyone [CHANNELS];
     int gap;
     all_channels(everyone);
-    set_box_all(0, 0, 0, 63, 0, 15, 0, 0);
+
+    // one row with most of the upper row bits set
+    set_box_all('h5a5a, 'h5a5a, 0, 63, 0, 15, 0, 0);
     all_into_test();
     for (int c = 0; c < CHANNELS; c++)
       for (int pc = 0; pc < 2; pc++)
@@ -1000,6 +1020,14 @@ module jannu_mbist_tb;
         bench_fail($sformatf("channel %0d: no stuck cell was seen", c));
     for (int c = 0; c < CHANNELS; c++)
       check_maps(c);
+
+    // maps cleared in bypass, where the engine clocks are stopped
+    for (int c = 0; c < CHANNELS; c++)
+      set_mode(c, 0);
+    for (int c = 0; c < CHANNELS; c++) begin
+      chan_write(c, REG_CLEAR, 32'h1);
+      check_maps(c);
+    end
   endtask
 
   // Every read fails on the stuck lanes, so the 288 records of each channel overfill the log. Lane analysis
@@ -1014,6 +1042,7 @@ module jannu_mbist_tb;
     for (int c = 0; c < CHANNELS; c++) begin
       memory[c][0].set_lane_fault(7, LANE_STUCK0);
       memory[c][0].set_lane_fault(34, LANE_STUCK1);
+      memory[c][0].set_lane_fault(31, LANE_STUCK1);
       memory[c][1].set_lane_fault(12 + c, LANE_STUCK1);
       memory[c][1].set_lane_fault(35, LANE_STUCK0);
 
@@ -1079,10 +1108,14 @@ module jannu_mbist_tb;
     if (value[7 +: ENGINES] !== {ENGINES{last_tag}})
       bench_fail($sformatf("channel 3 in bypass: done tags %b, last tag sent %b", value[7 +: ENGINES], last_tag));
 
-    // back into test for the next run, with the failing lane
+    // Back into test for the next run, in stack ID 3 and with a second failing lane on channel 3. Lane
+    // analysis afterwards must keep each channel's classes apart.
     set_mode(3, 1);
+    set_box_all(0, 1, 0, 3, 0, 1, 3, 3);
+    memory[3][1].set_lane_fault(32, LANE_STUCK0);
     all_channels(participates);
     run_program(participates, 16);
+    check_lane_classes();
   endtask
 
   task automatic run_illegal();
@@ -1155,6 +1188,25 @@ module jannu_mbist_tb;
       check_run_end(everyone);
       check_logs(0);
     end
+
+    // A write of bit 3 to FAILMAP word 2, one address bit away from CLEAR, is ignored and leaves the chain whole.
+    words.delete();
+    program_elements.delete();
+    program_elements.push_back(solid_up);
+    program_elements.push_back(prbs_up);
+    program_elements.push_back(prbs_down);
+    words.push_back(element_word(4'(INS_ELEMENT), solid_up));
+    words.push_back(element_word(4'(INS_ELEMENT), prbs_up));
+    words.push_back(write_all_word(REG_FAILMAP + 8'd2, 32'hf));
+    words.push_back(element_word(4'(INS_ELEMENT), prbs_down));
+    words.push_back('0);
+    expect_program(everyone);
+    load_program(words);
+    start_and_wait(status);
+    if (status[1] !== 1'b1 || status[2] !== 1'b0)
+      bench_fail($sformatf("PRBS chain across a FAILMAP write: TOP_STATUS %08h, expected done", status));
+    check_run_end(everyone);
+    check_logs(0);
     run_legal_instructions();
     run_abort();
   endtask
@@ -1318,6 +1370,94 @@ module jannu_mbist_tb;
     end
     if (!refresh_between)
       bench_fail("no refresh fell between the last read and the last write of an element");
+
+    // Write-to-read turns inside each of the four bank groups, at a WL that puts the write data tap near the
+    // end of its delay line
+    set_box_all(0, 0, 0, 3, 0, 3, 0, 0);
+    for (int c = 0; c < CHANNELS; c++)
+      chan_write(c, REG_TIMING3, {8'd0, 8'd32, 8'd20, 8'd8});
+    program_elements.delete();
+    program_elements.push_back(make_element(ORDER_COL_FAST, 1'b0, BG_SOLID, 1, op_write(0)));
+    program_elements.push_back(make_element(ORDER_COL_FAST, 1'b0, BG_SOLID, 2, op_read(0), op_write(1)));
+    program_elements.push_back(make_element(ORDER_COL_FAST, 1'b1, BG_SOLID, 2, op_read(1), op_write(0)));
+    run_program(everyone);
+  endtask
+
+  // Into test with controller reads outstanding. With an offset, the MODE write is sent that many cycles after
+  // a transaction starts, which lands it between the RD and the rddata_en of the transaction's last read.
+  // The engines' PREA at the hand-over must come no earlier than the drain time after the last controller
+  // command, both seen at the PHY.
+  task automatic switch_attempt(input int c, input int offset);
+    logic [31:0] value;
+    int drain;
+    int count;
+    drain = (int'(cfg[c].write_latency) + 3) / 2;
+    if (int'(cfg[c].t_wr) > drain)
+      drain = int'(cfg[c].t_wr);
+    if (int'(cfg[c].t_ras) > drain)
+      drain = int'(cfg[c].t_ras);
+    if (int'(cfg[c].t_rfc) > drain)
+      drain = int'(cfg[c].t_rfc);
+    last_forwarded_at[c] = -1;
+    first_engine_at[c] = -1;
+    first_dropped_at[c] = -1;
+    reads_after_block[c] = 0;
+    bypass_check[c] = CHECK_STRICT;
+    for (int pc = 0; pc < 2; pc++)
+      source[c][pc].start(now);
+    while (source[c][0].transactions < 3)
+      @(negedge ck_dfi);
+    while (!(source[c][0].reads.size() != 0 && source[c][0].col_at.num() != 0))
+      @(negedge ck_dfi);
+    if (offset >= 0) begin
+      count = source[c][0].transactions;
+      while (source[c][0].transactions == count)
+        @(negedge ck_dfi);
+      wait_dfi(offset);
+    end
+    bypass_check[c] = CHECK_ACCOUNT;
+    chan_write(c, REG_MODE, 32'h7);
+    wait_dfi(60);
+    for (int pc = 0; pc < 2; pc++)
+      source[c][pc].stop();
+    wait_status(c, 0, 1'b1, 200, "test_active");
+    in_test[c] = 1;
+    wait_sources_idle(3000);
+    bypass_check[c] = CHECK_OFF;
+    $display("channel %0d: last controller command in cycle %0d, engine PREA in cycle %0d, drain %0d cycles", c,
+             last_forwarded_at[c], first_engine_at[c], 2 * drain);
+    $display("channel %0d: first dropped command in cycle %0d, %0d rddata_en cycles passed after it", c,
+             first_dropped_at[c], reads_after_block[c]);
+
+    if (last_forwarded_at[c] < 0 || first_engine_at[c] < 0)
+      bench_fail($sformatf("channel %0d: no controller command or no engine PREA seen around the switch", c));
+    else if (first_engine_at[c] - last_forwarded_at[c] < 2 * drain)
+      bench_fail($sformatf("channel %0d: engine PREA %0d cycles after the last controller command, drain is %0d", c,
+                           first_engine_at[c] - last_forwarded_at[c], 2 * drain));
+    chan_read(c, REG_DROP_CMD, value);
+    if (value !== 32'(dropped_commands[c]))
+      bench_fail($sformatf("channel %0d DROP_CMD %0d, %0d commands dropped", c, value, dropped_commands[c]));
+    chan_read(c, REG_DROP_WR, value);
+    if (value !== 32'(dropped_write_cycles[c]))
+      bench_fail($sformatf("channel %0d DROP_WR %0d, %0d write data cycles dropped", c, value,
+                           dropped_write_cycles[c]));
+  endtask
+
+  // The packet's latency moves the landing, so a few offsets are tried until one catches a read in flight.
+  task automatic into_test_with_reads(input int c, input int offset);
+    int offsets[4] = '{0, -12, 12, -24};
+    if (offset < 0) begin
+      switch_attempt(c, offset);
+      return;
+    end
+    foreach (offsets[i]) begin
+      if (i != 0)
+        set_mode(c, 0);
+      switch_attempt(c, offset + offsets[i]);
+      if (reads_after_block[c] != 0)
+        return;
+    end
+    bench_fail($sformatf("channel %0d: no switch caught a controller read between its RD and its rddata_en", c));
   endtask
 
   task automatic run_mode_switch();
@@ -1325,30 +1465,13 @@ module jannu_mbist_tb;
     logic [31:0] value;
     for (int c = 0; c < CHANNELS; c++)
       participates[c] = (c == 1);
-    bypass_check[1] = CHECK_STRICT;
-    for (int pc = 0; pc < 2; pc++)
-      source[1][pc].start(now);
-    while (source[1][0].transactions < 3)
-      @(negedge ck_dfi);
 
-    // into test with controller reads outstanding
-    while (!(source[1][0].reads.size() != 0 && source[1][0].col_at.num() != 0))
-      @(negedge ck_dfi);
-    bypass_check[1] = CHECK_ACCOUNT;
-    chan_write(1, REG_MODE, 32'h7);
-    wait_dfi(60);
-    for (int pc = 0; pc < 2; pc++)
-      source[1][pc].stop();
-    wait_status(1, 0, 1'b1, 200, "test_active");
-    in_test[1] = 1;
-    wait_sources_idle(3000);
-    bypass_check[1] = CHECK_OFF;
-    chan_read(1, REG_DROP_CMD, value);
-    if (value !== 32'(dropped_commands[1]))
-      bench_fail($sformatf("DROP_CMD %0d, %0d commands dropped", value, dropped_commands[1]));
-    chan_read(1, REG_DROP_WR, value);
-    if (value !== 32'(dropped_write_cycles[1]))
-      bench_fail($sformatf("DROP_WR %0d, %0d write data cycles dropped", value, dropped_write_cycles[1]));
+    // channels 2 and 3 first and back to bypass, then channel 1, which stays in test
+    for (int c = 2; c < CHANNELS; c++) begin
+      into_test_with_reads(c, 32);
+      set_mode(c, 0);
+    end
+    into_test_with_reads(1, -1);
 
     // Refused while busy: an element on channel 1 alone. Its 32 row changes in one bank take about 1,500
     // cycles, several times the three packets that must arrive while it runs.
@@ -1433,10 +1556,14 @@ module jannu_mbist_tb;
     for (int c = 0; c < CHANNELS; c++) begin
       logic [31:0] seed;
       seed = $urandom;
+      chan_write(c, REG_ROW_RANGE, 32'h7a5a25a5);
       chan_write(c, REG_PRBS_SEED, seed);
       chan_read(c, REG_PRBS_SEED, value);
       if (value !== seed)
         bench_fail($sformatf("channel %0d PRBS_SEED %08h, written %08h", c, value, seed));
+      chan_read(c, REG_ROW_RANGE, value);
+      if (value !== 32'h7a5a25a5)
+        bench_fail($sformatf("channel %0d ROW_RANGE %08h after another register write, written 7a5a25a5", c, value));
       chan_read(c, REG_MODE, value);
       if (value !== 32'h6)
         bench_fail($sformatf("channel %0d MODE reset value %08h", c, value));
