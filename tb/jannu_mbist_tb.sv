@@ -1445,7 +1445,7 @@ module jannu_mbist_tb;
 
   // The packet's latency moves the landing, so a few offsets are tried until one catches a read in flight.
   task automatic into_test_with_reads(input int c, input int offset);
-    int offsets[4] = '{0, -12, 12, -24};
+    int offsets[10] = '{0, -12, 12, -24, 24, -6, 6, -18, 18, -30};
     if (offset < 0) begin
       switch_attempt(c, offset);
       return;
