@@ -13,6 +13,9 @@ r03     b6b1e64       jannu_mbist        placement   +7.7      0         n/a    
 r04     586f21d       jannu_chan         route       +21.5     0         +5.3 (FF)   0     util 68.7%
 r05     52d88e6       jannu_mbist        route       +7.8      0         -7.5 (FF)   0     util 63.6%
 r06     494784e       jannu_chan         sign-off    +28.3     0         +10.5 (FF)  0     util 69.9%
+r06     97a4f20       jannu_chan         sign-off    +19.9     0         +17.5 (FF)  0     util 70.8%
+r07     d5b6838       jannu_mbist        route       +5.3      0         +8.0 (FF)   0     col 63.5%
+r08     a547e9f       jannu_mbist        sign-off    +26.2     0         +13.1 (FF)  0     col 64.0%
 ======  ============  =================  ==========  ========  ========  ==========  ====  ===========
 
 Overflow: none at any global route. The hold figures of r02 and r03 are with ideal

@@ -52,3 +52,13 @@ it. The global-route stage now lifts that case for its slew repair. It also fail
 ``constrained`` and ``sdc`` on a trial change that cut only hold from ``scan_in`` in func,
 which was reverted. The record check wrote the partition's first row to
 ``runs/signoff.csv``.
+
+Third run
+---------
+
+With the scan_en slew repair and 20 ps of shift hold margin (flat timing at the top had
+read -6.4 ps of shift hold inside the copies), the whole run on the layout of commit
+97a4f20 gave SIGNOFF PASS: setup +19.9 ps at SS, hold +17.5 ps at FF, clock skew 25.9 ps,
+port skew 18.2 ps, clock slew 35.9 ps at TT, drop 0.67%, utilization 70.8%, 58,198
+synthesized cells, mutants 26 of 30 and 17 of 20, coverage 100% of lines and 99.7% of
+branches. It wrote the partition's row in ``runs/signoff.csv``.
