@@ -33,3 +33,10 @@ name = "scan_clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.3]
+
+# Outline at the specification's 68% utilization, from the cell area of the frozen RTL's
+# signed-off layout (10,675 um2 / 0.68 = 15,699 um2), within 66.5% to 69.5%
+[[goal]]
+figure = "die_area_um2"
+min = 15350
+max = 16050

@@ -82,3 +82,12 @@ max = 2
 [[goal]]
 figure = "bench_log_gap_cycles"
 max = 1
+
+# Outline at the specification's utilizations: four partitions at 68% (15,699 um2 each),
+# the column at 62% (its 12,719 um2 of SRAMs and cells over 20,515 um2), the two 10 um
+# repeater channels and the partitions' north and south port strips: about 88,100 um2,
+# within 2.5%
+[[goal]]
+figure = "die_area_um2"
+min = 85900
+max = 90300
