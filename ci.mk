@@ -38,16 +38,22 @@ ci-early: ci-flow
 
 ci-floorplan: check-floorplan check-floorplan-selftest
 
+# The utilization of the specification is that of the finished layout, so the final DEFs
+# are checked.
 check-floorplan: ci-flow
-	$(FLOORPLAN_CHECK) jannu_chan build/jannu_chan/place/jannu_chan.def flow/jannu_chan/setup.tcl $(KIT_LEF)
-	$(FLOORPLAN_CHECK) jannu_mbist build/jannu_mbist/place/jannu_mbist.def flow/jannu_mbist/setup.tcl $(TOP_LEF)
+	$(FLOORPLAN_CHECK) jannu_chan build/jannu_chan/final/jannu_chan.def flow/jannu_chan/setup.tcl $(KIT_LEF)
+	$(FLOORPLAN_CHECK) jannu_mbist build/jannu_mbist/final/jannu_mbist.def flow/jannu_mbist/setup.tcl $(TOP_LEF)
 
-# the check must refuse a partition whose settings route above M5
+# the check must refuse a partition whose settings route above M5, and the placed partition,
+# which lies below the utilization window until the tree and repair are in
 check-floorplan-selftest: ci-flow
 	@mkdir -p build/ci
-	! $(FLOORPLAN_CHECK) jannu_chan build/jannu_chan/place/jannu_chan.def tests/cases/bad_layers_setup.tcl $(KIT_LEF) \
+	! $(FLOORPLAN_CHECK) jannu_chan build/jannu_chan/final/jannu_chan.def tests/cases/bad_layers_setup.tcl $(KIT_LEF) \
 	  > build/ci/floorplan_selftest.log 2>&1
 	grep -q "FAIL routing layers" build/ci/floorplan_selftest.log
+	! $(FLOORPLAN_CHECK) jannu_chan build/jannu_chan/place/jannu_chan.def flow/jannu_chan/setup.tcl $(KIT_LEF) \
+	  > build/ci/floorplan_selftest_placed.log 2>&1
+	grep -q "FAIL utilization" build/ci/floorplan_selftest_placed.log
 
 # routed layout of each level
 ci-layout: check-layout check-layout-selftest

@@ -124,11 +124,11 @@ def check_partition(check, block, settings):
     core = rect_um(block, block.getCoreArea())
     width = die[2] - die[0]
     height = die[3] - die[1]
-    check.rule("die height", abs(height - 131.76) < TOLERANCE_UM, f"{width:.3f} x {height:.3f} um (488 rows, 131.76 um)")
+    check.rule("die height", abs(height - 128.52) < TOLERANCE_UM, f"{width:.3f} x {height:.3f} um (476 rows, 128.52 um)")
     rows = round((core[3] - core[1]) / ROW_UM)
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     utilization = 100.0 * cell_area(block) / core_area
-    check.rule("utilization", 65.0 <= utilization <= 71.0, f"{utilization:.1f}% over a core of {rows} rows (plan 68%)")
+    check.rule("utilization", 67.0 <= utilization <= 69.0, f"{utilization:.1f}% over a core of {rows} rows (plan 68%, 67 to 69)")
 
     places = pin_places(block)
     for name, (layer, box) in sorted(places.items()):
@@ -160,9 +160,9 @@ def check_top(check, block, settings):
     die = rect_um(block, block.getDieArea())
     width = die[2] - die[0]
     height = die[3] - die[1]
-    check.rule("die height", abs(height - 136.08) < TOLERANCE_UM, f"{width:.3f} x {height:.3f} um (504 rows, 136.08 um)")
+    check.rule("die height", abs(height - 132.84) < TOLERANCE_UM, f"{width:.3f} x {height:.3f} um (492 rows, 132.84 um)")
     aspect = width / height
-    check.rule("aspect ratio", 4.5 <= aspect <= 5.5, f"{aspect:.2f} to 1 (about 5 to 1)")
+    check.rule("aspect ratio", 4.8 <= aspect <= 5.2, f"{aspect:.2f} to 1 (about 5 to 1, 4.8 to 5.2)")
 
     partitions = sorted((inst for inst in block.getInsts() if inst.getMaster().getName() == "jannu_chan"),
                         key=lambda inst: inst.getLocation()[0])
@@ -192,7 +192,7 @@ def check_top(check, block, settings):
         check.rule("SRAM count", len(srams) == 13, f"{len(srams)} (plan 13)")
         check.rule("SRAMs inside the column", inside, f"column x {column[0]:.2f} to {column[2]:.2f} um")
         utilization = 100.0 * (cell_area(block, column) + macro_area) / column_area
-        check.rule("column utilization", 59.0 <= utilization <= 65.0, f"{utilization:.1f}% (plan 62%)")
+        check.rule("column utilization", 61.0 <= utilization <= 63.0, f"{utilization:.1f}% (plan 62%, 61 to 63)")
         orients = sorted(inst.getOrient() for inst in srams)
         pairs = orients.count("R0") - orients.count("MY")
         check.rule("SRAM pairs R0 and MY", set(orients) <= {"R0", "MY"} and abs(pairs) <= 1, ", ".join(orients))

@@ -23,14 +23,13 @@ if {[llength $corners] > 1} {
 set_dont_use {*xp2_ASAP7* *xp25_ASAP7* *xp33_ASAP7* HB* DFF* DHL* DLL* SDFL* ICG*}
 
 # floorplan
-# The die is 488 rows of 0.27 um high (131.76 um), which the top's die height rests on.
-# The width is sized for 68% after the tree, repair and hold buffers. At 120 um the placed
-# cells and taps took 10,033 um2 (63.5%), and a trial tree with its repair added 1.9%. With
-# about 2.8% in all for tree, repair, hold and scan, 10,314 um2 / (0.68 x 131.76 um) = 115.1 um,
-# so 2130 sites of 0.054 um: 115.02 um, with placement at 66.2% and the end near 68%.
-set die_width 115.02
+# The die is 476 rows of 0.27 um high (128.52 um), which the top's die height rests on. Its
+# width is sized for 68% at the end of the flow. The signed-off layout of the frozen RTL held
+# 10,675 um2 of cells, taps included, so 10,675 / 0.68 = 15,699 um2, and over 128.52 um that
+# is 122.15 um, or 2262 sites of 0.054 um (122.148 um).
+set die_width 122.148
 set row_height 0.27
-set row_count 488
+set row_count 476
 set site asap7sc7p5t
 set tap_cell TAPCELL_ASAP7_75t_R
 set tap_distance 25

@@ -22,17 +22,24 @@ lassign [master_size $chan_master] chan_width chan_height
 lassign [master_size $sram_master] sram_width sram_height
 
 # die
-# The column is as narrow as the north SRAM row allows: seven SRAMs of 16.72 um, each with
-# its own 4 um pin channel, and 1 um between the microcode store and the east log, whose
-# backs would otherwise face each other closer than the M4 spacing. That is 7 x (16.72 + 4)
-# + 1 = 146.04 um. The top's cells in the column came to about 3,430 um2 after the tree and
-# repair, with 9,129 um2 of SRAMs: 12,560 / (146.04 x 136.08) = 63.2%. With partitions of
-# 115.02 um, 4 x 115.02 + 2 x 10 + 146.04 = 626.12 um, rounded up to whole sites (11,595 of
-# 0.054 um, 626.13 um); the column takes what the rounding adds.
+# The column is sized for 62%. The signed-off layout of the frozen RTL placed 3,590 um2 of the
+# top's cells in it, taps included, beside 13 SRAMs of 702.2 um2, so with 492 rows (132.84 um)
+# it is (3,590 + 9,129) / (0.62 x 132.84) = 154.43 um wide. That must still hold the north SRAM
+# row: seven SRAMs of 16.72 um, each with its own 4 um pin channel, and 1 um between the
+# microcode store and the east log, whose backs would otherwise face each other closer than
+# the M4 spacing. With partitions of 122.148 um, 4 x 122.148 + 2 x 10 + 154.43 = 663.02 um,
+# rounded up to whole sites; the column takes what the rounding adds. The die is then 4.99 to 1.
+set column_cells_area 3590.0
+set column_utilization 0.62
 set srams_in_row 7
 set sram_gap 1.0
-set column_width [expr {$srams_in_row * ($sram_width + $pin_channel) + $sram_gap}]
 set die_height [expr {$row_count * $row_height}]
+set sram_count [llength [insts_of $sram_master]]
+set column_width [expr {($column_cells_area + $sram_count * $sram_width * $sram_height) / ($column_utilization * $die_height)}]
+set row_width [expr {$srams_in_row * ($sram_width + $pin_channel) + $sram_gap}]
+if {$column_width < $row_width} {
+  error "a column of $column_width um can't hold the north SRAM row of $row_width um"
+}
 set die_sites [expr {int(ceil((4 * $chan_width + 2 * $channel_width + $column_width) / $site_width - 1e-6))}]
 set die_width [expr {$die_sites * $site_width}]
 set column_width [expr {$die_width - 4 * $chan_width - 2 * $channel_width}]

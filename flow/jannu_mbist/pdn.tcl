@@ -20,10 +20,14 @@ add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.344
 # Sign-off's drop analysis draws a partition's whole current from each of its M5 supply pins at
-# the partition's middle row (y 68.04), so three pairs of wide M6 straps fill the gap between
-# the fine straps around that row, and one strap of each net lands on every pin within a few
-# tenths of a micron of it. M6 is at most 0.64 um wide, so each strap is 0.576 um.
-add_pdn_stripe -grid top -layer M6 -width 0.576 -spacing 0.096 -pitch 1.344 -offset 66.0 -number_of_straps 3
+# the partition's middle row, so three pairs of wide M6 straps fill the gap between the fine
+# straps around that row, and one strap of each net lands on every pin within a few tenths of
+# a micron of it. M6 is at most 0.64 um wide, so each strap is 0.576 um.
+set chan_box [[[ord::get_db_block] findInst [lindex $chan_names 0]] getBBox]
+set chan_middle [ord::dbu_to_microns [expr {([$chan_box yMin] + [$chan_box yMax]) / 2}]]
+set wide_pitch 1.344
+add_pdn_stripe -grid top -layer M6 -width 0.576 -spacing 0.096 -pitch $wide_pitch \
+  -offset [expr {$chan_middle - 1.5 * $wide_pitch}] -number_of_straps 3
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.128 -pitch 10.8 -offset 2.0
 # M8 and M9 straps are 1.9 um wide, just under the 2 um limit, because the drop on VSS read
 # 2.03% with 1.6 um.

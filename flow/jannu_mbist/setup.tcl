@@ -34,13 +34,13 @@ foreach corner $corners {
 set_dont_use {*xp2_ASAP7* *xp25_ASAP7* *xp33_ASAP7* HB* DFF* DHL* DLL* SDFL* ICG*}
 
 # floorplan
-# 504 rows of 0.27 um. The partitions stand eight rows inside the north and south edges, and
+# 492 rows of 0.27 um. The partitions stand eight rows inside the north and south edges, and
 # those strips hold the top's port buffers. Each side's two partitions have a repeater channel
 # between them, and the column lies between the two sides.
 set site asap7sc7p5t
 set site_width 0.054
 set row_height 0.27
-set row_count 504
+set row_count 492
 set edge_strip [expr {8 * $row_height}]
 set channel_width 10.0
 set chan_master jannu_chan
