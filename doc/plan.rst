@@ -365,33 +365,194 @@ each crossing has a register at both ends and shallow logic between them.
 Timing exceptions
 ~~~~~~~~~~~~~~~~~
 
-No multicycle path is planned. The exception list is complete as follows.
+The table below holds every exception of both levels and both modes, with the
+reason for it and the check that proves it safe. The generated clocks and the
+case analysis are listed too, because the timing of all other paths rests on
+their edges and constants. No multicycle path is used, and the constraints
+declare no clock groups and disable no timing arcs.
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 66
+   :widths: 8 6 17 21 24 24
 
-   * - exception
+   * - level
+     - mode
+     - exception
+     - on
      - reason
-   * - ck_cfg to ck_qtr and ck_qtr to ck_cfg, in the endpoint only:
-       ``set_max_delay -ignore_clock_latency`` of 2711.86 ps (one ck_qtr
-       period) and no hold check
+     - proof
+   * - partition
+     - func
+     - ``create_generated_clock`` ck_half ``-edges {1 2 5}``, ck_qtr
+       ``-edges {1 2 9}``
+     - ports ``ck_half`` and ``ck_qtr``, master the ``ck_dfi`` port
+     - The top's divider gates pass every second and fourth ck_dfi pulse, so
+       each path between the three clocks is timed at one ck_dfi period.
+     - The divider-phase check of the top bench in each run (sign-off's bench
+       check). Flat timing and the 60 ps rule (``make flat-timing``,
+       ``make clock-targets``) cover the clocks' arrival at each copy.
+   * - partition
+     - func
+     - ``set_case_analysis 0``
+     - ``scan_en``
+     - Scan is off, so the scan muxes take D and the clock gates follow their
+       enables.
+     - The equivalence check (``make check-equivalence``) and sign-off's rtl
+       check hold scan_en at 0, so the netlist they prove equal to the RTL is
+       the one timed here.
+   * - partition
+     - func
+     - ``set_false_path -from``
+     - ``scan_in`` (input delay on ck_dfi) to the SI pin of each chain's first
+       flop, on ck_dfi or ck_qtr
+     - scan_in reaches only SI pins, and no flop takes SI while scan_en is
+       low.
+     - The equivalence check with scan_en at 0. The RTL leaves scan_in unread
+       and the netlist leads it into the chains, so the proof shows it unread.
+   * - partition
+     - func
+     - ``set_false_path -to``
+     - ``scan_out`` (output delay on ck_dfi) from the lockup latch at each
+       chain's end, on ck_dfi or ck_qtr
+     - At the top, scan_out feeds only a lockup latch, whose data goes on to
+       the next partition's scan_in or to the top's scan_out.
+     - As for the top's lockup latches below. From there on the top times the
+       way to its scan_out as an ordinary output.
+   * - partition
+     - shift
+     - ``create_clock scan_clk``
+     - ports ``ck_dfi``, ``ck_half`` and ``ck_qtr``
+     - The top's root muxes put scan_clk on all three clock pins and hold the
+       divider gates open.
+     - The scan flush of the top (``make scan-flush``), which shifts all
+       partition chains on scan_clk alone with ck_dfi and ck_cfg held low.
+       Flat timing in shift covers the clock's arrival at each copy.
+   * - partition
+     - shift
+     - ``set_case_analysis 1``
+     - ``scan_en``
+     - The scan muxes take SI and the clock gates are held open by their test
+       enables.
+     - The scan flush with scan_en high. Each chain shifts its test pattern
+       through, and the chain lengths add up to the netlist's scan flops.
+   * - top
+     - func
+     - ``create_generated_clock`` ck_half ``-edges {1 2 5}``, ck_qtr
+       ``-edges {1 2 9}``
+     - outputs of ``u_gate_half`` and ``u_gate_qtr`` in the clock unit, master
+       the ``ck_dfi`` port
+     - The gates pass every second and fourth ck_dfi pulse, so the rising
+       edges of ck_half and ck_qtr lie on ck_dfi rising edges.
+     - The divider-phase check of the top bench in each run (sign-off's bench
+       check).
+   * - top
+     - func
+     - ``set_case_analysis 0``
+     - ``scan_mode``, ``scan_en``
+     - The root muxes pass ck_dfi and ck_cfg, the divider gates follow their
+       enables and the scan muxes take D.
+     - The equivalence check and sign-off's rtl check hold both at 0.
+   * - top
+     - func
+     - ``set_case_analysis 0``
+     - ``scan_clk``
+     - scan_clk is held low outside scan. With scan_mode low the root muxes
+       pass none of its edges anyway.
+     - Follows from the case on scan_mode, because the two root muxes are
+       scan_clk's only loads.
+   * - top
+     - func
+     - ``set_max_delay -ignore_clock_latency`` of one ck_qtr period (2711.86
+       ps) and ``set_false_path -hold``
+     - ck_cfg to ck_qtr and ck_qtr to ck_cfg, in the configuration endpoint:
+       the Gray pointers into their synchronizers, the FIFO words and
+       ``cfg_out_data``
      - The clocks are asynchronous, so a normal check between them has no
-       meaning. The bound keeps the skew between the bits of a Gray pointer,
-       and between a FIFO word and the pointer that exposes it, below one
-       period of the faster clock, so a synchronized pointer cannot show a
-       word that is not yet stable
-   * - ``scan_clk`` defined in mode ``shift`` only
-     - Shift is the only mode in which the root muxes select it. In ``func``
-       the functional clocks are defined instead
-   * - case analysis, ``scan_mode`` and ``scan_en`` at 0 in ``func`` and at 1
-       in ``shift``
-     - Each mode is timed with the muxes and clock gates in the state that
-       mode uses
+       meaning. The bound keeps the skew between the bits of a pointer, and
+       between a word and the pointer that exposes it, below one period of
+       the faster clock.
+     - The endpoint's crossings listed with their schemes (synchronizer for
+       the four Gray pointers, qualified for the two FIFOs' storage) and
+       checked by sign-off's crossings check. The config and resets runs of
+       the top bench start ck_cfg at a random phase.
+   * - top
+     - func
+     - ``set_max_delay -ignore_clock_latency`` of one ck_qtr period and
+       ``set_false_path -hold``, behind an input delay of 0 on ck_cfg
+     - ``rst_n`` and ``cfg_rst_n`` to the first stage of their synchronizers
+       (``rst_n`` on ck_dfi and ck_cfg, ``cfg_rst_n`` on ck_cfg and ck_qtr)
+     - Both ports are asynchronous and enter only two-flop synchronizers,
+       which have no hold requirement. The bound keeps each reset wire within
+       one ck_qtr period.
+     - The reset crossings of both ports, listed and checked by sign-off's
+       crossings check. The resets run of the top bench applies each reset in
+       each cycle of a transfer, with ck_cfg at a random phase.
+   * - top
+     - func
+     - ``set_max_delay -ignore_clock_latency 677.97`` and
+       ``set_false_path -hold``
+     - the SI pin of each top scan flop, from the chain links and the
+       ``scan_in`` ports, mostly within one clock (ck_qtr, ck_cfg or ck_dfi)
+     - The kit's scan flops check SI whatever SE is. While scan_en is low no
+       SI value is captured, so hold is cut. Setup keeps one ck_dfi period,
+       because some links pass between ck_cfg and the other clocks.
+     - The equivalence check of the top with scan_en and scan_mode at 0. The
+       netlist's SI pins are wired into the chains and the RTL has none, so
+       the proof shows them unread.
+   * - top
+     - func
+     - the same two lines
+     - D of the top's lockup latches (``scan_lockup_*``), from the partitions'
+       scan_out and the last flop of the top's segment, on ck_dfi or ck_qtr
+     - The latches carry only scan data, which goes on to a partition's
+       scan_in or to scan_out.
+     - The partition's equivalence check shows scan_in unread while scan_en is
+       low, and the top's check ties the partitions' scan_in low for that
+       reason. The top's scan_out has no exception in func and is timed at
+       its output delay on ck_qtr.
+   * - top
+     - shift
+     - ``create_clock scan_clk``, the only clock
+     - port ``scan_clk``
+     - scan_mode puts scan_clk through both root muxes and holds the three
+       divider gates open.
+     - The scan flush of the top.
+   * - top
+     - shift
+     - ``set_case_analysis 1``
+     - ``scan_mode``, ``scan_en``
+     - The root muxes select scan_clk, the divider gates are held open and the
+       scan muxes take SI.
+     - The scan flush, run with both high.
+   * - top
+     - shift
+     - ``set_case_analysis 0``
+     - ``ck_dfi``, ``ck_cfg``
+     - The functional clocks are stopped while the chains shift, and the root
+       muxes pass none of their edges.
+     - The scan flush, run with both low.
+   * - top
+     - shift
+     - ``set_false_path -from``
+     - the DFI and configuration inputs, ``rst_n`` and ``cfg_rst_n``, to D of
+       the top's scan flops and to the partitions' DFI inputs (scan_clk)
+     - While scan_en is high the scan muxes take SI, so no flop captures a
+       functional input. The partitions' timing views hold only their func
+       checks.
+     - The scan flush. Each chain shifts its test pattern through and the
+       chain lengths add up to all scan flops of both netlists, so no flop
+       takes D in shift.
+   * - top
+     - shift
+     - ``set_false_path -to``
+     - the DFI and configuration outputs (scan_clk)
+     - What the outputs show while the chains shift is not observed.
+     - No proof inside the design. The integration notes require the PHY, the
+       controller and the configuration host to ignore the block's outputs
+       while scan_mode is high, so this rests on the base die.
 
-The reset ports are asynchronous, and each is given an input delay on each
-clock whose synchronizer it feeds, so these paths are timed as ordinary inputs
-and need no exception. Apart from that hold check there are no false paths.
+The partition's ``rst_n`` needs no exception. It comes from ``core_rst_n``, a
+ck_dfi register of the clock unit, and is timed as an ordinary ck_dfi input.
 
 Clock latency budget
 ~~~~~~~~~~~~~~~~~~~~
@@ -733,11 +894,11 @@ read, the expected records and fail map bits for injected faults, the lane
 classes and the bypass pipeline.
 
 The top-level testbench (``tb/jannu_mbist_tb.sv``) is written from this
-specification by someone other than the RTL's author and tests all four
-partitions where they stand. It holds a memory and PHY model per
-pseudo-channel that checks all bank timing rules and the WL and RL of the
-enables, returns bursts after 1 to 16 cycles, and injects stuck cells and
-failing lanes. It also holds a controller traffic source for bypass and a test
+specification and tests all four partitions where they stand. It holds a memory
+and PHY model per pseudo-channel that checks all bank timing rules and the WL
+and RL of the enables, returns bursts after 1 to 16 cycles, and injects stuck
+cells and failing lanes. It also holds a controller traffic source for bypass
+and a test
 controller on the configuration stream. The partition has a bench of its own
 (``tb/jannu_chan_tb.sv``) at its ports, with the DFI on both sides, the
 broadcast bus in and the status and records out, built from the same models,

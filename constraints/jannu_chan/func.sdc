@@ -35,33 +35,31 @@ set_max_transition 80 [all_outputs]
 # port budgets count from the mean clock arrival at the port registers
 source /opt/signoff/sdc.tcl
 
-# The top's budgets at its die edge, less its port buffer and the wire to our pin. That is
-# an estimate, 15 ps early and 35 ps late, until the top is laid out.
-set buffer_early 15
-set buffer_late 35
+# The top's budgets at its die edge, plus its port buffer and the wire to our pin, and the
+# offset between the two levels' references, as measured on the routed top.
+source constraints/jannu_chan/budgets.tcl
 
 # PHY interface, south edge
 set dfi_clock [at_mean_arrival ck_dfi]
 set phy_inputs [get_ports {phy_dfi_rddata[*] phy_dfi_rddata_valid[*]}]
 set phy_outputs [get_ports {phy_dfi_row[*] phy_dfi_col[*] phy_dfi_wrdata[*] phy_dfi_wrdata_en[*] phy_dfi_rddata_en[*]}]
-set_input_delay {*}$dfi_clock -max [expr {441 + $buffer_late}] $phy_inputs
-set_input_delay {*}$dfi_clock -min [expr {70 + $buffer_early}] $phy_inputs
-set_output_delay {*}$dfi_clock -max [expr {441 + $buffer_late}] $phy_outputs
-set_output_delay {*}$dfi_clock -min [expr {-30 + $buffer_early}] $phy_outputs
+set_input_delay {*}$dfi_clock -max $budget(phy_in,max) $phy_inputs
+set_input_delay {*}$dfi_clock -min $budget(phy_in,min) $phy_inputs
+set_output_delay {*}$dfi_clock -max $budget(phy_out,max) $phy_outputs
+set_output_delay {*}$dfi_clock -min $budget(phy_out,min) $phy_outputs
 
 # controller interface, north edge
 set mc_inputs [get_ports {mc_dfi_row[*] mc_dfi_col[*] mc_dfi_wrdata[*] mc_dfi_wrdata_en[*] mc_dfi_rddata_en[*]}]
 set mc_outputs [get_ports {mc_dfi_rddata[*] mc_dfi_rddata_valid[*]}]
-set_input_delay {*}$dfi_clock -max [expr {271 + $buffer_late}] $mc_inputs
-set_input_delay {*}$dfi_clock -min $buffer_early $mc_inputs
-set_output_delay {*}$dfi_clock -max [expr {271 + $buffer_late}] $mc_outputs
-set_output_delay {*}$dfi_clock -min $buffer_early $mc_outputs
+set_input_delay {*}$dfi_clock -max $budget(mc_in,max) $mc_inputs
+set_input_delay {*}$dfi_clock -min $budget(mc_in,min) $mc_inputs
+set_output_delay {*}$dfi_clock -max $budget(mc_out,max) $mc_outputs
+set_output_delay {*}$dfi_clock -min $budget(mc_out,min) $mc_outputs
 
 # reset
-# It comes from a ck_dfi register of the top's clock unit, at the middle of the column and
-# some 200 um of wire from the farthest copy.
-set_input_delay {*}$dfi_clock -max 339 [get_ports rst_n]
-set_input_delay {*}$dfi_clock -min 0 [get_ports rst_n]
+# It comes from a ck_dfi register of the top's clock unit, at the middle of the column.
+set_input_delay {*}$dfi_clock -max $budget(rst_n,max) [get_ports rst_n]
+set_input_delay {*}$dfi_clock -min $budget(rst_n,min) [get_ports rst_n]
 
 # column interface on ck_qtr: broadcast, register answers, status and records
 # Half a ck_qtr period on each side of the boundary, so the top's column logic and its wire
@@ -79,7 +77,8 @@ set_output_delay {*}$qtr_clock -min 0 $column_outputs
 # delay here so that every port is constrained.
 set_input_delay -clock ck_dfi 0 [get_ports {scan_in[*]}]
 set_output_delay -clock ck_dfi 0 [get_ports {scan_out[*]}]
-# The chain inputs reach only SI pins, which the case on scan_en holds off in this mode.
+# The chain inputs reach only SI pins, and no flop takes SI while scan_en is low.
 set_false_path -from [get_ports {scan_in[*]}]
-# The chain outputs carry the last flop of each chain, which is read only in shift.
+# The chain outputs come from the lockup latch at the end of each chain, whose value only
+# the next segment's SI takes, in shift.
 set_false_path -to [get_ports {scan_out[*]}]

@@ -48,9 +48,12 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
 # port budgets count from the mean arrival at the top's own registers
+# For ck_dfi these are the clock unit's divider counter and reset synchronizer, from which
+# every level's DFI budgets count.
 source /opt/signoff/sdc.tcl
-set dfi_clock [at_mean_arrival ck_dfi]
-set cfg_clock [at_mean_arrival ck_cfg]
+source constraints/jannu_mbist/reference.tcl
+set dfi_clock [budget_reference ck_dfi]
+set cfg_clock [budget_reference ck_cfg]
 
 # PHY interface, south edge
 set phy_inputs [get_ports {ch*_phy_dfi_rddata[*] ch*_phy_dfi_rddata_valid[*]}]
@@ -108,12 +111,11 @@ set_output_delay -clock ck_qtr 0 [get_ports {scan_out[*]}]
 # because links between ck_cfg and the other clocks must keep one.
 set_false_path -hold -to [get_pins */SI]
 set_max_delay -ignore_clock_latency 677.97 -to [get_pins */SI]
-# The top's lockup latches hold only scan data, which no SI reads while scan_en is low. They
-# exist from the chain stage on, so the stages before it skip these two lines.
+# The top's lockup latches hold only scan data, which the partitions' SI pins and scan_out
+# pass on and no flop takes while scan_en is low. They exist from the chain stage on, so the
+# stages before it skip these two lines.
 set lockup_inputs [get_pins -quiet scan_lockup_*/D]
 if {[llength $lockup_inputs] > 0} {
   set_false_path -hold -to $lockup_inputs
   set_max_delay -ignore_clock_latency 677.97 -to $lockup_inputs
 }
-# The chains end on scan_out, which carries nothing in this mode.
-set_false_path -to [get_ports {scan_out[*]}]
