@@ -2,13 +2,13 @@
 
 include tools/tools.mk
 
-.PHONY: synth synth-engines1 synth-engines2 floorplan place chains clock groute droute final chan-views FORCE
+.PHONY: synth synth-engines1 synth-engines2 floorplan place chains clock groute droute eco final chan-views FORCE
 .DELETE_ON_ERROR:
 .SECONDARY:
 
 CHAN := build/jannu_chan
 CHAN_RTL := rtl/jannu_pkg.sv $(sort $(wildcard rtl/lib/*.sv)) $(sort $(wildcard rtl/chan/*.sv))
-CHAN_SDC := constraints/jannu_chan/func.sdc constraints/jannu_chan/shift.sdc
+CHAN_SDC := constraints/jannu_chan/func.sdc constraints/jannu_chan/shift.sdc constraints/jannu_chan/budgets.tcl
 FLOW_COMMON := $(sort $(wildcard flow/common/*.tcl))
 
 # A stage is redone when the content of its inputs or its command changes, not their
@@ -133,21 +133,34 @@ $(CHAN)/droute/jannu_chan.odb: $(CHAN)/droute/inputs.md5
 	$(call layout_run,flow/jannu_chan/droute.tcl,$(CHAN),$(CHAN)/droute/droute.log)
 	$(call stage_timing,droute)
 
+# ECO on the routed layout: the last repairs, first in func, then in shift
+eco: $(CHAN)/eco/jannu_chan.odb
+
+$(CHAN)/eco/inputs.md5: $(CHAN)/droute/jannu_chan.odb FORCE
+	$(call content_sum,$(CHAN)/droute/jannu_chan.odb $(FLOW_COMMON) $(STAGE_TIMING) \
+	  flow/jannu_chan/setup.tcl flow/jannu_chan/eco.tcl tools/tools.mk)
+
+$(CHAN)/eco/jannu_chan.odb: $(CHAN)/eco/inputs.md5
+	$(call layout_run,flow/jannu_chan/eco.tcl,$(CHAN),$(CHAN)/eco/eco_func.log,MODE=func)
+	$(call layout_run,flow/jannu_chan/eco.tcl,$(CHAN),$(CHAN)/eco/eco_shift.log,MODE=shift)
+	@head -8 $(CHAN)/eco/changes_func.rpt $(CHAN)/eco/changes_shift.rpt
+	$(call stage_timing,eco)
+
 # final DEF, netlist and GDS
 final: $(CHAN)/final/jannu_chan.gds build/jannu_chan_final.png
 
-$(CHAN)/final/inputs.md5: $(CHAN)/droute/jannu_chan.odb FORCE
-	$(call content_sum,$(CHAN)/droute/jannu_chan.def $(CHAN)/droute/jannu_chan.v flow/common/gds_merge.py tools/tools.mk)
+$(CHAN)/final/inputs.md5: $(CHAN)/eco/jannu_chan.odb FORCE
+	$(call content_sum,$(CHAN)/eco/jannu_chan.def $(CHAN)/eco/jannu_chan.v flow/common/gds_merge.py tools/tools.mk)
 
 $(CHAN)/final/jannu_chan.gds: $(CHAN)/final/inputs.md5
-	cp $(CHAN)/droute/jannu_chan.def $(CHAN)/droute/jannu_chan.v $(CHAN)/final/
+	cp $(CHAN)/eco/jannu_chan.def $(CHAN)/eco/jannu_chan.v $(CHAN)/final/
 	$(call gds_run,$(CHAN)/final/jannu_chan.def,$@)
 
 build/jannu_chan_final.png: $(CHAN)/final/jannu_chan.gds flow/common/picture.tcl
 	$(call picture_run,$(CHAN)/final/jannu_chan.def,$@)
 
 # views for the top, from the routed layout unless VIEWS_STAGE names another stage
-VIEWS_STAGE ?= droute
+VIEWS_STAGE ?= eco
 VIEWS := $(CHAN)/views
 VIEW_FILES := $(VIEWS)/jannu_chan.lef $(VIEWS)/jannu_chan_ss.lib $(VIEWS)/jannu_chan_ff.lib $(VIEWS)/jannu_chan_tt.lib
 chan-views: $(VIEW_FILES)

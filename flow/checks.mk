@@ -1,6 +1,6 @@
 # Checks on the final layouts: parasitics, flat timing, clock targets and the SLVT share
 
-.PHONY: parasitics flat-timing clock-targets slvt-share checks-selftest \
+.PHONY: parasitics references chan-budgets flat-timing clock-targets slvt-share checks-selftest \
   flat-timing-selftest clock-targets-selftest slvt-share-selftest check-reports-selftest
 
 CHECKS ?= build/checks
@@ -8,7 +8,8 @@ CHAN_FINAL ?= build/jannu_chan/final
 TOP_FINAL ?= build/jannu_mbist/final
 CHECK_CHAN_LEF ?= build/jannu_chan/views/jannu_chan.lef
 CHECK_JUDGE := python3 scripts/check_targets.py
-CHECK_VARS = CHAN_FINAL=$(CHAN_FINAL) TOP_FINAL=$(TOP_FINAL) CHECKS_DIR=$(CHECKS)
+CHECK_VARS = CHAN_FINAL=$(CHAN_FINAL) TOP_FINAL=$(TOP_FINAL) CHECKS_DIR=$(CHECKS) REFERENCE_DIR=$(CHECKS) \
+  CHAN_VIEWS=$(CHAN_VIEWS)
 FLAT_REPORTS = $(foreach session,func_SS func_FF shift_SS shift_FF,$(CHECKS)/flat_$(session).rpt)
 corner_ss := SS
 corner_ff := FF
@@ -24,10 +25,33 @@ $(TOP_FINAL)/jannu_mbist_%.spef: $(TOP_FINAL)/jannu_mbist.def $(CHECK_CHAN_LEF) 
 	$(call check_run,flow/checks/parasitics.tcl,$(@:.spef=_spef.log),LEVEL=jannu_mbist CORNER=$(corner_$*) \
 	  FINAL_DIR=$(TOP_FINAL) CHAN_LEF=$(CHECK_CHAN_LEF))
 
+# the top alone as sign-off times it: the registers its port budgets count from, for flat
+# timing, and the delays between the partitions' DFI pins and the die edge
+REFERENCES = $(foreach session,func_SS func_FF shift_SS shift_FF,$(CHECKS)/reference_$(session).tcl)
+references: $(REFERENCES)
+
+$(CHECKS)/reference_%.tcl: $(TOP_FINAL)/jannu_mbist_ss.spef $(TOP_FINAL)/jannu_mbist_ff.spef $(CHECK_CHAN_LEF) \
+  flow/checks/top_ports.tcl $(TOP_SDC)
+	@mkdir -p $(CHECKS)
+	$(call check_run,flow/checks/top_ports.tcl,$(@:.tcl=.log),$(CHECK_VARS) MODE=$(word 1,$(subst _, ,$*)) \
+	  CORNER=$(word 2,$(subst _, ,$*)))
+
+# The partition's DFI budgets come from the routed top. This writes a committed file, so it
+# runs only when asked. The top is brought up to date first, so that the budgets are measured
+# on a top built around the partition that the current budgets made; a run that changes them
+# is followed by another rebuild of both levels.
+chan-budgets: final top-final
+	$(MAKE) $(CHECKS)/reference_func_SS.tcl $(CHECKS)/reference_func_FF.tcl $(CHAN_FINAL)/jannu_chan_ss.spef \
+	  $(CHAN_FINAL)/jannu_chan_ff.spef
+	$(call check_run,flow/checks/chan_reference.tcl,$(CHECKS)/chan_reference_SS.log,$(CHECK_VARS) CORNER=SS)
+	$(call check_run,flow/checks/chan_reference.tcl,$(CHECKS)/chan_reference_FF.log,$(CHECK_VARS) CORNER=FF)
+	python3 scripts/partition_budgets.py $(CHECKS) "$$(git rev-parse --short HEAD)$$(git diff --quiet HEAD -- flow rtl constraints || echo ' with uncommitted changes')" \
+	  constraints/jannu_chan/budgets.tcl
+
 # flat timing in both modes at SS and FF
 # A session that stops leaves no report, which the judge then fails, so the sessions'
 # own errors are let through and every old report is removed first.
-flat-timing: $(SPEF_FILES)
+flat-timing: $(SPEF_FILES) $(REFERENCES)
 	@mkdir -p $(CHECKS)
 	rm -f $(FLAT_REPORTS)
 	-$(call check_run,flow/checks/flat_timing.tcl,$(CHECKS)/flat_func_SS.log,$(CHECK_VARS) MODE=func CORNER=SS)
@@ -37,7 +61,7 @@ flat-timing: $(SPEF_FILES)
 	$(CHECK_JUDGE) flat $(FLAT_REPORTS) > $(CHECKS)/flat_timing.txt; status=$$?; cat $(CHECKS)/flat_timing.txt; exit $$status
 
 # clock latency, skew and port registers on the flat block at SS
-clock-targets: $(SPEF_FILES)
+clock-targets: $(SPEF_FILES) $(REFERENCES)
 	@mkdir -p $(CHECKS)
 	rm -f $(CHECKS)/clock_targets_func.rpt $(CHECKS)/clock_targets_shift.rpt
 	-$(call check_run,flow/checks/clock_targets.tcl,$(CHECKS)/clock_targets_func.log,$(CHECK_VARS) MODE=func)
@@ -57,7 +81,7 @@ SELFTEST := $(CHECKS)/selftest
 checks-selftest: flat-timing-selftest clock-targets-selftest slvt-share-selftest check-reports-selftest
 
 # the partition's SPEF missing, and a func SDC whose ck_dfi is declared on the scan clock port
-flat-timing-selftest: $(SPEF_FILES)
+flat-timing-selftest: $(SPEF_FILES) $(REFERENCES)
 	rm -rf $(SELFTEST)/no_spef $(SELFTEST)/wrong_clock && mkdir -p $(SELFTEST)/no_spef $(SELFTEST)/wrong_clock
 	ln -s $(abspath $(CHAN_FINAL)/jannu_chan.v) $(SELFTEST)/no_spef/jannu_chan.v
 	! $(call check_run,flow/checks/flat_timing.tcl,$(SELFTEST)/no_spef/flat_func_SS.log,\
@@ -71,7 +95,7 @@ flat-timing-selftest: $(SPEF_FILES)
 	grep -q "^FAIL clocks func SS: [1-9][0-9]* generated clocks without their master" $(SELFTEST)/wrong_clock/judge.txt
 
 # the same wrong clock, which leaves ck_dfi without sinks
-clock-targets-selftest: $(SPEF_FILES)
+clock-targets-selftest: $(SPEF_FILES) $(REFERENCES)
 	rm -rf $(SELFTEST)/clock_targets && mkdir -p $(SELFTEST)/clock_targets
 	patch -s -o - constraints/jannu_mbist/func.sdc tests/cases/wrong_clock_func.patch > $(SELFTEST)/clock_targets/func.sdc
 	-$(call check_run,flow/checks/clock_targets.tcl,$(SELFTEST)/clock_targets/clock_targets_func.log,\

@@ -4,10 +4,10 @@ set level $::env(CHECK_LEVEL)
 set corners SS
 source flow/$level/setup.tcl
 
-set database [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "$build/droute/$top.odb"}]
+set database [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "$build/eco/$top.odb"}]
 set report_file $::env(CHECK_REPORT)
 file delete $report_file
-set stage_dir $build/droute
+set stage_dir $build/eco
 set pending_file signoff/pending
 set results {}
 
@@ -57,7 +57,7 @@ proc run_step {name body} {
 run_step "constraints/stage logs" {
   set pattern $::env(CHECK_LOG_WARNINGS)
   set logs {}
-  foreach stage {scan place chains clock groute droute views} {
+  foreach stage {scan place chains clock groute droute eco views} {
     lappend logs {*}[lsort [glob -nocomplain $build/$stage/*.log]]
   }
   if {[llength $logs] == 0} {
@@ -309,11 +309,11 @@ run_step "routing" {
 }
 
 # router's own count after detailed routing
-# A repair after the route can route again, so the count is the last one of the stage's
-# newest log that has one.
+# The ECO routes again only where it repaired, so the count is the last one of the newest
+# log of the routed and ECO stages that has one.
 run_step "router" {
   set last {}
-  set logs [glob -nocomplain $stage_dir/*.log]
+  set logs [glob -nocomplain $build/droute/*.log $stage_dir/*.log]
   foreach log [lsort -command {apply {{a b} {expr {[file mtime $a] - [file mtime $b]}}}} $logs] {
     set counts [regexp -all -inline -line -- $::env(CHECK_DRC_COUNT) [read_text $log]]
     if {[llength $counts]} {
@@ -322,10 +322,13 @@ run_step "router" {
     }
   }
   if {$last eq {}} {
-    error "no violation count in the logs of $stage_dir"
+    error "no violation count in the logs of $build/droute or $stage_dir"
   }
-  set markers [regexp -all -line {^\s*violation type} [read_text $stage_dir/drc.rpt]]
-  item "router" [expr {$last == 0 && $markers == 0}] "$last violations at the end of $last_log, $markers in drc.rpt"
+  set markers 0
+  foreach report [glob -nocomplain $build/droute/drc.rpt $stage_dir/drc_*.rpt] {
+    incr markers [regexp -all -line {^\s*violation type} [read_text $report]]
+  }
+  item "router" [expr {$last == 0 && $markers == 0}] "$last violations at the end of $last_log, $markers in the DRC reports"
 }
 
 # slack of the flow's timing of the routed stage

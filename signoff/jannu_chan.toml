@@ -16,28 +16,41 @@ sdc = ["constraints/jannu_chan/func.sdc"]
 name = "shift"
 sdc = ["constraints/jannu_chan/shift.sdc"]
 
-# Partition port budgets: the top's budgets less its port buffer and the wire
-# from the die edge to the partition pin, estimated at 15 ps (early) to 35 ps (late).
+# Partition port budgets: the top's budgets plus its port buffer and wire and the offset
+# between the two levels' references, as constraints/jannu_chan/budgets.tcl gives them from
+# the routed top (least rounded up, greatest down, to the ps)
 [[timing.port]]
-name = "phy_dfi_*"
+name = ["phy_dfi_rddata*", "phy_dfi_rddata_valid*"]
 modes = ["func"]
-input_ns = [0.085, 0.476]
-output_ns = [-0.015, 0.476]
+input_ns = [0.045, 0.503]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
 
 [[timing.port]]
-name = "mc_dfi_*"
+name = ["phy_dfi_row*", "phy_dfi_col*", "phy_dfi_wrdata*", "phy_dfi_wrdata_en*", "phy_dfi_rddata_en*"]
 modes = ["func"]
-input_ns = [0.015, 0.306]
-output_ns = [0.015, 0.306]
+output_ns = [-0.018, 0.488]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = ["mc_dfi_row*", "mc_dfi_col*", "mc_dfi_wrdata*", "mc_dfi_wrdata_en*", "mc_dfi_rddata_en*"]
+modes = ["func"]
+input_ns = [-0.028, 0.334]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = ["mc_dfi_rddata*", "mc_dfi_rddata_valid*"]
+modes = ["func"]
+output_ns = [0.012, 0.318]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
 
 [[timing.port]]
 name = "rst_n"
 modes = ["func"]
-input_ns = [0.0, 0.339]
+input_ns = [0.062, 0.338]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
 

@@ -28,7 +28,8 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
 source /opt/signoff/sdc.tcl
-set scan_clock [at_mean_arrival scan_clk]
+source constraints/jannu_mbist/reference.tcl
+set scan_clock [budget_reference scan_clk]
 
 # scan chains
 set_input_delay {*}$scan_clock -max 2000 [get_ports {scan_in[*]}]

@@ -27,8 +27,12 @@ foreach copy $copies {
 }
 
 # constraints
-# The layout is routed, so the port budgets count from the built trees.
+# The layout is routed, so the port budgets count from the built trees. The top's budgets
+# count from its own registers, which sign-off measures with the partitions as macros. The
+# top alone named them (flow/checks/top_ports.tcl), and the flat block counts from the same
+# ones, since its partitions' registers would move the mean.
 set ::clock_tree_built 1
+source $::env(REFERENCE_DIR)/reference_${mode}_$corner.tcl
 read_sdc $sdc
 set_propagated_clock [all_clocks]
 

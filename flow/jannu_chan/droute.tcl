@@ -17,12 +17,6 @@ detailed_route -output_drc $build/droute/drc.rpt
 check_antennas
 
 # fill
-# Every row is filled, with the tap cells kept. Plain fill only, since decaps would count
-# as cells of the layout. Each threshold's implant needs fill of its own flavour.
-set fillers {}
-foreach vt {R L SL} {
-  lappend fillers FILLERxp5_ASAP7_75t_$vt FILLER_ASAP7_75t_$vt
-}
 filler_placement $fillers
 global_connect
 check_placement

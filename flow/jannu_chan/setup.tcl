@@ -55,3 +55,17 @@ set shift_hold_margin 20
 # layout tool is told so; the option comes from REPAIR_DESIGN_ARGS (tools/tools.mk).
 set repair_design_args [expr {[info exists ::env(REPAIR_DESIGN_ARGS)] ? $::env(REPAIR_DESIGN_ARGS) : {}}]
 set utilization_limit 0.75
+
+# ECO
+# The last repair on extracted wires aims a little above zero, for the flow's timer against
+# sign-off's.
+set eco_hold_margin 3
+set eco_shift_hold_margin 3
+
+# fill
+# Every row is filled, with the tap cells kept. Plain fill only, since decaps would count
+# as cells of the layout. Each threshold's implant needs fill of its own flavour.
+set fillers {}
+foreach vt {R L SL} {
+  lappend fillers FILLERxp5_ASAP7_75t_$vt FILLER_ASAP7_75t_$vt
+}

@@ -16,7 +16,7 @@ if {$::clock_tree_built} {
 }
 source $platform/setRC.tcl
 apply_routing_layers
-if {$stage in {droute final}} {
+if {$stage in {droute eco final}} {
   extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 } else {
   estimate_parasitics -placement

@@ -1,4 +1,4 @@
-# jannu_mbist detailed route, antennas and fill
+# jannu_mbist detailed route, antennas and fill; the repairs on extracted wires follow in the ECO stage
 
 set corners {SS FF}
 source flow/jannu_mbist/setup.tcl
@@ -15,12 +15,6 @@ global_route -verbose {*}$global_route_args
 repair_antennas
 file mkdir $build/droute
 detailed_route -output_drc $build/droute/drc.rpt -verbose 1
-check_antennas
-
-# repair on extracted wires
-set_dont_use {*xp2_ASAP7* *xp25_ASAP7* *xp33_ASAP7* DFF* DHL* DLL* SDFL* ICG*}
-repair_routed_timing -hold_margin $routed_hold_margin \
-  -extract_args [list -ext_model_file $platform/rcx_patterns.rules] -route_args [list -output_drc $build/droute/drc.rpt]
 check_antennas
 
 # fill

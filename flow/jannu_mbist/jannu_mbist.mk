@@ -1,10 +1,10 @@
 # jannu_mbist: synthesis of the top's own logic, floorplan and placement
 
-.PHONY: top-synth top-floorplan top-place top-chains top-clock top-route top-final top-signoff top-bumps
+.PHONY: top-synth top-floorplan top-place top-chains top-clock top-route top-droute top-eco top-final top-signoff top-bumps
 
 TOP := build/jannu_mbist
 TOP_RTL := rtl/jannu_pkg.sv $(sort $(wildcard rtl/lib/*.sv)) $(sort $(wildcard rtl/top/*.sv))
-TOP_SDC := constraints/jannu_mbist/func.sdc constraints/jannu_mbist/shift.sdc
+TOP_SDC := constraints/jannu_mbist/func.sdc constraints/jannu_mbist/shift.sdc constraints/jannu_mbist/reference.tcl
 TOP_FLOW := flow/jannu_mbist/setup.tcl $(FLOW_COMMON) tools/tools.mk
 
 # The partitions are macros here: their abstract and timing views per corner come from the partition's
@@ -98,17 +98,29 @@ $(TOP)/groute/jannu_mbist.odb: $(TOP)/groute/inputs.md5
 	$(call layout_run,flow/jannu_mbist/groute.tcl,$(TOP),$(TOP)/groute/groute.log,$(TOP_LAYOUT_VARS))
 	@grep -h "overflow\|Total" $(TOP)/groute/groute.log | tail -4
 
-# detailed route, antennas and fill, then shift hold on the routed wires
+# detailed route, antennas and fill
 top-droute: $(TOP)/droute/jannu_mbist.odb
 
 $(TOP)/droute/inputs.md5: $(TOP)/groute/jannu_mbist.odb FORCE
 	$(call content_sum,$(TOP)/groute/jannu_mbist.odb $(TOP_FLOW) $(CHAN_VIEW_FILES) $(TOP_SDC) \
-	  flow/jannu_mbist/droute.tcl flow/jannu_mbist/shift_hold.tcl flow/jannu_mbist/timing.tcl,$(TOP_LAYOUT_VARS))
+	  flow/jannu_mbist/droute.tcl flow/jannu_mbist/timing.tcl,$(TOP_LAYOUT_VARS))
 
 $(TOP)/droute/jannu_mbist.odb: $(TOP)/droute/inputs.md5
 	$(call layout_run,flow/jannu_mbist/droute.tcl,$(TOP),$(TOP)/droute/droute.log,$(TOP_LAYOUT_VARS))
-	$(call layout_run,flow/jannu_mbist/shift_hold.tcl,$(TOP),$(TOP)/droute/shift_hold.log,$(TOP_LAYOUT_VARS) STAGE=droute)
 	$(call top_timing,droute)
+
+# ECO on the routed layout: the last repairs, first in func, then hold in shift
+top-eco: $(TOP)/eco/jannu_mbist.odb
+
+$(TOP)/eco/inputs.md5: $(TOP)/droute/jannu_mbist.odb FORCE
+	$(call content_sum,$(TOP)/droute/jannu_mbist.odb $(TOP_FLOW) $(CHAN_VIEW_FILES) $(TOP_SDC) \
+	  flow/jannu_mbist/eco.tcl flow/jannu_mbist/timing.tcl,$(TOP_LAYOUT_VARS))
+
+$(TOP)/eco/jannu_mbist.odb: $(TOP)/eco/inputs.md5
+	$(call layout_run,flow/jannu_mbist/eco.tcl,$(TOP),$(TOP)/eco/eco_func.log,$(TOP_LAYOUT_VARS) MODE=func)
+	$(call layout_run,flow/jannu_mbist/eco.tcl,$(TOP),$(TOP)/eco/eco_shift.log,$(TOP_LAYOUT_VARS) MODE=shift)
+	@head -8 $(TOP)/eco/changes_func.rpt $(TOP)/eco/changes_shift.rpt
+	$(call top_timing,eco)
 
 # final DEF, netlist and GDS with the partition's layout; the SRAMs have no layout in the kit and stay as their abstracts
 top-final: $(TOP)/final/jannu_mbist.gds build/jannu_mbist_final.png
@@ -118,11 +130,11 @@ TOP_GDS_CELLS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_22
 TOP_GDS_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
   $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(abspath $(CHAN_VIEWS)/jannu_chan.lef)
 
-$(TOP)/final/inputs.md5: $(TOP)/droute/jannu_mbist.odb FORCE
-	$(call content_sum,$(TOP)/droute/jannu_mbist.def $(TOP)/droute/jannu_mbist.v flow/common/gds_merge.py $(TOP_GDS_CELLS) tools/tools.mk)
+$(TOP)/final/inputs.md5: $(TOP)/eco/jannu_mbist.odb FORCE
+	$(call content_sum,$(TOP)/eco/jannu_mbist.def $(TOP)/eco/jannu_mbist.v flow/common/gds_merge.py $(TOP_GDS_CELLS) tools/tools.mk)
 
 $(TOP)/final/jannu_mbist.gds: $(TOP)/final/inputs.md5
-	cp $(TOP)/droute/jannu_mbist.def $(TOP)/droute/jannu_mbist.v $(TOP)/final/
+	cp $(TOP)/eco/jannu_mbist.def $(TOP)/eco/jannu_mbist.v $(TOP)/final/
 	$(GDS_TOOL) -zz -r flow/common/gds_merge.py -rd def_file=$(TOP)/final/jannu_mbist.def -rd out=$@ \
 	  -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lefs="$(TOP_GDS_LEFS)" -rd cells="$(TOP_GDS_CELLS)" -rd abstract_only=fakeram_256x64 > $(@:.gds=.log) 2>&1
 

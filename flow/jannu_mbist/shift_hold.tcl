@@ -1,4 +1,4 @@
-# jannu_mbist hold repair in shift, behind the func repair of the clock stage and of detailed routing
+# jannu_mbist hold repair in shift, behind the func repair of the clock stage
 
 set corners {SS FF}
 source flow/jannu_mbist/setup.tcl
@@ -14,23 +14,10 @@ apply_routing_layers
 # Scan data paths are timed only here; func is left as its own repair left it, because
 # the SI pins are held off there by scan_en.
 set_dont_use {*xp2_ASAP7* *xp25_ASAP7* *xp33_ASAP7* DFF* DHL* DLL* SDFL* ICG*}
-if {$stage eq "droute"} {
-  # routed: the fill makes way for the new buffers and is laid again
-  remove_fillers
-  repair_routed_timing -skip_design -hold_margin $routed_shift_hold_margin \
-    -extract_args [list -ext_model_file $platform/rcx_patterns.rules] -route_args [list -output_drc $build/droute/drc.rpt]
-  filler_placement $fillers
-  global_connect
-} else {
-  estimate_parasitics -placement
-  repair_timing -hold -hold_margin $shift_hold_margin
-  detailed_placement
-}
+estimate_parasitics -placement
+repair_timing -hold -hold_margin $shift_hold_margin
+detailed_placement
 check_placement
 
 save_stage $build/$stage $top
-if {$stage eq "droute"} {
-  check_netlist_names
-  write_verilog $build/droute/$top.v
-}
 report_column_utilization $build/$stage/utilization.rpt

@@ -20,7 +20,7 @@ if {$tree_built} {
 }
 source $platform/setRC.tcl
 apply_routing_layers
-if {$stage in {droute final}} {
+if {$stage in {droute eco final}} {
   extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 } elseif {$stage eq "groute"} {
   global_route {*}$global_route_args

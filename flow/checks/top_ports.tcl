@@ -1,0 +1,116 @@
+# the top alone at one corner, as sign-off sees it: the register its port budgets count from,
+# and in func the delay of each partition DFI pin's path to or from the die edge
+
+set platform $::env(PLATFORM_DIR)
+set mode $::env(MODE)
+set corner $::env(CORNER)
+set top_final $::env(TOP_FINAL)
+set chan_views $::env(CHAN_VIEWS)
+set report_dir $::env(CHECKS_DIR)
+set copies {u_chan0 u_chan1 u_chan2 u_chan3}
+
+# design
+source flow/common/kit.tcl
+read_kit $platform {R L SL} $corner
+read_lef $platform/lef/fakeram_256x64.lef
+read_lef $chan_views/jannu_chan.lef
+read_liberty $platform/lib/NLDM/fakeram_256x64.lib
+read_liberty $chan_views/jannu_chan_[string tolower $corner].lib
+read_def $top_final/jannu_mbist.def
+read_spef $top_final/jannu_mbist_[string tolower $corner].spef
+set ::clock_tree_built 1
+read_sdc constraints/jannu_mbist/$mode.sdc
+set_propagated_clock [all_clocks]
+
+# reference registers
+# The SDC keeps the words of each at_mean_arrival call in these variables.
+set out [open $report_dir/reference_${mode}_$corner.tcl w]
+puts $out "# port budget references of the top alone, mode $mode, corner $corner"
+foreach name {dfi_clock cfg_clock scan_clock} {
+  if {![info exists $name]} continue
+  set words [set $name]
+  set at [lsearch $words -reference_pin]
+  if {$at < 0} {
+    error "$name has no reference pin: is the clock tree built?"
+  }
+  puts $out [format "set ::flat_reference(%s) {%s}" [lindex $words 1] [get_full_name [lindex $words $at+1]]]
+}
+close $out
+if {$mode ne "func"} {
+  return
+}
+
+# The early and late ck_dfi rise arrival at a pin.
+proc rise_arrival {pin} {
+  with_output_to_variable text {report_arrival -digits 6 $pin}
+  if {![regexp {\(ck_dfi \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    error "no ck_dfi rise arrival at [get_full_name $pin]"
+  }
+  list $early $late
+}
+
+# The delay of a path between two of its points, less the top's hold buffers on it. Those are
+# the top's repair against the partition's view, and the partition takes over that hold once
+# its own budgets carry it.
+proc span {points first last} {
+  set delay [expr {[get_property [lindex $points $last] arrival] - [get_property [lindex $points $first] arrival]}]
+  set held 0
+  for {set at [expr {$first + 1}]} {$at <= $last} {incr at} {
+    set pin [get_property [lindex $points $at] pin]
+    set cell [get_cells -quiet -of_objects $pin]
+    if {$cell eq ""} continue
+    if {[string match hold* [get_full_name $cell]] && [get_property $pin direction] eq "output"} {
+      set delay [expr {$delay - ([get_property [lindex $points $at] arrival] - [get_property [lindex $points $at-1] arrival])}]
+      incr held
+    }
+  }
+  list $delay $held
+}
+
+# Max and min paths at the slow corner, min paths at the fast one. Every figure is in ps from
+# the ck_dfi edge at the die's clock port.
+set sides [expr {$corner eq "SS" ? {max min} : {min}}]
+set out [open $report_dir/top_ports_$corner.txt w]
+puts $out "corner $corner"
+puts $out [format "reference_ps %.3f %.3f" {*}[rise_arrival [lindex $dfi_clock 3]]]
+foreach copy $copies {
+  puts $out [format "clock_pin %s %.3f %.3f" $copy {*}[rise_arrival [get_pins $copy/ck_dfi]]]
+  foreach pin [get_pins -quiet [list $copy/phy_dfi_* $copy/mc_dfi_* $copy/rst_n]] {
+    set port [lindex [split [get_full_name $pin] /] end]
+    foreach side $sides {
+      if {[get_property $pin direction] eq "input"} {
+        set path [lindex [find_timing_paths -path_delay $side -to $pin] 0]
+        if {$path eq ""} {
+          error "no $side path ends at [get_full_name $pin]"
+        }
+        set points [get_property $path points]
+        set credit [expr {abs([$path crpr]) * 1e12}]
+        if {$port eq "rst_n"} {
+          puts $out [format "arrival %s %s %s %.3f %.3f" $side $copy $port [get_property [lindex $points end] arrival] $credit]
+        } else {
+          lassign [span $points 0 [expr {[llength $points] - 1}]] delay held
+          puts $out [format "input %s %s %s %.3f %.3f %d" $side $copy $port $delay $credit $held]
+        }
+      } else {
+        set path [lindex [find_timing_paths -path_delay $side -through $pin] 0]
+        if {$path eq ""} {
+          error "no $side path passes [get_full_name $pin]"
+        }
+        set points [get_property $path points]
+        set first -1
+        for {set at 0} {$at < [llength $points]} {incr at} {
+          if {[get_full_name [get_property [lindex $points $at] pin]] eq [get_full_name $pin]} {
+            set first $at
+          }
+        }
+        if {$first < 0} {
+          error "the $side path through [get_full_name $pin] does not list it"
+        }
+        set credit [expr {abs([$path crpr]) * 1e12}]
+        lassign [span $points $first [expr {[llength $points] - 1}]] delay held
+        puts $out [format "output %s %s %s %.3f %.3f %d" $side $copy $port $delay $credit $held]
+      }
+    }
+  }
+}
+close $out

@@ -1,0 +1,163 @@
+#!/usr/bin/env python3
+"""Derive the partition's DFI port budgets from the routed top.
+
+usage: partition_budgets.py CHECKS_DIR COMMIT OUT.tcl
+
+Reads top_ports_SS.txt, top_ports_FF.txt, chan_reference_SS.txt and chan_reference_FF.txt
+from CHECKS_DIR and writes the budgets as Tcl variables for the partition's func SDC.
+"""
+
+import math
+import sys
+
+# the top's budgets at its die edge, in ps from the DFI reference (doc/interface.rst)
+TOP_BUDGETS = {
+    "phy_in": (70.0, 441.0),
+    "phy_out": (-30.0, 441.0),
+    "mc_in": (0.0, 271.0),
+    "mc_out": (0.0, 271.0),
+}
+
+# Hold inside a partition read 4 to 6 ps worse in flat timing than in the partition alone.
+# The least budgets keep 10 ps in hand, which also covers the top's own hold margin, so
+# that the top has no reason to pad a DFI path for the partition.
+FLAT_HOLD_MARGIN = 10.0
+
+
+def read_table(path):
+    rows = []
+    with open(path) as handle:
+        for line in handle:
+            words = line.split()
+            if words:
+                rows.append(words)
+    return rows
+
+
+def interface(port, kind):
+    side = "phy" if port.startswith("phy_dfi_") else "mc" if port.startswith("mc_dfi_") else None
+    if side is None:
+        raise SystemExit(f"partition_budgets: pin {port} is on no DFI interface")
+    return f"{side}_{'in' if kind == 'input' else 'out'}"
+
+
+def corner_data(checks, corner):
+    top = read_table(f"{checks}/top_ports_{corner}.txt")
+    chan = read_table(f"{checks}/chan_reference_{corner}.txt")
+    data = {"clock_pin": {}, "ports": {"max": {}, "min": {}}, "resets": {"max": {}, "min": {}}, "held": 0}
+    for words in top:
+        if words[0] == "corner":
+            if words[1] != corner:
+                raise SystemExit(f"partition_budgets: top_ports_{corner}.txt is for corner {words[1]}")
+        elif words[0] == "reference_ps":
+            data["reference"] = (float(words[1]), float(words[2]))
+        elif words[0] == "clock_pin":
+            data["clock_pin"][words[1]] = (float(words[2]), float(words[3]))
+        elif words[0] in ("input", "output"):
+            name = interface(words[3], words[0])
+            data["ports"][words[1]].setdefault(name, []).append((words[2], words[3], float(words[4]), float(words[5])))
+            data["held"] += int(words[6])
+        elif words[0] == "arrival":
+            data["resets"][words[1]][words[2]] = (float(words[4]), float(words[5]))
+        else:
+            raise SystemExit(f"partition_budgets: unread line in top_ports_{corner}.txt: {' '.join(words)}")
+    for words in chan:
+        if words[0] == "reference_ps":
+            data["chan_reference"] = (float(words[1]), float(words[2]))
+        elif words[0] == "mean_ps":
+            data["chan_mean"] = float(words[1])
+        elif words[0] != "corner":
+            raise SystemExit(f"partition_budgets: unread line in chan_reference_{corner}.txt: {' '.join(words)}")
+    sides = ("max", "min") if corner == "SS" else ("min",)
+    if "reference" not in data or "chan_reference" not in data or len(data["clock_pin"]) != 4:
+        raise SystemExit(f"partition_budgets: the {corner} tables are incomplete")
+    for side in sides:
+        if len(data["resets"][side]) != 4:
+            raise SystemExit(f"partition_budgets: rst_n {side} is missing from some copy at {corner}")
+        for name in TOP_BUDGETS:
+            if name not in data["ports"][side] or len({copy for copy, _, _, _ in data["ports"][side][name]}) != 4:
+                raise SystemExit(f"partition_budgets: {name} {side} is missing from some copy at {corner}")
+    return data
+
+
+def main(argv):
+    if len(argv) != 3:
+        raise SystemExit(__doc__)
+    checks, commit, out_path = argv
+    slow = corner_data(checks, "SS")
+    fast = corner_data(checks, "FF")
+
+    # Each budget is the top's, plus the delay between the die edge and the pin, plus the
+    # offset between the register that the top's budget counts from and the one that the
+    # partition's counts from, both taken at the edge that the check uses. The partition's clock
+    # pin stands between them: its late arrival where the partition launches or its register
+    # captures for hold, its early one where it captures for setup. The timer's credit for the
+    # clock path that the two levels share comes off that offset.
+    budgets = {}
+    worst = {}
+    for name, (least, most) in TOP_BUDGETS.items():
+        top_early, top_late = slow["reference"]
+        chan_early, chan_late = slow["chan_reference"]
+        if name.endswith("_in"):
+            late = [(delay + top_late - slow["clock_pin"][copy][0] - credit - chan_late, copy, port, "SS")
+                    for copy, port, delay, credit in slow["ports"]["max"][name]]
+        else:
+            late = [(delay - (top_early - slow["clock_pin"][copy][1] + credit) + chan_early, copy, port, "SS")
+                    for copy, port, delay, credit in slow["ports"]["max"][name]]
+        early = []
+        for corner, data in (("SS", slow), ("FF", fast)):
+            top_early, top_late = data["reference"]
+            chan_early, chan_late = data["chan_reference"]
+            if name.endswith("_in"):
+                early += [(delay + top_early - data["clock_pin"][copy][1] + credit - chan_early, copy, port, corner)
+                          for copy, port, delay, credit in data["ports"]["min"][name]]
+            else:
+                early += [(delay - (top_late - data["clock_pin"][copy][0] - credit) + chan_late, copy, port, corner)
+                          for copy, port, delay, credit in data["ports"]["min"][name]]
+        high = max(late)
+        low = min(early)
+        budgets[name] = (least + low[0] - FLAT_HOLD_MARGIN, most + high[0])
+        worst[name] = (low, high)
+    # rst_n comes from the top's reset register: its arrival at the pin, counted from the
+    # partition's reference in the same way
+    reset_max = max(arrival - slow["clock_pin"][copy][0] - credit - slow["chan_reference"][1]
+                    for copy, (arrival, credit) in slow["resets"]["max"].items())
+    reset_min = min(arrival - data["clock_pin"][copy][1] + credit - data["chan_reference"][0]
+                    for data in (slow, fast) for copy, (arrival, credit) in data["resets"]["min"].items()) - FLAT_HOLD_MARGIN
+
+    lines = [
+        f"# Generated by scripts/partition_budgets.py (make chan-budgets) from the routed layouts of commit {commit}.",
+        "# Do not edit: rebuild the top and run make chan-budgets again.",
+        "#",
+        "# DFI budgets at the partition pins in ps, counted from the register that the partition's",
+        "# own helper takes as its mean ck_dfi arrival: the top's budget at the die edge, plus the",
+        "# greatest delay at SS (least at SS and FF) of the top's port buffer and wire over the four copies,",
+        "# plus the offset between the two levels' references at the edge the check uses, and less",
+        f"# {FLAT_HOLD_MARGIN:.0f} ps on the least budgets for hold read flat.",
+    ]
+    for corner, data in (("SS", slow), ("FF", fast)):
+        pins = " ".join(f"{copy} {early:.1f}:{late:.1f}" for copy, (early, late) in sorted(data["clock_pin"].items()))
+        lines.append(f"# {corner}: top reference {data['reference'][0]:.1f}:{data['reference'][1]:.1f}, partition reference"
+                     f" {data['chan_reference'][0]:.1f}:{data['chan_reference'][1]:.1f} (mean {data['chan_mean']:.1f}),"
+                     f" clock pins {pins}, top hold buffers left out {data['held']}")
+    for name in TOP_BUDGETS:
+        low, high = worst[name]
+        lines.append(f"# {name}: least from {low[1]}/{low[2]} at {low[3]} ({low[0]:+.1f}), greatest from {high[1]}/{high[2]} ({high[0]:+.1f})")
+    lines.append("")
+    for name, (least, most) in budgets.items():
+        lines.append(f"set budget({name},min) {least:.1f}")
+        lines.append(f"set budget({name},max) {most:.1f}")
+    lines.append(f"set budget(rst_n,min) {reset_min:.1f}")
+    lines.append(f"set budget(rst_n,max) {reset_max:.1f}")
+    with open(out_path, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+
+    print("\n".join(lines[8:]))
+    print(f"{'budget':10s} {'min_ps':>8s} {'max_ps':>8s} {'toml_min_ns':>12s} {'toml_max_ns':>12s}")
+    for name, (least, most) in list(budgets.items()) + [("rst_n", (reset_min, reset_max))]:
+        print(f"{name:10s} {least:8.1f} {most:8.1f} {math.ceil(least) / 1000:12.3f} {math.floor(most) / 1000:12.3f}")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main(sys.argv[1:]))
