@@ -133,7 +133,14 @@ $(CHAN)/droute/jannu_chan.odb: $(CHAN)/droute/inputs.md5
 	$(call layout_run,flow/jannu_chan/droute.tcl,$(CHAN),$(CHAN)/droute/droute.log)
 	$(call stage_timing,droute)
 
-# ECO on the routed layout: the last repairs, first in func, then in shift
+# ECO on the routed layout: the last repairs, in rounds of one mode and corner each
+define eco_rounds
+	$(call layout_run,$(1),$(2),$(2)/eco/eco_1.log,$(3) ROUND=1 MODE=func CORNER=SS)
+	$(call layout_run,$(1),$(2),$(2)/eco/eco_2.log,$(3) ROUND=2 MODE=func CORNER=FF)
+	$(call layout_run,$(1),$(2),$(2)/eco/eco_3.log,$(3) ROUND=3 MODE=func CORNER=SS)
+	$(call layout_run,$(1),$(2),$(2)/eco/eco_4.log,$(3) ROUND=4 MODE=shift CORNER=FF)
+endef
+
 eco: $(CHAN)/eco/jannu_chan.odb
 
 $(CHAN)/eco/inputs.md5: $(CHAN)/droute/jannu_chan.odb FORCE
@@ -141,9 +148,8 @@ $(CHAN)/eco/inputs.md5: $(CHAN)/droute/jannu_chan.odb FORCE
 	  flow/jannu_chan/setup.tcl flow/jannu_chan/eco.tcl tools/tools.mk)
 
 $(CHAN)/eco/jannu_chan.odb: $(CHAN)/eco/inputs.md5
-	$(call layout_run,flow/jannu_chan/eco.tcl,$(CHAN),$(CHAN)/eco/eco_func.log,MODE=func)
-	$(call layout_run,flow/jannu_chan/eco.tcl,$(CHAN),$(CHAN)/eco/eco_shift.log,MODE=shift)
-	@head -8 $(CHAN)/eco/changes_func.rpt $(CHAN)/eco/changes_shift.rpt
+	$(call eco_rounds,flow/jannu_chan/eco.tcl,$(CHAN),)
+	@head -8 $(CHAN)/eco/changes_?.rpt
 	$(call stage_timing,eco)
 
 # final DEF, netlist and GDS

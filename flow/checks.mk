@@ -18,6 +18,11 @@ corner_ff := FF
 SPEF_FILES = $(foreach corner,ss ff,$(CHAN_FINAL)/jannu_chan_$(corner).spef $(TOP_FINAL)/jannu_mbist_$(corner).spef)
 parasitics: $(SPEF_FILES)
 
+# The final DEFs come with the GDS, so a check of the layouts first brings both levels up to
+# date with their sources.
+build/jannu_chan/final/jannu_chan.def: build/jannu_chan/final/jannu_chan.gds ;
+build/jannu_mbist/final/jannu_mbist.def: build/jannu_mbist/final/jannu_mbist.gds ;
+
 $(CHAN_FINAL)/jannu_chan_%.spef: $(CHAN_FINAL)/jannu_chan.def flow/checks/parasitics.tcl
 	$(call check_run,flow/checks/parasitics.tcl,$(@:.spef=_spef.log),LEVEL=jannu_chan CORNER=$(corner_$*) FINAL_DIR=$(CHAN_FINAL))
 

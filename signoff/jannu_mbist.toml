@@ -13,443 +13,479 @@ gds = "build/jannu_mbist/final/jannu_mbist.gds"
 # this its Liberty view gives it no power at all, and the top's drop leaves it out.
 macro_mw.jannu_chan = 44.62
 # Feed points of the bumps, written by flow/jannu_mbist/bumps.tcl from the droute stage's grid
-# VDD: 36 bumps
+# VDD: 39 bumps
 sources.VDD = [
-  ["M9", 24.350, 12.040],
-  ["M9", 24.350, 18.040],
-  ["M9", 24.350, 24.040],
-  ["M9", 30.600, 12.040],
-  ["M9", 30.600, 18.040],
-  ["M9", 30.600, 24.040],
-  ["M9", 24.350, 62.040],
-  ["M9", 24.350, 68.040],
-  ["M9", 24.350, 74.040],
-  ["M9", 30.600, 62.040],
-  ["M9", 30.600, 68.040],
-  ["M9", 30.600, 74.040],
-  ["M9", 24.350, 112.040],
-  ["M9", 24.350, 118.040],
-  ["M9", 24.350, 124.040],
-  ["M9", 30.600, 112.040],
-  ["M9", 30.600, 118.040],
-  ["M9", 30.600, 124.040],
-  ["M9", 74.350, 12.040],
-  ["M9", 74.350, 18.040],
-  ["M9", 74.350, 24.040],
-  ["M9", 80.600, 12.040],
-  ["M9", 80.600, 18.040],
-  ["M9", 80.600, 24.040],
-  ["M9", 74.350, 62.040],
-  ["M9", 74.350, 68.040],
-  ["M9", 74.350, 74.040],
-  ["M9", 80.600, 62.040],
-  ["M9", 80.600, 68.040],
-  ["M9", 80.600, 74.040],
-  ["M9", 74.350, 112.040],
-  ["M9", 74.350, 118.040],
-  ["M9", 74.350, 124.040],
-  ["M9", 80.600, 112.040],
-  ["M9", 80.600, 118.040],
-  ["M9", 80.600, 124.040],
-  ["M9", 124.350, 12.040],
-  ["M9", 124.350, 18.040],
-  ["M9", 124.350, 24.040],
-  ["M9", 130.600, 12.040],
-  ["M9", 130.600, 18.040],
-  ["M9", 130.600, 24.040],
-  ["M9", 124.350, 62.040],
-  ["M9", 124.350, 68.040],
-  ["M9", 124.350, 74.040],
-  ["M9", 130.600, 62.040],
-  ["M9", 130.600, 68.040],
-  ["M9", 130.600, 74.040],
-  ["M9", 124.350, 112.040],
-  ["M9", 124.350, 118.040],
-  ["M9", 124.350, 124.040],
-  ["M9", 130.600, 112.040],
-  ["M9", 130.600, 118.040],
-  ["M9", 130.600, 124.040],
-  ["M9", 174.350, 12.040],
-  ["M9", 174.350, 18.040],
-  ["M9", 174.350, 24.040],
-  ["M9", 180.600, 12.040],
-  ["M9", 180.600, 18.040],
-  ["M9", 180.600, 24.040],
-  ["M9", 174.350, 62.040],
-  ["M9", 174.350, 68.040],
-  ["M9", 174.350, 74.040],
-  ["M9", 180.600, 62.040],
-  ["M9", 180.600, 68.040],
-  ["M9", 180.600, 74.040],
-  ["M9", 174.350, 112.040],
-  ["M9", 174.350, 118.040],
-  ["M9", 174.350, 124.040],
-  ["M9", 180.600, 112.040],
-  ["M9", 180.600, 118.040],
-  ["M9", 180.600, 124.040],
-  ["M9", 224.350, 12.040],
-  ["M9", 224.350, 18.040],
-  ["M9", 224.350, 24.040],
-  ["M9", 230.600, 12.040],
-  ["M9", 230.600, 18.040],
-  ["M9", 230.600, 24.040],
-  ["M9", 224.350, 62.040],
-  ["M9", 224.350, 68.040],
-  ["M9", 224.350, 74.040],
-  ["M9", 230.600, 62.040],
-  ["M9", 230.600, 68.040],
-  ["M9", 230.600, 74.040],
-  ["M9", 224.350, 112.040],
-  ["M9", 224.350, 118.040],
-  ["M9", 224.350, 124.040],
-  ["M9", 230.600, 112.040],
-  ["M9", 230.600, 118.040],
-  ["M9", 230.600, 124.040],
-  ["M9", 274.350, 12.040],
-  ["M9", 274.350, 18.040],
-  ["M9", 274.350, 24.040],
-  ["M9", 280.600, 12.040],
-  ["M9", 280.600, 18.040],
-  ["M9", 280.600, 24.040],
-  ["M9", 274.350, 62.040],
-  ["M9", 274.350, 68.040],
-  ["M9", 274.350, 74.040],
-  ["M9", 280.600, 62.040],
-  ["M9", 280.600, 68.040],
-  ["M9", 280.600, 74.040],
-  ["M9", 274.350, 112.040],
-  ["M9", 274.350, 118.040],
-  ["M9", 274.350, 124.040],
-  ["M9", 280.600, 112.040],
-  ["M9", 280.600, 118.040],
-  ["M9", 280.600, 124.040],
-  ["M9", 324.350, 12.040],
-  ["M9", 324.350, 18.040],
-  ["M9", 324.350, 24.040],
-  ["M9", 330.600, 12.040],
-  ["M9", 330.600, 18.040],
-  ["M9", 330.600, 24.040],
-  ["M9", 324.350, 62.040],
-  ["M9", 324.350, 68.040],
-  ["M9", 324.350, 74.040],
-  ["M9", 330.600, 62.040],
-  ["M9", 330.600, 68.040],
-  ["M9", 330.600, 74.040],
-  ["M9", 324.350, 112.040],
-  ["M9", 324.350, 118.040],
-  ["M9", 324.350, 124.040],
-  ["M9", 330.600, 112.040],
-  ["M9", 330.600, 118.040],
-  ["M9", 330.600, 124.040],
-  ["M9", 374.350, 12.040],
-  ["M9", 374.350, 18.040],
-  ["M9", 374.350, 24.040],
-  ["M9", 380.600, 12.040],
-  ["M9", 380.600, 18.040],
-  ["M9", 380.600, 24.040],
-  ["M9", 374.350, 62.040],
-  ["M9", 374.350, 68.040],
-  ["M9", 374.350, 74.040],
-  ["M9", 380.600, 62.040],
-  ["M9", 380.600, 68.040],
-  ["M9", 380.600, 74.040],
-  ["M9", 374.350, 112.040],
-  ["M9", 374.350, 118.040],
-  ["M9", 374.350, 124.040],
-  ["M9", 380.600, 112.040],
-  ["M9", 380.600, 118.040],
-  ["M9", 380.600, 124.040],
-  ["M9", 424.350, 12.040],
-  ["M9", 424.350, 18.040],
-  ["M9", 424.350, 24.040],
-  ["M9", 430.600, 12.040],
-  ["M9", 430.600, 18.040],
-  ["M9", 430.600, 24.040],
-  ["M9", 424.350, 62.040],
-  ["M9", 424.350, 68.040],
-  ["M9", 424.350, 74.040],
-  ["M9", 430.600, 62.040],
-  ["M9", 430.600, 68.040],
-  ["M9", 430.600, 74.040],
-  ["M9", 424.350, 112.040],
-  ["M9", 424.350, 118.040],
-  ["M9", 424.350, 124.040],
-  ["M9", 430.600, 112.040],
-  ["M9", 430.600, 118.040],
-  ["M9", 430.600, 124.040],
-  ["M9", 474.350, 12.040],
-  ["M9", 474.350, 18.040],
-  ["M9", 474.350, 24.040],
-  ["M9", 480.600, 12.040],
-  ["M9", 480.600, 18.040],
-  ["M9", 480.600, 24.040],
-  ["M9", 474.350, 62.040],
-  ["M9", 474.350, 68.040],
-  ["M9", 474.350, 74.040],
-  ["M9", 480.600, 62.040],
-  ["M9", 480.600, 68.040],
-  ["M9", 480.600, 74.040],
-  ["M9", 474.350, 112.040],
-  ["M9", 474.350, 118.040],
-  ["M9", 474.350, 124.040],
-  ["M9", 480.600, 112.040],
-  ["M9", 480.600, 118.040],
-  ["M9", 480.600, 124.040],
-  ["M9", 524.350, 12.040],
-  ["M9", 524.350, 18.040],
-  ["M9", 524.350, 24.040],
-  ["M9", 530.600, 12.040],
-  ["M9", 530.600, 18.040],
-  ["M9", 530.600, 24.040],
-  ["M9", 524.350, 62.040],
-  ["M9", 524.350, 68.040],
-  ["M9", 524.350, 74.040],
-  ["M9", 530.600, 62.040],
-  ["M9", 530.600, 68.040],
-  ["M9", 530.600, 74.040],
-  ["M9", 524.350, 112.040],
-  ["M9", 524.350, 118.040],
-  ["M9", 524.350, 124.040],
-  ["M9", 530.600, 112.040],
-  ["M9", 530.600, 118.040],
-  ["M9", 530.600, 124.040],
-  ["M9", 574.350, 12.040],
-  ["M9", 574.350, 18.040],
-  ["M9", 574.350, 24.040],
-  ["M9", 580.600, 12.040],
-  ["M9", 580.600, 18.040],
-  ["M9", 580.600, 24.040],
-  ["M9", 574.350, 62.040],
-  ["M9", 574.350, 68.040],
-  ["M9", 574.350, 74.040],
-  ["M9", 580.600, 62.040],
-  ["M9", 580.600, 68.040],
-  ["M9", 580.600, 74.040],
-  ["M9", 574.350, 112.040],
-  ["M9", 574.350, 118.040],
-  ["M9", 574.350, 124.040],
-  ["M9", 580.600, 112.040],
-  ["M9", 580.600, 118.040],
-  ["M9", 580.600, 124.040],
+  ["M9", 24.650, 10.420],
+  ["M9", 24.650, 16.420],
+  ["M9", 24.650, 22.420],
+  ["M9", 30.900, 10.420],
+  ["M9", 30.900, 16.420],
+  ["M9", 30.900, 22.420],
+  ["M9", 24.650, 60.420],
+  ["M9", 24.650, 66.420],
+  ["M9", 24.650, 72.420],
+  ["M9", 30.900, 60.420],
+  ["M9", 30.900, 66.420],
+  ["M9", 30.900, 72.420],
+  ["M9", 24.650, 110.420],
+  ["M9", 24.650, 116.420],
+  ["M9", 24.650, 122.420],
+  ["M9", 30.900, 110.420],
+  ["M9", 30.900, 116.420],
+  ["M9", 30.900, 122.420],
+  ["M9", 74.650, 10.420],
+  ["M9", 74.650, 16.420],
+  ["M9", 74.650, 22.420],
+  ["M9", 80.900, 10.420],
+  ["M9", 80.900, 16.420],
+  ["M9", 80.900, 22.420],
+  ["M9", 74.650, 60.420],
+  ["M9", 74.650, 66.420],
+  ["M9", 74.650, 72.420],
+  ["M9", 80.900, 60.420],
+  ["M9", 80.900, 66.420],
+  ["M9", 80.900, 72.420],
+  ["M9", 74.650, 110.420],
+  ["M9", 74.650, 116.420],
+  ["M9", 74.650, 122.420],
+  ["M9", 80.900, 110.420],
+  ["M9", 80.900, 116.420],
+  ["M9", 80.900, 122.420],
+  ["M9", 124.650, 10.420],
+  ["M9", 124.650, 16.420],
+  ["M9", 124.650, 22.420],
+  ["M9", 130.900, 10.420],
+  ["M9", 130.900, 16.420],
+  ["M9", 130.900, 22.420],
+  ["M9", 124.650, 60.420],
+  ["M9", 124.650, 66.420],
+  ["M9", 124.650, 72.420],
+  ["M9", 130.900, 60.420],
+  ["M9", 130.900, 66.420],
+  ["M9", 130.900, 72.420],
+  ["M9", 124.650, 110.420],
+  ["M9", 124.650, 116.420],
+  ["M9", 124.650, 122.420],
+  ["M9", 130.900, 110.420],
+  ["M9", 130.900, 116.420],
+  ["M9", 130.900, 122.420],
+  ["M9", 174.650, 10.420],
+  ["M9", 174.650, 16.420],
+  ["M9", 174.650, 22.420],
+  ["M9", 180.900, 10.420],
+  ["M9", 180.900, 16.420],
+  ["M9", 180.900, 22.420],
+  ["M9", 174.650, 60.420],
+  ["M9", 174.650, 66.420],
+  ["M9", 174.650, 72.420],
+  ["M9", 180.900, 60.420],
+  ["M9", 180.900, 66.420],
+  ["M9", 180.900, 72.420],
+  ["M9", 174.650, 110.420],
+  ["M9", 174.650, 116.420],
+  ["M9", 174.650, 122.420],
+  ["M9", 180.900, 110.420],
+  ["M9", 180.900, 116.420],
+  ["M9", 180.900, 122.420],
+  ["M9", 224.650, 10.420],
+  ["M9", 224.650, 16.420],
+  ["M9", 224.650, 22.420],
+  ["M9", 230.900, 10.420],
+  ["M9", 230.900, 16.420],
+  ["M9", 230.900, 22.420],
+  ["M9", 224.650, 60.420],
+  ["M9", 224.650, 66.420],
+  ["M9", 224.650, 72.420],
+  ["M9", 230.900, 60.420],
+  ["M9", 230.900, 66.420],
+  ["M9", 230.900, 72.420],
+  ["M9", 224.650, 110.420],
+  ["M9", 224.650, 116.420],
+  ["M9", 224.650, 122.420],
+  ["M9", 230.900, 110.420],
+  ["M9", 230.900, 116.420],
+  ["M9", 230.900, 122.420],
+  ["M9", 274.650, 10.420],
+  ["M9", 274.650, 16.420],
+  ["M9", 274.650, 22.420],
+  ["M9", 280.900, 10.420],
+  ["M9", 280.900, 16.420],
+  ["M9", 280.900, 22.420],
+  ["M9", 274.650, 60.420],
+  ["M9", 274.650, 66.420],
+  ["M9", 274.650, 72.420],
+  ["M9", 280.900, 60.420],
+  ["M9", 280.900, 66.420],
+  ["M9", 280.900, 72.420],
+  ["M9", 274.650, 110.420],
+  ["M9", 274.650, 116.420],
+  ["M9", 274.650, 122.420],
+  ["M9", 280.900, 110.420],
+  ["M9", 280.900, 116.420],
+  ["M9", 280.900, 122.420],
+  ["M9", 324.650, 10.420],
+  ["M9", 324.650, 16.420],
+  ["M9", 324.650, 22.420],
+  ["M9", 330.900, 10.420],
+  ["M9", 330.900, 16.420],
+  ["M9", 330.900, 22.420],
+  ["M9", 324.650, 60.420],
+  ["M9", 324.650, 66.420],
+  ["M9", 324.650, 72.420],
+  ["M9", 330.900, 60.420],
+  ["M9", 330.900, 66.420],
+  ["M9", 330.900, 72.420],
+  ["M9", 324.650, 110.420],
+  ["M9", 324.650, 116.420],
+  ["M9", 324.650, 122.420],
+  ["M9", 330.900, 110.420],
+  ["M9", 330.900, 116.420],
+  ["M9", 330.900, 122.420],
+  ["M9", 374.650, 10.420],
+  ["M9", 374.650, 16.420],
+  ["M9", 374.650, 22.420],
+  ["M9", 380.900, 10.420],
+  ["M9", 380.900, 16.420],
+  ["M9", 380.900, 22.420],
+  ["M9", 374.650, 60.420],
+  ["M9", 374.650, 66.420],
+  ["M9", 374.650, 72.420],
+  ["M9", 380.900, 60.420],
+  ["M9", 380.900, 66.420],
+  ["M9", 380.900, 72.420],
+  ["M9", 374.650, 110.420],
+  ["M9", 374.650, 116.420],
+  ["M9", 374.650, 122.420],
+  ["M9", 380.900, 110.420],
+  ["M9", 380.900, 116.420],
+  ["M9", 380.900, 122.420],
+  ["M9", 424.650, 10.420],
+  ["M9", 424.650, 16.420],
+  ["M9", 424.650, 22.420],
+  ["M9", 430.900, 10.420],
+  ["M9", 430.900, 16.420],
+  ["M9", 430.900, 22.420],
+  ["M9", 424.650, 60.420],
+  ["M9", 424.650, 66.420],
+  ["M9", 424.650, 72.420],
+  ["M9", 430.900, 60.420],
+  ["M9", 430.900, 66.420],
+  ["M9", 430.900, 72.420],
+  ["M9", 424.650, 110.420],
+  ["M9", 424.650, 116.420],
+  ["M9", 424.650, 122.420],
+  ["M9", 430.900, 110.420],
+  ["M9", 430.900, 116.420],
+  ["M9", 430.900, 122.420],
+  ["M9", 474.650, 10.420],
+  ["M9", 474.650, 16.420],
+  ["M9", 474.650, 22.420],
+  ["M9", 480.900, 10.420],
+  ["M9", 480.900, 16.420],
+  ["M9", 480.900, 22.420],
+  ["M9", 474.650, 60.420],
+  ["M9", 474.650, 66.420],
+  ["M9", 474.650, 72.420],
+  ["M9", 480.900, 60.420],
+  ["M9", 480.900, 66.420],
+  ["M9", 480.900, 72.420],
+  ["M9", 474.650, 110.420],
+  ["M9", 474.650, 116.420],
+  ["M9", 474.650, 122.420],
+  ["M9", 480.900, 110.420],
+  ["M9", 480.900, 116.420],
+  ["M9", 480.900, 122.420],
+  ["M9", 524.650, 10.420],
+  ["M9", 524.650, 16.420],
+  ["M9", 524.650, 22.420],
+  ["M9", 530.900, 10.420],
+  ["M9", 530.900, 16.420],
+  ["M9", 530.900, 22.420],
+  ["M9", 524.650, 60.420],
+  ["M9", 524.650, 66.420],
+  ["M9", 524.650, 72.420],
+  ["M9", 530.900, 60.420],
+  ["M9", 530.900, 66.420],
+  ["M9", 530.900, 72.420],
+  ["M9", 524.650, 110.420],
+  ["M9", 524.650, 116.420],
+  ["M9", 524.650, 122.420],
+  ["M9", 530.900, 110.420],
+  ["M9", 530.900, 116.420],
+  ["M9", 530.900, 122.420],
+  ["M9", 574.650, 10.420],
+  ["M9", 574.650, 16.420],
+  ["M9", 574.650, 22.420],
+  ["M9", 580.900, 10.420],
+  ["M9", 580.900, 16.420],
+  ["M9", 580.900, 22.420],
+  ["M9", 574.650, 60.420],
+  ["M9", 574.650, 66.420],
+  ["M9", 574.650, 72.420],
+  ["M9", 580.900, 60.420],
+  ["M9", 580.900, 66.420],
+  ["M9", 580.900, 72.420],
+  ["M9", 574.650, 110.420],
+  ["M9", 574.650, 116.420],
+  ["M9", 574.650, 122.420],
+  ["M9", 580.900, 110.420],
+  ["M9", 580.900, 116.420],
+  ["M9", 580.900, 122.420],
+  ["M9", 624.650, 10.420],
+  ["M9", 624.650, 16.420],
+  ["M9", 624.650, 22.420],
+  ["M9", 630.900, 10.420],
+  ["M9", 630.900, 16.420],
+  ["M9", 630.900, 22.420],
+  ["M9", 624.650, 60.420],
+  ["M9", 624.650, 66.420],
+  ["M9", 624.650, 72.420],
+  ["M9", 630.900, 60.420],
+  ["M9", 630.900, 66.420],
+  ["M9", 630.900, 72.420],
+  ["M9", 624.650, 110.420],
+  ["M9", 624.650, 116.420],
+  ["M9", 624.650, 122.420],
+  ["M9", 630.900, 110.420],
+  ["M9", 630.900, 116.420],
+  ["M9", 630.900, 122.420],
 ]
-# VSS: 36 bumps
+# VSS: 39 bumps
 sources.VSS = [
-  ["M9", 46.750, 12.040],
-  ["M9", 46.750, 18.040],
-  ["M9", 46.750, 24.040],
-  ["M9", 53.000, 12.040],
-  ["M9", 53.000, 18.040],
-  ["M9", 53.000, 24.040],
-  ["M9", 46.750, 62.040],
-  ["M9", 46.750, 68.040],
-  ["M9", 46.750, 74.040],
-  ["M9", 53.000, 62.040],
-  ["M9", 53.000, 68.040],
-  ["M9", 53.000, 74.040],
-  ["M9", 46.750, 112.040],
-  ["M9", 46.750, 118.040],
-  ["M9", 46.750, 124.040],
-  ["M9", 53.000, 112.040],
-  ["M9", 53.000, 118.040],
-  ["M9", 53.000, 124.040],
-  ["M9", 96.750, 12.040],
-  ["M9", 96.750, 18.040],
-  ["M9", 96.750, 24.040],
-  ["M9", 103.000, 12.040],
-  ["M9", 103.000, 18.040],
-  ["M9", 103.000, 24.040],
-  ["M9", 96.750, 62.040],
-  ["M9", 96.750, 68.040],
-  ["M9", 96.750, 74.040],
-  ["M9", 103.000, 62.040],
-  ["M9", 103.000, 68.040],
-  ["M9", 103.000, 74.040],
-  ["M9", 96.750, 112.040],
-  ["M9", 96.750, 118.040],
-  ["M9", 96.750, 124.040],
-  ["M9", 103.000, 112.040],
-  ["M9", 103.000, 118.040],
-  ["M9", 103.000, 124.040],
-  ["M9", 146.750, 12.040],
-  ["M9", 146.750, 18.040],
-  ["M9", 146.750, 24.040],
-  ["M9", 153.000, 12.040],
-  ["M9", 153.000, 18.040],
-  ["M9", 153.000, 24.040],
-  ["M9", 146.750, 62.040],
-  ["M9", 146.750, 68.040],
-  ["M9", 146.750, 74.040],
-  ["M9", 153.000, 62.040],
-  ["M9", 153.000, 68.040],
-  ["M9", 153.000, 74.040],
-  ["M9", 146.750, 112.040],
-  ["M9", 146.750, 118.040],
-  ["M9", 146.750, 124.040],
-  ["M9", 153.000, 112.040],
-  ["M9", 153.000, 118.040],
-  ["M9", 153.000, 124.040],
-  ["M9", 196.750, 12.040],
-  ["M9", 196.750, 18.040],
-  ["M9", 196.750, 24.040],
-  ["M9", 203.000, 12.040],
-  ["M9", 203.000, 18.040],
-  ["M9", 203.000, 24.040],
-  ["M9", 196.750, 62.040],
-  ["M9", 196.750, 68.040],
-  ["M9", 196.750, 74.040],
-  ["M9", 203.000, 62.040],
-  ["M9", 203.000, 68.040],
-  ["M9", 203.000, 74.040],
-  ["M9", 196.750, 112.040],
-  ["M9", 196.750, 118.040],
-  ["M9", 196.750, 124.040],
-  ["M9", 203.000, 112.040],
-  ["M9", 203.000, 118.040],
-  ["M9", 203.000, 124.040],
-  ["M9", 246.750, 12.040],
-  ["M9", 246.750, 18.040],
-  ["M9", 246.750, 24.040],
-  ["M9", 253.000, 12.040],
-  ["M9", 253.000, 18.040],
-  ["M9", 253.000, 24.040],
-  ["M9", 246.750, 62.040],
-  ["M9", 246.750, 68.040],
-  ["M9", 246.750, 74.040],
-  ["M9", 253.000, 62.040],
-  ["M9", 253.000, 68.040],
-  ["M9", 253.000, 74.040],
-  ["M9", 246.750, 112.040],
-  ["M9", 246.750, 118.040],
-  ["M9", 246.750, 124.040],
-  ["M9", 253.000, 112.040],
-  ["M9", 253.000, 118.040],
-  ["M9", 253.000, 124.040],
-  ["M9", 296.750, 12.040],
-  ["M9", 296.750, 18.040],
-  ["M9", 296.750, 24.040],
-  ["M9", 303.000, 12.040],
-  ["M9", 303.000, 18.040],
-  ["M9", 303.000, 24.040],
-  ["M9", 296.750, 62.040],
-  ["M9", 296.750, 68.040],
-  ["M9", 296.750, 74.040],
-  ["M9", 303.000, 62.040],
-  ["M9", 303.000, 68.040],
-  ["M9", 303.000, 74.040],
-  ["M9", 296.750, 112.040],
-  ["M9", 296.750, 118.040],
-  ["M9", 296.750, 124.040],
-  ["M9", 303.000, 112.040],
-  ["M9", 303.000, 118.040],
-  ["M9", 303.000, 124.040],
-  ["M9", 346.750, 12.040],
-  ["M9", 346.750, 18.040],
-  ["M9", 346.750, 24.040],
-  ["M9", 353.000, 12.040],
-  ["M9", 353.000, 18.040],
-  ["M9", 353.000, 24.040],
-  ["M9", 346.750, 62.040],
-  ["M9", 346.750, 68.040],
-  ["M9", 346.750, 74.040],
-  ["M9", 353.000, 62.040],
-  ["M9", 353.000, 68.040],
-  ["M9", 353.000, 74.040],
-  ["M9", 346.750, 112.040],
-  ["M9", 346.750, 118.040],
-  ["M9", 346.750, 124.040],
-  ["M9", 353.000, 112.040],
-  ["M9", 353.000, 118.040],
-  ["M9", 353.000, 124.040],
-  ["M9", 396.750, 12.040],
-  ["M9", 396.750, 18.040],
-  ["M9", 396.750, 24.040],
-  ["M9", 403.000, 12.040],
-  ["M9", 403.000, 18.040],
-  ["M9", 403.000, 24.040],
-  ["M9", 396.750, 62.040],
-  ["M9", 396.750, 68.040],
-  ["M9", 396.750, 74.040],
-  ["M9", 403.000, 62.040],
-  ["M9", 403.000, 68.040],
-  ["M9", 403.000, 74.040],
-  ["M9", 396.750, 112.040],
-  ["M9", 396.750, 118.040],
-  ["M9", 396.750, 124.040],
-  ["M9", 403.000, 112.040],
-  ["M9", 403.000, 118.040],
-  ["M9", 403.000, 124.040],
-  ["M9", 446.750, 12.040],
-  ["M9", 446.750, 18.040],
-  ["M9", 446.750, 24.040],
-  ["M9", 453.000, 12.040],
-  ["M9", 453.000, 18.040],
-  ["M9", 453.000, 24.040],
-  ["M9", 446.750, 62.040],
-  ["M9", 446.750, 68.040],
-  ["M9", 446.750, 74.040],
-  ["M9", 453.000, 62.040],
-  ["M9", 453.000, 68.040],
-  ["M9", 453.000, 74.040],
-  ["M9", 446.750, 112.040],
-  ["M9", 446.750, 118.040],
-  ["M9", 446.750, 124.040],
-  ["M9", 453.000, 112.040],
-  ["M9", 453.000, 118.040],
-  ["M9", 453.000, 124.040],
-  ["M9", 496.750, 12.040],
-  ["M9", 496.750, 18.040],
-  ["M9", 496.750, 24.040],
-  ["M9", 503.000, 12.040],
-  ["M9", 503.000, 18.040],
-  ["M9", 503.000, 24.040],
-  ["M9", 496.750, 62.040],
-  ["M9", 496.750, 68.040],
-  ["M9", 496.750, 74.040],
-  ["M9", 503.000, 62.040],
-  ["M9", 503.000, 68.040],
-  ["M9", 503.000, 74.040],
-  ["M9", 496.750, 112.040],
-  ["M9", 496.750, 118.040],
-  ["M9", 496.750, 124.040],
-  ["M9", 503.000, 112.040],
-  ["M9", 503.000, 118.040],
-  ["M9", 503.000, 124.040],
-  ["M9", 546.750, 12.040],
-  ["M9", 546.750, 18.040],
-  ["M9", 546.750, 24.040],
-  ["M9", 553.000, 12.040],
-  ["M9", 553.000, 18.040],
-  ["M9", 553.000, 24.040],
-  ["M9", 546.750, 62.040],
-  ["M9", 546.750, 68.040],
-  ["M9", 546.750, 74.040],
-  ["M9", 553.000, 62.040],
-  ["M9", 553.000, 68.040],
-  ["M9", 553.000, 74.040],
-  ["M9", 546.750, 112.040],
-  ["M9", 546.750, 118.040],
-  ["M9", 546.750, 124.040],
-  ["M9", 553.000, 112.040],
-  ["M9", 553.000, 118.040],
-  ["M9", 553.000, 124.040],
-  ["M9", 596.750, 12.040],
-  ["M9", 596.750, 18.040],
-  ["M9", 596.750, 24.040],
-  ["M9", 603.000, 12.040],
-  ["M9", 603.000, 18.040],
-  ["M9", 603.000, 24.040],
-  ["M9", 596.750, 62.040],
-  ["M9", 596.750, 68.040],
-  ["M9", 596.750, 74.040],
-  ["M9", 603.000, 62.040],
-  ["M9", 603.000, 68.040],
-  ["M9", 603.000, 74.040],
-  ["M9", 596.750, 112.040],
-  ["M9", 596.750, 118.040],
-  ["M9", 596.750, 124.040],
-  ["M9", 603.000, 112.040],
-  ["M9", 603.000, 118.040],
-  ["M9", 603.000, 124.040],
+  ["M9", 46.750, 10.420],
+  ["M9", 46.750, 16.420],
+  ["M9", 46.750, 22.420],
+  ["M9", 53.000, 10.420],
+  ["M9", 53.000, 16.420],
+  ["M9", 53.000, 22.420],
+  ["M9", 46.750, 60.420],
+  ["M9", 46.750, 66.420],
+  ["M9", 46.750, 72.420],
+  ["M9", 53.000, 60.420],
+  ["M9", 53.000, 66.420],
+  ["M9", 53.000, 72.420],
+  ["M9", 46.750, 110.420],
+  ["M9", 46.750, 116.420],
+  ["M9", 46.750, 122.420],
+  ["M9", 53.000, 110.420],
+  ["M9", 53.000, 116.420],
+  ["M9", 53.000, 122.420],
+  ["M9", 96.750, 10.420],
+  ["M9", 96.750, 16.420],
+  ["M9", 96.750, 22.420],
+  ["M9", 103.000, 10.420],
+  ["M9", 103.000, 16.420],
+  ["M9", 103.000, 22.420],
+  ["M9", 96.750, 60.420],
+  ["M9", 96.750, 66.420],
+  ["M9", 96.750, 72.420],
+  ["M9", 103.000, 60.420],
+  ["M9", 103.000, 66.420],
+  ["M9", 103.000, 72.420],
+  ["M9", 96.750, 110.420],
+  ["M9", 96.750, 116.420],
+  ["M9", 96.750, 122.420],
+  ["M9", 103.000, 110.420],
+  ["M9", 103.000, 116.420],
+  ["M9", 103.000, 122.420],
+  ["M9", 146.750, 10.420],
+  ["M9", 146.750, 16.420],
+  ["M9", 146.750, 22.420],
+  ["M9", 153.000, 10.420],
+  ["M9", 153.000, 16.420],
+  ["M9", 153.000, 22.420],
+  ["M9", 146.750, 60.420],
+  ["M9", 146.750, 66.420],
+  ["M9", 146.750, 72.420],
+  ["M9", 153.000, 60.420],
+  ["M9", 153.000, 66.420],
+  ["M9", 153.000, 72.420],
+  ["M9", 146.750, 110.420],
+  ["M9", 146.750, 116.420],
+  ["M9", 146.750, 122.420],
+  ["M9", 153.000, 110.420],
+  ["M9", 153.000, 116.420],
+  ["M9", 153.000, 122.420],
+  ["M9", 196.750, 10.420],
+  ["M9", 196.750, 16.420],
+  ["M9", 196.750, 22.420],
+  ["M9", 203.000, 10.420],
+  ["M9", 203.000, 16.420],
+  ["M9", 203.000, 22.420],
+  ["M9", 196.750, 60.420],
+  ["M9", 196.750, 66.420],
+  ["M9", 196.750, 72.420],
+  ["M9", 203.000, 60.420],
+  ["M9", 203.000, 66.420],
+  ["M9", 203.000, 72.420],
+  ["M9", 196.750, 110.420],
+  ["M9", 196.750, 116.420],
+  ["M9", 196.750, 122.420],
+  ["M9", 203.000, 110.420],
+  ["M9", 203.000, 116.420],
+  ["M9", 203.000, 122.420],
+  ["M9", 246.750, 10.420],
+  ["M9", 246.750, 16.420],
+  ["M9", 246.750, 22.420],
+  ["M9", 253.000, 10.420],
+  ["M9", 253.000, 16.420],
+  ["M9", 253.000, 22.420],
+  ["M9", 246.750, 60.420],
+  ["M9", 246.750, 66.420],
+  ["M9", 246.750, 72.420],
+  ["M9", 253.000, 60.420],
+  ["M9", 253.000, 66.420],
+  ["M9", 253.000, 72.420],
+  ["M9", 246.750, 110.420],
+  ["M9", 246.750, 116.420],
+  ["M9", 246.750, 122.420],
+  ["M9", 253.000, 110.420],
+  ["M9", 253.000, 116.420],
+  ["M9", 253.000, 122.420],
+  ["M9", 296.750, 10.420],
+  ["M9", 296.750, 16.420],
+  ["M9", 296.750, 22.420],
+  ["M9", 303.000, 10.420],
+  ["M9", 303.000, 16.420],
+  ["M9", 303.000, 22.420],
+  ["M9", 296.750, 60.420],
+  ["M9", 296.750, 66.420],
+  ["M9", 296.750, 72.420],
+  ["M9", 303.000, 60.420],
+  ["M9", 303.000, 66.420],
+  ["M9", 303.000, 72.420],
+  ["M9", 296.750, 110.420],
+  ["M9", 296.750, 116.420],
+  ["M9", 296.750, 122.420],
+  ["M9", 303.000, 110.420],
+  ["M9", 303.000, 116.420],
+  ["M9", 303.000, 122.420],
+  ["M9", 346.750, 10.420],
+  ["M9", 346.750, 16.420],
+  ["M9", 346.750, 22.420],
+  ["M9", 353.000, 10.420],
+  ["M9", 353.000, 16.420],
+  ["M9", 353.000, 22.420],
+  ["M9", 346.750, 60.420],
+  ["M9", 346.750, 66.420],
+  ["M9", 346.750, 72.420],
+  ["M9", 353.000, 60.420],
+  ["M9", 353.000, 66.420],
+  ["M9", 353.000, 72.420],
+  ["M9", 346.750, 110.420],
+  ["M9", 346.750, 116.420],
+  ["M9", 346.750, 122.420],
+  ["M9", 353.000, 110.420],
+  ["M9", 353.000, 116.420],
+  ["M9", 353.000, 122.420],
+  ["M9", 396.750, 10.420],
+  ["M9", 396.750, 16.420],
+  ["M9", 396.750, 22.420],
+  ["M9", 403.000, 10.420],
+  ["M9", 403.000, 16.420],
+  ["M9", 403.000, 22.420],
+  ["M9", 396.750, 60.420],
+  ["M9", 396.750, 66.420],
+  ["M9", 396.750, 72.420],
+  ["M9", 403.000, 60.420],
+  ["M9", 403.000, 66.420],
+  ["M9", 403.000, 72.420],
+  ["M9", 396.750, 110.420],
+  ["M9", 396.750, 116.420],
+  ["M9", 396.750, 122.420],
+  ["M9", 403.000, 110.420],
+  ["M9", 403.000, 116.420],
+  ["M9", 403.000, 122.420],
+  ["M9", 446.750, 10.420],
+  ["M9", 446.750, 16.420],
+  ["M9", 446.750, 22.420],
+  ["M9", 453.000, 10.420],
+  ["M9", 453.000, 16.420],
+  ["M9", 453.000, 22.420],
+  ["M9", 446.750, 60.420],
+  ["M9", 446.750, 66.420],
+  ["M9", 446.750, 72.420],
+  ["M9", 453.000, 60.420],
+  ["M9", 453.000, 66.420],
+  ["M9", 453.000, 72.420],
+  ["M9", 446.750, 110.420],
+  ["M9", 446.750, 116.420],
+  ["M9", 446.750, 122.420],
+  ["M9", 453.000, 110.420],
+  ["M9", 453.000, 116.420],
+  ["M9", 453.000, 122.420],
+  ["M9", 496.750, 10.420],
+  ["M9", 496.750, 16.420],
+  ["M9", 496.750, 22.420],
+  ["M9", 503.000, 10.420],
+  ["M9", 503.000, 16.420],
+  ["M9", 503.000, 22.420],
+  ["M9", 496.750, 60.420],
+  ["M9", 496.750, 66.420],
+  ["M9", 496.750, 72.420],
+  ["M9", 503.000, 60.420],
+  ["M9", 503.000, 66.420],
+  ["M9", 503.000, 72.420],
+  ["M9", 496.750, 110.420],
+  ["M9", 496.750, 116.420],
+  ["M9", 496.750, 122.420],
+  ["M9", 503.000, 110.420],
+  ["M9", 503.000, 116.420],
+  ["M9", 503.000, 122.420],
+  ["M9", 546.750, 10.420],
+  ["M9", 546.750, 16.420],
+  ["M9", 546.750, 22.420],
+  ["M9", 553.000, 10.420],
+  ["M9", 553.000, 16.420],
+  ["M9", 553.000, 22.420],
+  ["M9", 546.750, 60.420],
+  ["M9", 546.750, 66.420],
+  ["M9", 546.750, 72.420],
+  ["M9", 553.000, 60.420],
+  ["M9", 553.000, 66.420],
+  ["M9", 553.000, 72.420],
+  ["M9", 546.750, 110.420],
+  ["M9", 546.750, 116.420],
+  ["M9", 546.750, 122.420],
+  ["M9", 553.000, 110.420],
+  ["M9", 553.000, 116.420],
+  ["M9", 553.000, 122.420],
+  ["M9", 596.750, 10.420],
+  ["M9", 596.750, 16.420],
+  ["M9", 596.750, 22.420],
+  ["M9", 603.000, 10.420],
+  ["M9", 603.000, 16.420],
+  ["M9", 603.000, 22.420],
+  ["M9", 596.750, 60.420],
+  ["M9", 596.750, 66.420],
+  ["M9", 596.750, 72.420],
+  ["M9", 603.000, 60.420],
+  ["M9", 603.000, 66.420],
+  ["M9", 603.000, 72.420],
+  ["M9", 596.750, 110.420],
+  ["M9", 596.750, 116.420],
+  ["M9", 596.750, 122.420],
+  ["M9", 603.000, 110.420],
+  ["M9", 603.000, 116.420],
+  ["M9", 603.000, 122.420],
+  ["M9", 646.750, 10.420],
+  ["M9", 646.750, 16.420],
+  ["M9", 646.750, 22.420],
+  ["M9", 653.000, 10.420],
+  ["M9", 653.000, 16.420],
+  ["M9", 653.000, 22.420],
+  ["M9", 646.750, 60.420],
+  ["M9", 646.750, 66.420],
+  ["M9", 646.750, 72.420],
+  ["M9", 653.000, 60.420],
+  ["M9", 653.000, 66.420],
+  ["M9", 653.000, 72.420],
+  ["M9", 646.750, 110.420],
+  ["M9", 646.750, 116.420],
+  ["M9", 646.750, 122.420],
+  ["M9", 653.000, 110.420],
+  ["M9", 653.000, 116.420],
+  ["M9", 653.000, 122.420],
 ]
 
 [[mode]]
@@ -523,3 +559,11 @@ reason = "response words written on ck_qtr are read on ck_cfg only behind the sy
 scheme = "qualified"
 from = ["u_cfg_endpoint.u_in_fifo.storage"]
 reason = "packet words written on ck_cfg are read on ck_qtr only behind the synchronized write pointer"
+
+[[fault]]
+patch = "tests/faults/divider_phase.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/short_reset_sync.patch"
+fails = "bench"

@@ -16,5 +16,7 @@ read_def $final/$level.def
 # ASAP7 has one set of extraction rules, so both corners get the same wires. Each
 # corner still has its own file, which the timing of that corner reads.
 source $platform/setRC.tcl
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+# The reach of the flow's own timing (extraction_args in the levels' settings), which came
+# closest to sign-off's parasitics.
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules -context_depth 1 -cc_model 2
 write_spef $final/${level}_[string tolower $corner].spef

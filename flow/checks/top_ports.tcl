@@ -49,9 +49,8 @@ proc rise_arrival {pin} {
   list $early $late
 }
 
-# The delay of a path between two of its points, less the top's hold buffers on it. Those are
-# the top's repair against the partition's view, and the partition takes over that hold once
-# its own budgets carry it.
+# The delay of a path between two of its points, and how many of the top's hold buffers lie
+# on it. Those stay part of the top's way to the pin, which owns the DFI paths' hold.
 proc span {points first last} {
   set delay [expr {[get_property [lindex $points $last] arrival] - [get_property [lindex $points $first] arrival]}]
   set held 0
@@ -60,7 +59,6 @@ proc span {points first last} {
     set cell [get_cells -quiet -of_objects $pin]
     if {$cell eq ""} continue
     if {[string match hold* [get_full_name $cell]] && [get_property $pin direction] eq "output"} {
-      set delay [expr {$delay - ([get_property [lindex $points $at] arrival] - [get_property [lindex $points $at-1] arrival])}]
       incr held
     }
   }

@@ -43,6 +43,13 @@ proc apply_routing_layers {} {
 set dfi_pin_layer M5
 set column_pin_layer M4
 
+# extraction for timing
+# With its default reach the layout tool's extraction read 10% more wire capacitance than
+# sign-off's on the routed partition (20% on nets of M2 and M3 alone), which cost the long
+# setup paths 5 to 7 ps at SS. Neighbours one layer above and below and two tracks aside
+# brought it to 3% (8% on M2 and M3) and those paths within 3 ps.
+set extraction_args [list -ext_model_file $platform/rcx_patterns.rules -context_depth 1 -cc_model 2]
+
 # placement
 set place_density 0.74
 # Hold is repaired with margin for routed wires and for a copy in flat timing at the top,
@@ -55,12 +62,6 @@ set shift_hold_margin 20
 # layout tool is told so; the option comes from REPAIR_DESIGN_ARGS (tools/tools.mk).
 set repair_design_args [expr {[info exists ::env(REPAIR_DESIGN_ARGS)] ? $::env(REPAIR_DESIGN_ARGS) : {}}]
 set utilization_limit 0.75
-
-# ECO
-# The last repair on extracted wires aims a little above zero, for the flow's timer against
-# sign-off's.
-set eco_hold_margin 3
-set eco_shift_hold_margin 3
 
 # fill
 # Every row is filled, with the tap cells kept. Plain fill only, since decaps would count

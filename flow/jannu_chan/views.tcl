@@ -17,7 +17,7 @@ if {$::clock_tree_built} {
 source $platform/setRC.tcl
 apply_routing_layers
 if {$stage in {droute eco final}} {
-  extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+  extract_parasitics -for_timing {*}$extraction_args
 } else {
   estimate_parasitics -placement
 }

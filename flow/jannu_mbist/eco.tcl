@@ -1,43 +1,63 @@
 # jannu_mbist ECO on the routed layout: the last repairs of closure, on extracted wires
 
-set corners {SS FF}
+# One round a session, each at one corner, because the port budgets are timed as sign-off
+# times them only with one corner loaded: setup at SS, hold at FF, setup at SS again for what
+# the hold buffers took, and shift hold at FF.
+set corners $::env(CORNER)
 source flow/jannu_mbist/setup.tcl
 source flow/common/eco.tcl
 
-# The func round starts from the routed stage, the shift round from the func round's result.
 set mode $::env(MODE)
-set from [expr {$mode eq "func" ? "droute" : "eco"}]
+set round $::env(ROUND)
+set from [expr {$round == 1 ? "droute" : "eco"}]
 read_db $build/$from/$top.odb
-set ::clock_tree_built 1
-read_sdc constraints/jannu_mbist/$mode.sdc
-set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
 apply_routing_layers
 file mkdir $build/eco
+extract_parasitics -for_timing {*}$extraction_args
+set ::clock_tree_built 1
+time_port_delays_as_signoff
+read_sdc constraints/jannu_mbist/$mode.sdc
+set_propagated_clock [all_clocks]
 
-extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 set before [instance_masters]
 set slack_before [worst_slacks]
 
 # Only setup, hold or a limit that misses is repaired, so a clean layout goes through
-# unchanged. In shift, func is left as its own round left it, because the SI pins are held
-# off there by scan_en, and only hold is repaired.
+# unchanged. In shift only hold is repaired: the lockup latches borrow, and func is left as
+# its own rounds left it, because the SI pins are held off there by scan_en.
 set_dont_use {*xp2_ASAP7* *xp25_ASAP7* *xp33_ASAP7* DFF* DHL* DLL* SDFL* ICG*}
-remove_fillers
-if {$mode eq "func"} {
-  repair_routed_timing -hold_margin $routed_hold_margin \
-    -extract_args [list -ext_model_file $platform/rcx_patterns.rules] -route_args [list -output_drc $build/eco/drc_$mode.rpt]
-} else {
-  repair_routed_timing -skip_design -hold_margin $routed_shift_hold_margin \
-    -extract_args [list -ext_model_file $platform/rcx_patterns.rules] -route_args [list -output_drc $build/eco/drc_$mode.rpt]
+set repair_args {}
+if {$mode eq "shift"} {
+  lappend repair_args -skip_design
 }
-check_antennas
-filler_placement $fillers
-global_connect
+if {$corners eq "SS"} {
+  lappend repair_args -skip_hold
+}
+# A round repairs only what misses at its corner: setup at SS, hold at FF. At FF the hold
+# target is just under zero, because any target at or above it also pads every narrowly met
+# endpoint, which this session, without SS, would pay for in setup. The earlier stages keep
+# the hold margins.
+set margin -0.001
+if {$corners eq "FF"} {
+  set missed [expr {[worst_slack -min] < 0}]
+} else {
+  with_output_to_variable limits {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+  set missed [expr {[worst_slack -max] < 0 || [string match *VIOLATED* $limits]}]
+}
+if {$missed} {
+  remove_fillers
+  repair_routed_timing -hold_margin $margin {*}$repair_args \
+    -extract_args $extraction_args -route_args [list -output_drc $build/eco/drc_$round.rpt]
+  check_antennas
+  filler_placement $fillers
+  global_connect
+}
 check_placement
 
-extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
-write_eco_report $build/eco/changes_$mode.rpt "jannu_mbist ECO, mode $mode" $before $slack_before [worst_slacks]
+extract_parasitics -for_timing {*}$extraction_args
+write_eco_report $build/eco/changes_$round.rpt "jannu_mbist ECO round $round, mode $mode at $corners" \
+  $before $slack_before [worst_slacks]
 
 save_stage $build/eco $top
 check_netlist_names

@@ -109,7 +109,7 @@ $(TOP)/droute/jannu_mbist.odb: $(TOP)/droute/inputs.md5
 	$(call layout_run,flow/jannu_mbist/droute.tcl,$(TOP),$(TOP)/droute/droute.log,$(TOP_LAYOUT_VARS))
 	$(call top_timing,droute)
 
-# ECO on the routed layout: the last repairs, first in func, then hold in shift
+# ECO on the routed layout: the last repairs, in rounds of one mode and corner each
 top-eco: $(TOP)/eco/jannu_mbist.odb
 
 $(TOP)/eco/inputs.md5: $(TOP)/droute/jannu_mbist.odb FORCE
@@ -117,9 +117,8 @@ $(TOP)/eco/inputs.md5: $(TOP)/droute/jannu_mbist.odb FORCE
 	  flow/jannu_mbist/eco.tcl flow/jannu_mbist/timing.tcl,$(TOP_LAYOUT_VARS))
 
 $(TOP)/eco/jannu_mbist.odb: $(TOP)/eco/inputs.md5
-	$(call layout_run,flow/jannu_mbist/eco.tcl,$(TOP),$(TOP)/eco/eco_func.log,$(TOP_LAYOUT_VARS) MODE=func)
-	$(call layout_run,flow/jannu_mbist/eco.tcl,$(TOP),$(TOP)/eco/eco_shift.log,$(TOP_LAYOUT_VARS) MODE=shift)
-	@head -8 $(TOP)/eco/changes_func.rpt $(TOP)/eco/changes_shift.rpt
+	$(call eco_rounds,flow/jannu_mbist/eco.tcl,$(TOP),$(TOP_LAYOUT_VARS))
+	@head -8 $(TOP)/eco/changes_?.rpt
 	$(call top_timing,eco)
 
 # final DEF, netlist and GDS with the partition's layout; the SRAMs have no layout in the kit and stay as their abstracts

@@ -70,6 +70,13 @@ proc apply_routing_layers {} {
 }
 set global_route_args {-allow_congestion}
 
+# extraction for timing
+# The same reach as in the partition, whose setup paths it brought within 3 ps of sign-off.
+# The trunks over the inner partitions still read about 9 ps faster than at sign-off, whose
+# extraction puts all the capacitance of a long straight wire at its far end, so the outer
+# partitions' port paths read from 6 ps worse (into them) to 11 ps better (out of them).
+set extraction_args [list -ext_model_file $platform/rcx_patterns.rules -context_depth 1 -cc_model 2]
+
 # placement
 set port_buffer BUFx4_ASAP7_75t_SL
 set place_density 0.62
@@ -77,16 +84,10 @@ set place_density 0.62
 # clock tree and repair
 # Hold is repaired with 10 ps to spare, for the routed wires and for flat timing against the
 # partition's view (a few ps worse inside it). More would pad the PHY outputs, whose setup at
-# SS has no room for a hold buffer. In shift the chains run through the top's own trees only, whose skew grows by some 10 ps
-# once routed, so 15 ps is kept there. On extracted wires 5 ps is kept.
+# SS has no room for a hold buffer. In shift the chains run through the top's own trees only,
+# whose skew grows by some 10 ps once routed, so 15 ps is kept there.
 set hold_margin 10
 set shift_hold_margin 15
-set routed_hold_margin 5
-
-# Shift hold is repaired again on the routed wires. At FF the flow's timer reads the lightly
-# loaded port and hold buffers of the scan inputs about 3 ps a cell slower than sign-off does
-# (10 ps on scan_in[0]), so 15 ps is kept there.
-set routed_shift_hold_margin 15
 
 # repair
 # scan_en and scan_mode are constant in both modes, so repair leaves their nets unbuffered

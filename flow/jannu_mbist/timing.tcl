@@ -9,24 +9,27 @@ set report_dir $build/$stage
 
 read_db $build/$stage/$top.odb
 
-# Behind the tree, the port budgets count from the built clocks.
-set tree_built [expr {$stage ni {floorplan scan place chains}}]
-if {$tree_built} {
-  set ::clock_tree_built 1
-}
-read_sdc constraints/jannu_mbist/$mode.sdc
-if {$tree_built} {
-  set_propagated_clock [all_clocks]
-}
+# The wires come first, because the port budgets read clock arrivals on them.
 source $platform/setRC.tcl
 apply_routing_layers
 if {$stage in {droute eco final}} {
-  extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+  extract_parasitics -for_timing {*}$extraction_args
 } elseif {$stage eq "groute"} {
   global_route {*}$global_route_args
   estimate_parasitics -global_routing
 } else {
   estimate_parasitics -placement
+}
+
+# Behind the tree, the port budgets count from the built clocks.
+set tree_built [expr {$stage ni {floorplan scan place chains}}]
+if {$tree_built} {
+  set ::clock_tree_built 1
+}
+time_port_delays_as_signoff
+read_sdc constraints/jannu_mbist/$mode.sdc
+if {$tree_built} {
+  set_propagated_clock [all_clocks]
 }
 
 set suffix ${mode}_$corners
