@@ -98,6 +98,10 @@ flat-timing-selftest: $(SPEF_FILES) $(REFERENCES)
 	  $(CHECK_VARS) CHECKS_DIR=$(SELFTEST)/wrong_clock FLAT_SDC=$(SELFTEST)/wrong_clock/func.sdc MODE=func CORNER=SS)
 	! $(CHECK_JUDGE) flat $(SELFTEST)/wrong_clock/flat_func_SS.rpt > $(SELFTEST)/wrong_clock/judge.txt
 	grep -q "^FAIL clocks func SS: [1-9][0-9]* generated clocks without their master" $(SELFTEST)/wrong_clock/judge.txt
+	sed -E 's#^(reference ck_dfi pin )\S+#\1u_chan0/u_write_path.phy_dfi_wrdata[0]$$_DFF_P_/CLK#' \
+	  $(CHECKS)/flat_func_FF.rpt > $(SELFTEST)/wrong_clock/partition_reference.rpt
+	! $(CHECK_JUDGE) flat $(SELFTEST)/wrong_clock/partition_reference.rpt > $(SELFTEST)/wrong_clock/reference_judge.txt
+	grep -q "^FAIL port reference .*ck_dfi: u_chan0/" $(SELFTEST)/wrong_clock/reference_judge.txt
 
 # the same wrong clock, which leaves ck_dfi without sinks
 clock-targets-selftest: $(SPEF_FILES) $(REFERENCES)

@@ -133,8 +133,11 @@ def judge_flat(paths):
             found = fields(line, path, r"reference (?P<clock>\S+) pin (?P<pin>\S+) latency_ps (?P<latency>\S+) "
                                        r"block_mean_ps (?P<block>\S+) top_registers (?P<count>\d+) top_mean_ps (?P<top>\S+)")
             if found:
-                print(f"NOTE port reference {name} {found['clock']}: {found['pin']} at {float(found['latency']):.1f} ps, "
-                      f"top's own {found['count']} registers at {float(found['top']):.1f} ps")
+                own = not found["pin"].startswith("u_chan") and found["latency"] != "none"
+                latency = f"{float(found['latency']):.1f} ps" if found["latency"] != "none" else "no latency"
+                verdict(own, f"port reference {name} {found['clock']}: {found['pin']} at {latency} (must be one of the "
+                             f"top's own {found['count']} registers, whose mean is {float(found['top']):.1f} ps; the whole "
+                             f"block's is {float(found['block']):.1f} ps)")
         print(f"NOTE run time {name}: {summary['load_seconds']} s to load, {summary['timing_seconds']} s to time")
 
 

@@ -23,21 +23,20 @@ foreach line [split $annotation "\n"] {
 }
 
 # port budget references
-# The SDC's helper takes the register nearest the mean of every register of the clock. In
-# the flat block that includes the copies' registers, whereas sign-off at the top, where the
-# copies are macros, takes the top's own. Both means are reported with the pin chosen, for
-# each clock from a port.
+# The SDC counts the top's budgets from the register that the top alone chose
+# (flat_reference). Its latency is reported beside the mean of the top's own registers and
+# of every register of the clock in the flat block.
 set references {}
 foreach clock [all_clocks] {
   if {[$clock is_generated]} continue
   set name [get_name $clock]
-  set words [at_mean_arrival $name]
-  if {[set at [lsearch $words -reference_pin]] < 0} continue
-  set reference [get_full_name [lindex $words $at+1]]
+  if {![info exists ::flat_reference($name)]} continue
+  set reference $::flat_reference($name)
   set found [::clock_arrival::sinks $name]
   set sinks [dict get $found [lindex [dict keys $found] 0]]
   set all {}
   set own {}
+  set reference_latency none
   dict for {pin latency} $sinks {
     set pin_name [get_full_name $pin]
     lappend all $latency
@@ -45,10 +44,10 @@ foreach clock [all_clocks] {
       lappend own $latency
     }
     if {$pin_name eq $reference} {
-      set reference_latency $latency
+      set reference_latency [format %.3f $latency]
     }
   }
-  lappend references [format "reference %s pin %s latency_ps %.3f block_mean_ps %.3f top_registers %d top_mean_ps %.3f" \
+  lappend references [format "reference %s pin %s latency_ps %s block_mean_ps %.3f top_registers %d top_mean_ps %.3f" \
     $name $reference $reference_latency [expr {[tcl::mathop::+ {*}$all] / [llength $all]}] [llength $own] \
     [expr {[llength $own] ? [tcl::mathop::+ {*}$own] / [llength $own] : 0.0}]]
 }

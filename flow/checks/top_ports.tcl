@@ -36,9 +36,6 @@ foreach name {dfi_clock cfg_clock scan_clock} {
   puts $out [format "set ::flat_reference(%s) {%s}" [lindex $words 1] [get_full_name [lindex $words $at+1]]]
 }
 close $out
-if {$mode ne "func"} {
-  return
-}
 
 # The early and late ck_dfi rise arrival at a pin.
 proc rise_arrival {pin} {
@@ -65,50 +62,53 @@ proc span {points first last} {
   list $delay $held
 }
 
-# Max and min paths at the slow corner, min paths at the fast one. Every figure is in ps from
-# the ck_dfi edge at the die's clock port.
-set sides [expr {$corner eq "SS" ? {max min} : {min}}]
-set out [open $report_dir/top_ports_$corner.txt w]
-puts $out "corner $corner"
-puts $out [format "reference_ps %.3f %.3f" {*}[rise_arrival [lindex $dfi_clock 3]]]
-foreach copy $copies {
-  puts $out [format "clock_pin %s %.3f %.3f" $copy {*}[rise_arrival [get_pins $copy/ck_dfi]]]
-  foreach pin [get_pins -quiet [list $copy/phy_dfi_* $copy/mc_dfi_* $copy/rst_n]] {
-    set port [lindex [split [get_full_name $pin] /] end]
-    foreach side $sides {
-      if {[get_property $pin direction] eq "input"} {
-        set path [lindex [find_timing_paths -path_delay $side -to $pin] 0]
-        if {$path eq ""} {
-          error "no $side path ends at [get_full_name $pin]"
-        }
-        set points [get_property $path points]
-        set credit [expr {abs([$path crpr]) * 1e12}]
-        if {$port eq "rst_n"} {
-          puts $out [format "arrival %s %s %s %.3f %.3f" $side $copy $port [get_property [lindex $points end] arrival] $credit]
-        } else {
-          lassign [span $points 0 [expr {[llength $points] - 1}]] delay held
-          puts $out [format "input %s %s %s %.3f %.3f %d" $side $copy $port $delay $credit $held]
-        }
-      } else {
-        set path [lindex [find_timing_paths -path_delay $side -through $pin] 0]
-        if {$path eq ""} {
-          error "no $side path passes [get_full_name $pin]"
-        }
-        set points [get_property $path points]
-        set first -1
-        for {set at 0} {$at < [llength $points]} {incr at} {
-          if {[get_full_name [get_property [lindex $points $at] pin]] eq [get_full_name $pin]} {
-            set first $at
+# The delays are wanted in func only.
+if {$mode eq "func"} {
+  # Max and min paths at the slow corner, min paths at the fast one. Every figure is in ps from
+  # the ck_dfi edge at the die's clock port.
+  set sides [expr {$corner eq "SS" ? {max min} : {min}}]
+  set out [open $report_dir/top_ports_$corner.txt w]
+  puts $out "corner $corner"
+  puts $out [format "reference_ps %.3f %.3f" {*}[rise_arrival [lindex $dfi_clock 3]]]
+  foreach copy $copies {
+    puts $out [format "clock_pin %s %.3f %.3f" $copy {*}[rise_arrival [get_pins $copy/ck_dfi]]]
+    foreach pin [get_pins -quiet [list $copy/phy_dfi_* $copy/mc_dfi_* $copy/rst_n]] {
+      set port [lindex [split [get_full_name $pin] /] end]
+      foreach side $sides {
+        if {[get_property $pin direction] eq "input"} {
+          set path [lindex [find_timing_paths -path_delay $side -to $pin] 0]
+          if {$path eq ""} {
+            error "no $side path ends at [get_full_name $pin]"
           }
+          set points [get_property $path points]
+          set credit [expr {abs([$path crpr]) * 1e12}]
+          if {$port eq "rst_n"} {
+            puts $out [format "arrival %s %s %s %.3f %.3f" $side $copy $port [get_property [lindex $points end] arrival] $credit]
+          } else {
+            lassign [span $points 0 [expr {[llength $points] - 1}]] delay held
+            puts $out [format "input %s %s %s %.3f %.3f %d" $side $copy $port $delay $credit $held]
+          }
+        } else {
+          set path [lindex [find_timing_paths -path_delay $side -through $pin] 0]
+          if {$path eq ""} {
+            error "no $side path passes [get_full_name $pin]"
+          }
+          set points [get_property $path points]
+          set first -1
+          for {set at 0} {$at < [llength $points]} {incr at} {
+            if {[get_full_name [get_property [lindex $points $at] pin]] eq [get_full_name $pin]} {
+              set first $at
+            }
+          }
+          if {$first < 0} {
+            error "the $side path through [get_full_name $pin] does not list it"
+          }
+          set credit [expr {abs([$path crpr]) * 1e12}]
+          lassign [span $points $first [expr {[llength $points] - 1}]] delay held
+          puts $out [format "output %s %s %s %.3f %.3f %d" $side $copy $port $delay $credit $held]
         }
-        if {$first < 0} {
-          error "the $side path through [get_full_name $pin] does not list it"
-        }
-        set credit [expr {abs([$path crpr]) * 1e12}]
-        lassign [span $points $first [expr {[llength $points] - 1}]] delay held
-        puts $out [format "output %s %s %s %.3f %.3f %d" $side $copy $port $delay $credit $held]
       }
     }
   }
+  close $out
 }
-close $out
