@@ -187,3 +187,4 @@ include ci.mk
 
 include tests/scan_flush/scan_flush.mk
 include flow/checks.mk
+include flow/handoff.mk

@@ -1,0 +1,465 @@
+Jannu-MBIST integration
+=======================
+
+Jannu-MBIST is delivered to the base die as one hard block, ``jannu_mbist``, 663.066 um
+wide and 132.84 um high. It holds the four channel partitions, the SRAM column and all
+the shared logic, and it is placed as a macro with its own supply grid up to M9. The die
+connects its DFI, configuration, clock, reset and scan ports at the north and south
+edges, lands its supply grid on the block's M8 and M9 straps, and times the interfaces
+with the block's Liberty model.
+
+Everything the die needs is in ``build/handoff/`` after ``make handoff``. Its file
+``manifest.txt`` names each file with its level, corner and mode and the commit it was
+built from. The figures in this document come from the trial layouts of commit 63938a4
+(the partition at 476 rows by 122.148 um and the die at 492 rows by 663.07 um), with the
+views written by ``make handoff`` and checked by ``make check-timing-model`` and
+``make integration-trial``. They will move a little with the final layouts, and the
+tables are to be refreshed from the same targets.
+
+Deliverables
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - file
+     - contents
+   * - ``jannu_mbist.lef``
+     - abstract: outline, signal pins, supply pins on M8 and M9, obstructions on M1 to M7
+   * - ``jannu_mbist_ss.lib``, ``_tt.lib``, ``_ff.lib``
+     - timing model of the block in mode ``func``, one corner a file
+   * - ``jannu_mbist_references.txt``
+     - the clock arrivals that the port budgets count from, per corner (see Clocks)
+   * - ``jannu_mbist.gds``, ``jannu_chan.gds``
+     - layouts; the top's GDS holds the partitions' layout and the SRAMs as abstracts
+   * - ``jannu_mbist.v``, ``jannu_chan.v``
+     - final netlists of both levels
+   * - ``jannu_mbist_{ss,tt,ff}.spef``, ``jannu_chan_{ss,tt,ff}.spef``
+     - parasitics of each level; the top's treats the partitions as macros
+   * - ``jannu_mbist_{func,shift}.sdc``, ``jannu_chan_{func,shift}.sdc``
+     - the constraints that each level is signed off with
+
+The SDCs take their budget references from the sign-off helper ``at_mean_arrival``, which
+picks a register clock pin inside the block. They are given for a flat or hierarchical
+sign-off of the block itself. The die does not read them and needs only the abstract,
+the model and the references.
+
+Outline and pins
+----------------
+
+The block is placed in R0 with its origin on the die's placement grid (0.054 um by
+0.27 um). Mirrored placements were not tried. Every signal pin is a 0.032 um by 0.2 um
+M7 shape on the north or south edge, on the M7 track grid (0.064 um pitch). Pins never
+lie on the east or west edges.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 22 12 24
+
+   * - edge
+     - ports
+     - x (um)
+     - count
+     - order
+   * - north
+     - ``ch0_mc_dfi_*``
+     - 1.040 to 122.128
+     - 678
+     - bit order west to east
+   * - north
+     - ``ch1_mc_dfi_*``
+     - 133.136 to 253.264
+     - 678
+     - bit order west to east
+   * - north
+     - ``scan_in``, ``scan_out``, ``scan_en``, ``scan_mode``, ``scan_clk``, ``ck_cfg``,
+       ``rst_n``, ``cfg_rst_n``, ``cfg_in_*``, ``cfg_out_*``
+     - 327.120 to 349.328
+     - 90
+     - as listed, west to east
+   * - north
+     - ``ch2_mc_dfi_*``
+     - 409.872 to 529.936
+     - 678
+     - bit order east to west
+   * - north
+     - ``ch3_mc_dfi_*``
+     - 543.120 to 662.480
+     - 678
+     - bit order east to west
+   * - south
+     - ``ch0_phy_dfi_*``, ``ch1_phy_dfi_*``
+     - as ``ch0_mc``, ``ch1_mc``
+     - 678 each
+     - bit order west to east
+   * - south
+     - ``ck_dfi``
+     - 331.536
+     - 1
+     -
+   * - south
+     - ``ch2_phy_dfi_*``, ``ch3_phy_dfi_*``
+     - as ``ch2_mc``, ``ch3_mc``
+     - 678 each
+     - bit order east to west
+
+Within a channel the data buses are interleaved, ``wrdata[i]`` beside ``rddata[i]``, with
+the command and enable bits among them where the partition has its pins. Channels 2 and 3
+run east to west because their partitions are mirrored. A DFI pin sits on the first free
+M7 track east of its partition pin, so the pitch follows the partition's pins: 0.179 um on
+average and one track (0.064 um) at the least. The configuration, clock, reset and scan
+ports are four tracks (0.256 um) apart where no M7 strap interrupts them. The exact place
+of every pin is in the LEF.
+
+Routing over and around the block
+---------------------------------
+
+The abstract closes M1 to M7 over the whole outline, so no die wire may cross the block
+below M8. M8 and M9 above the block carry the block's own supply straps, which are its
+supply pins. The gaps between them (1.45 um in every 6.25 um) are not meant for die
+signals, because the bumps land on these straps. Die wires reach the pins from outside
+the outline on M7, or on M6 and a via, and the die should keep about 30 um free of other
+logic along the north and south edges for them. The die trial routed all 5,515 signal
+nets globally on M2 to M7 in such a margin without overflow.
+
+The pins face the PHY on the south and the controller on the north. A die port buffer
+placed next to each pin keeps the block's load at the budgets' 5 fF (see Interface
+timing).
+
+Supplies
+--------
+
+The block has one supply, VDD at 0.63 V (SS), with ground VSS. Its grid runs from M1 and
+M2 rails through M5 to M9 straps over the whole outline, and its supply pins are the M8
+and M9 straps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 12 12 20 30
+
+   * - layer
+     - direction
+     - width (um)
+     - pitch (um)
+     - first VSS, VDD (um)
+     - pins
+   * - M8
+     - horizontal
+     - 1.9
+     - 6.25
+     - y = 2.05, 4.95
+     - 21 VDD, 21 VSS, the full width
+   * - M9
+     - vertical
+     - 1.9
+     - 6.25
+     - x = 2.05, 4.95
+     - 105 VDD, 106 VSS, the full height
+
+In each pitch a VSS and a VDD strap stand 1.0 um apart. The die continues these
+straps on the same tracks, or lands its own M9 grid on them with a pitch that is a
+multiple of 6.25 um. The die trial continued every strap across the die, M9 to the north
+and south edges and M8 to the east and west edges, and found no strap of one net
+crossing a pin of the other.
+
+Bumps stand on a 50 um grid per rail on M9, with VSS half a pitch east of VDD, in rows
+centred on the block's height. Each 16 um pad is moved to the nearest point midway
+between two M9 straps of its net, so it spans two of them. For this outline that is 13
+columns of each rail in 3 rows. ``make top-bumps`` writes the feed points for sign-off
+from the routed grid.
+
+The static drop limit of 3% per rail (18.9 mV) is shared between the levels: 1% (6.3 mV)
+inside a partition and 2% (12.6 mV) in the top, each level signed off against its own
+share. The die's grid and bumps must therefore bring the supply to the block's M9 straps
+with no more drop than the bump model above gives. The last whole sign-off of the top,
+on the layout before the outline change at 63938a4, read 1.03% on VDD and 1.88% on VSS.
+The current outline has not been analysed yet.
+
+Clocks
+------
+
+``ck_dfi`` enters on the south edge at x = 331.536 um, below the clock unit at the
+column's centre. ``ck_cfg`` and ``scan_clk`` enter on the north edge beside the
+configuration ports. The block builds its own trees, and the divided clocks ``ck_half``
+and ``ck_qtr`` never leave it.
+
+The DFI and configuration budgets count from a reference inside the block: the mean
+arrival of ``ck_dfi`` at the top's own ``ck_dfi`` registers, which are the nine
+registers of the clock unit (the divider counter, the reset synchronizer, the core reset
+register and the stretch counter), and for ``ck_cfg`` the mean arrival at the
+configuration endpoint's 295 registers. The PHY's and the controller's clocks must reach
+their DFI registers at that latency after the block's ``ck_dfi`` pin, and the test
+controller's at the ``ck_cfg`` reference.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 21 21 21 21
+
+   * - corner
+     - ck_dfi, views (ps)
+     - ck_dfi, flat (ps)
+     - ck_cfg, views (ps)
+     - ck_cfg, flat (ps)
+   * - SS
+     - 448.2
+     - 457.8
+     - 466.2
+     - 474.9
+   * - TT
+     - 330.6
+     -
+     - 347.5
+     -
+   * - FF
+     - 264.6
+     - 269.0
+     - 280.4
+     - 284.4
+
+The views column is the session that writes the model (``flow/handoff/views.tcl``, the
+top's layout with the partitions as their timing views), and is what
+``jannu_mbist_references.txt`` holds. The flat column is the top's nine registers in flat
+timing with every partition's parasitics (``make flat-timing``). The two differ by 9.6 ps
+at SS and 4.4 ps at FF, because the partitions' clock pins load the top's trunk more in
+the layout than in their views. Each latency is taken midway between the early and late
+arrival at SS or FF with 5% derates.
+
+The die trial holds the PHY and controller clocks at the views' reference after the
+clock's arrival at the block's pin, and credits the die's wire up to that pin as common to
+both sides.
+
+Interface timing
+----------------
+
+The budgets are those of the Jannu-MBIST specification, section Port budgets, and hold at
+the block's pins with a BUFx4_ASAP7_75t_R driver and a 5 fF load, in mode ``func``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - ports
+     - delay max (ps)
+     - delay min (ps)
+     - clock
+   * - PHY inputs (``ch*_phy_dfi_rddata*``)
+     - 441
+     - 70
+     - ck_dfi
+   * - PHY outputs
+     - 441
+     - -30
+     - ck_dfi
+   * - controller inputs and outputs
+     - 271
+     - 0
+     - ck_dfi
+   * - configuration stream
+     - 2000
+     - 0
+     - ck_cfg
+
+Setup uncertainty is 3% of the period (20.34 ps on ck_dfi, 120 ps on ck_cfg), hold
+uncertainty 8 ps, and the derate 5% early and late. A die port buffer and the die's wire
+between the block's pin and the PHY or controller come out of the outer side of each
+budget.
+
+The model gives each port's own timing from the clock edge at the block's clock pin. The
+table lists the worst port of each group over the four channels, from flat timing of the
+layout. Setup is how long before the edge an input must arrive (negative: after it), hold
+how long after it the input must stay, and clock to output the latest and earliest change
+of an output. The model agrees with flat timing within 1.1 ps on every port, except the
+hold of ``cfg_out_ready`` at SS (3.4 ps).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 19 15 15 15 14
+
+   * - group
+     - figure
+     - SS (ps)
+     - FF (ps)
+     - slack SS (ps)
+     - slack FF (ps)
+   * - PHY inputs
+     - setup, hold
+     - -276.4, 434.9
+     - -193.5, 271.9
+     - 35.2, 78.1
+     - 141.2, 54.2
+   * - PHY outputs
+     - clock to output
+     - 666.3, 543.8
+     - 391.9, 318.8
+     - 0.7, 43.7
+     - 90.6, 8.3
+   * - controller inputs
+     - setup, hold
+     - -114.2, 329.8
+     - -120.0, 217.1
+     - 43.4, 112.9
+     - 237.7, 38.9
+   * - controller outputs
+     - clock to output
+     - 706.3, 538.9
+     - 400.4, 318.8
+     - 130.8, 68.8
+     - 252.3, 38.3
+   * - configuration inputs
+     - setup, hold
+     - 45.2, 387.2
+     - -26.1, 243.6
+     - 1369.5, 63.0
+     - 1624.9, 24.4
+   * - configuration outputs
+     - clock to output
+     - 1124.1, 607.0
+     - 602.6, 348.3
+     - 1224.0, 117.8
+     - 1558.7, 52.4
+
+The slack columns are setup and hold against the budgets at the block's pins in the die
+trial, with die port buffers. The PHY outputs have no margin at SS (0.7 ps), so any load
+beyond the budget's 5 fF on them fails. In the trial the die's buffer and wire took up to
+60 ps at SS beyond the block's pins, which the PHY's share of the budget must hold.
+
+``cfg_out_data`` is also read from the configuration endpoint's response FIFO, which is
+written on ``ck_qtr``, so the model has arcs from ``ck_dfi`` to it as well. That crossing
+is qualified by the FIFO's synchronized write pointer, and the die times the configuration
+ports against ``ck_cfg`` only, with ``ck_dfi`` and ``ck_cfg`` in asynchronous clock
+groups.
+
+The model's setup and hold checks carry the block's own 5% derate, and its delay arcs
+carry none. A die that derates its cells by 5% early and late derates the model's arcs
+too, as the check against flat timing does. The model has early and late clock to output
+(the early ones in the groups with an ``sdf_cond``), and it covers mode ``func`` only.
+Scan ports and shift timing are not in it.
+
+Resets
+------
+
+Both resets are active low and asynchronous to every clock, and each enters through
+two-flop synchronizers inside the block. They need no timing from the die beyond the
+block's own bound of one ck_qtr period (2711.86 ps) from the pin to the first
+synchronizer stage.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 22 62
+
+   * - reset
+     - minimum low
+     - release
+   * - ``rst_n``
+     - 12 ns
+     - the partitions take DFI traffic again at most 79 ck_dfi cycles after ``rst_n``
+       rises; 80 cycles (54.2 ns) may be counted on
+   * - ``cfg_rst_n``
+     - 12 ns
+     - the first word accepted on ``cfg_in`` afterwards is a header
+
+12 ns is three ck_cfg periods, so at least one of the two ck_cfg edges that sample a low
+pulse is clean. The resets may be asserted and released in any order and overlap. The
+DFI outputs are idle from the sixth ck_dfi edge after ``rst_n`` falls, and ``st_rvalid``,
+``fr_valid``, ``cfg_in_ready`` and ``cfg_out_valid`` stay low while the logic behind them
+is in reset. Every register resets synchronously, so the clocks must run during reset.
+
+Scan
+----
+
+The block has full scan with 8 chains. Chain ``i`` runs from ``scan_in[i]`` through chain
+``i`` of ``u_chan0`` and ``u_chan1``, the top's own segment ``i`` and chain ``i`` of
+``u_chan2`` and ``u_chan3``, to ``scan_out[i]``. A lockup latch (``scan_lockup_<i>_<segment>``)
+ends each of the five segments, 40 in all.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - item
+     - value
+   * - chains
+     - 8, ``scan_in[7:0]`` to ``scan_out[7:0]``
+   * - length
+     - 8,964 to 8,968 flops and 5 lockup latches a chain (544 or 539 in the top's
+       segment, 2,105 or 2,106 in each partition's)
+   * - shift clock
+     - ``scan_clk``, 10 ns (100 MHz), 300 ps setup uncertainty
+   * - scan port budgets
+     - 2 ns of input and output delay in ``shift``, BUFx4 driver, 5 fF load
+   * - inversion
+     - the partitions' chains 0, 2, 4 and 6 invert (SDFH has QN only)
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - port
+     - ``func``
+     - ``shift``
+   * - ``scan_mode``
+     - 0
+     - 1
+   * - ``scan_en``
+     - 0
+     - 1
+   * - ``scan_clk``
+     - 0
+     - 100 MHz
+   * - ``ck_dfi``, ``ck_cfg``
+     - running
+     - 0
+
+In ``shift`` the root muxes pass ``scan_clk`` to all three divided clocks, whose gates
+``scan_mode`` holds open, and every other clock gate is held open by ``scan_en``.
+
+Models inside the block
+-----------------------
+
+The 13 SRAMs are ``fakeram_256x64`` of the kit, which has a typical view only. Their
+paths are timed with a 10% derate at every corner, so figures that rest on them are
+estimates. Their layout is not in the kit, and the top's GDS holds them as abstracts.
+
+Each partition is placed four times from one layout (``u_chan2`` and ``u_chan3``
+mirrored). Its timing views at SS, TT and FF come from its own flow
+(``build/jannu_chan/views/``), and the top's model was written with them, each corner in a
+session of its own and from an SDC without ``set_driving_cell``.
+
+Rebuilding the views
+--------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 68
+
+   * - target
+     - what it does
+   * - ``make handoff``
+     - copies layouts, netlists, parasitics and SDCs into ``build/handoff/``, writes the
+       abstract and the models from the final top (``flow/handoff/views.tcl``,
+       ``flow/handoff/abstract.tcl``), the references and the manifest, and a headed copy
+       of each view in ``build/handoff/views/``
+   * - ``make views``
+     - copies the headed views and SDCs to ``views/``, to be committed
+   * - ``make check-timing-model``
+     - times every DFI and configuration port on the flat layout and on the model at SS
+       and FF, and prints a table that ends in PASS or FAIL
+   * - ``make integration-trial``
+     - places the block in a 720 um by 200 um die from ``build/handoff/`` and the kit,
+       continues its supplies, places and buffers the die's pins, routes globally and
+       times the interfaces against the budgets
+   * - ``make check-timing-model-selftest``, ``make integration-trial-selftest``
+     - run both checks on a damaged model and on an abstract with a pin removed, and
+       pass only if the checks fail
+
+``make handoff`` rebuilds from the final layouts of both levels and asks for them first,
+so a changed layout is carried through. The header of each committed view names the last
+commit of the layouts' sources (``rtl``, ``constraints``, ``flow``, ``tools``,
+``Makefile``, ``design.json``). Sign-off compares the committed LEF and SDCs with the
+rebuilt ones as text, header included, and the Liberty files entry by entry.
+
+The check against flat timing allows 5 ps a port. The model and flat timing read the
+same extracted layout, so what remains is the interpolation of the model's tables and of
+the partitions' views, 3.4 ps at the most on these layouts, and 5 ps is a third of the
+15 ps within which every DFI port register is held.
