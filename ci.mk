@@ -138,12 +138,16 @@ check-reset-x-selftest:
 SIGNOFF_FLAT_TIMING ?= flat-timing clock-targets slvt-share
 SIGNOFF_SCAN_FLUSH ?= scan-flush
 
-signoff: final chan-views top-final
+# SIGNOFF_FLAGS="--record --release" makes it the release run.
+SIGNOFF_FLAGS ?= --record
+
+signoff: final chan-views top-final handoff
 	@mkdir -p build/signoff && rm -f build/signoff/failed.txt
-	signoff run signoff/jannu_chan.toml --record || echo jannu_chan >> build/signoff/failed.txt
-	signoff run signoff/jannu_mbist.toml --record || echo jannu_mbist >> build/signoff/failed.txt
+	signoff run signoff/jannu_chan.toml $(SIGNOFF_FLAGS) || echo jannu_chan >> build/signoff/failed.txt
+	signoff run signoff/jannu_mbist.toml $(SIGNOFF_FLAGS) || echo jannu_mbist >> build/signoff/failed.txt
 	$(MAKE) signoff-scripts || echo scripts >> build/signoff/failed.txt
 	@if [ -s build/signoff/failed.txt ]; then echo "failed: $$(cat build/signoff/failed.txt)"; exit 1; fi
 
 signoff-scripts:
-	$(MAKE) -k check-layout check-equivalence $(SIGNOFF_FLAT_TIMING) $(SIGNOFF_SCAN_FLUSH)
+	$(MAKE) -k check-layout check-equivalence $(SIGNOFF_FLAT_TIMING) $(SIGNOFF_SCAN_FLUSH) \
+	  check-timing-model integration-trial check-floorplan
