@@ -1006,8 +1006,18 @@ code  name        meaning
 
 The whole address range of a packet is checked at its header. A packet that
 gets code 1 or 2 writes and reads nothing, but the data words of a WRITE are
-still taken. A header with a bad op is answered at once, and the next word is
-taken as a header.
+still taken. A WRITE that starts at CTRL and runs on into TOP_STATUS is
+therefore refused whole, and its CTRL word starts and aborts nothing. A header
+with a bad op is answered at once, and the next word is taken as a header.
+
+A one-word READ sent to an idle endpoint (both sides out of reset, every
+earlier packet answered and ``cfg_out`` empty) has its status word written on
+the fifth ck_qtr edge after the ck_cfg edge on which its header moved. Two of
+these edges are the FIFO's synchronizer, and one each takes the header, checks
+the address and writes the status. ``cfg_out_valid`` then rises on the second
+ck_cfg edge after that ck_qtr edge. A header with a bad op skips the check, so
+its status is written on the fourth ck_qtr edge. Where a ck_qtr edge and a
+ck_cfg edge fall at the same instant, either order may be seen.
 
 Address map
 ~~~~~~~~~~~

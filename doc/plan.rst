@@ -151,6 +151,8 @@ row and timers), enforces the rules of the Jannu-MBIST interface, section
 Bank timing, and issues at most one column command per ck_half cycle. Its ck_dfi launch stage
 puts each command on the engine's outputs for one ck_dfi cycle, using
 the phase flag described under Clocks, and delays ``rddata_en`` by RL cycles.
+At the PHY pins an engine's command therefore changes only on a ck_dfi edge
+that is also a ck_half edge.
 The data half drives ``wrdata_en`` and the write data WL cycles after each
 write command. The shell adds its south launch register to all engine
 outputs alike, so WL and RL hold at the pins.
@@ -288,7 +290,9 @@ Divider
 The divider sits at the centre of the column, at mid-height. A clock mux
 (``jannu_clk_mux``) selects ``scan_clk`` when ``scan_mode`` is high, and its
 output feeds three clock gates (``jannu_clk_gate``) of one cell type and
-drive, placed side by side. The ck_dfi gate is enabled while the block runs.
+drive, placed side by side. The ck_dfi gate has its enable tied high, so
+ck_dfi also runs through a reset, because the partitions reset their DFI
+pipelines on it.
 A 2-bit counter, ``div_count``, runs on ck_dfi. The ck_half gate is enabled when
 it sees ``div_count[0]`` at 0 and the ck_qtr gate when it sees ``div_count`` at
 0. So ck_half and ck_qtr are trains of ck_dfi pulses. The rising edges of
@@ -297,6 +301,17 @@ fourth, and each ck_qtr edge is also a ck_half edge. They are declared as
 generated clocks on the gate outputs with master ck_dfi and edges {1 2 5} and
 {1 2 9}. While the synchronized reset is low, the counter is held at 0 and
 both gates are held closed, so the divided clocks stop without a short pulse.
+
+Each engine has two more gates of the same cell, one on its ck_half and one on
+its ck_dfi clock. The ck_half gate is open while the engine's ck_half reset is
+low, while its channel is in test with the engine enabled in MODE, while it is
+busy or not quiet, during a PRBS clear, and while reads, writes or records are
+pending, and for three more ck_half cycles after the last of these. The ck_dfi
+gate is open while the ck_half gate is, and also during its own reset and a
+fail map or counter clear, again for three more ck_dfi cycles. In bypass with nothing pending both
+gates are closed. After a core reset that leaves a channel in bypass, the
+engine's last ck_half edge falls 87 ck_dfi edges after ``rst_n`` rises, and its
+last gated ck_dfi edge 91 edges after it.
 
 The counter and the ck_dfi reset synchronizer are clocked from a branch padded
 to the common sink latency, about 470 ps from the port, while the gates see
@@ -622,6 +637,13 @@ synchronizer output falls. After release the counter runs again, and
 cycles after the counter restarts, so it is synchronous to all three clocks.
 Each partition takes ``core_rst_n`` on its ``rst_n`` port.
 
+When ``rst_n`` changes between two ck_dfi edges, as it does in simulation, the
+synchronizer takes exactly two edges. The divided clocks then have no edge
+from the third ck_dfi edge after ``rst_n`` falls. After release their first
+edges fall together on the third ck_dfi edge after ``rst_n`` rises, with the
+counter starting from 0, and from there ck_half has an edge on every second
+ck_dfi edge and ck_qtr on every fourth.
+
 Inside the partition the ck_dfi copy of the reset must follow a falling
 ``rst_n`` on the next ck_dfi edge, because ck_qtr is already stopped. The
 release goes through one ck_qtr stage and then into the local copy of each
@@ -652,6 +674,11 @@ reset. A reader leaves reset only after the writer's cleared pointer has
 passed its synchronizer. While either side is in reset, ``cfg_in_ready`` and
 ``cfg_out_valid`` are low, and the first word accepted afterwards is taken as a
 header.
+
+When the resets change between two ck_cfg edges, ``cfg_in_ready`` rises on
+exactly the sixth ck_cfg edge after the later of the two resets rises (two
+edges in the synchronizer and four in the release count), and
+``cfg_out_valid`` stays low at least until then.
 
 Minimum lengths
 ~~~~~~~~~~~~~~~
@@ -904,7 +931,12 @@ controller on the configuration stream. The partition has a bench of its own
 broadcast bus in and the status and records out, built from the same models,
 so its sign-off level needs no top. The top bench checks in each run that each
 ck_half edge falls on a ck_dfi edge and each ck_qtr edge on every fourth, which
-the phase flags rely on.
+the phase flags rely on. The divided clocks are not ports and the bench does
+not reach inside the design, so it keeps its own model of the synchronizer and
+the counter and checks their phase at the pins: every engine command must
+change on a modelled ck_half edge, and each timed configuration response must
+follow the modelled ck_qtr edges as the Jannu-MBIST interface gives under
+Configuration packets.
 
 .. list-table::
    :header-rows: 1

@@ -150,7 +150,14 @@ module jannu_mbist_tb;
   bit models_on;
   bit started;
 
-  // Clocks: ck_cfg is asynchronous to ck_dfi and starts at a random phase.
+  // Clocks: ck_cfg is asynchronous to ck_dfi and starts at a random phase. The time of each rising edge and
+  // the resets seen there are noted for the clock checks.
+  realtime dfi_edge_time;
+  logic rst_at_edge;
+  realtime cfg_edge_time;
+  logic cfg_released_at_edge;
+  realtime cfg_times[$];
+
   initial begin
     period_ns = 0.67797;
     void'($value$plusargs("period_ns=%f", period_ns));
@@ -158,6 +165,10 @@ module jannu_mbist_tb;
     forever begin
       #(period_ns / 2.0);
       ck_dfi = ~ck_dfi;
+      if (ck_dfi) begin
+        dfi_edge_time = $realtime;
+        rst_at_edge = rst_n;
+      end
     end
   end
 
@@ -167,6 +178,13 @@ module jannu_mbist_tb;
     forever begin
       #2.0;
       ck_cfg = ~ck_cfg;
+      if (ck_cfg) begin
+        cfg_edge_time = $realtime;
+        cfg_released_at_edge = rst_n && cfg_rst_n;
+        cfg_times.push_back($realtime);
+        if (cfg_times.size() > 64)
+          void'(cfg_times.pop_front());
+      end
     end
   end
 
@@ -362,6 +380,170 @@ module jannu_mbist_tb;
           bench_fail($sformatf("channel %0d: read data reached the controller on pc %0d in test", c, pc));
   endfunction
 
+  // Divider
+  // The divided clocks are not ports, so the bench keeps its own copy of the reset synchronizer and div_count
+  // from rst_n and ck_dfi. Engine commands must leave in the first ck_dfi cycle of a ck_half cycle, and
+  // configuration responses follow the ck_qtr edges, which checks both phases at the pins. A reset that
+  // changes in the time step of a ck_dfi edge leaves the model unsure until the next reset.
+  logic [1:0] divider_sync;
+  logic [1:0] divider_count;
+  bit divider_sure;
+  int divider_low_edges;
+  realtime rst_change_time;
+  bit half_first_cycle;
+  bit qtr_edge_now;
+  realtime qtr_times[$];
+  int dfi_since_release;
+
+  initial begin
+    dfi_edge_time = -1.0;
+    rst_change_time = -2.0;
+    divider_sure = 0;
+    divider_low_edges = 0;
+    half_first_cycle = 0;
+    qtr_edge_now = 0;
+    dfi_since_release = 0;
+  end
+
+  always @(rst_n)
+    rst_change_time = $realtime;
+
+  always @(negedge ck_dfi)
+    divider_cycle();
+
+  function automatic void divider_cycle();
+    bit ambiguous;
+    if (dfi_edge_time < 0.0)
+      return;
+    ambiguous = (rst_change_time == dfi_edge_time);
+    dfi_since_release = (rst_at_edge === 1'b1) ? dfi_since_release + 1 : 0;
+    half_first_cycle = divider_sync[1] & ~divider_count[0];
+    qtr_edge_now = divider_sync[1] & (divider_count == 2'd0);
+    divider_count = divider_sync[1] ? divider_count + 2'd1 : 2'd0;
+    divider_sync = {divider_sync[0], rst_at_edge};
+
+    // Two clean low samples clear the synchronizer, and the count is held at 0 behind it.
+    divider_low_edges = (!ambiguous && rst_at_edge === 1'b0) ? divider_low_edges + 1 : 0;
+    if (ambiguous)
+      divider_sure = 0;
+    else if (divider_low_edges >= 2)
+      divider_sure = 1;
+    if (!divider_sure) begin
+      half_first_cycle = 0;
+      qtr_edge_now = 0;
+      qtr_times.delete();
+    end else if (qtr_edge_now) begin
+      qtr_times.push_back(dfi_edge_time);
+      if (qtr_times.size() > 64)
+        void'(qtr_times.pop_front());
+    end
+  endfunction
+
+  // Engine commands, in the ck_dfi cycle after each ck_half edge
+  always @(negedge ck_dfi)
+    if (models_on && divider_sure && dfi_since_release > 0)
+      for (int c = 0; c < CHANNELS; c++)
+        if (in_test[c] && bypass_check[c] == CHECK_OFF && !half_first_cycle)
+          for (int pc = 0; pc < 2; pc++)
+            if (phy_row[c][CMD_BITS*pc + CMD_BITS - 1 -: 3] != 3'd0 || phy_col[c][CMD_BITS*pc + CMD_BITS - 1 -: 3] != 3'd0)
+              bench_fail($sformatf("channel %0d pc %0d: engine command outside the first ck_dfi cycle of a ck_half cycle",
+                                   c, pc));
+
+  // Configuration side release
+  localparam int CFG_READY_EDGE = 6;
+
+  int cfg_since_release;
+  int cfg_release_slack;
+  realtime cfg_change_time;
+
+  initial begin
+    cfg_since_release = 0;
+    cfg_release_slack = 0;
+    cfg_edge_time = -1.0;
+    cfg_change_time = -2.0;
+  end
+
+  always @(rst_n or cfg_rst_n)
+    cfg_change_time = $realtime;
+
+  always @(negedge ck_cfg) begin
+    if (cfg_edge_time >= 0.0) begin
+      if (cfg_released_at_edge !== 1'b1) begin
+        cfg_since_release = 0;
+        cfg_release_slack = (cfg_change_time == cfg_edge_time && rst_n && cfg_rst_n) ? -1 : 0;
+      end else begin
+        if (cfg_since_release == 0 && cfg_change_time == cfg_edge_time)
+          cfg_release_slack = 1;
+        cfg_since_release++;
+        if (cfg_since_release < CFG_READY_EDGE + cfg_release_slack && cfg_since_release < CFG_READY_EDGE
+            && (cfg_in_ready !== 1'b0 || cfg_out_valid !== 1'b0))
+          bench_fail($sformatf("cfg_in_ready %b cfg_out_valid %b %0d ck_cfg edges after the resets rose", cfg_in_ready,
+                               cfg_out_valid, cfg_since_release));
+        if (cfg_since_release == CFG_READY_EDGE + (cfg_release_slack > 0 ? 1 : 0) && cfg_in_ready !== 1'b1)
+          bench_fail($sformatf("cfg_in_ready %b %0d ck_cfg edges after the resets rose", cfg_in_ready, cfg_since_release));
+      end
+    end
+  end
+
+  // Response timing
+  // A one-word READ or a bad op sent to an idle endpoint is answered a fixed number of ck_qtr edges after
+  // its header moved, and the status word then passes the two ck_cfg flops of the response FIFO. Edges of
+  // the two clocks in one time step would make the order a race, so such packets are not timed.
+  realtime timed_header_at;
+  int timed_qtr_edges;
+  bit timed_armed;
+
+  initial
+    timed_armed = 0;
+
+  function automatic void time_header(input logic [31:0] word, input bit alone);
+    timed_armed = 0;
+    if (!alone || !divider_sure || cfg_out_valid !== 1'b0 || responses.size() != 0 || dfi_since_release < 160
+        || cfg_since_release < 16)
+      return;
+    if (word[31:28] == OP_READ && word[27:24] == 4'd0)
+      timed_qtr_edges = 5;
+    else if (!(word[31:28] inside {OP_WRITE, OP_READ}))
+      timed_qtr_edges = 4;
+    else
+      return;
+    timed_header_at = cfg_edge_time;
+    timed_armed = 1;
+  endfunction
+
+  // An edge in the same time step as the event may fall on either side of it.
+  function automatic realtime nth_after(input realtime times[$], input realtime after, input int n, input bit same);
+    int found;
+    found = 0;
+    foreach (times[i])
+      if (times[i] > after || (same && times[i] == after)) begin
+        found++;
+        if (found == n)
+          return times[i];
+      end
+    return -1.0;
+  endfunction
+
+  always @(negedge ck_cfg)
+    if (timed_armed && (!rst_n || !cfg_rst_n || !divider_sure))
+      timed_armed = 0;
+    else if (timed_armed && cfg_out_valid === 1'b1) begin
+      bit allowed;
+      realtime pushed;
+      timed_armed = 0;
+      allowed = 0;
+      for (int same_qtr = 0; same_qtr < 2; same_qtr++)
+        for (int same_cfg = 0; same_cfg < 2; same_cfg++) begin
+          pushed = nth_after(qtr_times, timed_header_at, timed_qtr_edges, 1'(same_qtr));
+          if (pushed >= 0.0 && nth_after(cfg_times, pushed, 2, 1'(same_cfg)) == cfg_edge_time)
+            allowed = 1;
+        end
+      if (!allowed)
+        bench_fail($sformatf("status word on cfg_out at %0t for a header at %0t, expected on the second ck_cfg edge after ck_qtr edge %0d (%0t)",
+                             cfg_edge_time, timed_header_at, timed_qtr_edges,
+                             nth_after(qtr_times, timed_header_at, timed_qtr_edges, 0)));
+    end
+
   // Configuration stream
   logic [31:0] responses[$];
   bit out_ready_random;
@@ -398,11 +580,17 @@ module jannu_mbist_tb;
   logic [31:0] send_queue[$];
   int words_sent;
 
-  initial
+  bit single_header;
+
+  initial begin
     words_sent = 0;
+    single_header = 0;
+  end
 
   always @(negedge ck_cfg) begin
     if (cfg_in_valid === 1'b1 && in_ready_last === 1'b1 && send_queue.size() != 0) begin
+      time_header(send_queue[0], send_queue.size() == 1 && single_header);
+      single_header = 0;
       void'(send_queue.pop_front());
       words_sent++;
     end
@@ -448,6 +636,7 @@ module jannu_mbist_tb;
     logic [31:0] words[$];
     logic [31:0] status[$];
     words.push_back({op, 4'(length - 1), address});
+    single_header = (op != OP_WRITE) && send_queue.size() == 0;
     if (op == OP_WRITE)
       foreach (data[i])
         words.push_back(data[i]);
@@ -1579,6 +1768,14 @@ module jannu_mbist_tb;
     packet(OP_READ, ADDR_LANE_CLASS + 24'(16), 4, '{}, code, words);
     if (code !== CODE_BAD_ADDRESS)
       bench_fail($sformatf("LANE_CLASS read past word 17 answered %0d", code));
+
+    // A start in a WRITE that runs on into TOP_STATUS is refused with the rest of the packet.
+    packet(OP_WRITE, ADDR_CTRL, 3, '{32'h5, 32'h0, 32'h0}, code, words);
+    if (code !== CODE_BAD_ADDRESS)
+      bench_fail($sformatf("WRITE from CTRL into TOP_STATUS answered %0d", code));
+    top_read(ADDR_TOP_STATUS, value);
+    if (value[0] !== 1'b0 || value[11] !== 1'b0)
+      bench_fail($sformatf("TOP_STATUS %08h after a refused start", value));
     packet(4'd5, 24'h000000, 1, '{}, code, words);
     if (code !== CODE_BAD_OP)
       bench_fail($sformatf("op 5 answered %0d", code));
