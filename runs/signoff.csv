@@ -1,18 +1,18 @@
 name,figure,value
 jannu_chan,bench_column_gap_cycles,2
 jannu_chan,bench_log_gap_cycles,1
-jannu_chan,cell_area_um2,10675.4
-jannu_chan,core_area_um2,15155
-jannu_chan,die_area_um2,15155
+jannu_chan,cell_area_um2,10709.6
+jannu_chan,core_area_um2,15698.5
+jannu_chan,die_area_um2,15698.5
 jannu_chan,excepted_endpoints,16
 jannu_chan,exceptions,4
-jannu_chan,hold_slack_ns,0.017534
+jannu_chan,hold_slack_ns,0.012872
 jannu_chan,period_ns,0.67797
-jannu_chan,power_mw,45.7051
-jannu_chan,setup_slack_ns,0.019889
-jannu_chan,synth_cells,58198
+jannu_chan,power_mw,45.724
+jannu_chan,setup_slack_ns,0.025973
+jannu_chan,synth_cells,58877
 jannu_chan,timed_endpoints,69040
-jannu_chan,wire_length_um,434472
+jannu_chan,wire_length_um,420447
 jannu_mbist,bench_column_gap_cycles,2
 jannu_mbist,bench_log_gap_cycles,1
 jannu_mbist,cell_area_um2,4872.61
