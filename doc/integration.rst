@@ -2,19 +2,21 @@ Jannu-MBIST integration
 =======================
 
 Jannu-MBIST is delivered to the base die as one hard block, ``jannu_mbist``, 663.066 um
-wide and 132.84 um high. It holds the four channel partitions, the SRAM column and all
-the shared logic, and it is placed as a macro with its own supply grid up to M9. The die
-connects its DFI, configuration, clock, reset and scan ports at the north and south
-edges, lands its supply grid on the block's M8 and M9 straps, and times the interfaces
-with the block's Liberty model.
+wide and 132.84 um high (492 rows). It holds the four channel partitions, each 122.148 um
+by 128.52 um (476 rows), the 154.56 um SRAM column between ``u_chan1`` and ``u_chan2``,
+and all the shared logic, and it is placed as a macro with its own supply grid up to M9.
+The die connects its DFI, configuration, clock, reset and scan ports at the north and
+south edges, lands its supply grid on the block's M8 and M9 straps, and times the
+interfaces with the block's Liberty model.
 
 Everything the die needs is in ``build/handoff/`` after ``make handoff``. Its file
-``manifest.txt`` names each file with its level, corner and mode and the commit it was
-built from. The figures in this document come from the trial layouts of commit 63938a4
-(the partition at 476 rows by 122.148 um and the die at 492 rows by 663.07 um), with the
-views written by ``make handoff`` and checked by ``make check-timing-model`` and
-``make integration-trial``. They will move a little with the final layouts, and the
-tables are to be refreshed from the same targets.
+``manifest.txt`` names the commit that the hand-off was built at, and each file with its
+level, kind, corner, mode, size and checksum. The figures in this document come from the
+layouts of commit c31e7f6, through the hand-off built from them (``make handoff``), the
+two checks of the hand-off (``make check-timing-model`` and ``make integration-trial``)
+and flat timing of the layout (``make flat-timing``). Each figure below says which of
+these it comes from. The later commits up to the hand-off's own (4fe874f) change the
+checks and the hand-off, and nothing that the layouts are built from.
 
 Deliverables
 ------------
@@ -39,11 +41,15 @@ Deliverables
      - parasitics of each level; the top's treats the partitions as macros
    * - ``jannu_mbist_{func,shift}.sdc``, ``jannu_chan_{func,shift}.sdc``
      - the constraints that each level is signed off with
+   * - ``jannu_mbist_reference.tcl``
+     - the top's budget reference, sourced by the top's SDCs
+   * - ``jannu_chan_budgets.tcl``
+     - the partition's DFI budgets, sourced by the partition's func SDC
+   * - ``manifest.txt``
+     - the commit and a line for each file above
 
-The SDCs take their budget references from the sign-off helper ``at_mean_arrival``, which
-picks a register clock pin inside the block. They are given for a flat or hierarchical
-sign-off of the block itself. The die does not read them and needs only the abstract,
-the model and the references.
+The SDCs are given for a sign-off of the block itself (see Constraints of the block). The
+die does not read them and needs only the abstract, the models and the references.
 
 Outline and pins
 ----------------
@@ -107,10 +113,12 @@ lie on the east or west edges.
 Within a channel the data buses are interleaved, ``wrdata[i]`` beside ``rddata[i]``, with
 the command and enable bits among them where the partition has its pins. Channels 2 and 3
 run east to west because their partitions are mirrored. A DFI pin sits on the first free
-M7 track east of its partition pin, so the pitch follows the partition's pins: 0.179 um on
-average and one track (0.064 um) at the least. The configuration, clock, reset and scan
-ports are four tracks (0.256 um) apart where no M7 strap interrupts them. The exact place
-of every pin is in the LEF.
+M7 track east of its partition pin, so the pitch follows the partition's pins, 0.176 to
+0.179 um on average in a channel and one track (0.064 um) at the least. The
+configuration, clock, reset and scan ports are four tracks (0.256 um) apart, except where
+an M7 strap of the top's grid has pushed a run of them east and they close up to one
+track. The positions above are read from the hand-off's LEF, and the exact place of every
+pin is there.
 
 Routing over and around the block
 ---------------------------------
@@ -120,8 +128,10 @@ below M8. M8 and M9 above the block carry the block's own supply straps, which a
 supply pins. The gaps between them (1.45 um in every 6.25 um) are not meant for die
 signals, because the bumps land on these straps. Die wires reach the pins from outside
 the outline on M7, or on M6 and a via, and the die should keep about 30 um free of other
-logic along the north and south edges for them. The die trial routed all 5,515 signal
-nets globally on M2 to M7 in such a margin without overflow.
+logic along the north and south edges for them. The die trial placed the block in a
+720 um by 200 um die, 28.5 um from its west edge and about 33.5 um from its north and
+south edges, buffered each of the 5,515 signal ports at the die's pin, and found a global
+route on M2 to M7 for all 11,030 signal nets.
 
 The pins face the PHY on the south and the controller on the north. A die port buffer
 placed next to each pin keeps the block's load at the budgets' 5 fF (see Interface
@@ -132,7 +142,7 @@ Supplies
 
 The block has one supply, VDD at 0.63 V (SS), with ground VSS. Its grid runs from M1 and
 M2 rails through M5 to M9 straps over the whole outline, and its supply pins are the M8
-and M9 straps.
+and M9 straps, as the hand-off's LEF gives them below.
 
 .. list-table::
    :header-rows: 1
@@ -159,9 +169,9 @@ and M9 straps.
 
 In each pitch a VSS and a VDD strap stand 1.0 um apart. The die continues these
 straps on the same tracks, or lands its own M9 grid on them with a pitch that is a
-multiple of 6.25 um. The die trial continued every strap across the die, M9 to the north
-and south edges and M8 to the east and west edges, and found no strap of one net
-crossing a pin of the other.
+multiple of 6.25 um. The die trial continued every strap across the die (126 of VDD and
+127 of VSS), M9 to the north and south edges and M8 to the east and west edges, and found
+no strap of one net crossing a pin of the other.
 
 Bumps stand on a 50 um grid per rail on M9, with VSS half a pitch east of VDD, in rows
 centred on the block's height. Each 16 um pad is moved to the nearest point midway
@@ -169,12 +179,11 @@ between two M9 straps of its net, so it spans two of them. For this outline that
 columns of each rail in 3 rows. ``make top-bumps`` writes the feed points for sign-off
 from the routed grid.
 
-The static drop limit of 3% per rail (18.9 mV) is shared between the levels: 1% (6.3 mV)
-inside a partition and 2% (12.6 mV) in the top, each level signed off against its own
-share. The die's grid and bumps must therefore bring the supply to the block's M9 straps
-with no more drop than the bump model above gives. The last whole sign-off of the top,
-on the layout before the outline change at 63938a4, read 1.03% on VDD and 1.88% on VSS.
-The current outline has not been analysed yet.
+The static drop limit of 3% per rail (18.9 mV) is shared between the levels, 1% (6.3 mV)
+inside a partition and 2% (12.6 mV) in the top, and each level is signed off against its
+own share. The die's grid and bumps must therefore bring the supply to the block's M9
+straps with no more drop than the bump model above gives. For the drop measured on the
+current outline, see the README, section Status.
 
 Clocks
 ------
@@ -184,13 +193,21 @@ column's centre. ``ck_cfg`` and ``scan_clk`` enter on the north edge beside the
 configuration ports. The block builds its own trees, and the divided clocks ``ck_half``
 and ``ck_qtr`` never leave it.
 
-The DFI and configuration budgets count from a reference inside the block: the mean
-arrival of ``ck_dfi`` at the top's own ``ck_dfi`` registers, which are the nine
+The DFI budgets count from one reference, defined in the Jannu-MBIST specification,
+section Clock latency budget. It is the mean ``ck_dfi`` arrival, taken midway between the
+early and late arrival, at the top's own ``ck_dfi`` registers. These are the nine
 registers of the clock unit (the divider counter, the reset synchronizer, the core reset
-register and the stretch counter), and for ``ck_cfg`` the mean arrival at the
-configuration endpoint's 295 registers. The PHY's and the controller's clocks must reach
-their DFI registers at that latency after the block's ``ck_dfi`` pin, and the test
-controller's at the ``ck_cfg`` reference.
+register and the stretch counter), on a branch padded to the partitions' port register
+latency. The register nearest that mean is the reference pin, and it is
+``u_clock_unit.stretch_count[2]$_DFFE_PP_/CLK`` at every corner. The top's sign-off sees
+the partitions as macros and so measures these nine registers only, and flat timing names
+the same register (``build/checks/reference_func_SS.tcl`` and ``_FF.tcl``). The
+configuration budgets count in the same way from the mean ``ck_cfg`` arrival at the
+configuration endpoint's 295 registers.
+
+The table gives the reference's latency after the rising edge at the block's clock pin,
+with 5% derates, on the layouts of c31e7f6. The reference pin lies within 0.1 ps of the
+mean at every corner.
 
 .. list-table::
    :header-rows: 1
@@ -202,38 +219,56 @@ controller's at the ``ck_cfg`` reference.
      - ck_cfg, views (ps)
      - ck_cfg, flat (ps)
    * - SS
-     - 448.2
-     - 457.8
-     - 466.2
-     - 474.9
+     - 432.2
+     - 441.5
+     - 448.6
+     - 457.6
    * - TT
-     - 330.6
+     - 319.6
      -
-     - 347.5
+     - 334.5
      -
    * - FF
-     - 264.6
-     - 269.0
-     - 280.4
-     - 284.4
+     - 256.3
+     - 260.6
+     - 270.1
+     - 274.2
 
-The views column is the session that writes the model (``flow/handoff/views.tcl``, the
-top's layout with the partitions as their timing views), and is what
-``jannu_mbist_references.txt`` holds. The flat column is the top's nine registers in flat
-timing with every partition's parasitics (``make flat-timing``). The two differ by 9.6 ps
-at SS and 4.4 ps at FF, because the partitions' clock pins load the top's trunk more in
-the layout than in their views. Each latency is taken midway between the early and late
-arrival at SS or FF with 5% derates.
+The views columns are measured by the session that writes the model
+(``flow/handoff/views.tcl`` in ``make handoff``), and ``jannu_mbist_references.txt``
+holds them with the latency of each of the nine registers. The flat columns are the same
+registers in flat timing with every partition's parasitics (``make flat-timing``, section
+port references of ``build/checks/flat_func_SS.rpt`` and ``_FF.rpt``), which has no TT
+corner. The two differ by 9.3 ps at SS and 4.3 ps at FF on ck_dfi (8.9 and 4.1 ps on
+ck_cfg). Flat timing and the top's sign-off drive the clock port with the budgets'
+BUFx4_ASAP7_75t_R, while the model's session leaves the port without a driver, so the
+driver's delay is left to the die. A session of the top alone, with the partitions as
+their views and the driver on, puts the reference pin at 441.6 ps at SS, as flat timing
+does. The views columns go with the model, which also leaves the driver to the die, and
+they are what the die trial uses.
 
-The die trial holds the PHY and controller clocks at the views' reference after the
-clock's arrival at the block's pin, and credits the die's wire up to that pin as common to
-both sides.
+The PHY's and the controller's clocks must reach their DFI registers at the reference,
+which is 432.2 ps at SS, 319.6 ps at TT and 256.3 ps at FF after the edge reaches the
+block's ``ck_dfi`` pin, with their own latency also taken midway between early and late.
+The DFI budgets of the specification then hold at the block's pins. A PHY or controller
+clock that arrives later than the reference takes the difference from the setup of the
+block's inputs and from the hold of its outputs, and one that arrives earlier takes it
+from the hold of the inputs and the setup of the outputs. The test controller's clock
+must reach its registers at the ck_cfg reference in the same way.
+
+The die adds its own clock path up to the block's pin. In the die trial the edge at the
+die's ``ck_dfi`` pin reached the block's pin 47.2 ps early and 54.0 ps late at SS, and
+24.9 and 28.4 ps at FF, so the PHY and controller clocks were set 479.4 to 486.2 ps after
+the die's pin at SS and 281.3 to 284.7 ps at FF. The trial credits the die's wire up to
+the block's pin as common to both sides, so the reference takes the pin's late arrival
+where the block's side is late and its early arrival where it is early.
 
 Interface timing
 ----------------
 
-The budgets are those of the Jannu-MBIST specification, section Port budgets, and hold at
-the block's pins with a BUFx4_ASAP7_75t_R driver and a 5 fF load, in mode ``func``.
+The budgets are those of the Jannu-MBIST specification, section Port budgets. They count
+from the references under Clocks and hold at the block's pins with a BUFx4_ASAP7_75t_R
+driver and a 5 fF load, in mode ``func``.
 
 .. list-table::
    :header-rows: 1
@@ -267,10 +302,11 @@ budget.
 
 The model gives each port's own timing from the clock edge at the block's clock pin. The
 table lists the worst port of each group over the four channels, from flat timing of the
-layout. Setup is how long before the edge an input must arrive (negative: after it), hold
-how long after it the input must stay, and clock to output the latest and earliest change
-of an output. The model agrees with flat timing within 1.1 ps on every port, except the
-hold of ``cfg_out_ready`` at SS (3.4 ps).
+layouts of c31e7f6 in ``make check-timing-model``. Setup is how long before the edge an
+input must arrive (negative: after it), hold how long after it the input must stay, and
+clock to output the latest and earliest change of an output. The model agrees with flat
+timing within 1.1 ps on every port, except the hold of ``cfg_out_ready`` (4.0 ps at SS,
+2.3 ps at FF).
 
 .. list-table::
    :header-rows: 1
@@ -284,45 +320,51 @@ hold of ``cfg_out_ready`` at SS (3.4 ps).
      - slack FF (ps)
    * - PHY inputs
      - setup, hold
-     - -276.4, 434.9
-     - -193.5, 271.9
-     - 35.2, 78.1
-     - 141.2, 54.2
+     - -259.3, 429.5
+     - -176.2, 265.3
+     - 34.2, 67.5
+     - 132.3, 52.6
    * - PHY outputs
      - clock to output
-     - 666.3, 543.8
-     - 391.9, 318.8
-     - 0.7, 43.7
-     - 90.6, 8.3
+     - 643.6, 513.9
+     - 373.8, 311.8
+     - 7.4, 28.3
+     - 100.5, 9.4
    * - controller inputs
      - setup, hold
-     - -114.2, 329.8
-     - -120.0, 217.1
-     - 43.4, 112.9
-     - 237.7, 38.9
+     - -115.1, 310.9
+     - -115.6, 206.2
+     - 59.9, 111.2
+     - 241.7, 41.6
    * - controller outputs
      - clock to output
-     - 706.3, 538.9
-     - 400.4, 318.8
-     - 130.8, 68.8
-     - 252.3, 38.3
+     - 673.9, 512.3
+     - 382.6, 306.5
+     - 147.0, 58.1
+     - 261.9, 34.1
    * - configuration inputs
      - setup, hold
-     - 45.2, 387.2
-     - -26.1, 243.6
-     - 1369.5, 63.0
-     - 1624.9, 24.4
+     - 56.1, 371.7
+     - -17.4, 234.3
+     - 1375.9, 63.6
+     - 1626.2, 24.4
    * - configuration outputs
      - clock to output
-     - 1124.1, 607.0
-     - 602.6, 348.3
-     - 1224.0, 117.8
-     - 1558.7, 52.4
+     - 1110.1, 586.0
+     - 593.3, 337.7
+     - 1220.5, 118.4
+     - 1558.0, 52.0
 
 The slack columns are setup and hold against the budgets at the block's pins in the die
-trial, with die port buffers. The PHY outputs have no margin at SS (0.7 ps), so any load
-beyond the budget's 5 fF on them fails. In the trial the die's buffer and wire took up to
-60 ps at SS beyond the block's pins, which the PHY's share of the budget must hold.
+trial (``make integration-trial`` on the same hand-off), with die port buffers and the
+PHY and controller clocked at the views' reference. The PHY outputs have the least margin,
+7.4 ps of setup at SS and 9.4 ps of hold at FF, so they leave little room for a load
+beyond the budget's 5 fF. In the trial the die's buffer and wire took up to 60.3 ps at SS
+on the DFI ports beyond the block's pins (73.0 ps on the configuration ports), and this
+comes out of the PHY's and the controller's share of each budget. Counted at the die's own
+pins, the PHY outputs miss setup at SS by 50.4 ps and the PHY inputs of channel 3 by
+21.7 ps, so with a die path like the trial's the PHY itself gets that much less than the
+budget.
 
 ``cfg_out_data`` is also read from the configuration endpoint's response FIFO, which is
 written on ``ck_qtr``, so the model has arcs from ``ck_dfi`` to it as well. That crossing
@@ -414,6 +456,63 @@ ends each of the five segments, 40 in all.
 In ``shift`` the root muxes pass ``scan_clk`` to all three divided clocks, whose gates
 ``scan_mode`` holds open, and every other clock gate is held open by ``scan_en``.
 
+Two outputs are left untimed by the block's constraints, and the die must ignore them:
+``scan_out`` while ``scan_mode`` is low, where it carries chain data, and every DFI and
+configuration output while ``scan_mode`` is high, where they show whatever the chains shift
+through their port registers.
+
+Constraints of the block
+------------------------
+
+The four SDCs are those that each level is signed off with, for a flat or hierarchical
+sign-off of the block. Each sources its helper files under their paths in the repository,
+relative to the session's working directory, so a session that reads the SDCs from the
+hand-off must find the copies there.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 32 32
+
+   * - sourced file
+     - by
+     - in the hand-off
+   * - ``constraints/jannu_mbist/reference.tcl``
+     - ``jannu_mbist_func.sdc``, ``jannu_mbist_shift.sdc``
+     - ``jannu_mbist_reference.tcl``
+   * - ``constraints/jannu_chan/budgets.tcl``
+     - ``jannu_chan_func.sdc``
+     - ``jannu_chan_budgets.tcl``
+   * - ``/opt/signoff/sdc.tcl``
+     - all four
+     - not included
+
+``/opt/signoff/sdc.tcl`` belongs to the sign-off installation, so an integrator who reads
+the SDCs must provide it at that path. It defines ``at_mean_arrival``, which takes a
+clock and returns ``-clock`` and ``-reference_pin`` with the register clock pin nearest
+the mean arrival of that clock, over the registers that the session sees (macros, clock
+gates and dividers left out). The SDCs hand this to ``set_input_delay`` and
+``set_output_delay``, so every budget counts from that pin. It runs in OpenSTA and
+OpenROAD and needs the clock trees built. With the partitions as macros, the top's SDC
+therefore finds the top's own registers, as under Clocks.
+
+Without the helper, the top's reference can be named from ``jannu_mbist_references.txt``.
+The top's SDCs call ``budget_reference`` from ``jannu_mbist_reference.tcl``, which returns
+``-reference_pin`` with the pin in ``::flat_reference`` for the clock when that is set,
+and calls ``at_mean_arrival`` only otherwise. A session that sets
+``::flat_reference(ck_dfi)`` and ``::flat_reference(ck_cfg)`` to the pins of its corner in
+the references file, before it reads ``jannu_mbist_func.sdc``, needs only a file at the
+helper's path, or the ``source`` line taken out of its copy. Flat timing works this way,
+because there the partitions' registers would move the mean. The shift SDCs count from
+``scan_clk``, which the references file does not give, and the partition's SDCs call
+``at_mean_arrival`` directly, so these need the helper or a procedure of that name.
+
+The partition's DFI budgets are derived from the routed top by ``make chan-budgets``. Each
+is the top's budget at the block's pin, plus the greatest delay (for a least budget, the
+least) of the top's port buffer, hold buffers and wire over the four copies, plus the
+offset between the top's reference and the partition's own mean ``ck_dfi`` arrival (minus
+for outputs), with 6 ps kept in hand on the least budgets for hold read flat. The copy in
+this hand-off was derived from the routed top of commit 63938a4, as its header says.
+
 Models inside the block
 -----------------------
 
@@ -436,10 +535,10 @@ Rebuilding the views
    * - target
      - what it does
    * - ``make handoff``
-     - copies layouts, netlists, parasitics and SDCs into ``build/handoff/``, writes the
-       abstract and the models from the final top (``flow/handoff/views.tcl``,
-       ``flow/handoff/abstract.tcl``), the references and the manifest, and a headed copy
-       of each view in ``build/handoff/views/``
+     - copies layouts, netlists, parasitics, the SDCs and the files they source into
+       ``build/handoff/``, writes the abstract and the models from the final top
+       (``flow/handoff/views.tcl``, ``flow/handoff/abstract.tcl``), the references and the
+       manifest, and a headed copy of each view in ``build/handoff/views/``
    * - ``make views``
      - copies the headed views and SDCs to ``views/``, to be committed
    * - ``make check-timing-model``
@@ -449,6 +548,9 @@ Rebuilding the views
      - places the block in a 720 um by 200 um die from ``build/handoff/`` and the kit,
        continues its supplies, places and buffers the die's pins, routes globally and
        times the interfaces against the budgets
+   * - ``make chan-budgets``
+     - derives the partition's DFI budgets from the routed top into
+       ``constraints/jannu_chan/budgets.tcl``
    * - ``make check-timing-model-selftest``, ``make integration-trial-selftest``
      - run both checks on a damaged model and on an abstract with a pin removed, and
        pass only if the checks fail
@@ -461,5 +563,5 @@ rebuilt ones as text, header included, and the Liberty files entry by entry.
 
 The check against flat timing allows 5 ps a port. The model and flat timing read the
 same extracted layout, so what remains is the interpolation of the model's tables and of
-the partitions' views, 3.4 ps at the most on these layouts, and 5 ps is a third of the
+the partitions' views, 4.0 ps at the most on these layouts, and 5 ps is a third of the
 15 ps within which every DFI port register is held.

@@ -129,7 +129,7 @@ later. So the PHY's read window, 677.97 - 441 = 237 ps at the top's pins, only
 has to carry the wire from the pin to its flop, and the fanout to the compare
 and the bypass path is taken in the next cycle.
 
-Three stages are enough to cross the 131.76 um partition height at 677.97 ps,
+Three stages are enough to cross the 128.52 um partition height at 677.97 ps,
 and the fixed bypass latency of three cycles allows no more. The middle stage
 splits the crossing so that neither half carries the tight pin windows and a
 long wire together.
@@ -431,8 +431,7 @@ declare no clock groups and disable no timing arcs.
        chain's end, on ck_dfi or ck_qtr
      - At the top, scan_out feeds only a lockup latch, whose data goes on to
        the next partition's scan_in or to the top's scan_out.
-     - As for the top's lockup latches below. From there on the top times the
-       way to its scan_out as an ordinary output.
+     - As for the top's lockup latches and scan_out below.
    * - partition
      - shift
      - ``create_clock scan_clk``
@@ -523,8 +522,16 @@ declare no clock groups and disable no timing arcs.
        scan_in or to scan_out.
      - The partition's equivalence check shows scan_in unread while scan_en is
        low, and the top's check ties the partitions' scan_in low for that
-       reason. The top's scan_out has no exception in func and is timed at
-       its output delay on ck_qtr.
+       reason. The way on to scan_out rests on the next row.
+   * - top
+     - func
+     - ``set_false_path -to``
+     - ``scan_out`` (output delay on ck_qtr) from the last lockup latches, on
+       ck_qtr
+     - scan_out carries chain data, which is read only in shift, and the
+       specification gives it no budget in func.
+     - No proof inside the design. The integration notes require the tester
+       and the die to ignore scan_out while scan_mode is low.
    * - top
      - shift
      - ``create_clock scan_clk``, the only clock
@@ -730,8 +737,16 @@ whose data never comes back.
 Port budgets
 ------------
 
-The top's port budgets, in ``func``, are counted from the mean clock arrival at
-the port registers. The driver is a BUFx4_ASAP7_75t_R and the load 5 fF.
+The top's DFI budgets, in ``func``, count from the DFI reference. That is the
+mean ck_dfi arrival, each register's taken midway between its early and late
+arrival at the corner, of the top's own ck_dfi registers: the clock unit's
+divider and stretch counters, its reset synchronizer and the core reset register,
+nine in all. The register nearest that mean serves as the reference pin. Sign-off
+at the top measures exactly these registers, because the partitions are macros
+there, and the flat timing script names the same register, as a session of the
+top alone chose it. The configuration stream counts from the mean ck_cfg arrival
+at the top's own registers in the same way. The driver is a BUFx4_ASAP7_75t_R and
+the load 5 fF.
 
 .. list-table::
    :header-rows: 1
@@ -758,13 +773,18 @@ the port registers. The driver is a BUFx4_ASAP7_75t_R and the load 5 fF.
      - 0
      - ck_cfg
 
-Between a partition's DFI pin and the die edge there is only the top's port
-buffer and its wire across the 2.16 um strip. We estimate that path at 30 ps
-at most and 8 ps at least. A strong LVT buffer (BUFx12f) drives 3 to 6 fF in
-21 to 25 ps at SS, which becomes about 27 ps with the late derate and the wire,
-and an SLVT one takes about 9 ps at FF, which becomes 8 ps with the early
-derate. The partition's budgets are the top's with this path added, the
-maximum to the maximum delay and the minimum to the minimum delay.
+The partition's budgets count from its own mean ck_dfi arrival. Each is the
+top's, plus the greatest delay at SS (for the maximum) or the least at SS and FF
+(for the minimum) between the die edge and the partition pin over the four
+copies, plus the offset between the two references. The delay includes the
+top's port buffer, its wire and any hold buffer that the top placed there, so
+the top keeps the hold of its DFI paths. The offset is the top's reference less
+the copy's clock pin arrival and the partition's own mean, and is added for
+inputs and subtracted for outputs. The minimum keeps 6 ps in hand, because hold
+inside a partition read up to 6 ps worse in flat timing than alone. ``make
+chan-budgets`` derives them from the routed top into
+``constraints/jannu_chan/budgets.tcl``. The set in use was taken from the
+layouts of commit 63938a4.
 
 .. list-table::
    :header-rows: 1
@@ -775,25 +795,33 @@ maximum to the maximum delay and the minimum to the minimum delay.
      - delay min (ps)
      - margin left in the cycle (ps)
    * - PHY inputs, ``phy_dfi_rddata*``
-     - 441 + 30 = 471
-     - 70 + 8 = 78
-     - 677.97 - 471 - 20.34 = 186.6
+     - 537.2
+     - 66.0
+     - 677.97 - 537.2 - 20.34 = 120.4
    * - PHY outputs
-     - 441 + 30 = 471
-     - -30 + 8 = -22
-     - 186.6
-   * - controller inputs and outputs
-     - 271 + 30 = 301
-     - 0 + 8 = 8
-     - 677.97 - 301 - 20.34 = 356.6
+     - 520.8
+     - -11.2
+     - 677.97 - 520.8 - 20.34 = 136.8
+   * - controller inputs
+     - 455.2
+     - 8.8
+     - 202.4
+   * - controller outputs
+     - 377.0
+     - 19.1
+     - 280.6
+   * - ``rst_n``
+     - 365.3
+     - 46.4
+     - 292.3
 
-For a PHY output, the margin of 186.6 ps carries the launch register's clock to
-output, one buffer and the pin. For a PHY input it carries the pin to its
-capture flop and that flop's setup. A launch register that is late by the
-allowed 15 ps still fits. Hold at the PHY outputs asks for the data to change
-no earlier than 22 ps plus the 8 ps uncertainty after the mean clock at FF,
-and a port register that is clocked early loses that much of its hold margin,
-which is the other reason for the 15 ps window.
+For a PHY output, the margin of 136.8 ps carries the launch register's clock to
+output, one buffer and the pin. For a PHY input the margin of 120.4 ps carries
+the pin to its capture flop and that flop's setup. Hold at the PHY outputs asks
+for the data to change no earlier than 11.2 ps plus the 8 ps uncertainty after
+the partition's mean clock at FF, and a port register that is clocked early
+loses that much of its hold margin, which is why every DFI port register is
+held within 15 ps of the mean.
 
 The partition's other ports are on ck_qtr and cross up to about 300 um of the
 top's wiring to the column. They get half a ck_qtr period each, 1356 ps of
@@ -801,15 +829,14 @@ input or output delay and 0 ps minimum, which leaves the partition
 2711.86 - 1356 - 81.36 = 1274.5 ps from pin to register. The scan ports get
 half a scan_clk period in ``shift``.
 
-These budgets assume that the partition's mean port register latency equals
-the top's reference. The padding holds them within 15 ps, and the flat timing
-script reports the real figure.
+Flat timing counts the DFI budgets from the top's reference with every copy's
+own parasitics, so any offset that the generated budgets leave shows there.
 
 Floorplan
 ---------
 
-The die is 626.13 um by 136.08 um, about 4.6 to 1. From west to east it holds
-``u_chan0``, a 10 um channel, ``u_chan1``, the 146.04 um column, ``u_chan2``, a
+The die is 663.07 um by 132.84 um, about 5 to 1. From west to east it holds
+``u_chan0``, a 10 um channel, ``u_chan1``, the 154.56 um column, ``u_chan2``, a
 10 um channel and ``u_chan3``.
 
 ::
@@ -825,29 +852,29 @@ The die is 626.13 um by 136.08 um, about 4.6 to 1. From west to east it holds
 Sizes
 ~~~~~
 
-The rows are 0.27 um high. The die has 504 rows, 504 x 0.27 = 136.08 um. Each
-partition is 488 rows high, 488 x 0.27 = 131.76 um, which leaves
-(504 - 488) / 2 = 8 rows, 2.16 um, at the north and at the south. That strip
+The rows are 0.27 um high. The die has 492 rows, 492 x 0.27 = 132.84 um. Each
+partition is 476 rows high, 476 x 0.27 = 128.52 um, which leaves
+(492 - 476) / 2 = 8 rows, 2.16 um, at the north and at the south. That strip
 holds the top's port buffers.
 
 Utilization counts standard cells (taps included, fill and decap not) and
-macros over the core. The plan sized the partition at 120 um for 68,000 cells.
-The partition as built has about 58,000 cells after synthesis. At 120 um it
-placed at 63.5%, and the clock trees, repair and hold buffers add about 3
-points, so we narrowed it to 115.02 um (2,130 sites of 0.054 um): the cells
-and taps after placement, 10,033 um^2, plus 2.8% for the trees and repair,
-divided by 0.68 x 131.76 um. The routed partition comes to 68.7%.
+macros over the core, and the specification's figures are those of the
+finished layout. The frozen RTL's signed-off partition held 10,675 um^2 of cells
+and taps, so at 68% the partition is 10,675 / 0.68 = 15,699 um^2. Over
+128.52 um that is 122.15 um, or 2,262 sites of 0.054 um (122.148 um). The
+partition places at about 65% and ends at 68.6% after the trees and repair.
 
 The top's utilization is taken over the column, because the channels and port
 strips are sized by the floorplan and hold only repeaters and port buffers.
-The 13 SRAMs are 16.72 x 42 um each, 9,129 um^2 in all. The top's own logic is
-about 17,000 cells against the 31,000 of the estimate, so the planned 165 um
-column would have come to 53.5%. The column is as narrow as its north SRAM row
-allows, seven SRAMs with a 4 um pin channel each and 1 um between the
-microcode store and the next log SRAM, 7 x (16.72 + 4) + 1 = 146.04 um. The
-column then comes to 63.0% after placement. The die width adds up as
-4 x 115.02 + 2 x 10 + 146.04 = 626.12 um, 626.13 um after rounding to the
-site grid, and 626.13 / 136.08 = 4.6.
+The 13 SRAMs are 16.72 x 42 um each, 9,129 um^2 in all, and the signed-off
+layout placed 3,590 um^2 of the top's cells in the column. At 62% over
+132.84 um the column is (3,590 + 9,129) / (0.62 x 132.84) = 154.43 um wide,
+more than the 7 x (16.72 + 4) + 1 = 146.04 um that the north SRAM row needs
+(seven SRAMs with a 4 um pin channel each and 1 um between the microcode store
+and the next log SRAM). The die width adds up as 4 x 122.148 + 2 x 10 + 154.43
+= 663.02 um, 663.07 um after rounding to the site grid, and 663.07 / 132.84 =
+4.99. The die area, 88,082 um^2, and the partition's, 15,698 um^2, lie within
+the outline goals of the limits.
 
 SRAMs and the column
 ~~~~~~~~~~~~~~~~~~~~
@@ -860,7 +887,7 @@ SRAM pins are on one side edge on M4, so they are placed in back-to-back pairs
 (R0 and MY) and each pin edge faces a 4 um pin channel. The north row sets the column's width, as above, and the south row needs
 6 x 16.72 + 6 x 4 = 124.3 um of it.
 
-Between the rows, 136.08 - 2 x (2.16 + 42) = 47.76 um, about 176 rows, is the
+Between the rows, 132.84 - 2 x (2.16 + 42) = 44.52 um, about 164 rows, is the
 logic band. The loggers sit beside their SRAMs, the sequencer and the divider
 at the centre, lane analysis beside the microcode store and the
 configuration endpoint near its north pins.
@@ -870,14 +897,14 @@ Pins
 
 Each partition has 678 DFI pins on each of its north and south edges, on M5,
 in bit order across its width. At three M5 tracks (0.144 um) per pin they take
-678 x 0.144 = 97.6 um of the 115.02 um. The clock, reset, broadcast, status,
+678 x 0.144 = 97.6 um of the 122.148 um. The clock, reset, broadcast, status,
 record and scan pins, 321 in all, are on the edge that faces the column, on
 M4, around mid-height, with the three clock pins together at the centre. At
-three M4 tracks per pin they take 46 um of the 131.76 um edge.
+three M4 tracks per pin they take 46 um of the 128.52 um edge.
 
 The top's nets to ``u_chan0`` and ``u_chan3`` cross ``u_chan1`` and ``u_chan2``
 on M6 and M7, which the partitions leave free. That is about 330 nets per
-partition against 131.76 / 0.064 = 2,058 M6 tracks over its height.
+partition against 128.52 / 0.064 = 2,008 M6 tracks over its height.
 
 Power
 ~~~~~

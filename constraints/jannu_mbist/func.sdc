@@ -119,3 +119,6 @@ if {[llength $lockup_inputs] > 0} {
   set_false_path -hold -to $lockup_inputs
   set_max_delay -ignore_clock_latency 677.97 -to $lockup_inputs
 }
+# The chains end on scan_out, which nothing on the die reads while scan_mode is low, and which
+# has no budget in this mode.
+set_false_path -to [get_ports {scan_out[*]}]
