@@ -138,7 +138,8 @@ check-reset-x-selftest:
 SIGNOFF_FLAT_TIMING ?= flat-timing clock-targets slvt-share
 SIGNOFF_SCAN_FLUSH ?= scan-flush
 
-# SIGNOFF_FLAGS="--record --release" makes it the release run.
+# SIGNOFF_FLAGS=--release makes it the release run, which compares its figures with the
+# record (runs/signoff.csv) instead of writing them.
 SIGNOFF_FLAGS ?= --record
 
 signoff: final chan-views top-final handoff

@@ -16,8 +16,18 @@ r06     494784e       jannu_chan         sign-off    +28.3     0         +10.5 (
 r06     97a4f20       jannu_chan         sign-off    +19.9     0         +17.5 (FF)  0     util 70.8%
 r07     d5b6838       jannu_mbist        route       +5.3      0         +8.0 (FF)   0     col 63.5%
 r08     a547e9f       jannu_mbist        sign-off    +26.2     0         +13.1 (FF)  0     col 64.0%
+r09     63938a4       jannu_chan         route       +8.7      0         +6.6 (FF)   0     util 68.2%
+r09     63938a4       jannu_mbist        route       +0.1      0         +5.9 (FF)   0     col 62.2%
+r10     63938a4       jannu_chan         sign-off    +25.0     0         +14.6 (FF)  n/a   timing only
+r10     63938a4       jannu_mbist        sign-off    +6.9      0         +15.3 (FF)  n/a   timing only
+r11     c31e7f6       jannu_chan         route, ECO  +24.6     0         +14.2 (FF)  0     util 68.6%
+r11     c31e7f6       jannu_mbist        route, ECO  +0.4      0         +14.7 (FF)  0     col 61.9%
+r11     c31e7f6       flat               flat        +0.3      0         +7.0 (FF)   n/a   both levels
+r12     c31e7f6       jannu_chan         sign-off    +26.0     0         +12.9 (FF)  0     util 68.6%
+r12     c31e7f6       jannu_mbist        sign-off    +7.5      0         +3.4 (FF)   0     col 61.9%
 ======  ============  =================  ==========  ========  ========  ==========  ====  ===========
 
 Overflow: none at any global route. The hold figures of r02 and r03 are with ideal
 clocks. Those of r04 come from sign-off; r05's slack comes from the flow and its hold
-from sign-off (shift mode, FF).
+from sign-off (shift mode, FF). The r09 figures are the flow's timing before the
+correlation of r10; those of r11 are the flow's after it, on the ECO stage.
