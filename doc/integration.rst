@@ -410,9 +410,9 @@ is in reset. Every register resets synchronously, so the clocks must run during 
 Scan
 ----
 
-The block has full scan with 8 chains. Chain ``i`` runs from ``scan_in[i]`` through chain
-``i`` of ``u_chan0`` and ``u_chan1``, the top's own segment ``i`` and chain ``i`` of
-``u_chan2`` and ``u_chan3``, to ``scan_out[i]``. A lockup latch (``scan_lockup_<i>_<segment>``)
+The block has full scan with 8 chains. Chain ``i`` runs from ``scan_in[i]`` through the top's
+own segment ``i``, then chain ``i`` of ``u_chan0``, ``u_chan1``, ``u_chan2`` and ``u_chan3``, to
+``scan_out[i]`` (``build/jannu_mbist/chains/chains.rpt``). A lockup latch (``scan_lockup_<i>_<segment>``)
 ends each of the five segments, 40 in all.
 
 .. list-table::

@@ -924,10 +924,10 @@ Test
 
 The design has full scan with SDFH flops, stitched after placement. Each
 partition has 8 chains. The top has 8 chains at its ports (``scan_in`` and
-``scan_out``), and chain ``i`` runs from ``scan_in[i]`` through chain ``i`` of
-``u_chan0`` and of ``u_chan1``, the top's own segment ``i``, and chain ``i`` of
-``u_chan2`` and of ``u_chan3``, to ``scan_out[i]``. This is the floorplan order
-from west to east. A lockup latch is placed at the end of each segment,
+``scan_out``), and chain ``i`` runs from ``scan_in[i]`` through the top's own
+segment ``i``, which starts near the north pins in the column, and then chain
+``i`` of ``u_chan0`` to ``u_chan3`` in floorplan order from west to east, to
+``scan_out[i]``. A lockup latch is placed at the end of each segment,
 because the segments are clocked from different trees whose latencies differ
 in shift. No chain ends on the first stage of a synchronizer. In RTL the
 partition's ``scan_out`` is tied low, and the stitching fills it in.
