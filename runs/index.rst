@@ -25,6 +25,8 @@ r11     c31e7f6       jannu_mbist        route, ECO  +0.4      0         +14.7 (
 r11     c31e7f6       flat               flat        +0.3      0         +7.0 (FF)   n/a   both levels
 r12     c31e7f6       jannu_chan         sign-off    +26.0     0         +12.9 (FF)  0     util 68.6%
 r12     c31e7f6       jannu_mbist        sign-off    +7.5      0         +3.4 (FF)   0     col 61.9%
+r13     eefa407       jannu_chan         release     +26.0     0         +12.9 (FF)  0     util 68.6%
+r13     eefa407       jannu_mbist        sign-off    +11.2     0         +3.4 (FF)   0     col 61.9%
 ======  ============  =================  ==========  ========  ========  ==========  ====  ===========
 
 Overflow: none at any global route. The hold figures of r02 and r03 are with ideal

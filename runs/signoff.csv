@@ -15,16 +15,16 @@ jannu_chan,timed_endpoints,69040
 jannu_chan,wire_length_um,420447
 jannu_mbist,bench_column_gap_cycles,2
 jannu_mbist,bench_log_gap_cycles,1
-jannu_mbist,cell_area_um2,4884.58
+jannu_mbist,cell_area_um2,4804.17
 jannu_mbist,core_area_um2,88081.7
 jannu_mbist,die_area_um2,88081.7
-jannu_mbist,excepted_endpoints,14932
-jannu_mbist,exceptions,18
-jannu_mbist,hold_slack_ns,0.003361
+jannu_mbist,excepted_endpoints,14940
+jannu_mbist,exceptions,19
+jannu_mbist,hold_slack_ns,0.003379
 jannu_mbist,max_delays_ns,3.38985
 jannu_mbist,period_ns,0.67797
-jannu_mbist,power_mw,233.805
+jannu_mbist,power_mw,233.412
 jannu_mbist,setup_slack_ns,0
 jannu_mbist,synth_cells,16775
-jannu_mbist,timed_endpoints,25336
-jannu_mbist,wire_length_um,364739
+jannu_mbist,timed_endpoints,25328
+jannu_mbist,wire_length_um,362033
