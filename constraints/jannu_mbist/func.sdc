@@ -48,8 +48,8 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
 # port budgets count from the mean arrival at the top's own registers
-# For ck_dfi these are the clock unit's divider counter and reset synchronizer, from which
-# every level's DFI budgets count.
+# For ck_dfi these are the clock unit's divider and stretch counters, its reset synchronizer
+# and the core reset register, from which every level's DFI budgets count.
 source /opt/signoff/sdc.tcl
 source constraints/jannu_mbist/reference.tcl
 set dfi_clock [budget_reference ck_dfi]
