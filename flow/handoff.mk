@@ -16,9 +16,12 @@ HANDOFF_VIEWS := $(HANDOFF)/jannu_mbist.lef $(foreach corner,ss tt ff,$(HANDOFF)
   $(HANDOFF)/jannu_mbist_references.txt
 # files that the SDCs source, under the names of their folders here
 HANDOFF_SDC_INCLUDES := $(HANDOFF)/jannu_chan_budgets.tcl $(HANDOFF)/jannu_mbist_reference.tcl
+# The port budget references that the top alone gives, which flat timing of the layout also
+# counts from. The model check reads them here, so that it needs nothing beyond the hand-off.
+HANDOFF_REFERENCES := $(foreach corner,SS FF,$(HANDOFF_WORK)/reference_func_$(corner).tcl)
 HANDOFF_FILES := $(HANDOFF_LAYOUTS) $(HANDOFF_SPEF) $(HANDOFF_SDC) $(HANDOFF_SDC_INCLUDES) $(HANDOFF_VIEWS)
 
-handoff: $(HANDOFF)/manifest.txt $(HANDOFF)/views/stamp
+handoff: $(HANDOFF)/manifest.txt $(HANDOFF)/views/stamp $(HANDOFF_REFERENCES)
 
 # layouts and parasitics of both levels
 $(HANDOFF)/jannu_chan.gds $(HANDOFF)/jannu_chan.v: $(CHAN_FINAL)/jannu_chan.gds
@@ -41,6 +44,10 @@ $(HANDOFF)/jannu_chan_%.sdc: constraints/jannu_chan/%.sdc
 	cp $< $@
 
 $(HANDOFF)/jannu_mbist_%.sdc: constraints/jannu_mbist/%.sdc
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_WORK)/reference_%.tcl: $(CHECKS)/reference_%.tcl
 	@mkdir -p $(@D)
 	cp $< $@
 
@@ -94,7 +101,8 @@ views: $(HANDOFF)/views/stamp
 
 # the timing model against flat timing of the layout, at SS and FF
 MODEL_CHECK := $(HANDOFF)/timing_model
-model_check_vars = $(CHECK_VARS) MODEL_LEF=$(HANDOFF)/jannu_mbist.lef MODEL_WRAPPER=$(1)/model_wrapper.v
+model_check_vars = $(CHECK_VARS) REFERENCE_DIR=$(HANDOFF_WORK) MODEL_LEF=$(HANDOFF)/jannu_mbist.lef \
+  MODEL_WRAPPER=$(1)/model_wrapper.v
 
 # judge_timing_model FOLDER, model folder: each session of the check, then the table
 define judge_timing_model
@@ -109,8 +117,8 @@ define judge_timing_model
 	python3 scripts/timing_model_check.py $(1) SS FF > $(1)/table.txt; status=$$?; cat $(1)/table.txt; exit $$status
 endef
 
-# It reads what make handoff has left, and builds nothing, so that it also runs on a copy of
-# the build with a view damaged in place.
+# It reads the final layouts and what make handoff has left, and builds nothing, so that it
+# also runs on a copy of the build with a view damaged in place.
 check-timing-model:
 	$(call judge_timing_model,$(MODEL_CHECK),$(HANDOFF))
 

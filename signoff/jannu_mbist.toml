@@ -594,4 +594,4 @@ needs = ["build/jannu_chan/final/jannu_chan.v", "build/jannu_mbist/final/jannu_m
   "build/jannu_chan/final/jannu_chan_ss.spef", "build/jannu_chan/final/jannu_chan_ff.spef",
   "build/jannu_mbist/final/jannu_mbist_ss.spef", "build/jannu_mbist/final/jannu_mbist_ff.spef",
   "build/handoff/jannu_mbist.lef", "build/handoff/jannu_mbist_ss.lib", "build/handoff/jannu_mbist_ff.lib",
-  "build/checks/reference_func_SS.tcl", "build/checks/reference_func_FF.tcl"]
+  "build/handoff/work/reference_func_SS.tcl", "build/handoff/work/reference_func_FF.tcl"]
