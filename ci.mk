@@ -151,4 +151,4 @@ signoff: final chan-views top-final handoff
 
 signoff-scripts:
 	$(MAKE) -k check-layout check-equivalence $(SIGNOFF_FLAT_TIMING) $(SIGNOFF_SCAN_FLUSH) \
-	  check-timing-model integration-trial check-floorplan
+	  check-timing-model integration-trial check-handoff-sdc check-handoff-sdc-selftest check-floorplan

@@ -39,12 +39,10 @@ Deliverables
      - final netlists of both levels
    * - ``jannu_mbist_{ss,tt,ff}.spef``, ``jannu_chan_{ss,tt,ff}.spef``
      - parasitics of each level; the top's treats the partitions as macros
-   * - ``jannu_mbist_{func,shift}.sdc``, ``jannu_chan_{func,shift}.sdc``
-     - the constraints that each level is signed off with
-   * - ``jannu_mbist_reference.tcl``
-     - the top's budget reference, sourced by the top's SDCs
-   * - ``jannu_chan_budgets.tcl``
-     - the partition's DFI budgets, sourced by the partition's func SDC
+   * - ``jannu_mbist_{func,shift}_{ss,tt,ff}.sdc``, ``jannu_chan_{func,shift}_{ss,tt,ff}.sdc``
+     - the constraints that each level is signed off with, one file for each mode and corner
+   * - ``jannu_mbist_sdc_references.txt``
+     - the register that each of these SDCs counts its port budgets from, per clock
    * - ``manifest.txt``
      - the commit and a line for each file above
 
@@ -464,54 +462,77 @@ through their port registers.
 Constraints of the block
 ------------------------
 
-The four SDCs are those that each level is signed off with, for a flat or hierarchical
-sign-off of the block. Each sources its helper files under their paths in the repository,
-relative to the session's working directory, so a session that reads the SDCs from the
-hand-off must find the copies there.
+The twelve SDCs are those that each level is signed off with, for a flat or hierarchical
+sign-off of the block. There is one for each level, mode and corner, named
+``<level>_<mode>_<corner>.sdc`` (``jannu_chan_func_ss.sdc``, ``jannu_mbist_shift_ff.sdc``).
+They source no file and need nothing of our sign-off installation. Besides SDC commands
+they use only ``set``, ``expr``, ``if`` and ``llength``, so any timer that reads Tcl SDC
+reads them as they are.
+
+The port budgets count from the mean clock arrival at the level's own registers, as under
+Clocks, and every ``set_input_delay`` and ``set_output_delay`` names the register nearest
+that mean as ``-clock ck_dfi -reference_pin [get_pins {...}]``. Our own constraints find
+that register on the routed layout with a helper of the sign-off installation. The hand-off
+has it written out instead, and because the register is not the same at every corner, each
+corner has a file of its own.
 
 .. list-table::
    :header-rows: 1
-   :widths: 36 32 32
+   :widths: 22 24 54
 
-   * - sourced file
-     - by
-     - in the hand-off
-   * - ``constraints/jannu_mbist/reference.tcl``
-     - ``jannu_mbist_func.sdc``, ``jannu_mbist_shift.sdc``
-     - ``jannu_mbist_reference.tcl``
-   * - ``constraints/jannu_chan/budgets.tcl``
-     - ``jannu_chan_func.sdc``
-     - ``jannu_chan_budgets.tcl``
-   * - ``/opt/signoff/sdc.tcl``
-     - all four
-     - not included
+   * - SDCs
+     - clocks with a reference
+     - registers measured
+   * - ``jannu_mbist_func_*``
+     - ``ck_dfi``, ``ck_cfg``
+     - the top's own, with the partitions as their timing views
+   * - ``jannu_mbist_shift_*``
+     - ``scan_clk``
+     - the top's own, with the partitions as their timing views
+   * - ``jannu_chan_func_*``
+     - ``ck_dfi``, ``ck_qtr``
+     - the partition's, on the partition alone
+   * - ``jannu_chan_shift_*``
+     - ``scan_clk``
+     - the partition's, on the partition alone
 
-``/opt/signoff/sdc.tcl`` belongs to the sign-off installation, so an integrator who reads
-the SDCs must provide it at that path. It defines ``at_mean_arrival``, which takes a
-clock and returns ``-clock`` and ``-reference_pin`` with the register clock pin nearest
-the mean arrival of that clock, over the registers that the session sees (macros, clock
-gates and dividers left out). The SDCs hand this to ``set_input_delay`` and
-``set_output_delay``, so every budget counts from that pin. It runs in OpenSTA and
-OpenROAD and needs the clock trees built. With the partitions as macros, the top's SDC
-therefore finds the top's own registers, as under Clocks.
+``jannu_mbist_sdc_references.txt`` has one line for each level, mode, corner and clock
+with the reference pin, and the SDCs take their pins from it. Each pin is measured in a
+session of its own for that level, mode and corner, on the final layout with its clock
+trees. The top's ``ck_cfg``, for example, counts from
+``u_cfg_endpoint.u_in_fifo.storage[7][28]$_DFFE_PP_/CLK`` at SS, ``storage[7][8]`` at TT
+and ``storage[1][21]`` at FF. The top's func pins are also those of
+``jannu_mbist_references.txt``, and ``make handoff`` stops if the two files disagree. A
+flat session of the whole block reads the top's SDC as it is, and so counts from the
+registers that the top alone chose. A mean over the flat block would move with the
+partitions' registers.
 
-Without the helper, the top's reference can be named from ``jannu_mbist_references.txt``.
-The top's SDCs call ``budget_reference`` from ``jannu_mbist_reference.tcl``, which returns
-``-reference_pin`` with the pin in ``::flat_reference`` for the clock when that is set,
-and calls ``at_mean_arrival`` only otherwise. A session that sets
-``::flat_reference(ck_dfi)`` and ``::flat_reference(ck_cfg)`` to the pins of its corner in
-the references file, before it reads ``jannu_mbist_func.sdc``, needs only a file at the
-helper's path, or the ``source`` line taken out of its copy. Flat timing works this way,
-because there the partitions' registers would move the mean. The shift SDCs count from
-``scan_clk``, which the references file does not give, and the partition's SDCs call
-``at_mean_arrival`` directly, so these need the helper or a procedure of that name.
+Each SDC also makes every clock propagated, since the references were measured on the
+built trees. A session reads the netlists and the parasitics of one corner, then the SDC
+of that corner, and must not mix corners.
 
-The partition's DFI budgets are derived from the routed top by ``make chan-budgets``. Each
-is the top's budget at the block's pin, plus the greatest delay (for a least budget, the
-least) of the top's port buffer, hold buffers and wire over the four copies, plus the
-offset between the top's reference and the partition's own mean ``ck_dfi`` arrival (minus
-for outputs), with 6 ps kept in hand on the least budgets for hold read flat. The copy in
-this hand-off was derived from the routed top of commit 63938a4, as its header says.
+The partition's DFI budgets are written into its func SDCs as the ``budget`` array
+(``set budget(phy_in,max) 537.2`` and so on). They are derived from the routed top by
+``make chan-budgets``. Each is the top's budget at the block's pin, plus the greatest delay
+(for a least budget, the least) of the top's port buffer, hold buffers and wire over the
+four copies, plus the offset between the top's reference and the partition's own mean
+``ck_dfi`` arrival (minus for outputs), with 6 ps kept in hand on the least budgets for
+hold read flat. The values in this hand-off were derived from the routed top of commit
+63938a4.
+
+Every exception keeps its written reason as a comment, as in our own constraints. Only the
+references, the budgets, the propagated clocks and the generator's header line differ from
+them.
+``make check-handoff-sdc`` times each level in both modes at SS and FF twice: once on the
+final layout with our own SDC and the helper (the top flat, counting from the references
+of the top alone), and once from the hand-off folder and the kit's libraries alone with
+the hand-off's SDC. The second session refuses a ``source`` of any file outside the
+hand-off folder and any command that is neither an SDC command nor one of a few plain Tcl
+commands (such as ``set``, ``expr`` and ``if``). The check compares the worst setup and hold slack of the whole block, of every
+clock and of every port group, and each reference pin by name. It passes only when every
+slack agrees within 1 ps and every pin is the same, because the registers near the mean
+arrive within a fraction of a picosecond of each other and a wrong one would hardly move a
+slack.
 
 Models inside the block
 -----------------------
@@ -535,10 +556,12 @@ Rebuilding the views
    * - target
      - what it does
    * - ``make handoff``
-     - copies layouts, netlists, parasitics, the SDCs and the files they source into
-       ``build/handoff/``, writes the abstract and the models from the final top
-       (``flow/handoff/views.tcl``, ``flow/handoff/abstract.tcl``), the references and the
-       manifest, and a headed copy of each view in ``build/handoff/views/``
+     - copies layouts, netlists and parasitics into ``build/handoff/``, measures the SDCs'
+       references (``flow/handoff/sdc_references.tcl``) and writes the SDCs of each level,
+       mode and corner (``scripts/handoff_sdc.py``), writes the abstract and the models from
+       the final top (``flow/handoff/views.tcl``, ``flow/handoff/abstract.tcl``), the
+       references and the manifest, and a headed copy of each view in
+       ``build/handoff/views/``
    * - ``make views``
      - copies the headed views and SDCs to ``views/``, to be committed
    * - ``make check-timing-model``
@@ -548,12 +571,19 @@ Rebuilding the views
      - places the block in a 720 um by 200 um die from ``build/handoff/`` and the kit,
        continues its supplies, places and buffers the die's pins, routes globally and
        times the interfaces against the budgets
+   * - ``make check-handoff-sdc``
+     - times both levels in both modes at SS and FF with our own SDCs and with the
+       hand-off's, and prints a table that ends in PASS or FAIL
    * - ``make chan-budgets``
      - derives the partition's DFI budgets from the routed top into
        ``constraints/jannu_chan/budgets.tcl``
    * - ``make check-timing-model-selftest``, ``make integration-trial-selftest``
      - run both checks on a damaged model and on an abstract with a pin removed, and
        pass only if the checks fail
+   * - ``make check-handoff-sdc-selftest``
+     - runs the SDC check on copies of the partition's SDCs that source or call the
+       sign-off helper or name another corner's register, and passes only if each is
+       refused or fails
 
 ``make handoff`` rebuilds from the final layouts of both levels and asks for them first,
 so a changed layout is carried through. The header of each committed view names the last

@@ -15,7 +15,6 @@ KINDS = {
     ".lef": "abstract",
     ".lib": "timing model",
     ".txt": "budget references",
-    ".tcl": "sourced by SDC",
 }
 CORNERS = {"ss": "SS", "tt": "TT", "ff": "FF"}
 
@@ -28,14 +27,16 @@ def describe(name):
     if not found:
         sys.exit(f"handoff_manifest: no level in {name}")
     level, suffix = found.groups()
-    corner = CORNERS.get(suffix, "-")
-    mode = suffix if suffix in ("func", "shift") else "-"
+    words = (suffix or "").split("_")
+    corner = CORNERS.get(words[-1], "-")
+    mode = words[0] if words[0] in ("func", "shift") else "-"
     if extension == ".lib":
         mode = "func"
     if extension == ".txt":
         corner, mode = "all", "func"
-    if extension == ".tcl":
-        corner, mode = "all", "func" if suffix == "budgets" else "both"
+    # The SDCs' references cover both levels and modes.
+    if suffix == "sdc_references":
+        level, mode = "both", "both"
     return level, KINDS[extension], corner, mode
 
 
