@@ -15,18 +15,19 @@ EQUIVALENCE_TOOL := eqcheck
 EQUIVALENCE_LIBS := $(foreach vt,R L SL,$(foreach group,AO INVBUF OA SIMPLE,$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)VT_SS_nldm_*.lib.gz)) \
   $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)VT_SS_nldm_220123.lib)
 
-# equivalence_inputs LEVEL, folder, RTL files, netlist, black boxes, their libraries, options of the netlist copy
+# equivalence_inputs LEVEL, folder, RTL files, netlist, black boxes, their libraries, options of the netlist copy,
+# job name, synthesis folder
 # The checker refuses a path through a link and inputs in its own folder, so it runs in the
-# real folder and its inputs lie in in/. The job is tools/equivalence/LEVEL.yaml with the
-# libraries added, and synthesis's stages serve as hints.
+# real folder and its inputs lie in in/. The job is tools/equivalence/JOB.yaml (JOB is LEVEL
+# unless given) with the libraries added, and synthesis's stages serve as hints.
 define equivalence_inputs
 	rm -rf $(2) && mkdir -p $(2)/in/libs
 	$(if $(6),cp $(6) $(2)/in/libs/)
 	$(REFERENCE_TOOL) ref --top $(1) $(foreach lib,$(EQUIVALENCE_LIBS) $(6),--lib $(lib)) $(foreach box,$(5),--blackbox $(box)) \
 	  --remove-port scan_out -o $(2)/in/ref.v --findings $(2)/in/findings.txt $(3) > $(2)/ref.log 2>&1
 	python3 scripts/equivalence_netlist.py $(4) $(2)/in/net.v --top $(1) --remove-port scan_out $(7)
-	cp -r build/$(1)/synth/stages $(2)/in/stages
-	{ cat tools/equivalence/$(1).yaml; \
+	cp -r $(if $(9),$(9),build/$(1)/synth)/stages $(2)/in/stages
+	{ cat tools/equivalence/$(if $(8),$(8),$(1)).yaml; \
 	  echo "liberty_files: [$$(echo $(EQUIVALENCE_LIBS) $(addprefix in/libs/,$(notdir $(6))) | sed 's/ /, /g')]"; } > $(2)/job.yaml
 endef
 
