@@ -4,7 +4,7 @@ include tools/checks.mk
 
 .PHONY: ci ci-scan-flush ci-function ci-flow ci-early ci-floorplan check-floorplan check-floorplan-selftest \
   ci-layout check-layout check-layout-chan check-layout-top check-layout-selftest ci-equivalence check-equivalence check-equivalence-chan check-equivalence-top \
-  check-equivalence-selftest \
+  check-equivalence-selftest check-equivalence-eco1 ci-eco1 \
   signoff signoff-scripts
 
 KIT_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
@@ -13,7 +13,7 @@ TOP_LEF := $(KIT_LEF) $(PLATFORM_DIR)/lef/fakeram_256x64.lef build/jannu_chan/vi
 FLOORPLAN_CHECK = openroad -no_splash -python -exit scripts/check_floorplan.py --
 
 ci: ci-function check-reset-x check-reset-x-selftest ci-flow ci-layout ci-equivalence ci-early ci-floorplan \
-  ci-scan-flush
+  ci-scan-flush ci-eco1
 
 # every chain of both routed levels, and a broken chain that the flush must refuse
 ci-scan-flush: ci-flow
@@ -105,6 +105,16 @@ check-equivalence-chan: ci-flow
 check-equivalence-top: ci-flow
 	$(call equivalence_inputs,jannu_mbist,$(EQUIVALENCE)/jannu_mbist,$(TOP_EQUIVALENCE_RTL),build/jannu_mbist/final/jannu_mbist.v,$(TOP_BOXES),$(TOP_BOX_LIBS),--tie-low jannu_chan.scan_in)
 	$(call equivalence_check,$(EQUIVALENCE)/jannu_mbist)
+
+# The ECO's netlist against the patched RTL, with only scan_en held, so that the holds that
+# scan_mode switches are inside the proof.
+check-equivalence-eco1: eco1-final eco1-synth
+	$(call equivalence_inputs,jannu_mbist,$(EQUIVALENCE)/jannu_mbist_eco1,$(filter-out %.svh,$(ECO1_TOP_RTL)),$(ECO1)/final/jannu_mbist.v,$(TOP_BOXES),$(TOP_BOX_LIBS),--tie-low jannu_chan.scan_in,jannu_mbist_eco1,$(ECO1)/synth)
+	$(call equivalence_check,$(EQUIVALENCE)/jannu_mbist_eco1)
+
+# the ECO on the released top through routing and GDS, and its equivalence
+ci-eco1: ci-flow
+	$(MAKE) eco1-final check-equivalence-eco1
 
 # the check must fail on a copy of the partition's netlist with two output bits swapped
 check-equivalence-selftest: ci-flow
