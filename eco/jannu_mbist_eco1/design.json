@@ -103,7 +103,7 @@
   "flow": {
     "config": "flow/jannu_mbist/setup.tcl",
     "sdc": [
-      "constraints/jannu_mbist/func.sdc"
+      "constraints/jannu_mbist_eco1/func.sdc"
     ]
   },
   "goal": {
