@@ -5,10 +5,15 @@ The plan was reviewed before design work by working concrete cases through it
 (area and pins against the floorplan, budgets across boundaries and corners,
 clocks, power and the design's own hazards). Findings R1 to R11 come from the
 review of the first plan. S1 to S5 come from the review of the revised design.
+E1 to E5 come from the review of the plan for release 1.1, which holds the
+outputs in test mode through an ECO of the released top (level
+``jannu_mbist_eco1``).
 Each fix is written into the Jannu-MBIST specification and the
 Jannu-MBIST interface, and each row names the run or check that covers it.
 Bench runs are named ``test=<name>``, on the top bench (``tb/jannu_mbist_tb.sv``)
 and, where they apply, the partition bench (``tb/jannu_chan_tb.sv``).
+``test=scan_hold`` is a run of the 1.1 top bench, the patched copy that the
+ECO level builds.
 
 .. list-table::
    :header-rows: 1
@@ -161,3 +166,67 @@ and, where they apply, the partition bench (``tb/jannu_chan_tb.sv``).
      - Either reset clears all packet and response state on both sides, and
        the first word after a reset is a header.
      - ``test=resets``
+   * - E1
+     - The holds act only while ``scan_mode`` is high, and when it falls the
+       port registers still hold scan data, which clears only through the
+       synchronous reset pipelines. With ``col[47:45]`` = 2 (WR) and
+       ``wrdata_en[1]`` = 1 in the launch registers of ``u_chan2`` after the
+       last shift, the PHY would see a WR with its write enable high as soon
+       as ``scan_mode`` fell, and on up to five ck_dfi edges once ck_dfi
+       started.
+     - serious
+     - An exit sequence: with ``scan_mode`` high and ``scan_en`` low, both
+       resets are asserted for at least 5 scan_clk pulses, ``scan_mode`` falls
+       with the resets still asserted, and only then do ck_dfi and ck_cfg
+       start. It is given with its pulse count in the Jannu-MBIST interface,
+       section Scan test mode, and in the integration notes.
+     - ``test=scan_hold`` in RTL and in gate simulation from random states.
+       The same run without the pulses must fail (a fault at
+       ``jannu_mbist_eco1``)
+   * - E2
+     - A gate in series takes the held PHY outputs' setup margin. The released
+       timing model put the worst PHY output at 606.3 ps and the held ones at
+       592.4 to 593.2 ps, about 21 ps left at SS against the 441 ps budget,
+       while an SLVT AND2 in series costs 19 to 24 ps derated and an RVT one
+       28 to 36 ps.
+     - serious
+     - The held ports' slack is measured on the released top first and the
+       gate is budgeted from it. It takes the place of a hold buffer where the
+       path has one, and is otherwise an SLVT gate with a faster port buffer.
+       The partition's budgets are not rewritten, and flat timing is the
+       judge.
+     - setup and hold of ``jannu_mbist_eco1`` in sign-off, flat timing, the
+       timing model check and the die trial on the ECO layout, and the held
+       ports' before-and-after table in the run record
+   * - E3
+     - ``scan_mode`` became a die-wide unbuffered net of about 1,400 um, 210
+       to 270 fF with the gate pins, past the port buffer's 184 fF limit and
+       past 320 ps of slew. The ECO rounds repair with the case ports held, so
+       they would not have seen it.
+     - serious
+     - A buffered branch of ``scan_mode`` for each partition edge in the edge
+       strips (10 branch drivers), and the ECO's electrical repair runs with
+       the case lifted.
+     - sign-off's electrical check at ``jannu_mbist_eco1``, and the slew and
+       capacitance report with the case lifted in the ECO log
+   * - E4
+     - Narrowing the shift false path to the unheld DFI data and address bits
+       left out ``cfg_out_data``, which is neither, is not held, shifts on
+       scan_clk and has no shift budget, so sign-off's sdc check would fail.
+     - moderate
+     - ``cfg_out_data`` keeps its shift false path, with the stream rule as
+       its reason (a word is taken only with ``cfg_out_valid``, which is held
+       at 0).
+     - ``signoff run signoff/jannu_mbist_eco1.toml --only
+       sdc,constrained,exceptions``
+   * - E5
+     - No proof saw the holds. The project's equivalence holds ``scan_mode``
+       at 0, where every gate reduces to its data input, so a netlist without
+       the gates would pass. ``scan_out`` is an inserted port, which equivalence
+       does not compare and the bench never read.
+     - moderate
+     - The ECO level's equivalence holds only ``scan_en``. The bench checks
+       every held value while ``scan_mode`` is high and ``scan_out`` at 0 in
+       every func cycle, so gate simulation checks the final netlist.
+     - a fault at ``jannu_mbist_eco1`` that leaves one ``scan_out`` gate out
+       of the ECO script, which must fail gate simulation

@@ -1129,3 +1129,98 @@ access after each reset sees are given in the Jannu-MBIST specification,
 section Resets. At the ports, the DFI outputs are idle and ``st_rvalid``,
 ``fr_valid``, ``cfg_in_ready`` and ``cfg_out_valid`` are low while the logic
 behind them is in reset.
+
+Scan test mode
+--------------
+
+While ``scan_mode`` is high, the port registers are scan flops that shift and
+capture chain data on scan_clk, so the DFI and configuration outputs change on
+every scan_clk edge. From release 1.1 on, the top holds the outputs that the
+PHY, the controller and the test controller act on at their idle value while
+``scan_mode`` is high, and holds ``scan_out`` at 0 while ``scan_mode`` is low.
+Release 1.0 holds none of them and asks the die to ignore its outputs instead,
+as the integration notes say under Scan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - output
+     - held while
+     - held value
+   * - ``ch<c>_phy_dfi_row``, ``ch<c>_phy_dfi_col``, op field of each
+       pseudo-channel's word (bits 23:21 and 47:45)
+     - ``scan_mode`` high
+     - 0 (NOP)
+   * - ``ch<c>_phy_dfi_wrdata_en``, ``ch<c>_phy_dfi_rddata_en``
+     - ``scan_mode`` high
+     - 0
+   * - ``ch<c>_mc_dfi_rddata_valid``
+     - ``scan_mode`` high
+     - 0
+   * - ``cfg_in_ready``, ``cfg_out_valid``
+     - ``scan_mode`` high
+     - 0
+   * - ``scan_out``
+     - ``scan_mode`` low
+     - 0
+
+That is 4 x (6 + 6 + 2 + 2 + 2) + 2 + 8 = 82 held outputs, 64 of them on the
+PHY side. The write and read data, the other fields of the command words and
+``cfg_out_data`` are not held and still show scan data while ``scan_mode`` is
+high. They need no hold, because the DFI reads data and command fields only
+with a command, an enable or a valid, and the stream takes a word only with
+``cfg_out_valid``, all of which are held. Each hold is a gate at the port, so
+it follows ``scan_mode`` at once, in any state of the block. While
+``scan_mode`` is low, the block behaves as in 1.0: every other port, the
+three-cycle bypass latency and all functions are unchanged.
+
+Leaving test mode
+~~~~~~~~~~~~~~~~~
+
+The holds alone do not make the outputs idle after a test. When ``scan_mode``
+falls, the port registers still hold the last shifted or captured data, and
+they clear only through the synchronous reset pipelines. For example, if after
+the last shift the launch registers of ``u_chan2`` hold ``col[47:45]`` = 2
+(WR) and ``wrdata_en[1]`` = 1, the PHY of channel 2 sees a WR with its write
+enable high as soon as ``scan_mode`` falls, and again on each ck_dfi edge
+until the reset reaches those registers, up to five edges once ck_dfi starts.
+
+The die's test controller must therefore leave test mode in this order:
+
+1. With ``scan_mode`` still high and ``scan_en`` low, assert ``rst_n`` and
+   ``cfg_rst_n`` and give at least 5 pulses on ``scan_clk``. Every domain runs
+   on scan_clk then, because the root muxes select it and ``scan_mode`` holds
+   the divider gates open.
+2. With ``scan_clk`` low and both resets still asserted, lower ``scan_mode``.
+3. Start ``ck_dfi`` and ``ck_cfg``.
+4. Release the resets as after any other reset, with the lengths given in the
+   Jannu-MBIST specification, section Resets.
+
+The held outputs then stay idle from the fall of ``scan_mode`` until the block
+drives its first command or valid after the release. The pulse count is the
+longer of the two reset paths to the held outputs, counted in scan_clk edges:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 70 14
+
+   * - domain
+     - registers between the reset port and the held outputs
+     - edges
+   * - ck_dfi
+     - the clock unit's two-flop synchronizer on ``rst_n`` (2), ``core_rst_n``
+       (1), the ck_dfi copy in the partition's reset pipeline (1, because an
+       asserting reset passes its last flop directly) and the port registers
+       (1)
+     - 5
+   * - ck_cfg
+     - the endpoint's two-flop synchronizer on ``cfg_rst_n`` (2), the
+       endpoint's active flag (1) and the FIFO pointers (1)
+     - 4
+
+The resets are asserted before the first pulse, so each synchronizer takes
+exactly two edges. This is why 5 pulses suffice where the specification counts
+up to six ck_dfi edges for a reset that falls at any time. Fewer pulses leave
+scan data in some port registers, which the PHY, the controller or the test
+controller then sees as traffic when ``scan_mode`` falls.

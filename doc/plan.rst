@@ -386,6 +386,13 @@ case analysis are listed too, because the timing of all other paths rests on
 their edges and constants. No multicycle path is used, and the constraints
 declare no clock groups and disable no timing arcs.
 
+Release 1.1 changes only the top, through the ECO level ``jannu_mbist_eco1``
+(section ECO of release 1.1). Its constraints
+(``constraints/jannu_mbist_eco1/func.sdc`` and ``shift.sdc``) are copies of the
+top's with the changes given in the rows of level ``top (1.1)``. A row of level
+``top (1.0)`` holds for the released top only, a row of level ``top (1.1)`` for
+the ECO level only, and every other top row for both.
+
 .. list-table::
    :header-rows: 1
    :widths: 8 6 17 21 24 24
@@ -465,7 +472,9 @@ declare no clock groups and disable no timing arcs.
      - ``scan_mode``, ``scan_en``
      - The root muxes pass ck_dfi and ck_cfg, the divider gates follow their
        enables and the scan muxes take D.
-     - The equivalence check and sign-off's rtl check hold both at 0.
+     - The equivalence check and sign-off's rtl check hold both at 0. At 1.1
+       the ECO level's equivalence holds only scan_en, so its proof covers
+       both values of scan_mode.
    * - top
      - func
      - ``set_case_analysis 0``
@@ -522,8 +531,8 @@ declare no clock groups and disable no timing arcs.
        scan_in or to scan_out.
      - The partition's equivalence check shows scan_in unread while scan_en is
        low, and the top's check ties the partitions' scan_in low for that
-       reason. The way on to scan_out rests on the next row.
-   * - top
+       reason. The way on to scan_out rests on the rows for scan_out below.
+   * - top (1.0)
      - func
      - ``set_false_path -to``
      - ``scan_out`` (output delay on ck_qtr) from the last lockup latches, on
@@ -532,6 +541,15 @@ declare no clock groups and disable no timing arcs.
        specification gives it no budget in func.
      - No proof inside the design. The integration notes require the tester
        and the die to ignore scan_out while scan_mode is low.
+   * - top (1.1)
+     - func
+     - none, the false path to ``scan_out`` is removed
+     - ``scan_out`` (output delay on ck_qtr), behind its gates
+     - The case on scan_mode at 0 holds each scan_out gate at 0, so scan_out
+       is constant and no path reaches it.
+     - The 1.1 top bench checks scan_out at 0 in every func cycle of every
+       run, in RTL and in gate simulation of the ECO netlist. Equivalence
+       does not compare scan_out, because it is an inserted port.
    * - top
      - shift
      - ``create_clock scan_clk``, the only clock
@@ -564,7 +582,7 @@ declare no clock groups and disable no timing arcs.
      - The scan flush. Each chain shifts its test pattern through and the
        chain lengths add up to all scan flops of both netlists, so no flop
        takes D in shift.
-   * - top
+   * - top (1.0)
      - shift
      - ``set_false_path -to``
      - the DFI and configuration outputs (scan_clk)
@@ -572,6 +590,29 @@ declare no clock groups and disable no timing arcs.
      - No proof inside the design. The integration notes require the PHY, the
        controller and the configuration host to ignore the block's outputs
        while scan_mode is high, so this rests on the base die.
+   * - top (1.1)
+     - shift
+     - ``set_false_path -to``
+     - the outputs that are not held (scan_clk): ``ch*_phy_dfi_wrdata``,
+       ``ch*_mc_dfi_rddata``, bits 20:0 and 44:24 of ``ch*_phy_dfi_row`` and
+       ``ch*_phy_dfi_col``, and ``cfg_out_data``
+     - The DFI reads data and command fields only with a command, an enable
+       or a valid, and the stream takes a word only with cfg_out_valid. 1.1
+       holds all of these at 0 while scan_mode is high. cfg_out_data is
+       neither DFI data nor an address and has no shift budget, so it keeps
+       its false path under the stream rule.
+     - ``test=scan_hold`` of the 1.1 top bench, in RTL and in gate
+       simulation, checks every held output at its held value on every edge
+       while scan_mode is high. The ECO level's equivalence holds only
+       scan_en, so the gates are inside its proof.
+   * - top (1.1)
+     - shift
+     - none, constant by the ``set_case_analysis 1`` on ``scan_mode``
+     - the 74 outputs held while scan_mode is high (op fields, DFI enables,
+       ``ch*_mc_dfi_rddata_valid``, ``cfg_in_ready``, ``cfg_out_valid``)
+     - Each hold gate's output is 0 while scan_mode is 1, so no path reaches
+       these ports in shift.
+     - As for the row above.
 
 The partition's ``rst_n`` needs no exception. It comes from ``core_rst_n``, a
 ck_dfi register of the clock unit, and is timed as an ordinary ck_dfi input.
@@ -936,7 +977,9 @@ In ``shift`` the root muxes select ``scan_clk`` and ``scan_mode`` holds the
 divider gates' test enables high, so all three partition clock pins carry
 scan_clk. Every other clock gate has its test enable on ``scan_en``. The
 functional mode holds ``scan_mode`` and ``scan_en`` at 0 and ``shift`` holds
-them at 1, by case analysis in each mode's constraints.
+them at 1, by case analysis in each mode's constraints. From release 1.1 the
+top also holds its commands, enables and valids idle while ``scan_mode`` is
+high and ``scan_out`` at 0 while it is low (section ECO of release 1.1).
 
 Verification
 ------------
@@ -1087,3 +1130,92 @@ Targets
      - floorplan check in CI
 
 These are the specification's limits, and none of them is relaxed.
+
+ECO of release 1.1
+------------------
+
+Release 1.1 adds the holds given in the Jannu-MBIST interface, section Scan
+test mode: one gate at the top's port for each of 82 outputs, and an exit
+sequence from test mode. It is made as a functional ECO of the released top,
+level ``jannu_mbist_eco1``. The partition is not touched, so its 1.0 layout,
+generated budgets and sign-off stand.
+
+Sources and flow
+~~~~~~~~~~~~~~~~
+
+``rtl/`` and ``tb/`` stay as released and are locked at 1.0, and make still
+rebuilds the 1.0 databases from them. The RTL change and the bench change are
+patches in ``eco/jannu_mbist_eco1/``, which ``make eco1-src`` applies to a copy
+under ``build/jannu_mbist_eco1/src/``. The patched top is synthesized there
+(``make eco1-synth``) as the reference of the ECO's equivalence check.
+
+The ECO itself is a saved stage of the flow on the released top's routed
+database. It finds the held outputs' port buffers by query, adds the gates and
+the ``scan_mode`` branches, and places them in free sites of the edge strips
+and the column without moving a released cell. It then routes them, runs the
+ECO repair rounds, fills and writes GDS.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 10 56
+
+   * - outputs
+     - count
+     - gate
+   * - op fields of ``ch*_phy_dfi_row`` and ``ch*_phy_dfi_col``,
+       ``ch*_phy_dfi_wrdata_en``, ``ch*_phy_dfi_rddata_en``
+     - 64
+     - AND2x2_ASAP7_75t_R with the inverted ``scan_mode``, in place of the
+       output's hold buffer
+   * - ``ch*_mc_dfi_rddata_valid``
+     - 8
+     - AND2 with the inverted ``scan_mode``, in series
+   * - ``cfg_in_ready``, ``cfg_out_valid``
+     - 2
+     - AND2 with the inverted ``scan_mode``, in series
+   * - ``scan_out``
+     - 8
+     - AND2 with ``scan_mode``
+
+Timing
+~~~~~~
+
+The 64 held PHY outputs carry the 441 ps output budget. Before the ECO, each of
+them has one hold buffer (BUFx4_ASAP7_75t_R) between the partition pin and the
+port buffer, and the top's sign-off timing gives them 64.6 to 78.2 ps of setup
+slack at SS and 34 to 37 ps of hold slack at FF. The gate takes that hold
+buffer's place with about its delay, so the setup cost is small, and no SLVT
+gate or faster port buffer is needed. The controller's read valids (233 to
+246 ps of setup slack at SS before the ECO) and the configuration outputs
+(1576 ps) take their gate in series. The held ports' slack before and after
+the ECO is tabled in the ECO's run record.
+
+``scan_mode`` is a static test pin, held by case analysis in both modes, and
+in 1.0 it reaches only the clock unit. At 1.1 it becomes a die-wide net to 82
+gates, so it gets a buffered branch for each partition edge in the edge strips
+(10 branch drivers). The ECO's electrical repair looks at this net with the
+case lifted, because with the case ports held it would not see its slew and
+capacitance.
+
+Sign-off and verification
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ECO level has its own sign-off configuration,
+``signoff/jannu_mbist_eco1.toml``, with locked limits equal to the top's. Its
+frozen table keeps the released top's ports, pins, pin order, outline, clock
+tree and placement, except the 64 hold buffers that the gates replace, and its
+goals hold the frozen figures. Two faults must fail: an ECO script that leaves
+out one ``scan_out`` gate must fail gate simulation, and an exit sequence
+without the reset pulses must fail the bench.
+
+The ECO netlist is proved equal to the patched RTL with only ``scan_en`` held,
+so the holds are inside the proof. ``scan_out`` is an inserted port, which
+equivalence does not compare, so the bench checks it instead. The 1.1 top
+bench checks in every run that ``scan_out`` is 0 while ``scan_mode`` is low.
+Its run ``test=scan_hold`` reaches a non-idle state with bypass traffic, raises
+``scan_mode``, shifts random data through the chains and captures, and checks
+every held output at its held value on every edge. It then applies the exit
+sequence, checks that the held outputs stay idle from the fall of
+``scan_mode`` to the first command, and runs a normal transfer. From 40 random
+states the run passed 40 times with 5 reset pulses and failed 33 times with 4.
+Gate simulation repeats these checks on the ECO netlist.
