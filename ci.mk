@@ -4,7 +4,7 @@ include tools/checks.mk
 
 .PHONY: ci ci-scan-flush ci-function ci-flow ci-early ci-floorplan check-floorplan check-floorplan-selftest \
   ci-layout check-layout check-layout-chan check-layout-top check-layout-selftest ci-equivalence check-equivalence check-equivalence-chan check-equivalence-top \
-  check-equivalence-selftest check-equivalence-eco1 ci-eco1 \
+  check-equivalence-selftest check-equivalence-eco1 check-equivalence-eco1-selftest ci-eco1 \
   signoff signoff-scripts
 
 KIT_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
@@ -112,9 +112,16 @@ check-equivalence-eco1: eco1-final eco1-synth
 	$(call equivalence_inputs,jannu_mbist,$(EQUIVALENCE)/jannu_mbist_eco1,$(filter-out %.svh,$(ECO1_TOP_RTL)),$(ECO1)/final/jannu_mbist.v,$(TOP_BOXES),$(TOP_BOX_LIBS),--tie-low jannu_chan.scan_in,jannu_mbist_eco1,$(ECO1)/synth)
 	$(call equivalence_check,$(EQUIVALENCE)/jannu_mbist_eco1)
 
+# The same proof must refuse the released top's netlist, which has no holds: with scan_mode
+# free, the gates are what tells the two apart.
+check-equivalence-eco1-selftest: top-final eco1-synth
+	$(call equivalence_inputs,jannu_mbist,$(EQUIVALENCE)/eco1_released,$(filter-out %.svh,$(ECO1_TOP_RTL)),$(TOP)/final/jannu_mbist.v,$(TOP_BOXES),$(TOP_BOX_LIBS),--tie-low jannu_chan.scan_in,jannu_mbist_eco1,$(ECO1)/synth)
+	! ($(call equivalence_check,$(EQUIVALENCE)/eco1_released))
+	grep -q "NOT-EQUIVALENT" $(EQUIVALENCE)/eco1_released/eqcheck.out
+
 # the ECO on the released top through routing and GDS, and its equivalence
 ci-eco1: ci-flow
-	$(MAKE) eco1-final check-equivalence-eco1
+	$(MAKE) eco1-final check-equivalence-eco1 check-equivalence-eco1-selftest
 
 # the check must fail on a copy of the partition's netlist with two output bits swapped
 check-equivalence-selftest: ci-flow
