@@ -2,8 +2,9 @@
 
 include tools/checks.mk
 
-.PHONY: ci ci-scan-flush ci-function ci-flow ci-early ci-floorplan check-floorplan check-floorplan-selftest \
-  ci-layout check-layout check-layout-chan check-layout-top check-layout-selftest ci-equivalence check-equivalence check-equivalence-chan check-equivalence-top \
+.PHONY: ci ci-scan-flush ci-function ci-flow ci-early ci-floorplan check-floorplan check-floorplan-chan check-floorplan-top \
+  check-floorplan-eco1 check-floorplan-selftest \
+  ci-layout check-layout check-layout-chan check-layout-top check-layout-eco1 check-layout-selftest ci-equivalence check-equivalence check-equivalence-chan check-equivalence-top \
   check-equivalence-selftest check-equivalence-eco1 check-equivalence-eco1-selftest ci-eco1 \
   signoff signoff-scripts
 
@@ -40,9 +41,17 @@ ci-floorplan: check-floorplan check-floorplan-selftest
 
 # The utilization of the specification is that of the finished layout, so the final DEFs
 # are checked.
-check-floorplan: ci-flow
+check-floorplan: check-floorplan-chan check-floorplan-top
+
+check-floorplan-chan: ci-flow
 	$(FLOORPLAN_CHECK) jannu_chan build/jannu_chan/final/jannu_chan.def flow/jannu_chan/setup.tcl $(KIT_LEF)
+
+check-floorplan-top: ci-flow
 	$(FLOORPLAN_CHECK) jannu_mbist build/jannu_mbist/final/jannu_mbist.def flow/jannu_mbist/setup.tcl $(TOP_LEF)
+
+# The ECO level keeps the released top's settings.
+check-floorplan-eco1: eco1-final
+	$(FLOORPLAN_CHECK) jannu_mbist $(ECO1)/final/jannu_mbist.def flow/jannu_mbist/setup.tcl $(TOP_LEF)
 
 # the check must refuse a partition whose settings route above M5, and the placed partition,
 # which lies below the utilization window until the tree and repair are in
@@ -71,6 +80,14 @@ check-layout-top: ci-flow
 	$(call check_layout_run,jannu_mbist,build/ci/jannu_mbist.layout.rpt,STAGE_ROOT=build/jannu_mbist $(TOP_LAYOUT_VARS)) \
 	  || { cat build/ci/jannu_mbist.layout.rpt; exit 1; }
 	cat build/ci/jannu_mbist.layout.rpt
+
+# The ECO level's database is read with the released top's settings and the level's own SDCs.
+check-layout-eco1: eco1-final
+	@mkdir -p build/ci
+	$(call check_layout_run,jannu_mbist,build/ci/jannu_mbist_eco1.layout.rpt,STAGE_ROOT=$(ECO1) \
+	  CHECK_SDC_DIR=constraints/jannu_mbist_eco1 $(TOP_LAYOUT_VARS)) \
+	  || { cat build/ci/jannu_mbist_eco1.layout.rpt; exit 1; }
+	cat build/ci/jannu_mbist_eco1.layout.rpt
 
 # The check must fail on a copy of the routed partition with the wires of one net taken out,
 # read with an SDC line that names a missing pin.
@@ -148,24 +165,29 @@ check-reset-x-selftest:
 	! (cd $(RESET_X_FAULT) && $(call sim_four_state,tests/reset_x/jannu_mbist_reset_x.f,jannu_mbist_reset_x_tb,fault.log))
 	grep -q "RESET X FAIL" $(RESET_X_FAULT)/fault.log
 
-# whole sign-off of both levels from their GDS, then the project's own checks
-# Both levels are run and recorded even when the first fails, and the target fails after.
+# whole sign-off of the partition, the released top and its ECO from their GDS, then the
+# project's own checks on the partition and the ECO level
+# Every level is run and recorded even when an earlier one fails, and the target fails after.
 # The top's levels check reads the partition's run, so the partition goes first. The flat
-# timing and the scan flush run after them.
+# timing, the scan flush and the hand-off checks read the ECO level (TOP_LEVEL in
+# flow/checks.mk). The ECO level's flush runs the released top's first and compares the chains.
 SIGNOFF_FLAT_TIMING ?= flat-timing clock-targets slvt-share
-SIGNOFF_SCAN_FLUSH ?= scan-flush
+SIGNOFF_SCAN_FLUSH ?= scan-flush-chan scan-flush-eco1 scan-flush-eco1-selftest
 
 # SIGNOFF_FLAGS=--release makes it the release run, which compares its figures with the
 # record (runs/signoff.csv) instead of writing them.
 SIGNOFF_FLAGS ?= --record
 
-signoff: final chan-views top-final handoff
+signoff: final chan-views top-final eco1-src eco1-synth eco1-final handoff
 	@mkdir -p build/signoff && rm -f build/signoff/failed.txt
 	signoff run signoff/jannu_chan.toml $(SIGNOFF_FLAGS) || echo jannu_chan >> build/signoff/failed.txt
 	signoff run signoff/jannu_mbist.toml $(SIGNOFF_FLAGS) || echo jannu_mbist >> build/signoff/failed.txt
+	signoff run signoff/jannu_mbist_eco1.toml $(SIGNOFF_FLAGS) || echo jannu_mbist_eco1 >> build/signoff/failed.txt
 	$(MAKE) signoff-scripts || echo scripts >> build/signoff/failed.txt
 	@if [ -s build/signoff/failed.txt ]; then echo "failed: $$(cat build/signoff/failed.txt)"; exit 1; fi
 
 signoff-scripts:
-	$(MAKE) -k check-layout check-equivalence $(SIGNOFF_FLAT_TIMING) $(SIGNOFF_SCAN_FLUSH) \
-	  check-timing-model integration-trial check-handoff-sdc check-handoff-sdc-selftest check-floorplan
+	$(MAKE) -k check-layout-chan check-layout-eco1 check-equivalence-chan check-equivalence-eco1 \
+	  $(SIGNOFF_FLAT_TIMING) $(SIGNOFF_SCAN_FLUSH) check-timing-model check-timing-model-selftest \
+	  integration-trial integration-trial-selftest check-handoff-sdc check-handoff-sdc-selftest \
+	  check-floorplan-chan check-floorplan-eco1

@@ -3,13 +3,23 @@
 .PHONY: parasitics references chan-budgets flat-timing clock-targets slvt-share checks-selftest \
   flat-timing-selftest clock-targets-selftest slvt-share-selftest check-reports-selftest
 
-CHECKS ?= build/checks
+# the top's level that the checks and the hand-off read
+# The ECO level is checked and handed off unless TOP_LEVEL=jannu_mbist names the released top.
+# Each level has a check folder of its own, so that the reports of one never stand in for the
+# other's.
+TOP_LEVEL ?= jannu_mbist_eco1
+TOP_FINAL ?= build/$(TOP_LEVEL)/final
+TOP_CONSTRAINTS ?= constraints/$(TOP_LEVEL)
+checks_folder_jannu_mbist := build/checks
+checks_folder_jannu_mbist_eco1 := build/checks_eco1
+CHECKS ?= $(checks_folder_$(TOP_LEVEL))
+CHECK_TOP_SDC = $(TOP_CONSTRAINTS)/func.sdc $(TOP_CONSTRAINTS)/shift.sdc constraints/jannu_mbist/reference.tcl
+
 CHAN_FINAL ?= build/jannu_chan/final
-TOP_FINAL ?= build/jannu_mbist/final
 CHECK_CHAN_LEF ?= build/jannu_chan/views/jannu_chan.lef
 CHECK_JUDGE := python3 scripts/check_targets.py
-CHECK_VARS = CHAN_FINAL=$(CHAN_FINAL) TOP_FINAL=$(TOP_FINAL) CHECKS_DIR=$(CHECKS) REFERENCE_DIR=$(CHECKS) \
-  CHAN_VIEWS=$(CHAN_VIEWS)
+CHECK_VARS = CHAN_FINAL=$(CHAN_FINAL) TOP_FINAL=$(TOP_FINAL) TOP_SDC_DIR=$(TOP_CONSTRAINTS) CHECKS_DIR=$(CHECKS) \
+  REFERENCE_DIR=$(CHECKS) CHAN_VIEWS=$(CHAN_VIEWS)
 FLAT_REPORTS = $(foreach session,func_SS func_FF shift_SS shift_FF,$(CHECKS)/flat_$(session).rpt)
 corner_ss := SS
 corner_ff := FF
@@ -22,6 +32,7 @@ parasitics: $(SPEF_FILES)
 # date with their sources.
 build/jannu_chan/final/jannu_chan.def: build/jannu_chan/final/jannu_chan.gds ;
 build/jannu_mbist/final/jannu_mbist.def: build/jannu_mbist/final/jannu_mbist.gds ;
+build/jannu_mbist_eco1/final/jannu_mbist.def: build/jannu_mbist_eco1/final/jannu_mbist.gds ;
 
 $(CHAN_FINAL)/jannu_chan_%.spef: $(CHAN_FINAL)/jannu_chan.def flow/checks/parasitics.tcl
 	$(call check_run,flow/checks/parasitics.tcl,$(@:.spef=_spef.log),LEVEL=jannu_chan CORNER=$(corner_$*) FINAL_DIR=$(CHAN_FINAL))
@@ -36,7 +47,7 @@ REFERENCES = $(foreach session,func_SS func_FF shift_SS shift_FF,$(CHECKS)/refer
 references: $(REFERENCES)
 
 $(CHECKS)/reference_%.tcl: $(TOP_FINAL)/jannu_mbist_ss.spef $(TOP_FINAL)/jannu_mbist_ff.spef $(CHECK_CHAN_LEF) \
-  flow/checks/top_ports.tcl $(TOP_SDC)
+  flow/checks/top_ports.tcl $(CHECK_TOP_SDC)
 	@mkdir -p $(CHECKS)
 	$(call check_run,flow/checks/top_ports.tcl,$(@:.tcl=.log),$(CHECK_VARS) MODE=$(word 1,$(subst _, ,$*)) \
 	  CORNER=$(word 2,$(subst _, ,$*)))
@@ -44,8 +55,14 @@ $(CHECKS)/reference_%.tcl: $(TOP_FINAL)/jannu_mbist_ss.spef $(TOP_FINAL)/jannu_m
 # The partition's DFI budgets come from the routed top. This writes a committed file, so it
 # runs only when asked. The top is brought up to date first, so that the budgets are measured
 # on a top built around the partition that the current budgets made; a run that changes them
-# is followed by another rebuild of both levels.
+# is followed by another rebuild of both levels. The ECO level is built on the released top
+# and keeps the partition as it is, so the budgets are always measured on the released top.
 chan-budgets: final top-final
+	$(MAKE) --no-print-directory TOP_LEVEL=jannu_mbist TOP_FINAL=build/jannu_mbist/final \
+	  TOP_CONSTRAINTS=constraints/jannu_mbist CHECKS=build/checks chan-budgets-released
+
+.PHONY: chan-budgets-released
+chan-budgets-released:
 	$(MAKE) $(CHECKS)/reference_func_SS.tcl $(CHECKS)/reference_func_FF.tcl $(CHAN_FINAL)/jannu_chan_ss.spef \
 	  $(CHAN_FINAL)/jannu_chan_ff.spef
 	$(call check_run,flow/checks/chan_reference.tcl,$(CHECKS)/chan_reference_SS.log,$(CHECK_VARS) CORNER=SS)
@@ -93,7 +110,7 @@ flat-timing-selftest: $(SPEF_FILES) $(REFERENCES)
 	  $(CHECK_VARS) CHAN_FINAL=$(SELFTEST)/no_spef CHECKS_DIR=$(SELFTEST)/no_spef MODE=func CORNER=SS)
 	! $(CHECK_JUDGE) flat $(SELFTEST)/no_spef/flat_func_SS.rpt > $(SELFTEST)/no_spef/judge.txt
 	grep -q "^FAIL .*flat_func_SS.rpt: report missing" $(SELFTEST)/no_spef/judge.txt
-	patch -s -o - constraints/jannu_mbist/func.sdc tests/cases/wrong_clock_func.patch > $(SELFTEST)/wrong_clock/func.sdc
+	patch -s -o - $(TOP_CONSTRAINTS)/func.sdc tests/cases/wrong_clock_func.patch > $(SELFTEST)/wrong_clock/func.sdc
 	-$(call check_run,flow/checks/flat_timing.tcl,$(SELFTEST)/wrong_clock/flat_func_SS.log,\
 	  $(CHECK_VARS) CHECKS_DIR=$(SELFTEST)/wrong_clock FLAT_SDC=$(SELFTEST)/wrong_clock/func.sdc MODE=func CORNER=SS)
 	! $(CHECK_JUDGE) flat $(SELFTEST)/wrong_clock/flat_func_SS.rpt > $(SELFTEST)/wrong_clock/judge.txt
@@ -106,7 +123,7 @@ flat-timing-selftest: $(SPEF_FILES) $(REFERENCES)
 # the same wrong clock, which leaves ck_dfi without sinks
 clock-targets-selftest: $(SPEF_FILES) $(REFERENCES)
 	rm -rf $(SELFTEST)/clock_targets && mkdir -p $(SELFTEST)/clock_targets
-	patch -s -o - constraints/jannu_mbist/func.sdc tests/cases/wrong_clock_func.patch > $(SELFTEST)/clock_targets/func.sdc
+	patch -s -o - $(TOP_CONSTRAINTS)/func.sdc tests/cases/wrong_clock_func.patch > $(SELFTEST)/clock_targets/func.sdc
 	-$(call check_run,flow/checks/clock_targets.tcl,$(SELFTEST)/clock_targets/clock_targets_func.log,\
 	  $(CHECK_VARS) CHECKS_DIR=$(SELFTEST)/clock_targets FLAT_SDC=$(SELFTEST)/clock_targets/func.sdc MODE=func)
 	! $(CHECK_JUDGE) clocks $(SELFTEST)/clock_targets/clock_targets_func.rpt $(SELFTEST)/clock_targets/none.rpt \

@@ -3,7 +3,12 @@
 .PHONY: handoff views check-timing-model check-timing-model-selftest integration-trial integration-trial-selftest \
   check-handoff-sdc check-handoff-sdc-selftest
 
-HANDOFF := build/handoff
+# The sign-off configurations read the hand-off of the ECO level in build/handoff. The released
+# top's, with TOP_LEVEL=jannu_mbist, goes to a folder of its own, so that no file of one level
+# is left among the other's.
+handoff_folder_jannu_mbist := build/handoff_jannu_mbist
+handoff_folder_jannu_mbist_eco1 := build/handoff
+HANDOFF ?= $(handoff_folder_$(TOP_LEVEL))
 HANDOFF_WORK := $(HANDOFF)/work
 HANDOFF_CHAN_VIEWS := $(dir $(CHECK_CHAN_LEF))
 HANDOFF_SELFTEST := $(HANDOFF)/selftest
@@ -47,7 +52,8 @@ $(HANDOFF)/jannu_mbist_%.spef: $(TOP_FINAL)/jannu_mbist_%.spef
 SIGNOFF_SDC_HELPER := /opt/signoff/sdc.tcl
 sdc_case_mode = $(word 3,$(subst _, ,$(1)))
 sdc_case_corner = $(corner_$(word 4,$(subst _, ,$(1))))
-HANDOFF_REFERENCE_VARS := CHAN_FINAL=$(CHAN_FINAL) TOP_FINAL=$(TOP_FINAL) CHAN_VIEWS=$(HANDOFF_CHAN_VIEWS)
+HANDOFF_REFERENCE_VARS := CHAN_FINAL=$(CHAN_FINAL) TOP_FINAL=$(TOP_FINAL) TOP_SDC_DIR=$(TOP_CONSTRAINTS) \
+  CHAN_VIEWS=$(HANDOFF_CHAN_VIEWS)
 
 $(HANDOFF_WORK)/references_jannu_chan_%.txt: $(CHAN_FINAL)/jannu_chan.def \
   $(foreach corner,ss tt ff,$(CHAN_FINAL)/jannu_chan_$(corner).spef) $(CHAN_SDC) $(SIGNOFF_SDC_HELPER) \
@@ -58,7 +64,7 @@ $(HANDOFF_WORK)/references_jannu_chan_%.txt: $(CHAN_FINAL)/jannu_chan.def \
 
 $(HANDOFF_WORK)/references_jannu_mbist_%.txt: $(TOP_FINAL)/jannu_mbist.def \
   $(foreach corner,ss tt ff,$(TOP_FINAL)/jannu_mbist_$(corner).spef) $(CHECK_CHAN_LEF) \
-  $(foreach corner,ss tt ff,$(HANDOFF_CHAN_VIEWS)jannu_chan_$(corner).lib) $(TOP_SDC) $(SIGNOFF_SDC_HELPER) \
+  $(foreach corner,ss tt ff,$(HANDOFF_CHAN_VIEWS)jannu_chan_$(corner).lib) $(CHECK_TOP_SDC) $(SIGNOFF_SDC_HELPER) \
   flow/handoff/sdc_references.tcl flow/common/kit.tcl
 	@mkdir -p $(@D)
 	$(call check_run,flow/handoff/sdc_references.tcl,$(@:.txt=.log),$(HANDOFF_REFERENCE_VARS) LEVEL=jannu_mbist \
@@ -73,7 +79,10 @@ $(HANDOFF)/jannu_mbist_sdc_references.txt: $(foreach case,$(HANDOFF_SDC_CASES),$
 	  echo "# level, mode, corner, clock and the register clock pin that the SDC's port budgets count from"; \
 	  cat $^; } > $@
 
-HANDOFF_SDC_SCRIPT = python3 scripts/handoff_sdc.py constraints/$(1)/$(call sdc_case_mode,$(1)_$(2)).sdc $@ \
+# The files keep the block's name, jannu_mbist, whichever level of the top they come from.
+sdc_folder_jannu_chan = constraints/jannu_chan
+sdc_folder_jannu_mbist = $(TOP_CONSTRAINTS)
+HANDOFF_SDC_SCRIPT = python3 scripts/handoff_sdc.py $(sdc_folder_$(1))/$(call sdc_case_mode,$(1)_$(2)).sdc $@ \
   --level $(1) --mode $(call sdc_case_mode,$(1)_$(2)) --corner $(call sdc_case_corner,$(1)_$(2)) \
   --references $(HANDOFF)/jannu_mbist_sdc_references.txt
 
@@ -83,7 +92,7 @@ $(HANDOFF)/jannu_chan_%.sdc: $(HANDOFF)/jannu_mbist_sdc_references.txt $(CHAN_SD
 # The model's session measures the top's func references too, and must agree.
 model_references = $(if $(filter func_%,$(1)),--model-references $(HANDOFF)/jannu_mbist_references.txt)
 
-$(HANDOFF)/jannu_mbist_%.sdc: $(HANDOFF)/jannu_mbist_sdc_references.txt $(TOP_SDC) scripts/handoff_sdc.py \
+$(HANDOFF)/jannu_mbist_%.sdc: $(HANDOFF)/jannu_mbist_sdc_references.txt $(CHECK_TOP_SDC) scripts/handoff_sdc.py \
   $(HANDOFF)/jannu_mbist_references.txt
 	$(call HANDOFF_SDC_SCRIPT,jannu_mbist,$*) --reference-proc constraints/jannu_mbist/reference.tcl $(call model_references,$*)
 
@@ -91,13 +100,13 @@ $(HANDOFF)/jannu_mbist_%.sdc: $(HANDOFF)/jannu_mbist_sdc_references.txt $(TOP_SD
 # arrivals that its port budgets count from
 HANDOFF_VIEW_INPUTS := $(TOP_FINAL)/jannu_mbist.gds $(foreach corner,ss tt ff,$(TOP_FINAL)/jannu_mbist_$(corner).spef) \
   $(CHECK_CHAN_LEF) $(foreach corner,ss tt ff,$(HANDOFF_CHAN_VIEWS)jannu_chan_$(corner).lib) \
-  constraints/jannu_mbist/func.sdc flow/handoff/views.tcl flow/handoff/abstract.tcl flow/common/kit.tcl
+  $(TOP_CONSTRAINTS)/func.sdc flow/handoff/views.tcl flow/handoff/abstract.tcl flow/common/kit.tcl
 HANDOFF_VIEW_VARS := TOP_FINAL=$(TOP_FINAL) CHAN_VIEWS=$(HANDOFF_CHAN_VIEWS) HANDOFF_DIR=$(HANDOFF) \
   VIEWS_SDC=$(HANDOFF_WORK)/func_views.sdc
 
 $(HANDOFF_VIEWS) &: $(HANDOFF_VIEW_INPUTS)
 	@mkdir -p $(HANDOFF_WORK)
-	grep -v '^set_driving_cell' constraints/jannu_mbist/func.sdc > $(HANDOFF_WORK)/func_views.sdc
+	grep -v '^set_driving_cell' $(TOP_CONSTRAINTS)/func.sdc > $(HANDOFF_WORK)/func_views.sdc
 	$(call check_run,flow/handoff/views.tcl,$(HANDOFF_WORK)/views_SS.log,$(HANDOFF_VIEW_VARS) CORNER=SS)
 	$(call check_run,flow/handoff/views.tcl,$(HANDOFF_WORK)/views_TT.log,$(HANDOFF_VIEW_VARS) CORNER=TT)
 	$(call check_run,flow/handoff/views.tcl,$(HANDOFF_WORK)/views_FF.log,$(HANDOFF_VIEW_VARS) CORNER=FF)
@@ -107,7 +116,8 @@ $(HANDOFF_VIEWS) &: $(HANDOFF_VIEW_INPUTS)
 # only what the manifest lists.
 $(HANDOFF)/manifest.txt: $(HANDOFF_FILES) scripts/handoff_manifest.py
 	rm -f $(filter-out $(HANDOFF_FILES),$(wildcard $(HANDOFF)/*.sdc $(HANDOFF)/*.tcl))
-	python3 scripts/handoff_manifest.py $(HANDOFF) $(notdir $(HANDOFF_FILES)) > $@.new
+	python3 scripts/handoff_manifest.py $(HANDOFF) $(notdir $(HANDOFF_FILES)) \
+	  --top-source "$(TOP_LEVEL): $(TOP_FINAL) with $(TOP_CONSTRAINTS)" > $@.new
 	mv $@.new $@
 	@cat $@
 

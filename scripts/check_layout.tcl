@@ -5,6 +5,7 @@ set corners SS
 source flow/$level/setup.tcl
 
 set database [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "$build/eco/$top.odb"}]
+set sdc_dir [expr {[info exists ::env(CHECK_SDC_DIR)] ? $::env(CHECK_SDC_DIR) : "constraints/$level"}]
 set report_file $::env(CHECK_REPORT)
 file delete $report_file
 set stage_dir $build/eco
@@ -26,11 +27,11 @@ proc read_text {file} {
 }
 
 proc write_report {} {
-  global results report_file level database
+  global results report_file level database sdc_dir
   file mkdir [file dirname $report_file]
   set failed 0
   set out [open $report_file w]
-  puts $out "layout check of $level on $database"
+  puts $out "layout check of $level on $database with $sdc_dir"
   foreach result $results {
     lassign $result verdict name figure
     puts $out [format "%-7s %-34s %s" $verdict $name $figure]
@@ -53,11 +54,12 @@ proc run_step {name body} {
 
 # constraints named in the stage logs
 # The floorplan reads the netlist from before the scan swap, in which the SI pins that
-# func.sdc names do not exist yet, so its log is left out.
+# func.sdc names do not exist yet, so its log is left out. An ECO level has the stages holds
+# and eco only.
 run_step "constraints/stage logs" {
   set pattern $::env(CHECK_LOG_WARNINGS)
   set logs {}
-  foreach stage {scan place chains clock groute droute eco views} {
+  foreach stage {scan place chains clock groute droute holds eco views} {
     lappend logs {*}[lsort [glob -nocomplain $build/$stage/*.log]]
   }
   if {[llength $logs] == 0} {
@@ -104,7 +106,7 @@ foreach mode {func shift} {
 
   run_step "constraints/$mode" {
     set unmatched {}
-    read_sdc constraints/$level/$mode.sdc
+    read_sdc $sdc_dir/$mode.sdc
     if {[info exists ::env(CHECK_EXTRA_SDC)]} {
       read_sdc $::env(CHECK_EXTRA_SDC)
     }
@@ -310,10 +312,11 @@ run_step "routing" {
 
 # router's own count after detailed routing
 # The ECO routes again only where it repaired, so the count is the last one of the newest
-# log of the routed and ECO stages that has one.
+# log of the routed and ECO stages that has one. An ECO level routes in holds and eco, and
+# its final stage checks the routed database again.
 run_step "router" {
   set last {}
-  set logs [glob -nocomplain $build/droute/*.log $stage_dir/*.log]
+  set logs [glob -nocomplain $build/droute/*.log $build/holds/*.log $stage_dir/*.log $build/final/*.log]
   foreach log [lsort -command {apply {{a b} {expr {[file mtime $a] - [file mtime $b]}}}} $logs] {
     set counts [regexp -all -inline -line -- $::env(CHECK_DRC_COUNT) [read_text $log]]
     if {[llength $counts]} {
@@ -322,10 +325,10 @@ run_step "router" {
     }
   }
   if {$last eq {}} {
-    error "no violation count in the logs of $build/droute or $stage_dir"
+    error "no violation count in the logs of $build/droute, $build/holds, $stage_dir or $build/final"
   }
   set markers 0
-  foreach report [glob -nocomplain $build/droute/drc.rpt $stage_dir/drc_*.rpt] {
+  foreach report [glob -nocomplain $build/droute/drc.rpt $build/holds/drc.rpt $stage_dir/drc_*.rpt $build/final/drc.rpt] {
     incr markers [regexp -all -line {^\s*violation type} [read_text $report]]
   }
   item "router" [expr {$last == 0 && $markers == 0}] "$last violations at the end of $last_log, $markers in the DRC reports"

@@ -86,7 +86,7 @@ def judge_flat(paths):
         sections = read_sections(path)
         if sections is None:
             continue
-        complete = need(sections, path, ["summary", "port references", "unconstrained endpoints",
+        complete = need(sections, path, ["summary", "port references", "output groups", "unconstrained endpoints",
                                          "unannotated drivers", "setup paths", "hold paths"])
         summary = {}
         for line in sections.get("summary", []):
@@ -138,6 +138,25 @@ def judge_flat(paths):
                 verdict(own, f"port reference {name} {found['clock']}: {found['pin']} at {latency} (must be one of the "
                              f"top's own {found['count']} registers, whose mean is {float(found['top']):.1f} ps; the whole "
                              f"block's is {float(found['block']):.1f} ps)")
+        # A port that the case holds at a constant has no path, so its group may show none.
+        groups = 0
+        for line in sections["output groups"]:
+            if not line.strip():
+                continue
+            found = fields(line, path, rf"group (?P<group>\S+) ports (?P<ports>\d+) constant_0 (?P<zero>\d+) "
+                                       rf"constant_1 (?P<one>\d+) setup_ps (?P<setup>{float_re}|none) "
+                                       rf"hold_ps (?P<hold>{float_re}|none)")
+            if not found:
+                continue
+            groups += 1
+            print(f"NOTE outputs {name} {found['group']}: {found['ports']} ports, {found['zero']} held at 0 and "
+                  f"{found['one']} at 1 by the case, worst setup {found['setup']}, worst hold {found['hold']} (ps)")
+            for side in ("setup", "hold"):
+                if found[side] != "none":
+                    verdict(float(found[side]) >= 0,
+                            f"{side} {name} outputs {found['group']}: worst slack {float(found[side]):.1f} ps (at least 0)")
+        if not groups:
+            verdict(False, f"{path}: no output group listed")
         print(f"NOTE run time {name}: {summary['load_seconds']} s to load, {summary['timing_seconds']} s to time")
 
 

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """List the files of the hand-off folder with their level, kind, corner and mode, and the commit."""
 
+import argparse
 import hashlib
 import os
 import re
@@ -45,11 +46,18 @@ def git(*words):
 
 
 def main():
-    folder, names = sys.argv[1], sys.argv[2:]
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("folder")
+    parser.add_argument("names", nargs="+")
+    parser.add_argument("--top-source", help="the level, layout folder and constraints that the top's files come from")
+    options = parser.parse_args()
+    folder, names = options.folder, options.names
     commit = git("rev-parse", "HEAD")
     changed = [line for line in git("status", "--porcelain").splitlines() if line]
     print("Jannu-MBIST hand-off")
     print(f"commit {commit}")
+    if options.top_source:
+        print(f"top from {options.top_source}")
     if changed:
         print(f"note: the working tree had {len(changed)} changed or new files when this was built, "
               "so the files may differ from what the commit alone gives")

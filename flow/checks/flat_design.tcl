@@ -4,7 +4,7 @@ set platform $::env(PLATFORM_DIR)
 set chan_final $::env(CHAN_FINAL)
 set top_final $::env(TOP_FINAL)
 set copies {u_chan0 u_chan1 u_chan2 u_chan3}
-set sdc [expr {[info exists ::env(FLAT_SDC)] ? $::env(FLAT_SDC) : "constraints/jannu_mbist/$mode.sdc"}]
+set sdc [expr {[info exists ::env(FLAT_SDC)] ? $::env(FLAT_SDC) : "$::env(TOP_SDC_DIR)/$mode.sdc"}]
 
 # libraries
 # One corner to a session: with several loaded, a generated clock's latency mixes them.

@@ -32,8 +32,10 @@ foreach clock [all_clocks] {
   set name [get_name $clock]
   if {![info exists ::flat_reference($name)]} continue
   set reference $::flat_reference($name)
+  # A clock declared on a port that func holds reaches no register, and the judge fails its
+  # reference, which then has no latency.
   set found [::clock_arrival::sinks $name]
-  set sinks [dict get $found [lindex [dict keys $found] 0]]
+  set sinks [expr {[dict size $found] ? [dict get $found [lindex [dict keys $found] 0]] : {}}]
   set all {}
   set own {}
   set reference_latency none
@@ -48,7 +50,7 @@ foreach clock [all_clocks] {
     }
   }
   lappend references [format "reference %s pin %s latency_ps %s block_mean_ps %.3f top_registers %d top_mean_ps %.3f" \
-    $name $reference $reference_latency [expr {[tcl::mathop::+ {*}$all] / [llength $all]}] [llength $own] \
+    $name $reference $reference_latency [expr {[llength $all] ? [tcl::mathop::+ {*}$all] / [llength $all] : 0.0}] [llength $own] \
     [expr {[llength $own] ? [tcl::mathop::+ {*}$own] / [llength $own] : 0.0}]]
 }
 
@@ -82,6 +84,40 @@ foreach side {max min} {
   }
   dict set sram_slack $side [expr {[llength $worst] ? [format %.3f [tcl::mathfunc::min {*}$worst]] : "none"}]
 }
+
+# output groups
+# The ECO level holds these at 0 while scan_mode is high, so in shift the case reads its ports
+# as constants; on the released top they toggle and shift leaves them untimed.
+set output_groups {
+  phy_op {ch*_phy_dfi_row[21] ch*_phy_dfi_row[22] ch*_phy_dfi_row[23] ch*_phy_dfi_row[45] ch*_phy_dfi_row[46]
+          ch*_phy_dfi_row[47] ch*_phy_dfi_col[21] ch*_phy_dfi_col[22] ch*_phy_dfi_col[23] ch*_phy_dfi_col[45]
+          ch*_phy_dfi_col[46] ch*_phy_dfi_col[47]}
+  phy_enable {ch*_phy_dfi_wrdata_en[*] ch*_phy_dfi_rddata_en[*]}
+  mc_valid {ch*_mc_dfi_rddata_valid[*]}
+  cfg_handshake {cfg_in_ready cfg_out_valid}
+  scan_out {scan_out[*]}
+}
+set group_lines {}
+foreach {group patterns} $output_groups {
+  set ports [get_ports $patterns]
+  set values {0 0 1 0 X 0}
+  set slacks {max {} min {}}
+  foreach port $ports {
+    set value [sta::pin_sim_logic_value [sta::get_port_pin_error port $port]]
+    dict incr values [expr {$value in {0 1} ? $value : "X"}]
+    foreach side {max min} {
+      set slack [get_property $port slack_$side]
+      if {[string is double -strict $slack] && abs($slack) < 1e20} {
+        dict lappend slacks $side $slack
+      }
+    }
+  }
+  set worst [lmap side {max min} {
+    expr {[llength [dict get $slacks $side]] ? [format %.3f [tcl::mathfunc::min {*}[dict get $slacks $side]]] : "none"}
+  }]
+  lappend group_lines [format "group %s ports %d constant_0 %d constant_1 %d setup_ps %s hold_ps %s" $group \
+    [llength $ports] [dict get $values 0] [dict get $values 1] {*}$worst]
+}
 set timing_seconds [expr {[clock seconds] - $start - $load_seconds}]
 
 set out [open $report_dir/flat_${mode}_$corner.rpt w]
@@ -104,6 +140,8 @@ puts $out "load_seconds $load_seconds"
 puts $out "timing_seconds $timing_seconds"
 puts $out "## port references"
 puts $out [join $references "\n"]
+puts $out "## output groups"
+puts $out [join $group_lines "\n"]
 puts $out "## unconstrained endpoints"
 puts $out [join $unconstrained "\n"]
 puts $out "## unannotated drivers"

@@ -19,7 +19,7 @@ read_liberty $chan_views/jannu_chan_[string tolower $corner].lib
 read_def $top_final/jannu_mbist.def
 read_spef $top_final/jannu_mbist_[string tolower $corner].spef
 set ::clock_tree_built 1
-read_sdc constraints/jannu_mbist/$mode.sdc
+read_sdc $::env(TOP_SDC_DIR)/$mode.sdc
 set_propagated_clock [all_clocks]
 
 # reference registers

@@ -55,8 +55,9 @@ proc source {args} {
 }
 
 # constraints
+set sdc [expr {$level eq "jannu_mbist" ? "$::env(TOP_SDC_DIR)/$mode.sdc" : "constraints/$level/$mode.sdc"}]
 set ::clock_tree_built 1
-read_sdc constraints/$level/$mode.sdc
+read_sdc $sdc
 set_propagated_clock [all_clocks]
 rename source {}
 rename tcl_source source
@@ -71,7 +72,7 @@ foreach call $calls {
   dict set pins $clock $pin
 }
 if {![dict size $pins]} {
-  error "constraints/$level/$mode.sdc asked for no reference"
+  error "$sdc asked for no reference"
 }
 
 set out [open $::env(REFERENCES) w]

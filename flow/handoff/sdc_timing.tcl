@@ -54,8 +54,9 @@ if {$side eq "handoff"} {
   # guard
   # The SDC must stand alone. It may source no file outside the hand-off folder, and each
   # command that it runs itself must be an SDC command or one of the few Tcl commands below.
-  # Nothing here sets the clocks propagated, so the SDC must do that too.
-  set tcl_commands {set expr if foreach list llength lindex lappend concat source}
+  # Nothing here sets the clocks propagated, so the SDC must do that too. The ECO level's shift
+  # SDC counts the address bits of each command half in a for loop.
+  set tcl_commands {set expr if foreach for incr list llength lindex lappend concat source}
   set sdc_commands {
     current_design current_instance set_hierarchy_separator set_units
     all_clocks all_inputs all_outputs all_registers get_cells get_clocks get_lib_cells get_lib_pins

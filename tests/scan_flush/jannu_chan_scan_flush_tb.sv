@@ -9,7 +9,8 @@ module jannu_chan_scan_flush_tb;
   scan_flush_check check (
     .scan_clk(scan_clk),
     .scan_in(scan_in),
-    .scan_out(scan_out)
+    .scan_out(scan_out),
+    .held(1'b0)
   );
 
   // In shift mode the top puts scan_clk on all three clock pins. Functional inputs are unknown,

@@ -2,11 +2,13 @@
 `timescale 1ns/1ps
 module scan_flush_check #(
   parameter int CHAINS = 8,
+  parameter int HELD = 1,
   parameter real PERIOD = 10.0
 ) (
   output logic scan_clk,
   output logic [CHAINS-1:0] scan_in,
-  input  logic [CHAINS-1:0] scan_out
+  input  logic [CHAINS-1:0] scan_out,
+  input  logic [HELD-1:0] held
 );
 
   // netlist figures
@@ -31,6 +33,11 @@ module scan_flush_check #(
   int pattern_length;
   int pending;
 
+  // outputs that scan_mode holds at 0, checked with +held_outputs
+  logic check_held;
+  int shift_cycles = 0;
+  int held_faults = 0;
+
   // One shift cycle starts at a falling edge: scan_in changes, the output is sampled a
   // quarter period later (the lockup latch is open), the flops shift at the rising edge, and
   // the output is sampled again in the high phase, where a chain that ends on its latch holds.
@@ -38,12 +45,25 @@ module scan_flush_check #(
     scan_in = bits;
     #(PERIOD / 4);
     low_sample = scan_out;
+    check_held_outputs("low");
     #(PERIOD / 4);
     scan_clk = 1'b1;
     #(PERIOD / 4);
     high_sample = scan_out;
+    check_held_outputs("high");
     #(PERIOD / 4);
     scan_clk = 1'b0;
+    shift_cycles++;
+  endtask
+
+  task automatic check_held_outputs(input string phase);
+    if (!check_held || held === '0)
+      return;
+    held_faults++;
+    for (int bit_index = 0; bit_index < HELD; bit_index++)
+      if (held[bit_index] !== 1'b0)
+        fail($sformatf("held output %0d is %b in the %s phase of shift cycle %0d", bit_index, held[bit_index], phase,
+                       shift_cycles));
   endtask
 
   task automatic fail(input string message);
@@ -59,6 +79,7 @@ module scan_flush_check #(
   initial begin
     scan_clk = 1'b0;
     scan_in = '0;
+    check_held = $test$plusargs("held_outputs");
     if (!$value$plusargs("scan_flops=%d", scan_flops) || !$value$plusargs("lockup_latches=%d", lockup_latches)) begin
       $display("scan flush: +scan_flops and +lockup_latches from the netlist are missing");
       $display("SCAN FLUSH FAIL");
@@ -175,6 +196,10 @@ module scan_flush_check #(
       $display("scan flush: %0d pattern bits a chain through, %0d shift cycles in all", pattern_length,
                bound + 1 + longest + pattern_length + longest);
     end
+
+    if (check_held)
+      $display("scan flush: %0d held outputs, not 0 in %0d samples of %0d shift cycles", HELD, held_faults,
+               shift_cycles);
 
     if (failures == 0)
       $display("SCAN FLUSH PASS");
