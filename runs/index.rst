@@ -27,6 +27,8 @@ r12     c31e7f6       jannu_chan         sign-off    +26.0     0         +12.9 (
 r12     c31e7f6       jannu_mbist        sign-off    +7.5      0         +3.4 (FF)   0     col 61.9%
 r13     eefa407       jannu_chan         release     +26.0     0         +12.9 (FF)  0     util 68.6%
 r13     eefa407       jannu_mbist        sign-off    +11.2     0         +3.4 (FF)   0     col 61.9%
+r14     6e805b2       jannu_chan         release     +26.0     0         +12.9 (FF)  0     util 68.6%
+r14     6e805b2       jannu_mbist        release     +11.2     0         +3.4 (FF)   0     col 61.9%
 ======  ============  =================  ==========  ========  ========  ==========  ====  ===========
 
 Overflow: none at any global route. The hold figures of r02 and r03 are with ideal
