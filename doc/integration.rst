@@ -12,11 +12,12 @@ interfaces with the block's Liberty model.
 Everything the die needs is in ``build/handoff/`` after ``make handoff``. Its file
 ``manifest.txt`` names the commit that the hand-off was built at, and each file with its
 level, kind, corner, mode, size and checksum. The figures in this document come from the
-layouts of commit c31e7f6, through the hand-off built from them (``make handoff``), the
-two checks of the hand-off (``make check-timing-model`` and ``make integration-trial``)
-and flat timing of the layout (``make flat-timing``). Each figure below says which of
-these it comes from. The later commits up to the hand-off's own (4fe874f) change the
-checks and the hand-off, and nothing that the layouts are built from.
+release 1.0.1 build (commit 6e805b2, run record r14), through the hand-off built in it
+(``make handoff``), the two checks of the hand-off (``make check-timing-model`` and
+``make integration-trial``) and flat timing of the layout (``make flat-timing``). Each
+figure below says which of these it comes from. The layouts of that build are those of
+release 1.0, built from the sources of dc861b5. The later commits up to 6e805b2 change
+only the checks and the hand-off.
 
 Deliverables
 ------------
@@ -204,7 +205,7 @@ configuration budgets count in the same way from the mean ``ck_cfg`` arrival at 
 configuration endpoint's 295 registers.
 
 The table gives the reference's latency after the rising edge at the block's clock pin,
-with 5% derates, on the layouts of c31e7f6. The reference pin lies within 0.1 ps of the
+with 5% derates, in the release 1.0.1 build. The reference pin lies within 0.1 ps of the
 mean at every corner.
 
 .. list-table::
@@ -217,20 +218,20 @@ mean at every corner.
      - ck_cfg, views (ps)
      - ck_cfg, flat (ps)
    * - SS
-     - 432.2
-     - 441.5
-     - 448.6
-     - 457.6
+     - 431.1
+     - 440.4
+     - 450.2
+     - 459.1
    * - TT
-     - 319.6
+     - 318.9
      -
-     - 334.5
+     - 335.5
      -
    * - FF
-     - 256.3
-     - 260.6
-     - 270.1
-     - 274.2
+     - 255.8
+     - 260.2
+     - 270.9
+     - 275.0
 
 The views columns are measured by the session that writes the model
 (``flow/handoff/views.tcl`` in ``make handoff``), and ``jannu_mbist_references.txt``
@@ -241,12 +242,12 @@ corner. The two differ by 9.3 ps at SS and 4.3 ps at FF on ck_dfi (8.9 and 4.1 p
 ck_cfg). Flat timing and the top's sign-off drive the clock port with the budgets'
 BUFx4_ASAP7_75t_R, while the model's session leaves the port without a driver, so the
 driver's delay is left to the die. A session of the top alone, with the partitions as
-their views and the driver on, puts the reference pin at 441.6 ps at SS, as flat timing
+their views and the driver on, puts the reference pin at 440.4 ps at SS, as flat timing
 does. The views columns go with the model, which also leaves the driver to the die, and
 they are what the die trial uses.
 
 The PHY's and the controller's clocks must reach their DFI registers at the reference,
-which is 432.2 ps at SS, 319.6 ps at TT and 256.3 ps at FF after the edge reaches the
+which is 431.1 ps at SS, 318.9 ps at TT and 255.8 ps at FF after the edge reaches the
 block's ``ck_dfi`` pin, with their own latency also taken midway between early and late.
 The DFI budgets of the specification then hold at the block's pins. A PHY or controller
 clock that arrives later than the reference takes the difference from the setup of the
@@ -256,8 +257,8 @@ must reach its registers at the ck_cfg reference in the same way.
 
 The die adds its own clock path up to the block's pin. In the die trial the edge at the
 die's ``ck_dfi`` pin reached the block's pin 47.2 ps early and 54.0 ps late at SS, and
-24.9 and 28.4 ps at FF, so the PHY and controller clocks were set 479.4 to 486.2 ps after
-the die's pin at SS and 281.3 to 284.7 ps at FF. The trial credits the die's wire up to
+24.9 and 28.4 ps at FF, so the PHY and controller clocks were set 478.3 to 485.1 ps after
+the die's pin at SS and 280.8 to 284.3 ps at FF. The trial credits the die's wire up to
 the block's pin as common to both sides, so the reference takes the pin's late arrival
 where the block's side is late and its early arrival where it is early.
 
@@ -300,10 +301,10 @@ budget.
 
 The model gives each port's own timing from the clock edge at the block's clock pin. The
 table lists the worst port of each group over the four channels, from flat timing of the
-layouts of c31e7f6 in ``make check-timing-model``. Setup is how long before the edge an
+release 1.0.1 build in ``make check-timing-model``. Setup is how long before the edge an
 input must arrive (negative: after it), hold how long after it the input must stay, and
 clock to output the latest and earliest change of an output. The model agrees with flat
-timing within 1.1 ps on every port, except the hold of ``cfg_out_ready`` (4.0 ps at SS,
+timing within 1.1 ps on every port, except the hold of ``cfg_out_ready`` (4.1 ps at SS,
 2.3 ps at FF).
 
 .. list-table::
@@ -318,50 +319,50 @@ timing within 1.1 ps on every port, except the hold of ``cfg_out_ready`` (4.0 ps
      - slack FF (ps)
    * - PHY inputs
      - setup, hold
-     - -259.3, 429.5
-     - -176.2, 265.3
-     - 34.2, 67.5
-     - 132.3, 52.6
+     - -260.6, 425.7
+     - -180.1, 260.8
+     - 36.5, 70.1
+     - 136.7, 56.5
    * - PHY outputs
      - clock to output
-     - 643.6, 513.9
-     - 373.8, 311.8
-     - 7.4, 28.3
-     - 100.5, 9.4
+     - 639.9, 511.2
+     - 368.0, 308.6
+     - 10.0, 26.9
+     - 105.8, 6.6
    * - controller inputs
      - setup, hold
-     - -115.1, 310.9
-     - -115.6, 206.2
-     - 59.9, 111.2
-     - 241.7, 41.6
+     - -116.7, 307.3
+     - -117.6, 208.0
+     - 62.7, 113.8
+     - 244.2, 39.3
    * - controller outputs
      - clock to output
-     - 673.9, 512.3
-     - 382.6, 306.5
-     - 147.0, 58.1
-     - 261.9, 34.1
+     - 670.1, 512.4
+     - 379.9, 305.5
+     - 149.5, 59.3
+     - 263.8, 33.6
    * - configuration inputs
      - setup, hold
-     - 56.1, 371.7
-     - -17.4, 234.3
-     - 1375.9, 63.6
-     - 1626.2, 24.4
+     - 44.2, 374.0
+     - -24.4, 235.1
+     - 1386.2, 62.3
+     - 1632.5, 24.4
    * - configuration outputs
      - clock to output
-     - 1110.1, 586.0
-     - 593.3, 337.7
-     - 1220.5, 118.4
-     - 1558.0, 52.0
+     - 1116.0, 587.5
+     - 597.7, 338.4
+     - 1216.2, 118.2
+     - 1554.3, 52.0
 
 The slack columns are setup and hold against the budgets at the block's pins in the die
 trial (``make integration-trial`` on the same hand-off), with die port buffers and the
 PHY and controller clocked at the views' reference. The PHY outputs have the least margin,
-7.4 ps of setup at SS and 9.4 ps of hold at FF, so they leave little room for a load
+10.0 ps of setup at SS and 6.6 ps of hold at FF, so they leave little room for a load
 beyond the budget's 5 fF. In the trial the die's buffer and wire took up to 60.3 ps at SS
-on the DFI ports beyond the block's pins (73.0 ps on the configuration ports), and this
+on the DFI ports beyond the block's pins (71.4 ps on the configuration ports), and this
 comes out of the PHY's and the controller's share of each budget. Counted at the die's own
-pins, the PHY outputs miss setup at SS by 50.4 ps and the PHY inputs of channel 3 by
-21.7 ps, so with a die path like the trial's the PHY itself gets that much less than the
+pins, the PHY outputs miss setup at SS by 47.8 ps and the PHY inputs of channel 3 by
+20.3 ps, so with a die path like the trial's the PHY itself gets that much less than the
 budget.
 
 ``cfg_out_data`` is also read from the configuration endpoint's response FIFO, which is
@@ -422,8 +423,9 @@ ends each of the five segments, 40 in all.
    * - chains
      - 8, ``scan_in[7:0]`` to ``scan_out[7:0]``
    * - length
-     - 8,964 to 8,968 flops and 5 lockup latches a chain (544 or 539 in the top's
-       segment, 2,105 or 2,106 in each partition's)
+     - 8,963 to 8,968 flops a chain (544 or 539 in the top's segment, 2,105 or 2,106 in
+       each partition's), and 9 lockup latches (the top's 5 and the one that ends each
+       partition's chain)
    * - shift clock
      - ``scan_clk``, 10 ns (100 MHz), 300 ps setup uncertainty
    * - scan port budgets
@@ -593,5 +595,5 @@ rebuilt ones as text, header included, and the Liberty files entry by entry.
 
 The check against flat timing allows 5 ps a port. The model and flat timing read the
 same extracted layout, so what remains is the interpolation of the model's tables and of
-the partitions' views, 4.0 ps at the most on these layouts, and 5 ps is a third of the
+the partitions' views, 4.1 ps at the most on these layouts, and 5 ps is a third of the
 15 ps within which every DFI port register is held.
