@@ -9,15 +9,22 @@ The die connects its DFI, configuration, clock, reset and scan ports at the nort
 south edges, lands its supply grid on the block's M8 and M9 straps, and times the
 interfaces with the block's Liberty model.
 
-Everything the die needs is in ``build/handoff/`` after ``make handoff``. Its file
-``manifest.txt`` names the commit that the hand-off was built at, and each file with its
-level, kind, corner, mode, size and checksum. The figures in this document come from the
-release 1.0.1 build (commit 6e805b2, run record r14), through the hand-off built in it
+This is release 1.1. It holds the block's control outputs idle while ``scan_mode`` is
+high, and ``scan_out`` at 0 while it is low (see Scan), so the die no longer has to ignore
+them. The change is a functional ECO of the release 1.0 top, level ``jannu_mbist_eco1``,
+which adds a gate at each held port, in place of the hold buffer at the PHY's ports, and
+moves no released cell. The partition is that of release 1.0, and the outline, pins and
+supplies are unchanged.
+
+Everything the die needs is in ``build/handoff/`` after ``make handoff``, which takes the
+top from the ECO level's layout (``build/jannu_mbist_eco1/final``) and its SDCs from
+``constraints/jannu_mbist_eco1``. Its file ``manifest.txt`` names the commit that the
+hand-off was built at, the level and layout that the top comes from, and each file with
+its level, kind, corner, mode, size and checksum. The figures in this document come from
+the release 1.1 build (run record r16), through the hand-off built in it
 (``make handoff``), the two checks of the hand-off (``make check-timing-model`` and
-``make integration-trial``) and flat timing of the layout (``make flat-timing``). Each
-figure below says which of these it comes from. The layouts of that build are those of
-release 1.0, built from the sources of dc861b5. The later commits up to 6e805b2 change
-only the checks and the hand-off.
+``make integration-trial``), flat timing of the ECO layout (``make flat-timing``) and the
+scan flush of the ECO netlist. Each figure below says which of these it comes from.
 
 Deliverables
 ------------
@@ -35,17 +42,19 @@ Deliverables
    * - ``jannu_mbist_references.txt``
      - the clock arrivals that the port budgets count from, per corner (see Clocks)
    * - ``jannu_mbist.gds``, ``jannu_chan.gds``
-     - layouts; the top's GDS holds the partitions' layout and the SRAMs as abstracts
+     - layouts, the top's from the ECO level; the top's GDS holds the partitions' layout
+       and the SRAMs as abstracts
    * - ``jannu_mbist.v``, ``jannu_chan.v``
-     - final netlists of both levels
+     - final netlists of both levels, the top's from the ECO level
    * - ``jannu_mbist_{ss,tt,ff}.spef``, ``jannu_chan_{ss,tt,ff}.spef``
      - parasitics of each level; the top's treats the partitions as macros
    * - ``jannu_mbist_{func,shift}_{ss,tt,ff}.sdc``, ``jannu_chan_{func,shift}_{ss,tt,ff}.sdc``
-     - the constraints that each level is signed off with, one file for each mode and corner
+     - the constraints that each level is signed off with, one file for each mode and
+       corner, the top's from ``constraints/jannu_mbist_eco1``
    * - ``jannu_mbist_sdc_references.txt``
      - the register that each of these SDCs counts its port budgets from, per clock
    * - ``manifest.txt``
-     - the commit and a line for each file above
+     - the commit, the level that the top comes from, and a line for each file above
 
 The SDCs are given for a sign-off of the block itself (see Constraints of the block). The
 die does not read them and needs only the abstract, the models and the references.
@@ -200,12 +209,12 @@ register and the stretch counter), on a branch padded to the partitions' port re
 latency. The register nearest that mean is the reference pin, and it is
 ``u_clock_unit.stretch_count[2]$_DFFE_PP_/CLK`` at every corner. The top's sign-off sees
 the partitions as macros and so measures these nine registers only, and flat timing names
-the same register (``build/checks/reference_func_SS.tcl`` and ``_FF.tcl``). The
+the same register (``build/checks_eco1/reference_func_SS.tcl`` and ``_FF.tcl``). The
 configuration budgets count in the same way from the mean ``ck_cfg`` arrival at the
 configuration endpoint's 295 registers.
 
 The table gives the reference's latency after the rising edge at the block's clock pin,
-with 5% derates, in the release 1.0.1 build. The reference pin lies within 0.1 ps of the
+with 5% derates, in the release 1.1 build. The reference pin lies within 0.1 ps of the
 mean at every corner.
 
 .. list-table::
@@ -229,22 +238,23 @@ mean at every corner.
      -
    * - FF
      - 255.8
-     - 260.2
+     - 260.1
      - 270.9
      - 275.0
 
 The views columns are measured by the session that writes the model
-(``flow/handoff/views.tcl`` in ``make handoff``), and ``jannu_mbist_references.txt``
-holds them with the latency of each of the nine registers. The flat columns are the same
+(``flow/handoff/views.tcl`` in ``make handoff``), and ``jannu_mbist_references.txt`` holds
+them with the latency of each of the nine registers. The flat columns are the same
 registers in flat timing with every partition's parasitics (``make flat-timing``, section
-port references of ``build/checks/flat_func_SS.rpt`` and ``_FF.rpt``), which has no TT
-corner. The two differ by 9.3 ps at SS and 4.3 ps at FF on ck_dfi (8.9 and 4.1 ps on
+port references of ``build/checks_eco1/flat_func_SS.rpt`` and ``_FF.rpt``), which has no
+TT corner. The two differ by 9.3 ps at SS and 4.3 ps at FF on ck_dfi (9.0 and 4.1 ps on
 ck_cfg). Flat timing and the top's sign-off drive the clock port with the budgets'
 BUFx4_ASAP7_75t_R, while the model's session leaves the port without a driver, so the
-driver's delay is left to the die. A session of the top alone, with the partitions as
-their views and the driver on, puts the reference pin at 440.4 ps at SS, as flat timing
-does. The views columns go with the model, which also leaves the driver to the die, and
-they are what the die trial uses.
+driver's delay is left to the die. In the release 1.0.1 build a session of the top alone,
+with the partitions as their views and the driver on, put the reference pin at 440.4 ps at
+SS, as flat timing did. The release 1.1 build has no such figure for the ECO layout, whose
+clock trees the ECO left as they were. The views columns go with the model, which also
+leaves the driver to the die, and they are what the die trial uses.
 
 The PHY's and the controller's clocks must reach their DFI registers at the reference,
 which is 431.1 ps at SS, 318.9 ps at TT and 255.8 ps at FF after the edge reaches the
@@ -301,11 +311,13 @@ budget.
 
 The model gives each port's own timing from the clock edge at the block's clock pin. The
 table lists the worst port of each group over the four channels, from flat timing of the
-release 1.0.1 build in ``make check-timing-model``. Setup is how long before the edge an
-input must arrive (negative: after it), hold how long after it the input must stay, and
-clock to output the latest and earliest change of an output. The model agrees with flat
-timing within 1.1 ps on every port, except the hold of ``cfg_out_ready`` (4.1 ps at SS,
-2.3 ps at FF).
+release 1.1 build in ``make check-timing-model`` (``build/handoff/timing_model/flat_SS.txt``
+and ``flat_FF.txt``). Setup is how long before the edge an input must arrive (negative:
+after it), hold how long after it the input must stay, and clock to output the latest and
+earliest change of an output. The model agrees with flat timing within 0.8 ps on every DFI
+port and within 1.1 ps on every configuration output. The hold of the configuration
+inputs differs more, by up to 1.8 ps on ``cfg_in_data``, 2.9 ps on ``cfg_in_valid`` and
+4.0 ps on ``cfg_out_ready`` at SS (1.4, 1.5 and 2.3 ps at FF).
 
 .. list-table::
    :header-rows: 1
@@ -319,51 +331,61 @@ timing within 1.1 ps on every port, except the hold of ``cfg_out_ready`` (4.1 ps
      - slack FF (ps)
    * - PHY inputs
      - setup, hold
-     - -260.6, 425.7
+     - -260.5, 425.7
      - -180.1, 260.8
      - 36.5, 70.1
      - 136.7, 56.5
    * - PHY outputs
      - clock to output
-     - 639.9, 511.2
+     - 639.9, 511.1
      - 368.0, 308.6
      - 10.0, 26.9
      - 105.8, 6.6
    * - controller inputs
      - setup, hold
-     - -116.7, 307.3
+     - -116.7, 307.2
      - -117.6, 208.0
      - 62.7, 113.8
      - 244.2, 39.3
    * - controller outputs
      - clock to output
-     - 670.1, 512.4
-     - 379.9, 305.5
-     - 149.5, 59.3
-     - 263.8, 33.6
+     - 673.7, 512.4
+     - 385.0, 305.5
+     - 148.5, 59.4
+     - 258.7, 33.6
    * - configuration inputs
      - setup, hold
-     - 44.2, 374.0
+     - 44.0, 374.0
      - -24.4, 235.1
-     - 1386.2, 62.3
+     - 1386.4, 62.2
      - 1632.5, 24.4
    * - configuration outputs
      - clock to output
-     - 1116.0, 587.5
-     - 597.7, 338.4
-     - 1216.2, 118.2
-     - 1554.3, 52.0
+     - 1117.4, 612.3
+     - 597.7, 350.4
+     - 1214.7, 139.7
+     - 1554.2, 63.9
 
 The slack columns are setup and hold against the budgets at the block's pins in the die
-trial (``make integration-trial`` on the same hand-off), with die port buffers and the
-PHY and controller clocked at the views' reference. The PHY outputs have the least margin,
-10.0 ps of setup at SS and 6.6 ps of hold at FF, so they leave little room for a load
-beyond the budget's 5 fF. In the trial the die's buffer and wire took up to 60.3 ps at SS
-on the DFI ports beyond the block's pins (71.4 ps on the configuration ports), and this
-comes out of the PHY's and the controller's share of each budget. Counted at the die's own
-pins, the PHY outputs miss setup at SS by 47.8 ps and the PHY inputs of channel 3 by
-20.3 ps, so with a die path like the trial's the PHY itself gets that much less than the
-budget.
+trial (``make integration-trial`` on the same hand-off,
+``build/integration/trial/result.txt``), with die port buffers and the PHY and controller
+clocked at the views' reference. The PHY outputs have the least margin, 10.0 ps of setup
+at SS and 6.6 ps of hold at FF, so they leave little room for a load beyond the budget's 5
+fF. In the trial the die's buffer and wire took up to 60.3 ps at SS on the DFI ports
+beyond the block's pins (71.4 ps on the configuration ports), and this comes out of the
+PHY's and the controller's share of each budget. Counted at the die's own pins, the PHY
+outputs miss setup at SS by 47.9 ps and the PHY inputs of channel 3 by 20.3 ps, so with a
+die path like the trial's the PHY itself gets that much less than the budget.
+
+The hold gates of release 1.1 are in the model and in both checks. At the PHY's op fields
+and enables each gate took the place of a hold buffer, and these ports stay inside the PHY
+outputs' figures above. The controller's read valids and ``cfg_in_ready`` and
+``cfg_out_valid`` take their gate in series. ``ch2_mc_dfi_rddata_valid[0]`` is now the
+latest controller output at SS (673.7 ps) and ``ch3_mc_dfi_rddata_valid[0]`` at FF
+(385.0 ps). The gates of these valids found no free site next to their port buffers and
+stand 8 to 12 um away (run record r15). ``cfg_in_ready`` is now the earliest
+configuration output (612.3 ps at SS, 350.4 ps at FF), which raised the hold slack of the
+configuration outputs.
 
 ``cfg_out_data`` is also read from the configuration endpoint's response FIFO, which is
 written on ``ck_qtr``, so the model has arcs from ``ck_dfi`` to it as well. That crossing
@@ -405,14 +427,18 @@ pulse is clean. The resets may be asserted and released in any order and overlap
 DFI outputs are idle from the sixth ck_dfi edge after ``rst_n`` falls, and ``st_rvalid``,
 ``fr_valid``, ``cfg_in_ready`` and ``cfg_out_valid`` stay low while the logic behind them
 is in reset. Every register resets synchronously, so the clocks must run during reset.
+Leaving scan test mode takes the resets in a set order, given under Scan.
 
 Scan
 ----
 
-The block has full scan with 8 chains. Chain ``i`` runs from ``scan_in[i]`` through the top's
-own segment ``i``, then chain ``i`` of ``u_chan0``, ``u_chan1``, ``u_chan2`` and ``u_chan3``, to
-``scan_out[i]`` (``build/jannu_mbist/chains/chains.rpt``). A lockup latch (``scan_lockup_<i>_<segment>``)
-ends each of the five segments, 40 in all.
+The block has full scan with 8 chains. Chain ``i`` runs from ``scan_in[i]`` through the
+top's own segment ``i``, then chain ``i`` of ``u_chan0``, ``u_chan1``, ``u_chan2`` and
+``u_chan3``, and through its hold gate to ``scan_out[i]``
+(``build/jannu_mbist/chains/chains.rpt``, whose chains the ECO keeps). A lockup latch
+(``scan_lockup_<i>_<segment>``) ends each of the five segments, 40 in all. The scan flush
+of the ECO netlist finds the same 8 chains as on the released top, with 71,723 scan flops
+and 72 lockup latches (``build/scan_flush/jannu_mbist_eco1/sim.log``).
 
 .. list-table::
    :header-rows: 1
@@ -456,10 +482,82 @@ ends each of the five segments, 40 in all.
 In ``shift`` the root muxes pass ``scan_clk`` to all three divided clocks, whose gates
 ``scan_mode`` holds open, and every other clock gate is held open by ``scan_en``.
 
-Two outputs are left untimed by the block's constraints, and the die must ignore them:
-``scan_out`` while ``scan_mode`` is low, where it carries chain data, and every DFI and
-configuration output while ``scan_mode`` is high, where they show whatever the chains shift
-through their port registers.
+Held outputs
+~~~~~~~~~~~~
+
+The port registers are scan flops, so while the chains shift every DFI and configuration
+output would change on each scan_clk edge. The block therefore holds the outputs that the
+PHY, the controller and the test controller act on at their idle value while ``scan_mode``
+is high, and holds ``scan_out`` at 0 while ``scan_mode`` is low. Each hold is an AND2 gate
+ahead of the port buffer, so it follows ``scan_mode`` at once, whatever state the block is
+in. The Jannu-MBIST interface, section Scan test mode, defines the holds.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 48 10 22 20
+
+   * - outputs
+     - count
+     - held while
+     - held value
+   * - op field of each word of ``ch*_phy_dfi_row`` and ``ch*_phy_dfi_col`` (bits 23:21
+       and 47:45)
+     - 48
+     - ``scan_mode`` high
+     - 0 (NOP)
+   * - ``ch*_phy_dfi_wrdata_en``, ``ch*_phy_dfi_rddata_en``
+     - 16
+     - ``scan_mode`` high
+     - 0
+   * - ``ch*_mc_dfi_rddata_valid``
+     - 8
+     - ``scan_mode`` high
+     - 0
+   * - ``cfg_in_ready``, ``cfg_out_valid``
+     - 2
+     - ``scan_mode`` high
+     - 0
+   * - ``scan_out``
+     - 8
+     - ``scan_mode`` low
+     - 0
+
+The scan flush of the ECO netlist samples the 74 outputs held in shift on every one of its
+38,129 shift cycles and never finds one away from 0
+(``build/scan_flush/jannu_mbist_eco1/sim.log``). Flat timing of the ECO layout reads them
+as constant 0 in ``shift``, and ``scan_out`` as constant 0 in ``func``
+(``build/checks_eco1/flat_timing.txt``).
+
+The write and read data (``ch*_phy_dfi_wrdata``, ``ch*_mc_dfi_rddata``), the address and
+other fields below the op in each command word (bits 20:0 and 44:24 of
+``ch*_phy_dfi_row`` and ``ch*_phy_dfi_col``) and ``cfg_out_data`` are not held. They still
+show chain data while ``scan_mode`` is high, and the die may ignore them. The PHY reads the
+command fields only with a command in the op field and the write data only with
+``wrdata_en``, the controller takes read data only with ``rddata_valid``, and the test
+controller takes ``cfg_out_data`` only with ``cfg_out_valid``. All of these are held at 0.
+
+Leaving test mode
+~~~~~~~~~~~~~~~~~
+
+The holds end when ``scan_mode`` falls, but the port registers still hold the last
+shifted or captured data then, and they clear only through the reset pipelines. A port
+register left with a write command and its enable would send the PHY a write as soon as
+``scan_mode`` falls. The die's test controller must therefore leave test mode in this
+order:
+
+1. With ``scan_mode`` still high and ``scan_en`` low, assert ``rst_n`` and ``cfg_rst_n``,
+   then give at least 5 pulses on ``scan_clk``.
+2. With ``scan_clk`` low and both resets still asserted, lower ``scan_mode``.
+3. Start ``ck_dfi`` and ``ck_cfg``.
+4. Release the resets as under Resets.
+
+Every domain runs on scan_clk during the pulses, and 5 edges carry the asserted resets
+through the synchronizers and the reset pipelines into every held port register. The
+Jannu-MBIST interface derives the count in section Scan test mode, under Leaving test
+mode. The held outputs then stay idle from the fall of ``scan_mode`` until the block
+drives its first command or valid after the release. With fewer pulses, some port
+registers still hold chain data when ``scan_mode`` falls, and the PHY, the controller or
+the test controller sees it as traffic.
 
 Constraints of the block
 ------------------------
@@ -525,16 +623,24 @@ hold read flat. The values in this hand-off were derived from the routed top of 
 Every exception keeps its written reason as a comment, as in our own constraints. Only the
 references, the budgets, the propagated clocks and the generator's header line differ from
 them.
+
+The top's SDCs come from ``constraints/jannu_mbist_eco1``, which are the released top's
+constraints with the exceptions that the holds change. In ``func`` the case on
+``scan_mode`` at 0 holds every ``scan_out`` gate at 0, so ``scan_out`` is constant and the
+false path to it of release 1.0 is gone. In ``shift`` the case on ``scan_mode`` at 1 holds
+the other 74 gates at 0, and only the outputs that are not held keep a false path, for the
+reason given under Scan.
+
 ``make check-handoff-sdc`` times each level in both modes at SS and FF twice: once on the
 final layout with our own SDC and the helper (the top flat, counting from the references
 of the top alone), and once from the hand-off folder and the kit's libraries alone with
 the hand-off's SDC. The second session refuses a ``source`` of any file outside the
 hand-off folder and any command that is neither an SDC command nor one of a few plain Tcl
-commands (such as ``set``, ``expr`` and ``if``). The check compares the worst setup and hold slack of the whole block, of every
-clock and of every port group, and each reference pin by name. It passes only when every
-slack agrees within 1 ps and every pin is the same, because the registers near the mean
-arrive within a fraction of a picosecond of each other and a wrong one would hardly move a
-slack.
+commands (such as ``set``, ``expr`` and ``if``). The check compares the worst setup and
+hold slack of the whole block, of every clock and of every port group, and each reference
+pin by name. It passes only when every slack agrees within 1 ps and every pin is the same,
+because the registers near the mean arrive within a fraction of a picosecond of each other
+and a wrong one would hardly move a slack.
 
 Models inside the block
 -----------------------
@@ -561,9 +667,9 @@ Rebuilding the views
      - copies layouts, netlists and parasitics into ``build/handoff/``, measures the SDCs'
        references (``flow/handoff/sdc_references.tcl``) and writes the SDCs of each level,
        mode and corner (``scripts/handoff_sdc.py``), writes the abstract and the models from
-       the final top (``flow/handoff/views.tcl``, ``flow/handoff/abstract.tcl``), the
-       references and the manifest, and a headed copy of each view in
-       ``build/handoff/views/``
+       the final top of the ECO level (``flow/handoff/views.tcl``,
+       ``flow/handoff/abstract.tcl``), the references and the manifest, and a headed copy
+       of each view in ``build/handoff/views/``
    * - ``make views``
      - copies the headed views and SDCs to ``views/``, to be committed
    * - ``make check-timing-model``
@@ -587,13 +693,16 @@ Rebuilding the views
        sign-off helper or name another corner's register, and passes only if each is
        refused or fails
 
-``make handoff`` rebuilds from the final layouts of both levels and asks for them first,
-so a changed layout is carried through. The header of each committed view names the last
-commit of the layouts' sources (``rtl``, ``constraints``, ``flow``, ``tools``,
-``Makefile``, ``design.json``). Sign-off compares the committed LEF and SDCs with the
-rebuilt ones as text, header included, and the Liberty files entry by entry.
+``make handoff`` rebuilds from the final layouts of the partition and the ECO level and
+asks for them first, so a changed layout is carried through. With
+``TOP_LEVEL=jannu_mbist`` it hands off the released top of 1.0 instead, into
+``build/handoff_jannu_mbist/``, and flat timing of that top goes to ``build/checks/``. The
+header of each committed view names the last commit of the layouts' sources (``rtl``,
+``constraints``, ``flow``, ``tools``, ``Makefile``, ``design.json``). Sign-off compares
+the committed LEF and SDCs with the rebuilt ones as text, header included, and the Liberty
+files entry by entry.
 
 The check against flat timing allows 5 ps a port. The model and flat timing read the
 same extracted layout, so what remains is the interpolation of the model's tables and of
-the partitions' views, 4.1 ps at the most on these layouts, and 5 ps is a third of the
+the partitions' views, 4.0 ps at the most on these layouts, and 5 ps is a third of the
 15 ps within which every DFI port register is held.
