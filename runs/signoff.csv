@@ -28,3 +28,18 @@ jannu_mbist,setup_slack_ns,0
 jannu_mbist,synth_cells,16775
 jannu_mbist,timed_endpoints,25328
 jannu_mbist,wire_length_um,362033
+jannu_mbist_eco1,bench_column_gap_cycles,2
+jannu_mbist_eco1,bench_log_gap_cycles,1
+jannu_mbist_eco1,cell_area_um2,4807.32
+jannu_mbist_eco1,core_area_um2,88081.7
+jannu_mbist_eco1,die_area_um2,88081.7
+jannu_mbist_eco1,excepted_endpoints,14858
+jannu_mbist_eco1,exceptions,20
+jannu_mbist_eco1,hold_slack_ns,0.003943
+jannu_mbist_eco1,max_delays_ns,3.38985
+jannu_mbist_eco1,period_ns,0.67797
+jannu_mbist_eco1,power_mw,233.411
+jannu_mbist_eco1,setup_slack_ns,0
+jannu_mbist_eco1,synth_cells,16838
+jannu_mbist_eco1,timed_endpoints,25328
+jannu_mbist_eco1,wire_length_um,363446
