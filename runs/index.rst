@@ -30,6 +30,9 @@ r13     eefa407       jannu_mbist        sign-off    +11.2     0         +3.4 (F
 r14     6e805b2       jannu_chan         release     +26.0     0         +12.9 (FF)  0     util 68.6%
 r14     6e805b2       jannu_mbist        release     +11.2     0         +3.4 (FF)   0     col 61.9%
 r15     faae6c5       jannu_mbist_eco1   ECO         +2.9      0         +3.0 (FF)   0     col 61.9%
+r16     4650049       jannu_chan         release     +26.0     0         +12.9 (FF)  0     util 68.6%
+r16     4650049       jannu_mbist        release     +11.2     0         +3.4 (FF)   0     col 61.9%
+r16     4650049       jannu_mbist_eco1   release     +11.2     0         +3.9 (FF)   0     col 61.9%
 ======  ============  =================  ==========  ========  ========  ==========  ====  ===========
 
 Overflow: none at any global route. The hold figures of r02 and r03 are with ideal
