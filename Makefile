@@ -183,7 +183,6 @@ $(VIEW_FILES) &: $(VIEWS)/inputs.md5
 	$(call layout_run,flow/jannu_chan/views.tcl,$(CHAN),$(VIEWS)/views_TT.log,VIEWS_STAGE=$(VIEWS_STAGE) VIEWS_DIR=$(VIEWS) CORNER=TT)
 
 include flow/jannu_mbist/jannu_mbist.mk
-include flow/jannu_mbist_eco1/eco1.mk
 include ci.mk
 
 include tests/scan_flush/scan_flush.mk

@@ -3,9 +3,9 @@
 include tools/checks.mk
 
 .PHONY: ci ci-scan-flush ci-function ci-flow ci-early ci-floorplan check-floorplan check-floorplan-chan check-floorplan-top \
-  check-floorplan-eco1 check-floorplan-selftest \
-  ci-layout check-layout check-layout-chan check-layout-top check-layout-eco1 check-layout-selftest ci-equivalence check-equivalence check-equivalence-chan check-equivalence-top \
-  check-equivalence-selftest check-equivalence-eco1 check-equivalence-eco1-selftest ci-eco1 \
+  check-floorplan-selftest \
+  ci-layout check-layout check-layout-chan check-layout-top check-layout-selftest ci-equivalence check-equivalence check-equivalence-chan check-equivalence-top \
+  check-equivalence-selftest \
   signoff signoff-scripts
 
 KIT_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
@@ -14,7 +14,7 @@ TOP_LEF := $(KIT_LEF) $(PLATFORM_DIR)/lef/fakeram_256x64.lef build/jannu_chan/vi
 FLOORPLAN_CHECK = openroad -no_splash -python -exit scripts/check_floorplan.py --
 
 ci: ci-function check-reset-x check-reset-x-selftest ci-flow ci-layout ci-equivalence ci-early ci-floorplan \
-  ci-scan-flush ci-eco1
+  ci-scan-flush
 
 # every chain of both routed levels, and a broken chain that the flush must refuse
 ci-scan-flush: ci-flow
@@ -49,10 +49,6 @@ check-floorplan-chan: ci-flow
 check-floorplan-top: ci-flow
 	$(FLOORPLAN_CHECK) jannu_mbist build/jannu_mbist/final/jannu_mbist.def flow/jannu_mbist/setup.tcl $(TOP_LEF)
 
-# The ECO level keeps the released top's settings.
-check-floorplan-eco1: eco1-final
-	$(FLOORPLAN_CHECK) jannu_mbist $(ECO1)/final/jannu_mbist.def flow/jannu_mbist/setup.tcl $(TOP_LEF)
-
 # the check must refuse a partition whose settings route above M5, and the placed partition,
 # which lies below the utilization window until the tree and repair are in
 check-floorplan-selftest: ci-flow
@@ -80,14 +76,6 @@ check-layout-top: ci-flow
 	$(call check_layout_run,jannu_mbist,build/ci/jannu_mbist.layout.rpt,STAGE_ROOT=build/jannu_mbist $(TOP_LAYOUT_VARS)) \
 	  || { cat build/ci/jannu_mbist.layout.rpt; exit 1; }
 	cat build/ci/jannu_mbist.layout.rpt
-
-# The ECO level's database is read with the released top's settings and the level's own SDCs.
-check-layout-eco1: eco1-final
-	@mkdir -p build/ci
-	$(call check_layout_run,jannu_mbist,build/ci/jannu_mbist_eco1.layout.rpt,STAGE_ROOT=$(ECO1) \
-	  CHECK_SDC_DIR=constraints/jannu_mbist_eco1 $(TOP_LAYOUT_VARS)) \
-	  || { cat build/ci/jannu_mbist_eco1.layout.rpt; exit 1; }
-	cat build/ci/jannu_mbist_eco1.layout.rpt
 
 # The check must fail on a copy of the routed partition with the wires of one net taken out,
 # read with an SDC line that names a missing pin.
@@ -123,23 +111,6 @@ check-equivalence-top: ci-flow
 	$(call equivalence_inputs,jannu_mbist,$(EQUIVALENCE)/jannu_mbist,$(TOP_EQUIVALENCE_RTL),build/jannu_mbist/final/jannu_mbist.v,$(TOP_BOXES),$(TOP_BOX_LIBS),--tie-low jannu_chan.scan_in)
 	$(call equivalence_check,$(EQUIVALENCE)/jannu_mbist)
 
-# The ECO's netlist against the patched RTL, with only scan_en held, so that the holds that
-# scan_mode switches are inside the proof.
-check-equivalence-eco1: eco1-final eco1-synth
-	$(call equivalence_inputs,jannu_mbist,$(EQUIVALENCE)/jannu_mbist_eco1,$(filter-out %.svh,$(ECO1_TOP_RTL)),$(ECO1)/final/jannu_mbist.v,$(TOP_BOXES),$(TOP_BOX_LIBS),--tie-low jannu_chan.scan_in,jannu_mbist_eco1,$(ECO1)/synth)
-	$(call equivalence_check,$(EQUIVALENCE)/jannu_mbist_eco1)
-
-# The same proof must refuse the released top's netlist, which has no holds: with scan_mode
-# free, the gates are what tells the two apart.
-check-equivalence-eco1-selftest: top-final eco1-synth
-	$(call equivalence_inputs,jannu_mbist,$(EQUIVALENCE)/eco1_released,$(filter-out %.svh,$(ECO1_TOP_RTL)),$(TOP)/final/jannu_mbist.v,$(TOP_BOXES),$(TOP_BOX_LIBS),--tie-low jannu_chan.scan_in,jannu_mbist_eco1,$(ECO1)/synth)
-	! ($(call equivalence_check,$(EQUIVALENCE)/eco1_released))
-	grep -q "NOT-EQUIVALENT" $(EQUIVALENCE)/eco1_released/eqcheck.out
-
-# the ECO on the released top through routing and GDS, and its equivalence
-ci-eco1: ci-flow
-	$(MAKE) eco1-final check-equivalence-eco1 check-equivalence-eco1-selftest
-
 # the check must fail on a copy of the partition's netlist with two output bits swapped
 check-equivalence-selftest: ci-flow
 	@mkdir -p build/ci
@@ -165,29 +136,25 @@ check-reset-x-selftest:
 	! (cd $(RESET_X_FAULT) && $(call sim_four_state,tests/reset_x/jannu_mbist_reset_x.f,jannu_mbist_reset_x_tb,fault.log))
 	grep -q "RESET X FAIL" $(RESET_X_FAULT)/fault.log
 
-# whole sign-off of the partition, the released top and its ECO from their GDS, then the
-# project's own checks on the partition and the ECO level
+# whole sign-off of both levels from their GDS, then the project's own checks on both
 # Every level is run and recorded even when an earlier one fails, and the target fails after.
-# The top's levels check reads the partition's run, so the partition goes first. The flat
-# timing, the scan flush and the hand-off checks read the ECO level (TOP_LEVEL in
-# flow/checks.mk). The ECO level's flush runs the released top's first and compares the chains.
+# The top's levels check reads the partition's run, so the partition goes first.
 SIGNOFF_FLAT_TIMING ?= flat-timing clock-targets slvt-share
-SIGNOFF_SCAN_FLUSH ?= scan-flush-chan scan-flush-eco1 scan-flush-eco1-selftest
+SIGNOFF_SCAN_FLUSH ?= scan-flush-chan scan-flush-top scan-flush-top-selftest
 
 # SIGNOFF_FLAGS=--release makes it the release run, which compares its figures with the
 # record (runs/signoff.csv) instead of writing them.
 SIGNOFF_FLAGS ?= --record
 
-signoff: final chan-views top-final eco1-src eco1-synth eco1-final handoff
+signoff: final chan-views top-final handoff
 	@mkdir -p build/signoff && rm -f build/signoff/failed.txt
 	signoff run signoff/jannu_chan.toml $(SIGNOFF_FLAGS) || echo jannu_chan >> build/signoff/failed.txt
 	signoff run signoff/jannu_mbist.toml $(SIGNOFF_FLAGS) || echo jannu_mbist >> build/signoff/failed.txt
-	signoff run signoff/jannu_mbist_eco1.toml $(SIGNOFF_FLAGS) || echo jannu_mbist_eco1 >> build/signoff/failed.txt
 	$(MAKE) signoff-scripts || echo scripts >> build/signoff/failed.txt
 	@if [ -s build/signoff/failed.txt ]; then echo "failed: $$(cat build/signoff/failed.txt)"; exit 1; fi
 
 signoff-scripts:
-	$(MAKE) -k check-layout-chan check-layout-eco1 check-equivalence-chan check-equivalence-eco1 \
+	$(MAKE) -k check-layout-chan check-layout-top check-equivalence-chan check-equivalence-top \
 	  $(SIGNOFF_FLAT_TIMING) $(SIGNOFF_SCAN_FLUSH) check-timing-model check-timing-model-selftest \
 	  integration-trial integration-trial-selftest check-handoff-sdc check-handoff-sdc-selftest \
-	  check-floorplan-chan check-floorplan-eco1
+	  check-floorplan-chan check-floorplan-top

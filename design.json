@@ -51,7 +51,7 @@
     },
     {
       "port": "scan_clk",
-      "period_ns": null,
+      "period_ns": 10.0,
       "target_ns": 10.0
     }
   ],
@@ -89,7 +89,8 @@
       "+test=illegal",
       "+test=turnaround",
       "+test=resets",
-      "+test=config"
+      "+test=config",
+      "+test=scan_hold"
     ]
   },
   "spec": "doc/plan.rst",

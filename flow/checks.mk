@@ -3,16 +3,9 @@
 .PHONY: parasitics references chan-budgets flat-timing clock-targets slvt-share checks-selftest \
   flat-timing-selftest clock-targets-selftest slvt-share-selftest check-reports-selftest
 
-# the top's level that the checks and the hand-off read
-# The ECO level is checked and handed off unless TOP_LEVEL=jannu_mbist names the released top.
-# Each level has a check folder of its own, so that the reports of one never stand in for the
-# other's.
-TOP_LEVEL ?= jannu_mbist_eco1
-TOP_FINAL ?= build/$(TOP_LEVEL)/final
-TOP_CONSTRAINTS ?= constraints/$(TOP_LEVEL)
-checks_folder_jannu_mbist := build/checks
-checks_folder_jannu_mbist_eco1 := build/checks_eco1
-CHECKS ?= $(checks_folder_$(TOP_LEVEL))
+TOP_FINAL ?= build/jannu_mbist/final
+TOP_CONSTRAINTS ?= constraints/jannu_mbist
+CHECKS ?= build/checks
 CHECK_TOP_SDC = $(TOP_CONSTRAINTS)/func.sdc $(TOP_CONSTRAINTS)/shift.sdc constraints/jannu_mbist/reference.tcl
 
 CHAN_FINAL ?= build/jannu_chan/final
@@ -32,7 +25,6 @@ parasitics: $(SPEF_FILES)
 # date with their sources.
 build/jannu_chan/final/jannu_chan.def: build/jannu_chan/final/jannu_chan.gds ;
 build/jannu_mbist/final/jannu_mbist.def: build/jannu_mbist/final/jannu_mbist.gds ;
-build/jannu_mbist_eco1/final/jannu_mbist.def: build/jannu_mbist_eco1/final/jannu_mbist.gds ;
 
 $(CHAN_FINAL)/jannu_chan_%.spef: $(CHAN_FINAL)/jannu_chan.def flow/checks/parasitics.tcl
 	$(call check_run,flow/checks/parasitics.tcl,$(@:.spef=_spef.log),LEVEL=jannu_chan CORNER=$(corner_$*) FINAL_DIR=$(CHAN_FINAL))
@@ -55,14 +47,8 @@ $(CHECKS)/reference_%.tcl: $(TOP_FINAL)/jannu_mbist_ss.spef $(TOP_FINAL)/jannu_m
 # The partition's DFI budgets come from the routed top. This writes a committed file, so it
 # runs only when asked. The top is brought up to date first, so that the budgets are measured
 # on a top built around the partition that the current budgets made; a run that changes them
-# is followed by another rebuild of both levels. The ECO level is built on the released top
-# and keeps the partition as it is, so the budgets are always measured on the released top.
+# is followed by another rebuild of both levels.
 chan-budgets: final top-final
-	$(MAKE) --no-print-directory TOP_LEVEL=jannu_mbist TOP_FINAL=build/jannu_mbist/final \
-	  TOP_CONSTRAINTS=constraints/jannu_mbist CHECKS=build/checks chan-budgets-released
-
-.PHONY: chan-budgets-released
-chan-budgets-released:
 	$(MAKE) $(CHECKS)/reference_func_SS.tcl $(CHECKS)/reference_func_FF.tcl $(CHAN_FINAL)/jannu_chan_ss.spef \
 	  $(CHAN_FINAL)/jannu_chan_ff.spef
 	$(call check_run,flow/checks/chan_reference.tcl,$(CHECKS)/chan_reference_SS.log,$(CHECK_VARS) CORNER=SS)

@@ -3,12 +3,7 @@
 .PHONY: handoff views check-timing-model check-timing-model-selftest integration-trial integration-trial-selftest \
   check-handoff-sdc check-handoff-sdc-selftest
 
-# The sign-off configurations read the hand-off of the ECO level in build/handoff. The released
-# top's, with TOP_LEVEL=jannu_mbist, goes to a folder of its own, so that no file of one level
-# is left among the other's.
-handoff_folder_jannu_mbist := build/handoff_jannu_mbist
-handoff_folder_jannu_mbist_eco1 := build/handoff
-HANDOFF ?= $(handoff_folder_$(TOP_LEVEL))
+HANDOFF ?= build/handoff
 HANDOFF_WORK := $(HANDOFF)/work
 HANDOFF_CHAN_VIEWS := $(dir $(CHECK_CHAN_LEF))
 HANDOFF_SELFTEST := $(HANDOFF)/selftest
@@ -117,7 +112,7 @@ $(HANDOFF_VIEWS) &: $(HANDOFF_VIEW_INPUTS)
 $(HANDOFF)/manifest.txt: $(HANDOFF_FILES) scripts/handoff_manifest.py
 	rm -f $(filter-out $(HANDOFF_FILES),$(wildcard $(HANDOFF)/*.sdc $(HANDOFF)/*.tcl))
 	python3 scripts/handoff_manifest.py $(HANDOFF) $(notdir $(HANDOFF_FILES)) \
-	  --top-source "$(TOP_LEVEL): $(TOP_FINAL) with $(TOP_CONSTRAINTS)" > $@.new
+	  --top-source "jannu_mbist: $(TOP_FINAL) with $(TOP_CONSTRAINTS)" > $@.new
 	mv $@.new $@
 	@cat $@
 

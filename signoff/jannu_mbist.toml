@@ -567,3 +567,48 @@ fails = "bench"
 [[fault]]
 patch = "tests/faults/short_reset_sync.patch"
 fails = "bench"
+
+# A missing scan_out gate must fail gate simulation, whose runs check scan_out at 0 in every
+# cycle with scan_mode low. The top is rebuilt from its chains on, on the placed layout and the
+# partition's views as they stand.
+[[fault]]
+patch = "tests/faults/scan_out_gate.patch"
+build = "make top-rebuild"
+fails = "gatesim"
+needs = ["build/jannu_mbist/place/jannu_mbist.odb", "build/jannu_mbist/place/jannu_mbist.def",
+  "build/jannu_chan/views/jannu_chan.lef", "build/jannu_chan/views/jannu_chan_ss.lib",
+  "build/jannu_chan/views/jannu_chan_ff.lib", "build/jannu_chan/views/jannu_chan_tt.lib",
+  "build/jannu_chan/final/jannu_chan.gds"]
+
+# An exit sequence without reset pulses must fail the bench's scan_hold run.
+[[fault]]
+patch = "tests/faults/no_exit_pulses.patch"
+fails = "bench"
+
+# The views committed in views/ equal those that make handoff writes; the LEF and the SDCs are
+# compared as text, header included, and the header names the last commit of the layouts'
+# sources, so a rebuild from unchanged sources keeps it.
+[[rebuilt]]
+committed = "views/jannu_mbist.lef"
+built = "build/handoff/views/jannu_mbist.lef"
+
+[[rebuilt]]
+committed = "views/jannu_mbist_*.lib"
+built = "build/handoff/views/jannu_mbist_*.lib"
+
+[[rebuilt]]
+committed = "views/*.sdc"
+built = "build/handoff/views/*.sdc"
+
+# A timing model whose setup and hold at channel 1's PHY inputs are 10 ps larger than the
+# layout gives: the project's check of the model against flat timing must refuse it.
+[[fault]]
+name = "damaged_timing_model"
+build = "python3 scripts/damage_liberty.py build/handoff/jannu_mbist_ss.lib build/handoff/jannu_mbist_ss.lib"
+command = "make check-timing-model"
+says = "FAIL timing model: 2 of 72 rows beyond 5.0 ps, 0 other faults"
+needs = ["build/jannu_chan/final/jannu_chan.v", "build/jannu_mbist/final/jannu_mbist.v",
+  "build/jannu_chan/final/jannu_chan_ss.spef", "build/jannu_chan/final/jannu_chan_ff.spef",
+  "build/jannu_mbist/final/jannu_mbist_ss.spef", "build/jannu_mbist/final/jannu_mbist_ff.spef",
+  "build/handoff/jannu_mbist.lef", "build/handoff/jannu_mbist_ss.lib", "build/handoff/jannu_mbist_ff.lib",
+  "build/handoff/work/reference_func_SS.tcl", "build/handoff/work/reference_func_FF.tcl"]

@@ -102,7 +102,8 @@ set_false_path -hold -from $reset_inputs
 
 # scan
 # Scan data moves only in shift, where scan_clk times it. The chain ends get a nominal delay
-# here so that every port is constrained.
+# here so that every port is constrained. No false path to scan_out is needed in this mode,
+# because its gates pass the chains only while scan_mode is high and the case above holds it at 0.
 set_input_delay -clock ck_qtr 0 [get_ports {scan_in[*]}]
 set_output_delay -clock ck_qtr 0 [get_ports {scan_out[*]}]
 # The kit's scan flops check SI whatever SE is, so the stitched chains are timed here too,
@@ -119,6 +120,3 @@ if {[llength $lockup_inputs] > 0} {
   set_false_path -hold -to $lockup_inputs
   set_max_delay -ignore_clock_latency 677.97 -to $lockup_inputs
 }
-# The chains end on scan_out, which nothing on the die reads while scan_mode is low, and which
-# has no budget in this mode.
-set_false_path -to [get_ports {scan_out[*]}]

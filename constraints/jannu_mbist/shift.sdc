@@ -45,8 +45,25 @@ set_input_delay {*}$scan_clock -max 2000 $other_inputs
 set_input_delay {*}$scan_clock -min 0 $other_inputs
 set_output_delay {*}$scan_clock -max 2000 $other_outputs
 set_output_delay {*}$scan_clock -min 0 $other_outputs
-# While scan_en is high every scan mux takes SI, so no flop captures a functional input, and
-# what the functional outputs show while the chains shift is not observed. The partitions'
-# timing views are written for func and know nothing of this.
+# While scan_en is high every scan mux takes SI, so no flop captures a functional input. The
+# partitions' timing views are written for func and know nothing of this.
 set_false_path -from $other_inputs
-set_false_path -to $other_outputs
+
+# The command op bits, the enables, the read valids and the stream's handshake outputs are held
+# at 0 by scan_mode, so they are constant here and need no exception. What still toggles while
+# the chains shift is data that the PHY, the controller and the stream's reader ignore without
+# a command, an enable or a valid, so it is not observed.
+# Each 24-bit command half carries its op in the top three bits and the address below them.
+set address_bits {}
+foreach bus {row col} {
+  foreach half {0 24} {
+    for {set bit $half} {$bit < $half + 21} {incr bit} {
+      lappend address_bits "ch*_phy_dfi_${bus}\[$bit\]"
+    }
+  }
+}
+set_false_path -to [get_ports $address_bits]
+# PHY write data counts only with wrdata_en, controller read data only with rddata_valid.
+set_false_path -to [get_ports {ch*_phy_dfi_wrdata[*] ch*_mc_dfi_rddata[*]}]
+# The stream's reader takes cfg_out_data only with cfg_out_valid.
+set_false_path -to [get_ports {cfg_out_data[*]}]

@@ -147,10 +147,12 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 
 # stitching
 # Each chain runs scan_in, its top segment, then chain i of u_chan0 to u_chan3 in floorplan
-# order, and ends on scan_out. Every segment ends on a lockup latch: the top's on the clock
+# order, and ends on scan_out through its gate. Every segment ends on a lockup latch: the top's on the clock
 # of its last flop, a partition's on the top's ck_qtr net, which the tree balances to the
 # partitions' own sinks.
 set qtr_net [[[$block findInst $clock_unit.u_gate_qtr.u_icg] findITerm GCLK] getNet]
+set scan_out_gate_master [[ord::get_db] findMaster AND2x2_ASAP7_75t_R]
+set scan_mode_net [port_input_net scan_mode]
 set lockups 0
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   set net [port_input_net "scan_in\[$chain\]"]
@@ -184,7 +186,17 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   if {$driver eq "" || ![is_buffer $driver]} {
     error "scan_out\[$chain\] has no port buffer"
   }
-  join_chain [$driver findITerm A] $net
+
+  # The chain reaches the port through an AND with scan_mode, so that scan_out stays at 0 in
+  # function, as the RTL's tie does.
+  set gate [odb::dbInst_create $block $scan_out_gate_master scan_out_gate_$chain]
+  [$gate findITerm A] connect $net
+  [$gate findITerm B] connect $scan_mode_net
+  set gated [odb::dbNet_create $block scan_out_gated_$chain]
+  [$gate findITerm Y] connect $gated
+  $gate setLocation {*}[$driver getLocation]
+  $gate setPlacementStatus PLACED
+  join_chain [$driver findITerm A] $gated
 }
 puts "scan chains: $chain_count chains, [llength $flops] top flops, $lockups lockup latches"
 

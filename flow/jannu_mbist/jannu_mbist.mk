@@ -1,6 +1,6 @@
 # jannu_mbist: synthesis of the top's own logic, floorplan and placement
 
-.PHONY: top-synth top-floorplan top-place top-chains top-clock top-route top-droute top-eco top-final top-signoff top-bumps
+.PHONY: top-synth top-floorplan top-place top-chains top-clock top-route top-droute top-eco top-final top-rebuild top-signoff top-bumps
 
 TOP := build/jannu_mbist
 TOP_RTL := rtl/jannu_pkg.sv $(sort $(wildcard rtl/lib/*.sv)) $(sort $(wildcard rtl/top/*.sv))
@@ -136,6 +136,13 @@ $(TOP)/final/jannu_mbist.gds: $(TOP)/final/inputs.md5
 	cp $(TOP)/eco/jannu_mbist.def $(TOP)/eco/jannu_mbist.v $(TOP)/final/
 	$(GDS_TOOL) -zz -r flow/common/gds_merge.py -rd def_file=$(TOP)/final/jannu_mbist.def -rd out=$@ \
 	  -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lefs="$(TOP_GDS_LEFS)" -rd cells="$(TOP_GDS_CELLS)" -rd abstract_only=fakeram_256x64 > $(@:.gds=.log) 2>&1
+
+# The top again from its chains on, on the placed layout and the partition's views as they
+# stand, without remaking them, for a copy of the build that holds only those (sign-off's fault
+# copies).
+top-rebuild:
+	$(MAKE) --no-print-directory $(TOP)/final/jannu_mbist.gds \
+	  $(addprefix -o ,$(TOP)/place/jannu_mbist.odb $(CHAN_VIEW_FILES) $(CHAN_VIEWS)/jannu_chan_tt.lib build/jannu_chan/final/jannu_chan.gds)
 
 build/jannu_mbist_final.png: $(TOP)/final/jannu_mbist.gds flow/jannu_mbist/picture.tcl
 	env PICTURE_DEF=$(TOP)/final/jannu_mbist.def PICTURE_PNG=$@ $(TOP_LAYOUT_VARS) QT_QPA_PLATFORM=offscreen \
