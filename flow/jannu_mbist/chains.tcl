@@ -203,6 +203,14 @@ puts "scan chains: $chain_count chains, [llength $flops] top flops, $lockups loc
 # The long wires between segments and scan_en get buffers, then everything is legalized.
 estimate_parasitics -placement
 repair_design {*}$repair_design_args
+
+# scan_mode is held by case analysis in both modes, which hides its nets from repair, but it
+# switches on every entry to and exit from test mode and drives 82 hold gates across the die.
+# Its tree is repaired once more with the case lifted, with a fifth of the limits kept for the
+# routed wires.
+unset_case_analysis [get_ports scan_mode]
+repair_design -slew_margin 20 -cap_margin 20 {*}$repair_design_args
+set_case_analysis 0 [get_ports scan_mode]
 detailed_placement
 check_placement
 global_connect
