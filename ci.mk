@@ -5,7 +5,7 @@ include tools/checks.mk
 .PHONY: ci ci-scan-flush ci-function ci-flow ci-early ci-floorplan check-floorplan check-floorplan-chan check-floorplan-top \
   check-floorplan-selftest \
   ci-layout check-layout check-layout-chan check-layout-top check-layout-selftest ci-equivalence check-equivalence check-equivalence-chan check-equivalence-top \
-  check-equivalence-selftest \
+  check-equivalence-selftest check-equivalence-top-selftest \
   signoff signoff-scripts
 
 KIT_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
@@ -16,9 +16,10 @@ FLOORPLAN_CHECK = openroad -no_splash -python -exit scripts/check_floorplan.py -
 ci: ci-function check-reset-x check-reset-x-selftest ci-flow ci-layout ci-equivalence ci-early ci-floorplan \
   ci-scan-flush
 
-# every chain of both routed levels, and a broken chain that the flush must refuse
+# every chain of both routed levels, and a broken chain, an opened hold and a bypassed scan_out
+# gate that the flush must refuse
 ci-scan-flush: ci-flow
-	$(MAKE) scan-flush scan-flush-selftest
+	$(MAKE) scan-flush scan-flush-selftest scan-flush-top-selftest
 
 # function at both levels
 # Coverage and mutants run at both levels.
@@ -96,7 +97,7 @@ TOP_EQUIVALENCE_RTL := rtl/jannu_pkg.sv $(sort $(wildcard rtl/lib/*.sv)) $(sort 
 TOP_BOXES := jannu_chan fakeram_256x64
 TOP_BOX_LIBS := $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(CHAN_VIEWS)/jannu_chan_ss.lib
 
-ci-equivalence: check-equivalence check-equivalence-selftest
+ci-equivalence: check-equivalence check-equivalence-selftest check-equivalence-top-selftest
 
 # The top's netlist feeds its chains into the partitions' scan_in, which the RTL ties low.
 # The partition's own proof shows that scan_in is not read while scan_en is low, so the
@@ -107,9 +108,23 @@ check-equivalence-chan: ci-flow
 	$(call equivalence_inputs,jannu_chan,$(EQUIVALENCE)/jannu_chan,$(CHAN_EQUIVALENCE_RTL),build/jannu_chan/final/jannu_chan.v)
 	$(call equivalence_check,$(EQUIVALENCE)/jannu_chan)
 
+# The top's proof holds only scan_en, so that the holds that scan_mode switches are inside it.
+# TOP_NETLIST (tests/scan_flush/scan_flush.mk) and TOP_SYNTH, whose stages are the hints, can
+# name another netlist of the same RTL.
+TOP_SYNTH := $(TOP)/synth
+
 check-equivalence-top: ci-flow
-	$(call equivalence_inputs,jannu_mbist,$(EQUIVALENCE)/jannu_mbist,$(TOP_EQUIVALENCE_RTL),build/jannu_mbist/final/jannu_mbist.v,$(TOP_BOXES),$(TOP_BOX_LIBS),--tie-low jannu_chan.scan_in)
+	$(call equivalence_inputs,jannu_mbist,$(EQUIVALENCE)/jannu_mbist,$(TOP_EQUIVALENCE_RTL),$(TOP_NETLIST),$(TOP_BOXES),$(TOP_BOX_LIBS),--tie-low jannu_chan.scan_in,,$(TOP_SYNTH))
 	$(call equivalence_check,$(EQUIVALENCE)/jannu_mbist)
+
+# The same proof must refuse a copy of the top's netlist with all 74 holds opened, each gate
+# found from its port and its scan_mode input tied to the value of functional mode.
+check-equivalence-top-selftest: ci-flow
+	@mkdir -p build/ci
+	python3 tests/scan_flush/release_hold.py --held $(TOP_NETLIST) build/ci/jannu_mbist_open_holds.v > build/ci/open_holds.txt
+	tail -n 1 build/ci/open_holds.txt
+	$(call equivalence_inputs,jannu_mbist,$(EQUIVALENCE)/open_holds,$(TOP_EQUIVALENCE_RTL),build/ci/jannu_mbist_open_holds.v,$(TOP_BOXES),$(TOP_BOX_LIBS),--tie-low jannu_chan.scan_in,,$(TOP_SYNTH))
+	$(call equivalence_refused,$(EQUIVALENCE)/open_holds)
 
 # the check must fail on a copy of the partition's netlist with two output bits swapped
 check-equivalence-selftest: ci-flow
@@ -154,7 +169,7 @@ signoff: final chan-views top-final handoff
 	@if [ -s build/signoff/failed.txt ]; then echo "failed: $$(cat build/signoff/failed.txt)"; exit 1; fi
 
 signoff-scripts:
-	$(MAKE) -k check-layout-chan check-layout-top check-equivalence-chan check-equivalence-top \
+	$(MAKE) -k check-layout-chan check-layout-top check-equivalence-chan check-equivalence-top check-equivalence-top-selftest \
 	  $(SIGNOFF_FLAT_TIMING) $(SIGNOFF_SCAN_FLUSH) check-timing-model check-timing-model-selftest \
 	  integration-trial integration-trial-selftest check-handoff-sdc check-handoff-sdc-selftest \
 	  check-floorplan-chan check-floorplan-top

@@ -3,11 +3,14 @@
 module jannu_chan_scan_flush_tb;
 
   logic scan_clk;
+  logic scan_en;
   logic [7:0] scan_in;
   wire [7:0] scan_out;
 
   scan_flush_check check (
     .scan_clk(scan_clk),
+    .scan_mode(),
+    .scan_en(scan_en),
     .scan_in(scan_in),
     .scan_out(scan_out),
     .held(1'b0)
@@ -23,7 +26,7 @@ module jannu_chan_scan_flush_tb;
     .phy_dfi_rddata('x), .phy_dfi_rddata_valid('x),
     .bc_valid(1'bx), .bc_op('x), .st_done_tag(), .st_busy(), .st_fail(), .st_rdata(), .st_rvalid(),
     .fr_valid(), .fr_data(), .fr_ready(1'bx),
-    .scan_en(1'b1), .scan_in(scan_in), .scan_out(scan_out)
+    .scan_en(scan_en), .scan_in(scan_in), .scan_out(scan_out)
   );
 
 endmodule

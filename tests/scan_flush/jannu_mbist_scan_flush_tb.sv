@@ -3,13 +3,15 @@
 module jannu_mbist_scan_flush_tb;
 
   logic scan_clk;
+  logic scan_mode;
+  logic scan_en;
   logic [7:0] scan_in;
   wire [7:0] scan_out;
 
-  // Outputs that the ECO level holds at 0 while scan_mode is high, 18 bits a channel from
-  // channel 0 up (row op bits 47:45 and 23:21, col op bits likewise, wrdata_en, rddata_en and
-  // mc rddata_valid, from the top bit down), then cfg_in_ready and cfg_out_valid. The check
-  // reads them only with +held_outputs.
+  // Outputs held at 0 while scan_mode is high, 18 bits a channel from channel 0 up (row op
+  // bits 47:45 and 23:21, col op bits likewise, wrdata_en, rddata_en and mc rddata_valid, from
+  // the top bit down), then cfg_in_ready and cfg_out_valid. The check reads them only with
+  // +held_outputs.
   wire [47:0] phy_row [4];
   wire [47:0] phy_col [4];
   wire [1:0] phy_wrdata_en [4];
@@ -28,13 +30,16 @@ module jannu_mbist_scan_flush_tb;
 
   scan_flush_check #(.HELD(74)) check (
     .scan_clk(scan_clk),
+    .scan_mode(scan_mode),
+    .scan_en(scan_en),
     .scan_in(scan_in),
     .scan_out(scan_out),
     .held(held)
   );
 
-  // Shift mode: scan_mode selects scan_clk at the root muxes and holds the divider gates
-  // open, scan_en selects SI, the functional clocks are stopped and the functional inputs are unknown.
+  // Test mode: scan_mode selects scan_clk at the root muxes and holds the divider gates open,
+  // scan_en selects SI, the functional clocks are stopped and the functional inputs are unknown.
+  // The check lowers scan_en for a capture and scan_mode for the scan_out gates.
   jannu_mbist dut (
     .ch0_mc_dfi_row('x), .ch0_mc_dfi_col('x), .ch0_mc_dfi_wrdata('x), .ch0_mc_dfi_wrdata_en('x),
     .ch0_mc_dfi_rddata_en('x), .ch0_mc_dfi_rddata(), .ch0_mc_dfi_rddata_valid(mc_rddata_valid[0]),
@@ -54,7 +59,7 @@ module jannu_mbist_scan_flush_tb;
     .ch3_phy_dfi_rddata_en(phy_rddata_en[3]), .ch3_phy_dfi_rddata('x), .ch3_phy_dfi_rddata_valid('x),
     .cfg_in_data('x), .cfg_in_valid(1'bx), .cfg_in_ready(cfg_in_ready), .cfg_out_data(), .cfg_out_valid(cfg_out_valid),
     .cfg_out_ready(1'bx), .ck_dfi(1'b0), .ck_cfg(1'b0), .scan_clk(scan_clk), .rst_n(1'bx),
-    .cfg_rst_n(1'bx), .scan_mode(1'b1), .scan_en(1'b1), .scan_in(scan_in), .scan_out(scan_out)
+    .cfg_rst_n(1'bx), .scan_mode(scan_mode), .scan_en(scan_en), .scan_in(scan_in), .scan_out(scan_out)
   );
 
 endmodule

@@ -1,12 +1,12 @@
 # Scan flush of the final netlists: every chain in shift mode, at both levels
 
-.PHONY: scan-flush scan-flush-chan scan-flush-top scan-flush-selftest scan-flush-eco1 scan-flush-eco1-selftest
+.PHONY: scan-flush scan-flush-chan scan-flush-top scan-flush-selftest scan-flush-top-selftest \
+  scan-flush-top-selftest-hold scan-flush-top-selftest-scan-out
 
 SCAN_FLUSH := build/scan_flush
 SCAN_FLUSH_TESTS := tests/scan_flush
 CHAN_NETLIST := build/jannu_chan/final/jannu_chan.v
 TOP_NETLIST := build/jannu_mbist/final/jannu_mbist.v
-ECO1_NETLIST := build/jannu_mbist_eco1/final/jannu_mbist.v
 
 # The kit has models of its RVT cells only. The netlist script writes the LVT and SLVT cells as
 # their RVT twins and the physical cells as empty modules.
@@ -37,12 +37,24 @@ scan-flush-chan:
 	@$(call scan_flush_summary,$(SCAN_FLUSH)/jannu_chan)
 	@grep -q "SCAN FLUSH PASS" $(SCAN_FLUSH)/jannu_chan/sim.log
 
+# The top also holds its 74 outputs at 0 in every sample of shift and capture, captures once
+# from fully loaded chains, and keeps scan_out at 0 while scan_mode is low with the chain ends
+# at 1 and at 0.
+SCAN_FLUSH_TOP_ARGS := +held_outputs +capture +scan_out_gates
+SCAN_FLUSH_TOP := $(SCAN_FLUSH)/jannu_mbist
+
+# scan_flush_top_inputs FOLDER, top netlist, and scan_flush_top_sim FOLDER, which exits 1 on a failure
+scan_flush_top_inputs = $(call scan_flush_inputs,$(1),jannu_mbist,$(2) $(CHAN_NETLIST),tb/models/fakeram_256x64.sv,$(SCAN_FLUSH_TESTS)/jannu_mbist_scan_flush_tb.sv)
+scan_flush_top_sim = $(call SCAN_FLUSH_TIMER,$(1)) $(call sim_gate,$(1)/files.f,jannu_mbist_scan_flush_tb,$$(cat $(1)/counts.args) $(SCAN_FLUSH_TOP_ARGS),$(1)/sim.log)
+
 scan-flush-top:
-	$(call scan_flush_inputs,$(SCAN_FLUSH)/jannu_mbist,jannu_mbist,$(TOP_NETLIST) $(CHAN_NETLIST),tb/models/fakeram_256x64.sv,$(SCAN_FLUSH_TESTS)/jannu_mbist_scan_flush_tb.sv)
-	$(call SCAN_FLUSH_TIMER,$(SCAN_FLUSH)/jannu_mbist) $(call sim_gate,$(SCAN_FLUSH)/jannu_mbist/files.f,jannu_mbist_scan_flush_tb,$$(cat $(SCAN_FLUSH)/jannu_mbist/counts.args),$(SCAN_FLUSH)/jannu_mbist/sim.log) \
-	  || { $(call scan_flush_summary,$(SCAN_FLUSH)/jannu_mbist); exit 1; }
-	@$(call scan_flush_summary,$(SCAN_FLUSH)/jannu_mbist)
-	@grep -q "SCAN FLUSH PASS" $(SCAN_FLUSH)/jannu_mbist/sim.log
+	$(call scan_flush_top_inputs,$(SCAN_FLUSH_TOP),$(TOP_NETLIST))
+	$(call scan_flush_top_sim,$(SCAN_FLUSH_TOP)) || { $(call scan_flush_summary,$(SCAN_FLUSH_TOP)); exit 1; }
+	@$(call scan_flush_summary,$(SCAN_FLUSH_TOP))
+	@grep -q "SCAN FLUSH PASS" $(SCAN_FLUSH_TOP)/sim.log
+	@grep -q "scan flush: 74 held outputs, not 0 in 0 of" $(SCAN_FLUSH_TOP)/sim.log
+	@grep -q "scan flush: after the capture," $(SCAN_FLUSH_TOP)/sim.log
+	@grep -q "scan flush: scan_out with scan_mode low is 00000000 with the chain ends at 1 and 00000000" $(SCAN_FLUSH_TOP)/sim.log
 
 # The check must fail on a copy of the partition with one chain cut: once with an SI tied low
 # and once with an SI left open, whose unknown value must be reported.
@@ -56,32 +68,27 @@ scan-flush-selftest-%:
 	@$(call scan_flush_summary,$(SCAN_FLUSH)/fault_$*)
 	@grep -q "SCAN FLUSH FAIL" $(SCAN_FLUSH)/fault_$*/sim.log
 
-# The ECO level's netlist, with the held outputs checked at 0 in both phases of every shift
-# cycle. Its chains must be those of the released top, length and parity alike.
-SCAN_FLUSH_ECO1 := $(SCAN_FLUSH)/jannu_mbist_eco1
-scan_flush_chains = grep -h "scan flops,\|^chain" $(1)/sim.log
+# The top's check must fail on a copy of its netlist with the hold gate of ch2_phy_dfi_col[46]
+# opened (held bit 46), and on one with the gate of scan_out[3] bypassed. Both gates are found
+# from their ports.
+scan-flush-top-selftest: scan-flush-top-selftest-hold scan-flush-top-selftest-scan-out
 
-scan-flush-eco1: scan-flush-top
-	$(call scan_flush_inputs,$(SCAN_FLUSH_ECO1),jannu_mbist,$(ECO1_NETLIST) $(CHAN_NETLIST),tb/models/fakeram_256x64.sv,$(SCAN_FLUSH_TESTS)/jannu_mbist_scan_flush_tb.sv)
-	$(call SCAN_FLUSH_TIMER,$(SCAN_FLUSH_ECO1)) $(call sim_gate,$(SCAN_FLUSH_ECO1)/files.f,jannu_mbist_scan_flush_tb,$$(cat $(SCAN_FLUSH_ECO1)/counts.args) +held_outputs,$(SCAN_FLUSH_ECO1)/sim.log) \
-	  || { $(call scan_flush_summary,$(SCAN_FLUSH_ECO1)); exit 1; }
-	@$(call scan_flush_summary,$(SCAN_FLUSH_ECO1))
-	@grep -q "SCAN FLUSH PASS" $(SCAN_FLUSH_ECO1)/sim.log
-	@grep -q "scan flush: 74 held outputs, not 0 in 0 samples" $(SCAN_FLUSH_ECO1)/sim.log
-	$(call scan_flush_chains,$(SCAN_FLUSH)/jannu_mbist) > $(SCAN_FLUSH_ECO1)/released_chains.txt
-	$(call scan_flush_chains,$(SCAN_FLUSH_ECO1)) > $(SCAN_FLUSH_ECO1)/chains.txt
-	diff $(SCAN_FLUSH_ECO1)/released_chains.txt $(SCAN_FLUSH_ECO1)/chains.txt && \
-	  echo "scan flush: the ECO level's chains equal the released top's"
+SCAN_FLUSH_OPEN_HOLD := $(SCAN_FLUSH)/fault_open_hold
+scan-flush-top-selftest-hold:
+	@mkdir -p $(SCAN_FLUSH_OPEN_HOLD)
+	python3 $(SCAN_FLUSH_TESTS)/release_hold.py --port 'ch2_phy_dfi_col[46]' $(TOP_NETLIST) $(SCAN_FLUSH_OPEN_HOLD)/jannu_mbist.v
+	$(call scan_flush_top_inputs,$(SCAN_FLUSH_OPEN_HOLD),$(SCAN_FLUSH_OPEN_HOLD)/jannu_mbist.v)
+	! $(call scan_flush_top_sim,$(SCAN_FLUSH_OPEN_HOLD))
+	@$(call scan_flush_summary,$(SCAN_FLUSH_OPEN_HOLD))
+	@grep -q "SCAN FLUSH FAIL" $(SCAN_FLUSH_OPEN_HOLD)/sim.log
+	grep -m 3 "scan flush: held output 46 is" $(SCAN_FLUSH_OPEN_HOLD)/sim.log
 
-# The check must fail on a copy of the ECO level's netlist whose hold gate on ch2_phy_dfi_col[46]
-# has its scan_mode input tied high.
-SCAN_FLUSH_RELEASED_HOLD := $(SCAN_FLUSH)/fault_released_hold
-scan-flush-eco1-selftest:
-	@mkdir -p $(SCAN_FLUSH_RELEASED_HOLD)
-	python3 $(SCAN_FLUSH_TESTS)/release_hold.py --gate eco1_hold_ch2_phy_dfi_col_46 $(ECO1_NETLIST) \
-	  $(SCAN_FLUSH_RELEASED_HOLD)/jannu_mbist.v
-	$(call scan_flush_inputs,$(SCAN_FLUSH_RELEASED_HOLD),jannu_mbist,$(SCAN_FLUSH_RELEASED_HOLD)/jannu_mbist.v $(CHAN_NETLIST),tb/models/fakeram_256x64.sv,$(SCAN_FLUSH_TESTS)/jannu_mbist_scan_flush_tb.sv)
-	! $(call SCAN_FLUSH_TIMER,$(SCAN_FLUSH_RELEASED_HOLD)) $(call sim_gate,$(SCAN_FLUSH_RELEASED_HOLD)/files.f,jannu_mbist_scan_flush_tb,$$(cat $(SCAN_FLUSH_RELEASED_HOLD)/counts.args) +held_outputs,$(SCAN_FLUSH_RELEASED_HOLD)/sim.log)
-	@$(call scan_flush_summary,$(SCAN_FLUSH_RELEASED_HOLD))
-	@grep -q "SCAN FLUSH FAIL" $(SCAN_FLUSH_RELEASED_HOLD)/sim.log
-	grep -m 3 "scan flush: held output 46 is" $(SCAN_FLUSH_RELEASED_HOLD)/sim.log
+SCAN_FLUSH_SCAN_OUT_BYPASS := $(SCAN_FLUSH)/fault_scan_out_bypass
+scan-flush-top-selftest-scan-out:
+	@mkdir -p $(SCAN_FLUSH_SCAN_OUT_BYPASS)
+	python3 $(SCAN_FLUSH_TESTS)/release_hold.py --bypass --port 'scan_out[3]' $(TOP_NETLIST) $(SCAN_FLUSH_SCAN_OUT_BYPASS)/jannu_mbist.v
+	$(call scan_flush_top_inputs,$(SCAN_FLUSH_SCAN_OUT_BYPASS),$(SCAN_FLUSH_SCAN_OUT_BYPASS)/jannu_mbist.v)
+	! $(call scan_flush_top_sim,$(SCAN_FLUSH_SCAN_OUT_BYPASS))
+	@$(call scan_flush_summary,$(SCAN_FLUSH_SCAN_OUT_BYPASS))
+	grep "scan flush: scan_out\[3\] is 1 with scan_mode low and its chain end at 1" $(SCAN_FLUSH_SCAN_OUT_BYPASS)/sim.log
+	@grep -q "SCAN FLUSH FAIL: 1 faults" $(SCAN_FLUSH_SCAN_OUT_BYPASS)/sim.log

@@ -1,4 +1,4 @@
-// Scan flush of a netlist held in shift mode
+// Scan flush of a netlist in test mode
 `timescale 1ns/1ps
 module scan_flush_check #(
   parameter int CHAINS = 8,
@@ -6,6 +6,8 @@ module scan_flush_check #(
   parameter real PERIOD = 10.0
 ) (
   output logic scan_clk,
+  output logic scan_mode,
+  output logic scan_en,
   output logic [CHAINS-1:0] scan_in,
   input  logic [CHAINS-1:0] scan_out,
   input  logic [HELD-1:0] held
@@ -36,7 +38,18 @@ module scan_flush_check #(
   // outputs that scan_mode holds at 0, checked with +held_outputs
   logic check_held;
   int shift_cycles = 0;
+  int held_samples = 0;
   int held_faults = 0;
+
+  // capture from fully loaded chains (+capture) and the scan_out gates (+scan_out_gates)
+  logic check_capture;
+  logic check_scan_out;
+  logic [CHAINS-1:0] loaded [];
+  logic after_capture = 1'b0;
+  int captured_changes = 0;
+  int captured_unknown = 0;
+  logic [CHAINS-1:0] fill;
+  logic [CHAINS-1:0] gated [2];
 
   // One shift cycle starts at a falling edge: scan_in changes, the output is sampled a
   // quarter period later (the lockup latch is open), the flops shift at the rising edge, and
@@ -57,13 +70,16 @@ module scan_flush_check #(
   endtask
 
   task automatic check_held_outputs(input string phase);
-    if (!check_held || held === '0)
+    if (!check_held || scan_mode !== 1'b1)
+      return;
+    held_samples++;
+    if (held === '0)
       return;
     held_faults++;
     for (int bit_index = 0; bit_index < HELD; bit_index++)
       if (held[bit_index] !== 1'b0)
-        fail($sformatf("held output %0d is %b in the %s phase of shift cycle %0d", bit_index, held[bit_index], phase,
-                       shift_cycles));
+        fail($sformatf("held output %0d is %b in the %s phase of %s cycle %0d", bit_index, held[bit_index], phase,
+                       scan_en ? "shift" : "capture", shift_cycles));
   endtask
 
   task automatic fail(input string message);
@@ -76,10 +92,126 @@ module scan_flush_check #(
     return {state[30:0], state[31] ^ state[21] ^ state[1] ^ state[0]};
   endfunction
 
+  // Every chain gets its own sequence, so that two chains crossed in the netlist fail too.
+  task automatic seed_prbs(input int run);
+    for (int chain = 0; chain < CHAINS; chain++)
+      prbs[chain] = 32'h6A09_E667 ^ (32'h9E37_79B9 * (chain + 1)) ^ (32'h3C6E_F372 * (run - 1));
+  endtask
+
+  function automatic logic [CHAINS-1:0] random_bits();
+    logic [CHAINS-1:0] bits;
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      prbs[chain] = prbs_next(prbs[chain]);
+      bits[chain] = prbs[chain][0];
+    end
+    return bits;
+  endfunction
+
+  // pattern: walking one, pseudo-random bits, walking zero, then zeros until the last chain is through
+  task automatic pass_pattern(input int run, input string label);
+    pattern_length = longest + 16;
+    stimulus = new[pattern_length];
+    seed_prbs(run);
+    for (int index = 0; index < pattern_length; index++) begin
+      stimulus[index] = random_bits();
+      for (int chain = 0; chain < CHAINS; chain++)
+        if (index < 8)
+          stimulus[index][chain] = index == 3;
+        else if (index >= pattern_length - 8)
+          stimulus[index][chain] = index != pattern_length - 4;
+    end
+
+    for (int chain = 0; chain < CHAINS; chain++)
+      high_phase_changes[chain] = 0;
+    for (int cycle = 0; cycle < pattern_length + longest; cycle++) begin
+      shift(cycle < pattern_length ? stimulus[cycle] : '0);
+      for (int chain = 0; chain < CHAINS; chain++) begin
+        int index;
+        index = cycle - length[chain];
+        if (index < 0 && after_capture) begin
+          // the bit this chain would show had the capture pulse shifted instead
+          if ($isunknown(low_sample[chain]))
+            captured_unknown++;
+          else if (low_sample[chain] != (loaded[loaded.size() + index][chain] ^ parity[chain]))
+            captured_changes++;
+        end
+        if (index < 0 || index >= pattern_length)
+          continue;
+        if ($isunknown(low_sample[chain]))
+          fail($sformatf("%s: chain %0d: output unknown at bit %0d", label, chain, index));
+        else if (low_sample[chain] != (stimulus[index][chain] ^ parity[chain]))
+          fail($sformatf("%s: chain %0d: bit %0d is %0d, expected %0d", label, chain, index, low_sample[chain],
+                         stimulus[index][chain] ^ parity[chain]));
+        if (high_sample[chain] !== low_sample[chain])
+          high_phase_changes[chain]++;
+      end
+    end
+
+    // A chain whose output moves while the clock is high does not end on its lockup latch.
+    for (int chain = 0; chain < CHAINS; chain++)
+      if (high_phase_changes[chain] > 0)
+        fail($sformatf("%s: chain %0d: scan_out changed in %0d high phases, no lockup latch at its end", label,
+                       chain, high_phase_changes[chain]));
+    $display("scan flush: %s, %0d pattern bits a chain through", label, pattern_length);
+  endtask
+
+  // The capture takes the functional inputs, which are unknown, so the captured bits are only
+  // counted against those that a shift would have brought. The pattern behind them must come out intact.
+  task automatic capture_test();
+    seed_prbs(2);
+    loaded = new[longest + 1];
+    foreach (loaded[cycle])
+      loaded[cycle] = random_bits();
+    for (int cycle = 0; cycle < longest; cycle++)
+      shift(loaded[cycle]);
+    scan_en = 1'b0;
+    shift(loaded[longest]);
+    scan_en = 1'b1;
+    after_capture = 1'b1;
+    pass_pattern(3, "after the capture");
+    after_capture = 1'b0;
+    $display("scan flush: the capture changed %0d of %0d scan flops and made %0d unknown", captured_changes,
+             scan_flops, captured_unknown);
+    if (captured_changes + captured_unknown == 0)
+      fail("the capture pulse changed no scan flop");
+  endtask
+
+  // Every chain is filled with one value, so that its end shows 1 (then 0) whatever its length.
+  // scan_mode then falls with scan_clk low and rises again, and the chain ends must be unchanged.
+  task automatic scan_out_test();
+    for (int level = 1; level >= 0; level--) begin
+      for (int chain = 0; chain < CHAINS; chain++)
+        fill[chain] = level[0] ^ parity[chain];
+      for (int cycle = 0; cycle < longest; cycle++)
+        shift(fill);
+      #(PERIOD / 4);
+      if (scan_out !== {CHAINS{level[0]}})
+        fail($sformatf("scan_out %b after a fill for chain ends at %0d", scan_out, level));
+      scan_mode = 1'b0;
+      #(PERIOD / 4);
+      gated[level] = scan_out;
+      for (int chain = 0; chain < CHAINS; chain++)
+        if (scan_out[chain] !== 1'b0)
+          fail($sformatf("scan_out[%0d] is %b with scan_mode low and its chain end at %0d", chain, scan_out[chain],
+                         level));
+      #(PERIOD / 4);
+      scan_mode = 1'b1;
+      #(PERIOD / 4);
+      if (scan_out !== {CHAINS{level[0]}})
+        fail($sformatf("scan_out %b once scan_mode is high again, chain ends at %0d", scan_out, level));
+    end
+    $display("scan flush: scan_out with scan_mode low is %b with the chain ends at 1 and %b with them at 0", gated[1],
+             gated[0]);
+  endtask
+
   initial begin
     scan_clk = 1'b0;
+    scan_mode = 1'b1;
+    scan_en = 1'b1;
     scan_in = '0;
     check_held = $test$plusargs("held_outputs");
+    check_capture = $test$plusargs("capture");
+    check_scan_out = $test$plusargs("scan_out_gates");
     if (!$value$plusargs("scan_flops=%d", scan_flops) || !$value$plusargs("lockup_latches=%d", lockup_latches)) begin
       $display("scan flush: +scan_flops and +lockup_latches from the netlist are missing");
       $display("SCAN FLUSH FAIL");
@@ -150,56 +282,17 @@ module scan_flush_check #(
         fail($sformatf("lengths sum to %0d, the netlist has %0d scan flops", sum, scan_flops));
     end
 
-    // pattern: walking one, pseudo-random bits, walking zero
-    // Every chain gets its own sequence, so that two chains crossed in the netlist fail too.
-    if (failures == 0) begin
-      pattern_length = longest + 16;
-      stimulus = new[pattern_length];
-      for (int chain = 0; chain < CHAINS; chain++)
-        prbs[chain] = 32'h6A09_E667 ^ (32'h9E37_79B9 * (chain + 1));
-      for (int index = 0; index < pattern_length; index++) begin
-        for (int chain = 0; chain < CHAINS; chain++) begin
-          prbs[chain] = prbs_next(prbs[chain]);
-          if (index < 8)
-            stimulus[index][chain] = index == 3;
-          else if (index >= pattern_length - 8)
-            stimulus[index][chain] = index != pattern_length - 4;
-          else
-            stimulus[index][chain] = prbs[chain][0];
-        end
-      end
-
-      for (int chain = 0; chain < CHAINS; chain++)
-        high_phase_changes[chain] = 0;
-      for (int cycle = 0; cycle < pattern_length + longest; cycle++) begin
-        shift(cycle < pattern_length ? stimulus[cycle] : '0);
-        for (int chain = 0; chain < CHAINS; chain++) begin
-          int index;
-          index = cycle - length[chain];
-          if (index < 0 || index >= pattern_length)
-            continue;
-          if ($isunknown(low_sample[chain]))
-            fail($sformatf("chain %0d: output unknown at bit %0d", chain, index));
-          else if (low_sample[chain] != (stimulus[index][chain] ^ parity[chain]))
-            fail($sformatf("chain %0d: bit %0d is %0d, expected %0d", chain, index, low_sample[chain],
-                           stimulus[index][chain] ^ parity[chain]));
-          if (high_sample[chain] !== low_sample[chain])
-            high_phase_changes[chain]++;
-        end
-      end
-
-      // A chain whose output moves while the clock is high does not end on its lockup latch.
-      for (int chain = 0; chain < CHAINS; chain++)
-        if (high_phase_changes[chain] > 0)
-          fail($sformatf("chain %0d: scan_out changed in %0d high phases, no lockup latch at its end", chain,
-                         high_phase_changes[chain]));
-      $display("scan flush: %0d pattern bits a chain through, %0d shift cycles in all", pattern_length,
-               bound + 1 + longest + pattern_length + longest);
-    end
+    // The later steps need every chain's length and parity.
+    if (failures == 0)
+      pass_pattern(1, "shift");
+    if (failures == 0 && check_capture)
+      capture_test();
+    if (failures == 0 && check_scan_out)
+      scan_out_test();
+    $display("scan flush: %0d shift and capture cycles in all", shift_cycles);
 
     if (check_held)
-      $display("scan flush: %0d held outputs, not 0 in %0d samples of %0d shift cycles", HELD, held_faults,
-               shift_cycles);
+      $display("scan flush: %0d held outputs, not 0 in %0d of %0d samples", HELD, held_faults, held_samples);
 
     if (failures == 0)
       $display("SCAN FLUSH PASS");
