@@ -34,3 +34,8 @@ endef
 # equivalence_check folder: exits 0 only on a proof
 equivalence_check = cd $$(realpath $(1)) && $(EQUIVALENCE_TOOL) --config job.yaml > eqcheck.out 2>&1; \
   status=$$?; grep -h "Verdict" eqcheck.out; exit $$status
+
+# equivalence_refused folder: exits 0 only on a verdict of difference, so that a crash, a run
+# out of time or no answer fails a selftest
+equivalence_refused = cd $$(realpath $(1)) && { $(EQUIVALENCE_TOOL) --config job.yaml > eqcheck.out 2>&1; \
+  grep -h "Verdict" eqcheck.out; grep -q "Verdict: NOT-EQUIVALENT" eqcheck.out; }
