@@ -20,6 +20,13 @@ time_port_delays_as_signoff
 read_sdc constraints/jannu_mbist/$mode.sdc
 set_propagated_clock [all_clocks]
 
+# scan_mode is held by case analysis, which hides its tree from the limits, though it switches
+# on every entry to and exit from test mode. The first round sees it with the case lifted, so
+# that the slew and load limits hold on its routed wires too. It feeds no timed path.
+if {$round == 1} {
+  unset_case_analysis [get_ports scan_mode]
+}
+
 set before [instance_masters]
 set slack_before [worst_slacks]
 
