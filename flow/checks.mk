@@ -44,17 +44,17 @@ $(CHECKS)/reference_%.tcl: $(TOP_FINAL)/jannu_mbist_ss.spef $(TOP_FINAL)/jannu_m
 	$(call check_run,flow/checks/top_ports.tcl,$(@:.tcl=.log),$(CHECK_VARS) MODE=$(word 1,$(subst _, ,$*)) \
 	  CORNER=$(word 2,$(subst _, ,$*)))
 
-# The partition's DFI budgets come from the routed top. This writes a committed file, so it
-# runs only when asked. The top is brought up to date first, so that the budgets are measured
-# on a top built around the partition that the current budgets made; a run that changes them
-# is followed by another rebuild of both levels.
+# The partition's DFI budgets and its clock ports' source latency come from the routed top.
+# This writes two committed files, so it runs only when asked. The top is brought up to date
+# first, so that both are measured on a top built around the partition that the current ones
+# made; a run that changes them is followed by another rebuild of both levels.
 chan-budgets: final top-final
-	$(MAKE) $(CHECKS)/reference_func_SS.tcl $(CHECKS)/reference_func_FF.tcl $(CHAN_FINAL)/jannu_chan_ss.spef \
-	  $(CHAN_FINAL)/jannu_chan_ff.spef
+	$(MAKE) $(CHECKS)/reference_func_SS.tcl $(CHECKS)/reference_func_FF.tcl $(CHECKS)/reference_shift_SS.tcl \
+	  $(CHECKS)/reference_shift_FF.tcl $(CHAN_FINAL)/jannu_chan_ss.spef $(CHAN_FINAL)/jannu_chan_ff.spef
 	$(call check_run,flow/checks/chan_reference.tcl,$(CHECKS)/chan_reference_SS.log,$(CHECK_VARS) CORNER=SS)
 	$(call check_run,flow/checks/chan_reference.tcl,$(CHECKS)/chan_reference_FF.log,$(CHECK_VARS) CORNER=FF)
 	python3 scripts/partition_budgets.py $(CHECKS) "$$(git rev-parse --short HEAD)$$(git diff --quiet HEAD -- flow rtl constraints || echo ' with uncommitted changes')" \
-	  constraints/jannu_chan/budgets.tcl
+	  constraints/jannu_chan/budgets.tcl constraints/jannu_chan/clock_latency.tcl
 
 # flat timing in both modes at SS and FF
 # A session that stops leaves no report, which the judge then fails, so the sessions'
@@ -88,7 +88,9 @@ slvt-share:
 SELFTEST := $(CHECKS)/selftest
 checks-selftest: flat-timing-selftest clock-targets-selftest slvt-share-selftest check-reports-selftest
 
-# the partition's SPEF missing, and a func SDC whose ck_dfi is declared on the scan clock port
+# the partition's SPEF missing, a func SDC whose ck_dfi is declared on the scan clock port, and
+# copies of the shift FF report with hold at +4 ps and with a lockup latch 4 ps short of the
+# most it may borrow
 flat-timing-selftest: $(SPEF_FILES) $(REFERENCES)
 	rm -rf $(SELFTEST)/no_spef $(SELFTEST)/wrong_clock && mkdir -p $(SELFTEST)/no_spef $(SELFTEST)/wrong_clock
 	ln -s $(abspath $(CHAN_FINAL)/jannu_chan.v) $(SELFTEST)/no_spef/jannu_chan.v
@@ -105,6 +107,17 @@ flat-timing-selftest: $(SPEF_FILES) $(REFERENCES)
 	  $(CHECKS)/flat_func_FF.rpt > $(SELFTEST)/wrong_clock/partition_reference.rpt
 	! $(CHECK_JUDGE) flat $(SELFTEST)/wrong_clock/partition_reference.rpt > $(SELFTEST)/wrong_clock/reference_judge.txt
 	grep -q "^FAIL port reference .*ck_dfi: u_chan0/" $(SELFTEST)/wrong_clock/reference_judge.txt
+	rm -rf $(SELFTEST)/shift_figures && mkdir -p $(SELFTEST)/shift_figures
+	sed 's/^hold_wns_ps .*/hold_wns_ps 4.000/' $(CHECKS)/flat_shift_FF.rpt > $(SELFTEST)/shift_figures/hold.rpt
+	! $(CHECK_JUDGE) flat $(SELFTEST)/shift_figures/hold.rpt > $(SELFTEST)/shift_figures/hold.txt
+	grep -q "^FAIL hold shift FF: worst slack 4.0 ps (at least 5)" $(SELFTEST)/shift_figures/hold.txt
+	pin=$$(sed -n 's/^latch_margin_endpoint //p' $(CHECKS)/flat_shift_FF.rpt); \
+	sed -e 's/^latch_borrow_ps .*/latch_borrow_ps 100.000/' -e 's/^latch_max_borrow_ps .*/latch_max_borrow_ps 104.000/' \
+	  -e 's/^latch_borrow_margin_ps .*/latch_borrow_margin_ps 4.000/' \
+	  -e "s#^\(latch $$pin check latch_setup slack_ps [-0-9.]*\) .*#\1 borrow_ps 100.000 max_borrow_ps 104.000#" \
+	  $(CHECKS)/flat_shift_FF.rpt > $(SELFTEST)/shift_figures/latch_borrow.rpt
+	! $(CHECK_JUDGE) flat $(SELFTEST)/shift_figures/latch_borrow.rpt > $(SELFTEST)/shift_figures/latch_borrow.txt
+	grep -q "^FAIL latch borrow shift FF: .* 4.0 ps inside" $(SELFTEST)/shift_figures/latch_borrow.txt
 
 # the same wrong clock, which leaves ck_dfi without sinks
 clock-targets-selftest: $(SPEF_FILES) $(REFERENCES)
@@ -127,9 +140,28 @@ slvt-share-selftest:
 	grep -q "^FAIL SLVT share jannu_chan:" $(SELFTEST)/slvt/judge.txt
 	grep -q "^FAIL SLVT share whole block:" $(SELFTEST)/slvt/judge.txt
 
-# a flat report with a line that does not parse and no hold paths
+# a flat report with a line that does not parse and no hold paths; then a shift report that
+# passes, and copies of it with hold at +4 ps, flop setup at +4 ps, a lockup latch 4 ps short
+# of the most it may borrow, no latch section, and read as func, where setup must be +5 ps
 check-reports-selftest:
 	@mkdir -p $(SELFTEST)/reports
 	! $(CHECK_JUDGE) flat tests/cases/damaged_flat_report.rpt > $(SELFTEST)/reports/judge.txt
 	grep -q "^FAIL .*line does not parse: 'hold_wns_ps" $(SELFTEST)/reports/judge.txt
 	grep -q "^FAIL .*section 'hold paths' absent" $(SELFTEST)/reports/judge.txt
+	$(CHECK_JUDGE) flat tests/cases/flat_shift_report.rpt > $(SELFTEST)/reports/passing.txt
+	sed 's/^hold_wns_ps .*/hold_wns_ps 4.000/' tests/cases/flat_shift_report.rpt > $(SELFTEST)/reports/hold.rpt
+	! $(CHECK_JUDGE) flat $(SELFTEST)/reports/hold.rpt > $(SELFTEST)/reports/hold.txt
+	grep -q "^FAIL hold shift FF: worst slack 4.0 ps (at least 5)" $(SELFTEST)/reports/hold.txt
+	sed 's/^setup_flop_wns_ps .*/setup_flop_wns_ps 4.000/' tests/cases/flat_shift_report.rpt > $(SELFTEST)/reports/flop_setup.rpt
+	! $(CHECK_JUDGE) flat $(SELFTEST)/reports/flop_setup.rpt > $(SELFTEST)/reports/flop_setup.txt
+	grep -q "^FAIL setup shift FF flop endpoints: worst slack 4.0 ps" $(SELFTEST)/reports/flop_setup.txt
+	patch -s -o - tests/cases/flat_shift_report.rpt tests/cases/latch_near_limit.patch > $(SELFTEST)/reports/latch_borrow.rpt
+	! $(CHECK_JUDGE) flat $(SELFTEST)/reports/latch_borrow.rpt > $(SELFTEST)/reports/latch_borrow.txt
+	grep -q "^FAIL latch borrow shift FF: .* 4.0 ps inside" $(SELFTEST)/reports/latch_borrow.txt
+	sed '/^## latch endpoints/,/^## unconstrained endpoints/{/^## unconstrained endpoints/!d}' \
+	  tests/cases/flat_shift_report.rpt > $(SELFTEST)/reports/no_latches.rpt
+	! $(CHECK_JUDGE) flat $(SELFTEST)/reports/no_latches.rpt > $(SELFTEST)/reports/no_latches.txt
+	grep -q "^FAIL .*section 'latch endpoints' absent" $(SELFTEST)/reports/no_latches.txt
+	sed 's/^mode shift/mode func/' tests/cases/flat_shift_report.rpt > $(SELFTEST)/reports/func.rpt
+	! $(CHECK_JUDGE) flat $(SELFTEST)/reports/func.rpt > $(SELFTEST)/reports/func.txt
+	grep -q "^FAIL setup func FF: worst slack 0.0 ps (at least 5)" $(SELFTEST)/reports/func.txt

@@ -17,6 +17,11 @@ SLVT_SHARE = 0.32
 CLOCKS = {"func": ["ck_dfi", "ck_half", "ck_qtr", "ck_cfg"], "shift": ["scan_clk"]}
 COPIES = ["u_chan0", "u_chan1", "u_chan2", "u_chan3"]
 SRAM_NOTE = "estimate: fakeram has a typical view only"
+# flat targets in ps: hold in both modes, func setup, shift setup at flop endpoints, and the
+# least room a lockup latch keeps below the most it may borrow in shift
+FLAT_HOLD_PS = 5.0
+FLAT_SETUP_PS = 5.0
+FLAT_BORROW_MARGIN_PS = 5.0
 
 failures = 0
 passes = 0
@@ -77,6 +82,9 @@ def judge_flat(paths):
     summary_keys = {
         "mode": r"\w+", "corner": r"\w+",
         "setup_wns_ps": float_re, "setup_tns_ps": float_re, "hold_wns_ps": float_re, "hold_tns_ps": float_re,
+        "setup_flop_wns_ps": float_re + "|none", "setup_flop_endpoint": r"\S+", "latch_pins": r"\d+",
+        "latch_checks": r"\d+", "latch_borrow_ps": float_re + "|none", "latch_max_borrow_ps": float_re + "|none",
+        "latch_borrow_margin_ps": float_re + "|none", "latch_margin_endpoint": r"\S+",
         "srams": r"\d+", "sram_setup_wns_ps": float_re + "|none", "sram_hold_wns_ps": float_re + "|none",
         "unconstrained_endpoints": r"\d+", "unclocked_register_pins": r"\d+", "generated_clocks_unlinked": r"\d+",
         "unannotated_drivers": r"\d+", "unannotated_loaded_drivers": r"\d+",
@@ -86,8 +94,8 @@ def judge_flat(paths):
         sections = read_sections(path)
         if sections is None:
             continue
-        complete = need(sections, path, ["summary", "port references", "output groups", "unconstrained endpoints",
-                                         "unannotated drivers", "setup paths", "hold paths"])
+        complete = need(sections, path, ["summary", "port references", "output groups", "latch endpoints",
+                                         "unconstrained endpoints", "unannotated drivers", "setup paths", "hold paths"])
         summary = {}
         for line in sections.get("summary", []):
             words = line.split()
@@ -101,6 +109,9 @@ def judge_flat(paths):
         if missing or not complete:
             continue
         name = f"{summary['mode']} {summary['corner']}"
+        if summary["mode"] not in CLOCKS:
+            verdict(False, f"{path}: mode {summary['mode']} is neither func nor shift")
+            continue
 
         # Paths start with their slack; the worst one tells whether an SRAM path sets the figure.
         worst = {}
@@ -109,12 +120,15 @@ def judge_flat(paths):
             if not listed:
                 verdict(False, f"{path}: no {side} path listed")
             worst[side] = listed[0].split() if listed else None
+        # The lockup latches borrow in shift, so setup there reads 0 and is judged at the flop
+        # endpoints and by the latches' borrowing below.
         for side in ("setup", "hold"):
             wns = float(summary[f"{side}_wns_ps"]) + 0.0
             tns = float(summary[f"{side}_tns_ps"]) + 0.0
             sram = number(summary[f"sram_{side}_wns_ps"])
             note = f" ({SRAM_NOTE})" if sram is not None and sram <= wns else ""
-            verdict(wns >= 0, f"{side} {name}: worst slack {wns:.1f} ps (at least 0){note}")
+            bar = FLAT_HOLD_PS if side == "hold" else FLAT_SETUP_PS if summary["mode"] == "func" else 0.0
+            verdict(wns >= bar, f"{side} {name}: worst slack {wns:.1f} ps (at least {bar:.0f}){note}")
             verdict(tns >= 0, f"{side} {name}: total negative slack {tns:.1f} ps (at least 0)")
             if sram is not None:
                 verdict(sram >= 0, f"{side} {name}: worst SRAM path {sram:.1f} ps (at least 0, {SRAM_NOTE})")
@@ -138,6 +152,7 @@ def judge_flat(paths):
                 verdict(own, f"port reference {name} {found['clock']}: {found['pin']} at {latency} (must be one of the "
                              f"top's own {found['count']} registers, whose mean is {float(found['top']):.1f} ps; the whole "
                              f"block's is {float(found['block']):.1f} ps)")
+        judge_latches(path, name, summary, sections["latch endpoints"])
         # A port that the case holds at a constant has no path, so its group may show none.
         groups = 0
         for line in sections["output groups"]:
@@ -158,6 +173,49 @@ def judge_flat(paths):
         if not groups:
             verdict(False, f"{path}: no output group listed")
         print(f"NOTE run time {name}: {summary['load_seconds']} s to load, {summary['timing_seconds']} s to time")
+
+
+def judge_latches(path, name, summary, lines):
+    """Shift setup at the flop endpoints and the lockup latches' borrowing; a note in func."""
+    float_re = r"-?\d+(?:\.\d+)?"
+    found_lines = []
+    for line in lines:
+        if not line.strip():
+            continue
+        found = fields(line, path, rf"latch (?P<pin>\S+) check (?P<check>\S+) slack_ps (?P<slack>{float_re}|none) "
+                                   rf"borrow_ps (?P<borrow>{float_re}|none) max_borrow_ps (?P<most>{float_re}|none)")
+        if found:
+            found_lines.append(found)
+    checked = [found for found in found_lines if found["check"] == "latch_setup"]
+    pins, checks = int(summary["latch_pins"]), int(summary["latch_checks"])
+    flop = number(summary["setup_flop_wns_ps"])
+    margin = number(summary["latch_borrow_margin_ps"])
+    consistent = len(found_lines) == pins and len(checked) == checks and all(
+        found["borrow"] != "none" and found["most"] != "none" for found in checked)
+    if consistent and checked:
+        least = min(float(found["most"]) - float(found["borrow"]) for found in checked)
+        consistent = margin is not None and abs(least - margin) < 0.0015
+    if not consistent:
+        verdict(False, f"{path}: the latch endpoints ({len(found_lines)} listed, {len(checked)} latch checks) do not "
+                       f"match the summary ({pins} latch pins, {checks} latch checks, margin {summary['latch_borrow_margin_ps']})")
+        return
+
+    def ps(key):
+        value = number(summary[key])
+        return "none" if value is None else f"{value:.1f} ps"
+
+    figures = (f"{checks} of {pins} latch ends are latch checks, and the least room is at "
+               f"{summary['latch_margin_endpoint']}, which borrows {ps('latch_borrow_ps')} of at most "
+               f"{ps('latch_max_borrow_ps')}, {ps('latch_borrow_margin_ps')} inside")
+    if summary["mode"] != "shift":
+        print(f"NOTE setup {name}: flop endpoints {ps('setup_flop_wns_ps')} at {summary['setup_flop_endpoint']}; {figures}")
+        return
+    verdict(flop is not None and flop >= FLAT_SETUP_PS,
+            f"setup {name} flop endpoints: worst slack {ps('setup_flop_wns_ps')} at {summary['setup_flop_endpoint']} "
+            f"(at least {FLAT_SETUP_PS:.0f})")
+    verdict(pins > 0 and checks == pins and margin is not None and margin >= FLAT_BORROW_MARGIN_PS,
+            f"latch borrow {name}: {figures} (every lockup latch a latch check, at least "
+            f"{FLAT_BORROW_MARGIN_PS:.0f} ps inside)")
 
 
 def judge_clocks(func_path, shift_path):

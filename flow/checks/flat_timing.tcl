@@ -71,6 +71,53 @@ set setup_tns [total_negative_slack -max]
 set hold_wns [worst_slack -min]
 set hold_tns [total_negative_slack -min]
 
+# setup of latch and flop endpoints
+# A lockup latch that its data reaches after it opens borrows the rest from the next stage, so
+# its setup reads 0. Each latch check is reported with the time it borrows and the most it may
+# borrow. Every other setup end (flops, ports, SRAM pins) counts as a flop endpoint.
+set latch_pins [all_registers -level_sensitive -data_pins]
+set latch_lines {}
+set latch_checks 0
+set latch_worst {none none none}
+foreach pin $latch_pins {
+  set end [lindex [find_timing_paths -path_delay max -to $pin] 0]
+  if {$end eq ""} {
+    lappend latch_lines [format "latch %s check none slack_ps none borrow_ps none max_borrow_ps none" [get_full_name $pin]]
+    continue
+  }
+  set slack [get_property $end slack]
+  if {![$end is_latch_check]} {
+    lappend latch_lines [format "latch %s check %s slack_ps %.3f borrow_ps none max_borrow_ps none" [get_full_name $pin] \
+      [string map {" " _} [$end check_role]] $slack]
+    continue
+  }
+  with_output_to_variable text {report_checks -path_delay max -to $pin -digits 3}
+  if {![regexp -line {^max time borrow\s+([-0-9.]+)$} $text -> most] ||
+      ![regexp -line {^actual time borrow\s+([-0-9.]+)$} $text -> borrow]} {
+    error "no time borrowing figures for the latch check at [get_full_name $pin]"
+  }
+  lappend latch_lines [format "latch %s check latch_setup slack_ps %.3f borrow_ps %.3f max_borrow_ps %.3f" \
+    [get_full_name $pin] $slack $borrow $most]
+  if {!$latch_checks || $most - $borrow < [lindex $latch_worst 1] - [lindex $latch_worst 0]} {
+    set latch_worst [list [format %.3f $borrow] [format %.3f $most] [get_full_name $pin]]
+  }
+  incr latch_checks
+}
+set latch_margin none
+if {$latch_checks} {
+  set latch_margin [format %.3f [expr {[lindex $latch_worst 1] - [lindex $latch_worst 0]}]]
+}
+set flop_setup none
+set flop_end none
+foreach end [find_timing_paths -path_delay max -group_path_count [expr {[llength $latch_pins] + 1}] \
+    -endpoint_path_count 1 -sort_by_slack] {
+  if {[$end is_latch_check]} continue
+  if {$flop_setup eq "none" || [get_property $end slack] < $flop_setup} {
+    set flop_setup [get_property $end slack]
+    set flop_end [get_full_name [get_property $end endpoint]]
+  }
+}
+
 # SRAM paths
 # fakeram has a typical view only, so these slacks are estimates at every corner.
 set srams [get_cells -hierarchical -filter "ref_name == fakeram_256x64" *]
@@ -128,6 +175,14 @@ puts $out [format "setup_wns_ps %.3f" $setup_wns]
 puts $out [format "setup_tns_ps %.3f" $setup_tns]
 puts $out [format "hold_wns_ps %.3f" $hold_wns]
 puts $out [format "hold_tns_ps %.3f" $hold_tns]
+puts $out "setup_flop_wns_ps [if {$flop_setup eq "none"} {list none} {format %.3f $flop_setup}]"
+puts $out "setup_flop_endpoint $flop_end"
+puts $out "latch_pins [llength $latch_pins]"
+puts $out "latch_checks $latch_checks"
+puts $out "latch_borrow_ps [lindex $latch_worst 0]"
+puts $out "latch_max_borrow_ps [lindex $latch_worst 1]"
+puts $out "latch_borrow_margin_ps $latch_margin"
+puts $out "latch_margin_endpoint [lindex $latch_worst 2]"
 puts $out "srams [llength $srams]"
 puts $out "sram_setup_wns_ps [dict get $sram_slack max]"
 puts $out "sram_hold_wns_ps [dict get $sram_slack min]"
@@ -142,6 +197,8 @@ puts $out "## port references"
 puts $out [join $references "\n"]
 puts $out "## output groups"
 puts $out [join $group_lines "\n"]
+puts $out "## latch endpoints"
+puts $out [join $latch_lines "\n"]
 puts $out "## unconstrained endpoints"
 puts $out [join $unconstrained "\n"]
 puts $out "## unannotated drivers"
