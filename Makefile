@@ -8,7 +8,8 @@ include tools/tools.mk
 
 CHAN := build/jannu_chan
 CHAN_RTL := rtl/jannu_pkg.sv $(sort $(wildcard rtl/lib/*.sv)) $(sort $(wildcard rtl/chan/*.sv))
-CHAN_SDC := constraints/jannu_chan/func.sdc constraints/jannu_chan/shift.sdc constraints/jannu_chan/budgets.tcl
+CHAN_SDC := constraints/jannu_chan/func.sdc constraints/jannu_chan/shift.sdc constraints/jannu_chan/budgets.tcl \
+  constraints/jannu_chan/clock_latency.tcl
 FLOW_COMMON := $(sort $(wildcard flow/common/*.tcl))
 
 # A stage is redone when the content of its inputs or its command changes, not their

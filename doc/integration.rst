@@ -684,7 +684,8 @@ Rebuilding the views
        hand-off's, and prints a table that ends in PASS or FAIL
    * - ``make chan-budgets``
      - derives the partition's DFI budgets from the routed top into
-       ``constraints/jannu_chan/budgets.tcl``
+       ``constraints/jannu_chan/budgets.tcl``, and the source latency of its ck_half and
+       ck_qtr ports in both modes into ``constraints/jannu_chan/clock_latency.tcl``
    * - ``make check-timing-model-selftest``, ``make integration-trial-selftest``
      - run both checks on a damaged model and on an abstract with a pin removed, and
        pass only if the checks fail

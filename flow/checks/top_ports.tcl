@@ -1,5 +1,6 @@
 # the top alone at one corner, as sign-off sees it: the register its port budgets count from,
-# and in func the delay of each partition DFI pin's path to or from the die edge
+# the clock arrivals at the partitions' clock pins, and in func the delay of each partition
+# DFI pin's path to or from the die edge
 
 set platform $::env(PLATFORM_DIR)
 set mode $::env(MODE)
@@ -37,14 +38,32 @@ foreach name {dfi_clock cfg_clock scan_clock} {
 }
 close $out
 
-# The early and late ck_dfi rise arrival at a pin.
-proc rise_arrival {pin} {
+# The early and late rise arrival of a clock at a pin.
+proc rise_arrival {pin {clock ck_dfi}} {
   with_output_to_variable text {report_arrival -digits 6 $pin}
-  if {![regexp {\(ck_dfi \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
-    error "no ck_dfi rise arrival at [get_full_name $pin]"
+  if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
+    error "no $clock rise arrival at [get_full_name $pin]"
   }
   list $early $late
 }
+
+# clock arrivals at the partitions' clock pins
+# The partition's SDCs take each pin's offset from ck_dfi at the same copy as source latency.
+if {$mode eq "func"} {
+  set pin_clocks {ck_dfi ck_dfi ck_half ck_half ck_qtr ck_qtr}
+} else {
+  set pin_clocks {ck_dfi scan_clk ck_half scan_clk ck_qtr scan_clk}
+}
+set out [open $report_dir/clock_pins_${mode}_$corner.txt w]
+puts $out "mode $mode"
+puts $out "corner $corner"
+foreach copy $copies {
+  foreach {pin_name clock} $pin_clocks {
+    set pin [get_pins $copy/$pin_name]
+    puts $out [format "clock_pin %s %s %s %.3f %.3f" $copy $pin_name $clock {*}[rise_arrival $pin $clock]]
+  }
+}
+close $out
 
 # The delay of a path between two of its points, and how many of the top's hold buffers lie
 # on it. Those stay part of the top's way to the pin, which owns the DFI paths' hold.

@@ -6,7 +6,7 @@ source flow/common/port_registers.tcl
 source flow/common/clock_balance.tcl
 
 read_db $build/chains/$top.odb
-read_sdc constraints/jannu_chan/func.sdc
+read_constraints func
 source $platform/setRC.tcl
 apply_routing_layers
 estimate_parasitics -placement
@@ -18,7 +18,7 @@ set_wire_rc -clock -layer M5
 clock_tree_synthesis -buf_list {BUFx12_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4_ASAP7_75t_SL} \
   -root_buf BUFx12_ASAP7_75t_SL -max_skew 12
 set ::clock_tree_built 1
-read_sdc constraints/jannu_chan/func.sdc
+read_constraints func
 estimate_parasitics -placement
 
 # one latency for the three trees
@@ -35,7 +35,7 @@ foreach clock {ck_half ck_qtr} {
 detailed_placement
 
 # The port budgets count from the built trees, so the constraints are read once more.
-read_sdc constraints/jannu_chan/func.sdc
+read_constraints func
 estimate_parasitics -placement
 
 set edges {}

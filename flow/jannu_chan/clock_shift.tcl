@@ -5,7 +5,7 @@ source flow/jannu_chan/setup.tcl
 
 read_db $build/clock/$top.odb
 set ::clock_tree_built 1
-read_sdc constraints/jannu_chan/shift.sdc
+read_constraints shift
 source $platform/setRC.tcl
 apply_routing_layers
 

@@ -4,7 +4,7 @@ source flow/jannu_chan/setup.tcl
 source flow/common/scan_chains.tcl
 
 read_db $build/groute/$top.odb
-read_sdc constraints/jannu_chan/func.sdc
+read_constraints func
 source $platform/setRC.tcl
 apply_routing_layers
 

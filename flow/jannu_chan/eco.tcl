@@ -18,7 +18,7 @@ file mkdir $build/eco
 extract_parasitics -for_timing {*}$extraction_args
 set ::clock_tree_built 1
 time_port_delays_as_signoff
-read_sdc constraints/jannu_chan/$mode.sdc
+read_constraints $mode
 set_propagated_clock [all_clocks]
 
 set before [instance_masters]
@@ -39,9 +39,17 @@ if {$corners eq "SS"} {
 # target is just under zero, because any target at or above it also pads every narrowly met
 # endpoint, which this session, without SS, would pay for in setup. The earlier stages keep
 # the hold margins.
+# The shift round is the exception: its links carry the top's trunk spread in the clock
+# latency, and flat timing wants 5 ps on them, with some 3 ps more for the copy's own gap. Its
+# chain links reach only SI pins, which func doesn't time, so padding them costs func nothing.
+# The DFI inputs reach only chained port registers, whose D no register takes in shift.
 set margin -0.001
+if {$mode eq "shift"} {
+  set margin 8
+  set_false_path -hold -from [get_ports {mc_dfi_* phy_dfi_*}]
+}
 if {$corners eq "FF"} {
-  set missed [expr {[worst_slack -min] < 0}]
+  set missed [expr {[worst_slack -min] < $margin}]
 } else {
   with_output_to_variable limits {report_check_types -max_slew -max_capacitance -max_fanout -violators}
   set missed [expr {[worst_slack -max] < 0 || [string match *VIOLATED* $limits]}]

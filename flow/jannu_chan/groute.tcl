@@ -6,7 +6,7 @@ source flow/common/port_registers.tcl
 
 read_db $build/clock/$top.odb
 set ::clock_tree_built 1
-read_sdc constraints/jannu_chan/func.sdc
+read_constraints func
 source $platform/setRC.tcl
 apply_routing_layers
 

@@ -50,6 +50,26 @@ set column_pin_layer M4
 # brought it to 3% (8% on M2 and M3) and those paths within 3 ps.
 set extraction_args [list -ext_model_file $platform/rcx_patterns.rules -context_depth 1 -cc_model 2]
 
+# constraints of a mode, with the top's clock latency at our pins
+# Sign-off refuses a source latency on a port or on a generated clock, so the SDCs can't carry
+# the offsets that the top's trees give our ck_half and ck_qtr pins. The flow's sessions add
+# them after the SDC, so that the trees and the hold repair see the links between the three
+# clocks as flat timing sees them. A session with both corners takes the figures of SS+FF.
+proc read_constraints {mode} {
+  read_sdc constraints/jannu_chan/$mode.sdc
+  source constraints/jannu_chan/clock_latency.tcl
+  set corner [expr {[llength $::corners] > 1 ? "SS+FF" : $::corners}]
+  foreach pin {ck_half ck_qtr} {
+    set clock [expr {$mode eq "func" ? $pin : "scan_clk"}]
+    foreach {check analysis} {setup -max hold -min} {
+      foreach side {early late} {
+        set_clock_latency -source $analysis -$side $source_latency($mode,$corner,$pin,$check,$side) \
+          -clock $clock [get_ports $pin]
+      }
+    }
+  }
+}
+
 # placement
 set place_density 0.74
 # Hold is repaired with margin for routed wires and for a copy in flat timing at the top,

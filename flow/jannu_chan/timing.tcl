@@ -27,7 +27,7 @@ if {$tree_built} {
   set ::clock_tree_built 1
 }
 time_port_delays_as_signoff
-read_sdc constraints/jannu_chan/$mode.sdc
+read_constraints $mode
 if {$tree_built} {
   set_propagated_clock [all_clocks]
 }
