@@ -14,9 +14,12 @@ FLOW_COMMON := $(sort $(wildcard flow/common/*.tcl))
 
 # A stage is redone when the content of its inputs or its command changes, not their
 # dates: each stage depends on a sum file that is rewritten only when the sum differs.
+# Files are named relative to the project, and files outside it (the kit's) by their name
+# alone, so that a clone in another folder gets the same sums from the same sources.
 define content_sum
 	@mkdir -p $(@D)
 	@{ echo '$(2)'; md5sum $(1); } > $@.new
+	@sed -i -e '2,$$ s|  $(CURDIR)/|  |' -e '2,$$ s|  /.*/|  |' $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 

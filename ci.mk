@@ -13,8 +13,8 @@ KIT_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/asap
 TOP_LEF := $(KIT_LEF) $(PLATFORM_DIR)/lef/fakeram_256x64.lef build/jannu_chan/views/jannu_chan.lef
 FLOORPLAN_CHECK = openroad -no_splash -python -exit scripts/check_floorplan.py --
 
-ci: ci-function check-reset-x check-reset-x-selftest ci-flow ci-layout ci-equivalence ci-early ci-floorplan \
-  ci-scan-flush
+ci: ci-function check-reset-x check-reset-x-selftest check-scan-exit check-scan-exit-selftest ci-flow ci-layout \
+  ci-equivalence ci-early ci-floorplan ci-scan-flush
 
 # every chain of both routed levels, and a broken chain, an opened hold and a bypassed scan_out
 # gate that the flush must refuse
@@ -150,6 +150,28 @@ check-reset-x-selftest:
 	cd $(RESET_X_FAULT) && patch -p1 < tests/cases/reset_x_fifo_pointer.patch
 	! (cd $(RESET_X_FAULT) && $(call sim_four_state,tests/reset_x/jannu_mbist_reset_x.f,jannu_mbist_reset_x_tb,fault.log))
 	grep -q "RESET X FAIL" $(RESET_X_FAULT)/fault.log
+
+# test-mode exit: the scan_clk edge on which each side's held outputs clear
+.PHONY: check-scan-exit check-scan-exit-selftest
+SCAN_EXIT := build/scan_exit
+SCAN_EXIT_FILES := tests/scan_exit/jannu_mbist_scan_exit.f
+
+check-scan-exit:
+	@mkdir -p $(SCAN_EXIT)
+	$(call sim_four_state,$(SCAN_EXIT_FILES),jannu_mbist_scan_exit_tb,$(SCAN_EXIT)/exit.log)
+	grep "SCAN EXIT PASS" $(SCAN_EXIT)/exit.log
+
+# The check must fail with one pulse too few, and on a copy whose two reset synchronizers on
+# ck_cfg have a third stage, so that the ck_cfg side clears one edge late.
+check-scan-exit-selftest:
+	@mkdir -p $(SCAN_EXIT)
+	! $(call sim_four_state,$(SCAN_EXIT_FILES) +exit_pulses=4,jannu_mbist_scan_exit_tb,$(SCAN_EXIT)/four_pulses.log)
+	grep -q "FAIL the ck_dfi side was still busy after pulse 4" $(SCAN_EXIT)/four_pulses.log
+	rm -rf $(SCAN_EXIT)/fault && mkdir -p $(SCAN_EXIT)/fault
+	cp -r rtl tb tests $(SCAN_EXIT)/fault/
+	cd $(SCAN_EXIT)/fault && patch -p1 < tests/cases/scan_exit_cfg_sync.patch
+	! (cd $(SCAN_EXIT)/fault && $(call sim_four_state,$(SCAN_EXIT_FILES),jannu_mbist_scan_exit_tb,fault.log))
+	grep -q "FAIL the ck_cfg side cleared on edge 4, not on edge 3" $(SCAN_EXIT)/fault/fault.log
 
 # whole sign-off of both levels from their GDS, then the project's own checks on both
 # Every level is run and recorded even when an earlier one fails, and the target fails after.

@@ -7,7 +7,8 @@ clocks, power and the design's own hazards). Findings R1 to R11 come from the
 review of the first plan. S1 to S5 come from the review of the revised design.
 E1 to E5 come from the review of the plan for release 1.1, which holds the
 outputs in test mode through an ECO of the released top (level
-``jannu_mbist_eco1``).
+``jannu_mbist_eco1``). V1 to V5 come from the review of the plan for release
+2.0, in their own section below.
 Each fix is written into the Jannu-MBIST specification and the
 Jannu-MBIST interface, and each row names the run or check that covers it.
 Bench runs are named ``test=<name>``, on the top bench (``tb/jannu_mbist_tb.sv``)
@@ -230,3 +231,102 @@ ECO level builds.
        every func cycle, so gate simulation checks the final netlist.
      - a fault at ``jannu_mbist_eco1`` that leaves one ``scan_out`` gate out
        of the ECO script, which must fail gate simulation
+
+E1's exit count was given in the Jannu-MBIST interface as 4 scan_clk edges on
+the ck_cfg side, with the FIFO pointers counted as a stage. The RTL clears
+``cfg_in_ready`` and ``cfg_out_valid`` on the third edge, because both are
+gated by the endpoint's active flag and not by the pointers. The interface now
+gives 3 with the stages edge by edge, and the 5 pulses stand, set by the ck_dfi
+side. The ck_cfg count appears in these places:
+
+- the Jannu-MBIST interface, section Scan test mode, in the table of reset
+  paths under Leaving test mode (now 3)
+- the top bench's reset check (``tb/jannu_mbist_tb.sv``), which wants both
+  handshakes low from the fourth falling ck_cfg edge in reset, and so allows
+  the three rising edges
+- ``make check-scan-exit`` (``tests/scan_exit``), which runs the exit on the
+  RTL and wants the ck_cfg side clear on edge 3 and the ck_dfi side on edge 5
+
+The integration notes and E1 give only the 5 pulses.
+
+Release 2.0 plan
+----------------
+
+Release 2.0 folds the 1.1 holds into the RTL and the bench, and lays out both
+levels again with spare cells. Its plan was reviewed in the same way, against
+the 1.1 layouts and sign-off. The rows marked V are its findings, and the last
+row is a note on the top's equivalence.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 10 32 20
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - V1
+     - The flat target of +5 ps was set for every check, shift setup included.
+       A lockup latch that borrows reads 0 ps of shift setup by construction
+       (the 1.1 top signs off at 0 in shift at SS), so no layout could meet
+       the target there.
+     - serious
+     - The +5 ps target applies to hold in both modes, to func setup and to
+       shift setup at flop endpoints. At a lockup latch the time borrowed must
+       stay at least 5 ps inside what the latch may borrow.
+     - flat timing's report, with flop and latch endpoints of shift setup
+       listed apart
+   * - V2
+     - The partition's 20 ps shift hold margin was to be dropped as a cover
+       for the top's ck_qtr trunk, which reaches ``u_chan0`` 22.4 ps after its
+       ck_dfi trunk at FF. The margin covers more than that: a copy in flat
+       timing reads up to 6 ps worse hold than the partition alone, and
+       routing takes about 7 ps, so without it flat shift hold at FF goes
+       negative. Even with it the 1.1 layout reads +0.1 ps.
+     - serious
+     - The hold margins stay, sized for routing and the gap between flat and
+       partition timing (about 13 ps) plus the 5 ps target. The
+       specification derives the margin.
+     - flat shift hold at FF of at least +5 ps on the 2.0 layout, and the
+       derivation in the Jannu-MBIST specification
+   * - V3
+     - Spare flops have their clock pins tied, so the project's own checks
+       fail on them: flat timing finds unclocked register pins and the layout
+       check finds unconstrained endpoints.
+     - serious
+     - The placing stage writes the list of spares, and both checks exempt
+       exactly the flops on it, with the reason.
+     - the spare check, which must fail with one spare group removed and
+       with one exemption that names a flop that is not a spare
+   * - V4
+     - The plan gave the partition three shift clocks, one for each clock pin,
+       to carry the offsets between the top's trunks. The partition's locked
+       limits name a single clock in shift, ``scan_clk`` at 10 ns, and a
+       locked file cannot be changed to fit.
+     - serious
+     - The partition keeps one ``scan_clk`` on all three pins in shift, and
+       ck_dfi, ck_half and ck_qtr in func. The offsets between the pins go on
+       the clock ports as source latency of each port
+       (``set_clock_latency -source -clock``, early and late).
+     - sign-off's sdc, constrained, exceptions and slack checks on the first
+       2.0 partition layout
+   * - V5
+     - A square grid of spare groups at a pitch of 20 um puts the farthest
+       point exactly 20 um from a group, which is the whole reach and leaves
+       nothing for legalization. Covering 122.15 x 128.52 um that way takes 49
+       groups.
+     - moderate
+     - A checkerboard lattice, at a pitch of 16 um in the partition and 24 um
+       at the top, which leaves 4 and 6 um of the reach for legalization.
+       That is about 40 groups in a partition.
+     - the reach figure of the spare check on the final layouts
+   * - note
+     - The project's equivalence of the top held ``scan_mode`` at 0, where
+       every hold gate reduces to its data input. After the fold its proof
+       would not see the 74 outputs held in shift, and a netlist without the
+       holds would pass.
+     - moderate
+     - The top's equivalence holds only ``scan_en``, and must refuse a
+       netlist without the holds.
+     - the top's equivalence selftest

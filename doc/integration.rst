@@ -697,9 +697,12 @@ Rebuilding the views
 ``make handoff`` rebuilds from the final layouts of the partition and the ECO level and
 asks for them first, so a changed layout is carried through. With
 ``TOP_LEVEL=jannu_mbist`` it hands off the released top of 1.0 instead, into
-``build/handoff_jannu_mbist/``, and flat timing of that top goes to ``build/checks/``. The
-header of each committed view names the last commit of the layouts' sources (``rtl``,
-``constraints``, ``flow``, ``tools``, ``Makefile``, ``design.json``). Sign-off compares
+``build/handoff_jannu_mbist/``, and flat timing of that top goes to ``build/checks/``. Each
+committed view begins with one header line. It names the view's generator
+(``scripts/handoff_sdc.py`` for the SDCs, ``flow/handoff/views.tcl`` for the abstract and
+the models), the level whose layout the view comes from (``jannu_chan`` for the partition's
+SDCs) and the last commit of the layouts' sources (``rtl``, ``constraints``, ``flow``,
+``tools``, ``Makefile``, ``design.json``). Sign-off compares
 the committed LEF and SDCs with the rebuilt ones as text, header included, and the Liberty
 files entry by entry.
 

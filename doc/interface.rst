@@ -1215,12 +1215,30 @@ longer of the two reset paths to the held outputs, counted in scan_clk edges:
        (1)
      - 5
    * - ck_cfg
-     - the endpoint's two-flop synchronizer on ``cfg_rst_n`` (2), the
-       endpoint's active flag (1) and the FIFO pointers (1)
-     - 4
+     - the two-flop synchronizers on ``cfg_rst_n`` (in the clock unit) and on
+       ``rst_n`` (in the endpoint), side by side (2), and the endpoint's
+       release counter (1)
+     - 3
 
 The resets are asserted before the first pulse, so each synchronizer takes
 exactly two edges. This is why 5 pulses suffice where the specification counts
 up to six ck_dfi edges for a reset that falls at any time. Fewer pulses leave
 scan data in some port registers, which the PHY, the controller or the test
 controller then sees as traffic when ``scan_mode`` falls.
+
+The ck_cfg side is shorter because no register stands between the release
+counter and its outputs. ``cfg_in_ready`` and ``cfg_out_valid`` are the FIFOs'
+ready and valid, each gated by the endpoint's active flag, which is decoded
+from the release counter. Edge by edge, with both resets asserted:
+
+1. The first flop of each synchronizer takes the asserted reset.
+2. The second flop follows, so ``cfg_side_rst_n`` and the endpoint's copy of
+   ``rst_n`` are low.
+3. The release counter is cleared, the active flag falls, and ``cfg_in_ready``
+   and ``cfg_out_valid`` are low from this edge on.
+
+The FIFO pointers are cleared on the fourth edge, but no held output waits for
+them. The exit's 5 pulses are therefore set by the ck_dfi side alone, with two
+edges to spare on ck_cfg. ``make check-scan-exit`` runs the exit on the RTL
+from bypass traffic with a response waiting, and checks that the ck_cfg side
+clears on the third edge and the ck_dfi side on the fifth.

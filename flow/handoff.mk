@@ -117,19 +117,29 @@ $(HANDOFF)/manifest.txt: $(HANDOFF_FILES) scripts/handoff_manifest.py
 	@cat $@
 
 # views for the repository
-# Each file is headed with its generator and the last commit of the sources that the layouts
-# and views are built from. A later commit that changes none of them keeps the header, so
-# sign-off's comparison of the committed views with these, which reads the LEF and the SDCs
-# as text, sees the header only when the sources have moved on.
+# Each file is headed by one line with its generator, the level of the layout it comes from
+# and the last commit of the sources that the layouts and views are built from. A later commit
+# that changes none of them keeps the header, so sign-off's comparison of the committed views
+# with these, which reads the LEF and the SDCs as text, sees the header only when the sources
+# have moved on.
 VIEW_SOURCES := rtl constraints flow tools Makefile design.json
 VIEW_NAMES := jannu_mbist.lef $(foreach corner,ss tt ff,jannu_mbist_$(corner).lib) $(notdir $(HANDOFF_SDC))
-VIEW_HEADER = python3 scripts/view_header.py --generator "make handoff (flow/handoff.mk)" \
-  --commit "$$(git log -1 --format=%H -- $(VIEW_SOURCES) ':(exclude)*.rst')$$(git status --porcelain -- $(VIEW_SOURCES) | grep -q . && echo ' with uncommitted changes')"
+VIEW_COMMIT = $$(git log -1 --format=%H -- $(VIEW_SOURCES) ':(exclude)*.rst')$$(git status --porcelain -- $(VIEW_SOURCES) | grep -q . && echo ' with uncommitted changes')
+view_generator_lef := flow/handoff/views.tcl (make handoff)
+view_generator_lib := flow/handoff/views.tcl (make handoff)
+view_generator_sdc := scripts/handoff_sdc.py (make handoff)
+view_level = $(if $(filter jannu_chan_%,$(1)),jannu_chan,jannu_mbist)
+
+define view_header
+	python3 scripts/view_header.py $(HANDOFF)/$(1) $(@D)/$(1) --generator "$(view_generator_$(subst .,,$(suffix $(1))))" \
+	  --level $(call view_level,$(1)) --commit "$(VIEW_COMMIT)"
+
+endef
 
 $(HANDOFF)/views/stamp: $(HANDOFF_VIEWS) $(HANDOFF_SDC) scripts/view_header.py
 	@mkdir -p $(@D)
 	rm -f $(@D)/*.sdc
-	for name in $(VIEW_NAMES); do $(VIEW_HEADER) $(HANDOFF)/$$name $(@D)/$$name || exit 1; done
+	$(foreach name,$(VIEW_NAMES),$(call view_header,$(name)))
 	touch $@
 
 views: $(HANDOFF)/views/stamp

@@ -130,7 +130,8 @@ TOP_GDS_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL
   $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(abspath $(CHAN_VIEWS)/jannu_chan.lef)
 
 $(TOP)/final/inputs.md5: $(TOP)/eco/jannu_mbist.odb FORCE
-	$(call content_sum,$(TOP)/eco/jannu_mbist.def $(TOP)/eco/jannu_mbist.v flow/common/gds_merge.py $(TOP_GDS_CELLS) tools/tools.mk)
+	$(call content_sum,$(TOP)/eco/jannu_mbist.def $(TOP)/eco/jannu_mbist.v flow/common/gds_merge.py $(TOP_GDS_CELLS) \
+	  $(TOP_GDS_LEFS) tools/tools.mk)
 
 $(TOP)/final/jannu_mbist.gds: $(TOP)/final/inputs.md5
 	cp $(TOP)/eco/jannu_mbist.def $(TOP)/eco/jannu_mbist.v $(TOP)/final/
