@@ -95,7 +95,7 @@ build/jannu_chan_placed.png: $(CHAN)/place/jannu_chan.odb flow/common/picture.tc
 chains: $(CHAN)/chains/jannu_chan.odb
 
 $(CHAN)/chains/inputs.md5: $(CHAN)/place/jannu_chan.odb FORCE
-	$(call content_sum,$(CHAN)/place/jannu_chan.odb $(FLOW_COMMON) constraints/jannu_chan/func.sdc \
+	$(call content_sum,$(CHAN)/place/jannu_chan.odb $(CHAN)/place/spares.txt $(FLOW_COMMON) constraints/jannu_chan/func.sdc \
 	  flow/jannu_chan/setup.tcl flow/jannu_chan/chains.tcl tools/tools.mk)
 
 $(CHAN)/chains/jannu_chan.odb: $(CHAN)/chains/inputs.md5
@@ -160,10 +160,11 @@ $(CHAN)/eco/jannu_chan.odb: $(CHAN)/eco/inputs.md5
 final: $(CHAN)/final/jannu_chan.gds build/jannu_chan_final.png
 
 $(CHAN)/final/inputs.md5: $(CHAN)/eco/jannu_chan.odb FORCE
-	$(call content_sum,$(CHAN)/eco/jannu_chan.def $(CHAN)/eco/jannu_chan.v flow/common/gds_merge.py tools/tools.mk)
+	$(call content_sum,$(CHAN)/eco/jannu_chan.def $(CHAN)/eco/jannu_chan.v $(CHAN)/place/spares.txt flow/common/gds_merge.py tools/tools.mk)
 
 $(CHAN)/final/jannu_chan.gds: $(CHAN)/final/inputs.md5
 	cp $(CHAN)/eco/jannu_chan.def $(CHAN)/eco/jannu_chan.v $(CHAN)/final/
+	cp $(CHAN)/place/spares.txt $(CHAN)/final/jannu_chan_spares.txt
 	$(call gds_run,$(CHAN)/final/jannu_chan.def,$@)
 
 build/jannu_chan_final.png: $(CHAN)/final/jannu_chan.gds flow/common/picture.tcl

@@ -3,7 +3,7 @@
 include tools/checks.mk
 
 .PHONY: ci ci-scan-flush ci-function ci-flow ci-early ci-floorplan check-floorplan check-floorplan-chan check-floorplan-top \
-  check-floorplan-selftest \
+  check-floorplan-selftest check-spares check-spares-chan check-spares-top check-spares-selftest \
   ci-layout check-layout check-layout-chan check-layout-top check-layout-selftest ci-equivalence check-equivalence check-equivalence-chan check-equivalence-top \
   check-equivalence-selftest check-equivalence-top-selftest \
   signoff signoff-scripts
@@ -12,9 +12,10 @@ KIT_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/asap
   $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 TOP_LEF := $(KIT_LEF) $(PLATFORM_DIR)/lef/fakeram_256x64.lef build/jannu_chan/views/jannu_chan.lef
 FLOORPLAN_CHECK = openroad -no_splash -python -exit scripts/check_floorplan.py --
+SPARES_CHECK = openroad -no_splash -python -exit scripts/check_spares.py --
 
 ci: ci-function check-reset-x check-reset-x-selftest check-scan-exit check-scan-exit-selftest ci-flow ci-layout \
-  ci-equivalence ci-early ci-floorplan ci-scan-flush
+  ci-equivalence ci-early ci-floorplan check-spares check-spares-selftest ci-scan-flush
 
 # every chain of both routed levels, and a broken chain, an opened hold and a bypassed scan_out
 # gate that the flush must refuse
@@ -60,6 +61,35 @@ check-floorplan-selftest: ci-flow
 	! $(FLOORPLAN_CHECK) jannu_chan build/jannu_chan/place/jannu_chan.def flow/jannu_chan/setup.tcl $(KIT_LEF) \
 	  > build/ci/floorplan_selftest_placed.log 2>&1
 	grep -q "FAIL utilization" build/ci/floorplan_selftest_placed.log
+
+# spare groups of each final layout against the list that the place stage wrote
+check-spares: check-spares-chan check-spares-top
+
+check-spares-chan: ci-flow
+	$(SPARES_CHECK) jannu_chan build/jannu_chan/final/jannu_chan.def build/jannu_chan/final/jannu_chan_spares.txt $(KIT_LEF)
+
+check-spares-top: ci-flow
+	$(SPARES_CHECK) jannu_mbist build/jannu_mbist/final/jannu_mbist.def build/jannu_mbist/final/jannu_mbist_spares.txt $(TOP_LEF)
+
+# The check must fail on a copy of the final partition without its middle group, once with the
+# full list (cells and groups missing) and once with the list that matches the copy (reach),
+# and on the list with a functional register added.
+SPARES_FAULT := build/ci/spares_fault
+check-spares-selftest: ci-flow
+	rm -rf $(SPARES_FAULT) && mkdir -p $(SPARES_FAULT)
+	python3 tests/cases/remove_spare_group.py build/jannu_chan/final/jannu_chan.def build/jannu_chan/final/jannu_chan_spares.txt \
+	  $(SPARES_FAULT)/jannu_chan.def $(SPARES_FAULT)/trimmed_spares.txt
+	! $(SPARES_CHECK) jannu_chan $(SPARES_FAULT)/jannu_chan.def build/jannu_chan/final/jannu_chan_spares.txt $(KIT_LEF) \
+	  > $(SPARES_FAULT)/removed.log 2>&1
+	grep -E "^FAIL (groups|list cells present)" $(SPARES_FAULT)/removed.log
+	grep -q "^FAIL groups" $(SPARES_FAULT)/removed.log
+	! $(SPARES_CHECK) jannu_chan $(SPARES_FAULT)/jannu_chan.def $(SPARES_FAULT)/trimmed_spares.txt $(KIT_LEF) \
+	  > $(SPARES_FAULT)/trimmed.log 2>&1
+	grep "^FAIL reach" $(SPARES_FAULT)/trimmed.log
+	cat build/jannu_chan/final/jannu_chan_spares.txt tests/cases/spares_functional_register.txt > $(SPARES_FAULT)/functional_spares.txt
+	! $(SPARES_CHECK) jannu_chan build/jannu_chan/final/jannu_chan.def $(SPARES_FAULT)/functional_spares.txt $(KIT_LEF) \
+	  > $(SPARES_FAULT)/functional.log 2>&1
+	grep -A1 "^FAIL list cells are spares: 1 listed" $(SPARES_FAULT)/functional.log
 
 # routed layout of each level
 ci-layout: check-layout check-layout-selftest
@@ -194,4 +224,4 @@ signoff-scripts:
 	$(MAKE) -k check-layout-chan check-layout-top check-equivalence-chan check-equivalence-top check-equivalence-top-selftest \
 	  $(SIGNOFF_FLAT_TIMING) $(SIGNOFF_SCAN_FLUSH) check-timing-model check-timing-model-selftest \
 	  integration-trial integration-trial-selftest check-handoff-sdc check-handoff-sdc-selftest \
-	  check-floorplan-chan check-floorplan-top
+	  check-floorplan-chan check-floorplan-top check-spares check-spares-selftest

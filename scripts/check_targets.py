@@ -88,13 +88,14 @@ def judge_flat(paths):
         "srams": r"\d+", "sram_setup_wns_ps": float_re + "|none", "sram_hold_wns_ps": float_re + "|none",
         "unconstrained_endpoints": r"\d+", "unclocked_register_pins": r"\d+", "generated_clocks_unlinked": r"\d+",
         "unannotated_drivers": r"\d+", "unannotated_loaded_drivers": r"\d+",
+        "spare_flops": r"\d+", "unclocked_spare_pins": r"\d+", "unconstrained_spare_endpoints": r"\d+",
         "load_seconds": r"\d+", "timing_seconds": r"\d+",
     }
     for path in paths:
         sections = read_sections(path)
         if sections is None:
             continue
-        complete = need(sections, path, ["summary", "port references", "output groups", "latch endpoints",
+        complete = need(sections, path, ["summary", "spare exemptions", "port references", "output groups", "latch endpoints",
                                          "unconstrained endpoints", "unannotated drivers", "setup paths", "hold paths"])
         summary = {}
         for line in sections.get("summary", []):
@@ -134,6 +135,18 @@ def judge_flat(paths):
                 verdict(sram >= 0, f"{side} {name}: worst SRAM path {sram:.1f} ps (at least 0, {SRAM_NOTE})")
         verdict(summary["unclocked_register_pins"] == "0",
                 f"clocks {name}: {summary['unclocked_register_pins']} register clock pins without a clock (at most 0)")
+        # Spare flops are exempt by the levels' spare lists, and each exemption is printed with
+        # its count and reason. A spare flop has one clock pin and three tied data pins.
+        exemptions = [line for line in sections["spare exemptions"] if line.strip()]
+        for line in exemptions:
+            if fields(line, path, r"exempt (?P<key>unclocked_register_pins|unconstrained_endpoints) (?P<count>\d+): .+"):
+                print(f"NOTE exemption {name}: {line[len('exempt '):]}")
+        if len(exemptions) != 2:
+            verdict(False, f"{path}: {len(exemptions)} spare exemption lines (2)")
+        spares = int(summary["spare_flops"])
+        verdict(int(summary["unclocked_spare_pins"]) <= spares and int(summary["unconstrained_spare_endpoints"]) <= 3 * spares,
+                f"spares {name}: {summary['unclocked_spare_pins']} clock pins and {summary['unconstrained_spare_endpoints']} "
+                f"endpoints exempt, of {spares} listed spare flops (at most one clock pin and three data pins each)")
         verdict(summary["generated_clocks_unlinked"] == "0",
                 f"clocks {name}: {summary['generated_clocks_unlinked']} generated clocks without their master (at most 0)")
         verdict(summary["unannotated_loaded_drivers"] == "0",

@@ -54,14 +54,49 @@ foreach clock [all_clocks] {
     [expr {[llength $own] ? [tcl::mathop::+ {*}$own] / [llength $own] : 0.0}]]
 }
 
+# spare flops
+# The spare flops of the metal-only ECO groups have their clock and inputs tied low until an
+# ECO uses them, so their pins are counted apart. Only the levels' spare lists name them.
+set spare_lists [list [expr {[info exists ::env(CHAN_SPARES)] ? $::env(CHAN_SPARES) : "$chan_final/jannu_chan_spares.txt"}] \
+  [expr {[info exists ::env(TOP_SPARES)] ? $::env(TOP_SPARES) : "$top_final/jannu_mbist_spares.txt"}]]
+set spare_flops {}
+foreach list $spare_lists prefixes [list [lmap copy $copies {expr {"$copy/"}}] {{}}] {
+  set channel [open $list r]
+  foreach line [split [read $channel] "\n"] {
+    if {[regexp {^\s*(#|$)} $line] || [lindex $line 2] ne "flop"} continue
+    foreach prefix $prefixes {
+      dict set spare_flops $prefix[lindex $line 0] 1
+    }
+  }
+  close $channel
+}
+proc spare_pin {pin} {
+  dict exists $::spare_flops [join [lrange [split $pin /] 0 end-1] /]
+}
+
 # constraint gaps
 with_output_to_variable unconstrained_text {check_setup -verbose -unconstrained_endpoints}
-set unconstrained [lmap line [split $unconstrained_text "\n"] {
+set unconstrained {}
+set unconstrained_spares 0
+foreach line [split $unconstrained_text "\n"] {
   if {![regexp {^\s+(\S+)$} $line -> name]} continue
-  set name
-}]
+  if {[spare_pin $name]} {
+    incr unconstrained_spares
+  } else {
+    lappend unconstrained $name
+  }
+}
 with_output_to_variable unclocked_text {check_setup -verbose -no_clock}
-set unclocked [regexp -all -line {^\s+\S+$} $unclocked_text]
+set unclocked 0
+set unclocked_spares 0
+foreach line [split $unclocked_text "\n"] {
+  if {![regexp {^\s+(\S+)$} $line -> name]} continue
+  if {[spare_pin $name]} {
+    incr unclocked_spares
+  } else {
+    incr unclocked
+  }
+}
 with_output_to_variable generated_text {check_setup -verbose -generated_clocks}
 set generated_unlinked [regexp -all -line {^\s+\S+$} $generated_text]
 
@@ -188,11 +223,18 @@ puts $out "sram_setup_wns_ps [dict get $sram_slack max]"
 puts $out "sram_hold_wns_ps [dict get $sram_slack min]"
 puts $out "unconstrained_endpoints [llength $unconstrained]"
 puts $out "unclocked_register_pins $unclocked"
+puts $out "spare_flops [dict size $spare_flops]"
+puts $out "unclocked_spare_pins $unclocked_spares"
+puts $out "unconstrained_spare_endpoints $unconstrained_spares"
 puts $out "generated_clocks_unlinked $generated_unlinked"
 puts $out "unannotated_drivers [llength $unannotated]"
 puts $out "unannotated_loaded_drivers [llength $unannotated_loaded]"
 puts $out "load_seconds $load_seconds"
 puts $out "timing_seconds $timing_seconds"
+puts $out "## spare exemptions"
+set reason "spare flops of the metal-only ECO groups, whose clock and inputs are tied low until an ECO uses them"
+puts $out "exempt unclocked_register_pins $unclocked_spares: clock pins of the $reason, by [join $spare_lists { and }]"
+puts $out "exempt unconstrained_endpoints $unconstrained_spares: D, SI and SE pins of the $reason, by [join $spare_lists { and }]"
 puts $out "## port references"
 puts $out [join $references "\n"]
 puts $out "## output groups"

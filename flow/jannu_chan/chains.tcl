@@ -2,6 +2,7 @@
 
 source flow/jannu_chan/setup.tcl
 source flow/common/scan_chains.tcl
+source flow/common/spares.tcl
 
 read_db $build/place/$top.odb
 read_constraints func
@@ -10,8 +11,12 @@ apply_routing_layers
 
 # chains by location
 # Eight bands a strip keep each chain's links short and bring both of its ends back east.
+# The spare flops stay off the chains.
 set block [ord::get_db_block]
-set flops [lmap inst [$block getInsts] {expr {[is_scan_flop [$inst getMaster]] ? $inst : [continue]}}]
+set spares [read_spare_list $build/place/spares.txt]
+set flops [lmap inst [$block getInsts] {
+  expr {[is_scan_flop [$inst getMaster]] && ![dict exists $spares [$inst getName]] ? $inst : [continue]}
+}]
 set chain_count 8
 set chains [chain_order $flops $chain_count 8]
 

@@ -24,10 +24,11 @@ set_dont_use {*xp2_ASAP7* *xp25_ASAP7* *xp33_ASAP7* HB* DFF* DHL* DLL* SDFL* ICG
 
 # floorplan
 # The die is 476 rows of 0.27 um high (128.52 um), which the top's die height rests on. Its
-# width is sized for 68% at the end of the flow. The signed-off layout of the frozen RTL held
-# 10,675 um2 of cells, taps included, so 10,675 / 0.68 = 15,699 um2, and over 128.52 um that
-# is 122.15 um, or 2262 sites of 0.054 um (122.148 um).
-set die_width 122.148
+# width is sized for 68% at the end of the flow. The signed-off layout of release 1.1 held
+# 10,769 um2 of cells, taps included (68.6%), and the spare groups add about 92 um2, so
+# 10,861 / 0.686 = 15,833 um2, and over 128.52 um that is 123.2 um, or 2282 sites of 0.054 um
+# (123.228 um).
+set die_width 123.228
 set row_height 0.27
 set row_count 476
 set site asap7sc7p5t
@@ -55,13 +56,18 @@ set extraction_args [list -ext_model_file $platform/rcx_patterns.rules -context_
 # the offsets that the top's trees give our ck_half and ck_qtr pins. The flow's sessions add
 # them after the SDC, so that the trees and the hold repair see the links between the three
 # clocks as flat timing sees them. A session with both corners takes the figures of SS+FF.
+# Shift hold takes the top's early and late trees apart, as flat timing does, because its
+# chain links between the trees read +0.1 ps flat at FF without them. Func takes the midway
+# offsets for hold too: its links read +5.1 ps flat without them, and with the trees apart
+# the func repair padded 1,200 more links, which took the partition past its utilization.
 proc read_constraints {mode} {
   read_sdc constraints/jannu_chan/$mode.sdc
   source constraints/jannu_chan/clock_latency.tcl
   set corner [expr {[llength $::corners] > 1 ? "SS+FF" : $::corners}]
+  set hold_figures [expr {$mode eq "shift" ? "hold" : "setup"}]
   foreach pin {ck_half ck_qtr} {
     set clock [expr {$mode eq "func" ? $pin : "scan_clk"}]
-    foreach {check analysis} {setup -max hold -min} {
+    foreach {check analysis} [list setup -max $hold_figures -min] {
       foreach side {early late} {
         set_clock_latency -source $analysis -$side $source_latency($mode,$corner,$pin,$check,$side) \
           -clock $clock [get_ports $pin]
@@ -82,6 +88,17 @@ set shift_hold_margin 20
 # layout tool is told so; the option comes from REPAIR_DESIGN_ARGS (tools/tools.mk).
 set repair_design_args [expr {[info exists ::env(REPAIR_DESIGN_ARGS)] ? $::env(REPAIR_DESIGN_ARGS) : {}}]
 set utilization_limit 0.75
+
+# spare groups
+# A checkerboard lattice reaches as far as its pitch, so 16 um leaves 4 um of the 20 um reach
+# for legalization. The groups that close the gaps are placed 1 um inside the reach, for
+# what the later stages' legalization moves. A lattice point is dropped when no free spot lies
+# within 4 um of it.
+set spare_pitch 16.0
+set spare_reach 20.0
+set spare_cover_reach 19.0
+set spare_edge_margin 4.0
+set spare_snap 4.0
 
 # fill
 # Every row is filled, with the tap cells kept. Plain fill only, since decaps would count

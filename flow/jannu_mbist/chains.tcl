@@ -1,6 +1,7 @@
 # jannu_mbist scan chains, stitched by location after placement
 
 source flow/jannu_mbist/setup.tcl
+source flow/common/spares.tcl
 
 read_db $build/place/$top.odb
 read_sdc constraints/jannu_mbist/func.sdc
@@ -118,9 +119,10 @@ proc pin_center {iterm} {
 # top segments
 # The top's scan flops are cut into vertical slices of equal count, west to east, and each slice
 # is walked in a serpentine of 5 um bands from the north edge, where scan_in enters.
+set spares [read_spare_list $build/place/spares.txt]
 set flops {}
 foreach inst [$block getInsts] {
-  if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  if {![string match SDFH* [[$inst getMaster] getName]] || [dict exists $spares [$inst getName]]} continue
   lassign [$inst getLocation] x y
   lappend flops [list $inst $x $y]
 }

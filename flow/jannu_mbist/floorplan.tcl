@@ -27,8 +27,8 @@ lassign [master_size $sram_master] sram_width sram_height
 # it is (3,590 + 9,129) / (0.62 x 132.84) = 154.43 um wide. That must still hold the north SRAM
 # row: seven SRAMs of 16.72 um, each with its own 4 um pin channel, and 1 um between the
 # microcode store and the east log, whose backs would otherwise face each other closer than
-# the M4 spacing. With partitions of 122.148 um, 4 x 122.148 + 2 x 10 + 154.43 = 663.02 um,
-# rounded up to whole sites; the column takes what the rounding adds. The die is then 4.99 to 1.
+# the M4 spacing. With partitions of 123.228 um, 4 x 123.228 + 2 x 10 + 154.43 = 667.34 um,
+# rounded up to whole sites; the column takes what the rounding adds. The die is then 5.02 to 1.
 set column_cells_area 3590.0
 set column_utilization 0.62
 set srams_in_row 7

@@ -67,7 +67,7 @@ $(TOP)/place/jannu_mbist.odb: $(TOP)/place/inputs.md5
 top-chains: $(TOP)/chains/jannu_mbist.odb
 
 $(TOP)/chains/inputs.md5: $(TOP)/place/jannu_mbist.odb FORCE
-	$(call content_sum,$(TOP)/place/jannu_mbist.odb $(TOP_FLOW) $(CHAN_VIEW_FILES) constraints/jannu_mbist/func.sdc \
+	$(call content_sum,$(TOP)/place/jannu_mbist.odb $(TOP)/place/spares.txt $(TOP_FLOW) $(CHAN_VIEW_FILES) constraints/jannu_mbist/func.sdc \
 	  flow/jannu_mbist/chains.tcl,$(TOP_LAYOUT_VARS))
 
 $(TOP)/chains/jannu_mbist.odb: $(TOP)/chains/inputs.md5
@@ -130,11 +130,12 @@ TOP_GDS_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL
   $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(abspath $(CHAN_VIEWS)/jannu_chan.lef)
 
 $(TOP)/final/inputs.md5: $(TOP)/eco/jannu_mbist.odb FORCE
-	$(call content_sum,$(TOP)/eco/jannu_mbist.def $(TOP)/eco/jannu_mbist.v flow/common/gds_merge.py $(TOP_GDS_CELLS) \
-	  $(TOP_GDS_LEFS) tools/tools.mk)
+	$(call content_sum,$(TOP)/eco/jannu_mbist.def $(TOP)/eco/jannu_mbist.v $(TOP)/place/spares.txt flow/common/gds_merge.py \
+	  $(TOP_GDS_CELLS) $(TOP_GDS_LEFS) tools/tools.mk)
 
 $(TOP)/final/jannu_mbist.gds: $(TOP)/final/inputs.md5
 	cp $(TOP)/eco/jannu_mbist.def $(TOP)/eco/jannu_mbist.v $(TOP)/final/
+	cp $(TOP)/place/spares.txt $(TOP)/final/jannu_mbist_spares.txt
 	$(GDS_TOOL) -zz -r flow/common/gds_merge.py -rd def_file=$(TOP)/final/jannu_mbist.def -rd out=$@ \
 	  -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lefs="$(TOP_GDS_LEFS)" -rd cells="$(TOP_GDS_CELLS)" -rd abstract_only=fakeram_256x64 > $(@:.gds=.log) 2>&1
 

@@ -1,6 +1,7 @@
 # jannu_mbist placement: port buffers, timing-driven global placement, repair and legalization
 
 source flow/jannu_mbist/setup.tcl
+source flow/common/spares.tcl
 
 read_db $build/scan/$top.odb
 read_sdc constraints/jannu_mbist/func.sdc
@@ -31,12 +32,50 @@ foreach bterm [[ord::get_db_block] getBTerms] {
 # global placement
 global_placement -timing_driven -density $place_density
 
+# spare groups
+# The lattice covers the column and the channels, and lattice points on a partition or an
+# SRAM are dropped. The edge strips get a group every two pitches beside the port buffers,
+# and the sequencer, the fail logger and the configuration endpoint one each at the middle of
+# their cells.
+set core [[ord::get_db_block] getCoreArea]
+set core_width [ord::dbu_to_microns [$core dx]]
+set core_height [ord::dbu_to_microns [$core dy]]
+set lattice [spare_lattice $spare_pitch [expr {fmod($core_width, $spare_pitch) / 2}] [expr {fmod($core_height, $spare_pitch) / 2}]]
+set strip_points {}
+for {set x $spare_pitch} {$x < $core_width} {set x [expr {$x + 2 * $spare_pitch}]} {
+  lappend strip_points [list $x [expr {$edge_strip / 2}]] [list $x [expr {$core_height - $edge_strip / 2}]]
+}
+set module_points {}
+foreach module {u_sequencer u_fail_logger u_cfg_endpoint} {
+  lappend module_points [cells_middle $module]
+}
+set lattice_groups [place_spare_groups $lattice $spare_snap]
+set strip_groups [place_spare_groups $strip_points $spare_snap]
+set module_groups [place_spare_groups $module_points $spare_reach]
+puts "spare groups: $lattice_groups of [llength $lattice] lattice points, $strip_groups in the edge strips, $module_groups beside the modules"
+
 # repair and legalization
 estimate_parasitics -placement
 repair_design {*}$repair_design_args
+detailed_placement
+
+# Any register or port cell still out of reach once the groups are legal gets one more group.
+# The lockup latches that the chains put at the partitions' scan_out pins count too, and so
+# does every row: the later stages move port buffers far (the tree's repair took a scan_in
+# buffer 45 um into the column), so the groups must reach wherever a cell can sit.
+set lockup_points {}
+foreach chan {u_chan0 u_chan1 u_chan2 u_chan3} {
+  foreach iterm [[[ord::get_db_block] findInst $chan] getITerms] {
+    if {![string match scan_out* [[$iterm getMTerm] getName]]} continue
+    set box [$iterm getBBox]
+    lappend lockup_points [list $chan/[[$iterm getMTerm] getName] [ord::dbu_to_microns [$box xCenter]] [ord::dbu_to_microns [$box yCenter]]]
+  }
+}
+cover_spare_reach $spare_cover_reach $spare_reach $lockup_points 1
 detailed_placement
 check_placement
 
 report_design_area
 save_stage $build/place $top
+write_spare_list $build/place/spares.txt $top
 report_column_utilization $build/place/utilization.rpt

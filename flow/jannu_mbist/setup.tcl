@@ -81,6 +81,15 @@ set extraction_args [list -ext_model_file $platform/rcx_patterns.rules -context_
 set port_buffer BUFx4_ASAP7_75t_SL
 set place_density 0.62
 
+# spare groups
+# As in the partition, the lattice's pitch leaves 6 um of the 30 um reach for legalization,
+# and the groups that close the gaps go 1 um inside the reach. A lattice point may move 4 um
+# to a free spot, which keeps the points over the partitions out of the edge strips.
+set spare_pitch 24.0
+set spare_reach 30.0
+set spare_cover_reach 29.0
+set spare_snap 4.0
+
 # clock tree and repair
 # Hold is repaired with 10 ps to spare, for the routed wires and for flat timing against the
 # partition's view (a few ps worse inside it). More would pad the PHY outputs, whose setup at
@@ -88,6 +97,17 @@ set place_density 0.62
 # whose skew grows by some 10 ps once routed, so 15 ps is kept there.
 set hold_margin 10
 set shift_hold_margin 15
+
+# DFI inputs in the sessions with both corners
+# With both corners loaded, the port budgets count from the tree's arrivals as neither corner
+# has them, and these sessions padded every PHY read input with some 80 ps of hold buffers at
+# SS, where the ECO round at FF, timed as sign-off times it, read +55.6 ps of hold with them
+# (release 2.0's first layout). Their hold is left to that round, and the partition pads its
+# own capture where its budget asks, on its own tree.
+proc skip_dfi_input_hold {} {
+  set_false_path -hold -from [get_ports {ch*_phy_dfi_rddata[*] ch*_phy_dfi_rddata_valid[*] ch*_mc_dfi_row[*] \
+    ch*_mc_dfi_col[*] ch*_mc_dfi_wrdata[*] ch*_mc_dfi_wrdata_en[*] ch*_mc_dfi_rddata_en[*]}]
+}
 
 # repair
 # scan_en and scan_mode are constant in both modes, so repair leaves their nets unbuffered

@@ -15,12 +15,15 @@ CELL_MODELS := $(addprefix $(PLATFORM_DIR)/verilog/stdcell/,asap7sc7p5t_AO_RVT_T
   asap7sc7p5t_SEQ_RVT_TT_220101.v empty.v)
 SCAN_FLUSH_TIMER = /usr/bin/time -f '%e s, %M kB' -o $(1)/time.txt
 
+# The spare flops are left out of the count by the levels' spare lists.
+SCAN_FLUSH_SPARES := jannu_chan=build/jannu_chan/final/jannu_chan_spares.txt jannu_mbist=build/jannu_mbist/final/jannu_mbist_spares.txt
+
 # scan_flush_inputs FOLDER, top, netlists, own models, testbench: scan figures, cell models and file list
 define scan_flush_inputs
 	@mkdir -p $(1)
 	python3 $(SCAN_FLUSH_TESTS)/scan_netlist.py --top $(2) $(addprefix --netlist ,$(3)) \
 	  $(addprefix --model ,$(CELL_MODELS) $(4)) --models-out $(1)/vt_cells.v --args-out $(1)/counts.args \
-	  --report $(1)/netlist.rpt > /dev/null
+	  $(addprefix --spares ,$(SCAN_FLUSH_SPARES)) --report $(1)/netlist.rpt > /dev/null
 	printf '%s\n' $(CELL_MODELS) $(4) $(1)/vt_cells.v $(3) $(SCAN_FLUSH_TESTS)/scan_flush_check.sv $(5) > $(1)/files.f
 endef
 

@@ -49,15 +49,36 @@ def read_netlist(path):
     return modules
 
 
-def count_cells(modules, top):
-    """Every leaf cell below top, through the hierarchy."""
+def count_cells(modules, top, spares):
+    """Every leaf cell below top, through the hierarchy, and the spare flops apart."""
     counts = Counter()
-    for master, _, _ in modules[top]:
+    spare_counts = Counter()
+    for master, name, _ in modules[top]:
         if master in modules:
-            counts.update(count_cells(modules, master))
+            below, below_spares = count_cells(modules, master, spares)
+            counts.update(below)
+            spare_counts.update(below_spares)
+        elif name in spares.get(top, ()) and SCAN_FLOP.match(master):
+            spare_counts[top] += 1
         else:
             counts[master] += 1
-    return counts
+    return counts, spare_counts
+
+
+def read_spares(options):
+    """{module: spare flop names} from each level's spare list (MODULE=LIST)."""
+    spares = {}
+    for option in options:
+        module, _, path = option.partition("=")
+        names = set()
+        for line in Path(path).read_text().splitlines():
+            words = line.split()
+            if words and not line.startswith("#") and len(words) >= 3 and words[2] == "flop":
+                names.add(words[0])
+        if not names:
+            sys.exit(f"scan_netlist: no spare flop in {path}")
+        spares[module] = (names, path)
+    return spares
 
 
 def model_ports(paths):
@@ -163,14 +184,17 @@ def main():
     parser.add_argument("--models-out", required=True, help="generated models of the remaining cells")
     parser.add_argument("--args-out", required=True, help="plusargs with the scan figures")
     parser.add_argument("--report", required=True)
+    parser.add_argument("--spares", action="append", default=[], metavar="MODULE=LIST",
+                        help="a level's spare list, whose spare flops stay off the chains")
     options = parser.parse_args()
+    spare_lists = read_spares(options.spares)
 
     modules = {}
     for path in options.netlist:
         modules.update(read_netlist(path))
     if options.top not in modules:
         sys.exit(f"scan_netlist: no module {options.top}")
-    counts = count_cells(modules, options.top)
+    counts, spare_counts = count_cells(modules, options.top, {module: names for module, (names, _) in spare_lists.items()})
     flops = sum(n for master, n in counts.items() if SCAN_FLOP.match(master))
     latches = sum(n for master, n in counts.items() if LOCKUP_LATCH.match(master))
     other_sequential = {m: n for m, n in counts.items() if re.match(r"^(DFF|DHL|SDFL|ASYNC)", m)}
@@ -180,6 +204,11 @@ def main():
 
     with open(options.report, "w") as report:
         report.write(f"{options.top}: {flops} scan flops, {latches} lockup latches, {sum(counts.values())} cells\n")
+        # The spare flops of the metal-only ECO groups have their clock and inputs tied low
+        # until an ECO uses them, so they stay off the chains and out of the flop count.
+        for module, (names, path) in sorted(spare_lists.items()):
+            report.write(f"{module}: {spare_counts[module]} spare flops off the chains and out of the count, by {path} "
+                         f"({len(names)} listed for each copy; clock and inputs tied low until an ECO uses them)\n")
         for name, instances in modules.items():
             for label, cell, master in segment_ends(instances, modules):
                 report.write(f"{name}: {label} follows {cell} ({master})\n")
