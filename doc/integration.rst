@@ -1,30 +1,29 @@
 Jannu-MBIST integration
 =======================
 
-Jannu-MBIST is delivered to the base die as one hard block, ``jannu_mbist``, 663.066 um
-wide and 132.84 um high (492 rows). It holds the four channel partitions, each 122.148 um
+Jannu-MBIST is delivered to the base die as one hard block, ``jannu_mbist``, 667.386 um
+wide and 132.84 um high (492 rows). It holds the four channel partitions, each 123.228 um
 by 128.52 um (476 rows), the 154.56 um SRAM column between ``u_chan1`` and ``u_chan2``,
 and all the shared logic, and it is placed as a macro with its own supply grid up to M9.
 The die connects its DFI, configuration, clock, reset and scan ports at the north and
 south edges, lands its supply grid on the block's M8 and M9 straps, and times the
 interfaces with the block's Liberty model.
 
-This is release 1.1. It holds the block's control outputs idle while ``scan_mode`` is
-high, and ``scan_out`` at 0 while it is low (see Scan), so the die no longer has to ignore
-them. The change is a functional ECO of the release 1.0 top, level ``jannu_mbist_eco1``,
-which adds a gate at each held port, in place of the hold buffer at the PHY's ports, and
-moves no released cell. The partition is that of release 1.0, and the outline, pins and
-supplies are unchanged.
+This is release 2.0. The block holds its control outputs idle while ``scan_mode`` is
+high, and ``scan_out`` at 0 while it is low (see Scan), as release 1.1 did, but the holds
+are now part of the design and both levels are laid out again. Both levels also carry
+spare cells for metal-only changes (see Spare cells and metal-only changes). The
+partitions are 1.08 um wider for the spares, so the block is 4.32 um wider than in 1.1,
+and the pin positions move with the partitions.
 
 Everything the die needs is in ``build/handoff/`` after ``make handoff``, which takes the
-top from the ECO level's layout (``build/jannu_mbist_eco1/final``) and its SDCs from
-``constraints/jannu_mbist_eco1``. Its file ``manifest.txt`` names the commit that the
-hand-off was built at, the level and layout that the top comes from, and each file with
-its level, kind, corner, mode, size and checksum. The figures in this document come from
-the release 1.1 build (run record r16), through the hand-off built in it
-(``make handoff``), the two checks of the hand-off (``make check-timing-model`` and
-``make integration-trial``), flat timing of the ECO layout (``make flat-timing``) and the
-scan flush of the ECO netlist. Each figure below says which of these it comes from.
+top from ``build/jannu_mbist/final`` and its SDCs from ``constraints/jannu_mbist``. Its
+file ``manifest.txt`` names the commit that the hand-off was built at, the level and
+layout that the top comes from, and each file with its level, kind, corner, mode, size and
+checksum. Most figures below were measured on the release 1.1 build (run record r16),
+through its hand-off, the two checks of the hand-off (``make check-timing-model`` and
+``make integration-trial``), flat timing and the scan flush of its top. Each such figure
+is marked as from release 1.1, and it stands until the release 2.0 build replaces it.
 
 Deliverables
 ------------
@@ -42,15 +41,14 @@ Deliverables
    * - ``jannu_mbist_references.txt``
      - the clock arrivals that the port budgets count from, per corner (see Clocks)
    * - ``jannu_mbist.gds``, ``jannu_chan.gds``
-     - layouts, the top's from the ECO level; the top's GDS holds the partitions' layout
-       and the SRAMs as abstracts
+     - layouts; the top's GDS holds the partitions' layout and the SRAMs as abstracts
    * - ``jannu_mbist.v``, ``jannu_chan.v``
-     - final netlists of both levels, the top's from the ECO level
+     - final netlists of both levels
    * - ``jannu_mbist_{ss,tt,ff}.spef``, ``jannu_chan_{ss,tt,ff}.spef``
      - parasitics of each level; the top's treats the partitions as macros
    * - ``jannu_mbist_{func,shift}_{ss,tt,ff}.sdc``, ``jannu_chan_{func,shift}_{ss,tt,ff}.sdc``
      - the constraints that each level is signed off with, one file for each mode and
-       corner, the top's from ``constraints/jannu_mbist_eco1``
+       corner
    * - ``jannu_mbist_sdc_references.txt``
      - the register that each of these SDCs counts its port budgets from, per clock
    * - ``manifest.txt``
@@ -125,8 +123,9 @@ M7 track east of its partition pin, so the pitch follows the partition's pins, 0
 0.179 um on average in a channel and one track (0.064 um) at the least. The
 configuration, clock, reset and scan ports are four tracks (0.256 um) apart, except where
 an M7 strap of the top's grid has pushed a run of them east and they close up to one
-track. The positions above are read from the hand-off's LEF, and the exact place of every
-pin is there.
+track. The positions above are read from the hand-off's LEF of release 1.1. In 2.0 every
+partition is 1.08 um wider, so the positions change, and the exact place of every pin is
+in the 2.0 hand-off's LEF.
 
 Routing over and around the block
 ---------------------------------
@@ -136,8 +135,8 @@ below M8. M8 and M9 above the block carry the block's own supply straps, which a
 supply pins. The gaps between them (1.45 um in every 6.25 um) are not meant for die
 signals, because the bumps land on these straps. Die wires reach the pins from outside
 the outline on M7, or on M6 and a via, and the die should keep about 30 um free of other
-logic along the north and south edges for them. The die trial placed the block in a
-720 um by 200 um die, 28.5 um from its west edge and about 33.5 um from its north and
+logic along the north and south edges for them. The die trial of release 1.1 placed the
+block in a 720 um by 200 um die, 28.5 um from its west edge and about 33.5 um from its north and
 south edges, buffered each of the 5,515 signal ports at the die's pin, and found a global
 route on M2 to M7 for all 11,030 signal nets.
 
@@ -150,7 +149,8 @@ Supplies
 
 The block has one supply, VDD at 0.63 V (SS), with ground VSS. Its grid runs from M1 and
 M2 rails through M5 to M9 straps over the whole outline, and its supply pins are the M8
-and M9 straps, as the hand-off's LEF gives them below.
+and M9 straps, as the release 1.1 hand-off's LEF gives them below. The 2.0 outline is 4.32
+um wider, so its LEF's strap counts may differ.
 
 .. list-table::
    :header-rows: 1
@@ -177,7 +177,7 @@ and M9 straps, as the hand-off's LEF gives them below.
 
 In each pitch a VSS and a VDD strap stand 1.0 um apart. The die continues these
 straps on the same tracks, or lands its own M9 grid on them with a pitch that is a
-multiple of 6.25 um. The die trial continued every strap across the die (126 of VDD and
+multiple of 6.25 um. The release 1.1 die trial continued every strap across the die (126 of VDD and
 127 of VSS), M9 to the north and south edges and M8 to the east and west edges, and found
 no strap of one net crossing a pin of the other.
 
@@ -209,7 +209,7 @@ register and the stretch counter), on a branch padded to the partitions' port re
 latency. The register nearest that mean is the reference pin, and it is
 ``u_clock_unit.stretch_count[2]$_DFFE_PP_/CLK`` at every corner. The top's sign-off sees
 the partitions as macros and so measures these nine registers only, and flat timing names
-the same register (``build/checks_eco1/reference_func_SS.tcl`` and ``_FF.tcl``). The
+the same register (``build/checks/reference_func_SS.tcl`` and ``_FF.tcl``). The
 configuration budgets count in the same way from the mean ``ck_cfg`` arrival at the
 configuration endpoint's 295 registers.
 
@@ -246,18 +246,18 @@ The views columns are measured by the session that writes the model
 (``flow/handoff/views.tcl`` in ``make handoff``), and ``jannu_mbist_references.txt`` holds
 them with the latency of each of the nine registers. The flat columns are the same
 registers in flat timing with every partition's parasitics (``make flat-timing``, section
-port references of ``build/checks_eco1/flat_func_SS.rpt`` and ``_FF.rpt``), which has no
+port references of ``build/checks/flat_func_SS.rpt`` and ``_FF.rpt``), which has no
 TT corner. The two differ by 9.3 ps at SS and 4.3 ps at FF on ck_dfi (9.0 and 4.1 ps on
 ck_cfg). Flat timing and the top's sign-off drive the clock port with the budgets'
 BUFx4_ASAP7_75t_R, while the model's session leaves the port without a driver, so the
 driver's delay is left to the die. In the release 1.0.1 build a session of the top alone,
 with the partitions as their views and the driver on, put the reference pin at 440.4 ps at
-SS, as flat timing did. The release 1.1 build has no such figure for the ECO layout, whose
-clock trees the ECO left as they were. The views columns go with the model, which also
+SS, as flat timing did. The release 1.1 build has no such figure, because its top kept the
+clock trees of 1.0. The views columns go with the model, which also
 leaves the driver to the die, and they are what the die trial uses.
 
 The PHY's and the controller's clocks must reach their DFI registers at the reference,
-which is 431.1 ps at SS, 318.9 ps at TT and 255.8 ps at FF after the edge reaches the
+which in release 1.1 is 431.1 ps at SS, 318.9 ps at TT and 255.8 ps at FF after the edge reaches the
 block's ``ck_dfi`` pin, with their own latency also taken midway between early and late.
 The DFI budgets of the specification then hold at the block's pins. A PHY or controller
 clock that arrives later than the reference takes the difference from the setup of the
@@ -265,7 +265,7 @@ block's inputs and from the hold of its outputs, and one that arrives earlier ta
 from the hold of the inputs and the setup of the outputs. The test controller's clock
 must reach its registers at the ck_cfg reference in the same way.
 
-The die adds its own clock path up to the block's pin. In the die trial the edge at the
+The die adds its own clock path up to the block's pin. In the release 1.1 die trial the edge at the
 die's ``ck_dfi`` pin reached the block's pin 47.2 ps early and 54.0 ps late at SS, and
 24.9 and 28.4 ps at FF, so the PHY and controller clocks were set 478.3 to 485.1 ps after
 the die's pin at SS and 280.8 to 284.3 ps at FF. The trial credits the die's wire up to
@@ -377,15 +377,12 @@ PHY's and the controller's share of each budget. Counted at the die's own pins, 
 outputs miss setup at SS by 47.9 ps and the PHY inputs of channel 3 by 20.3 ps, so with a
 die path like the trial's the PHY itself gets that much less than the budget.
 
-The hold gates of release 1.1 are in the model and in both checks. At the PHY's op fields
-and enables each gate took the place of a hold buffer, and these ports stay inside the PHY
-outputs' figures above. The controller's read valids and ``cfg_in_ready`` and
-``cfg_out_valid`` take their gate in series. ``ch2_mc_dfi_rddata_valid[0]`` is now the
-latest controller output at SS (673.7 ps) and ``ch3_mc_dfi_rddata_valid[0]`` at FF
-(385.0 ps). The gates of these valids found no free site next to their port buffers and
-stand 8 to 12 um away (run record r15). ``cfg_in_ready`` is now the earliest
-configuration output (612.3 ps at SS, 350.4 ps at FF), which raised the hold slack of the
-configuration outputs.
+The hold gates are in the model and in both checks, and the held ports are inside their
+groups' figures above. In release 1.1, where the gates were added by an ECO,
+``ch2_mc_dfi_rddata_valid[0]`` was the latest controller output at SS (673.7 ps) and
+``ch3_mc_dfi_rddata_valid[0]`` at FF (385.0 ps), and ``cfg_in_ready`` the earliest
+configuration output (612.3 ps at SS, 350.4 ps at FF). In 2.0 the gates are synthesized
+with the rest of the top and placed with it.
 
 ``cfg_out_data`` is also read from the configuration endpoint's response FIFO, which is
 written on ``ck_qtr``, so the model has arcs from ``ck_dfi`` to it as well. That crossing
@@ -435,10 +432,10 @@ Scan
 The block has full scan with 8 chains. Chain ``i`` runs from ``scan_in[i]`` through the
 top's own segment ``i``, then chain ``i`` of ``u_chan0``, ``u_chan1``, ``u_chan2`` and
 ``u_chan3``, and through its hold gate to ``scan_out[i]``
-(``build/jannu_mbist/chains/chains.rpt``, whose chains the ECO keeps). A lockup latch
-(``scan_lockup_<i>_<segment>``) ends each of the five segments, 40 in all. The scan flush
-of the ECO netlist finds the same 8 chains as on the released top, with 71,723 scan flops
-and 72 lockup latches (``build/scan_flush/jannu_mbist_eco1/sim.log``).
+(``build/jannu_mbist/chains/chains.rpt``). A lockup latch (``scan_lockup_<i>_<segment>``)
+ends each of the five segments, 40 in all. The scan flush reports the chains in
+``build/scan_flush/jannu_mbist/sim.log``, and in release 1.1 it found 71,723 scan flops and
+72 lockup latches on them. The spare flops are in no chain (see Spare cells and metal-only changes).
 
 .. list-table::
    :header-rows: 1
@@ -448,7 +445,7 @@ and 72 lockup latches (``build/scan_flush/jannu_mbist_eco1/sim.log``).
      - value
    * - chains
      - 8, ``scan_in[7:0]`` to ``scan_out[7:0]``
-   * - length
+   * - length (release 1.1)
      - 8,963 to 8,968 flops a chain (544 or 539 in the top's segment, 2,105 or 2,106 in
        each partition's), and 9 lockup latches (the top's 5 and the one that ends each
        partition's chain)
@@ -488,7 +485,7 @@ Held outputs
 The port registers are scan flops, so while the chains shift every DFI and configuration
 output would change on each scan_clk edge. The block therefore holds the outputs that the
 PHY, the controller and the test controller act on at their idle value while ``scan_mode``
-is high, and holds ``scan_out`` at 0 while ``scan_mode`` is low. Each hold is an AND2 gate
+is high, and holds ``scan_out`` at 0 while ``scan_mode`` is low. Each hold is a gate
 ahead of the port buffer, so it follows ``scan_mode`` at once, whatever state the block is
 in. The Jannu-MBIST interface, section Scan test mode, defines the holds.
 
@@ -522,11 +519,11 @@ in. The Jannu-MBIST interface, section Scan test mode, defines the holds.
      - ``scan_mode`` low
      - 0
 
-The scan flush of the ECO netlist samples the 74 outputs held in shift on every one of its
-38,129 shift cycles and never finds one away from 0
-(``build/scan_flush/jannu_mbist_eco1/sim.log``). Flat timing of the ECO layout reads them
-as constant 0 in ``shift``, and ``scan_out`` as constant 0 in ``func``
-(``build/checks_eco1/flat_timing.txt``).
+The scan flush of the top samples the 74 outputs held in shift in every shift and capture
+cycle, and checks ``scan_out`` at 0 with ``scan_mode`` low, with the chain ends at 1 and at
+0 (``build/scan_flush/jannu_mbist/sim.log``). In release 1.1 it never found a held output
+away from 0 in 38,129 shift cycles. Flat timing reads the held outputs as constant 0 in
+``shift``, and ``scan_out`` as constant 0 in ``func`` (``build/checks/flat_timing.txt``).
 
 The write and read data (``ch*_phy_dfi_wrdata``, ``ch*_mc_dfi_rddata``), the address and
 other fields below the op in each command word (bits 20:0 and 44:24 of
@@ -553,7 +550,8 @@ order:
 
 Every domain runs on scan_clk during the pulses, and 5 edges carry the asserted resets
 through the synchronizers and the reset pipelines into every held port register. The
-Jannu-MBIST interface derives the count in section Scan test mode, under Leaving test
+ck_dfi side needs all 5, and the ck_cfg side (``cfg_in_ready`` and ``cfg_out_valid``) is
+clear after 3. The Jannu-MBIST interface derives the count in section Scan test mode, under Leaving test
 mode. The held outputs then stay idle from the fall of ``scan_mode`` until the block
 drives its first command or valid after the release. With fewer pulses, some port
 registers still hold chain data when ``scan_mode`` falls, and the PHY, the controller or
@@ -617,17 +615,23 @@ The partition's DFI budgets are written into its func SDCs as the ``budget`` arr
 (for a least budget, the least) of the top's port buffer, hold buffers and wire over the
 four copies, plus the offset between the top's reference and the partition's own mean
 ``ck_dfi`` arrival (minus for outputs), with 6 ps kept in hand on the least budgets for
-hold read flat. The values in this hand-off were derived from the routed top of commit
-63938a4.
+hold read flat. The header of ``constraints/jannu_chan/budgets.tcl`` names the commit of
+the routed top that the values in the hand-off were derived from.
+
+The partition's SDCs carry no clock latency at its pins. Sign-off's sdc check refuses a
+source latency on a port, so the offsets that the top's trunks leave between the
+partition's ``ck_dfi``, ``ck_half`` and ``ck_qtr`` pins are read by our own flow sessions
+only, from ``constraints/jannu_chan/clock_latency.tcl``. A sign-off of the partition alone
+from the hand-off's SDCs times without them, and only a flat session of the block sees the
+paths between the three clocks as they are.
 
 Every exception keeps its written reason as a comment, as in our own constraints. Only the
 references, the budgets, the propagated clocks and the generator's header line differ from
 them.
 
-The top's SDCs come from ``constraints/jannu_mbist_eco1``, which are the released top's
-constraints with the exceptions that the holds change. In ``func`` the case on
-``scan_mode`` at 0 holds every ``scan_out`` gate at 0, so ``scan_out`` is constant and the
-false path to it of release 1.0 is gone. In ``shift`` the case on ``scan_mode`` at 1 holds
+The top's SDCs come from ``constraints/jannu_mbist``. In ``func`` the case on
+``scan_mode`` at 0 holds every ``scan_out`` gate at 0, so ``scan_out`` is constant and has
+no false path. In ``shift`` the case on ``scan_mode`` at 1 holds
 the other 74 gates at 0, and only the outputs that are not held keep a false path, for the
 reason given under Scan.
 
@@ -654,6 +658,112 @@ mirrored). Its timing views at SS, TT and FF come from its own flow
 (``build/jannu_chan/views/``), and the top's model was written with them, each corner in a
 session of its own and from an SDC without ``set_driving_cell``.
 
+Spare cells and metal-only changes
+----------------------------------
+
+Both levels carry groups of spare cells, so that a logic fix can be made later in the metal
+and via layers alone. Every group holds the same 15 RVT cells:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 40 12 30
+
+   * - kind
+     - master
+     - count
+     - inputs
+   * - ``inv``
+     - INVx2_ASAP7_75t_R
+     - 2
+     - tied low
+   * - ``nand``
+     - NAND2x1_ASAP7_75t_R
+     - 2
+     - tied high
+   * - ``nor``
+     - NOR2x1_ASAP7_75t_R
+     - 2
+     - tied low
+   * - ``aoi``
+     - AOI22x1_ASAP7_75t_R
+     - 1
+     - tied high
+   * - ``oai``
+     - OAI22x1_ASAP7_75t_R
+     - 1
+     - tied low
+   * - ``xor``
+     - XOR2x1_ASAP7_75t_R
+     - 1
+     - tied low
+   * - ``buf``
+     - BUFx4_ASAP7_75t_R
+     - 2
+     - tied low
+   * - ``flop``
+     - SDFHx1_ASAP7_75t_R
+     - 2
+     - CLK, D, SI and SE tied low
+   * - ``tielo``, ``tiehi``
+     - TIELOx1_ASAP7_75t_R, TIEHIx1_ASAP7_75t_R
+     - 1 each
+     - drive the group's tie nets
+
+The outputs of the gates and flops are unconnected. A cell is named
+``spare_<group>_<kind><n>`` (``spare_7_nor1``), and its group's tie nets are
+``spare_<group>_low`` and ``spare_<group>_high``. Inside the block the partitions' spares
+carry their copy's name in front (``u_chan2/spare_7_nor1``). The spare flops are in no
+scan chain.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - item
+     - partition (each copy)
+     - top
+   * - where the groups stand
+     - a checkerboard lattice over the core, and along the inner edges of the north and
+       south DFI port-register bands
+     - a checkerboard lattice over the column and the repeater channels, the north and
+       south edge strips, and beside the sequencer, the fail logger and the configuration
+       endpoint
+   * - lattice pitch
+     - 16 um
+     - 24 um
+   * - reach (Manhattan, from any register or port cell to a group's centre)
+     - at most 20 um
+     - at most 30 um
+   * - groups, first 2.0 build
+     - 47 (705 cells), worst reach 19.0 um
+     - 59 (885 cells), worst reach 27.9 um
+   * - spare list
+     - ``build/jannu_chan/final/jannu_chan_spares.txt``
+     - ``build/jannu_mbist/final/jannu_mbist_spares.txt``
+
+The four partition copies hold 188 groups in all in the first 2.0 build. Each list has a
+line for every spare cell with its instance, group, kind and master, and ``make
+check-spares`` holds the final layouts to the lists.
+
+A metal-only change uses the spares as follows:
+
+1. Take from the list the nearest group whose cells are all still unused, so that the new
+   wires stay short.
+2. Disconnect the inputs that the new logic drives from their tie net and connect them to
+   the new logic's signals. An input that the new function does not use stays on its tie
+   net.
+3. Connect the cell's output to its loads.
+4. Route the changed nets only, and extract and time the level again.
+
+A spare flop also needs its CLK connected to a leaf of its clock domain's tree. Its SI and
+SE stay tied low unless it is to join a chain, in which case the chain is restitched and the
+scan flush run again. Every used cell is removed from the spare list, because the list
+exempts the spare flops from flat timing, the layout check and the scan flush, and the spare
+check would otherwise find a listed cell that is not a spare.
+
+The base layers (cells, placement, wells and implants) stay as they are, and the sign-off
+configuration of a release made this way would keep them in its frozen table.
+
 Rebuilding the views
 --------------------
 
@@ -667,7 +777,7 @@ Rebuilding the views
      - copies layouts, netlists and parasitics into ``build/handoff/``, measures the SDCs'
        references (``flow/handoff/sdc_references.tcl``) and writes the SDCs of each level,
        mode and corner (``scripts/handoff_sdc.py``), writes the abstract and the models from
-       the final top of the ECO level (``flow/handoff/views.tcl``,
+       the final top (``flow/handoff/views.tcl``,
        ``flow/handoff/abstract.tcl``), the references and the manifest, and a headed copy
        of each view in ``build/handoff/views/``
    * - ``make views``
@@ -694,11 +804,8 @@ Rebuilding the views
        sign-off helper or name another corner's register, and passes only if each is
        refused or fails
 
-``make handoff`` rebuilds from the final layouts of the partition and the ECO level and
-asks for them first, so a changed layout is carried through. With
-``TOP_LEVEL=jannu_mbist`` it hands off the released top of 1.0 instead, into
-``build/handoff_jannu_mbist/``, and flat timing of that top goes to ``build/checks/``. Each
-committed view begins with one header line. It names the view's generator
+``make handoff`` rebuilds from the final layouts of both levels and asks for them first,
+so a changed layout is carried through. Each committed view begins with one header line. It names the view's generator
 (``scripts/handoff_sdc.py`` for the SDCs, ``flow/handoff/views.tcl`` for the abstract and
 the models), the level whose layout the view comes from (``jannu_chan`` for the partition's
 SDCs) and the last commit of the layouts' sources (``rtl``, ``constraints``, ``flow``,

@@ -386,12 +386,10 @@ case analysis are listed too, because the timing of all other paths rests on
 their edges and constants. No multicycle path is used, and the constraints
 declare no clock groups and disable no timing arcs.
 
-Release 1.1 changes only the top, through the ECO level ``jannu_mbist_eco1``
-(section ECO of release 1.1). Its constraints
-(``constraints/jannu_mbist_eco1/func.sdc`` and ``shift.sdc``) are copies of the
-top's with the changes given in the rows of level ``top (1.1)``. A row of level
-``top (1.0)`` holds for the released top only, a row of level ``top (1.1)`` for
-the ECO level only, and every other top row for both.
+The top's rows are those of the held outputs, which release 2.0 takes over
+from the ECO level of release 1.1 (section Release 2.0). The partition's
+``clock_latency.tcl`` is no SDC and adds no exception. It is read by the flow's
+sessions only, as given there.
 
 .. list-table::
    :header-rows: 1
@@ -472,9 +470,8 @@ the ECO level only, and every other top row for both.
      - ``scan_mode``, ``scan_en``
      - The root muxes pass ck_dfi and ck_cfg, the divider gates follow their
        enables and the scan muxes take D.
-     - The equivalence check and sign-off's rtl check hold both at 0. At 1.1
-       the ECO level's equivalence holds only scan_en, so its proof covers
-       both values of scan_mode.
+     - The top's equivalence check and sign-off's rtl check hold only
+       scan_en at 0, so their proof covers both values of scan_mode.
    * - top
      - func
      - ``set_case_analysis 0``
@@ -519,7 +516,7 @@ the ECO level only, and every other top row for both.
      - The kit's scan flops check SI whatever SE is. While scan_en is low no
        SI value is captured, so hold is cut. Setup keeps one ck_dfi period,
        because some links pass between ck_cfg and the other clocks.
-     - The equivalence check of the top with scan_en and scan_mode at 0. The
+     - The equivalence check of the top with scan_en at 0. The
        netlist's SI pins are wired into the chains and the RTL has none, so
        the proof shows them unread.
    * - top
@@ -532,24 +529,16 @@ the ECO level only, and every other top row for both.
      - The partition's equivalence check shows scan_in unread while scan_en is
        low, and the top's check ties the partitions' scan_in low for that
        reason. The way on to scan_out rests on the rows for scan_out below.
-   * - top (1.0)
+   * - top
      - func
-     - ``set_false_path -to``
-     - ``scan_out`` (output delay on ck_qtr) from the last lockup latches, on
-       ck_qtr
-     - scan_out carries chain data, which is read only in shift, and the
-       specification gives it no budget in func.
-     - No proof inside the design. The integration notes require the tester
-       and the die to ignore scan_out while scan_mode is low.
-   * - top (1.1)
-     - func
-     - none, the false path to ``scan_out`` is removed
+     - none, constant by the ``set_case_analysis 0`` on ``scan_mode``
      - ``scan_out`` (output delay on ck_qtr), behind its gates
      - The case on scan_mode at 0 holds each scan_out gate at 0, so scan_out
        is constant and no path reaches it.
-     - The 1.1 top bench checks scan_out at 0 in every func cycle of every
-       run, in RTL and in gate simulation of the ECO netlist. Equivalence
-       does not compare scan_out, because it is an inserted port.
+     - The top bench checks scan_out at 0 in every func cycle of every run,
+       in RTL and in gate simulation, and the scan flush checks it with the
+       chain ends at 1 and at 0. Equivalence does not compare scan_out,
+       because it is an inserted port.
    * - top
      - shift
      - ``create_clock scan_clk``, the only clock
@@ -582,30 +571,23 @@ the ECO level only, and every other top row for both.
      - The scan flush. Each chain shifts its test pattern through and the
        chain lengths add up to all scan flops of both netlists, so no flop
        takes D in shift.
-   * - top (1.0)
-     - shift
-     - ``set_false_path -to``
-     - the DFI and configuration outputs (scan_clk)
-     - What the outputs show while the chains shift is not observed.
-     - No proof inside the design. The integration notes require the PHY, the
-       controller and the configuration host to ignore the block's outputs
-       while scan_mode is high, so this rests on the base die.
-   * - top (1.1)
+   * - top
      - shift
      - ``set_false_path -to``
      - the outputs that are not held (scan_clk): ``ch*_phy_dfi_wrdata``,
        ``ch*_mc_dfi_rddata``, bits 20:0 and 44:24 of ``ch*_phy_dfi_row`` and
        ``ch*_phy_dfi_col``, and ``cfg_out_data``
      - The DFI reads data and command fields only with a command, an enable
-       or a valid, and the stream takes a word only with cfg_out_valid. 1.1
-       holds all of these at 0 while scan_mode is high. cfg_out_data is
+       or a valid, and the stream takes a word only with cfg_out_valid. The
+       top holds all of these at 0 while scan_mode is high. cfg_out_data is
        neither DFI data nor an address and has no shift budget, so it keeps
        its false path under the stream rule.
-     - ``test=scan_hold`` of the 1.1 top bench, in RTL and in gate
-       simulation, checks every held output at its held value on every edge
-       while scan_mode is high. The ECO level's equivalence holds only
-       scan_en, so the gates are inside its proof.
-   * - top (1.1)
+     - ``test=scan_hold`` of the top bench, in RTL and in gate simulation,
+       checks every held output at its held value on every edge while
+       scan_mode is high, and the scan flush in every shift and capture
+       sample. The top's equivalence holds only scan_en, so the hold gates
+       are inside its proof.
+   * - top
      - shift
      - none, constant by the ``set_case_analysis 1`` on ``scan_mode``
      - the 74 outputs held while scan_mode is high (op fields, DFI enables,
@@ -656,7 +638,8 @@ separate path at 5% early and late derate gives about 40 ps between an early
 and a late sink.
 The paths between the three clocks are timed with that spread, so we hold the
 trees within about 20 ps of each other nominally, and keep the partition trees
-short.
+short. The partition is closed with the offsets that the top's trunks leave
+between its three clock pins (section Release 2.0).
 
 The PHY output window leaves little room for the launch register clocks, so
 each DFI port register, in all four partitions, is held within 15 ps of one
@@ -824,8 +807,8 @@ the copy's clock pin arrival and the partition's own mean, and is added for
 inputs and subtracted for outputs. The minimum keeps 6 ps in hand, because hold
 inside a partition read up to 6 ps worse in flat timing than alone. ``make
 chan-budgets`` derives them from the routed top into
-``constraints/jannu_chan/budgets.tcl``. The set in use was taken from the
-layouts of commit 63938a4.
+``constraints/jannu_chan/budgets.tcl``, whose header names the commit of the
+layouts that the set in use was taken from.
 
 .. list-table::
    :header-rows: 1
@@ -876,7 +859,7 @@ own parasitics, so any offset that the generated budgets leave shows there.
 Floorplan
 ---------
 
-The die is 663.07 um by 132.84 um, about 5 to 1. From west to east it holds
+The die is 667.39 um by 132.84 um, about 5 to 1. From west to east it holds
 ``u_chan0``, a 10 um channel, ``u_chan1``, the 154.56 um column, ``u_chan2``, a
 10 um channel and ``u_chan3``.
 
@@ -904,6 +887,8 @@ finished layout. The frozen RTL's signed-off partition held 10,675 um^2 of cells
 and taps, so at 68% the partition is 10,675 / 0.68 = 15,699 um^2. Over
 128.52 um that is 122.15 um, or 2,262 sites of 0.054 um (122.148 um). The
 partition places at about 65% and ends at 68.6% after the trees and repair.
+Release 2.0 widens it to 123.228 um (2,282 sites) for its spare cells, as
+derived under Release 2.0, Spare cells.
 
 The top's utilization is taken over the column, because the channels and port
 strips are sized by the floorplan and hold only repeaters and port buffers.
@@ -912,10 +897,11 @@ layout placed 3,590 um^2 of the top's cells in the column. At 62% over
 132.84 um the column is (3,590 + 9,129) / (0.62 x 132.84) = 154.43 um wide,
 more than the 7 x (16.72 + 4) + 1 = 146.04 um that the north SRAM row needs
 (seven SRAMs with a 4 um pin channel each and 1 um between the microcode store
-and the next log SRAM). The die width adds up as 4 x 122.148 + 2 x 10 + 154.43
-= 663.02 um, 663.07 um after rounding to the site grid, and 663.07 / 132.84 =
-4.99. The die area, 88,082 um^2, and the partition's, 15,698 um^2, lie within
-the outline goals of the limits.
+and the next log SRAM). With the partitions of release 1.0 the die width added
+up as 4 x 122.148 + 2 x 10 + 154.43 = 663.02 um, 663.07 um after rounding to
+the site grid. With those of release 2.0 it is 667.386 um, 5.02 to 1. The die
+area, 88,656 um^2, and the partition's, 15,837 um^2, lie within the outline
+goals of the limits.
 
 SRAMs and the column
 ~~~~~~~~~~~~~~~~~~~~
@@ -938,7 +924,7 @@ Pins
 
 Each partition has 678 DFI pins on each of its north and south edges, on M5,
 in bit order across its width. At three M5 tracks (0.144 um) per pin they take
-678 x 0.144 = 97.6 um of the 122.148 um. The clock, reset, broadcast, status,
+678 x 0.144 = 97.6 um of the 123.228 um. The clock, reset, broadcast, status,
 record and scan pins, 321 in all, are on the edge that faces the column, on
 M4, around mid-height, with the three clock pins together at the centre. At
 three M4 tracks per pin they take 46 um of the 128.52 um edge.
@@ -977,9 +963,12 @@ In ``shift`` the root muxes select ``scan_clk`` and ``scan_mode`` holds the
 divider gates' test enables high, so all three partition clock pins carry
 scan_clk. Every other clock gate has its test enable on ``scan_en``. The
 functional mode holds ``scan_mode`` and ``scan_en`` at 0 and ``shift`` holds
-them at 1, by case analysis in each mode's constraints. From release 1.1 the
-top also holds its commands, enables and valids idle while ``scan_mode`` is
-high and ``scan_out`` at 0 while it is low (section ECO of release 1.1).
+them at 1, by case analysis in each mode's constraints. The top holds its
+commands, enables and valids idle while ``scan_mode`` is high and
+``scan_out`` at 0 while it is low, as the Jannu-MBIST interface gives under
+Scan test mode. The hold gates come from the RTL, and the ``scan_out`` gates
+from the stitching (section Release 2.0). The spare flops of both levels stay
+out of the chains.
 
 Verification
 ------------
@@ -1089,7 +1078,8 @@ is unknown after reset, flat timing across the hierarchy (skew, insertion, the
 60 ps rule and each edge's port register spread), and the floorplan check
 (``scripts/check_floorplan.py``), which holds the placed design to the
 utilizations, keep-outs, pin sides, macro orientations, chains and routing
-layers given here.
+layers given here. The spare check (``scripts/check_spares.py``) holds each
+final layout's spare groups to its spare list.
 
 Targets
 -------
@@ -1129,93 +1119,362 @@ Targets
      - as given in the sections Floorplan and Test
      - floorplan check in CI
 
-These are the specification's limits, and none of them is relaxed.
+These are the specification's limits, and none of them is relaxed. Release
+2.0 adds margins in flat timing, given under Release 2.0, Targets of the
+revision.
 
-ECO of release 1.1
-------------------
+Release 2.0
+-----------
 
-Release 1.1 adds the holds given in the Jannu-MBIST interface, section Scan
-test mode: one gate at the top's port for each of 82 outputs, and an exit
-sequence from test mode. It is made as a functional ECO of the released top,
-level ``jannu_mbist_eco1``. The partition is not touched, so its 1.0 layout,
-generated budgets and sign-off stand.
+Release 1.1 made the holds of the Jannu-MBIST interface, section Scan test
+mode, as a functional ECO of the released top, level ``jannu_mbist_eco1``.
+Release 2.0 folds them into the RTL and retires that level with its patches,
+flow, constraints and sign-off configuration. Release 1.1 can still be built
+from its release commit, which the README names. Both levels are laid out
+again, with spare cells for metal-only changes, and the partition is closed
+with the top's clock latency at its pins.
 
-Sources and flow
-~~~~~~~~~~~~~~~~
+Sources
+~~~~~~~
 
-``rtl/`` and ``tb/`` stay as released and are locked at 1.0, and make still
-rebuilds the 1.0 databases from them. The RTL change and the bench change are
-patches in ``eco/jannu_mbist_eco1/``, which ``make eco1-src`` applies to a copy
-under ``build/jannu_mbist_eco1/src/``. The patched top is synthesized there
-(``make eco1-synth``) as the reference of the ECO's equivalence check.
+``rtl/`` and ``tb/`` hold the 1.1 holds directly, and the 74 hold gates are
+synthesized from the RTL like any other logic. The 8 ``scan_out`` gates can't
+come from the RTL, because the RTL ties ``scan_out`` low and the chains are
+stitched only after placement. The top's chain stitching puts them in: an
+AND2x2_ASAP7_75t_R of the chain's end and ``scan_mode``, placed ahead of each
+``scan_out`` port buffer.
 
-The ECO itself is a saved stage of the flow on the released top's routed
-database. It finds the held outputs' port buffers by query, adds the gates and
-the ``scan_mode`` branches, and places them in free sites of the edge strips
-and the column without moving a released cell. It then routes them, runs the
-ECO repair rounds, fills and writes GDS.
+``scan_mode`` is held by case analysis in both modes, which hides its nets
+from repair. It now drives 82 gates across the die and switches on every entry
+to and exit from test mode, so its tree is repaired with the case lifted, once
+in the chain stage and again in the first ECO round on the routed wires.
+
+The top's equivalence holds only ``scan_en``, so the holds lie inside its
+proof, and it must refuse a copy of the netlist with the 74 holds opened.
+Equivalence does not compare ``scan_out``, which is an inserted port, so the
+simulations check it. The checks of 1.1 carry over to ``jannu_mbist``:
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 10 56
+   :widths: 34 66
 
-   * - outputs
+   * - check
+     - what must hold
+   * - top bench, ``test=scan_hold``
+     - every held output at its held value on every edge while ``scan_mode``
+       is high, and idle after the exit sequence until the first command
+   * - top bench, every run
+     - ``scan_out`` at 0 in every cycle with ``scan_mode`` low
+   * - scan flush of the top
+     - the held outputs, ``scan_out`` and a full-length load and capture, as
+       under Known limits below
+   * - fault ``tests/faults/scan_out_gate.patch``
+     - stitching that leaves ``scan_out[3]`` ungated fails gate simulation
+   * - fault ``tests/faults/no_exit_pulses.patch``
+     - an exit sequence without the reset pulses fails the bench
+
+Spare cells
+~~~~~~~~~~~
+
+Both levels carry groups of spare cells, so that a later logic fix can be made
+in the metal layers alone. A group holds 15 RVT cells:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 34 12 34
+
+   * - kind
+     - master
      - count
-     - gate
-   * - op fields of ``ch*_phy_dfi_row`` and ``ch*_phy_dfi_col``,
-       ``ch*_phy_dfi_wrdata_en``, ``ch*_phy_dfi_rddata_en``
-     - 64
-     - AND2x2_ASAP7_75t_R with the inverted ``scan_mode``, in place of the
-       output's hold buffer
-   * - ``ch*_mc_dfi_rddata_valid``
-     - 8
-     - AND2 with the inverted ``scan_mode``, in series
-   * - ``cfg_in_ready``, ``cfg_out_valid``
+     - inputs tied
+   * - ``inv``
+     - INVx2_ASAP7_75t_R
      - 2
-     - AND2 with the inverted ``scan_mode``, in series
-   * - ``scan_out``
-     - 8
-     - AND2 with ``scan_mode``
+     - low
+   * - ``nand``
+     - NAND2x1_ASAP7_75t_R
+     - 2
+     - high
+   * - ``nor``
+     - NOR2x1_ASAP7_75t_R
+     - 2
+     - low
+   * - ``aoi``
+     - AOI22x1_ASAP7_75t_R
+     - 1
+     - high
+   * - ``oai``
+     - OAI22x1_ASAP7_75t_R
+     - 1
+     - low
+   * - ``xor``
+     - XOR2x1_ASAP7_75t_R
+     - 1
+     - low
+   * - ``buf``
+     - BUFx4_ASAP7_75t_R
+     - 2
+     - low
+   * - ``flop``
+     - SDFHx1_ASAP7_75t_R
+     - 2
+     - low (CLK, D, SI and SE)
+   * - ``tielo``, ``tiehi``
+     - TIELOx1_ASAP7_75t_R, TIEHIx1_ASAP7_75t_R
+     - 1 each
+     - the group's own tie nets
 
-Timing
-~~~~~~
+The cells are named ``spare_<group>_<kind><n>`` (``spare_12_nand1``,
+``spare_12_tielo0``), and the tie nets ``spare_<group>_low`` and
+``spare_<group>_high``. The gates, the ties and the tie nets are dont_touch,
+so repair leaves them alone. The flops are not, because the clock tree builder
+stops on a dont_touch flop even when its clock pin is tied. The chain
+stitching of both levels leaves the spare flops out of the chains.
 
-The 64 held PHY outputs carry the 441 ps output budget. Before the ECO, each of
-them has one hold buffer (BUFx4_ASAP7_75t_R) between the partition pin and the
-port buffer, and the top's sign-off timing gives them 64.6 to 78.2 ps of setup
-slack at SS and 34 to 37 ps of hold slack at FF. The gate takes that hold
-buffer's place with about its delay, so the setup cost is small, and no SLVT
-gate or faster port buffer is needed. The controller's read valids (233 to
-246 ps of setup slack at SS before the ECO) and the configuration outputs
-(1576 ps) take their gate in series. The held ports' slack before and after
-the ECO is tabled in the ECO's run record.
+The place stage adds the groups after global placement. A group is three
+stacked rows of its cells, kept 2 um clear of macros, halos, placement
+blockages and the level's keep-outs, because legalization moved cells up to
+1.5 um. The groups stand on a checkerboard lattice, the points ``(i p, j p)``
+of pitch ``p`` with ``i + j`` even. Every point of the core then lies within a
+Manhattan distance of ``p`` from a lattice point, so the pitch is the reach
+that a group needs, and the rest of the reach is left for legalization. A
+lattice point without a free spot within 4 um is dropped.
 
-``scan_mode`` is a static test pin, held by case analysis in both modes, and
-in 1.0 it reaches only the clock unit. At 1.1 it becomes a die-wide net to 82
-gates, so it gets a buffered branch for each partition edge in the edge strips
-(10 branch drivers). The ECO's electrical repair looks at this net with the
-case lifted, because with the case ports held it would not see its slew and
-capacitance.
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 10 16 50
 
-Sign-off and verification
-~~~~~~~~~~~~~~~~~~~~~~~~~
+   * - level
+     - pitch
+     - reach
+     - for legalization
+     - further groups
+   * - partition
+     - 16 um
+     - 20 um
+     - 4 um
+     - along the inner edges of the north and south DFI port-register bands,
+       which are kept clear of groups
+   * - top
+     - 24 um
+     - 30 um
+     - 6 um
+     - in the north and south edge strips every second pitch, and one beside
+       each of the sequencer, the fail logger and the configuration endpoint
 
-The ECO level has its own sign-off configuration,
-``signoff/jannu_mbist_eco1.toml``, with locked limits equal to the top's. Its
-frozen table keeps the released top's ports, pins, pin order, outline, clock
-tree and placement, except the 64 hold buffers that the gates replace, and its
-goals hold the frozen figures. Two faults must fail: an ECO script that leaves
-out one ``scan_out`` gate must fail gate simulation, and an exit sequence
-without the reset pulses must fail the bench.
+After repair and legalization, every register or port cell still beyond the
+reach of a group gets a group of its own, placed 1 um inside the reach. At the
+top the lockup latches at the partitions' ``scan_out`` pins and every row count
+too, because the later stages can move a port buffer far (the tree's repair
+took a ``scan_in`` buffer 45 um into the column).
 
-The ECO netlist is proved equal to the patched RTL with only ``scan_en`` held,
-so the holds are inside the proof. ``scan_out`` is an inserted port, which
-equivalence does not compare, so the bench checks it instead. The 1.1 top
-bench checks in every run that ``scan_out`` is 0 while ``scan_mode`` is low.
-Its run ``test=scan_hold`` reaches a non-idle state with bypass traffic, raises
-``scan_mode``, shifts random data through the chains and captures, and checks
-every held output at its held value on every edge. It then applies the exit
-sequence, checks that the held outputs stay idle from the fall of
-``scan_mode`` to the first command, and runs a normal transfer. From 40 random
-states the run passed 40 times with 5 reset pulses and failed 33 times with 4.
-Gate simulation repeats these checks on the ECO netlist.
+The place stage writes the level's spare list, ``build/<level>/place/spares.txt``,
+with the instance, group, kind and master of each cell, and the final stage
+copies it to ``build/<level>/final/<level>_spares.txt``. The spare flops have
+their clock tied, so flat timing would find unclocked register pins, the layout
+check unconstrained endpoints and the scan flush flops in no chain. Each of
+these exempts exactly the flops on the list. Only the list exempts them, and
+no name pattern does, so that a functional flop can never pass as a spare.
+
+``make check-spares`` holds each final layout to its list. Every listed cell
+must be present, of its kind's master, with its inputs tied and its outputs
+unconnected, and every such cell in the layout must be listed. No cell may lie
+on a macro, halo or blockage, every group must be complete, and every register
+and port cell must lie within the reach of a complete group's centre. The
+check also prints the cells of each kind and the spares' area.
+``make check-spares-selftest`` passes only if the check fails on a copy of the
+final partition without its middle group, once against the full list and once
+against a list trimmed to match, and on the list with a functional register
+added.
+
+The spares widen the partition. The signed-off partition of release 1.1 held
+10,769 um^2 of cells and taps at 68.6%. The spare groups add about 92 um^2,
+and keeping 68.6% takes (10,769 + 92) / 0.686 = 15,833 um^2. Over 128.52 um
+that is 123.20 um, or 2,282 sites (123.228 um), 20 sites more than before.
+The column is sized as under Sizes, so the die is 4 x 123.228 + 2 x 10 +
+154.43 = 667.34 um, 667.386 um on the site grid, and 667.386 / 132.84 = 5.02.
+
+The first 2.0 build placed the groups below. The release figures are in the
+run record of the release.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - first 2.0 build
+     - partition
+     - top
+   * - groups
+     - 47 (32 lattice, 12 band, 3 added for reach)
+     - 59
+   * - cells
+     - 705
+     - 885
+   * - worst reach
+     - 19.0 of 20 um
+     - 27.9 of 30 um
+   * - area
+     - 91.8 um^2 (0.58% of the rows)
+     - 115.3 um^2
+
+Clock latency at the partition pins
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The partition alone sees its three clocks arrive at its pins together. At the
+top each clock reaches a copy through its own trunk, and after the divider the
+trunks share no cell. In the 1.1 top, ck_qtr reached ``u_chan0`` 22.4 ps later
+than ck_dfi in shift at FF (early ck_dfi against late ck_qtr), which the
+partition could not see, and flat shift hold at FF read +0.1 ps on a chain link
+between the two.
+
+``make chan-budgets`` therefore also measures the routed top, with the
+partitions as their views, for each mode and corner. It takes each clock's
+rising arrival, early and late, at each copy's ``ck_dfi``, ``ck_half`` and
+``ck_qtr`` pins, and writes the offsets of ``ck_half`` and ``ck_qtr`` against
+``ck_dfi`` at the same copy into ``constraints/jannu_chan/clock_latency.tcl``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 43 43
+
+   * - figures
+     - early
+     - late
+   * - setup
+     - least offset of the midway arrival against ck_dfi's midway arrival
+     - greatest offset of the same
+   * - hold
+     - least of the early arrival less ck_dfi's late arrival
+     - greatest of the late arrival less ck_dfi's early arrival
+
+The least and greatest are taken over the four copies and rounded outwards.
+Hold takes the early and late trees apart, because flat timing's credit for
+the shared tree ends at the top's gates. A session with both corners loaded
+takes SS's setup figures and FF's hold figures.
+
+Sign-off's sdc check refuses a source latency on a port or pin and on a
+generated clock, so the partition's SDCs can't carry these figures, although
+the fix of V4 in the Jannu-MBIST design review named
+``set_clock_latency -source -clock`` on each port. The flow's sessions of the partition read the file after the SDC
+instead (``read_constraints`` in ``flow/jannu_chan/setup.tcl``), and flat
+timing judges the result. Sign-off of the partition alone times without the
+offsets, and this stays open in ``signoff/pending``, in a row beginning with
+``tool:``.
+
+Shift takes the hold figures for hold. Func takes the midway offsets for hold
+too, because with the trees apart the func repair padded about 1,200 more
+links (3,140 hold buffers against 1,942) and took the partition past its
+utilization, while in 1.1 the func links read +5.1 ps in flat timing without
+any offset. From the 1.1 top, the largest hold figure is ck_qtr late, +22.4 ps
+in shift at FF at ``u_chan0``, and every midway offset lies within 3.5 ps.
+
+The hold margins stay as V2 of the design review asks, because routing takes
+about 7 ps and a copy reads up to 6 ps worse in flat timing than the partition
+alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 16 54
+
+   * - repair
+     - hold margin
+     - reason
+   * - func, tree stage on
+     - 10 ps
+     - the margin of 1.1, with which flat func hold read +5.1 ps at FF
+   * - shift, tree stage
+     - 20 ps
+     - routing and the flat gap (about 13 ps) and the 5 ps target
+   * - shift, ECO round at FF
+     - +8 ps
+     - the 5 ps target and about 3 ps for the copy's own gap
+
+The shift ECO round leaves the DFI inputs to the func rounds. In shift they
+reach only chained port registers, whose D no register takes there.
+
+DFI read capture
+~~~~~~~~~~~~~~~~
+
+Flat func setup at SS was thinnest in 1.1 on the PHY read inputs of
+``u_chan3`` (+2.8 ps on ``ch3_phy_dfi_rddata[284]``), whose capture registers
+sit at the east end of the ck_dfi trunk. The top's repair sessions with both
+corners loaded padded every PHY read input with about 80 ps (SS) of hold
+buffers ahead of the partition pin, and that delay came out of the inputs'
+setup. The ECO round at FF, with one corner loaded and timed as sign-off times
+it, found the buffers unneeded, and read +55.6 ps of hold with them on the
+first 2.0 layout.
+
+In 2.0 the top's sessions with both corners leave the DFI inputs' hold to the
+ECO round at FF (``skip_dfi_input_hold`` in ``flow/jannu_mbist/setup.tcl``).
+The partition's generated budgets then carry the lower least arrival at its
+pins, and the partition pads its own capture where its budget asks, on its own
+tree, where the padding costs less setup.
+
+The budgets and the clock latency depend on the top's layout, which is built
+on the partition's views. ``make chan-budgets``, the partition and the top are
+run in turn until the generated files move by less than 1 ps, and the rounds
+are in the run record.
+
+Targets of the revision
+~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 45
+
+   * - target
+     - limit
+   * - flat hold, func and shift, SS and FF
+     - at least +5 ps
+   * - flat func setup, SS and FF
+     - at least +5 ps
+   * - flat shift setup at flip-flop endpoints
+     - at least +5 ps
+   * - lockup latches in shift (V1)
+     - borrowing at least 5 ps less than the latch may borrow
+   * - sign-off at each level
+     - no negative slack
+   * - every other target
+     - as under Targets, and as met in 1.1
+
+Flat timing (``flow/checks/flat_timing.tcl``) lists the flop and latch
+endpoints of shift setup apart, and ``scripts/check_targets.py`` judges its
+reports.
+
+Known limits
+~~~~~~~~~~~~
+
+Two limits of the 1.1 checks remain in the top bench, which is locked and
+unchanged. The scan flush of the top covers both.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 42 38
+
+   * - limit
+     - in the bench
+     - covered by
+   * - ``scan_out`` check
+     - A missing ``scan_out`` gate shows only in a cycle in which its chain's
+       last flop holds 1 or X. No run makes sure of that for all eight chains.
+     - The flush sets every chain end to 1 and then to 0, and checks
+       ``scan_out`` at 0 with ``scan_mode`` low each time.
+   * - reach of ``test=scan_hold``
+     - Its 240 shift cycles come in runs of 8 to 40 between captures, so
+       shifted data reaches only about the first 200 flops of each chain.
+     - The flush loads random data through the full length of every chain
+       before a capture, and checks the held outputs throughout.
+
+The hand-off SDCs name each clock's budget reference as the layout tool's
+sessions chose it. Sign-off times in OpenSTA, which ranks the registers on
+its own arrivals and can pick another register near the mean.
+On the 1.1 hand-off the two choices arrive within 0.08 ps of each other on the
+partition's func clocks. With the kit's SEQ Liberty as shipped, OpenSTA picks a
+register 0.96 ps away at the partition's shift reference at FF. With the SEQ
+Liberty that sign-off reads (the ICG arcs without their when conditions) the
+gap is 0.01 ps there, but 0.54 ps (SS) and 0.52 ps (FF) on the top's ck_dfi
+reference and 0.27 ps (SS) and 0.25 ps (FF) on its scan_clk reference.
+Sign-off's own budgets can therefore lie up to about 1 ps from the hand-off's,
+which is the tolerance of the hand-off SDC check. We have no better test. A
+check that compared the two choices failed on the kit's SEQ Liberty, whose ICG
+arcs keep their when conditions.

@@ -120,3 +120,7 @@ if {[llength $lockup_inputs] > 0} {
   set_false_path -hold -to $lockup_inputs
   set_max_delay -ignore_clock_latency 677.97 -to $lockup_inputs
 }
+# Read flat, the chains go on from the partitions' scan_in pins to SI pins inside them, which
+# the partitions' own constraints leave to shift for the same reason. They get the same bound.
+set_false_path -hold -through [get_pins u_chan*/scan_in*]
+set_max_delay -ignore_clock_latency 677.97 -through [get_pins u_chan*/scan_in*]

@@ -324,6 +324,7 @@ save_stage $build/cts $top
 # partition views that may still come from an earlier stage of the partition.
 set_dont_use {*xp2_ASAP7* *xp25_ASAP7* *xp33_ASAP7* DFF* DHL* DLL* SDFL* ICG*}
 repair_timing -setup -skip_pin_swap
+skip_dfi_input_hold
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement

@@ -46,8 +46,13 @@ if {$corners eq "SS"} {
 # endpoint, which this session, without SS, would pay for in setup. The earlier stages keep
 # the hold margins.
 set margin -0.001
+# The shift round aims at the 5 ps of hold that flat timing wants, with 1 ps for the
+# partitions' views. Its links reach SI pins only, which func doesn't time.
+if {$mode eq "shift"} {
+  set margin 6
+}
 if {$corners eq "FF"} {
-  set missed [expr {[worst_slack -min] < 0}]
+  set missed [expr {[worst_slack -min] < $margin}]
 } else {
   with_output_to_variable limits {report_check_types -max_slew -max_capacitance -max_fanout -violators}
   set missed [expr {[worst_slack -max] < 0 || [string match *VIOLATED* $limits]}]

@@ -35,6 +35,7 @@ estimate_parasitics -global_routing
 # repair on routed wires
 set_dont_use {*xp2_ASAP7* *xp25_ASAP7* *xp33_ASAP7* DFF* DHL* DLL* SDFL* ICG*}
 repair_timing -setup -skip_pin_swap
+skip_dfi_input_hold
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement
