@@ -18,7 +18,8 @@ file mkdir $build/eco
 extract_parasitics -for_timing {*}$extraction_args
 set ::clock_tree_built 1
 time_port_delays_as_signoff
-read_constraints $mode
+# The func round at FF sees the top's early and late trees apart, as flat timing does.
+read_constraints $mode [expr {$corners eq "FF" ? "hold" : "setup"}]
 set_propagated_clock [all_clocks]
 
 set before [instance_masters]
@@ -35,17 +36,20 @@ if {$mode eq "shift"} {
 if {$corners eq "SS"} {
   lappend repair_args -skip_hold
 }
-# A round repairs only what misses at its corner: setup at SS, hold at FF. At FF the hold
-# target is just under zero, because any target at or above it also pads every narrowly met
-# endpoint, which this session, without SS, would pay for in setup. The earlier stages keep
-# the hold margins.
-# The shift round is the exception: its links carry the top's trunk spread in the clock
-# latency, and flat timing wants 5 ps on them, with some 3 ps more for the copy's own gap. Its
-# chain links reach only SI pins, which func doesn't time, so padding them costs func nothing.
-# The DFI inputs reach only chained port registers, whose D no register takes in shift.
+# A round repairs only what misses at its corner: setup at SS, hold at FF. Hold aims at the
+# 5 ps that flat timing wants, and with the top's trees apart in the clock latency only the
+# links under that bar are padded; a higher target would pad every narrowly met endpoint,
+# which this session, without SS, would pay for in setup. The shift round
+# aims at 20 ps: on release 2.0's second layout its links in u_chan0 read 14 ps worse flat
+# than alone beyond the modelled latency (-1.8 ps flat against +12.3 ps alone). Its chain
+# links reach only SI pins, which func doesn't time, so padding them costs func nothing. The
+# DFI inputs reach only chained port registers, whose D no register takes in shift.
 set margin -0.001
+if {$corners eq "FF"} {
+  set margin 5
+}
 if {$mode eq "shift"} {
-  set margin 8
+  set margin 20
   set_false_path -hold -from [get_ports {mc_dfi_* phy_dfi_*}]
 }
 if {$corners eq "FF"} {

@@ -60,11 +60,12 @@ set extraction_args [list -ext_model_file $platform/rcx_patterns.rules -context_
 # chain links between the trees read +0.1 ps flat at FF without them. Func takes the midway
 # offsets for hold too: its links read +5.1 ps flat without them, and with the trees apart
 # the func repair padded 1,200 more links, which took the partition past its utilization.
-proc read_constraints {mode} {
+# Only the func ECO round at FF takes the trees apart, to pad the few links under the flat bar.
+proc read_constraints {mode {func_hold setup}} {
   read_sdc constraints/jannu_chan/$mode.sdc
   source constraints/jannu_chan/clock_latency.tcl
   set corner [expr {[llength $::corners] > 1 ? "SS+FF" : $::corners}]
-  set hold_figures [expr {$mode eq "shift" ? "hold" : "setup"}]
+  set hold_figures [expr {$mode eq "shift" ? "hold" : $func_hold}]
   foreach pin {ck_half ck_qtr} {
     set clock [expr {$mode eq "func" ? $pin : "scan_clk"}]
     foreach {check analysis} [list setup -max $hold_figures -min] {
