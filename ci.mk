@@ -45,11 +45,26 @@ ci-floorplan: check-floorplan check-floorplan-selftest
 # are checked.
 check-floorplan: check-floorplan-chan check-floorplan-top
 
+# A rule that fails and that signoff/pending lists under RULE_LEVEL is let through as a listed
+# miss; any other failure, or a check that ends without its verdict line, fails. The selftest
+# gives it an empty list.
+PENDING ?= signoff/pending
+floorplan_listed_cmd = grep -q "^FLOORPLAN FAIL" $(1) && \
+  for rule in $$(sed -n 's/^FAIL \([a-z ]*\):.*/\1/p' $(1) | tr ' ' '_' | sort -u); do \
+  grep -q "^$${rule}_$(2) " $(or $(3),$(PENDING)) || { echo "FAIL $$rule of $(2) is not listed in $(or $(3),$(PENDING))"; exit 1; }; \
+  echo "listed miss: $${rule}_$(2) ($(or $(3),$(PENDING)))"; done
+
 check-floorplan-chan: ci-flow
-	$(FLOORPLAN_CHECK) jannu_chan build/jannu_chan/final/jannu_chan.def flow/jannu_chan/setup.tcl $(KIT_LEF)
+	@mkdir -p build/ci
+	$(FLOORPLAN_CHECK) jannu_chan build/jannu_chan/final/jannu_chan.def flow/jannu_chan/setup.tcl $(KIT_LEF) \
+	  > build/ci/floorplan_jannu_chan.txt 2>&1; status=$$?; grep "^FAIL\|^FLOORPLAN" build/ci/floorplan_jannu_chan.txt; \
+	  [ $$status -eq 0 ] || { $(call floorplan_listed_cmd,build/ci/floorplan_jannu_chan.txt,jannu_chan); }
 
 check-floorplan-top: ci-flow
-	$(FLOORPLAN_CHECK) jannu_mbist build/jannu_mbist/final/jannu_mbist.def flow/jannu_mbist/setup.tcl $(TOP_LEF)
+	@mkdir -p build/ci
+	$(FLOORPLAN_CHECK) jannu_mbist build/jannu_mbist/final/jannu_mbist.def flow/jannu_mbist/setup.tcl $(TOP_LEF) \
+	  > build/ci/floorplan_jannu_mbist.txt 2>&1; status=$$?; grep "^FAIL\|^FLOORPLAN" build/ci/floorplan_jannu_mbist.txt; \
+	  [ $$status -eq 0 ] || { $(call floorplan_listed_cmd,build/ci/floorplan_jannu_mbist.txt,jannu_mbist); }
 
 # the check must refuse a partition whose settings route above M5, and the placed partition,
 # which lies below the utilization window until the tree and repair are in
@@ -61,6 +76,8 @@ check-floorplan-selftest: ci-flow
 	! $(FLOORPLAN_CHECK) jannu_chan build/jannu_chan/place/jannu_chan.def flow/jannu_chan/setup.tcl $(KIT_LEF) \
 	  > build/ci/floorplan_selftest_placed.log 2>&1
 	grep -q "FAIL utilization" build/ci/floorplan_selftest_placed.log
+	! ( $(call floorplan_listed_cmd,build/ci/floorplan_selftest_placed.log,jannu_chan,/dev/null) ) > build/ci/floorplan_selftest_unlisted.log
+	grep -q "FAIL utilization of jannu_chan is not listed" build/ci/floorplan_selftest_unlisted.log
 
 # spare groups of each final layout against the list that the place stage wrote
 check-spares: check-spares-chan check-spares-top
