@@ -22,35 +22,35 @@ sdc = ["constraints/jannu_chan/shift.sdc"]
 [[timing.port]]
 name = ["phy_dfi_rddata*", "phy_dfi_rddata_valid*"]
 modes = ["func"]
-input_ns = [0.066, 0.537]
+input_ns = [0.058, 0.468]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
 
 [[timing.port]]
 name = ["phy_dfi_row*", "phy_dfi_col*", "phy_dfi_wrdata*", "phy_dfi_wrdata_en*", "phy_dfi_rddata_en*"]
 modes = ["func"]
-output_ns = [-0.011, 0.520]
+output_ns = [0.002, 0.531]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
 
 [[timing.port]]
 name = ["mc_dfi_row*", "mc_dfi_col*", "mc_dfi_wrdata*", "mc_dfi_wrdata_en*", "mc_dfi_rddata_en*"]
 modes = ["func"]
-input_ns = [0.009, 0.455]
+input_ns = [-0.012, 0.299]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
 
 [[timing.port]]
 name = ["mc_dfi_rddata*", "mc_dfi_rddata_valid*"]
 modes = ["func"]
-output_ns = [0.020, 0.376]
+output_ns = [0.022, 0.343]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
 
 [[timing.port]]
 name = "rst_n"
 modes = ["func"]
-input_ns = [0.047, 0.365]
+input_ns = [0.043, 0.298]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
 
