@@ -33,9 +33,16 @@ r15     faae6c5       jannu_mbist_eco1   ECO         +2.9      0         +3.0 (F
 r16     4650049       jannu_chan         release     +26.0     0         +12.9 (FF)  0     util 68.6%
 r16     4650049       jannu_mbist        release     +11.2     0         +3.4 (FF)   0     col 61.9%
 r16     4650049       jannu_mbist_eco1   release     +11.2     0         +3.9 (FF)   0     col 61.9%
+r17     a19ba2d       jannu_chan         route, ECO  +28.6     0         +16.6 (FF)  0     util 69.9%
+r17     a19ba2d       jannu_mbist        route, ECO  +34.0     0         +11.3 (FF)  0     col 62.2%
+r17     a19ba2d       flat               flat        +20.1     0         +4.0 (FF)   n/a   both levels
+r18     0cc40b6       jannu_chan         record      +30.1     0         +17.9 (FF)  0     util 69.9%
+r18     0cc40b6       jannu_mbist        record      +37.6     0         +11.8 (FF)  0     col 62.2%
 ======  ============  =================  ==========  ========  ========  ==========  ====  ===========
 
 Overflow: none at any global route. The hold figures of r02 and r03 are with ideal
 clocks. Those of r04 come from sign-off; r05's slack comes from the flow and its hold
 from sign-off (shift mode, FF). The r09 figures are the flow's timing before the
-correlation of r10; those of r11 are the flow's after it, on the ECO stage.
+correlation of r10; those of r11 are the flow's after it, on the ECO stage. r17's are the flow's on the ECO
+stage of the release layouts (its hold is the worst over modes), with flat timing from the
+record run.
