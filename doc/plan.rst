@@ -1413,7 +1413,10 @@ tree, where the padding costs less setup.
 The budgets and the clock latency depend on the top's layout, which is built
 on the partition's views. ``make chan-budgets``, the partition and the top are
 run in turn until the generated files move by less than 1 ps, and the rounds
-are in the run record.
+are in the run record. For release 2.0 three rounds were run, and the last
+still moved the budgets by up to 11.1 ps and the clock latency by up to 5.2 ps,
+because each round lays both levels out again; the item stays open in
+``signoff/pending``.
 
 Targets of the revision
 ~~~~~~~~~~~~~~~~~~~~~~~
