@@ -38,6 +38,8 @@ r17     a19ba2d       jannu_mbist        route, ECO  +34.0     0         +11.3 (
 r17     a19ba2d       flat               flat        +20.1     0         +4.0 (FF)   n/a   both levels
 r18     0cc40b6       jannu_chan         record      +30.1     0         +17.9 (FF)  0     util 69.9%
 r18     0cc40b6       jannu_mbist        record      +37.6     0         +11.8 (FF)  0     col 62.2%
+r18     73f6dd4       jannu_chan         release     +30.1     0         +17.9 (FF)  0     util 69.9%
+r18     73f6dd4       jannu_mbist        release     +37.6     0         +11.8 (FF)  0     col 62.2%
 ======  ============  =================  ==========  ========  ========  ==========  ====  ===========
 
 Overflow: none at any global route. The hold figures of r02 and r03 are with ideal

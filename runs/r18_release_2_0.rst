@@ -53,4 +53,19 @@ lines and 95.0% branches; mutants 26 of 30 and 17 of 20. Faults at the top: the 
 Release run
 -----------
 
-See the section added after the release run.
+A fresh clone of the record commit 73f6dd4 with an empty build folder ran ``make signoff
+SIGNOFF_FLAGS=--release`` and then ``make handoff``, with nothing pulled in during the run::
+
+    SIGNOFF PASS jannu_chan: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS jannu_mbist: 32 passed; not applicable: frozen, antenna
+
+Both records compared (16 and 17 of their figures), the committed views equal the rebuilt
+ones (16 of 16), and the top's 5 faults failed as they must. The DEFs and netlists of both
+levels are byte-equal to the record run's. The project's checks gave the same results as in
+the record run: flat timing fails func hold at FF (+4.0 ps, 73 of 74 checks passed), which
+``signoff/pending`` lists, so ``make signoff`` ends with ``failed: scripts``; every other
+check passed, the partition's utilization as a listed miss. ``make handoff`` passed.
+
+Not checked: CI on the record commit. CI passed on a clean clone of a159443, whose sources
+the record commit changes only in documents, ``runs/`` and ``signoff/pending``, in 58.7
+minutes beside the record run's sign-off.
