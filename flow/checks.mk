@@ -16,10 +16,29 @@ CHECK_VARS = CHAN_FINAL=$(CHAN_FINAL) TOP_FINAL=$(TOP_FINAL) TOP_SDC_DIR=$(TOP_C
 FLAT_REPORTS = $(foreach session,func_SS func_FF shift_SS shift_FF,$(CHECKS)/flat_$(session).rpt)
 corner_ss := SS
 corner_ff := FF
+lower_SS := ss
+lower_FF := ff
 
 # parasitics of each level, one session per corner
 SPEF_FILES = $(foreach corner,ss ff,$(CHAN_FINAL)/jannu_chan_$(corner).spef $(TOP_FINAL)/jannu_mbist_$(corner).spef)
 parasitics: $(SPEF_FILES)
+
+# Parasitics that the checks read: sign-off's own extraction of each final layout, from a run
+# of its parasitics group alone. The flow's extraction above reads the top's clock trunk to the
+# outer partitions up to 10 ps early at their clock pins (signoff/pending), and the block is
+# signed off with sign-off's. The flow's serves the hand-off.
+SIGNOFF_PARASITICS ?= build/parasitics
+check_spef = $(SIGNOFF_PARASITICS)/$(1)/parasitics/$(2).spef
+
+$(call check_spef,jannu_chan,SS) $(call check_spef,jannu_chan,FF) &: $(CHAN_FINAL)/jannu_chan.def
+	signoff run signoff/jannu_chan.toml --only parasitics --out $(SIGNOFF_PARASITICS)/jannu_chan
+
+$(call check_spef,jannu_mbist,SS) $(call check_spef,jannu_mbist,FF) &: $(TOP_FINAL)/jannu_mbist.def $(CHECK_CHAN_LEF)
+	signoff run signoff/jannu_mbist.toml --only parasitics --out $(SIGNOFF_PARASITICS)/jannu_mbist
+
+CHECK_SPEF_FILES = $(foreach level,jannu_chan jannu_mbist,$(foreach corner,SS FF,$(call check_spef,$(level),$(corner))))
+CHECK_VARS += $(foreach corner,SS FF,CHAN_SPEF_$(corner)=$(call check_spef,jannu_chan,$(corner)) \
+  TOP_SPEF_$(corner)=$(call check_spef,jannu_mbist,$(corner)))
 
 # The final DEFs come with the GDS, so a check of the layouts first brings both levels up to
 # date with their sources.
@@ -38,7 +57,7 @@ $(TOP_FINAL)/jannu_mbist_%.spef: $(TOP_FINAL)/jannu_mbist.def $(CHECK_CHAN_LEF) 
 REFERENCES = $(foreach session,func_SS func_FF shift_SS shift_FF,$(CHECKS)/reference_$(session).tcl)
 references: $(REFERENCES)
 
-$(CHECKS)/reference_%.tcl: $(TOP_FINAL)/jannu_mbist_ss.spef $(TOP_FINAL)/jannu_mbist_ff.spef $(CHECK_CHAN_LEF) \
+$(CHECKS)/reference_%.tcl: $(CHECK_SPEF_FILES) $(CHECK_CHAN_LEF) \
   flow/checks/top_ports.tcl $(CHECK_TOP_SDC)
 	@mkdir -p $(CHECKS)
 	$(call check_run,flow/checks/top_ports.tcl,$(@:.tcl=.log),$(CHECK_VARS) MODE=$(word 1,$(subst _, ,$*)) \
@@ -50,7 +69,7 @@ $(CHECKS)/reference_%.tcl: $(TOP_FINAL)/jannu_mbist_ss.spef $(TOP_FINAL)/jannu_m
 # made; a run that changes them is followed by another rebuild of both levels.
 chan-budgets: final top-final
 	$(MAKE) $(CHECKS)/reference_func_SS.tcl $(CHECKS)/reference_func_FF.tcl $(CHECKS)/reference_shift_SS.tcl \
-	  $(CHECKS)/reference_shift_FF.tcl $(CHAN_FINAL)/jannu_chan_ss.spef $(CHAN_FINAL)/jannu_chan_ff.spef
+	  $(CHECKS)/reference_shift_FF.tcl $(CHECK_SPEF_FILES)
 	$(call check_run,flow/checks/chan_reference.tcl,$(CHECKS)/chan_reference_SS.log,$(CHECK_VARS) CORNER=SS)
 	$(call check_run,flow/checks/chan_reference.tcl,$(CHECKS)/chan_reference_FF.log,$(CHECK_VARS) CORNER=FF)
 	python3 scripts/partition_budgets.py $(CHECKS) "$$(git rev-parse --short HEAD)$$(git diff --quiet HEAD -- flow rtl constraints || echo ' with uncommitted changes')" \
@@ -59,7 +78,7 @@ chan-budgets: final top-final
 # flat timing in both modes at SS and FF
 # A session that stops leaves no report, which the judge then fails, so the sessions'
 # own errors are let through and every old report is removed first.
-flat-timing: $(SPEF_FILES) $(REFERENCES)
+flat-timing: $(CHECK_SPEF_FILES) $(REFERENCES)
 	@mkdir -p $(CHECKS)
 	rm -f $(FLAT_REPORTS)
 	-$(call check_run,flow/checks/flat_timing.tcl,$(CHECKS)/flat_func_SS.log,$(CHECK_VARS) MODE=func CORNER=SS)
@@ -69,7 +88,7 @@ flat-timing: $(SPEF_FILES) $(REFERENCES)
 	$(CHECK_JUDGE) flat $(FLAT_REPORTS) > $(CHECKS)/flat_timing.txt; status=$$?; cat $(CHECKS)/flat_timing.txt; exit $$status
 
 # clock latency, skew and port registers on the flat block at SS
-clock-targets: $(SPEF_FILES) $(REFERENCES)
+clock-targets: $(CHECK_SPEF_FILES) $(REFERENCES)
 	@mkdir -p $(CHECKS)
 	rm -f $(CHECKS)/clock_targets_func.rpt $(CHECKS)/clock_targets_shift.rpt
 	-$(call check_run,flow/checks/clock_targets.tcl,$(CHECKS)/clock_targets_func.log,$(CHECK_VARS) MODE=func)
@@ -91,11 +110,10 @@ checks-selftest: flat-timing-selftest clock-targets-selftest slvt-share-selftest
 # the partition's SPEF missing, a func SDC whose ck_dfi is declared on the scan clock port, and
 # copies of the shift FF report with hold at +4 ps and with a lockup latch 4 ps short of the
 # most it may borrow
-flat-timing-selftest: $(SPEF_FILES) $(REFERENCES)
+flat-timing-selftest: $(CHECK_SPEF_FILES) $(REFERENCES)
 	rm -rf $(SELFTEST)/no_spef $(SELFTEST)/wrong_clock && mkdir -p $(SELFTEST)/no_spef $(SELFTEST)/wrong_clock
-	ln -s $(abspath $(CHAN_FINAL)/jannu_chan.v) $(SELFTEST)/no_spef/jannu_chan.v
 	! $(call check_run,flow/checks/flat_timing.tcl,$(SELFTEST)/no_spef/flat_func_SS.log,\
-	  $(CHECK_VARS) CHAN_FINAL=$(SELFTEST)/no_spef CHECKS_DIR=$(SELFTEST)/no_spef MODE=func CORNER=SS)
+	  $(CHECK_VARS) CHAN_SPEF_SS=$(SELFTEST)/no_spef/jannu_chan_ss.spef CHECKS_DIR=$(SELFTEST)/no_spef MODE=func CORNER=SS)
 	! $(CHECK_JUDGE) flat $(SELFTEST)/no_spef/flat_func_SS.rpt > $(SELFTEST)/no_spef/judge.txt
 	grep -q "^FAIL .*flat_func_SS.rpt: report missing" $(SELFTEST)/no_spef/judge.txt
 	patch -s -o - $(TOP_CONSTRAINTS)/func.sdc tests/cases/wrong_clock_func.patch > $(SELFTEST)/wrong_clock/func.sdc
@@ -120,7 +138,7 @@ flat-timing-selftest: $(SPEF_FILES) $(REFERENCES)
 	grep -q "^FAIL latch borrow shift FF: .* 4.0 ps inside" $(SELFTEST)/shift_figures/latch_borrow.txt
 
 # the same wrong clock, which leaves ck_dfi without sinks
-clock-targets-selftest: $(SPEF_FILES) $(REFERENCES)
+clock-targets-selftest: $(CHECK_SPEF_FILES) $(REFERENCES)
 	rm -rf $(SELFTEST)/clock_targets && mkdir -p $(SELFTEST)/clock_targets
 	patch -s -o - $(TOP_CONSTRAINTS)/func.sdc tests/cases/wrong_clock_func.patch > $(SELFTEST)/clock_targets/func.sdc
 	-$(call check_run,flow/checks/clock_targets.tcl,$(SELFTEST)/clock_targets/clock_targets_func.log,\

@@ -8,7 +8,7 @@ set report_dir $::env(CHECKS_DIR)
 source flow/common/kit.tcl
 read_kit $platform {R L SL} $corner
 read_def $chan_final/jannu_chan.def
-read_spef $chan_final/jannu_chan_[string tolower $corner].spef
+read_spef $::env(CHAN_SPEF_$corner)
 set ::clock_tree_built 1
 read_sdc constraints/jannu_chan/func.sdc
 set_propagated_clock [all_clocks]

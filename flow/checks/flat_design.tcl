@@ -20,10 +20,9 @@ read_verilog $top_final/jannu_mbist.v
 link_design -hier jannu_mbist
 
 # parasitics
-set spef_suffix [string tolower $corner]
-read_spef $top_final/jannu_mbist_$spef_suffix.spef
+read_spef $::env(TOP_SPEF_$corner)
 foreach copy $copies {
-  read_spef -path $copy $chan_final/jannu_chan_$spef_suffix.spef
+  read_spef -path $copy $::env(CHAN_SPEF_$corner)
 }
 
 # constraints

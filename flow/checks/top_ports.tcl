@@ -18,7 +18,7 @@ read_lef $chan_views/jannu_chan.lef
 read_liberty $platform/lib/NLDM/fakeram_256x64.lib
 read_liberty $chan_views/jannu_chan_[string tolower $corner].lib
 read_def $top_final/jannu_mbist.def
-read_spef $top_final/jannu_mbist_[string tolower $corner].spef
+read_spef $::env(TOP_SPEF_$corner)
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC_DIR)/$mode.sdc
 set_propagated_clock [all_clocks]
