@@ -2,7 +2,7 @@
 
 include tools/checks.mk
 
-.PHONY: ci ci-scan-flush ci-function ci-flow ci-early ci-floorplan check-floorplan check-floorplan-chan check-floorplan-top \
+.PHONY: ci ci-simulation ci-implementation ci-scan-flush ci-function ci-flow ci-early ci-floorplan check-floorplan check-floorplan-chan check-floorplan-top \
   check-floorplan-selftest check-spares check-spares-chan check-spares-top check-spares-selftest \
   ci-layout check-layout check-layout-chan check-layout-top check-layout-selftest ci-equivalence check-equivalence check-equivalence-chan check-equivalence-top \
   check-equivalence-selftest check-equivalence-top-selftest \
@@ -14,8 +14,20 @@ TOP_LEF := $(KIT_LEF) $(PLATFORM_DIR)/lef/fakeram_256x64.lef build/jannu_chan/vi
 FLOORPLAN_CHECK = openroad -no_splash -python -exit scripts/check_floorplan.py --
 SPARES_CHECK = openroad -no_splash -python -exit scripts/check_spares.py --
 
-ci: ci-function check-reset-x check-reset-x-selftest check-scan-exit check-scan-exit-selftest ci-flow ci-layout \
-  ci-equivalence ci-early ci-floorplan check-spares check-spares-selftest ci-scan-flush
+# The simulations of the RTL need no layout, so they run beside the flow and its checks. Each
+# half is a make of its own, so that no file is built by both at once.
+ci:
+	@mkdir -p build/ci
+	$(MAKE) -k ci-simulation > build/ci/simulation.log 2>&1 & simulation=$$!; \
+	$(MAKE) -k ci-implementation; implementation=$$?; \
+	wait $$simulation; simulation=$$?; \
+	cat build/ci/simulation.log; \
+	echo "simulation exit $$simulation, implementation exit $$implementation"; \
+	test $$simulation -eq 0 && test $$implementation -eq 0
+
+ci-simulation: ci-function check-reset-x check-reset-x-selftest check-scan-exit check-scan-exit-selftest
+
+ci-implementation: ci-flow ci-layout ci-equivalence ci-early ci-floorplan check-spares check-spares-selftest ci-scan-flush
 
 # every chain of both routed levels, and a broken chain, an opened hold and a bypassed scan_out
 # gate that the flush must refuse
