@@ -9,9 +9,10 @@ def = "build/jannu_mbist/final/jannu_mbist.def"
 gds = "build/jannu_mbist/final/jannu_mbist.gds"
 
 [power]
-# Each partition draws what its own whole sign-off run measured at TT (45.72 mW). Without
-# this its Liberty view gives it no power at all, and the top's drop leaves it out.
-macro_mw.jannu_chan = 45.72
+# Each partition draws what its own whole sign-off run measured at TT (46.23 mW, record run
+# of release 2.0). Without this its Liberty view gives it no power at all, and the top's drop
+# leaves it out.
+macro_mw.jannu_chan = 46.23
 # Feed points of the bumps, written by flow/jannu_mbist/bumps.tcl from the droute stage's grid
 # VDD: 39 bumps
 sources.VDD = [
