@@ -21,13 +21,15 @@ HANDOFF_SDC_INCLUDES := $(HANDOFF)/jannu_mbist_sdc_references.txt
 # The port budget references that the top alone gives, which flat timing of the layout also
 # counts from. The model check reads them here, so that it needs nothing beyond the hand-off.
 HANDOFF_REFERENCES := $(foreach corner,SS FF,$(HANDOFF_WORK)/reference_func_$(corner).tcl)
+# the spare cells that a metal-only change may use, group by group
+HANDOFF_SPARES := $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF)/$(level)_spares.txt)
 # The hand-off carries the flow's parasitics, so its checks time the layout flat on those too,
 # with the references measured on them.
 HANDOFF_SESSIONS := func_SS func_FF shift_SS shift_FF
 HANDOFF_CHECK_VARS = $(CHECK_VARS) REFERENCE_DIR=$(HANDOFF_WORK) \
   $(foreach corner,SS FF,TOP_SPEF_$(corner)=$(TOP_FINAL)/jannu_mbist_$(lower_$(corner)).spef \
   CHAN_SPEF_$(corner)=$(CHAN_FINAL)/jannu_chan_$(lower_$(corner)).spef)
-HANDOFF_FILES := $(HANDOFF_LAYOUTS) $(HANDOFF_SPEF) $(HANDOFF_SDC) $(HANDOFF_SDC_INCLUDES) $(HANDOFF_VIEWS)
+HANDOFF_FILES := $(HANDOFF_LAYOUTS) $(HANDOFF_SPEF) $(HANDOFF_SDC) $(HANDOFF_SDC_INCLUDES) $(HANDOFF_VIEWS) $(HANDOFF_SPARES)
 
 handoff: $(HANDOFF)/manifest.txt $(HANDOFF)/views/stamp $(HANDOFF_REFERENCES)
 
@@ -37,6 +39,12 @@ $(HANDOFF)/jannu_mbist.gds $(HANDOFF)/jannu_mbist.v: $(TOP_FINAL)/jannu_mbist.gd
 $(HANDOFF)/jannu_chan.gds $(HANDOFF)/jannu_chan.v $(HANDOFF)/jannu_mbist.gds $(HANDOFF)/jannu_mbist.v:
 	@mkdir -p $(@D)
 	cp $(dir $<)$(@F) $@
+
+$(HANDOFF)/jannu_chan_spares.txt: $(CHAN_FINAL)/jannu_chan_spares.txt
+$(HANDOFF)/jannu_mbist_spares.txt: $(TOP_FINAL)/jannu_mbist_spares.txt
+$(HANDOFF_SPARES):
+	@mkdir -p $(@D)
+	cp $< $@
 
 $(HANDOFF)/jannu_chan_%.spef: $(CHAN_FINAL)/jannu_chan_%.spef
 	@mkdir -p $(@D)

@@ -35,6 +35,8 @@ def describe(name):
         mode = "func"
     if extension == ".txt":
         corner, mode = "all", "func"
+    if suffix == "spares":
+        return level, "spare cells", "-", "-"
     # The SDCs' references cover both levels and modes.
     if suffix == "sdc_references":
         level, mode = "both", "both"
