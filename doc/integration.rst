@@ -20,10 +20,9 @@ Everything the die needs is in ``build/handoff/`` after ``make handoff``, which 
 top from ``build/jannu_mbist/final`` and its SDCs from ``constraints/jannu_mbist``. Its
 file ``manifest.txt`` names the commit that the hand-off was built at, the level and
 layout that the top comes from, and each file with its level, kind, corner, mode, size and
-checksum. Most figures below were measured on the release 1.1 build (run record r16),
+checksum. The figures below were measured on the release 2.0 build (run record r18),
 through its hand-off, the two checks of the hand-off (``make check-timing-model`` and
-``make integration-trial``), flat timing and the scan flush of its top. Each such figure
-is marked as from release 1.1, and it stands until the release 2.0 build replaces it.
+``make integration-trial``), flat timing and the scan flush of its top.
 
 Deliverables
 ------------
@@ -51,6 +50,8 @@ Deliverables
        corner
    * - ``jannu_mbist_sdc_references.txt``
      - the register that each of these SDCs counts its port budgets from, per clock
+   * - ``jannu_chan_spares.txt``, ``jannu_mbist_spares.txt``
+     - the spare cells of each level (see Spare cells and metal-only changes)
    * - ``manifest.txt``
      - the commit, the level that the top comes from, and a line for each file above
 
@@ -76,28 +77,28 @@ lie on the east or west edges.
      - order
    * - north
      - ``ch0_mc_dfi_*``
-     - 1.040 to 122.128
+     - 1.040 to 122.384
      - 678
      - bit order west to east
    * - north
      - ``ch1_mc_dfi_*``
-     - 133.136 to 253.264
+     - 134.224 to 255.376
      - 678
      - bit order west to east
    * - north
      - ``scan_in``, ``scan_out``, ``scan_en``, ``scan_mode``, ``scan_clk``, ``ck_cfg``,
        ``rst_n``, ``cfg_rst_n``, ``cfg_in_*``, ``cfg_out_*``
-     - 327.120 to 349.328
+     - 328.720 to 351.504
      - 90
      - as listed, west to east
    * - north
      - ``ch2_mc_dfi_*``
-     - 409.872 to 529.936
+     - 411.984 to 533.200
      - 678
      - bit order east to west
    * - north
      - ``ch3_mc_dfi_*``
-     - 543.120 to 662.480
+     - 545.168 to 666.384
      - 678
      - bit order east to west
    * - south
@@ -107,7 +108,7 @@ lie on the east or west edges.
      - bit order west to east
    * - south
      - ``ck_dfi``
-     - 331.536
+     - 333.712
      - 1
      -
    * - south
@@ -119,13 +120,12 @@ lie on the east or west edges.
 Within a channel the data buses are interleaved, ``wrdata[i]`` beside ``rddata[i]``, with
 the command and enable bits among them where the partition has its pins. Channels 2 and 3
 run east to west because their partitions are mirrored. A DFI pin sits on the first free
-M7 track east of its partition pin, so the pitch follows the partition's pins, 0.176 to
-0.179 um on average in a channel and one track (0.064 um) at the least. The
-configuration, clock, reset and scan ports are four tracks (0.256 um) apart, except where
-an M7 strap of the top's grid has pushed a run of them east and they close up to one
-track. The positions above are read from the hand-off's LEF of release 1.1. In 2.0 every
-partition is 1.08 um wider, so the positions change, and the exact place of every pin is
-in the 2.0 hand-off's LEF.
+M7 track east of its partition pin, so the pitch follows the partition's pins, 0.179 um
+on average in every channel and one track (0.064 um) at the least. The configuration,
+clock, reset and scan ports are four tracks (0.256 um) apart, except where an M7 strap of
+the top's grid has pushed a run of them east and they close up to one track. The
+positions above are read from the hand-off's LEF of run record r18, which gives the exact
+place of every pin.
 
 Routing over and around the block
 ---------------------------------
@@ -133,10 +133,10 @@ Routing over and around the block
 The abstract closes M1 to M7 over the whole outline, so no die wire may cross the block
 below M8. M8 and M9 above the block carry the block's own supply straps, which are its
 supply pins. The gaps between them (1.45 um in every 6.25 um) are not meant for die
-signals, because the bumps land on these straps. Die wires reach the pins from outside
-the outline on M7, or on M6 and a via, and the die should keep about 30 um free of other
-logic along the north and south edges for them. The die trial of release 1.1 placed the
-block in a 720 um by 200 um die, 28.5 um from its west edge and about 33.5 um from its north and
+signals, because the bumps land on these straps. Die wires reach the pins from outside the
+outline on M7, or on M6 and a via, and the die should keep about 30 um free of other logic
+along the north and south edges for them. The die trial of run record r18 placed the block
+in a 720 um by 200 um die, 28.5 um from its west edge and about 33.5 um from its north and
 south edges, buffered each of the 5,515 signal ports at the die's pin, and found a global
 route on M2 to M7 for all 11,030 signal nets.
 
@@ -149,8 +149,7 @@ Supplies
 
 The block has one supply, VDD at 0.63 V (SS), with ground VSS. Its grid runs from M1 and
 M2 rails through M5 to M9 straps over the whole outline, and its supply pins are the M8
-and M9 straps, as the release 1.1 hand-off's LEF gives them below. The 2.0 outline is 4.32
-um wider, so its LEF's strap counts may differ.
+and M9 straps, as the hand-off's LEF of run record r18 gives them below.
 
 .. list-table::
    :header-rows: 1
@@ -173,12 +172,12 @@ um wider, so its LEF's strap counts may differ.
      - 1.9
      - 6.25
      - x = 2.05, 4.95
-     - 105 VDD, 106 VSS, the full height
+     - 106 VDD, 107 VSS, the full height
 
-In each pitch a VSS and a VDD strap stand 1.0 um apart. The die continues these
-straps on the same tracks, or lands its own M9 grid on them with a pitch that is a
-multiple of 6.25 um. The release 1.1 die trial continued every strap across the die (126 of VDD and
-127 of VSS), M9 to the north and south edges and M8 to the east and west edges, and found
+In each pitch a VSS and a VDD strap stand 1.0 um apart. The die continues these straps on
+the same tracks, or lands its own M9 grid on them with a pitch that is a multiple of 6.25
+um. The die trial of run record r18 continued every strap across the die (127 of VDD and
+128 of VSS), M9 to the north and south edges and M8 to the east and west edges, and found
 no strap of one net crossing a pin of the other.
 
 Bumps stand on a 50 um grid per rail on M9, with VSS half a pitch east of VDD, in rows
@@ -196,7 +195,7 @@ current outline, see the README, section Status.
 Clocks
 ------
 
-``ck_dfi`` enters on the south edge at x = 331.536 um, below the clock unit at the
+``ck_dfi`` enters on the south edge at x = 333.712 um, below the clock unit at the
 column's centre. ``ck_cfg`` and ``scan_clk`` enter on the north edge beside the
 configuration ports. The block builds its own trees, and the divided clocks ``ck_half``
 and ``ck_qtr`` never leave it.
@@ -206,16 +205,17 @@ section Clock latency budget. It is the mean ``ck_dfi`` arrival, taken midway be
 early and late arrival, at the top's own ``ck_dfi`` registers. These are the nine
 registers of the clock unit (the divider counter, the reset synchronizer, the core reset
 register and the stretch counter), on a branch padded to the partitions' port register
-latency. The register nearest that mean is the reference pin, and it is
-``u_clock_unit.stretch_count[2]$_DFFE_PP_/CLK`` at every corner. The top's sign-off sees
-the partitions as macros and so measures these nine registers only, and flat timing names
-the same register (``build/checks/reference_func_SS.tcl`` and ``_FF.tcl``). The
+latency. The register nearest that mean is the reference pin. In run record r18 it is
+``u_clock_unit.div_count[0]$_DFF_P_/CLK`` at SS and FF and
+``u_clock_unit.u_sync_dfi_rst.stage_q[1]$_DFF_P_/CLK`` at TT. The top's sign-off sees the
+partitions as macros and so measures these nine registers only, and flat timing names the
+same register at SS and FF (``build/checks/reference_func_SS.tcl`` and ``_FF.tcl``). The
 configuration budgets count in the same way from the mean ``ck_cfg`` arrival at the
 configuration endpoint's 295 registers.
 
 The table gives the reference's latency after the rising edge at the block's clock pin,
-with 5% derates, in the release 1.1 build. The reference pin lies within 0.1 ps of the
-mean at every corner.
+with 5% derates, in the release 2.0 build (run record r18). The reference pin lies within
+0.1 ps of the mean at every corner.
 
 .. list-table::
    :header-rows: 1
@@ -227,50 +227,50 @@ mean at every corner.
      - ck_cfg, views (ps)
      - ck_cfg, flat (ps)
    * - SS
-     - 431.1
-     - 440.4
-     - 450.2
-     - 459.1
+     - 430.7
+     - 439.4
+     - 448.4
+     - 457.6
    * - TT
-     - 318.9
+     - 318.2
      -
-     - 335.5
+     - 334.1
      -
    * - FF
-     - 255.8
-     - 260.1
-     - 270.9
-     - 275.0
+     - 255.1
+     - 259.2
+     - 269.6
+     - 273.8
 
 The views columns are measured by the session that writes the model
 (``flow/handoff/views.tcl`` in ``make handoff``), and ``jannu_mbist_references.txt`` holds
 them with the latency of each of the nine registers. The flat columns are the same
 registers in flat timing with every partition's parasitics (``make flat-timing``, section
 port references of ``build/checks/flat_func_SS.rpt`` and ``_FF.rpt``), which has no
-TT corner. The two differ by 9.3 ps at SS and 4.3 ps at FF on ck_dfi (9.0 and 4.1 ps on
+TT corner. The two differ by 8.7 ps at SS and 4.0 ps at FF on ck_dfi (9.2 and 4.2 ps on
 ck_cfg). Flat timing and the top's sign-off drive the clock port with the budgets'
 BUFx4_ASAP7_75t_R, while the model's session leaves the port without a driver, so the
-driver's delay is left to the die. In the release 1.0.1 build a session of the top alone,
-with the partitions as their views and the driver on, put the reference pin at 440.4 ps at
-SS, as flat timing did. The release 1.1 build has no such figure, because its top kept the
-clock trees of 1.0. The views columns go with the model, which also
+driver's delay is left to the die. The top's sign-off, a session of the top alone with the
+partitions as their views and the driver on, puts the mean of the nine registers at
+440.7 ps at SS in run record r18 (``build/signoff/jannu_mbist/report.json``), 1.3 ps later
+than flat timing. The views columns go with the model, which also
 leaves the driver to the die, and they are what the die trial uses.
 
 The PHY's and the controller's clocks must reach their DFI registers at the reference,
-which in release 1.1 is 431.1 ps at SS, 318.9 ps at TT and 255.8 ps at FF after the edge reaches the
-block's ``ck_dfi`` pin, with their own latency also taken midway between early and late.
-The DFI budgets of the specification then hold at the block's pins. A PHY or controller
-clock that arrives later than the reference takes the difference from the setup of the
-block's inputs and from the hold of its outputs, and one that arrives earlier takes it
-from the hold of the inputs and the setup of the outputs. The test controller's clock
-must reach its registers at the ck_cfg reference in the same way.
+which in run record r18 is 430.7 ps at SS, 318.2 ps at TT and 255.1 ps at FF after the
+edge reaches the block's ``ck_dfi`` pin, with their own latency also taken midway between
+early and late. The DFI budgets of the specification then hold at the block's pins. A PHY
+or controller clock that arrives later than the reference takes the difference from the
+setup of the block's inputs and from the hold of its outputs, and one that arrives earlier
+takes it from the hold of the inputs and the setup of the outputs. The test controller's
+clock must reach its registers at the ck_cfg reference in the same way.
 
-The die adds its own clock path up to the block's pin. In the release 1.1 die trial the edge at the
-die's ``ck_dfi`` pin reached the block's pin 47.2 ps early and 54.0 ps late at SS, and
-24.9 and 28.4 ps at FF, so the PHY and controller clocks were set 478.3 to 485.1 ps after
-the die's pin at SS and 280.8 to 284.3 ps at FF. The trial credits the die's wire up to
-the block's pin as common to both sides, so the reference takes the pin's late arrival
-where the block's side is late and its early arrival where it is early.
+The die adds its own clock path up to the block's pin. In the die trial of run record r18
+the edge at the die's ``ck_dfi`` pin reached the block's pin 46.8 ps early and 53.5 ps
+late at SS, and 24.6 and 28.1 ps at FF, so the PHY and controller clocks were set 477.5 to
+484.2 ps after the die's pin at SS and 279.8 to 283.2 ps at FF. The trial credits the
+die's wire up to the block's pin as common to both sides, so the reference takes the pin's
+late arrival where the block's side is late and its early arrival where it is early.
 
 Interface timing
 ----------------
@@ -310,14 +310,14 @@ between the block's pin and the PHY or controller come out of the outer side of 
 budget.
 
 The model gives each port's own timing from the clock edge at the block's clock pin. The
-table lists the worst port of each group over the four channels, from flat timing of the
-release 1.1 build in ``make check-timing-model`` (``build/handoff/timing_model/flat_SS.txt``
+table lists the worst port of each group over the four channels, from flat timing of run
+record r18 in ``make check-timing-model`` (``build/handoff/timing_model/flat_SS.txt``
 and ``flat_FF.txt``). Setup is how long before the edge an input must arrive (negative:
 after it), hold how long after it the input must stay, and clock to output the latest and
-earliest change of an output. The model agrees with flat timing within 0.8 ps on every DFI
+earliest change of an output. The model agrees with flat timing within 0.9 ps on every DFI
 port and within 1.1 ps on every configuration output. The hold of the configuration
-inputs differs more, by up to 1.8 ps on ``cfg_in_data``, 2.9 ps on ``cfg_in_valid`` and
-4.0 ps on ``cfg_out_ready`` at SS (1.4, 1.5 and 2.3 ps at FF).
+inputs differs more, by up to 1.9 ps on ``cfg_in_data``, 3.9 ps on ``cfg_in_valid`` and
+3.9 ps on ``cfg_out_ready`` at SS (1.4, 2.3 and 2.1 ps at FF).
 
 .. list-table::
    :header-rows: 1
@@ -331,58 +331,58 @@ inputs differs more, by up to 1.8 ps on ``cfg_in_data``, 2.9 ps on ``cfg_in_vali
      - slack FF (ps)
    * - PHY inputs
      - setup, hold
-     - -260.5, 425.7
-     - -180.1, 260.8
-     - 36.5, 70.1
-     - 136.7, 56.5
+     - -290.5, 433.1
+     - -192.7, 269.5
+     - 67.3, 61.9
+     - 150.2, 47.1
    * - PHY outputs
      - clock to output
-     - 639.9, 511.1
-     - 368.0, 308.6
-     - 10.0, 26.9
-     - 105.8, 6.6
+     - 629.1, 502.2
+     - 370.7, 306.5
+     - 19.7, 18.9
+     - 102.3, 5.6
    * - controller inputs
      - setup, hold
-     - -116.7, 307.2
-     - -117.6, 208.0
-     - 62.7, 113.8
-     - 244.2, 39.3
+     - -140.9, 327.5
+     - -125.5, 213.1
+     - 87.6, 92.7
+     - 253.1, 33.5
    * - controller outputs
      - clock to output
-     - 673.7, 512.4
-     - 385.0, 305.5
-     - 148.5, 59.4
-     - 258.7, 33.6
+     - 660.8, 506.5
+     - 377.8, 302.7
+     - 160.2, 54.5
+     - 266.0, 31.8
    * - configuration inputs
      - setup, hold
-     - 44.0, 374.0
-     - -24.4, 235.1
-     - 1386.4, 62.2
-     - 1632.5, 24.4
+     - 4.8, 381.0
+     - -40.9, 237.4
+     - 1426.6, 54.7
+     - 1650.0, 21.0
    * - configuration outputs
      - clock to output
-     - 1117.4, 612.3
-     - 597.7, 350.4
-     - 1214.7, 139.7
-     - 1554.2, 63.9
+     - 1167.2, 628.1
+     - 621.7, 356.0
+     - 1169.1, 155.8
+     - 1530.0, 70.4
 
 The slack columns are setup and hold against the budgets at the block's pins in the die
 trial (``make integration-trial`` on the same hand-off,
 ``build/integration/trial/result.txt``), with die port buffers and the PHY and controller
-clocked at the views' reference. The PHY outputs have the least margin, 10.0 ps of setup
-at SS and 6.6 ps of hold at FF, so they leave little room for a load beyond the budget's 5
-fF. In the trial the die's buffer and wire took up to 60.3 ps at SS on the DFI ports
-beyond the block's pins (71.4 ps on the configuration ports), and this comes out of the
+clocked at the views' reference. The PHY outputs have the least margin, 19.7 ps of setup
+at SS and 5.6 ps of hold at FF, so they leave little room for a load beyond the budget's 5
+fF. In the trial the die's buffer and wire took up to 60.7 ps at SS on the DFI ports
+beyond the block's pins (72.9 ps on the configuration ports), and this comes out of the
 PHY's and the controller's share of each budget. Counted at the die's own pins, the PHY
-outputs miss setup at SS by 47.9 ps and the PHY inputs of channel 3 by 20.3 ps, so with a
-die path like the trial's the PHY itself gets that much less than the budget.
+outputs miss setup at SS by up to 39.2 ps (channel 2), so with a die path like the trial's
+the PHY itself gets that much less than the budget. The PHY inputs keep at least 11.4 ps
+there.
 
 The hold gates are in the model and in both checks, and the held ports are inside their
-groups' figures above. In release 1.1, where the gates were added by an ECO,
-``ch2_mc_dfi_rddata_valid[0]`` was the latest controller output at SS (673.7 ps) and
-``ch3_mc_dfi_rddata_valid[0]`` at FF (385.0 ps), and ``cfg_in_ready`` the earliest
-configuration output (612.3 ps at SS, 350.4 ps at FF). In 2.0 the gates are synthesized
-with the rest of the top and placed with it.
+groups' figures above. In 2.0 the gates are synthesized with the rest of the top and placed
+with it. In run record r18 ``ch1_mc_dfi_rddata_valid[1]`` is the latest controller output
+at SS (660.8 ps) and at FF (377.8 ps), and ``cfg_out_valid`` the earliest configuration
+output (628.1 ps at SS, 356.0 ps at FF).
 
 ``cfg_out_data`` is also read from the configuration endpoint's response FIFO, which is
 written on ``ck_qtr``, so the model has arcs from ``ck_dfi`` to it as well. That crossing
@@ -432,10 +432,13 @@ Scan
 The block has full scan with 8 chains. Chain ``i`` runs from ``scan_in[i]`` through the
 top's own segment ``i``, then chain ``i`` of ``u_chan0``, ``u_chan1``, ``u_chan2`` and
 ``u_chan3``, and through its hold gate to ``scan_out[i]``
-(``build/jannu_mbist/chains/chains.rpt``). A lockup latch (``scan_lockup_<i>_<segment>``)
-ends each of the five segments, 40 in all. The scan flush reports the chains in
-``build/scan_flush/jannu_mbist/sim.log``, and in release 1.1 it found 71,723 scan flops and
-72 lockup latches on them. The spare flops are in no chain (see Spare cells and metal-only changes).
+(``build/jannu_mbist/chains/chains.rpt``). In the top's netlist a lockup latch
+(``scan_lockup_<i>_<segment>``) ends each of the five segments, 40 in all, and each
+partition ends its own chain ``i`` with one more (``scan_lockup_<i>``), 8 in a copy and 32
+in the four. The scan flush reports the chains in
+``build/scan_flush/jannu_mbist/sim.log``, and in run record r18 it found 71,723 scan flops
+and 72 lockup latches (40 of the top and 32 of the partitions) on them. The spare flops
+are in no chain (see Spare cells and metal-only changes).
 
 .. list-table::
    :header-rows: 1
@@ -445,7 +448,7 @@ ends each of the five segments, 40 in all. The scan flush reports the chains in
      - value
    * - chains
      - 8, ``scan_in[7:0]`` to ``scan_out[7:0]``
-   * - length (release 1.1)
+   * - length
      - 8,963 to 8,968 flops a chain (544 or 539 in the top's segment, 2,105 or 2,106 in
        each partition's), and 9 lockup latches (the top's 5 and the one that ends each
        partition's chain)
@@ -454,7 +457,8 @@ ends each of the five segments, 40 in all. The scan flush reports the chains in
    * - scan port budgets
      - 2 ns of input and output delay in ``shift``, BUFx4 driver, 5 fF load
    * - inversion
-     - the partitions' chains 0, 2, 4 and 6 invert (SDFH has QN only)
+     - the partitions' chains 0, 2, 4 and 6 invert (SDFH has QN only), and from
+       ``scan_in`` to ``scan_out`` only chain 7 inverts
 
 .. list-table::
    :header-rows: 1
@@ -520,10 +524,11 @@ in. The Jannu-MBIST interface, section Scan test mode, defines the holds.
      - 0
 
 The scan flush of the top samples the 74 outputs held in shift in every shift and capture
-cycle, and checks ``scan_out`` at 0 with ``scan_mode`` low, with the chain ends at 1 and at
-0 (``build/scan_flush/jannu_mbist/sim.log``). In release 1.1 it never found a held output
-away from 0 in 38,129 shift cycles. Flat timing reads the held outputs as constant 0 in
-``shift``, and ``scan_out`` as constant 0 in ``func`` (``build/checks/flat_timing.txt``).
+cycle, and checks ``scan_out`` at 0 with ``scan_mode`` low, with the chain ends at 1 and
+at 0 (``build/scan_flush/jannu_mbist/sim.log``). In run record r18 it never found a held
+output away from 0 in 82,986 shift and capture cycles (165,972 samples). Flat timing reads
+the held outputs as constant 0 in ``shift``, and ``scan_out`` as constant 0 in ``func``
+(``build/checks/flat_timing.txt``).
 
 The write and read data (``ch*_phy_dfi_wrdata``, ``ch*_mc_dfi_rddata``), the address and
 other fields below the op in each command word (bits 20:0 and 44:24 of
@@ -598,8 +603,8 @@ corner has a file of its own.
 with the reference pin, and the SDCs take their pins from it. Each pin is measured in a
 session of its own for that level, mode and corner, on the final layout with its clock
 trees. The top's ``ck_cfg``, for example, counts from
-``u_cfg_endpoint.u_in_fifo.storage[7][28]$_DFFE_PP_/CLK`` at SS, ``storage[7][8]`` at TT
-and ``storage[1][21]`` at FF. The top's func pins are also those of
+``u_cfg_endpoint.u_in_fifo.storage[0][3]$_DFFE_PP_/CLK`` at SS, ``storage[4][20]`` at TT
+and ``storage[6][15]`` at FF in run record r18. The top's func pins are also those of
 ``jannu_mbist_references.txt``, and ``make handoff`` stops if the two files disagree. A
 flat session of the whole block reads the top's SDC as it is, and so counts from the
 registers that the top alone chose. A mean over the flat block would move with the
@@ -610,7 +615,7 @@ built trees. A session reads the netlists and the parasitics of one corner, then
 of that corner, and must not mix corners.
 
 The partition's DFI budgets are written into its func SDCs as the ``budget`` array
-(``set budget(phy_in,max) 537.2`` and so on). They are derived from the routed top by
+(``set budget(phy_in,max) 468.6`` and so on). They are derived from the routed top by
 ``make chan-budgets``. Each is the top's budget at the block's pin, plus the greatest delay
 (for a least budget, the least) of the top's port buffer, hold buffers and wire over the
 four copies, plus the offset between the top's reference and the partition's own mean
@@ -734,14 +739,14 @@ scan chain.
    * - reach (Manhattan, from any register or port cell to a group's centre)
      - at most 20 um
      - at most 30 um
-   * - groups, first 2.0 build
-     - 47 (705 cells), worst reach 19.0 um
-     - 59 (885 cells), worst reach 27.9 um
+   * - groups, run record r18
+     - 46 (690 cells), worst reach 18.8 um
+     - 64 (960 cells), worst reach 27.4 um
    * - spare list
-     - ``build/jannu_chan/final/jannu_chan_spares.txt``
-     - ``build/jannu_mbist/final/jannu_mbist_spares.txt``
+     - ``build/handoff/jannu_chan_spares.txt``
+     - ``build/handoff/jannu_mbist_spares.txt``
 
-The four partition copies hold 188 groups in all in the first 2.0 build. Each list has a
+The four partition copies hold 184 groups in all in run record r18. Each list has a
 line for every spare cell with its instance, group, kind and master, and ``make
 check-spares`` holds the final layouts to the lists.
 
@@ -774,10 +779,10 @@ Rebuilding the views
    * - target
      - what it does
    * - ``make handoff``
-     - copies layouts, netlists and parasitics into ``build/handoff/``, measures the SDCs'
-       references (``flow/handoff/sdc_references.tcl``) and writes the SDCs of each level,
-       mode and corner (``scripts/handoff_sdc.py``), writes the abstract and the models from
-       the final top (``flow/handoff/views.tcl``,
+     - copies layouts, netlists, parasitics and spare lists into ``build/handoff/``,
+       measures the SDCs' references (``flow/handoff/sdc_references.tcl``) and writes the
+       SDCs of each level, mode and corner (``scripts/handoff_sdc.py``), writes the
+       abstract and the models from the final top (``flow/handoff/views.tcl``,
        ``flow/handoff/abstract.tcl``), the references and the manifest, and a headed copy
        of each view in ``build/handoff/views/``
    * - ``make views``
@@ -813,7 +818,7 @@ SDCs) and the last commit of the layouts' sources (``rtl``, ``constraints``, ``f
 the committed LEF and SDCs with the rebuilt ones as text, header included, and the Liberty
 files entry by entry.
 
-The check against flat timing allows 5 ps a port. The model and flat timing read the
-same extracted layout, so what remains is the interpolation of the model's tables and of
-the partitions' views, 4.0 ps at the most on these layouts, and 5 ps is a third of the
-15 ps within which every DFI port register is held.
+The check against flat timing allows 5 ps a port. The model and flat timing read the same
+extracted layout, so what remains is the interpolation of the model's tables and of the
+partitions' views, 3.9 ps at the most on the layouts of run record r18, and 5 ps is a
+third of the 15 ps within which every DFI port register is held.
