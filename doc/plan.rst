@@ -1352,14 +1352,28 @@ Hold takes the early and late trees apart, because flat timing's credit for
 the shared tree ends at the top's gates. A session with both corners loaded
 takes SS's setup figures and FF's hold figures.
 
-Sign-off's sdc check refuses a source latency on a port or pin and on a
-generated clock, so the partition's SDCs can't carry these figures, although
-the fix of V4 in the Jannu-MBIST design review named
-``set_clock_latency -source -clock`` on each port. The flow's sessions of the partition read the file after the SDC
-instead (``read_constraints`` in ``flow/jannu_chan/setup.tcl``), and flat
-timing judges the result. Sign-off of the partition alone times without the
-offsets, and this stays open in ``signoff/pending``, in a row beginning with
-``tool:``.
+Sign-off's sdc check refuses a source latency on a port or pin ("set a source
+latency on the clock, not on a pin or port") and on a generated clock ("a
+source latency on a generated clock replaces the measured one"), so the
+partition's SDCs can't carry these figures, although the fix of V4 in the
+Jannu-MBIST design review named ``set_clock_latency -source -clock`` on each
+port. Both forms were tried again with sign-off 1.6d and were refused again. The
+flow's sessions of the partition read the file after the SDC instead
+(``read_constraints`` in ``flow/jannu_chan/setup.tcl``), and flat timing judges
+the result. Sign-off of the partition alone times without the offsets, and this
+stays open in ``signoff/pending``, in a row beginning with ``tool:``.
+
+The timer keys a source latency by the early or late side of the clock path
+only, whichever check reads it. The four figures that ``read_constraints`` sets
+per pin therefore collapse to two: the early side takes the hold figure and the
+late side the setup figure. In shift at FF a chain link captured on ``ck_qtr``
+thus sees the pin +6.9 ps late, the setup figure, where the hold figure is
++26.1 ps. This is a known limit of the flow's model, not of the layouts, which
+flat timing judges with the trees as they are. A corrected model (one pair per
+session, the hold pair less the spread of the root that the trees share up to
+the divider gates, 8.1 ps in shift at FF) was laid out twice for release 2.0.1
+and gave more hold buffers, a fuller partition and thinner flat margins than
+the released layouts, so it was not taken (run record r19).
 
 Shift takes the hold figures for hold. Func takes the midway offsets for hold
 too, because with the trees apart the func repair padded about 1,200 more
@@ -1386,8 +1400,8 @@ alone.
      - 20 ps
      - routing and the flat gap (about 13 ps) and the 5 ps target
    * - shift, ECO round at FF
-     - +8 ps
-     - the 5 ps target and about 3 ps for the copy's own gap
+     - 20 ps
+     - the 5 ps target, the copy's own gap and the model's short late figure
 
 The shift ECO round leaves the DFI inputs to the func rounds. In shift they
 reach only chained port registers, whose D no register takes there.
@@ -1442,7 +1456,11 @@ Targets of the revision
 
 Flat timing (``flow/checks/flat_timing.tcl``) lists the flop and latch
 endpoints of shift setup apart, and ``scripts/check_targets.py`` judges its
-reports.
+reports. It reads sign-off's own extraction of both final layouts (``signoff run
+--only parasitics``), as do the clock targets and ``make chan-budgets``. The
+flow's extraction puts the top's clock trunk to the outer partitions' leaf
+buffers up to 10 ps earlier at their pins, and on the 2.0 layouts it read flat
+func hold at FF at +4.0 ps where sign-off's extraction gives +10.8 ps.
 
 Known limits
 ~~~~~~~~~~~~
