@@ -1395,7 +1395,8 @@ alone.
      - reason
    * - func, tree stage on
      - 10 ps
-     - the margin of 1.1, with which flat func hold read +5.1 ps at FF
+     - the margin of 1.1; with it flat func hold reads +10.8 ps at FF on the 2.0
+       layouts, on sign-off's extraction
    * - shift, tree stage
      - 20 ps
      - routing and the flat gap (about 13 ps) and the 5 ps target
