@@ -40,6 +40,11 @@ r18     0cc40b6       jannu_chan         record      +30.1     0         +17.9 (
 r18     0cc40b6       jannu_mbist        record      +37.6     0         +11.8 (FF)  0     col 62.2%
 r18     73f6dd4       jannu_chan         release     +30.1     0         +17.9 (FF)  0     util 69.9%
 r18     73f6dd4       jannu_mbist        release     +37.6     0         +11.8 (FF)  0     col 62.2%
+r19     (2.0.1, r1)   jannu_chan         route, ECO  +22.1     0         +10.0 (FF)  0     util 70.3%
+r19     (2.0.1, r2)   jannu_chan         route, ECO  +17.7     0         +5.7 (FF)   0     n/a
+r19     c349cf7       flat               flat        +16.0     0         +9.0 (FF)   n/a   both levels
+r19     c349cf7       jannu_chan         record      +30.1     0         +17.9 (FF)  0     util 69.9%
+r19     c349cf7       jannu_mbist        record      +37.6     0         +11.8 (FF)  0     col 62.2%
 ======  ============  =================  ==========  ========  ========  ==========  ====  ===========
 
 Overflow: none at any global route. The hold figures of r02 and r03 are with ideal
@@ -47,4 +52,5 @@ clocks. Those of r04 come from sign-off; r05's slack comes from the flow and its
 from sign-off (shift mode, FF). The r09 figures are the flow's timing before the
 correlation of r10; those of r11 are the flow's after it, on the ECO stage. r17's are the flow's on the ECO
 stage of the release layouts (its hold is the worst over modes), with flat timing from the
-record run.
+record run. r19's two model rounds were not taken (their rows give the flow's figures on the
+ECO stage, func hold at FF), and its flat row reads sign-off's extraction.

@@ -23,7 +23,7 @@ jannu_mbist,exceptions,22
 jannu_mbist,hold_slack_ns,0.011776
 jannu_mbist,max_delays_ns,3.38985
 jannu_mbist,period_ns,0.67797
-jannu_mbist,power_mw,231.024
+jannu_mbist,power_mw,233.064
 jannu_mbist,setup_slack_ns,0
 jannu_mbist,synth_cells,16842
 jannu_mbist,timed_endpoints,25360
