@@ -45,6 +45,8 @@ r19     (2.0.1, r2)   jannu_chan         route, ECO  +17.7     0         +5.7 (F
 r19     c349cf7       flat               flat        +16.0     0         +9.0 (FF)   n/a   both levels
 r19     c349cf7       jannu_chan         record      +30.1     0         +17.9 (FF)  0     util 69.9%
 r19     c349cf7       jannu_mbist        record      +37.6     0         +11.8 (FF)  0     col 62.2%
+r19     fc2b2e5       jannu_chan         release     +30.1     0         +17.9 (FF)  0     util 69.9%
+r19     fc2b2e5       jannu_mbist        release     +37.6     0         +11.8 (FF)  0     col 62.2%
 ======  ============  =================  ==========  ========  ========  ==========  ====  ===========
 
 Overflow: none at any global route. The hold figures of r02 and r03 are with ideal

@@ -98,6 +98,15 @@ Sign-off 1.6d was given the partition's func SDC with the latency as source late
 
 Shift has one ``scan_clk`` on three pins, which only the pin form could serve. The row stays.
 
+Timing views by corner
+----------------------
+
+A partition view written with several corners loaded takes the slow corner's
+clock-to-output into the fast view, which hides hold misses at the top. The flow writes each
+corner's view in a session of its own, from the func SDC less its ``set_driving_cell`` lines.
+On the release run's views, the first delay of ``phy_dfi_wrdata[0]`` reads 295.3 ps at SS,
+223.5 ps at TT and 183.8 ps at FF, so the FF view carries the fast corner's delays.
+
 Record run
 ----------
 
@@ -125,3 +134,35 @@ partition at 46.23 mW, so its power reads 233.1 mW (231.0 in 2.0) and its IR dro
 CI (``.ci/run`` on a clean clone of c349cf7, with an empty HOME) passed in 28.4 minutes
 beside the record run's sign-off, with the RTL simulations run beside the flow. In 2.0 it
 took 58.7 minutes one after the other.
+
+Release run
+-----------
+
+The first release run, on a fresh clone of the record commit fc2b2e5 with an empty build
+folder, gave SIGNOFF PASS at ``jannu_chan`` (28 checks), but the top's sign-off was stopped
+by the kernel's out-of-memory killer after its coverage step::
+
+    PASS  coverage     3 of 3 items passed, 493 s
+    Killed
+    Out of memory: Killed process 20834 (python3) total-vm:14523400kB, anon-rss:9276484kB
+
+Three partition sign-off runs of the sdc check alone, for the 'tool:' row, had been started
+beside it, and together they needed more memory than the machine has. That run does not
+count. Its project checks had all passed.
+
+The second release run, on another fresh clone of fc2b2e5 with an empty build folder,
+nothing pulled in, and nothing else running beside it, ran ``make signoff
+SIGNOFF_FLAGS=--release`` in 121 minutes and then ``make handoff``::
+
+    SIGNOFF PASS jannu_chan: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS jannu_mbist: 32 passed; not applicable: frozen, antenna
+
+Both records compared (16 and 17 of their figures), the committed views equal the rebuilt
+ones (16 of 16), and the top's 5 faults failed as they must. The DEFs and netlists of both
+levels are byte-equal between the two release runs, and their GDS files differ only in the
+time stamps of the library and cell records. ``make signoff`` ended with exit 0: every
+project check passed with the figures of the record run, the partition's utilization
+(69.9%) as a listed miss. ``make handoff`` passed.
+
+CI (``.ci/run`` on a clean clone of fc2b2e5, with an empty HOME) passed in 35.5 minutes
+beside the first release run's sign-off.
