@@ -98,6 +98,11 @@ Sign-off 1.6d was given the partition's func SDC with the latency as source late
 
 Shift has one ``scan_clk`` on three pins, which only the pin form could serve. The row stays.
 
+After the release run it was tried once more on the release build, still sign-off 1.6d, in
+three forms: on the ``ck_half`` port with ``-clock ck_half``, on the port without it, and on
+the clock. The two port forms gave the first refusal above and the clock form the second, so
+the row stays as it is.
+
 Timing views by corner
 ----------------------
 
