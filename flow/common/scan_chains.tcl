@@ -5,30 +5,109 @@ proc inst_center {inst} {
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
-# Flops are split by y into one strip a chain, each of equal count, and every strip into an
-# even number of bands walked west and back east. Every chain then starts and ends at the
-# east edge, where its ports are.
-proc chain_order {flops chain_count band_count} {
-  set located [lmap inst $flops {list $inst {*}[inst_center $inst]}]
-  set located [lsort -integer -index 2 $located]
-  set total [llength $located]
-  set chains {}
-  for {set chain 0} {$chain < $chain_count} {incr chain} {
-    set first [expr {$chain * $total / $chain_count}]
-    set last [expr {($chain + 1) * $total / $chain_count - 1}]
-    set strip [lrange $located $first $last]
-    set strip_count [llength $strip]
-    set order {}
-    for {set band 0} {$band < $band_count} {incr band} {
-      set members [lrange $strip [expr {$band * $strip_count / $band_count}] [expr {($band + 1) * $strip_count / $band_count - 1}]]
-      set direction [expr {$band % 2 == 0 ? "-decreasing" : "-increasing"}]
-      foreach entry [lsort -integer -index 1 $direction $members] {
-        lappend order [lindex $entry 0]
+# A piece of a chain is walked in an even number of bands by y, west and back east, so that
+# it starts and ends at the east edge, where the chain ports are.
+proc band_order {flops band_count} {
+  set located [lsort -integer -index 2 [lmap inst $flops {list $inst {*}[inst_center $inst]}]]
+  set count [llength $located]
+  set order {}
+  for {set band 0} {$band < $band_count} {incr band} {
+    set members [lrange $located [expr {$band * $count / $band_count}] [expr {($band + 1) * $count / $band_count - 1}]]
+    set direction [expr {$band % 2 == 0 ? "-decreasing" : "-increasing"}]
+    foreach entry [lsort -integer -index 1 $direction $members] {
+      lappend order [lindex $entry 0]
+    }
+  }
+  return $order
+}
+
+# The clock tree that a flop belongs to in shift: the port that its clock traces back to
+# through buffers, inverters and clock gates, or, below one of the root cells, the first cell
+# after it (the root cell itself for a flop right on its output).
+proc clock_tree_of {inst root_cells} {
+  set net [[$inst findITerm CLK] getNet]
+  set below ""
+  while {$net ne "NULL"} {
+    set bterms [$net getBTerms]
+    if {[llength $bterms]} {
+      return [[lindex $bterms 0] getName]
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
       }
     }
-    lappend chains $order
+    if {$driver eq ""} {
+      return ""
+    }
+    if {[$driver getName] in $root_cells} {
+      return [expr {$below eq "" ? [$driver getName] : $below}]
+    }
+    set below [$driver getName]
+    set master [[$driver getMaster] getName]
+    if {[regexp {^ICG} $master]} {
+      set net [[$driver findITerm CLK] getNet]
+    } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+      set net [[$driver findITerm A] getNet]
+    } else {
+      return ""
+    }
   }
-  return $chains
+  return ""
+}
+
+# Flops grouped by tree, in the order of tree_names. A flop on no named tree stops the stage.
+proc flops_by_tree {flops tree_names root_cells} {
+  set groups [dict create]
+  foreach name $tree_names {
+    dict set groups $name {}
+  }
+  foreach inst $flops {
+    set tree [clock_tree_of $inst $root_cells]
+    if {![dict exists $groups $tree]} {
+      error "scan flop [$inst getName] is clocked from '$tree', which is not one of the trees $tree_names"
+    }
+    dict lappend groups $tree $inst
+  }
+  return $groups
+}
+
+# The chains are filled one tree at a time, in the given order, each chain taking its share
+# of the flops, so that a chain changes tree only where a tree runs out. Inside a tree each
+# chain's piece is a strip along the axis (index 1 for x, 2 for y of the located list), and
+# the strips run the other way in every second tree so that a chain's two pieces on either
+# side of a change of tree lie side by side. Returns, for each chain, its pieces as
+# {tree flops}, the flops of a piece still unordered.
+proc chain_pieces {groups chain_count axis} {
+  set total 0
+  dict for {tree members} $groups {
+    incr total [llength $members]
+  }
+  set pieces [lrepeat $chain_count {}]
+  set chain 0
+  set taken 0
+  set tree_index 0
+  dict for {tree members} $groups {
+    set direction [expr {$tree_index % 2 == 0 ? "-increasing" : "-decreasing"}]
+    incr tree_index
+    set located [lmap inst $members {list $inst {*}[inst_center $inst]}]
+    set located [lsort -integer -index $axis $direction $located]
+    while {[llength $located] > 0} {
+      set capacity [expr {($chain + 1) * $total / $chain_count - $taken}]
+      set count [expr {min($capacity, [llength $located])}]
+      if {$count > 0} {
+        set piece [lmap entry [lrange $located 0 $count-1] {lindex $entry 0}]
+        lset pieces $chain [linsert [lindex $pieces $chain] end [list $tree $piece]]
+        set located [lrange $located $count end]
+        incr taken $count
+      }
+      if {$taken == ($chain + 1) * $total / $chain_count} {
+        incr chain
+      }
+    }
+  }
+  return $pieces
 }
 
 proc output_net {inst pin} {
@@ -103,10 +182,23 @@ proc keep_synchronizer_off_end {order first_stage_pattern} {
   return $order
 }
 
-# scan_in[i] -> SI ... QN -> SI ... QN -> lockup latch -> scan_out[i]. Each flop passes its
-# SI to QN inverted. The latch is clocked by the last flop's clock and is open while it is
-# low, so the next segment may be clocked up to half a period later.
-proc stitch_chain {index order in_port out_port latch_master buffer_master} {
+# A lockup latch beside a segment's last flop, clocked by that flop's clock and open while it
+# is low, so the next segment may be clocked up to half a period later.
+proc lockup_latch {name data_net last latch_master} {
+  set latch [odb::dbInst_create [ord::get_db_block] $latch_master $name]
+  [$latch findITerm D] connect $data_net
+  [$latch findITerm CLK] connect [[$last findITerm CLK] getNet]
+  set box [$last getBBox]
+  $latch setLocation [$box xMax] [$box yMin]
+  $latch setOrient [$last getOrient]
+  $latch setPlacementStatus PLACED
+  return $latch
+}
+
+# scan_in[i] -> SI ... QN -> SI ... QN -> lockup latch -> scan_out[i], with one more lockup
+# latch wherever the chain passes from one clock tree to the next (between pieces). Each flop
+# passes its SI to QN inverted.
+proc stitch_chain {index pieces in_port out_port latch_master buffer_master} {
   set block [ord::get_db_block]
   set in_bterm [$block findBTerm $in_port]
   set net [$in_bterm getNet]
@@ -114,23 +206,26 @@ proc stitch_chain {index order in_port out_port latch_master buffer_master} {
     set net [odb::dbNet_create $block $in_port]
     $in_bterm connect $net
   }
-  foreach inst $order {
-    set si [$inst findITerm SI]
-    if {[$si getNet] ne "NULL"} {
-      $si disconnect
+  set change 0
+  foreach order $pieces {
+    if {$change > 0} {
+      set name "scan_lockup_${index}_tree_$change"
+      set latch [lockup_latch $name $net $last $latch_master]
+      set net [odb::dbNet_create $block "${name}_q"]
+      [$latch findITerm Q] connect $net
     }
-    $si connect $net
-    set net [chain_link $inst $buffer_master]
+    foreach inst $order {
+      set si [$inst findITerm SI]
+      if {[$si getNet] ne "NULL"} {
+        $si disconnect
+      }
+      $si connect $net
+      set net [chain_link $inst $buffer_master]
+    }
+    set last [lindex $order end]
+    incr change
   }
-
-  set last [lindex $order end]
-  set latch [odb::dbInst_create $block $latch_master "scan_lockup_$index"]
-  [$latch findITerm D] connect $net
-  [$latch findITerm CLK] connect [[$last findITerm CLK] getNet]
-  set box [$last getBBox]
-  $latch setLocation [$box xMax] [$box yMin]
-  $latch setOrient [$last getOrient]
-  $latch setPlacementStatus PLACED
+  set latch [lockup_latch "scan_lockup_$index" $net $last $latch_master]
 
   set out_bterm [$block findBTerm $out_port]
   set old [$out_bterm getNet]

@@ -2,6 +2,7 @@
 
 source flow/jannu_mbist/setup.tcl
 source flow/common/spares.tcl
+source flow/common/scan_chains.tcl
 
 read_db $build/place/$top.odb
 read_sdc constraints/jannu_mbist/func.sdc
@@ -116,35 +117,43 @@ proc pin_center {iterm} {
   list [ord::dbu_to_microns [$box xCenter]] [ord::dbu_to_microns [$box yCenter]]
 }
 
-# top segments
-# The top's scan flops are cut into vertical slices of equal count, west to east, and each slice
-# is walked in a serpentine of 5 um bands from the north edge, where scan_in enters.
+# top segments by clock tree
+# In shift the root muxes put scan_clk on every trunk, and the top's flops hang on four of them:
+# the ck_dfi, ck_half and ck_qtr divider gates and the ck_cfg mux. Each chain's top segment takes
+# the flops of one trunk after another and changes trunk only where one runs out, each time
+# through a lockup latch. Inside a trunk the pieces are vertical slices, west to east, and each
+# piece is walked in a serpentine of 5 um bands from the north edge, where scan_in enters.
 set spares [read_spare_list $build/place/spares.txt]
 set flops {}
 foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]] || [dict exists $spares [$inst getName]]} continue
-  lassign [$inst getLocation] x y
-  lappend flops [list $inst $x $y]
+  lappend flops $inst
 }
-set flops [lsort -integer -index 1 $flops]
-set per_chain [expr {int(ceil(double([llength $flops]) / $chain_count))}]
+set trunks [lmap gate {u_gate_dfi u_gate_half u_gate_qtr} {format "%s.%s.u_icg" $clock_unit $gate}]
+lappend trunks $clock_unit.u_mux_cfg.u_mux
+set groups [flops_by_tree $flops $trunks [list $clock_unit.u_mux_dfi.u_mux $clock_unit.u_mux_cfg.u_mux]]
+set pieces [chain_pieces $groups $chain_count 1]
 set band [ord::microns_to_dbu 5.0]
 set segments {}
 for {set chain 0} {$chain < $chain_count} {incr chain} {
-  set slice [lrange $flops [expr {$chain * $per_chain}] [expr {($chain + 1) * $per_chain - 1}]]
-  set keyed [lmap flop $slice {
-    lassign $flop inst x y
-    set row [expr {-$y / $band}]
-    list $inst [expr {$row % 2 ? -$x : $x}] $row
-  }]
-  set ordered [lmap flop [lsort -integer -index 2 [lsort -integer -index 1 $keyed]] {lindex $flop 0}]
+  set orders {}
+  foreach piece [lindex $pieces $chain] {
+    set keyed [lmap inst [lindex $piece 1] {
+      lassign [$inst getLocation] x y
+      set row [expr {-$y / $band}]
+      list $inst [expr {$row % 2 ? -$x : $x}] $row
+    }]
+    lappend orders [lmap flop [lsort -integer -index 2 [lsort -integer -index 1 $keyed]] {lindex $flop 0}]
+  }
 
   # A chain must not end on a synchronizer's first stage, whose input is asynchronous in
-  # function: such a flop moves to the front of its segment.
+  # function: such a flop moves to the front of its piece.
+  set ordered [lindex $orders end]
   while {[regexp {stage_q\[0\]} [[lindex $ordered end] getName]]} {
     set ordered [linsert [lrange $ordered 0 end-1] 0 [lindex $ordered end]]
   }
-  lappend segments $ordered
+  lset orders end $ordered
+  lappend segments $orders
 }
 
 # stitching
@@ -158,11 +167,20 @@ set scan_mode_net [port_input_net scan_mode]
 set lockups 0
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   set net [port_input_net "scan_in\[$chain\]"]
-  foreach inst [lindex $segments $chain] {
-    join_chain [$inst findITerm SI] $net
-    set net [net_of [$inst findITerm QN] [$inst getName]_qn]
+  set change 0
+  foreach order [lindex $segments $chain] {
+    if {$change > 0} {
+      lassign [center_of [$last findITerm CLK]] x y
+      set net [add_lockup scan_lockup_${chain}_tree_$change $net [[$last findITerm CLK] getNet] $x $y]
+      incr lockups
+    }
+    foreach inst $order {
+      join_chain [$inst findITerm SI] $net
+      set net [net_of [$inst findITerm QN] [$inst getName]_qn]
+    }
+    set last [lindex $order end]
+    incr change
   }
-  set last [lindex [lindex $segments $chain] end]
   lassign [center_of [$last findITerm CLK]] x y
   set net [add_lockup scan_lockup_${chain}_top $net [[$last findITerm CLK] getNet] $x $y]
   incr lockups
@@ -220,9 +238,11 @@ global_connect
 file mkdir $build/chains
 set out [open $build/chains/chains.rpt w]
 for {set chain 0} {$chain < $chain_count} {incr chain} {
-  set segment [lindex $segments $chain]
-  puts $out [format "chain %d: %d top flops, first %s, last %s, then u_chan0 to u_chan3" $chain \
-    [llength $segment] [[lindex $segment 0] getName] [[lindex $segment end] getName]]
+  set segment [concat {*}[lindex $segments $chain]]
+  set counts [lmap piece [lindex $pieces $chain] {format "%s %d" [lindex $piece 0] [llength [lindex $piece 1]]}]
+  puts $out [format "chain %d: %d top flops (%s), %d changes of trunk, first %s, last %s, then u_chan0 to u_chan3" \
+    $chain [llength $segment] [join $counts ", "] [expr {[llength [lindex $pieces $chain]] - 1}] \
+    [[lindex $segment 0] getName] [[lindex $segment end] getName]]
 }
 close $out
 
