@@ -53,11 +53,10 @@ write_latency_report [clock_latencies {ck_dfi ck_half ck_qtr} FF] $build/clock/l
 
 # repair
 # Setup is closed at SS. Hold is repaired at both corners, with a margin for the extracted
-# wires of the routed layout, and the hold buffers (HB) are free from here on.
-set_dont_use {*xp2_ASAP7* *xp25_ASAP7* *xp33_ASAP7* DFF* DHL* DLL* SDFL* ICG*}
+# wires of the routed layout.
 repair_timing -setup -skip_pin_swap
 slow_output_launchers [lmap port [get_ports {mc_dfi_* phy_dfi_*} -filter "direction == output"] {get_name $port}]
-repair_timing -hold -hold_margin $hold_margin
+repair_hold -hold_margin $hold_margin
 detailed_placement
 check_placement
 

@@ -18,8 +18,7 @@ file mkdir $build/eco
 extract_parasitics -for_timing {*}$extraction_args
 set ::clock_tree_built 1
 time_port_delays_as_signoff
-# The func round at FF sees the top's early and late trees apart, as flat timing does.
-read_constraints $mode [expr {$corners eq "FF" ? "hold" : "setup"}]
+read_constraints $mode
 set_propagated_clock [all_clocks]
 
 set before [instance_masters]
@@ -28,7 +27,6 @@ set slack_before [worst_slacks]
 # Only setup or hold that misses its margin is repaired, so a clean layout goes through
 # unchanged. In shift, scan_en is left free as in the tree stage, so that every chain link
 # is timed.
-set_dont_use {*xp2_ASAP7* *xp25_ASAP7* *xp33_ASAP7* DFF* DHL* DLL* SDFL* ICG*}
 set repair_args {}
 if {$mode eq "shift"} {
   unset_case_analysis [get_ports scan_en]
@@ -37,20 +35,20 @@ if {$corners eq "SS"} {
   lappend repair_args -skip_hold
 }
 # A round repairs only what misses at its corner: setup at SS, hold at FF. Hold aims at the
-# 5 ps that flat timing wants, and with the top's trees apart in the clock latency only the
-# links under that bar are padded; a higher target would pad every narrowly met endpoint,
-# which this session, without SS, would pay for in setup. The shift round
-# aims at 20 ps: on release 2.0's second layout its links in u_chan0 read 14 ps worse flat
-# than alone beyond the modelled latency (-1.8 ps flat against +12.3 ps alone). Its chain
-# links reach only SI pins, which func doesn't time, so padding them costs func nothing. The
-# DFI inputs reach only chained port registers, whose D no register takes in shift.
+# 5 ps that flat timing wants, with the top's trunk offsets on the clocks, so only the links
+# under that bar are padded; a higher target would pad every narrowly met endpoint, which this
+# session, without SS, would pay for in setup. The shift round aims at the same-tree gap plus
+# 5 ps (shift_eco_margin). Its chain links reach only SI pins, which func doesn't time, so
+# padding them costs func nothing. The functional inputs reach only D pins, which no register
+# takes in shift, so their hold is left to the func rounds: padded here, rst_n took 170 ps of
+# hold buffers that func setup at SS then missed by 70 ps.
 set margin -0.001
 if {$corners eq "FF"} {
   set margin 5
 }
 if {$mode eq "shift"} {
-  set margin 20
-  set_false_path -hold -from [get_ports {mc_dfi_* phy_dfi_*}]
+  set margin $shift_eco_margin
+  set_false_path -hold -from [get_ports {mc_dfi_* phy_dfi_* rst_n chan_id* bc_* fr_ready}]
 }
 if {$corners eq "FF"} {
   set missed [expr {[worst_slack -min] < $margin}]
@@ -60,6 +58,9 @@ if {$corners eq "FF"} {
 }
 if {$missed} {
   remove_fillers
+  if {$corners eq "FF"} {
+    unset_dont_use {HB*}
+  }
   repair_routed_timing -skip_design -hold_margin $margin {*}$repair_args \
     -extract_args $extraction_args -route_args [list -output_drc $build/eco/drc_$round.rpt]
   filler_placement $fillers

@@ -26,7 +26,7 @@ repair_design -slew_margin 10 {*}$repair_design_args
 set_case_analysis 0 [get_ports scan_en]
 
 slow_output_launchers [lmap port [get_ports {mc_dfi_* phy_dfi_*} -filter "direction == output"] {get_name $port}]
-repair_timing -hold -hold_margin $hold_margin
+repair_hold -hold_margin $hold_margin
 detailed_placement
 check_placement
 global_route -start_incremental

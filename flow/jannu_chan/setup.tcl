@@ -22,6 +22,14 @@ if {[llength $corners] > 1} {
 # clock gates are never made by the layout.
 set_dont_use {*xp2_ASAP7* *xp25_ASAP7* *xp33_ASAP7* HB* DFF* DHL* DLL* SDFL* ICG*}
 
+# Hold repair may take the kit's hold buffers, which give more delay per area than BUFx2
+# (HB1xp67 is 0.058 um2 against 0.073), and only hold repair.
+proc repair_hold {args} {
+  unset_dont_use {HB*}
+  repair_timing -hold {*}$args
+  set_dont_use {HB*}
+}
+
 # floorplan
 # The die is 476 rows of 0.27 um high (128.52 um), which the top's die height rests on. Its
 # width is sized for 68% at the end of the flow. The signed-off layout of release 1.1 held
@@ -51,30 +59,11 @@ set column_pin_layer M4
 # brought it to 3% (8% on M2 and M3) and those paths within 3 ps.
 set extraction_args [list -ext_model_file $platform/rcx_patterns.rules -context_depth 1 -cc_model 2]
 
-# constraints of a mode, with the top's clock latency at our pins
-# Sign-off refuses a source latency on a port or on a generated clock, so the SDCs can't carry
-# the offsets that the top's trees give our ck_half and ck_qtr pins. The flow's sessions add
-# them after the SDC, so that the trees and the hold repair see the links between the three
-# clocks as flat timing sees them. A session with both corners takes the figures of SS+FF.
-# Shift hold takes the top's early and late trees apart, as flat timing does, because its
-# chain links between the trees read +0.1 ps flat at FF without them. Func takes the midway
-# offsets for hold too: its links read +5.1 ps flat without them, and with the trees apart
-# the func repair padded 1,200 more links, which took the partition past its utilization.
-# Only the func ECO round at FF takes the trees apart, to pad the few links under the flat bar.
-proc read_constraints {mode {func_hold setup}} {
+# constraints of a mode
+# The func SDC carries the top's trunk offsets on ck_half and ck_qtr itself, and picks them by
+# the corners loaded here.
+proc read_constraints {mode} {
   read_sdc constraints/jannu_chan/$mode.sdc
-  source constraints/jannu_chan/clock_latency.tcl
-  set corner [expr {[llength $::corners] > 1 ? "SS+FF" : $::corners}]
-  set hold_figures [expr {$mode eq "shift" ? "hold" : $func_hold}]
-  foreach pin {ck_half ck_qtr} {
-    set clock [expr {$mode eq "func" ? $pin : "scan_clk"}]
-    foreach {check analysis} [list setup -max $hold_figures -min] {
-      foreach side {early late} {
-        set_clock_latency -source $analysis -$side $source_latency($mode,$corner,$pin,$check,$side) \
-          -clock $clock [get_ports $pin]
-      }
-    }
-  }
 }
 
 # placement
@@ -82,9 +71,12 @@ set place_density 0.74
 # Hold is repaired with margin for routed wires and for a copy in flat timing at the top,
 # where hold inside the partition read up to 6 ps worse than in the partition alone.
 set hold_margin 10
-# Chain links between the partition's clock domains see the top's trunk mismatch in shift,
-# which read 6 ps of hold in flat timing beyond the partition's own figure.
-set shift_hold_margin 20
+# In shift the chains change clock tree only through lockup latches, so a chain link sees
+# only its own tree, with the top's trunk common to both ends. The tree stage keeps 10 ps for
+# the routed wires, and the shift ECO round aims at the flat-against-partition gap of
+# same-tree links plus the 5 ps that flat timing wants.
+set shift_hold_margin 10
+set shift_eco_margin 11
 # scan_en is held by case analysis in both modes, and repair buffers its net only when the
 # layout tool is told so; the option comes from REPAIR_DESIGN_ARGS (tools/tools.mk).
 set repair_design_args [expr {[info exists ::env(REPAIR_DESIGN_ARGS)] ? $::env(REPAIR_DESIGN_ARGS) : {}}]
