@@ -1,6 +1,6 @@
 # Checks on the final layouts: parasitics, flat timing, clock targets and the SLVT share
 
-.PHONY: parasitics references chan-budgets flat-timing clock-targets slvt-share checks-selftest \
+.PHONY: parasitics references chan-budgets port-compare flat-timing clock-targets slvt-share checks-selftest \
   flat-timing-selftest clock-targets-selftest slvt-share-selftest check-reports-selftest
 
 TOP_FINAL ?= build/jannu_mbist/final
@@ -37,7 +37,7 @@ $(call check_spef,jannu_mbist,SS) $(call check_spef,jannu_mbist,FF) &: $(TOP_FIN
 	signoff run signoff/jannu_mbist.toml --only parasitics --out $(SIGNOFF_PARASITICS)/jannu_mbist
 
 CHECK_SPEF_FILES = $(foreach level,jannu_chan jannu_mbist,$(foreach corner,SS FF,$(call check_spef,$(level),$(corner))))
-CHECK_VARS += $(foreach corner,SS FF,CHAN_SPEF_$(corner)=$(call check_spef,jannu_chan,$(corner)) \
+CHECK_VARS += $(foreach corner,SS FF TT,CHAN_SPEF_$(corner)=$(call check_spef,jannu_chan,$(corner)) \
   TOP_SPEF_$(corner)=$(call check_spef,jannu_mbist,$(corner)))
 
 # The final DEFs come with the GDS, so a check of the layouts first brings both levels up to
@@ -63,17 +63,22 @@ $(CHECKS)/reference_%.tcl: $(CHECK_SPEF_FILES) $(CHECK_CHAN_LEF) \
 	$(call check_run,flow/checks/top_ports.tcl,$(@:.tcl=.log),$(CHECK_VARS) MODE=$(word 1,$(subst _, ,$*)) \
 	  CORNER=$(word 2,$(subst _, ,$*)))
 
-# The partition's DFI budgets and its clock ports' source latency come from the routed top.
-# This writes two committed files, so it runs only when asked. The top is brought up to date
-# first, so that both are measured on a top built around the partition that the current ones
-# made; a run that changes them is followed by another rebuild of both levels.
+# The partition's DFI budgets and its ck_half and ck_qtr offsets come from the routed top.
+# This may rewrite two committed files, so it runs only when asked, and only on committed
+# sources, whose commit the files then name. The top is brought up to date first, so that both
+# are measured on a top built around the partition that the current ones made. The files are
+# rewritten only when a figure falls outside them, and a run that rewrites them is followed by
+# another rebuild of both levels.
+BUDGET_SOURCES := Makefile rtl constraints flow scripts tools signoff
 chan-budgets: final top-final
-	$(MAKE) $(CHECKS)/reference_func_SS.tcl $(CHECKS)/reference_func_FF.tcl $(CHECKS)/reference_shift_SS.tcl \
-	  $(CHECKS)/reference_shift_FF.tcl $(CHECK_SPEF_FILES)
+	@git diff --quiet HEAD -- $(BUDGET_SOURCES) || { echo "chan-budgets: commit the sources first"; exit 1; }
+	$(MAKE) $(CHECKS)/reference_func_SS.tcl $(CHECKS)/reference_func_FF.tcl $(CHECKS)/reference_func_TT.tcl \
+	  $(CHECKS)/reference_shift_SS.tcl $(CHECKS)/reference_shift_FF.tcl $(CHECK_SPEF_FILES)
 	$(call check_run,flow/checks/chan_reference.tcl,$(CHECKS)/chan_reference_SS.log,$(CHECK_VARS) CORNER=SS)
 	$(call check_run,flow/checks/chan_reference.tcl,$(CHECKS)/chan_reference_FF.log,$(CHECK_VARS) CORNER=FF)
-	python3 scripts/partition_budgets.py $(CHECKS) "$$(git rev-parse --short HEAD)$$(git diff --quiet HEAD -- flow rtl constraints || echo ' with uncommitted changes')" \
-	  constraints/jannu_chan/budgets.tcl constraints/jannu_chan/clock_latency.tcl
+	python3 scripts/partition_budgets.py $(CHECKS) "$$(git rev-parse --short HEAD)" \
+	  constraints/jannu_chan/budgets.tcl constraints/jannu_chan/clock_latency.tcl > $(CHECKS)/chan_budgets.txt; \
+	  status=$$?; cat $(CHECKS)/chan_budgets.txt; exit $$status
 
 # flat timing in both modes at SS and FF
 # A session that stops leaves no report, which the judge then fails, so the sessions'
@@ -183,3 +188,13 @@ check-reports-selftest:
 	sed 's/^mode shift/mode func/' tests/cases/flat_shift_report.rpt > $(SELFTEST)/reports/func.rpt
 	! $(CHECK_JUDGE) flat $(SELFTEST)/reports/func.rpt > $(SELFTEST)/reports/func.txt
 	grep -q "^FAIL setup func FF: worst slack 0.0 ps (at least 5)" $(SELFTEST)/reports/func.txt
+
+# One PHY read, one PHY write and one controller pin, in the partition alone and flat at SS
+# and FF, side by side. The partition's budgets are the worst copy's, widened by the guard
+# bands and, on the least side, by the flat hold margin, so its own figures are the lower ones.
+PORT_COMPARE = $(foreach level,chan flat,$(foreach corner,SS FF,$(CHECKS)/port_compare_$(level)_$(corner).txt))
+port-compare: $(CHECK_SPEF_FILES) $(REFERENCES)
+	@mkdir -p $(CHECKS)
+	rm -f $(PORT_COMPARE)
+	$(foreach level,chan flat,$(foreach corner,SS FF,$(call check_run,flow/checks/port_compare.tcl,$(CHECKS)/port_compare_$(level)_$(corner).log,$(CHECK_VARS) LEVEL=$(level) CORNER=$(corner)) && )) true
+	python3 scripts/port_compare.py $(PORT_COMPARE) | tee $(CHECKS)/port_compare.txt

@@ -4,9 +4,10 @@
 usage: partition_budgets.py CHECKS_DIR COMMIT BUDGETS.tcl LATENCY.tcl
 
 Reads top_ports_SS.txt, top_ports_FF.txt, chan_reference_SS.txt and chan_reference_FF.txt
-from CHECKS_DIR and writes the budgets as Tcl variables for the partition's func SDC. Reads
-clock_pins_MODE_CORNER.txt for both modes and corners and writes the source latency of the
-partition's clock ports for both SDCs.
+from CHECKS_DIR for the budgets of the partition's func SDC, and clock_pins_func_SS.txt,
+clock_pins_func_FF.txt and clock_pins_func_TT.txt for the source latency of its ck_half and ck_qtr clocks. When every
+measured figure lies inside the committed files, they are left as they are; otherwise both are
+written again from this measurement, with the guard bands.
 """
 
 import math
@@ -23,6 +24,10 @@ TOP_BUDGETS = {
 # Hold inside a partition read 4 to 6 ps worse in flat timing than in the partition alone,
 # so the least budgets keep 6 ps in hand.
 FLAT_HOLD_MARGIN = 6.0
+
+# Guard bands in ps, on each side of every budget and clock offset, for what extraction still
+# moves between rounds once the top's DFI port paths are fixed (the specification derives them).
+GUARD = {"phy_in": 2.0, "phy_out": 2.0, "mc_in": 2.0, "mc_out": 2.0, "rst_n": 2.0, "clock": 1.0}
 
 
 def read_table(path):
@@ -82,86 +87,109 @@ def corner_data(checks, corner):
 
 
 CLOCK_PINS = ("ck_dfi", "ck_half", "ck_qtr")
-PIN_CLOCKS = {"func": {"ck_dfi": "ck_dfi", "ck_half": "ck_half", "ck_qtr": "ck_qtr"},
-              "shift": {"ck_dfi": "scan_clk", "ck_half": "scan_clk", "ck_qtr": "scan_clk"}}
+PIN_CLOCKS = {"ck_dfi": "ck_dfi", "ck_half": "ck_half", "ck_qtr": "ck_qtr"}
 
 
-def clock_pins(checks, mode, corner):
-    """{copy: {pin: (early, late)}} of the top's clocks at the partitions' clock pins."""
-    name = f"clock_pins_{mode}_{corner}.txt"
+def clock_pins(checks, corner):
+    """The shared point's (early, late) and {copy: {pin: (early, late)}} of the top's func clocks."""
+    name = f"clock_pins_func_{corner}.txt"
     arrivals = {}
+    shared = None
     for words in read_table(f"{checks}/{name}"):
         if words[0] in ("mode", "corner") and len(words) == 2:
-            if words[1] != {"mode": mode, "corner": corner}[words[0]]:
+            if words[1] != {"mode": "func", "corner": corner}[words[0]]:
                 raise SystemExit(f"partition_budgets: {name} is for {words[0]} {words[1]}")
+        elif words[0] == "shared" and len(words) == 5:
+            if words[2] != "ck_dfi":
+                raise SystemExit(f"partition_budgets: {name} gives {words[2]} at the shared point")
+            shared = (float(words[3]), float(words[4]))
         elif words[0] == "clock_pin" and len(words) == 6:
             copy, pin, clock = words[1:4]
-            if PIN_CLOCKS[mode].get(pin) != clock:
+            if PIN_CLOCKS.get(pin) != clock:
                 raise SystemExit(f"partition_budgets: {name} gives {clock} at {copy}/{pin}")
             arrivals.setdefault(copy, {})[pin] = (float(words[4]), float(words[5]))
         else:
             raise SystemExit(f"partition_budgets: unread line in {name}: {' '.join(words)}")
+    if shared is None:
+        raise SystemExit(f"partition_budgets: {name} has no shared point")
     if len(arrivals) != 4 or any(set(pins) != set(CLOCK_PINS) for pins in arrivals.values()):
         raise SystemExit(f"partition_budgets: {name} lacks a clock pin of some copy")
-    return arrivals
+    return shared, arrivals
 
 
-# Setup sees each pin's offset as its clock's rise arrival midway between early and late, less
-# that of ck_dfi at the same copy. Hold sees the top's early and late trees apart, as flat timing
-# does, since the credit for the shared tree ends at the top's gates: the early offset is the
-# pin's early arrival less ck_dfi's late one, the late offset its late arrival less ck_dfi's
-# early one. The ports get the least and the greatest over the four copies, rounded outwards to
-# 0.1 ps. A session with both corners loaded takes SS's setup figures and FF's hold figures,
-# the corner where each check binds, because one SDC serves both corners there.
-def latency_lines(checks, commit):
+def round_out(value, side):
+    scaled = round(value * 10, 6)
+    return (math.floor(scaled) if side == "early" else math.ceil(scaled)) / 10
+
+
+# Each trunk is timed from the last cell that the three share, early and late apart. A ck_half
+# or ck_qtr offset at one copy is its trunk's early delay less ck_dfi's late one (early) and its
+# late delay less ck_dfi's early one (late), which is what a crossing path sees in flat timing
+# once the shared part is credited. The copies are taken one at a time, then the least early
+# and the greatest late offset over the four, at each of sign-off's corners.
+def clock_offsets(checks):
     offsets = {}
+    table = []
+    for corner in ("SS", "FF", "TT"):
+        shared, arrivals = clock_pins(checks, corner)
+        for copy, pins in sorted(arrivals.items()):
+            trunk = {pin: (pins[pin][0] - shared[0], pins[pin][1] - shared[1]) for pin in CLOCK_PINS}
+            row = [corner, copy, trunk]
+            for pin in CLOCK_PINS[1:]:
+                early = trunk[pin][0] - trunk["ck_dfi"][1]
+                late = trunk[pin][1] - trunk["ck_dfi"][0]
+                offsets.setdefault((corner, pin), []).append((early, late, copy))
+                row.append((early, late))
+            table.append(row)
+    figures = {}
+    for corner in ("SS", "FF", "TT"):
+        for pin in CLOCK_PINS[1:]:
+            found = offsets[(corner, pin)]
+            figures[(corner, pin, "early")] = min(early for early, _, _ in found)
+            figures[(corner, pin, "late")] = max(late for _, late, _ in found)
+    return figures, table
+
+
+def latency_lines(figures, table, commit):
     lines = [
         f"# Generated by scripts/partition_budgets.py (make chan-budgets) from the routed layouts of commit {commit}.",
         "# Do not edit: rebuild the top and run make chan-budgets again.",
         "#",
-        "# Source latency of the partition's ck_half and ck_qtr ports in ps, relative to ck_dfi at the",
-        "# same copy, least (early) and greatest (late) over the four copies, rounded outwards. Setup",
-        "# takes the offsets of the arrivals midway between early and late; hold takes the early",
-        "# arrival less ck_dfi's late one and the late arrival less ck_dfi's early one. SS+FF, for",
-        "# sessions with both corners loaded, takes SS's setup figures and FF's hold figures.",
-        "# Per copy, the early:late arrival at each pin:",
+        "# Source latency of the partition's ck_half and ck_qtr clocks in ps, against ck_dfi at the same",
+        "# copy, each trunk timed from the last cell that the trunks share: early is the trunk's early",
+        "# delay less ck_dfi's late one, late its late delay less ck_dfi's early one, each copy on its",
+        f"# own, then the least and greatest over the four, widened by {GUARD['clock']:.0f} ps and rounded outwards.",
+        "# Per copy, each trunk's early:late delay from the shared cell, and the offsets:",
     ]
-    for mode in ("func", "shift"):
-        for corner in ("SS", "FF"):
-            arrivals = clock_pins(checks, mode, corner)
-            for copy, pins in sorted(arrivals.items()):
-                dfi_early, dfi_late = pins["ck_dfi"]
-                reference = (dfi_early + dfi_late) / 2
-                for pin in CLOCK_PINS[1:]:
-                    early, late = pins[pin]
-                    found = offsets.setdefault((mode, pin), {})
-                    found.setdefault(("setup", corner), []).append(((early + late) / 2 - reference, copy))
-                    found.setdefault(("hold_early", corner), []).append((early - dfi_late, copy))
-                    found.setdefault(("hold_late", corner), []).append((late - dfi_early, copy))
-                figures = ", ".join(f"{pin} {pins[pin][0]:.1f}:{pins[pin][1]:.1f}" for pin in CLOCK_PINS)
-                lines.append(f"# {mode} {corner} {copy}: {figures}")
+    for corner, copy, trunk, half, quarter in table:
+        trunks = ", ".join(f"{pin} {trunk[pin][0]:.1f}:{trunk[pin][1]:.1f}" for pin in CLOCK_PINS)
+        lines.append(f"# {corner} {copy}: {trunks}; offsets ck_half {half[0]:+.1f}:{half[1]:+.1f},"
+                     f" ck_qtr {quarter[0]:+.1f}:{quarter[1]:+.1f}")
     lines.append("")
-    table = []
-    for (mode, pin), found in offsets.items():
-        for corner in ("SS", "FF", "SS+FF"):
-            setup = found[("setup", "SS" if corner == "SS+FF" else corner)]
-            hold_corner = "FF" if corner == "SS+FF" else corner
-            hold_early = min(found[("hold_early", hold_corner)])
-            hold_late = max(found[("hold_late", hold_corner)])
-            rows = (("setup", "early", min(setup)), ("setup", "late", max(setup)),
-                    ("hold", "early", hold_early), ("hold", "late", hold_late))
-            for check, side, (value, copy) in rows:
-                rounded = math.floor(round(value * 10, 6)) / 10 if side == "early" else math.ceil(round(value * 10, 6)) / 10
-                lines.append(f"set source_latency({mode},{corner},{pin},{check},{side}) {rounded:.1f}")
-                table.append((mode, corner, pin, PIN_CLOCKS[mode][pin], check, side, value, copy))
-    return lines, table
+    for corner in ("SS", "FF", "TT"):
+        for pin in CLOCK_PINS[1:]:
+            for side, sign in (("early", -1.0), ("late", 1.0)):
+                value = round_out(figures[(corner, pin, side)] + sign * GUARD["clock"], side)
+                lines.append(f"set clock_offset({corner},{pin},{side}) {value:.1f}")
+    return lines
+
+
+def read_committed(path, pattern):
+    """{key: value} of the 'set NAME(key) value' lines of a committed file."""
+    values = {}
+    with open(path) as handle:
+        for line in handle:
+            words = line.split()
+            if len(words) == 3 and words[0] == "set" and words[1].startswith(pattern + "("):
+                values[words[1][len(pattern) + 1:-1]] = float(words[2])
+    return values
 
 
 def main(argv):
     if len(argv) != 4:
         raise SystemExit(__doc__)
     checks, commit, out_path, latency_path = argv
-    latency, table = latency_lines(checks, commit)
+    figures, table = clock_offsets(checks)
     slow = corner_data(checks, "SS")
     fast = corner_data(checks, "FF")
 
@@ -193,6 +221,36 @@ def main(argv):
                     for copy, (arrival, credit) in slow["resets"]["max"].items())
     reset_min = min(arrival - sum(data["clock_pin"][copy]) / 2 - data["chan_mean"]
                     for data in (slow, fast) for copy, (arrival, credit) in data["resets"]["min"].items()) - FLAT_HOLD_MARGIN
+    budgets["rst_n"] = (reset_min, reset_max)
+
+    # containment: every figure of this round against the committed files
+    committed_budgets = read_committed(out_path, "budget")
+    committed_offsets = read_committed(latency_path, "clock_offset")
+    outside = []
+    for name, (least, most) in budgets.items():
+        if name + ",min" not in committed_budgets or least < committed_budgets[name + ",min"]:
+            outside.append(f"budget({name},min) measured {least:.1f}, committed {committed_budgets.get(name + ',min')}")
+        if name + ",max" not in committed_budgets or most > committed_budgets[name + ",max"]:
+            outside.append(f"budget({name},max) measured {most:.1f}, committed {committed_budgets.get(name + ',max')}")
+    for (corner, pin, side), value in figures.items():
+        key = f"{corner},{pin},{side}"
+        held = committed_offsets.get(key)
+        if held is None or (side == "early" and value < held) or (side == "late" and value > held):
+            outside.append(f"clock_offset({key}) measured {value:.1f}, committed {held}")
+
+    print(f"{'budget':10s} {'min_ps':>8s} {'max_ps':>8s} {'committed_min':>14s} {'committed_max':>14s}")
+    for name, (least, most) in budgets.items():
+        print(f"{name:10s} {least:8.1f} {most:8.1f} {committed_budgets.get(name + ',min', float('nan')):14.1f}"
+              f" {committed_budgets.get(name + ',max', float('nan')):14.1f}")
+    print(f"{'corner':6s} {'clock':8s} {'side':6s} {'ps':>8s} {'committed':>10s}")
+    for (corner, pin, side), value in figures.items():
+        print(f"{corner:6s} {pin:8s} {side:6s} {value:8.1f} {committed_offsets.get(f'{corner},{pin},{side}', float('nan')):10.1f}")
+    if not outside:
+        print("chan-budgets: every figure lies inside the committed budgets and clock offsets; files left as they are")
+        return 0
+    print("chan-budgets: outside the committed files:")
+    for line in outside:
+        print(f"  {line}")
 
     lines = [
         f"# Generated by scripts/partition_budgets.py (make chan-budgets) from the routed layouts of commit {commit}.",
@@ -200,9 +258,10 @@ def main(argv):
         "#",
         "# DFI budgets at the partition pins in ps, counted from the partition's own mean ck_dfi",
         "# arrival: the top's budget at the die edge, plus the greatest delay at SS (least at SS and",
-        "# FF) of the top's port buffer, hold buffers and wire over the four copies, plus the offset",
-        "# between the two levels' mean references (minus for outputs), and less",
-        f"# {FLAT_HOLD_MARGIN:.0f} ps on the least budgets for hold read flat.",
+        "# FF) of the top's port buffer and wire over the four copies, plus the offset between the two",
+        "# levels' mean references (minus for outputs), less",
+        f"# {FLAT_HOLD_MARGIN:.0f} ps on the least budgets for hold read flat, and widened by each",
+        "# interface's guard band.",
     ]
     for corner, data in (("SS", slow), ("FF", fast)):
         pins = " ".join(f"{copy} {early:.1f}:{late:.1f}" for copy, (early, late) in sorted(data["clock_pin"].items()))
@@ -212,24 +271,19 @@ def main(argv):
     for name in TOP_BUDGETS:
         low, high = worst[name]
         lines.append(f"# {name}: least from {low[1]}/{low[2]} at {low[3]} ({low[0]:+.1f}), greatest from {high[1]}/{high[2]} ({high[0]:+.1f})")
+    lines.append("# guard bands: " + ", ".join(f"{name} {GUARD[name]:.0f} ps" for name in budgets))
     lines.append("")
     for name, (least, most) in budgets.items():
-        lines.append(f"set budget({name},min) {least:.1f}")
-        lines.append(f"set budget({name},max) {most:.1f}")
-    lines.append(f"set budget(rst_n,min) {reset_min:.1f}")
-    lines.append(f"set budget(rst_n,max) {reset_max:.1f}")
+        lines.append(f"set budget({name},min) {least - GUARD[name]:.1f}")
+        lines.append(f"set budget({name},max) {most + GUARD[name]:.1f}")
     with open(out_path, "w") as handle:
         handle.write("\n".join(lines) + "\n")
     with open(latency_path, "w") as handle:
-        handle.write("\n".join(latency) + "\n")
-
-    print("\n".join(lines[8:]))
-    print(f"{'budget':10s} {'min_ps':>8s} {'max_ps':>8s} {'toml_min_ns':>12s} {'toml_max_ns':>12s}")
-    for name, (least, most) in list(budgets.items()) + [("rst_n", (reset_min, reset_max))]:
-        print(f"{name:10s} {least:8.1f} {most:8.1f} {math.ceil(least) / 1000:12.3f} {math.floor(most) / 1000:12.3f}")
-    print(f"{'mode':6s} {'corner':6s} {'pin':8s} {'clock':9s} {'check':6s} {'side':6s} {'ps':>8s} {'from':8s}")
-    for mode, corner, pin, clock, check, side, value, copy in table:
-        print(f"{mode:6s} {corner:6s} {pin:8s} {clock:9s} {check:6s} {side:6s} {value:8.2f} {copy:8s}")
+        handle.write("\n".join(latency_lines(figures, table, commit)) + "\n")
+    print("signoff/jannu_chan.toml port budgets in ns (least rounded up, greatest down):")
+    for name, (least, most) in budgets.items():
+        print(f"  {name:8s} [{math.ceil(least - GUARD[name]) / 1000:.3f}, {math.floor(most + GUARD[name]) / 1000:.3f}]")
+    print(f"chan-budgets: wrote {out_path} and {latency_path}; rebuild both levels and run it again")
     return 0
 
 

@@ -3,6 +3,10 @@ include = "signoff/jannu_chan.limits.toml"
 design = "designs/jannu_chan.json"
 patience = 4
 
+# ck_half and ck_qtr are ck_dfi pulse trains that the divider gates at the top cut, so every
+# rising edge of either is a ck_dfi rising edge and the three keep a fixed phase.
+related_clocks = [["ck_dfi", "ck_half", "ck_qtr"]]
+
 [files]
 synth = "build/jannu_chan/synth/jannu_chan.v"
 def = "build/jannu_chan/final/jannu_chan.def"

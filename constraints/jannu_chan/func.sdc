@@ -5,16 +5,48 @@ set dfi_period 677.97
 
 create_clock -name ck_dfi -period $dfi_period [get_ports ck_dfi]
 
-# ck_half and ck_qtr are ck_dfi pulse trains cut by the divider gates at the top, so
-# their rising edges fall on every second and fourth ck_dfi edge. Declared from the
-# ck_dfi port, every path between the three clocks is timed at one ck_dfi period.
-create_generated_clock -name ck_half -source [get_ports ck_dfi] -edges {1 2 5} [get_ports ck_half]
-create_generated_clock -name ck_qtr -source [get_ports ck_dfi] -edges {1 2 9} [get_ports ck_qtr]
+# ck_half and ck_qtr are ck_dfi pulse trains cut by the divider gates at the top, so their
+# rising edges fall on every second and fourth ck_dfi rising edge and they stay high for half a
+# ck_dfi period. They are clocks of their own on our ports, of a fixed phase to ck_dfi, so that
+# each can carry the top's trunk offset as its source latency. Every path between the three is
+# then timed at one ck_dfi period, as the divider guarantees.
+create_clock -name ck_half -period [expr {2 * $dfi_period}] -waveform [list 0 [expr {$dfi_period / 2}]] [get_ports ck_half]
+create_clock -name ck_qtr -period [expr {4 * $dfi_period}] -waveform [list 0 [expr {$dfi_period / 2}]] [get_ports ck_qtr]
 
 set_clock_uncertainty -setup [expr {0.03 * $dfi_period}] [get_clocks ck_dfi]
 set_clock_uncertainty -setup [expr {0.03 * 2 * $dfi_period}] [get_clocks ck_half]
 set_clock_uncertainty -setup [expr {0.03 * 4 * $dfi_period}] [get_clocks ck_qtr]
 set_clock_uncertainty -hold 8 [all_clocks]
+
+# the top's trunks
+# ck_half and ck_qtr reach our pins through trunks of their own after the divider gates. Each
+# carries its trunk's early and late offset against ck_dfi's trunk at the same copy, from the
+# last cell that the trunks share, as measured on the routed top. ck_dfi is the reference and
+# carries none, so the DFI budgets count from it as before. Sign-off names the corner, and a
+# flow session with one corner loaded takes that one.
+source constraints/jannu_chan/clock_latency.tcl
+if {[info exists ::env(SIGNOFF_CORNER)]} {
+  set offset_corner $::env(SIGNOFF_CORNER)
+} elseif {[info exists ::corners] && [llength $::corners] == 1} {
+  set offset_corner $::corners
+} else {
+  set offset_corner SS+FF
+}
+if {$offset_corner in {SS FF TT}} {
+  foreach clock {ck_half ck_qtr} {
+    set_clock_latency -source -early $clock_offset($offset_corner,$clock,early) [get_clocks $clock]
+    set_clock_latency -source -late $clock_offset($offset_corner,$clock,late) [get_clocks $clock]
+  }
+} else {
+  # A session with both corners loaded times setup at SS and hold at FF, so each analysis
+  # takes the offsets of its own corner.
+  foreach clock {ck_half ck_qtr} {
+    foreach {analysis corner} {-max SS -min FF} {
+      set_clock_latency -source $analysis -early $clock_offset($corner,$clock,early) [get_clocks $clock]
+      set_clock_latency -source $analysis -late $clock_offset($corner,$clock,late) [get_clocks $clock]
+    }
+  }
+}
 
 # on-chip variation
 set_timing_derate -early 0.95 -cell_delay

@@ -57,6 +57,20 @@ if {$mode eq "func"} {
 set out [open $report_dir/clock_pins_${mode}_$corner.txt w]
 puts $out "mode $mode"
 puts $out "corner $corner"
+
+# the last cell that the trunks share: the one that drives the three divider gates
+set gate_nets [lsort -unique [lmap gate {u_gate_dfi u_gate_half u_gate_qtr} {
+  get_full_name [get_nets -of_objects [get_pins u_clock_unit.$gate.u_icg/CLK]]
+}]]
+if {[llength $gate_nets] != 1} {
+  error "the divider gates hang on more than one net: $gate_nets"
+}
+set shared [get_pins -of_objects [get_nets $gate_nets] -filter "direction == output"]
+if {[llength $shared] != 1} {
+  error "the divider gates' clock net has [llength $shared] drivers"
+}
+set shared_clock [expr {$mode eq "func" ? "ck_dfi" : "scan_clk"}]
+puts $out [format "shared %s %s %.3f %.3f" [get_full_name $shared] $shared_clock {*}[rise_arrival $shared $shared_clock]]
 foreach copy $copies {
   foreach {pin_name clock} $pin_clocks {
     set pin [get_pins $copy/$pin_name]

@@ -11,6 +11,8 @@ read_db $build/$stage/$top.odb
 # library's port driver into every arc of the view.
 set ::clock_tree_built [expr {$stage ni {floorplan scan place chains}}]
 read_sdc $views/func_views.sdc
+# The top's trees give ck_half and ck_qtr their trunk offsets, so the view carries none.
+unset_clock_latency -source [get_clocks {ck_half ck_qtr}]
 if {$::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
