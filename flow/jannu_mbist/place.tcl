@@ -29,6 +29,29 @@ foreach bterm [[ord::get_db_block] getBTerms] {
   }
 }
 
+# DFI port paths
+# Each DFI port path, from the port buffer to the partition pin, keeps just its buffer and
+# wire: the top's repair leaves it alone, and any hold padding it needs sits inside the
+# partition, whose budgets then move between layouts only with extraction.
+set dfi_port_nets 0
+foreach bterm [[ord::get_db_block] getBTerms] {
+  if {![regexp {^ch[0-3]_(phy|mc)_dfi_} [$bterm getName]]} continue
+  set port_net [$bterm getNet]
+  set buffer ""
+  foreach iterm [$port_net getITerms] {
+    if {[[[$iterm getInst] getMaster] getName] eq $port_buffer} {
+      set buffer [$iterm getInst]
+    }
+  }
+  if {$buffer eq ""} {
+    error "DFI port [$bterm getName] has no port buffer"
+  }
+  set inner [[$buffer findITerm [expr {[$bterm getIoType] eq "INPUT" ? "Y" : "A"}]] getNet]
+  set_dont_touch [get_nets [list [$port_net getName] [$inner getName]]]
+  incr dfi_port_nets
+}
+puts "DFI port paths kept as placed: $dfi_port_nets"
+
 # global placement
 global_placement -timing_driven -density $place_density
 
