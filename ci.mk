@@ -91,34 +91,41 @@ check-floorplan-selftest: ci-flow
 	! ( $(call floorplan_listed_cmd,build/ci/floorplan_selftest_placed.log,jannu_chan,/dev/null) ) > build/ci/floorplan_selftest_unlisted.log
 	grep -q "FAIL utilization of jannu_chan is not listed" build/ci/floorplan_selftest_unlisted.log
 
-# spare groups of each final layout against the list that the place stage wrote
+# spare groups of each final layout against the list that the place stage wrote, with a report
+# of each level in SPARES_REPORTS
+SPARES_REPORTS ?= build/checks
 check-spares: check-spares-chan check-spares-top
 
 check-spares-chan: ci-flow
-	$(SPARES_CHECK) jannu_chan build/jannu_chan/final/jannu_chan.def build/jannu_chan/final/jannu_chan_spares.txt $(KIT_LEF)
+	@mkdir -p $(SPARES_REPORTS)
+	$(SPARES_CHECK) --report $(SPARES_REPORTS)/spares_jannu_chan.rpt \
+	  jannu_chan build/jannu_chan/final/jannu_chan.def build/jannu_chan/final/jannu_chan_spares.txt $(KIT_LEF)
 
 check-spares-top: ci-flow
-	$(SPARES_CHECK) jannu_mbist build/jannu_mbist/final/jannu_mbist.def build/jannu_mbist/final/jannu_mbist_spares.txt $(TOP_LEF)
+	@mkdir -p $(SPARES_REPORTS)
+	$(SPARES_CHECK) --report $(SPARES_REPORTS)/spares_jannu_mbist.rpt \
+	  jannu_mbist build/jannu_mbist/final/jannu_mbist.def build/jannu_mbist/final/jannu_mbist_spares.txt $(TOP_LEF)
 
 # The check must fail on a copy of the final partition without its middle group, once with the
 # full list (cells and groups missing) and once with the list that matches the copy (reach),
-# and on the list with a functional register added.
+# and on the list with a functional register added. Each report must end in the same failure.
 SPARES_FAULT := build/ci/spares_fault
+spares_fault_check = ! $(SPARES_CHECK) --report $(SPARES_FAULT)/$(1).rpt jannu_chan $(2) $(3) $(KIT_LEF) \
+  > $(SPARES_FAULT)/$(1).log 2>&1 && grep -q "^SPARES FAIL (.*) jannu_chan$$" $(SPARES_FAULT)/$(1).rpt
+
 check-spares-selftest: ci-flow
 	rm -rf $(SPARES_FAULT) && mkdir -p $(SPARES_FAULT)
 	python3 tests/cases/remove_spare_group.py build/jannu_chan/final/jannu_chan.def build/jannu_chan/final/jannu_chan_spares.txt \
 	  $(SPARES_FAULT)/jannu_chan.def $(SPARES_FAULT)/trimmed_spares.txt
-	! $(SPARES_CHECK) jannu_chan $(SPARES_FAULT)/jannu_chan.def build/jannu_chan/final/jannu_chan_spares.txt $(KIT_LEF) \
-	  > $(SPARES_FAULT)/removed.log 2>&1
+	$(call spares_fault_check,removed,$(SPARES_FAULT)/jannu_chan.def,build/jannu_chan/final/jannu_chan_spares.txt)
 	grep -E "^FAIL (groups|list cells present)" $(SPARES_FAULT)/removed.log
 	grep -q "^FAIL groups" $(SPARES_FAULT)/removed.log
-	! $(SPARES_CHECK) jannu_chan $(SPARES_FAULT)/jannu_chan.def $(SPARES_FAULT)/trimmed_spares.txt $(KIT_LEF) \
-	  > $(SPARES_FAULT)/trimmed.log 2>&1
+	$(call spares_fault_check,trimmed,$(SPARES_FAULT)/jannu_chan.def,$(SPARES_FAULT)/trimmed_spares.txt)
 	grep "^FAIL reach" $(SPARES_FAULT)/trimmed.log
 	cat build/jannu_chan/final/jannu_chan_spares.txt tests/cases/spares_functional_register.txt > $(SPARES_FAULT)/functional_spares.txt
-	! $(SPARES_CHECK) jannu_chan build/jannu_chan/final/jannu_chan.def $(SPARES_FAULT)/functional_spares.txt $(KIT_LEF) \
-	  > $(SPARES_FAULT)/functional.log 2>&1
+	$(call spares_fault_check,functional,build/jannu_chan/final/jannu_chan.def,$(SPARES_FAULT)/functional_spares.txt)
 	grep -A1 "^FAIL list cells are spares: 1 listed" $(SPARES_FAULT)/functional.log
+	grep "^exemptions .*: not equal" $(SPARES_FAULT)/functional.rpt
 
 # routed layout of each level
 ci-layout: check-layout check-layout-selftest

@@ -1,11 +1,13 @@
 """Hold a final layout's spare-cell groups to the plan and to the level's spare list.
 
 Run inside openroad's Python:
-    openroad -python -exit scripts/check_spares.py -- LEVEL DEF LIST LEF...
+    openroad -python -exit scripts/check_spares.py -- [--report FILE] LEVEL DEF LIST LEF...
 LEVEL is jannu_chan or jannu_mbist, LIST the spare list that the place stage wrote.
-Prints one line per rule and ends with SPARES PASS or SPARES FAIL (exit 1).
+Prints one line per rule and ends with SPARES PASS or SPARES FAIL (exit 1). FILE gets the
+figures and the same rules, and ends with the same verdict.
 """
 
+import os
 import re
 import sys
 from collections import Counter
@@ -35,16 +37,38 @@ EXAMPLES = 5
 class Checker:
     def __init__(self):
         self.failures = 0
+        self.lines = []
+        self.figures = []
+
+    def say(self, line):
+        print(line)
+        self.lines.append(line)
 
     def rule(self, name, ok, detail, examples=()):
-        print(f"{'PASS' if ok else 'FAIL'} {name}: {detail}")
+        self.say(f"{'PASS' if ok else 'FAIL'} {name}: {detail}")
         for example in list(examples)[:EXAMPLES]:
-            print(f"  {example}")
+            self.say(f"  {example}")
         if not ok:
             self.failures += 1
 
-    def note(self, name, detail):
-        print(f"NOTE {name}: {detail}")
+    def figure(self, name, value):
+        self.figures.append((name, value))
+
+    def verdict(self):
+        return "SPARES PASS" if self.failures == 0 else f"SPARES FAIL ({self.failures} rules)"
+
+
+def write_report(path, level, inputs, check):
+    """The figures, then every rule as printed, then the verdict; a run that stopped early still gets one."""
+    lines = [f"spare check of {level}"]
+    lines += [f"{name:<8}{value}" for name, value in inputs]
+    lines.append("")
+    width = max((len(name) for name, _ in check.figures), default=0) + 2
+    for name, value in check.figures:
+        lines += [f"{name:<{width}}{value}"] if isinstance(value, str) else [name] + [f"  {row}" for row in value]
+    lines += ["", "as printed"] + check.lines + [f"{check.verdict()} {level}"]
+    with open(path, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
 
 
 def load(def_path, lefs):
@@ -126,14 +150,12 @@ def tie_loads(inst):
     return loads
 
 
-def main(argv):
+def main(argv, check):
     if len(argv) < 4 or argv[0] not in REACH_UM:
-        print("usage: check_spares.py LEVEL DEF LIST LEF...   (LEVEL jannu_chan or jannu_mbist)")
-        print("SPARES FAIL")
-        return 1
+        check.rule("run", False, "usage: check_spares.py [--report FILE] LEVEL DEF LIST LEF...   (LEVEL jannu_chan or jannu_mbist)")
+        return
     level, def_path, list_path = argv[0], argv[1], argv[2]
     reach = REACH_UM[level]
-    check = Checker()
     _, block = load(def_path, argv[3:])
     entries = read_list(list_path, check)
     tied = tied_nets(block)
@@ -172,6 +194,7 @@ def main(argv):
 
     # every spare in the layout listed
     unlisted = []
+    unlisted_flops = []
     spare_area = 0.0
     cell_area = 0.0
     for inst in block.getInsts():
@@ -187,6 +210,8 @@ def main(argv):
             continue
         if looks_spare(inst, tied):
             unlisted.append(f"{inst.getName()} ({master.getName()})")
+            if master.getName() == KINDS["flop"][0]:
+                unlisted_flops.append(inst.getName())
         elif master.getName() in TIE_MASTERS:
             loads = tie_loads(inst)
             if loads and all(load.getName() in listed or looks_spare(load, tied) for load in loads):
@@ -234,8 +259,26 @@ def main(argv):
     check.rule("groups", complete and len(complete) == len(listed_groups),
                f"{len(complete)} complete of {len(listed_groups)} listed", incomplete)
     per_kind = Counter(kind for name, (_, kind) in listed.items() if name in good)
-    print("NOTE cells per kind: " + ", ".join(f"{kind} {per_kind[kind]}" for kind in KINDS)
-          + f", {sum(per_kind.values())} in all")
+    check.say("NOTE cells per kind: " + ", ".join(f"{kind} {per_kind[kind]}" for kind in KINDS)
+              + f", {sum(per_kind.values())} in all")
+    rows = [f"{'kind':<7}{'master':<22}{'per group':>10}{'cells':>8}{'for the groups':>16}"]
+    for kind, (master, count) in KINDS.items():
+        rows.append(f"{kind:<7}{master:<22}{count:>10}{per_kind[kind]:>8}{count * len(listed_groups):>16}")
+    group_size = sum(count for _, count in KINDS.values())
+    rows.append(f"{'all':<29}{group_size:>10}{sum(per_kind.values()):>8}{group_size * len(listed_groups):>16}")
+    check.figure("cells per kind", rows)
+    check.figure("groups", f"{len(complete)} complete of {len(listed_groups)} listed")
+
+    # The list is what exempts the spare flops in flat timing and the scan flush, so its flops
+    # are compared with the spare flops that the layout holds.
+    listed_flops = {name for name, (_, kind) in listed.items() if kind == "flop"}
+    spare_flops = {name for name in listed_flops if name in good}
+    equal = spare_flops == listed_flops and not unlisted_flops
+    check.figure("exemptions", f"{len(listed_flops)} flops listed, {len(spare_flops)} of them spare flops of the layout, "
+                 f"{len(unlisted_flops)} spare flops unlisted: {'equal' if equal else 'not equal'}")
+    check.figure("list", f"{len(listed)} cells listed, {len(good)} spares of their kind in the layout, "
+                 f"{len(missing)} absent, {len(wrong_kind)} of another master, {len(not_spare)} not spares, "
+                 f"{len(unlisted)} spares unlisted")
 
     # reach of every register and port cell
     spares = set(listed)
@@ -265,7 +308,10 @@ def main(argv):
     registers = sum(1 for _, role in targets if role == "register")
     if worst is None:
         check.rule("reach", False, "no register or port cell found")
+        check.figure("worst reach", f"none measured, limit {reach:.0f} um")
     else:
+        check.figure("worst reach", f"{worst[0]:.1f} um of {reach:.0f} um, {worst[1]} ({worst[2]}); "
+                     f"{len(beyond)} of {len(targets)} registers and port cells beyond")
         check.rule("reach", not beyond and worst[0] <= reach,
                    f"{len(beyond)} of {registers} registers and {len(targets) - registers} port cells beyond {reach:.0f} um "
                    f"of a complete group, worst {worst[1]} ({worst[2]}) at {worst[0]:.1f} um", beyond)
@@ -274,25 +320,38 @@ def main(argv):
     core = block.getCoreArea()
     row_area = sum(um(block, row.getBBox().dx()) * um(block, row.getBBox().dy()) for row in block.getRows())
     share = 100.0 * spare_area / cell_area if cell_area else 0.0
-    print(f"NOTE area: spares {spare_area:.1f} um2, {share:.2f}% of {cell_area:.1f} um2 of standard cells, "
-          f"{100.0 * spare_area / row_area:.2f}% of {row_area:.1f} um2 of rows "
-          f"(core {um(block, core.dx()):.3f} x {um(block, core.dy()):.3f} um)")
-
-    print("SPARES PASS" if check.failures == 0 else f"SPARES FAIL ({check.failures} rules)")
-    return 0 if check.failures == 0 else 1
+    area = (f"spares {spare_area:.1f} um2, {share:.2f}% of {cell_area:.1f} um2 of standard cells, "
+            f"{100.0 * spare_area / row_area:.2f}% of {row_area:.1f} um2 of rows "
+            f"(core {um(block, core.dx()):.3f} x {um(block, core.dy()):.3f} um)")
+    check.say(f"NOTE area: {area}")
+    check.figure("area", area)
 
 
 if __name__ == "__main__":
     arguments = sys.argv[1:]
     if "--" in arguments:
         arguments = arguments[arguments.index("--") + 1:]
+    report = None
+    if arguments[:1] == ["--report"]:
+        report = arguments[1] if len(arguments) > 1 else None
+        arguments = arguments[2:]
+    check = Checker()
+    if report is not None and os.path.exists(report):
+        os.remove(report)
+
     # A check that can't run fails: a missing file or a layout that does not load is no pass.
     try:
-        status = main(arguments)
-    except (OSError, SystemExit) as error:
+        main(arguments, check)
+    except (Exception, SystemExit) as error:
         if isinstance(error, SystemExit) and error.code in (0, None):
             raise
-        print(f"FAIL run: {error}")
-        print("SPARES FAIL")
-        status = 1
-    sys.exit(status)
+        check.rule("run", False, f"{type(error).__name__}: {error}")
+    if report is not None:
+        level = arguments[0] if arguments else "no level"
+        inputs = list(zip(("layout", "list"), arguments[1:3]))
+        try:
+            write_report(report, level, inputs, check)
+        except OSError as error:
+            check.rule("report", False, f"{report}: {error}")
+    print(check.verdict())
+    sys.exit(0 if check.failures == 0 else 1)
