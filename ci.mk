@@ -145,7 +145,9 @@ check-layout-top: ci-flow
 	cat build/ci/jannu_mbist.layout.rpt
 
 # The check must fail on a copy of the routed partition with the wires of one net taken out,
-# read with an SDC line that names a missing pin.
+# read with an SDC line that names a missing pin. It must also fail on a copy in which a spare
+# flop's D is wired to a functional register and its clock left tied, in both modes and on
+# nothing else, since no spare flop is exempt.
 LAYOUT_FAULT := build/ci/layout_fault
 check-layout-selftest: ci-flow
 	rm -rf $(LAYOUT_FAULT) && mkdir -p $(LAYOUT_FAULT)
@@ -155,6 +157,14 @@ check-layout-selftest: ci-flow
 	cat $(LAYOUT_FAULT)/check.rpt
 	grep -Eq "^FAIL +routing +1 of" $(LAYOUT_FAULT)/check.rpt
 	grep -Eq "^FAIL +constraints/func +1 unmatched" $(LAYOUT_FAULT)/check.rpt
+	$(call layout_run,tests/cases/wire_spare_flop.tcl,build/jannu_chan,$(LAYOUT_FAULT)/wire_spare_flop.log,FAULT_SPARE=spare_0_flop0 \
+	  FAULT_DRIVER='u_mode_ctrl.settled$$_SDFF_PP0_' FAULT_DB=$(LAYOUT_FAULT)/spare_flop.odb)
+	! $(call check_layout_run,jannu_chan,$(LAYOUT_FAULT)/spare_flop.rpt,STAGE_ROOT=build/jannu_chan CHECK_DB=$(LAYOUT_FAULT)/spare_flop.odb)
+	cat $(LAYOUT_FAULT)/spare_flop.rpt
+	grep -Eq "^FAIL +endpoints/func +1 unconstrained" $(LAYOUT_FAULT)/spare_flop.rpt
+	grep -Eq "^FAIL +endpoints/shift +1 unconstrained" $(LAYOUT_FAULT)/spare_flop.rpt
+	test $$(grep -c "^FAIL" $(LAYOUT_FAULT)/spare_flop.rpt) -eq 2
+	test $$(grep -c "^  spare_0_flop0/D$$" $(LAYOUT_FAULT)/spare_flop.log) -eq 2
 
 # equivalence of each level's last netlist and its RTL, with scan held off
 EQUIVALENCE := build/equivalence

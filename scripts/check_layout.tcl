@@ -10,7 +10,6 @@ set report_file $::env(CHECK_REPORT)
 file delete $report_file
 set stage_dir $build/eco
 set pending_file signoff/pending
-set spare_file [expr {[info exists ::env(CHECK_SPARES)] ? $::env(CHECK_SPARES) : "$build/final/${top}_spares.txt"}]
 set results {}
 
 proc item {name passed figure} {
@@ -138,25 +137,12 @@ foreach mode {func shift} {
     # SI pins are reached only from scan_in, which the func SDC cuts with a written reason. In
     # shift, endpoints reached only from functional input ports are read by no register, since
     # every register takes SI (the partitions' views carry only their func arcs).
-    # The data pins of the spare flops that the level's spare list names are counted apart
-    # too: their clock and inputs are tied low until an ECO uses them.
-    set spare_flops {}
-    set channel [open $spare_file r]
-    foreach line [split [read $channel] \n] {
-      if {![regexp {^\s*(#|$)} $line] && [lindex $line 2] eq "flop"} {
-        dict set spare_flops [lindex $line 0] 1
-      }
-    }
-    close $channel
+    # The spare flops need no exception: their tie cell holds every pin at a constant, so none
+    # of them is an endpoint. One whose D an ECO wires to logic with its clock still tied fails.
     set excepted {}
-    set spares {}
     set open {}
     set inputs [lmap port [all_inputs] {get_full_name $port}]
     foreach endpoint $endpoints {
-      if {[dict exists $spare_flops [join [lrange [split $endpoint /] 0 end-1] /]]} {
-        lappend spares $endpoint
-        continue
-      }
       set pattern [string map {[ \\[ ] \\]} $endpoint]
       set object [get_pins -quiet $pattern]
       if {[llength $object] == 0} {
@@ -183,8 +169,7 @@ foreach mode {func shift} {
       }
     }
     set reason [expr {$mode eq "func" ? "reached only from scan_in" : "reached only from functional inputs"}]
-    item "endpoints/$mode" [expr {[llength $open] == 0}] \
-      "[llength $open] unconstrained, [llength $excepted] $reason, [llength $spares] exempt as pins of the spare flops of the metal-only ECO groups, whose clock and inputs are tied low until an ECO uses them (by [file tail $spare_file])"
+    item "endpoints/$mode" [expr {[llength $open] == 0}] "[llength $open] unconstrained, [llength $excepted] $reason"
     foreach endpoint [lrange $open 0 9] {
       puts "  $endpoint"
     }
