@@ -1271,21 +1271,37 @@ took a ``scan_in`` buffer 45 um into the column).
 The place stage writes the level's spare list, ``build/<level>/place/spares.txt``,
 with the instance, group, kind and master of each cell, and the final stage
 copies it to ``build/<level>/final/<level>_spares.txt``. The spare flops have
-their clock tied, so flat timing would find unclocked register pins, the layout
-check unconstrained endpoints and the scan flush flops in no chain. Each of
-these exempts exactly the flops on the list. Only the list exempts them, and
-no name pattern does, so that a functional flop can never pass as a spare.
+their clock tied, so flat timing would find unclocked register pins and the
+scan flush would find flops in no chain. Both exempt exactly the flops on the
+list. Only the list exempts them, and no name pattern does, so that a
+functional flop can never pass as a spare.
+
+The layout check needs no such exemption. Every input of a spare flop (CLK, D,
+SI and SE) is driven by its group's TIELO cell, which the timer reads as a
+constant 0. A pin that only a constant reaches neither starts nor ends a path,
+so ``check_setup -unconstrained_endpoints`` lists no spare flop pin in either
+mode at either level. On the 2.0 layouts all four pins read 0 on each of the 92
+spare flops of the partition and the 128 of the top. If a
+metal ECO wires a spare flop's D to logic and leaves its clock tied, that D
+becomes an unconstrained endpoint and the layout check fails, as it should. An
+exemption by the list would have passed it. ``make check-layout-selftest``
+wires ``spare_0_flop0/D`` of the routed partition to a functional register and
+requires that failure in both modes, and nothing else.
 
 ``make check-spares`` holds each final layout to its list. Every listed cell
 must be present, of its kind's master, with its inputs tied and its outputs
 unconnected, and every such cell in the layout must be listed. No cell may lie
 on a macro, halo or blockage, every group must be complete, and every register
 and port cell must lie within the reach of a complete group's centre. The
-check also prints the cells of each kind and the spares' area.
+check writes a report for each level (``build/checks/spares_<level>.rpt``).
+It gives the cells of each kind against the groups, the number of groups, the
+worst reach against the limit, the spares' area and the flops on the list
+against the spare flops in the layout, and it ends with the verdict, which is
+also the check's exit status.
 ``make check-spares-selftest`` passes only if the check fails on a copy of the
 final partition without its middle group, once against the full list and once
 against a list trimmed to match, and on the list with a functional register
-added.
+added, and each report ends in the failure.
 
 The spares widen the partition. The signed-off partition of release 1.1 held
 10,769 um^2 of cells and taps at 68.6%. The spare groups add about 92 um^2,
