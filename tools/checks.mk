@@ -1,4 +1,13 @@
-# Tools and messages of the project's own checks (ci.mk)
+# Tools and messages of the project's own checks (ci.mk), and the tools' messages that the
+# build prints
+# These stand here and not in tools.mk, whose content every stage's sum includes, so that a
+# change to them does not lay out both levels again.
+
+# synthesis: the summary line of cells, registers, area and estimated slack
+SYNTH_SUMMARY := FLOW-040
+
+# the layout tool's stamp on the first line of a file that it writes
+TOOL_STAMP := generated-by:
 
 # layout check: the layout tool's warnings of a constraint that matches nothing, and its
 # router's count of violations at the end of each pass
@@ -12,6 +21,7 @@ check_layout_run = env CHECK_LEVEL=$(1) CHECK_REPORT=$(2) $(3) \
 # equivalence of a level's last netlist and its RTL
 REFERENCE_TOOL := gatesyn
 EQUIVALENCE_TOOL := eqcheck
+EQUIVALENCE_OUT := eqcheck.out
 EQUIVALENCE_LIBS := $(foreach vt,R L SL,$(foreach group,AO INVBUF OA SIMPLE,$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)VT_SS_nldm_*.lib.gz)) \
   $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)VT_SS_nldm_220123.lib)
 
@@ -32,10 +42,10 @@ define equivalence_inputs
 endef
 
 # equivalence_check folder: exits 0 only on a proof
-equivalence_check = cd $$(realpath $(1)) && $(EQUIVALENCE_TOOL) --config job.yaml > eqcheck.out 2>&1; \
-  status=$$?; grep -h "Verdict" eqcheck.out; exit $$status
+equivalence_check = cd $$(realpath $(1)) && $(EQUIVALENCE_TOOL) --config job.yaml > $(EQUIVALENCE_OUT) 2>&1; \
+  status=$$?; grep -h "Verdict" $(EQUIVALENCE_OUT); exit $$status
 
 # equivalence_refused folder: exits 0 only on a verdict of difference, so that a crash, a run
 # out of time or no answer fails a selftest
-equivalence_refused = cd $$(realpath $(1)) && { $(EQUIVALENCE_TOOL) --config job.yaml > eqcheck.out 2>&1; \
-  grep -h "Verdict" eqcheck.out; grep -q "Verdict: NOT-EQUIVALENT" eqcheck.out; }
+equivalence_refused = cd $$(realpath $(1)) && { $(EQUIVALENCE_TOOL) --config job.yaml > $(EQUIVALENCE_OUT) 2>&1; \
+  grep -h "Verdict" $(EQUIVALENCE_OUT); grep -q "Verdict: NOT-EQUIVALENT" $(EQUIVALENCE_OUT); }
