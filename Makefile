@@ -31,7 +31,7 @@ $(CHAN)/synth/inputs.md5: FORCE
 
 $(CHAN)/synth/jannu_chan.v: $(CHAN)/synth/inputs.md5
 	$(call synth_run,jannu_chan,$(CHAN)/synth,constraints/jannu_chan/func.sdc,$(CHAN_RTL),)
-	@grep -h "FLOW-040" $(CHAN)/synth/synth.log
+	@grep -h "$(SYNTH_SUMMARY)" $(CHAN)/synth/synth.log
 	@grep -o '_ASAP7_75t_[A-Z]*' $@ | sort | uniq -c
 
 # cell counts at each ENGINES setting, from build copies of the package
@@ -48,7 +48,7 @@ $(CHAN)/engines%/inputs.md5: $(CHAN)/engines%/jannu_pkg.sv FORCE
 
 $(CHAN)/engines%/jannu_chan.v: $(CHAN)/engines%/inputs.md5
 	$(call synth_run,jannu_chan,$(CHAN)/engines$*,constraints/jannu_chan/func.sdc,$(CHAN)/engines$*/jannu_pkg.sv $(filter-out rtl/jannu_pkg.sv,$(CHAN_RTL)),)
-	@grep -h "FLOW-040" $(CHAN)/engines$*/synth.log
+	@grep -h "$(SYNTH_SUMMARY)" $(CHAN)/engines$*/synth.log
 	@grep -o '_ASAP7_75t_[A-Z]*' $@ | sort | uniq -c
 
 # floorplan, then the scan swap

@@ -207,8 +207,7 @@ check-equivalence-selftest: ci-flow
 	@mkdir -p build/ci
 	sed -f tests/cases/swap_outputs.sed build/jannu_chan/final/jannu_chan.v > build/ci/jannu_chan_swapped.v
 	$(call equivalence_inputs,jannu_chan,$(EQUIVALENCE)/swapped,$(CHAN_EQUIVALENCE_RTL),build/ci/jannu_chan_swapped.v)
-	! ($(call equivalence_check,$(EQUIVALENCE)/swapped))
-	grep -q "NOT-EQUIVALENT" $(EQUIVALENCE)/swapped/eqcheck.out
+	$(call equivalence_refused,$(EQUIVALENCE)/swapped)
 
 # four-state reset check: no control output unknown once reset has acted
 .PHONY: check-reset-x check-reset-x-selftest

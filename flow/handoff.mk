@@ -148,7 +148,7 @@ view_level = $(if $(filter jannu_chan_%,$(1)),jannu_chan,jannu_mbist)
 
 define view_header
 	python3 scripts/view_header.py $(HANDOFF)/$(1) $(@D)/$(1) --generator "$(view_generator_$(subst .,,$(suffix $(1))))" \
-	  --level $(call view_level,$(1)) --commit "$(VIEW_COMMIT)"
+	  --level $(call view_level,$(1)) --commit "$(VIEW_COMMIT)" --stamp "$(TOOL_STAMP)"
 
 endef
 

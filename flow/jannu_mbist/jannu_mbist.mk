@@ -34,7 +34,7 @@ $(TOP)/synth/inputs.md5: FORCE
 
 $(TOP)/synth/jannu_mbist.v: $(TOP)/synth/inputs.md5
 	$(call synth_run,jannu_mbist,$(TOP)/synth,constraints/jannu_mbist/func.sdc,$(TOP_RTL),$(TOP_MACRO_LIBS))
-	@grep -h "FLOW-040" $(TOP)/synth/synth.log
+	@grep -h "$(SYNTH_SUMMARY)" $(TOP)/synth/synth.log
 
 # floorplan, then the scan swap
 top-floorplan: $(TOP)/scan/jannu_mbist.odb
