@@ -23,12 +23,15 @@ HANDOFF_SDC_INCLUDES := $(HANDOFF)/jannu_mbist_sdc_references.txt
 HANDOFF_REFERENCES := $(foreach corner,SS FF,$(HANDOFF_WORK)/reference_func_$(corner).tcl)
 # the spare cells that a metal-only change may use, group by group
 HANDOFF_SPARES := $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF)/$(level)_spares.txt)
-# The hand-off carries the flow's parasitics, so its checks time the layout flat on those too,
-# with the references measured on them.
+# The hand-off carries sign-off's extraction of each level (check_spef in flow/checks.mk), the
+# one that sign-off and flat timing read. Its checks time the layout flat on it too, with the
+# references measured on it.
 HANDOFF_SESSIONS := func_SS func_FF shift_SS shift_FF
-HANDOFF_CHECK_VARS = $(CHECK_VARS) REFERENCE_DIR=$(HANDOFF_WORK) \
-  $(foreach corner,SS FF,TOP_SPEF_$(corner)=$(TOP_FINAL)/jannu_mbist_$(lower_$(corner)).spef \
-  CHAN_SPEF_$(corner)=$(CHAN_FINAL)/jannu_chan_$(lower_$(corner)).spef)
+HANDOFF_CHECK_VARS = $(CHECK_VARS) REFERENCE_DIR=$(HANDOFF_WORK)
+# Sign-off's parasitics run writes SS, TT and FF together, and only SS and FF have a rule, so
+# TT is read from the same folder once that run has made the other two.
+handoff_spef = $(call check_spef,$(1),$(corner_$(2)))
+handoff_spef_run = $(call check_spef,$(1),SS) $(call check_spef,$(1),FF)
 HANDOFF_FILES := $(HANDOFF_LAYOUTS) $(HANDOFF_SPEF) $(HANDOFF_SDC) $(HANDOFF_SDC_INCLUDES) $(HANDOFF_VIEWS) $(HANDOFF_SPARES)
 
 handoff: $(HANDOFF)/manifest.txt $(HANDOFF)/views/stamp $(HANDOFF_REFERENCES)
@@ -46,13 +49,13 @@ $(HANDOFF_SPARES):
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF)/jannu_chan_%.spef: $(CHAN_FINAL)/jannu_chan_%.spef
+$(HANDOFF)/jannu_chan_%.spef: $(call handoff_spef_run,jannu_chan)
 	@mkdir -p $(@D)
-	cp $< $@
+	cp $(call handoff_spef,jannu_chan,$*) $@
 
-$(HANDOFF)/jannu_mbist_%.spef: $(TOP_FINAL)/jannu_mbist_%.spef
+$(HANDOFF)/jannu_mbist_%.spef: $(call handoff_spef_run,jannu_mbist)
 	@mkdir -p $(@D)
-	cp $< $@
+	cp $(call handoff_spef,jannu_mbist,$*) $@
 
 # constraints of both levels, one file for each mode and corner
 # The project's SDCs measure their references on the layout with the sign-off helper. Each
@@ -64,23 +67,22 @@ sdc_case_corner = $(corner_$(word 4,$(subst _, ,$(1))))
 HANDOFF_REFERENCE_VARS := CHAN_FINAL=$(CHAN_FINAL) TOP_FINAL=$(TOP_FINAL) TOP_SDC_DIR=$(TOP_CONSTRAINTS) \
   CHAN_VIEWS=$(HANDOFF_CHAN_VIEWS)
 
-$(HANDOFF_WORK)/references_jannu_chan_%.txt: $(CHAN_FINAL)/jannu_chan.def \
-  $(foreach corner,ss tt ff,$(CHAN_FINAL)/jannu_chan_$(corner).spef) $(CHAN_SDC) $(SIGNOFF_SDC_HELPER) \
-  flow/handoff/sdc_references.tcl flow/common/kit.tcl
+$(HANDOFF_WORK)/references_jannu_chan_%.txt: $(CHAN_FINAL)/jannu_chan.def $(call handoff_spef_run,jannu_chan) \
+  $(CHAN_SDC) $(SIGNOFF_SDC_HELPER) flow/handoff/sdc_references.tcl flow/common/kit.tcl
 	@mkdir -p $(@D)
 	$(call check_run,flow/handoff/sdc_references.tcl,$(@:.txt=.log),$(HANDOFF_REFERENCE_VARS) LEVEL=jannu_chan \
-	  MODE=$(call sdc_case_mode,jannu_chan_$*) CORNER=$(call sdc_case_corner,jannu_chan_$*) REFERENCES=$@)
+	  MODE=$(call sdc_case_mode,jannu_chan_$*) CORNER=$(call sdc_case_corner,jannu_chan_$*) REFERENCES=$@ \
+	  SPEF=$(call check_spef,jannu_chan,$(call sdc_case_corner,jannu_chan_$*)))
 
-$(HANDOFF_WORK)/references_jannu_mbist_%.txt: $(TOP_FINAL)/jannu_mbist.def \
-  $(foreach corner,ss tt ff,$(TOP_FINAL)/jannu_mbist_$(corner).spef) $(CHECK_CHAN_LEF) \
-  $(foreach corner,ss tt ff,$(HANDOFF_CHAN_VIEWS)jannu_chan_$(corner).lib) $(CHECK_TOP_SDC) $(SIGNOFF_SDC_HELPER) \
-  flow/handoff/sdc_references.tcl flow/common/kit.tcl
+$(HANDOFF_WORK)/references_jannu_mbist_%.txt: $(TOP_FINAL)/jannu_mbist.def $(call handoff_spef_run,jannu_mbist) \
+  $(CHECK_CHAN_LEF) $(foreach corner,ss tt ff,$(HANDOFF_CHAN_VIEWS)jannu_chan_$(corner).lib) $(CHECK_TOP_SDC) \
+  $(SIGNOFF_SDC_HELPER) flow/handoff/sdc_references.tcl flow/common/kit.tcl
 	@mkdir -p $(@D)
 	$(call check_run,flow/handoff/sdc_references.tcl,$(@:.txt=.log),$(HANDOFF_REFERENCE_VARS) LEVEL=jannu_mbist \
-	  MODE=$(call sdc_case_mode,jannu_mbist_$*) CORNER=$(call sdc_case_corner,jannu_mbist_$*) REFERENCES=$@)
+	  MODE=$(call sdc_case_mode,jannu_mbist_$*) CORNER=$(call sdc_case_corner,jannu_mbist_$*) REFERENCES=$@ \
+	  SPEF=$(call check_spef,jannu_mbist,$(call sdc_case_corner,jannu_mbist_$*)))
 
-$(HANDOFF_WORK)/reference_%.tcl: $(TOP_FINAL)/jannu_mbist_ss.spef $(TOP_FINAL)/jannu_mbist_ff.spef $(CHECK_CHAN_LEF) \
-  flow/checks/top_ports.tcl $(CHECK_TOP_SDC)
+$(HANDOFF_WORK)/reference_%.tcl: $(CHECK_SPEF_FILES) $(CHECK_CHAN_LEF) flow/checks/top_ports.tcl $(CHECK_TOP_SDC)
 	@mkdir -p $(@D)
 	$(call check_run,flow/checks/top_ports.tcl,$(@:.tcl=.log),$(HANDOFF_CHECK_VARS) CHECKS_DIR=$(HANDOFF_WORK) \
 	  MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)))
@@ -109,7 +111,7 @@ $(HANDOFF)/jannu_mbist_%.sdc: $(HANDOFF)/jannu_mbist_sdc_references.txt $(CHECK_
 
 # the top's abstract, its timing models, each corner in a session of its own, and the clock
 # arrivals that its port budgets count from
-HANDOFF_VIEW_INPUTS := $(TOP_FINAL)/jannu_mbist.gds $(foreach corner,ss tt ff,$(TOP_FINAL)/jannu_mbist_$(corner).spef) \
+HANDOFF_VIEW_INPUTS := $(TOP_FINAL)/jannu_mbist.gds $(call handoff_spef_run,jannu_mbist) \
   $(CHECK_CHAN_LEF) $(foreach corner,ss tt ff,$(HANDOFF_CHAN_VIEWS)jannu_chan_$(corner).lib) \
   $(TOP_CONSTRAINTS)/func.sdc flow/handoff/views.tcl flow/handoff/abstract.tcl flow/common/kit.tcl
 HANDOFF_VIEW_VARS := TOP_FINAL=$(TOP_FINAL) CHAN_VIEWS=$(HANDOFF_CHAN_VIEWS) HANDOFF_DIR=$(HANDOFF) \
@@ -118,17 +120,23 @@ HANDOFF_VIEW_VARS := TOP_FINAL=$(TOP_FINAL) CHAN_VIEWS=$(HANDOFF_CHAN_VIEWS) HAN
 $(HANDOFF_VIEWS) &: $(HANDOFF_VIEW_INPUTS)
 	@mkdir -p $(HANDOFF_WORK)
 	grep -v '^set_driving_cell' $(TOP_CONSTRAINTS)/func.sdc > $(HANDOFF_WORK)/func_views.sdc
-	$(call check_run,flow/handoff/views.tcl,$(HANDOFF_WORK)/views_SS.log,$(HANDOFF_VIEW_VARS) CORNER=SS)
-	$(call check_run,flow/handoff/views.tcl,$(HANDOFF_WORK)/views_TT.log,$(HANDOFF_VIEW_VARS) CORNER=TT)
-	$(call check_run,flow/handoff/views.tcl,$(HANDOFF_WORK)/views_FF.log,$(HANDOFF_VIEW_VARS) CORNER=FF)
+	$(call check_run,flow/handoff/views.tcl,$(HANDOFF_WORK)/views_SS.log,$(HANDOFF_VIEW_VARS) CORNER=SS \
+	  TOP_SPEF=$(call handoff_spef,jannu_mbist,ss))
+	$(call check_run,flow/handoff/views.tcl,$(HANDOFF_WORK)/views_TT.log,$(HANDOFF_VIEW_VARS) CORNER=TT \
+	  TOP_SPEF=$(call handoff_spef,jannu_mbist,tt))
+	$(call check_run,flow/handoff/views.tcl,$(HANDOFF_WORK)/views_FF.log,$(HANDOFF_VIEW_VARS) CORNER=FF \
+	  TOP_SPEF=$(call handoff_spef,jannu_mbist,ff))
 	cat $(foreach corner,ss tt ff,$(HANDOFF_WORK)/references_$(corner).txt) > $(HANDOFF)/jannu_mbist_references.txt
 
 # SDCs and the files they sourced in earlier hand-offs are removed, so that the folder holds
 # only what the manifest lists.
+HANDOFF_SPEF_SOURCES := $(foreach level,$(HANDOFF_LEVELS),$(foreach corner,ss tt ff, \
+  --source "$(level)_$(corner).spef=$(call handoff_spef,$(level),$(corner)), sign-off's extraction"))
+
 $(HANDOFF)/manifest.txt: $(HANDOFF_FILES) scripts/handoff_manifest.py
 	rm -f $(filter-out $(HANDOFF_FILES),$(wildcard $(HANDOFF)/*.sdc $(HANDOFF)/*.tcl))
 	python3 scripts/handoff_manifest.py $(HANDOFF) $(notdir $(HANDOFF_FILES)) \
-	  --top-source "jannu_mbist: $(TOP_FINAL) with $(TOP_CONSTRAINTS)" > $@.new
+	  --top-source "jannu_mbist: $(TOP_FINAL) with $(TOP_CONSTRAINTS)" $(HANDOFF_SPEF_SOURCES) > $@.new
 	mv $@.new $@
 	@cat $@
 

@@ -52,14 +52,24 @@ def main():
     parser.add_argument("folder")
     parser.add_argument("names", nargs="+")
     parser.add_argument("--top-source", help="the level, layout folder and constraints that the top's files come from")
+    parser.add_argument("--source", action="append", default=[], metavar="NAME=ORIGIN",
+                        help="the file that a listed file was copied from, and what made it")
     options = parser.parse_args()
     folder, names = options.folder, options.names
+    sources = []
+    for entry in options.source:
+        name, _, origin = entry.partition("=")
+        if name not in names or not origin:
+            sys.exit(f"handoff_manifest: source {entry!r} names no listed file or no origin")
+        sources.append((name, origin))
     commit = git("rev-parse", "HEAD")
     changed = [line for line in git("status", "--porcelain").splitlines() if line]
     print("Jannu-MBIST hand-off")
     print(f"commit {commit}")
     if options.top_source:
         print(f"top from {options.top_source}")
+    for name, origin in sources:
+        print(f"{name} from {origin}")
     if changed:
         print(f"note: the working tree had {len(changed)} changed or new files when this was built, "
               "so the files may differ from what the commit alone gives")

@@ -17,11 +17,10 @@ if {$level eq "jannu_mbist"} {
   read_liberty $platform/lib/NLDM/fakeram_256x64.lib
   read_liberty $::env(CHAN_VIEWS)/jannu_chan_$suffix.lib
   read_def $::env(TOP_FINAL)/jannu_mbist.def
-  read_spef $::env(TOP_FINAL)/jannu_mbist_$suffix.spef
 } else {
   read_def $::env(CHAN_FINAL)/jannu_chan.def
-  read_spef $::env(CHAN_FINAL)/jannu_chan_$suffix.spef
 }
+read_spef $::env(SPEF)
 
 # calls of the helper
 # Each file that the SDC sources may define at_mean_arrival or budget_reference anew, so

@@ -22,7 +22,7 @@ if {$side eq "project"} {
     source flow/common/kit.tcl
     read_kit $platform {R L SL} $corner
     read_def $::env(CHAN_FINAL)/jannu_chan.def
-    read_spef $::env(CHAN_FINAL)/jannu_chan_$suffix.spef
+    read_spef $::env(CHAN_SPEF_$corner)
     set sdc constraints/jannu_chan/$mode.sdc
     set ::clock_tree_built 1
     read_sdc $sdc

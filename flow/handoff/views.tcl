@@ -15,7 +15,7 @@ read_lef $chan_views/jannu_chan.lef
 read_liberty $platform/lib/NLDM/fakeram_256x64.lib
 read_liberty $chan_views/jannu_chan_$suffix.lib
 read_def $top_final/jannu_mbist.def
-read_spef $top_final/jannu_mbist_$suffix.spef
+read_spef $::env(TOP_SPEF)
 
 # constraints
 # The SDC is the func one less its set_driving_cell lines, which would put the slow library's
