@@ -109,13 +109,31 @@ $(HANDOFF)/jannu_mbist_%.sdc: $(HANDOFF)/jannu_mbist_sdc_references.txt $(CHECK_
   $(HANDOFF)/jannu_mbist_references.txt
 	$(call HANDOFF_SDC_SCRIPT,jannu_mbist,$*) --reference-proc constraints/jannu_mbist/reference.tcl $(call model_references,$*)
 
+# the partition's timing views on sign-off's extraction, which the top's model is written with
+# The partition's own views come from the flow's extraction, which reads the partition's clock
+# tree early. A top model built on them was 2.9 to 5.7 ps early against flat timing at every
+# DFI port, so the hand-off writes the partition's views again from sign-off's extraction.
+HANDOFF_CHAN_MODELS := $(foreach corner,ss tt ff,$(HANDOFF_WORK)/jannu_chan_$(corner).lib)
+HANDOFF_CHAN_MODEL_VARS := CHAN_FINAL=$(CHAN_FINAL) MODEL_DIR=$(HANDOFF_WORK) VIEWS_SDC=$(HANDOFF_WORK)/chan_func_views.sdc
+
+$(HANDOFF_CHAN_MODELS) &: $(CHAN_FINAL)/jannu_chan.def $(call handoff_spef_run,jannu_chan) $(CHAN_SDC) \
+  flow/handoff/chan_views.tcl flow/common/kit.tcl
+	@mkdir -p $(HANDOFF_WORK)
+	grep -v '^set_driving_cell' constraints/jannu_chan/func.sdc > $(HANDOFF_WORK)/chan_func_views.sdc
+	$(call check_run,flow/handoff/chan_views.tcl,$(HANDOFF_WORK)/chan_views_SS.log,$(HANDOFF_CHAN_MODEL_VARS) CORNER=SS \
+	  SPEF=$(call handoff_spef,jannu_chan,ss))
+	$(call check_run,flow/handoff/chan_views.tcl,$(HANDOFF_WORK)/chan_views_TT.log,$(HANDOFF_CHAN_MODEL_VARS) CORNER=TT \
+	  SPEF=$(call handoff_spef,jannu_chan,tt))
+	$(call check_run,flow/handoff/chan_views.tcl,$(HANDOFF_WORK)/chan_views_FF.log,$(HANDOFF_CHAN_MODEL_VARS) CORNER=FF \
+	  SPEF=$(call handoff_spef,jannu_chan,ff))
+
 # the top's abstract, its timing models, each corner in a session of its own, and the clock
 # arrivals that its port budgets count from
 HANDOFF_VIEW_INPUTS := $(TOP_FINAL)/jannu_mbist.gds $(call handoff_spef_run,jannu_mbist) \
-  $(CHECK_CHAN_LEF) $(foreach corner,ss tt ff,$(HANDOFF_CHAN_VIEWS)jannu_chan_$(corner).lib) \
+  $(CHECK_CHAN_LEF) $(HANDOFF_CHAN_MODELS) \
   $(TOP_CONSTRAINTS)/func.sdc flow/handoff/views.tcl flow/handoff/abstract.tcl flow/common/kit.tcl
-HANDOFF_VIEW_VARS := TOP_FINAL=$(TOP_FINAL) CHAN_VIEWS=$(HANDOFF_CHAN_VIEWS) HANDOFF_DIR=$(HANDOFF) \
-  VIEWS_SDC=$(HANDOFF_WORK)/func_views.sdc
+HANDOFF_VIEW_VARS := TOP_FINAL=$(TOP_FINAL) CHAN_VIEWS=$(HANDOFF_CHAN_VIEWS) CHAN_MODELS=$(HANDOFF_WORK) \
+  HANDOFF_DIR=$(HANDOFF) VIEWS_SDC=$(HANDOFF_WORK)/func_views.sdc
 
 $(HANDOFF_VIEWS) &: $(HANDOFF_VIEW_INPUTS)
 	@mkdir -p $(HANDOFF_WORK)

@@ -13,7 +13,7 @@ read_kit $platform {R L SL} $corner
 read_lef $platform/lef/fakeram_256x64.lef
 read_lef $chan_views/jannu_chan.lef
 read_liberty $platform/lib/NLDM/fakeram_256x64.lib
-read_liberty $chan_views/jannu_chan_$suffix.lib
+read_liberty $::env(CHAN_MODELS)/jannu_chan_$suffix.lib
 read_def $top_final/jannu_mbist.def
 read_spef $::env(TOP_SPEF)
 
