@@ -146,11 +146,12 @@ $(HANDOFF_VIEWS) &: $(HANDOFF_VIEW_INPUTS)
 	  TOP_SPEF=$(call handoff_spef,jannu_mbist,ff))
 	cat $(foreach corner,ss tt ff,$(HANDOFF_WORK)/references_$(corner).txt) > $(HANDOFF)/jannu_mbist_references.txt
 
-# SDCs and the files they sourced in earlier hand-offs are removed, so that the folder holds
-# only what the manifest lists.
+# manifest
 HANDOFF_SPEF_SOURCES := $(foreach level,$(HANDOFF_LEVELS),$(foreach corner,ss tt ff, \
   --source "$(level)_$(corner).spef=$(call handoff_spef,$(level),$(corner)), sign-off's extraction"))
 
+# SDCs and the files they sourced in earlier hand-offs are removed, so that the folder holds
+# only what the manifest lists.
 $(HANDOFF)/manifest.txt: $(HANDOFF_FILES) scripts/handoff_manifest.py
 	rm -f $(filter-out $(HANDOFF_FILES),$(wildcard $(HANDOFF)/*.sdc $(HANDOFF)/*.tcl))
 	python3 scripts/handoff_manifest.py $(HANDOFF) $(notdir $(HANDOFF_FILES)) \
