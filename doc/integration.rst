@@ -17,12 +17,15 @@ partitions are 1.08 um wider for the spares, so the block is 4.32 um wider than 
 and the pin positions move with the partitions.
 
 Everything the die needs is in ``build/handoff/`` after ``make handoff``, which takes the
-top from ``build/jannu_mbist/final`` and its SDCs from ``constraints/jannu_mbist``. Its
-file ``manifest.txt`` names the commit that the hand-off was built at, the level and
-layout that the top comes from, and each file with its level, kind, corner, mode, size and
-checksum. The figures below were measured on the release 2.0 build (run record r18),
-through its hand-off, the two checks of the hand-off (``make check-timing-model`` and
-``make integration-trial``), flat timing and the scan flush of its top.
+top from ``build/jannu_mbist/final``, its SDCs from ``constraints/jannu_mbist`` and the
+parasitics of both levels from sign-off's own extraction (see Parasitics). Its file
+``manifest.txt`` names the commit that the hand-off was built at, the level and layout that
+the top comes from, the file that each SPEF was copied from, and each file with its level,
+kind, corner, mode, size and checksum. The pin positions, supplies and scan figures below
+were measured on the release 2.0 build (run record r18). The references, the model's
+figures and the die trial come from the hand-off of the release 2.0.1 build, whose layouts
+are those of 2.0, rebuilt on sign-off's extraction, through its checks (``make
+check-timing-model``, ``make integration-trial`` and ``make check-handoff-sdc``).
 
 Deliverables
 ------------
@@ -44,7 +47,8 @@ Deliverables
    * - ``jannu_mbist.v``, ``jannu_chan.v``
      - final netlists of both levels
    * - ``jannu_mbist_{ss,tt,ff}.spef``, ``jannu_chan_{ss,tt,ff}.spef``
-     - parasitics of each level; the top's treats the partitions as macros
+     - parasitics of each level from sign-off's extraction (see Parasitics); the top's
+       treats the partitions as macros
    * - ``jannu_mbist_{func,shift}_{ss,tt,ff}.sdc``, ``jannu_chan_{func,shift}_{ss,tt,ff}.sdc``
      - the constraints that each level is signed off with, one file for each mode and
        corner
@@ -57,6 +61,36 @@ Deliverables
 
 The SDCs are given for a sign-off of the block itself (see Constraints of the block). The
 die does not read them and needs only the abstract, the models and the references.
+
+Parasitics
+----------
+
+Every SPEF in the hand-off is sign-off's own extraction of that level's final layout, from
+a run of its parasitics group alone (``signoff run signoff/<level>.toml --only
+parasitics``), copied from ``build/parasitics/<level>/parasitics/<corner>.spef``. The
+block is signed off on this extraction, and flat timing, the clock targets and ``make
+chan-budgets`` read it too. The flow's own extraction reads the top's clock trunk to the
+outer partitions up to 9.6 ps earlier at their clock pins (run record r19), and the
+partition's own clock tree earlier as well, so a die that timed the block on it would see
+other clock arrivals than those it was signed off with. The SDC references, the top's
+model and its references are measured on the same extraction (see Clocks and Constraints
+of the block).
+
+Sign-off's run writes SS, TT and FF, so every corner comes from it and none from the
+flow. Should a run leave a corner out, ``make handoff`` stops at that copy rather than
+hand off the flow's file in its place. ASAP7 has one set of extraction rules, so the three files of a level are the same
+byte for byte, and each carries a corner's name only to go with that corner's libraries
+and SDCs.
+
+The files are IEEE 1481-1999 SPEF in ns, pF and ohm, with the names of the hand-off's
+netlists. They are larger than the flow's (129 MB for the partition against 82 MB, 62 MB
+for the top against 42 MB), mainly because they hold about 2.8 times as many coupling
+capacitors and name the filler and tap cells too. Read in OpenSTA with the hand-off's
+netlists, every loaded net is annotated. The partition's file read alone leaves 609
+drivers without parasitics: the 598 outputs of its spare cells, the unused carry outputs
+of three full adders, and the inputs ``bc_op[39:32]``, which nothing inside the partition
+reads. In the whole block the top's file covers those inputs, and the same 3,236 drivers
+stay unannotated as with the flow's files.
 
 Outline and pins
 ----------------
@@ -205,17 +239,16 @@ section Clock latency budget. It is the mean ``ck_dfi`` arrival, taken midway be
 early and late arrival, at the top's own ``ck_dfi`` registers. These are the nine
 registers of the clock unit (the divider counter, the reset synchronizer, the core reset
 register and the stretch counter), on a branch padded to the partitions' port register
-latency. The register nearest that mean is the reference pin. In run record r18 it is
-``u_clock_unit.div_count[0]$_DFF_P_/CLK`` at SS and FF and
-``u_clock_unit.u_sync_dfi_rst.stage_q[1]$_DFF_P_/CLK`` at TT. The top's sign-off sees the
-partitions as macros and so measures these nine registers only, and flat timing names the
-same register at SS and FF (``build/checks/reference_func_SS.tcl`` and ``_FF.tcl``). The
-configuration budgets count in the same way from the mean ``ck_cfg`` arrival at the
-configuration endpoint's 295 registers.
+latency. The register nearest that mean is the reference pin. On sign-off's extraction of
+the 2.0.1 build it is ``u_clock_unit.div_count[0]$_DFF_P_/CLK`` at every corner. The top's
+sign-off sees the partitions as macros and so measures these nine registers only, and flat
+timing names the same register at SS and FF (``build/checks/reference_func_SS.tcl`` and
+``_FF.tcl``). The configuration budgets count in the same way from the mean ``ck_cfg``
+arrival at the configuration endpoint's 295 registers.
 
 The table gives the reference's latency after the rising edge at the block's clock pin,
-with 5% derates, in the release 2.0 build (run record r18). The reference pin lies within
-0.1 ps of the mean at every corner.
+with 5% derates, on sign-off's extraction of the release 2.0.1 build. The reference pin
+lies within 0.1 ps of the mean at every corner.
 
 .. list-table::
    :header-rows: 1
@@ -227,50 +260,51 @@ with 5% derates, in the release 2.0 build (run record r18). The reference pin li
      - ck_cfg, views (ps)
      - ck_cfg, flat (ps)
    * - SS
-     - 430.7
-     - 439.4
-     - 448.4
-     - 457.6
+     - 431.9
+     - 440.6
+     - 448.9
+     - 458.0
    * - TT
-     - 318.2
+     - 319.2
      -
-     - 334.1
+     - 334.5
      -
    * - FF
-     - 255.1
-     - 259.2
-     - 269.6
-     - 273.8
+     - 256.0
+     - 260.0
+     - 270.0
+     - 274.2
 
 The views columns are measured by the session that writes the model
 (``flow/handoff/views.tcl`` in ``make handoff``), and ``jannu_mbist_references.txt`` holds
 them with the latency of each of the nine registers. The flat columns are the same
 registers in flat timing with every partition's parasitics (``make flat-timing``, section
-port references of ``build/checks/flat_func_SS.rpt`` and ``_FF.rpt``), which has no
-TT corner. The two differ by 8.7 ps at SS and 4.0 ps at FF on ck_dfi (9.2 and 4.2 ps on
+port references of ``build/checks/flat_func_SS.rpt`` and ``_FF.rpt``), which has no TT
+corner. The two differ by 8.7 ps at SS and 4.0 ps at FF on ck_dfi (9.1 and 4.2 ps on
 ck_cfg). Flat timing and the top's sign-off drive the clock port with the budgets'
 BUFx4_ASAP7_75t_R, while the model's session leaves the port without a driver, so the
 driver's delay is left to the die. The top's sign-off, a session of the top alone with the
-partitions as their views and the driver on, puts the mean of the nine registers at
-440.7 ps at SS in run record r18 (``build/signoff/jannu_mbist/report.json``), 1.3 ps later
-than flat timing. The views columns go with the model, which also
-leaves the driver to the die, and they are what the die trial uses.
+partitions as their views and the driver on, puts the mean of the nine registers at 440.7
+ps at SS in the release run of run record r19 (``build/signoff/jannu_mbist/report.json``),
+0.1 ps from flat timing. On the flow's extraction the views column read 1.2 ps earlier at
+SS and 0.9 ps at FF (430.7 and 255.1 ps in run record r18). The views columns go with the
+model, which also leaves the driver to the die, and they are what the die trial uses.
 
 The PHY's and the controller's clocks must reach their DFI registers at the reference,
-which in run record r18 is 430.7 ps at SS, 318.2 ps at TT and 255.1 ps at FF after the
-edge reaches the block's ``ck_dfi`` pin, with their own latency also taken midway between
-early and late. The DFI budgets of the specification then hold at the block's pins. A PHY
-or controller clock that arrives later than the reference takes the difference from the
-setup of the block's inputs and from the hold of its outputs, and one that arrives earlier
-takes it from the hold of the inputs and the setup of the outputs. The test controller's
-clock must reach its registers at the ck_cfg reference in the same way.
+which is 431.9 ps at SS, 319.2 ps at TT and 256.0 ps at FF after the edge reaches the
+block's ``ck_dfi`` pin, with their own latency also taken midway between early and late.
+The DFI budgets of the specification then hold at the block's pins. A PHY or controller
+clock that arrives later than the reference takes the difference from the setup of the
+block's inputs and from the hold of its outputs, and one that arrives earlier takes it
+from the hold of the inputs and the setup of the outputs. The test controller's clock must
+reach its registers at the ck_cfg reference in the same way.
 
-The die adds its own clock path up to the block's pin. In the die trial of run record r18
-the edge at the die's ``ck_dfi`` pin reached the block's pin 46.8 ps early and 53.5 ps
-late at SS, and 24.6 and 28.1 ps at FF, so the PHY and controller clocks were set 477.5 to
-484.2 ps after the die's pin at SS and 279.8 to 283.2 ps at FF. The trial credits the
-die's wire up to the block's pin as common to both sides, so the reference takes the pin's
-late arrival where the block's side is late and its early arrival where it is early.
+The die adds its own clock path up to the block's pin. In the die trial the edge at the
+die's ``ck_dfi`` pin reached the block's pin 46.8 ps early and 53.5 ps late at SS, and
+24.6 and 28.0 ps at FF, so the PHY and controller clocks were set 478.7 to 485.4 ps after
+the die's pin at SS and 280.6 to 284.1 ps at FF. The trial credits the die's wire up to
+the block's pin as common to both sides, so the reference takes the pin's late arrival
+where the block's side is late and its early arrival where it is early.
 
 Interface timing
 ----------------
@@ -310,14 +344,15 @@ between the block's pin and the PHY or controller come out of the outer side of 
 budget.
 
 The model gives each port's own timing from the clock edge at the block's clock pin. The
-table lists the worst port of each group over the four channels, from flat timing of run
-record r18 in ``make check-timing-model`` (``build/handoff/timing_model/flat_SS.txt``
-and ``flat_FF.txt``). Setup is how long before the edge an input must arrive (negative:
-after it), hold how long after it the input must stay, and clock to output the latest and
-earliest change of an output. The model agrees with flat timing within 0.9 ps on every DFI
-port and within 1.1 ps on every configuration output. The hold of the configuration
-inputs differs more, by up to 1.9 ps on ``cfg_in_data``, 3.9 ps on ``cfg_in_valid`` and
-3.9 ps on ``cfg_out_ready`` at SS (1.4, 2.3 and 2.1 ps at FF).
+table lists the worst port of each group over the four channels, from flat timing on
+sign-off's extraction in ``make check-timing-model``
+(``build/handoff/timing_model/flat_SS.txt`` and ``flat_FF.txt``). Setup is how long before
+the edge an input must arrive (negative: after it), hold how long after it the input must
+stay, and clock to output the latest and earliest change of an output. The model agrees
+with flat timing within 0.9 ps on every DFI port and within 1.2 ps on every configuration
+output. The hold of the configuration inputs differs more, by up to 2.2 ps on
+``cfg_in_data``, 3.9 ps on ``cfg_in_valid`` and 3.9 ps on ``cfg_out_ready`` at SS (1.9,
+2.3 and 2.1 ps at FF).
 
 .. list-table::
    :header-rows: 1
@@ -331,58 +366,58 @@ inputs differs more, by up to 1.9 ps on ``cfg_in_data``, 3.9 ps on ``cfg_in_vali
      - slack FF (ps)
    * - PHY inputs
      - setup, hold
-     - -290.5, 433.1
-     - -192.7, 269.5
-     - 67.3, 61.9
-     - 150.2, 47.1
+     - -299.3, 439.1
+     - -200.3, 276.1
+     - 74.8, 57.3
+     - 156.9, 41.3
    * - PHY outputs
      - clock to output
-     - 629.1, 502.2
-     - 370.7, 306.5
-     - 19.7, 18.9
-     - 102.3, 5.6
+     - 634.3, 510.9
+     - 375.7, 314.1
+     - 15.7, 26.4
+     - 98.2, 12.4
    * - controller inputs
      - setup, hold
-     - -140.9, 327.5
-     - -125.5, 213.1
-     - 87.6, 92.7
-     - 253.1, 33.5
+     - -149.5, 332.9
+     - -132.7, 218.9
+     - 95.0, 88.5
+     - 259.2, 28.4
    * - controller outputs
      - clock to output
-     - 660.8, 506.5
-     - 377.8, 302.7
-     - 160.2, 54.5
-     - 266.0, 31.8
+     - 664.3, 514.7
+     - 383.2, 309.5
+     - 157.9, 61.3
+     - 261.4, 37.6
    * - configuration inputs
      - setup, hold
-     - 4.8, 381.0
-     - -40.9, 237.4
-     - 1426.6, 54.7
-     - 1650.0, 21.0
+     - 2.1, 380.7
+     - -42.0, 237.3
+     - 1428.3, 55.1
+     - 1650.5, 21.4
    * - configuration outputs
      - clock to output
-     - 1167.2, 628.1
-     - 621.7, 356.0
-     - 1169.1, 155.8
-     - 1530.0, 70.4
+     - 1168.8, 627.3
+     - 623.1, 356.0
+     - 1168.0, 154.6
+     - 1529.1, 70.2
 
 The slack columns are setup and hold against the budgets at the block's pins in the die
 trial (``make integration-trial`` on the same hand-off,
 ``build/integration/trial/result.txt``), with die port buffers and the PHY and controller
-clocked at the views' reference. The PHY outputs have the least margin, 19.7 ps of setup
-at SS and 5.6 ps of hold at FF, so they leave little room for a load beyond the budget's 5
-fF. In the trial the die's buffer and wire took up to 60.7 ps at SS on the DFI ports
-beyond the block's pins (72.9 ps on the configuration ports), and this comes out of the
+clocked at the views' reference. The PHY outputs have the least margin, 15.7 ps of setup
+at SS and 12.4 ps of hold at FF, so they leave little room for a load beyond the budget's
+5 fF. In the trial the die's buffer and wire took up to 60.7 ps at SS on the DFI ports
+beyond the block's pins (72.7 ps on the configuration ports), and this comes out of the
 PHY's and the controller's share of each budget. Counted at the die's own pins, the PHY
-outputs miss setup at SS by up to 39.2 ps (channel 2), so with a die path like the trial's
-the PHY itself gets that much less than the budget. The PHY inputs keep at least 11.4 ps
+outputs miss setup at SS by up to 42.9 ps (channel 2), so with a die path like the trial's
+the PHY itself gets that much less than the budget. The PHY inputs keep at least 19.2 ps
 there.
 
 The hold gates are in the model and in both checks, and the held ports are inside their
 groups' figures above. In 2.0 the gates are synthesized with the rest of the top and placed
-with it. In run record r18 ``ch1_mc_dfi_rddata_valid[1]`` is the latest controller output
-at SS (660.8 ps) and at FF (377.8 ps), and ``cfg_out_valid`` the earliest configuration
-output (628.1 ps at SS, 356.0 ps at FF).
+with it. ``ch1_mc_dfi_rddata_valid[1]`` is the latest controller output at SS (664.3 ps)
+and ``ch3_mc_dfi_rddata_valid[1]`` at FF (383.2 ps), and ``cfg_out_valid`` the earliest
+configuration output (627.3 ps at SS, 356.0 ps at FF).
 
 ``cfg_out_data`` is also read from the configuration endpoint's response FIFO, which is
 written on ``ck_qtr``, so the model has arcs from ``ck_dfi`` to it as well. That crossing
@@ -602,13 +637,17 @@ corner has a file of its own.
 ``jannu_mbist_sdc_references.txt`` has one line for each level, mode, corner and clock
 with the reference pin, and the SDCs take their pins from it. Each pin is measured in a
 session of its own for that level, mode and corner, on the final layout with its clock
-trees. The top's ``ck_cfg``, for example, counts from
-``u_cfg_endpoint.u_in_fifo.storage[0][3]$_DFFE_PP_/CLK`` at SS, ``storage[4][20]`` at TT
-and ``storage[6][15]`` at FF in run record r18. The top's func pins are also those of
-``jannu_mbist_references.txt``, and ``make handoff`` stops if the two files disagree. A
-flat session of the whole block reads the top's SDC as it is, and so counts from the
-registers that the top alone chose. A mean over the flat block would move with the
-partitions' registers.
+trees and sign-off's extraction of the same corner, the SPEF that the hand-off carries.
+The top's ``ck_cfg``, for example, counts from
+``u_cfg_endpoint.u_in_fifo.storage[5][13]$_DFFE_PP_/CLK`` at SS, ``storage[0][15]`` at TT
+and ``write_gray[0]`` at FF. The registers near a mean arrive within a fraction of a
+picosecond of each other, so the choice moves with the extraction. On the flow's
+extraction the top's ``ck_cfg`` counted from ``storage[0][3]``, ``storage[4][20]`` and
+``storage[6][15]``, and 16 of the 18 pins differ between the two. The top's func pins are
+also those of ``jannu_mbist_references.txt``, and ``make handoff`` stops if the two files
+disagree. A flat session of the whole block reads the top's SDC as it is, and so counts
+from the registers that the top alone chose. A mean over the flat block would move with
+the partitions' registers.
 
 Each SDC also makes every clock propagated, since the references were measured on the
 built trees. A session reads the netlists and the parasitics of one corner, then the SDC
@@ -643,13 +682,14 @@ reason given under Scan.
 ``make check-handoff-sdc`` times each level in both modes at SS and FF twice: once on the
 final layout with our own SDC and the helper (the top flat, counting from the references
 of the top alone), and once from the hand-off folder and the kit's libraries alone with
-the hand-off's SDC. The second session refuses a ``source`` of any file outside the
-hand-off folder and any command that is neither an SDC command nor one of a few plain Tcl
-commands (such as ``set``, ``expr`` and ``if``). The check compares the worst setup and
-hold slack of the whole block, of every clock and of every port group, and each reference
-pin by name. It passes only when every slack agrees within 1 ps and every pin is the same,
-because the registers near the mean arrive within a fraction of a picosecond of each other
-and a wrong one would hardly move a slack.
+the hand-off's SDC. Both read sign-off's extraction, the first from ``build/parasitics``
+and the second through the hand-off's copy. The second session refuses a ``source`` of any
+file outside the hand-off folder and any command that is neither an SDC command nor one of
+a few plain Tcl commands (such as ``set``, ``expr`` and ``if``). The check compares the
+worst setup and hold slack of the whole block, of every clock and of every port group, and
+each reference pin by name. It passes only when every slack agrees within 1 ps and every
+pin is the same, because the registers near the mean arrive within a fraction of a
+picosecond of each other and a wrong one would hardly move a slack.
 
 Models inside the block
 -----------------------
@@ -660,8 +700,13 @@ estimates. Their layout is not in the kit, and the top's GDS holds them as abstr
 
 Each partition is placed four times from one layout (``u_chan2`` and ``u_chan3``
 mirrored). Its timing views at SS, TT and FF come from its own flow
-(``build/jannu_chan/views/``), and the top's model was written with them, each corner in a
-session of its own and from an SDC without ``set_driving_cell``.
+(``build/jannu_chan/views/``) on the flow's extraction, and the top's flow and sign-off
+read them. The top's model is not written with these. ``make handoff`` writes the
+partition's views again from sign-off's extraction of the partition
+(``flow/handoff/chan_views.tcl``, into ``build/handoff/work/``), each corner in a session
+of its own and from an SDC without ``set_driving_cell``, and writes the top's model with
+them. With the flow's views the model sat 2.9 to 5.7 ps early against flat timing at every
+DFI port, because the flow's extraction reads the partition's clock tree early.
 
 Spare cells and metal-only changes
 ----------------------------------
@@ -779,10 +824,12 @@ Rebuilding the views
    * - target
      - what it does
    * - ``make handoff``
-     - copies layouts, netlists, parasitics and spare lists into ``build/handoff/``,
-       measures the SDCs' references (``flow/handoff/sdc_references.tcl``) and writes the
-       SDCs of each level, mode and corner (``scripts/handoff_sdc.py``), writes the
-       abstract and the models from the final top (``flow/handoff/views.tcl``,
+     - copies layouts, netlists, sign-off's parasitics and spare lists into
+       ``build/handoff/``, measures the SDCs' references
+       (``flow/handoff/sdc_references.tcl``) and writes the SDCs of each level, mode and
+       corner (``scripts/handoff_sdc.py``), writes the partition's views on sign-off's
+       extraction (``flow/handoff/chan_views.tcl``), the abstract and the models from the
+       final top (``flow/handoff/views.tcl``,
        ``flow/handoff/abstract.tcl``), the references and the manifest, and a headed copy
        of each view in ``build/handoff/views/``
    * - ``make views``
@@ -820,5 +867,7 @@ files entry by entry.
 
 The check against flat timing allows 5 ps a port. The model and flat timing read the same
 extracted layout, so what remains is the interpolation of the model's tables and of the
-partitions' views, 3.9 ps at the most on the layouts of run record r18, and 5 ps is a
-third of the 15 ps within which every DFI port register is held.
+partitions' views, 3.9 ps at the most on the hand-off of the 2.0.1 build, and 5 ps is a
+third of the 15 ps within which every DFI port register is held. Both read sign-off's
+extraction, and the model is written with partition views made from it (see Models inside
+the block).
