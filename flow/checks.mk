@@ -26,7 +26,7 @@ parasitics: $(SPEF_FILES)
 # Parasitics that the checks read: sign-off's own extraction of each final layout, from a run
 # of its parasitics group alone. The flow's extraction above reads the top's clock trunk to the
 # outer partitions up to 10 ps early at their clock pins (signoff/pending), and the block is
-# signed off with sign-off's. The flow's serves the hand-off.
+# signed off with sign-off's, which the hand-off carries too.
 SIGNOFF_PARASITICS ?= build/parasitics
 check_spef = $(SIGNOFF_PARASITICS)/$(1)/parasitics/$(2).spef
 
