@@ -191,5 +191,6 @@ include flow/jannu_mbist/jannu_mbist.mk
 include ci.mk
 
 include tests/scan_flush/scan_flush.mk
+include tests/mutants/mutants.mk
 include flow/checks.mk
 include flow/handoff.mk
