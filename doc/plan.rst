@@ -1081,6 +1081,161 @@ utilizations, keep-outs, pin sides, macro orientations, chains and routing
 layers given here. The spare check (``scripts/check_spares.py``) holds each
 final layout's spare groups to its spare list.
 
+Mutant tests
+~~~~~~~~~~~~
+
+Sign-off's mutant check of release 2.0.1 left seven survivors at each level.
+The locked benches stay as released, so the survivors are answered outside
+sign-off, in ``tests/mutants/``. Each survivor's mutation is a patch of
+``rtl/``. Two mutant benches, written from this specification and the
+interface and reusing the locked bench's packages and models in ``tb/``, test
+what the locked benches do not reach: ``jannu_chan_mutant_tb`` at the
+partition's ports and ``jannu_mbist_mutant_tb`` at the top's. ``make
+mutant-tests`` (``tests/mutants/mutants.mk``) runs each of their runs in
+four-state simulation (``sim_four_state``) once on ``rtl/`` and once on a
+patched copy of it in ``build/mutants/``, and writes the table
+``build/mutants/mutant_tests.rpt``. It fails unless every run passes on
+``rtl/`` and fails on its patch. The runs take about 2 s each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 60 12
+
+   * - run
+     - level
+     - rule
+     - catches
+   * - ``short_trcd``
+     - partition
+     - with tRCD 0 and 4 and tREFI at the least the interface allows,
+       max(19, tRFC + tRP + tRCD + 2), every element finishes and the memory
+       model's bank and refresh checks hold
+     - 9
+   * - ``refresh_bound``
+     - partition
+     - with tRP 60 against tRAS, tRTP and tWR of 1 to 4 and tREFI swept, each
+       REF inside an element follows the one before by at most tREFI +
+       max(tRAS, tRTP, tWR + ceil((WL+2)/2)) + tRP + 2 ck_half cycles, also
+       when the refresh falls due in the tRP wait of a pass-end close
+     - 29
+   * - ``power_up``
+     - partition
+     - from power-up, after the first reset the engine runs elements that
+       open eight banks per pseudo-channel
+     - 93
+   * - ``unpaired_write``
+     - partition
+     - a controller WR without data in bypass, then the switch into test with
+       WL 30. A probe command in every cycle shows the block, and the
+       controller wrdata_en driven after it, which no accepted WR owns, never
+       reaches the PHY and counts in DROP_WR
+     - 99
+   * - ``long_wl``
+     - top
+     - WL 30 and 35 on all four channels, with each write's wrdata_en and
+       data at WL and WL + 1, checked by the memory model
+     - 10
+   * - ``out_backpressure``
+     - top
+     - with cfg_out and cfg_in full, a word taken from cfg_out on ck_cfg edge
+       C makes the endpoint write the waiting last word of its response on the
+       third ck_qtr edge after C (two synchronizer edges) and take the next
+       header on the fourth, so cfg_in_ready rises on the second ck_cfg edge
+       after that. The bench models ck_qtr from the rules under Resets and
+       runs twelve trials
+     - 28
+   * - ``unpaired_read``
+     - top
+     - a controller RD without enables on channel 2 in bypass, then the switch
+       into test with RL 30, after which controller rddata_en driven after
+       the block never reaches the PHY
+     - 91
+
+Survivor 93 loses the reset of the tFAW timer ``faw_wait[1]``, so the timer
+keeps its unknown power-up value, and in four-state simulation the engine
+stalls before its second ACT. In two-state terms it would only delay the
+second ACT after a reset, by at most tFAW. Survivors 10, 15, 91, 96 and 109 of
+the top lie in the partition's RTL, and their patches change every copy of
+it where sign-off's mutant changed one.
+
+Six survivors change no output under any inputs after the first reset. Their
+patches are in ``tests/mutants/proved/``. Every run of the locked bench and
+of the mutant bench of each level that holds the patched RTL also gives port
+traces equal to the original's in every ck_dfi cycle, which supports the
+arguments below without replacing them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - survivor
+     - why it changes no output
+   * - partition 8
+     - pc 1's LOW start states read ``low_mix[0]`` instead of ``low_mix[1]``.
+       They are read only when an element starts pc 1 from LOW with pc 1's
+       saved states valid, that is inside a chain. ``low_mix[j]`` is written
+       only at the end of pass j of an element that started from the seed,
+       and such an element runs pass 0 and then pass 1 and writes both from
+       the same ``seed_mix``, which changes only at the start of an element's
+       first pass. An element starts from LOW only if the one before it was
+       a PRBS element of the same chain, with no reset, CLEAR[3] or non-PRBS
+       element between, so going back along the chain reaches the element
+       that started it from the seed. The chain's later elements start from
+       LOW or HIGH and write neither, so a LOW start on pc 1 always finds the
+       two equal.
+   * - top 14
+     - ``control_write`` becomes true also for target TOP_STATUS, in state
+       ACCESS of a WRITE. The check state tests every address of a packet
+       before any access, a WRITE to TOP_STATUS is a bad address and goes to
+       DRAIN, and ACCESS then walks the same addresses from the same base, so
+       a WRITE never reaches ACCESS at TOP_STATUS.
+   * - partition 13, top 15, top 96
+     - These change only the engine's clock gates. 15 holds the ck_half gate
+       open, and with it the ck_dfi gate through the ``half_enable`` term. 13
+       keeps the ck_half gate open once it has been idle, and drops the one
+       edge after three ck_half cycles with ``half_wanted`` low. 96 takes the
+       three-cycle hold off the ck_dfi gate, which then closes on the edge
+       after ``dfi_wanted`` falls. Each added or removed edge comes after
+       at least one cycle with every term of the domain's enable low (for 13,
+       three), and there the domain is at rest: no element starts or runs, no
+       clear, read, write or record is pending, the pass sequencer is idle,
+       and ``half_settled`` shows every bank and pseudo-channel timer at zero,
+       refresh off and no close pending. Under such an edge every flag,
+       pointer, counter and timer keeps its value. ``half_toggle`` flips, but
+       it is read only against ``half_seen``, which follows it on the same
+       ck_dfi edges, and the launch stage then puts out NOP words. The data
+       and field copies that still load (compare pipeline, tag, record, event
+       and element fields, the write data line) are read only with a valid
+       flag, event or mark that stays low, and each is loaded again on the
+       edge that raises it. The write data register, which drives the PHY
+       pins in test, settles two edges after the last write's second phase,
+       while ``writes_pending`` still holds the gate open. For 96, a CLEAR
+       pulse that begins on the last held edge is taken one ck_dfi cycle
+       later, and its result is read only on ck_qtr, whose next edge comes
+       after both.
+   * - top 109
+     - Stage 23 of the write data delay line keeps its value through a reset.
+       After a reset the tap is at stage 4 and moves only while the line is
+       empty, so a mark held there reaches only stages 24 to 31, and through
+       the line-busy term keeps ``writes_pending`` high for at most nine
+       ck_dfi cycles after the partition's reset ends. That flag feeds the
+       engine's gate enables (extra edges, as for 15), the pass sequencer's
+       drain test, read only in PASS_DRAIN, and the engine's quiet flag, read
+       only in the mode control's MODE_TO_BYPASS. A channel leaves reset in
+       bypass and idle, and reaches either state only after a MODE write and
+       an element, far later.
+
+Survivor 96 of the partition stays open. It changes the count of
+``drain_wait``, the command generator's wait for the last write's data, so
+that from ``write_drain`` of 1 mod 4 it takes two ck_half cycles more and from
+3 mod 4 two fewer. The data half's own ``writes_pending`` still holds the
+element until its last write data has left, so done never comes early, but
+where ``drain_wait`` binds done comes later: with WL 35 and tWR 0 a
+one-access element reports done one ck_qtr cycle later than the original.
+The specification bounds done only from below, so no test written from it
+can catch this survivor, and it is no proof either. Its patch is in
+``tests/mutants/open/``.
+
 Targets
 -------
 
