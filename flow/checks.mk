@@ -1,6 +1,6 @@
 # Checks on the final layouts: parasitics, flat timing, clock targets and the SLVT share
 
-.PHONY: parasitics references chan-budgets port-compare flat-timing clock-targets slvt-share checks-selftest \
+.PHONY: parasitics references chan-budgets port-compare area-budget flat-timing clock-targets slvt-share checks-selftest \
   flat-timing-selftest clock-targets-selftest slvt-share-selftest check-reports-selftest
 
 TOP_FINAL ?= build/jannu_mbist/final
@@ -198,3 +198,9 @@ port-compare: $(CHECK_SPEF_FILES) $(REFERENCES)
 	rm -f $(PORT_COMPARE)
 	$(foreach level,chan flat,$(foreach corner,SS FF,$(call check_run,flow/checks/port_compare.tcl,$(CHECKS)/port_compare_$(level)_$(corner).log,$(CHECK_VARS) LEVEL=$(level) CORNER=$(corner)) && )) true
 	python3 scripts/port_compare.py $(PORT_COMPARE) | tee $(CHECKS)/port_compare.txt
+
+# the partition's cell area by contributor, with its hold buffers by mode and stage
+AREA_BUDGET = openroad -no_splash -python -exit scripts/area_budget.py --
+area-budget:
+	@mkdir -p $(CHECKS)
+	$(AREA_BUDGET) jannu_chan build/jannu_chan $(CHECKS)/area_budget_jannu_chan.rpt $(KIT_LEF)

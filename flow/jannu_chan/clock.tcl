@@ -59,5 +59,6 @@ slow_output_launchers [lmap port [get_ports {mc_dfi_* phy_dfi_*} -filter "direct
 repair_hold -hold_margin $hold_margin
 detailed_placement
 check_placement
+write_hold_list $build/clock/hold_func.txt
 
 save_stage $build/clock $top

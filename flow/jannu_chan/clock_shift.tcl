@@ -20,5 +20,6 @@ estimate_parasitics -placement
 repair_hold -hold_margin $shift_hold_margin
 detailed_placement
 check_placement
+write_hold_list $build/clock/hold_shift.txt
 
 save_stage $build/clock $top

@@ -29,6 +29,7 @@ slow_output_launchers [lmap port [get_ports {mc_dfi_* phy_dfi_*} -filter "direct
 repair_hold -hold_margin $hold_margin
 detailed_placement
 check_placement
+write_hold_list $build/groute/hold.txt
 global_route -start_incremental
 global_route -verbose -end_incremental -congestion_report_file $build/groute/congestion_repaired.rpt
 

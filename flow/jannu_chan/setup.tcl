@@ -30,6 +30,17 @@ proc repair_hold {args} {
   set_dont_use {HB*}
 }
 
+# The hold buffers present after a repair, by name, for the area budget by stage.
+proc write_hold_list {file} {
+  set out [open $file w]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match hold* [$inst getName]]} {
+      puts $out "[$inst getName] [[$inst getMaster] getName]"
+    }
+  }
+  close $out
+}
+
 # floorplan
 # The die is 476 rows of 0.27 um high (128.52 um), which the top's die height rests on. Its
 # width is sized for 68% at the end of the flow. The signed-off layout of release 1.1 held
