@@ -8,7 +8,7 @@ review of the first plan. S1 to S5 come from the review of the revised design.
 E1 to E5 come from the review of the plan for release 1.1, which holds the
 outputs in test mode through an ECO of the released top (level
 ``jannu_mbist_eco1``). V1 to V5 come from the review of the plan for release
-2.0, in their own section below.
+2.0, and W1 to W4 from that of release 2.1, each in its own section below.
 Each fix is written into the Jannu-MBIST specification and the
 Jannu-MBIST interface, and each row names the run or check that covers it.
 Bench runs are named ``test=<name>``, on the top bench (``tb/jannu_mbist_tb.sv``)
@@ -296,7 +296,10 @@ row is a note on the top's equivalence.
        check finds unconstrained endpoints.
      - serious
      - The placing stage writes the list of spares, and both checks exempt
-       exactly the flops on it, with the reason.
+       exactly the flops on it, with the reason. Release 2.1 found that the
+       layout check's exemption never applied, because the group's tie holds
+       every input of a spare flop at a constant and none is an endpoint, and
+       removed it (Jannu-MBIST specification, Spare cells).
      - the spare check, which must fail with one spare group removed and
        with one exemption that names a flop that is not a spare
    * - V4
@@ -330,3 +333,71 @@ row is a note on the top's equivalence.
      - The top's equivalence holds only ``scan_en``, and must refuse a
        netlist without the holds.
      - the top's equivalence selftest
+
+Release 2.1 recovers the partition's area, which release 2.0.1 left at 69.9%
+with hold padding, by stitching the chains by clock tree and putting the top's
+trunk offsets on the partition's clocks. Its plan was reviewed in the same way,
+against the 2.0.1 layouts and sign-off. The rows marked W are its findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 10 32 20
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - W1
+     - A source latency on ck_dfi would be added to every input and output
+       delay given against ck_dfi, and the budgets' reference register adds
+       its whole arrival on top. The partition would see the PHY read data
+       some 130 ps late before the tree and about 380 ps late after it, and
+       the PHY outputs' setup too kind by as much.
+     - serious
+     - ck_dfi stays the reference and carries no source latency. Only ck_half
+       and ck_qtr carry one, as an offset against ck_dfi at the same copy.
+     - ``make port-compare``: one PHY read, one PHY write and one controller
+       pin timed in the partition alone and flat, at SS and FF
+   * - W2
+     - Each round of the budget loop lays out both levels again, and the
+       top's hold repair of the DFI port paths moves with it. One BUFx2 there
+       is 13 to 15 ps at FF and 24 to 30 ps at SS, wider than the early side
+       of a PHY output's window (about 8 ps), and the partition cannot add
+       delay between its port register and its pin, so a guard band cannot
+       cover the motion.
+     - serious
+     - The top's DFI port paths, from the port buffer to the partition pin,
+       keep their buffer and wire only (``dont_touch`` from placement on),
+       and any hold padding they need sits inside the partition. Each
+       interface's budget carries a guard band for what extraction still
+       moves.
+     - ``make chan-budgets`` on the routed top: a round whose measurement lies
+       inside the committed budgets and offsets at every pin, mode and corner
+   * - W3
+     - Taking each clock's least and greatest arrival over the four copies
+       before the difference pairs ck_half's earliest arrival at one copy
+       with ck_dfi's latest at another. The trunks to the outer copies cross
+       the inner ones on unbuffered M6, which drifts about 8 ps from the
+       inner trunks' cells at FF, where hold binds, and func hold padding
+       grows.
+     - moderate
+     - Each copy's offset is taken against its own ck_dfi arrival, from the
+       last cell that the trunks share, and only then the least and greatest
+       over the copies.
+     - the per-copy table in ``constraints/jannu_chan/clock_latency.tcl``, and
+       flat func hold at FF of at least +5 ps
+   * - W4
+     - All 3,777 shift hold buffers of 2.0.1 are about 275 um^2 (BUFx2,
+       0.0729 um^2), 1.75 points, and the links inside one tree still need
+       some padding to reach +5 ps flat. Chains alone are likely to land
+       near 68.9%, at the edge of the floorplan check, before any func
+       padding that the new constraints add.
+     - moderate
+     - The specification budgets the partition's area by contributor (logic,
+       spares, func and shift hold buffers by stage) with a target for the
+       hold area. Hold repair may take the kit's hold buffers (HB cells),
+       which give more delay per area, and a trial hold repair on the placed
+       partition comes before both levels are laid out again.
+     - ``make area-budget`` on the final partition, and the floorplan
+       check's utilization on the final layout
