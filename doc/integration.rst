@@ -475,6 +475,14 @@ in the four. The scan flush reports the chains in
 and 72 lockup latches (40 of the top and 32 of the partitions) on them. The spare flops
 are in no chain (see Spare cells and metal-only changes).
 
+The release 2.1 layouts stitch each chain one clock tree at a time, with a lockup latch
+(``scan_lockup_<i>_tree_<k>``) wherever a chain passes from one tree to the next, as the
+Jannu-MBIST specification gives in section Test. The scan flush of the release 2.1 layouts
+(``build/scan_flush/jannu_mbist/chains.rpt``) found the same 71,723 scan flops, 543 or 544
+of each chain in the top's segment, and 82 lockup latches: the top's 40 at its segment
+ends and 2 where its segments 0 and 7 change tree, and in each partition copy 8 at its
+chain ends and 2 where its chains 6 and 7 change tree.
+
 .. list-table::
    :header-rows: 1
    :widths: 30 70

@@ -970,6 +970,125 @@ Scan test mode. The hold gates come from the RTL, and the ``scan_out`` gates
 from the stitching (section Release 2.0). The spare flops of both levels stay
 out of the chains.
 
+Clock trees in the chains
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+All clocks carry scan_clk in ``shift``, but each through its own tree, and
+the trees' latencies differ. A chain is therefore stitched one clock tree at a
+time. A scan flop belongs to the tree that clocks it in shift. In the
+partition that is the clock pin its clock traces back to through buffers,
+inverters and clock gates (ck_dfi, ck_half or ck_qtr). At the top it is the
+trunk behind the root muxes, named by its first cell (the ck_dfi, ck_half or
+ck_qtr divider gate), or the ck_cfg root mux itself for the flops right on its
+output. A partition's flops belong to the top trunk that drives its clock pin.
+
+Each level fills its chains one tree at a time, in the order ck_dfi, ck_half,
+ck_qtr and, at the top, ck_cfg, and every chain takes its share of the flops.
+A chain then changes tree only where a tree runs out. Each change goes through
+a lockup latch (DLLx1, ``scan_lockup_<chain>_tree_<k>``) clocked by the tree
+that the chain leaves, and each segment ends on its own latch as well. The
+top's latches after each partition's ``scan_out`` are on the top's ck_qtr
+trunk.
+
+Besides simulating every chain, the scan flush (``make scan-flush``) traces
+each flop's and latch's clock in the final netlists and fails on any of
+these:
+
+- a change of tree between two flops with no lockup latch between them
+- a lockup latch on another tree than the flop before it, except the top's
+  latch after a partition, which must be on the ck_qtr trunk
+- more changes of tree over the 8 chains of a segment than the trees with
+  flops in that segment less one, where the top's own segment and each
+  partition copy count apart
+- chains of one segment more than 2 flops apart in length
+- a segment that does not end on a lockup latch or ends on the first stage of
+  a synchronizer, and a spare flop on a chain
+
+The scan flush of the release 2.1 layouts found the chains below
+(``build/scan_flush/<level>/chains.rpt``). In the partition, chains 0 to 5
+hold ck_dfi flops alone, and the two changes of tree fall in chains 6 and 7.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 12 12 16 34
+
+   * - partition chain
+     - ck_dfi
+     - ck_half
+     - ck_qtr
+     - changes of tree
+     - lockup latches
+   * - 0, 2, 4
+     - 2,105
+     - 0
+     - 0
+     - 0
+     - 1 at the end
+   * - 1, 3, 5
+     - 2,106
+     - 0
+     - 0
+     - 0
+     - 1 at the end
+   * - 6
+     - 1,730
+     - 375
+     - 0
+     - 1
+     - 1 inside, 1 at the end
+   * - 7
+     - 0
+     - 1,219
+     - 887
+     - 1
+     - 1 inside, 1 at the end
+
+At the top no flop of its own hangs on the ck_half gate. The top's segments
+hold its 4,347 flops, and its two changes of tree fall in chains 0 and 7.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 12 12 16 34
+
+   * - top segment
+     - ck_dfi gate
+     - ck_qtr gate
+     - ck_cfg mux
+     - changes of tree
+     - lockup latches
+   * - 0
+     - 9
+     - 534
+     - 0
+     - 1
+     - 1 inside, 1 at the end
+   * - 1, 3, 4, 6
+     - 0
+     - 543
+     - 0
+     - 0
+     - 1 at the end
+   * - 2, 5
+     - 0
+     - 544
+     - 0
+     - 0
+     - 1 at the end
+   * - 7
+     - 0
+     - 249
+     - 295
+     - 1
+     - 1 inside, 1 at the end
+
+From ``scan_in`` to ``scan_out`` a chain holds 8,963 to 8,968 flops. The 10
+changes of tree inside segments are the top's 2 and each partition copy's 2.
+The chains change tree 14 more times where one segment joins the next (once
+in chains 0 to 5, where the top's ck_qtr flops meet ``u_chan0``'s ck_dfi
+flops, and four times in chains 6 and 7), each through the latch that ends
+the segment. The top's netlist has 82 lockup latches: its own 40 at segment
+ends and 2 at changes of tree, and 10 in each partition copy.
+
 Verification
 ------------
 
