@@ -21,40 +21,41 @@ name = "shift"
 sdc = ["constraints/jannu_chan/shift.sdc"]
 
 # Partition port budgets: the top's budgets plus its port buffer and wire and the offset
-# between the two levels' references, as constraints/jannu_chan/budgets.tcl gives them from
-# the routed top (least rounded up, greatest down, to the ps)
+# between the two levels' references, widened by each interface's guard band, as
+# constraints/jannu_chan/budgets.tcl gives them from the routed top (least rounded up,
+# greatest down, to the ps)
 [[timing.port]]
 name = ["phy_dfi_rddata*", "phy_dfi_rddata_valid*"]
 modes = ["func"]
-input_ns = [0.058, 0.468]
+input_ns = [0.059, 0.472]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
 
 [[timing.port]]
 name = ["phy_dfi_row*", "phy_dfi_col*", "phy_dfi_wrdata*", "phy_dfi_wrdata_en*", "phy_dfi_rddata_en*"]
 modes = ["func"]
-output_ns = [0.002, 0.531]
+output_ns = [-0.018, 0.540]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
 
 [[timing.port]]
 name = ["mc_dfi_row*", "mc_dfi_col*", "mc_dfi_wrdata*", "mc_dfi_wrdata_en*", "mc_dfi_rddata_en*"]
 modes = ["func"]
-input_ns = [-0.012, 0.299]
+input_ns = [-0.012, 0.305]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
 
 [[timing.port]]
 name = ["mc_dfi_rddata*", "mc_dfi_rddata_valid*"]
 modes = ["func"]
-output_ns = [0.022, 0.343]
+output_ns = [0.014, 0.339]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
 
 [[timing.port]]
 name = "rst_n"
 modes = ["func"]
-input_ns = [0.043, 0.298]
+input_ns = [0.070, 0.372]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
 

@@ -33,17 +33,19 @@ if {[info exists ::env(SIGNOFF_CORNER)]} {
   set offset_corner SS+FF
 }
 if {$offset_corner in {SS FF TT}} {
-  foreach clock {ck_half ck_qtr} {
-    set_clock_latency -source -early $clock_offset($offset_corner,$clock,early) [get_clocks $clock]
-    set_clock_latency -source -late $clock_offset($offset_corner,$clock,late) [get_clocks $clock]
+  foreach trunk_clock {ck_half ck_qtr} {
+    set_clock_latency -source -early $clock_offset($offset_corner,$trunk_clock,early) [get_clocks $trunk_clock]
+    set_clock_latency -source -late $clock_offset($offset_corner,$trunk_clock,late) [get_clocks $trunk_clock]
   }
 } else {
   # A session with both corners loaded times setup at SS and hold at FF, so each analysis
   # takes the offsets of its own corner.
-  foreach clock {ck_half ck_qtr} {
-    foreach {analysis corner} {-max SS -min FF} {
-      set_clock_latency -source $analysis -early $clock_offset($corner,$clock,early) [get_clocks $clock]
-      set_clock_latency -source $analysis -late $clock_offset($corner,$clock,late) [get_clocks $clock]
+  foreach trunk_clock {ck_half ck_qtr} {
+    foreach {trunk_analysis trunk_corner} {-max SS -min FF} {
+      set_clock_latency -source $trunk_analysis -early $clock_offset($trunk_corner,$trunk_clock,early) \
+        [get_clocks $trunk_clock]
+      set_clock_latency -source $trunk_analysis -late $clock_offset($trunk_corner,$trunk_clock,late) \
+        [get_clocks $trunk_clock]
     }
   }
 }
