@@ -116,3 +116,13 @@ set_false_path -from [get_ports {scan_in[*]}]
 # The chain outputs come from the lockup latch at the end of each chain, whose value only
 # the next segment's SI takes, in shift.
 set_false_path -to [get_ports {scan_out[*]}]
+# The kit's scan flops check SI whatever SE is, so the chain links are timed here too, and a
+# chain that changes clock tree hands its bit on from one clock to the next through a lockup
+# latch. With scan_en low no SI value is ever captured, so hold is cut, and setup keeps a bound
+# of one ck_dfi period from pin to pin. Shift times the links for real. The SI pins exist from
+# the scan swap on, so the stages before it skip these two lines.
+set scan_inputs [get_pins -quiet */SI]
+if {[llength $scan_inputs] > 0} {
+  set_false_path -hold -to $scan_inputs
+  set_max_delay -ignore_clock_latency $dfi_period -to $scan_inputs
+}
