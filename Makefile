@@ -145,6 +145,15 @@ define eco_rounds
 	$(call layout_run,$(1),$(2),$(2)/eco/eco_4.log,$(3) ROUND=4 MODE=shift CORNER=FF)
 endef
 
+# The partition's shift round comes before the last setup round, because the kit's flops check
+# D in shift too and the shift padding of rst_n takes func setup at SS.
+define chan_eco_rounds
+	$(call layout_run,$(1),$(2),$(2)/eco/eco_1.log,$(3) ROUND=1 MODE=func CORNER=SS)
+	$(call layout_run,$(1),$(2),$(2)/eco/eco_2.log,$(3) ROUND=2 MODE=func CORNER=FF)
+	$(call layout_run,$(1),$(2),$(2)/eco/eco_3.log,$(3) ROUND=3 MODE=shift CORNER=FF)
+	$(call layout_run,$(1),$(2),$(2)/eco/eco_4.log,$(3) ROUND=4 MODE=func CORNER=SS)
+endef
+
 eco: $(CHAN)/eco/jannu_chan.odb
 
 $(CHAN)/eco/inputs.md5: $(CHAN)/droute/jannu_chan.odb FORCE
@@ -152,7 +161,7 @@ $(CHAN)/eco/inputs.md5: $(CHAN)/droute/jannu_chan.odb FORCE
 	  flow/jannu_chan/setup.tcl flow/jannu_chan/eco.tcl tools/tools.mk)
 
 $(CHAN)/eco/jannu_chan.odb: $(CHAN)/eco/inputs.md5
-	$(call eco_rounds,flow/jannu_chan/eco.tcl,$(CHAN),)
+	$(call chan_eco_rounds,flow/jannu_chan/eco.tcl,$(CHAN),)
 	@head -8 $(CHAN)/eco/changes_?.rpt
 	$(call stage_timing,eco)
 

@@ -388,8 +388,8 @@ declare no clock groups and disable no timing arcs.
 
 The top's rows are those of the held outputs, which release 2.0 takes over
 from the ECO level of release 1.1 (section Release 2.0). The partition's
-``clock_latency.tcl`` is no SDC and adds no exception. It is read by the flow's
-sessions only, as given there.
+``clock_latency.tcl`` holds the figures of the source latency that its func
+SDC puts on ck_half and ck_qtr, and adds no exception.
 
 .. list-table::
    :header-rows: 1
@@ -403,14 +403,21 @@ sessions only, as given there.
      - proof
    * - partition
      - func
-     - ``create_generated_clock`` ck_half ``-edges {1 2 5}``, ck_qtr
-       ``-edges {1 2 9}``
-     - ports ``ck_half`` and ``ck_qtr``, master the ``ck_dfi`` port
+     - ``create_clock`` ck_half (period 1355.94 ps) and ck_qtr (2711.88 ps),
+       both high for the first 338.985 ps, with ``set_clock_latency -source``
+       early and late on each from ``clock_latency.tcl``; the three clocks
+       are named of a fixed phase (``related_clocks`` in
+       ``signoff/jannu_chan.toml``)
+     - ports ``ck_half`` and ``ck_qtr``
      - The top's divider gates pass every second and fourth ck_dfi pulse, so
-       each path between the three clocks is timed at one ck_dfi period.
+       the rising edges of ck_half and ck_qtr lie on ck_dfi rising edges and
+       each path between the three clocks is timed at one ck_dfi period. The
+       source latency is the top's trunk offset against ck_dfi (section
+       Release 2.1).
      - The divider-phase check of the top bench in each run (sign-off's bench
        check). Flat timing and the 60 ps rule (``make flat-timing``,
-       ``make clock-targets``) cover the clocks' arrival at each copy.
+       ``make clock-targets``) cover the clocks' arrival at each copy, and
+       ``make port-compare`` the partition's figures against flat ones.
    * - partition
      - func
      - ``set_case_analysis 0``
@@ -437,6 +444,20 @@ sessions only, as given there.
      - At the top, scan_out feeds only a lockup latch, whose data goes on to
        the next partition's scan_in or to the top's scan_out.
      - As for the top's lockup latches and scan_out below.
+   * - partition
+     - func
+     - ``set_max_delay -ignore_clock_latency 677.97`` and
+       ``set_false_path -hold``
+     - the SI pin of each scan flop, from the chain links, within one clock
+       or, where a chain changes tree, from a lockup latch of one clock to a
+       flop of the next
+     - The kit's scan flops check SI whatever SE is. While scan_en is low no
+       SI value is captured, so hold is cut. Setup keeps one ck_dfi period,
+       because sign-off's constrained check needs a bound on a link between
+       clocks.
+     - The equivalence check with scan_en at 0. The netlist's SI pins are
+       wired into the chains and the RTL has none, so the proof shows them
+       unread.
    * - partition
      - shift
      - ``create_clock scan_clk``

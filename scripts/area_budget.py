@@ -15,7 +15,7 @@ from pathlib import Path
 import odb
 
 # the ECO rounds, as the flow runs them
-ECO_ROUNDS = {1: "func ECO round at SS", 2: "func ECO round at FF", 3: "func ECO round at SS", 4: "shift ECO round at FF"}
+ECO_ROUNDS = {1: "func ECO round at SS", 2: "func ECO round at FF", 3: "shift ECO round at FF", 4: "func ECO round at SS"}
 
 
 def names_in(path):
@@ -100,4 +100,7 @@ def main(argv):
 
 
 if __name__ == "__main__":
-    sys.exit(main(sys.argv[1:]))
+    arguments = sys.argv[1:]
+    if "--" in arguments:
+        arguments = arguments[arguments.index("--") + 1:]
+    sys.exit(main(arguments))

@@ -13,8 +13,6 @@ apply_routing_layers
 # gates untimed here (a gate whose test enable is constant passes no edge), though sign-off
 # times them. With scan_en free, every chain link and the scan_in paths get hold repair.
 unset_case_analysis [get_ports scan_en]
-# The functional inputs reach only D pins, which no register takes in shift.
-set_false_path -hold -from [get_ports {mc_dfi_* phy_dfi_* rst_n chan_id* bc_* fr_ready}]
 estimate_parasitics -placement
 
 repair_hold -hold_margin $shift_hold_margin

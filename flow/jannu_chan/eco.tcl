@@ -1,8 +1,8 @@
 # jannu_chan ECO on the routed layout: the last repairs of closure, on extracted wires
 
 # One round a session, each at one corner, because the port budgets are timed as sign-off
-# times them only with one corner loaded: setup at SS, hold at FF, setup at SS again for what
-# the hold buffers took, and shift hold at FF.
+# times them only with one corner loaded: setup at SS, hold at FF, shift hold at FF, and setup
+# at SS again for what the hold buffers took.
 set corners $::env(CORNER)
 source flow/jannu_chan/setup.tcl
 source flow/common/scan_chains.tcl
@@ -39,16 +39,17 @@ if {$corners eq "SS"} {
 # under that bar are padded; a higher target would pad every narrowly met endpoint, which this
 # session, without SS, would pay for in setup. The shift round aims at the same-tree gap plus
 # 5 ps (shift_eco_margin). Its chain links reach only SI pins, which func doesn't time, so
-# padding them costs func nothing. The functional inputs reach only D pins, which no register
-# takes in shift, so their hold is left to the func rounds: padded here, rst_n took 170 ps of
-# hold buffers that func setup at SS then missed by 70 ps.
+# padding them costs func nothing. The DFI inputs reach only chained port registers, whose D
+# no register takes in shift. The kit's flops check D in shift too, so rst_n and the column
+# inputs keep their shift hold; a func round at SS follows this one for the setup that their
+# padding takes.
 set margin -0.001
 if {$corners eq "FF"} {
   set margin 5
 }
 if {$mode eq "shift"} {
   set margin $shift_eco_margin
-  set_false_path -hold -from [get_ports {mc_dfi_* phy_dfi_* rst_n chan_id* bc_* fr_ready}]
+  set_false_path -hold -from [get_ports {mc_dfi_* phy_dfi_*}]
 }
 if {$corners eq "FF"} {
   set missed [expr {[worst_slack -min] < $margin}]
