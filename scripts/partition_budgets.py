@@ -25,9 +25,11 @@ TOP_BUDGETS = {
 # so the least budgets keep 6 ps in hand.
 FLAT_HOLD_MARGIN = 6.0
 
-# Guard bands in ps, on each side of every budget and clock offset, for what extraction still
-# moves between rounds once the top's DFI port paths are fixed (the specification derives them).
-GUARD = {"phy_in": 2.0, "phy_out": 2.0, "mc_in": 2.0, "mc_out": 2.0, "rst_n": 2.0, "clock": 1.0}
+# Guard bands in ps, on each side of every budget and on the outer side of every clock offset,
+# for what still moves between two layouts of the top once its DFI port paths keep just their
+# buffer and wire: the largest motion of each between the first two rounds of release 2.1, plus
+# 1 to 2 ps (the specification derives them and holds each against its interface's window).
+GUARD = {"phy_in": 5.0, "phy_out": 8.0, "mc_in": 7.0, "mc_out": 12.0, "rst_n": 26.0, "clock": 7.0}
 
 
 def read_table(path):
@@ -158,7 +160,8 @@ def latency_lines(figures, table, commit):
         "# Source latency of the partition's ck_half and ck_qtr clocks in ps, against ck_dfi at the same",
         "# copy, each trunk timed from the last cell that the trunks share: early is the trunk's early",
         "# delay less ck_dfi's late one, late its late delay less ck_dfi's early one, each copy on its",
-        f"# own, then the least and greatest over the four, widened by {GUARD['clock']:.0f} ps and rounded outwards.",
+        f"# own, then the least and greatest over the four, widened by {GUARD['clock']:.0f} ps (the guard band) and",
+        "# rounded outwards.",
         "# Per copy, each trunk's early:late delay from the shared cell, and the offsets:",
     ]
     for corner, copy, trunk, half, quarter in table:
