@@ -269,4 +269,5 @@ signoff-scripts:
 	$(MAKE) -k check-layout-chan check-layout-top check-equivalence-chan check-equivalence-top check-equivalence-top-selftest \
 	  $(SIGNOFF_FLAT_TIMING) $(SIGNOFF_SCAN_FLUSH) check-timing-model check-timing-model-selftest \
 	  integration-trial integration-trial-selftest check-handoff-sdc check-handoff-sdc-selftest \
-	  check-floorplan-chan check-floorplan-top check-spares check-spares-selftest
+	  check-floorplan-chan check-floorplan-top check-spares check-spares-selftest \
+	  area-budget port-compare mutant-tests

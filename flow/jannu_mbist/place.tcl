@@ -32,8 +32,13 @@ foreach bterm [[ord::get_db_block] getBTerms] {
 # DFI port paths
 # Each DFI port path, from the port buffer to the partition pin, keeps just its buffer and
 # wire: the top's repair leaves it alone, and any hold padding it needs sits inside the
-# partition, whose budgets then move between layouts only with extraction.
+# partition, whose budgets then move between layouts only with extraction. A PHY write-data
+# output is the exception, because the partition can't pad it: its launch register drives the
+# pin through one inverter. Without the top's hold buffer it read -3.8 ps of flat hold at FF,
+# with 60 ps of setup to spare at SS, so each gets one fixed BUFx2 (13 to 15 ps at FF) here.
+set delay_master BUFx2_ASAP7_75t_R
 set dfi_port_nets 0
+set dfi_delay_cells 0
 foreach bterm [[ord::get_db_block] getBTerms] {
   if {![regexp {^ch[0-3]_(phy|mc)_dfi_} [$bterm getName]]} continue
   set port_net [$bterm getNet]
@@ -47,10 +52,28 @@ foreach bterm [[ord::get_db_block] getBTerms] {
     error "DFI port [$bterm getName] has no port buffer"
   }
   set inner [[$buffer findITerm [expr {[$bterm getIoType] eq "INPUT" ? "Y" : "A"}]] getNet]
-  set_dont_touch [get_nets [list [$port_net getName] [$inner getName]]]
+  set nets [list [$port_net getName] [$inner getName]]
+  if {[regexp {^ch[0-3]_phy_dfi_wrdata\[} [$bterm getName]]} {
+    set name [string map {[ _ ] {}} [$bterm getName]]_delay
+    insert_buffer -net [$inner getName] -buffer_cell $delay_master -buffer_name $name -net_name ${name}_out
+    set delayed [[$buffer findITerm A] getNet]
+    set delay ""
+    foreach iterm [$delayed getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set delay [$iterm getInst]
+      }
+    }
+    if {$delay eq "" || [[$delay getMaster] getName] ne $delay_master} {
+      error "no delay cell drives the port buffer of [$bterm getName]"
+    }
+    set_dont_touch [get_cells [$delay getName]]
+    lappend nets [$delayed getName]
+    incr dfi_delay_cells
+  }
+  set_dont_touch [get_nets $nets]
   incr dfi_port_nets
 }
-puts "DFI port paths kept as placed: $dfi_port_nets"
+puts "DFI port paths kept as placed: $dfi_port_nets, with $dfi_delay_cells fixed delay cells"
 
 # global placement
 global_placement -timing_driven -density $place_density
