@@ -80,7 +80,8 @@ foreach copy $copies {
 close $out
 
 # The delay of a path between two of its points, and how many of the top's hold buffers lie
-# on it. Those stay part of the top's way to the pin, which owns the DFI paths' hold.
+# on it, which the fixed DFI port paths keep at none (the held outputs' scan_mode gates, also
+# named hold, are no buffers).
 proc span {points first last} {
   set delay [expr {[get_property [lindex $points $last] arrival] - [get_property [lindex $points $first] arrival]}]
   set held 0
@@ -88,7 +89,8 @@ proc span {points first last} {
     set pin [get_property [lindex $points $at] pin]
     set cell [get_cells -quiet -of_objects $pin]
     if {$cell eq ""} continue
-    if {[string match hold* [get_full_name $cell]] && [get_property $pin direction] eq "output"} {
+    if {[string match hold* [get_full_name $cell]] && [regexp {^(BUF|HB)} [get_property $cell ref_name]]
+        && [get_property $pin direction] eq "output"} {
       incr held
     }
   }
