@@ -32,10 +32,12 @@ foreach bterm [[ord::get_db_block] getBTerms] {
 # DFI port paths
 # Each DFI port path, from the port buffer to the partition pin, keeps just its buffer and
 # wire: the top's repair leaves it alone, and any hold padding it needs sits inside the
-# partition, whose budgets then move between layouts only with extraction. A PHY write-data
-# output is the exception, because the partition can't pad it: its launch register drives the
-# pin through one inverter. Without the top's hold buffer it read -3.8 ps of flat hold at FF,
-# with 60 ps of setup to spare at SS, so each gets one fixed BUFx2 (13 to 15 ps at FF) here.
+# partition, whose budgets then move between layouts only with extraction. A PHY output is
+# the exception, because the partition can't pad it: its launch register drives the pin
+# through one inverter. Without the top's hold buffers the write data read -3.8 ps of flat
+# hold at FF, and the address bits -9.1 ps, with 35 to 60 ps of setup to spare at SS, so each
+# PHY output that no scan_mode gate already delays gets one fixed BUFx2 here (13 to 15 ps at
+# FF, about 25 at SS).
 set delay_master BUFx2_ASAP7_75t_R
 set dfi_port_nets 0
 set dfi_delay_cells 0
@@ -53,7 +55,13 @@ foreach bterm [[ord::get_db_block] getBTerms] {
   }
   set inner [[$buffer findITerm [expr {[$bterm getIoType] eq "INPUT" ? "Y" : "A"}]] getNet]
   set nets [list [$port_net getName] [$inner getName]]
-  if {[regexp {^ch[0-3]_phy_dfi_wrdata\[} [$bterm getName]]} {
+  set from_pin [expr {[$bterm getIoType] eq "OUTPUT" && [llength [$inner getITerms]] == 2}]
+  foreach iterm [$inner getITerms] {
+    if {[$iterm isOutputSignal] && ![[[$iterm getInst] getMaster] isBlock]} {
+      set from_pin 0
+    }
+  }
+  if {[regexp {^ch[0-3]_phy_dfi_} [$bterm getName]] && $from_pin} {
     set name [string map {[ _ ] {}} [$bterm getName]]_delay
     insert_buffer -net [$inner getName] -buffer_cell $delay_master -buffer_name $name -net_name ${name}_out
     set delayed [[$buffer findITerm A] getNet]
