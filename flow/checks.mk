@@ -67,8 +67,8 @@ $(CHECKS)/reference_%.tcl: $(CHECK_SPEF_FILES) $(CHECK_CHAN_LEF) \
 # This may rewrite two committed files, so it runs only when asked, and only on committed
 # sources, whose commit the files then name. The top is brought up to date first, so that both
 # are measured on a top built around the partition that the current ones made. The files are
-# rewritten only when a figure falls outside them, and a run that rewrites them is followed by
-# another rebuild of both levels.
+# rewritten only when a figure falls outside them, or with REWRITE=1 after a change of the
+# guard bands, and a run that rewrites them is followed by another rebuild of both levels.
 BUDGET_SOURCES := Makefile rtl constraints flow scripts tools signoff
 chan-budgets: final top-final
 	@git diff --quiet HEAD -- $(BUDGET_SOURCES) || { echo "chan-budgets: commit the sources first"; exit 1; }
@@ -77,7 +77,7 @@ chan-budgets: final top-final
 	$(call check_run,flow/checks/chan_reference.tcl,$(CHECKS)/chan_reference_SS.log,$(CHECK_VARS) CORNER=SS)
 	$(call check_run,flow/checks/chan_reference.tcl,$(CHECKS)/chan_reference_FF.log,$(CHECK_VARS) CORNER=FF)
 	python3 scripts/partition_budgets.py $(CHECKS) "$$(git rev-parse --short HEAD)" \
-	  constraints/jannu_chan/budgets.tcl constraints/jannu_chan/clock_latency.tcl > $(CHECKS)/chan_budgets.txt; \
+	  constraints/jannu_chan/budgets.tcl constraints/jannu_chan/clock_latency.tcl $(if $(REWRITE),rewrite) > $(CHECKS)/chan_budgets.txt; \
 	  status=$$?; cat $(CHECKS)/chan_budgets.txt; exit $$status
 
 # flat timing in both modes at SS and FF

@@ -1,13 +1,14 @@
 #!/usr/bin/env python3
 """Derive the partition's DFI port budgets and its clock ports' source latency from the routed top.
 
-usage: partition_budgets.py CHECKS_DIR COMMIT BUDGETS.tcl LATENCY.tcl
+usage: partition_budgets.py CHECKS_DIR COMMIT BUDGETS.tcl LATENCY.tcl [rewrite]
 
 Reads top_ports_SS.txt, top_ports_FF.txt, chan_reference_SS.txt and chan_reference_FF.txt
 from CHECKS_DIR for the budgets of the partition's func SDC, and clock_pins_func_SS.txt,
 clock_pins_func_FF.txt and clock_pins_func_TT.txt for the source latency of its ck_half and ck_qtr clocks. When every
 measured figure lies inside the committed files, they are left as they are; otherwise both are
-written again from this measurement, with the guard bands.
+written again from this measurement, with the guard bands. With 'rewrite' they are written
+again in any case, after a change of the guard bands.
 """
 
 import math
@@ -29,7 +30,10 @@ FLAT_HOLD_MARGIN = 6.0
 # for what still moves between two layouts of the top once its DFI port paths keep just their
 # buffer and wire: the largest motion of each between the first two rounds of release 2.1, plus
 # 1 to 2 ps (the specification derives them and holds each against its interface's window).
-GUARD = {"phy_in": 5.0, "phy_out": 8.0, "mc_in": 7.0, "mc_out": 12.0, "rst_n": 26.0, "clock": 7.0}
+# The PHY outputs are the exception: their launch register drives the pin through one
+# inverter, so the partition can't pad them, and their early window is about 8 ps. A guard
+# band there is a hold miss that nothing inside can mend, so it stays at 2 ps.
+GUARD = {"phy_in": 5.0, "phy_out": 2.0, "mc_in": 7.0, "mc_out": 12.0, "rst_n": 26.0, "clock": 7.0}
 
 
 def read_table(path):
@@ -189,9 +193,10 @@ def read_committed(path, pattern):
 
 
 def main(argv):
-    if len(argv) != 4:
+    if len(argv) not in (4, 5) or (len(argv) == 5 and argv[4] != "rewrite"):
         raise SystemExit(__doc__)
-    checks, commit, out_path, latency_path = argv
+    checks, commit, out_path, latency_path = argv[:4]
+    rewrite = len(argv) == 5
     figures, table = clock_offsets(checks)
     slow = corner_data(checks, "SS")
     fast = corner_data(checks, "FF")
@@ -248,10 +253,12 @@ def main(argv):
     print(f"{'corner':6s} {'clock':8s} {'side':6s} {'ps':>8s} {'committed':>10s}")
     for (corner, pin, side), value in figures.items():
         print(f"{corner:6s} {pin:8s} {side:6s} {value:8.1f} {committed_offsets.get(f'{corner},{pin},{side}', float('nan')):10.1f}")
-    if not outside:
+    if not outside and not rewrite:
         print("chan-budgets: every figure lies inside the committed budgets and clock offsets; files left as they are")
         return 0
-    print("chan-budgets: outside the committed files:")
+    if rewrite:
+        print("chan-budgets: written again from this measurement, as asked")
+    print("chan-budgets: outside the committed files:" if outside else "chan-budgets: nothing lies outside the committed files")
     for line in outside:
         print(f"  {line}")
 
