@@ -100,7 +100,8 @@ HANDOFF_SDC_SCRIPT = python3 scripts/handoff_sdc.py $(sdc_folder_$(1))/$(call sd
   --references $(HANDOFF)/jannu_mbist_sdc_references.txt
 
 $(HANDOFF)/jannu_chan_%.sdc: $(HANDOFF)/jannu_mbist_sdc_references.txt $(CHAN_SDC) scripts/handoff_sdc.py
-	$(call HANDOFF_SDC_SCRIPT,jannu_chan,$*) --budgets constraints/jannu_chan/budgets.tcl
+	$(call HANDOFF_SDC_SCRIPT,jannu_chan,$*) --budgets constraints/jannu_chan/budgets.tcl \
+	  --offsets constraints/jannu_chan/clock_latency.tcl
 
 # The model's session measures the top's func references too, and must agree.
 model_references = $(if $(filter func_%,$(1)),--model-references $(HANDOFF)/jannu_mbist_references.txt)

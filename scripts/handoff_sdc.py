@@ -7,9 +7,11 @@ import sys
 
 HELPER = "/opt/signoff/sdc.tcl"
 BUDGET_LINE = re.compile(r"set budget\([a-z_]+,(min|max)\) -?[0-9.]+$")
+OFFSET_LINE = re.compile(r"set clock_offset\((SS|FF|TT),ck_(half|qtr),(early|late)\) -?[0-9.]+$")
+OFFSET_CHOICE = "if {[info exists ::env(SIGNOFF_CORNER)]} {"
 REFERENCE_SET = re.compile(r"set (\w+) \[(at_mean_arrival|budget_reference) (\w+)\]$")
 REFERENCE_CALL = re.compile(r"\{\*\}\[(at_mean_arrival|budget_reference) (\w+)\]")
-LEFT_OVER = re.compile(r"(?<![-\w])(source|at_mean_arrival|budget_reference|mean_clock_arrival|flat_reference|clock_tree_built)\b")
+LEFT_OVER = re.compile(r"(?<![-\w])(source|at_mean_arrival|budget_reference|mean_clock_arrival|flat_reference|clock_tree_built|::env)\b")
 
 
 def fail(message):
@@ -44,6 +46,22 @@ def compare_model(path, corner, pins):
         fail(f"{path} has no {corner} reference")
 
 
+def read_sets(path, pattern):
+    """The set lines of a generated file, which alone may be written in."""
+    lines = []
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            line = line.rstrip("\n")
+            if not line or line.startswith("#"):
+                continue
+            if not pattern.match(line):
+                fail(f"{path}:{number}: only set lines of its own kind can be written in: '{line}'")
+            lines.append(line + "\n")
+    if not lines:
+        fail(f"{path} sets nothing")
+    return lines
+
+
 def read_budgets(path):
     lines = []
     with open(path) as handle:
@@ -68,6 +86,7 @@ def main():
     parser.add_argument("--corner", required=True)
     parser.add_argument("--references", required=True)
     parser.add_argument("--budgets", help="the file that the SDC sources for its budgets")
+    parser.add_argument("--offsets", help="the file that the SDC sources for its clock offsets")
     parser.add_argument("--reference-proc", help="the file that the SDC sources for budget_reference")
     parser.add_argument("--model-references", help="the references that the timing model's session measured")
     args = parser.parse_args()
@@ -89,9 +108,19 @@ def main():
     # the helper, the sourced files and the reference variables
     variables = {}
     lines = []
+    skipping = False
     for number, line in enumerate(source_lines, 1):
         text = line.strip()
-        if text == f"source {HELPER}":
+        if skipping:
+            # The SDC picks its clock offsets by the corner that the session names. This
+            # file is of one corner, so the choice is written out.
+            if line.rstrip("\n") == "}":
+                skipping = False
+                lines.append(f"set offset_corner {args.corner.upper()}\n")
+            continue
+        if text == OFFSET_CHOICE:
+            skipping = True
+        elif text == f"source {HELPER}":
             # The helper made every clock propagated as it measured the trees, and the SDC
             # keeps that for the routed layout that the references were measured on.
             lines.append("# The clock trees are built, so the clocks are propagated, and each -reference_pin\n")
@@ -99,6 +128,8 @@ def main():
             lines.append("set_propagated_clock [all_clocks]\n")
         elif args.budgets and text == f"source {args.budgets}":
             lines.extend(read_budgets(args.budgets))
+        elif args.offsets and text == f"source {args.offsets}":
+            lines.extend(read_sets(args.offsets, OFFSET_LINE))
         elif args.reference_proc and text == f"source {args.reference_proc}":
             continue
         elif re.match(r"source\b", text):

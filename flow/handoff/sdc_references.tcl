@@ -54,6 +54,8 @@ proc source {args} {
 }
 
 # constraints
+# The partition's func SDC takes its clock offsets at the corner that sign-off names.
+set ::env(SIGNOFF_CORNER) $corner
 set sdc [expr {$level eq "jannu_mbist" ? "$::env(TOP_SDC_DIR)/$mode.sdc" : "constraints/$level/$mode.sdc"}]
 set ::clock_tree_built 1
 read_sdc $sdc

@@ -11,6 +11,8 @@ set report $::env(REPORT)
 set suffix [string tolower $corner]
 set copies {u_chan0 u_chan1 u_chan2 u_chan3}
 file delete $report
+# The partition's func SDC takes its clock offsets at the corner that sign-off names.
+set ::env(SIGNOFF_CORNER) $corner
 
 # project side
 # The top is timed flat as flow/checks/flat_design.tcl reads it, with the references that the
