@@ -9,12 +9,12 @@ The die connects its DFI, configuration, clock, reset and scan ports at the nort
 south edges, lands its supply grid on the block's M8 and M9 straps, and times the
 interfaces with the block's Liberty model.
 
-This is release 2.0. The block holds its control outputs idle while ``scan_mode`` is
-high, and ``scan_out`` at 0 while it is low (see Scan), as release 1.1 did, but the holds
-are now part of the design and both levels are laid out again. Both levels also carry
-spare cells for metal-only changes (see Spare cells and metal-only changes). The
-partitions are 1.08 um wider for the spares, so the block is 4.32 um wider than in 1.1,
-and the pin positions move with the partitions.
+This is release 2.1. The block holds its control outputs idle while ``scan_mode`` is
+high, and ``scan_out`` at 0 while it is low (see Scan), as releases 1.1 and 2.0 did. Both
+levels carry spare cells for metal-only changes (see Spare cells and metal-only changes).
+Release 2.1 lays out both levels again with the scan chains stitched by clock tree and less
+hold padding in the partitions. The outline, the ports and their pin positions are those of
+2.0, and the SDCs, models and parasitics of the hand-off are new.
 
 Everything the die needs is in ``build/handoff/`` after ``make handoff``, which takes the
 top from ``build/jannu_mbist/final``, its SDCs from ``constraints/jannu_mbist`` and the
@@ -662,20 +662,24 @@ built trees. A session reads the netlists and the parasitics of one corner, then
 of that corner, and must not mix corners.
 
 The partition's DFI budgets are written into its func SDCs as the ``budget`` array
-(``set budget(phy_in,max) 468.6`` and so on). They are derived from the routed top by
+(``set budget(phy_in,max) 464.7`` and so on). They are derived from the routed top by
 ``make chan-budgets``. Each is the top's budget at the block's pin, plus the greatest delay
-(for a least budget, the least) of the top's port buffer, hold buffers and wire over the
-four copies, plus the offset between the top's reference and the partition's own mean
-``ck_dfi`` arrival (minus for outputs), with 6 ps kept in hand on the least budgets for
-hold read flat. The header of ``constraints/jannu_chan/budgets.tcl`` names the commit of
-the routed top that the values in the hand-off were derived from.
+(for a least budget, the least) of the top's DFI port path over the four copies, plus the
+offset between the top's reference and the partition's own mean ``ck_dfi`` arrival (minus
+for outputs), with 6 ps kept in hand on the least budgets for hold read flat, and widened
+by the interface's guard band. The top's DFI port paths hold just the port buffer and the
+wire, and on each PHY output that no scan_mode gate delays one fixed BUFx2, all kept as
+placed, so that no hold repair of the top moves them. The header of
+``constraints/jannu_chan/budgets.tcl`` names the commit of the routed top that the values
+in the hand-off were derived from.
 
-The partition's SDCs carry no clock latency at its pins. Sign-off's sdc check refuses a
-source latency on a port, so the offsets that the top's trunks leave between the
-partition's ``ck_dfi``, ``ck_half`` and ``ck_qtr`` pins are read by our own flow sessions
-only, from ``constraints/jannu_chan/clock_latency.tcl``. A sign-off of the partition alone
-from the hand-off's SDCs times without them, and only a flat session of the block sees the
-paths between the three clocks as they are.
+In ``func`` the partition's ``ck_half`` and ``ck_qtr`` are clocks of their own on its
+ports, of a fixed phase to ``ck_dfi``, and each carries as source latency the offset of the
+top's trunk to that pin against the ``ck_dfi`` trunk at the same copy, early and late, at
+the corner that the session names (``clock_latency.tcl``). ``ck_dfi`` carries none. A
+timer of the partition alone then sees the paths between the three clocks as the block
+gives them. In ``shift`` one ``scan_clk`` stands on the three pins without an offset,
+since every chain link between trees ends at a lockup latch.
 
 Every exception keeps its written reason as a comment, as in our own constraints. Only the
 references, the budgets, the propagated clocks and the generator's header line differ from
@@ -855,7 +859,8 @@ Rebuilding the views
    * - ``make chan-budgets``
      - derives the partition's DFI budgets from the routed top into
        ``constraints/jannu_chan/budgets.tcl``, and the source latency of its ck_half and
-       ck_qtr ports in both modes into ``constraints/jannu_chan/clock_latency.tcl``
+       ck_qtr clocks at each corner into ``constraints/jannu_chan/clock_latency.tcl``, and
+       leaves both alone when the routed top lies inside them
    * - ``make check-timing-model-selftest``, ``make integration-trial-selftest``
      - run both checks on a damaged model and on an abstract with a pin removed, and
        pass only if the checks fail

@@ -1631,6 +1631,10 @@ run record of the release.
 Clock latency at the partition pins
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
+Release 2.1 replaced the model below with clock offsets on the partition's own
+ck_half and ck_qtr clocks (section Release 2.1), which sign-off accepts. This
+section gives release 2.0's model as it was built.
+
 The partition alone sees its three clocks arrive at its pins together. At the
 top each clock reaches a copy through its own trunk, and after the divider the
 trunks share no cell. In the 1.1 top, ck_qtr reached ``u_chan0`` 22.4 ps later
@@ -1811,3 +1815,300 @@ Sign-off's own budgets can therefore lie up to about 1 ps from the hand-off's,
 which is the tolerance of the hand-off SDC check. We have no better test. A
 check that compared the two choices failed on the kit's SEQ Liberty, whose ICG
 arcs keep their when conditions.
+
+Release 2.1
+-----------
+
+Release 2.0.1 is signed off at both levels, but its partition reads 69.9%
+utilization against the 67% to 69% of the floorplan check. The excess is hold
+padding and not logic: 7,653 hold buffers in a partition of 58,600
+synthesized cells, 3,777 of them for shift. Release 2.1 removes the two causes
+and lays out both levels again. The function, the RTL, the bench, the ports,
+the clocks, the modes, the spares and every other target of 2.0.1 stay as
+they are.
+
+Chains by clock tree
+~~~~~~~~~~~~~~~~~~~~
+
+In 2.0.1 the chains were ordered by location alone and hopped freely between
+the flops of the three partition clock trees. In shift the three pins carry
+scan_clk through three different trunks of the top, so every link between two
+trees saw the trunks' offset and their OCV, which the partition can't credit,
+and the shift repair aimed every link at 20 ps. The chains now take one tree
+after another, as section Test gives under Clock trees in the chains, and a
+change of tree passes through a lockup latch, which gives the link half a
+scan_clk period of hold. A link inside one tree sees only the partition's own
+tree, with the top's trunk common to both ends.
+
+The shift margins are sized for those links. The tree stage keeps 10 ps for
+the routed wires. The shift ECO round aims at 11 ps, which is the gap between
+flat timing and the partition alone on same-tree links plus the 5 ps that
+flat timing wants. On the released layouts the partition alone reads +9.9 ps
+of shift hold at FF and flat timing +8.4 ps, a gap of 1.5 ps, and the
+earlier layouts of 2.1 gave 2.6 and 4.5 ps (run record r20), so 6 ps covers
+it.
+
+Clock offsets on the partition's clocks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In func, ck_half and ck_qtr are clocks of their own on the partition's ports
+(``create_clock`` with the divided period and the divider's waveform, high for
+the first half ck_dfi period), and ``signoff/jannu_chan.toml`` names the three
+clocks as related, because the divider fixes their phase. ck_dfi stays the
+reference and carries no source latency, so the DFI budgets and their
+reference registers are read as in 2.0 and no latency counts twice (W1 of the
+Jannu-MBIST design review).
+
+ck_half and ck_qtr carry their trunk's offset against ck_dfi's trunk as source
+latency on the clock, early and late. ``make chan-budgets`` measures it on the
+routed top with the partitions as their views. Each trunk is timed from the
+last cell that the three share, the output of the ck_dfi root mux
+(``u_clock_unit.u_mux_dfi.u_mux/Y``) that drives the three divider gates, to
+the copy's clock pin, early and late apart. At each copy the early offset is
+the trunk's early delay less ck_dfi's late one, and the late offset its late
+delay less ck_dfi's early one. That is what a crossing path sees in flat
+timing once the shared part up to the mux is credited. Each copy is taken on
+its own and only then the least and greatest over the four (W3), widened by
+1 ps and rounded outwards. The pair is written per sign-off corner (SS, FF and
+TT) into ``constraints/jannu_chan/clock_latency.tcl``, with its per-copy
+table, and the func SDC picks the corner that sign-off names. A flow session
+with both corners loaded times setup at SS and hold at FF, so there the
+setup analysis takes SS's pair and the hold analysis FF's.
+
+One pair serves setup and hold, so the timer's keying of a source latency by
+the early or late side is no longer a limit of the model. A path inside one
+clock loses the pair's spread to the timer's common-path credit. The timing
+views are written without the source latency, because the top's trees supply
+it. Shift keeps one ``scan_clk`` on the three pins without any offset, since
+every link between trees ends at a lockup latch.
+
+With ck_half and ck_qtr as clocks of their own, sign-off's constrained check
+reads a chain link that passes from one tree to another as an unbounded
+crossing. The func SDC therefore gives the SI pins the top's bound of one
+ck_dfi period, with hold cut (section Timing exceptions).
+
+The budget loop
+~~~~~~~~~~~~~~~
+
+The partition's budgets and offsets depend on the routed top, and the top on
+the partition's views. In 2.0.1 each round laid out both levels again and the
+top's hold repair of the DFI port paths moved with it, so the budgets moved
+by up to 11 ps a round and never settled. One hold buffer there is 13 to
+15 ps at FF and 24 to 30 ps at SS, wider than the early side of a PHY
+output's window (W2).
+
+From the first round of 2.1 on, the top's DFI port paths keep just their port
+buffer and wire. The place stage of the top marks both nets of each DFI port
+path, from the port to the buffer and from the buffer to the partition pin,
+``dont_touch``, so no repair of the top pads them, and any hold padding they
+need sits inside the partition, where its least budget asks for it. The PHY
+outputs can't be padded there, because a launch register drives its pin
+through one inverter, so each PHY output that no scan_mode gate already
+delays gets one fixed BUFx2 between the partition pin and the port buffer,
+placed by the same stage and kept as placed (1,488 cells). Without it the
+write data read -3.8 ps of flat hold at FF and the address bits -9.1 ps, and
+with it the address bits keep +8.9 ps of flat setup at SS.
+
+Each budget carries a guard band on both sides, and each clock offset one on
+its outer side. ``make chan-budgets`` measures the routed top and compares
+every figure with the committed files. If each lies inside, the files are left
+as they are and the loop has converged. If any lies outside, both files are
+written again from the measurement, widened by the guard bands, and both
+levels are laid out again. The generated files name the commit whose layouts
+they were measured on, and the target refuses to run with uncommitted changes
+in the sources.
+
+The fixed DFI paths did not stop the budgets moving as much as planned. Each
+layout of the top also moves its own ck_dfi reference registers, which sit on
+a padded branch, against the copies' clock pins, by 10 to 15 ps between
+layouts, so whole interfaces move together, and the top's trunks to the outer
+copies cross the inner ones on unbuffered wire. The guard bands were set from
+the motion of the first two rounds plus 1 to 2 ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 16 62
+
+   * - figure
+     - guard band
+     - window it is held against
+   * - phy_in
+     - 5 ps
+     - the PHY read capture, +45.6 ps of flat setup at SS on the released layouts
+   * - phy_out
+     - 2 ps
+     - the PHY outputs' early window of about 8 ps, which the partition can't pad
+   * - mc_in
+     - 7 ps
+     - the controller inputs, +71 ps of flat setup at SS
+   * - mc_out
+     - 12 ps
+     - the controller outputs, whose 271 ps budget leaves over 100 ps in the partition
+   * - rst_n
+     - 26 ps
+     - the reset into the ck_half and ck_qtr registers, +4.3 ps of setup at SS in the
+       partition alone and about 30 ps flat
+   * - clock offsets
+     - 7 ps
+     - the crossings between the three clocks, whose flat hold at FF is +10.1 ps
+
+The fourth layout's measurement lay inside the committed files at every pin and
+corner. The PHY outputs' guard band of 8 ps had then asked the partition alone
+for more hold than it can give (``phy_dfi_wrdata[0]`` read -0.1 ps at FF on
+sign-off's extraction), so it was cut to 2 ps and the files written again from
+that measurement. The layouts built from them, which are released, measure
+outside the files at three figures (``signoff/pending``), the largest the late
+offset of ck_half at ``u_chan3`` (+42.4 ps at SS against +29.2), whose trunk
+sign-off's extraction reads about 20 ps later than ck_dfi's. Flat timing passes
+every bar on them with the offsets as they are.
+
+Hold repair and the area budget
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Hold repair takes the kit's hold buffers (HB1xp67 to HB4xp67) besides the
+plain buffers, from the tree stage on and in the ECO rounds at FF. HB1xp67 is
+0.058 um^2 against 0.073 for BUFx2 and gives more delay, so the repair
+reaches its margin with fewer and smaller cells. The HB cells are slow at SS
+(HB4xp67 gives about 110 ps there on a light load), so a padded path into a
+ck_half or ck_qtr register with little setup room can lose it. The ECO rounds
+therefore end with a setup round at SS, after the shift round. The kit's
+flops check D in shift too, so the shift repair pads rst_n and the column
+inputs as well, and only the DFI inputs are left to the func rounds.
+
+The outline stays at 123.228 x 128.52 um (15,837 um^2 of core), inside the
+die-area goal, so 68% is 10,769 um^2 of cells. ``make area-budget`` splits the
+final layout's cell area by contributor, from the hold buffers that each stage
+leaves (the tree and global-route stages write their lists, the ECO rounds
+their change reports).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - contributor
+     - 2.0.1 cells
+     - 2.0.1 um^2
+     - 2.1 cells
+     - 2.1 um^2
+   * - logic, clock tree, port and repair buffers, taps
+     - 66,854
+     - 10,355.5
+     - 66,694
+     - 10,368.7
+   * - spare groups
+     - 690
+     - 89.9
+     - 705
+     - 91.8
+   * - func hold, tree stage and global route
+     - 3,876
+     - 538.8 (both modes)
+     - 2,709
+     - 198.5
+   * - shift hold, tree stage
+     - 2,611
+     -
+     - 420
+     - 24.9
+   * - shift hold, ECO round at FF
+     - 1,166
+     - 86.0
+     - 1,216
+     - 71.2
+   * - func hold, ECO rounds
+     - 0
+     - 0
+     - 0
+     - 0
+   * - hold buffers in all
+     - 7,653
+     - 624.8
+     - 4,345
+     - 294.5
+   * - all cells, utilization
+     - 75,197
+     - 11,070.2 (69.9%)
+     - 71,744
+     - 10,755.1 (67.9%)
+
+The target for the hold area is 350 um^2 (2.2 points), which keeps the
+partition within 68.3% with the logic and spares of 2.1. The 2.1 layouts hold
+294.5 um^2 of hold buffers, 1.86 points, against 624.8 um^2 and 3.95 points in
+2.0.1 (run record r20). Release 2.0.1 kept no list of its stages' hold buffers,
+so its tree and global-route buffers are given together by area and by mode
+from the run record's counts. The logic is within 0.2% of 2.0.1's, and the
+spare groups came out with one more group (47).
+
+The partition alone against flat timing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make port-compare`` times one PHY read input (``phy_dfi_rddata[0]``), one PHY
+write output (``phy_dfi_wrdata[0]``) and one controller input
+(``mc_dfi_wrdata[0]``) in the partition alone, with its own func SDC and
+sign-off's extraction, and flat through each of the four copies, for setup and
+hold at SS and FF. With ck_dfi as the reference and no latency on it, hold
+agrees within a few ps, the partition alone being the lower where its budget
+carries the flat hold margin and the guard band.
+
+Setup at SS does not agree within 2 ps: the partition alone reads the inputs
+some 25 to 30 ps better than flat timing. The budgets count from the midpoint
+of each clock's early and late arrival, at the top's reference registers and
+at the copy's clock pin, as sign-off counts port budgets from the mean
+arrival. Flat timing launches at the top late and captures in the partition
+early along clock paths that they don't share past the root mux: the top's
+reference registers sit on a padded branch of about 150 ps, and the trunk to a
+copy is about 110 ps. With 5% on each side that is some 25 ps at SS and half
+of it at FF, which the partition alone doesn't see. Flat timing is the check
+of those paths, and it holds the +5 ps bar. The figures of the released
+layouts, in ps (run record r20):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 12 10 14 18 20
+
+   * - pin
+     - check
+     - corner
+     - alone
+     - flat, worst copy
+     - flat less alone
+   * - ``phy_dfi_rddata[0]``
+     - setup
+     - SS
+     - +80.6
+     - +45.6
+     - -35.0
+   * - ``phy_dfi_rddata[0]``
+     - hold
+     - FF
+     - +31.6
+     - +32.7
+     - +1.1
+   * - ``phy_dfi_wrdata[0]``
+     - setup
+     - SS
+     - +4.5
+     - +21.0
+     - +16.4
+   * - ``phy_dfi_wrdata[0]``
+     - hold
+     - FF
+     - +20.2
+     - +18.6
+     - -1.6
+   * - ``mc_dfi_wrdata[0]``
+     - setup
+     - SS
+     - +107.2
+     - +71.2
+     - -36.0
+   * - ``mc_dfi_wrdata[0]``
+     - hold
+     - FF
+     - +18.4
+     - +21.6
+     - +3.2
+
+The PHY output reads better flat than alone at SS because its greatest
+budget is the worst copy's, widened by the guard band, and a copy's own top
+path is shorter. At FF the hold figures agree within 3.2 ps.
