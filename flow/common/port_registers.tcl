@@ -145,7 +145,7 @@ proc hold_output_drivers {port_names strength} {
   puts "hold_output_drivers: $held outputs driven by one INV$strength"
 }
 
-# A DFI output has about 8 ps of hold room at FF for its launch register, and an SLVT flop
+# A controller output has little hold room at FF for its launch register, and an SLVT flop
 # with its inverter comes out a few ps short of it. Setup repair may pick SLVT there, so such
 # launch registers go back to LVT before hold repair, which would otherwise leave them be.
 proc slow_output_launchers {port_names} {
@@ -158,4 +158,34 @@ proc slow_output_launchers {port_names} {
     incr changed
   }
   puts "slow_output_launchers: $changed launch registers from SLVT to LVT"
+}
+
+# A PHY output has the top's fixed delay cell behind its pin for hold, and its setup at SS
+# is the tight side: the greatest budget carries that cell's delay too. Every PHY launch
+# register becomes an SLVT SDFHx4 and its inverter an SLVT INVx3, and both are kept as they
+# are, because later repairs had left 20 of them at SDFHx1 with an LVT INVx2 (-9.8 ps of
+# setup at SS on sign-off's extraction).
+proc fast_phy_launchers {port_names} {
+  set block [ord::get_db_block]
+  set changed 0
+  foreach name $port_names {
+    set inst [port_register $name]
+    if {$inst eq ""} {
+      error "fast_phy_launchers: $name has no launch register"
+    }
+    set driver ""
+    foreach iterm [[[$block findBTerm $name] getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match INV* [[$driver getMaster] getName]]} {
+      error "fast_phy_launchers: $name is not driven by an inverter"
+    }
+    replace_cell [$inst getName] SDFHx4_ASAP7_75t_SL
+    replace_cell [$driver getName] INVx3_ASAP7_75t_SL
+    set_dont_touch [get_cells [list [$inst getName] [$driver getName]]]
+    incr changed
+  }
+  puts "fast_phy_launchers: $changed launch registers and inverters in SLVT, kept"
 }

@@ -55,7 +55,8 @@ write_latency_report [clock_latencies {ck_dfi ck_half ck_qtr} FF] $build/clock/l
 # Setup is closed at SS. Hold is repaired at both corners, with a margin for the extracted
 # wires of the routed layout.
 repair_timing -setup -skip_pin_swap
-slow_output_launchers [lmap port [get_ports {mc_dfi_* phy_dfi_*} -filter "direction == output"] {get_name $port}]
+slow_output_launchers [lmap port [get_ports {mc_dfi_*} -filter "direction == output"] {get_name $port}]
+fast_phy_launchers [lmap port [get_ports {phy_dfi_*} -filter "direction == output"] {get_name $port}]
 repair_hold -hold_margin $hold_margin
 detailed_placement
 check_placement

@@ -25,7 +25,7 @@ unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 10 {*}$repair_design_args
 set_case_analysis 0 [get_ports scan_en]
 
-slow_output_launchers [lmap port [get_ports {mc_dfi_* phy_dfi_*} -filter "direction == output"] {get_name $port}]
+slow_output_launchers [lmap port [get_ports {mc_dfi_*} -filter "direction == output"] {get_name $port}]
 repair_hold -hold_margin $hold_margin
 detailed_placement
 check_placement
