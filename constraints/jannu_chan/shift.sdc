@@ -42,7 +42,10 @@ set phy_outputs [get_ports {phy_dfi_row[*] phy_dfi_col[*] phy_dfi_wrdata[*] phy_
 set_input_delay {*}$scan_clock -max 2000 $phy_inputs
 set_input_delay {*}$scan_clock -min [expr {70 + $buffer_early}] $phy_inputs
 set_output_delay {*}$scan_clock -max 2000 $phy_outputs
-set_output_delay {*}$scan_clock -min [expr {-30 + $buffer_early}] $phy_outputs
+# The top pads the PHY outputs' hold itself, so early they get func's least budget, which
+# carries the top's path as measured.
+source constraints/jannu_chan/budgets.tcl
+set_output_delay {*}$scan_clock -min $budget(phy_out,min) $phy_outputs
 
 # controller interface, north edge
 set mc_inputs [get_ports {mc_dfi_row[*] mc_dfi_col[*] mc_dfi_wrdata[*] mc_dfi_wrdata_en[*] mc_dfi_rddata_en[*]}]

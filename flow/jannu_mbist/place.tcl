@@ -30,19 +30,17 @@ foreach bterm [[ord::get_db_block] getBTerms] {
 }
 
 # DFI port paths
-# Each DFI port path, from the port buffer to the partition pin, keeps just its buffer and
-# wire: the top's repair leaves it alone, and any hold padding it needs sits inside the
-# partition, whose budgets then move between layouts only with extraction. A PHY output is
-# the exception, because the partition can't pad it: its launch register drives the pin
-# through one inverter. Without the top's hold buffers the write data read -3.8 ps of flat
-# hold at FF, and the address bits -9.1 ps, with 35 to 60 ps of setup to spare at SS, so each
-# PHY output that no scan_mode gate already delays gets one fixed BUFx2 here (13 to 15 ps at
-# FF, about 25 at SS).
-set delay_master BUFx2_ASAP7_75t_R
+# The DFI input paths and the controller output paths, from the port buffer to the partition
+# pin, keep just their buffer and wire: the top's repair leaves them alone, and any hold
+# padding they need sits inside the partition, whose budgets then move between layouts only
+# with extraction. The PHY outputs are the exception, because the partition can't pad them
+# (a launch register drives its pin through one inverter) and their window is narrow at both
+# ends: the top's hold repair pads each as its own hold asks. A fixed delay cell on every one
+# of them either failed flat hold at FF (one cell) or flat setup at SS (three).
 set dfi_port_nets 0
-set dfi_delay_cells 0
 foreach bterm [[ord::get_db_block] getBTerms] {
   if {![regexp {^ch[0-3]_(phy|mc)_dfi_} [$bterm getName]]} continue
+  if {[regexp {^ch[0-3]_phy_dfi_} [$bterm getName]] && [$bterm getIoType] eq "OUTPUT"} continue
   set port_net [$bterm getNet]
   set buffer ""
   foreach iterm [$port_net getITerms] {
@@ -54,34 +52,10 @@ foreach bterm [[ord::get_db_block] getBTerms] {
     error "DFI port [$bterm getName] has no port buffer"
   }
   set inner [[$buffer findITerm [expr {[$bterm getIoType] eq "INPUT" ? "Y" : "A"}]] getNet]
-  set nets [list [$port_net getName] [$inner getName]]
-  set from_pin [expr {[$bterm getIoType] eq "OUTPUT" && [llength [$inner getITerms]] == 2}]
-  foreach iterm [$inner getITerms] {
-    if {[$iterm isOutputSignal] && ![[[$iterm getInst] getMaster] isBlock]} {
-      set from_pin 0
-    }
-  }
-  if {[regexp {^ch[0-3]_phy_dfi_} [$bterm getName]] && $from_pin} {
-    set name [string map {[ _ ] {}} [$bterm getName]]_delay
-    insert_buffer -net [$inner getName] -buffer_cell $delay_master -buffer_name $name -net_name ${name}_out
-    set delayed [[$buffer findITerm A] getNet]
-    set delay ""
-    foreach iterm [$delayed getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set delay [$iterm getInst]
-      }
-    }
-    if {$delay eq "" || [[$delay getMaster] getName] ne $delay_master} {
-      error "no delay cell drives the port buffer of [$bterm getName]"
-    }
-    set_dont_touch [get_cells [$delay getName]]
-    lappend nets [$delayed getName]
-    incr dfi_delay_cells
-  }
-  set_dont_touch [get_nets $nets]
+  set_dont_touch [get_nets [list [$port_net getName] [$inner getName]]]
   incr dfi_port_nets
 }
-puts "DFI port paths kept as placed: $dfi_port_nets, with $dfi_delay_cells fixed delay cells"
+puts "DFI port paths kept as placed: $dfi_port_nets"
 
 # global placement
 global_placement -timing_driven -density $place_density
