@@ -44,9 +44,14 @@ global_connect
 # chain ports
 # Each scan input drives one SI pin across the partition, and each output a latch, so both
 # get a port buffer like the functional ports.
+# The scan_in buffer keeps its cell, so that hold repair pads behind it rather than turning
+# it into a delay cell that drives the long wire.
 for {set i 0} {$i < $chain_count} {incr i} {
   insert_buffer -net "scan_in\[$i\]" -buffer_cell BUFx2_ASAP7_75t_R -buffer_name scan_in_buffer
   insert_buffer -net "scan_out\[$i\]" -buffer_cell BUFx4_ASAP7_75t_R -buffer_name scan_out_buffer
+  foreach iterm [[[$block findBTerm "scan_in\[$i\]"] getNet] getITerms] {
+    set_dont_touch [get_cells [[$iterm getInst] getName]]
+  }
 }
 
 # repair and legalization
