@@ -56,8 +56,13 @@ set_output_delay {*}$scan_clock -max 2000 $mc_outputs
 set_output_delay {*}$scan_clock -min $buffer_early $mc_outputs
 
 # reset and column interface
-set column_inputs [get_ports {rst_n chan_id[*] bc_valid bc_op[*] fr_ready}]
+# rst_n comes from the top's reset register through the same path as in func, so early it gets
+# func's least budget. With 0 there, the shift repair padded rst_n for hold at FF until func
+# setup at SS missed by 12 ps on the reset pipe.
+set column_inputs [get_ports {chan_id[*] bc_valid bc_op[*] fr_ready}]
 set column_outputs [get_ports {st_done_tag[*] st_busy[*] st_fail[*] st_rdata[*] st_rvalid fr_valid fr_data[*]}]
+set_input_delay {*}$scan_clock -max 2000 [get_ports rst_n]
+set_input_delay {*}$scan_clock -min $budget(rst_n,min) [get_ports rst_n]
 set_input_delay {*}$scan_clock -max 2000 $column_inputs
 set_input_delay {*}$scan_clock -min 0 $column_inputs
 set_output_delay {*}$scan_clock -max 2000 $column_outputs

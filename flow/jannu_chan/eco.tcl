@@ -60,7 +60,7 @@ if {$corners eq "FF"} {
 if {$missed} {
   remove_fillers
   if {$corners eq "FF"} {
-    unset_dont_use {HB1xp67*}
+    unset_dont_use {HB*}
   }
   repair_routed_timing -skip_design -hold_margin $margin {*}$repair_args \
     -extract_args $extraction_args -route_args [list -output_drc $build/eco/drc_$round.rpt]

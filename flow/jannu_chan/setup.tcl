@@ -22,14 +22,13 @@ if {[llength $corners] > 1} {
 # clock gates are never made by the layout.
 set_dont_use {*xp2_ASAP7* *xp25_ASAP7* *xp33_ASAP7* HB* DFF* DHL* DLL* SDFL* ICG*}
 
-# Hold repair may take the kit's smallest hold buffer, which gives more delay per area than
-# BUFx2 (HB1xp67 is 0.058 um2 against 0.073), and only hold repair. The larger ones give 60
-# to 115 ps at SS each, and padded with them the scan_in link of u_chan0 came within 2.7 ps of
-# its bound in flat timing.
+# Hold repair may take the kit's hold buffers, which give more delay per area than BUFx2
+# (HB1xp67 is 0.058 um2 against 0.073), and only hold repair. With HB1xp67 alone the repair
+# needed 2,000 more cells.
 proc repair_hold {args} {
-  unset_dont_use {HB1xp67*}
+  unset_dont_use {HB*}
   repair_timing -hold {*}$args
-  set_dont_use {HB1xp67*}
+  set_dont_use {HB*}
 }
 
 # The hold buffers present after a repair, by name, for the area budget by stage.
