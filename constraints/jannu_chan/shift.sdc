@@ -26,8 +26,12 @@ source /opt/signoff/sdc.tcl
 set scan_clock [at_mean_arrival scan_clk]
 
 # scan chains
+# Each scan_in comes from a lockup latch of the top, which changes only after the falling
+# edge, so early it gets the most that the port limits allow (85 ps). With 0 the hold repair
+# put up to 240 ps of padding at SS behind the scan_in buffer, and the top's one-period bound
+# on the link into u_chan0 kept 3.4 ps in flat timing.
 set_input_delay {*}$scan_clock -max 2000 [get_ports {scan_in[*]}]
-set_input_delay {*}$scan_clock -min 0 [get_ports {scan_in[*]}]
+set_input_delay {*}$scan_clock -min 85 [get_ports {scan_in[*]}]
 set_output_delay {*}$scan_clock -max 2000 [get_ports {scan_out[*]}]
 set_output_delay {*}$scan_clock -min 0 [get_ports {scan_out[*]}]
 
