@@ -667,9 +667,10 @@ The partition's DFI budgets are written into its func SDCs as the ``budget`` arr
 (for a least budget, the least) of the top's DFI port path over the four copies, plus the
 offset between the top's reference and the partition's own mean ``ck_dfi`` arrival (minus
 for outputs), with 6 ps kept in hand on the least budgets for hold read flat, and widened
-by the interface's guard band. The top's DFI port paths hold just the port buffer and the
-wire, and on each PHY output that no scan_mode gate delays one fixed BUFx2, all kept as
-placed, so that no hold repair of the top moves them. The header of
+by the interface's guard band. The top's DFI input and controller output paths hold just
+the port buffer and the wire, kept as placed, so that no hold repair of the top moves them.
+The top's hold repair pads the PHY outputs, which the partition can't pad, path by path.
+The header of
 ``constraints/jannu_chan/budgets.tcl`` names the commit of the routed top that the values
 in the hand-off were derived from.
 

@@ -1897,17 +1897,26 @@ by up to 11 ps a round and never settled. One hold buffer there is 13 to
 15 ps at FF and 24 to 30 ps at SS, wider than the early side of a PHY
 output's window (W2).
 
-From the first round of 2.1 on, the top's DFI port paths keep just their port
-buffer and wire. The place stage of the top marks both nets of each DFI port
-path, from the port to the buffer and from the buffer to the partition pin,
-``dont_touch``, so no repair of the top pads them, and any hold padding they
-need sits inside the partition, where its least budget asks for it. The PHY
-outputs can't be padded there, because a launch register drives its pin
-through one inverter, so each PHY output that no scan_mode gate already
-delays gets one fixed BUFx2 between the partition pin and the port buffer,
-placed by the same stage and kept as placed (1,488 cells). Without it the
-write data read -3.8 ps of flat hold at FF and the address bits -9.1 ps, and
-with it the address bits keep +8.9 ps of flat setup at SS.
+From the first round of 2.1 on, the top's DFI input paths and controller
+output paths keep just their port buffer and wire. The place stage of the top
+marks both nets of each, from the port to the buffer and from the buffer to
+the partition pin, ``dont_touch``, so no repair of the top pads them, and any
+hold padding they need sits inside the partition, where its least budget asks
+for it.
+
+The PHY outputs can't be padded inside, because a launch register drives its
+pin through one inverter, and their window is narrow at both ends. Without the
+top's hold buffers the write data read -3.8 ps of flat hold at FF and the
+address bits -9.1 ps. A fixed BUFx2 on each ungated PHY output (1,488 cells)
+was tried next: one cell left the write data at -6.4 ps of flat hold at FF,
+and on the paths where the repair had also padded the cell's driver-side net,
+three cells cost the address bits -8.3 ps of flat setup at SS. No uniform count
+fits every path, so the top's hold repair pads each PHY output as its own hold
+asks, as in 2.0.1, and those paths stay outside the containment. Their
+launch registers are SLVT SDFHx4 with an SLVT INVx3, kept from the tree stage
+on, for the setup at SS that the top's padding takes. The partition's shift
+SDC gives the PHY outputs func's least budget early, which carries the top's
+path, where it had assumed the port buffer alone.
 
 Each budget carries a guard band on both sides, and each clock offset one on
 its outer side. ``make chan-budgets`` measures the routed top and compares
