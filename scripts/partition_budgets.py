@@ -26,16 +26,14 @@ TOP_BUDGETS = {
 # so the least budgets keep 6 ps in hand.
 FLAT_HOLD_MARGIN = 6.0
 
-# Guard bands in ps, on the least and the greatest side of every budget and on the outer side
-# of every clock offset, for what still moves between two layouts of the top once its DFI
-# input and controller output paths keep just their buffer and wire: the top's reference
-# registers move against the copies' clock pins by up to 10 ps, so the DFI inputs get 12 ps.
-# The PHY outputs keep 2 ps on both sides: the partition can't pad them, their least side has
-# an 8 ps window, and their greatest side carries the top's own hold padding, which moved by
-# 18 ps and which flat timing judges; a wider band there fails the partition's own setup. The
-# specification derives them and holds each against its interface's window.
-GUARD = {"phy_in": (12.0, 12.0), "phy_out": (2.0, 2.0), "mc_in": (12.0, 12.0), "mc_out": (12.0, 12.0),
-         "rst_n": (26.0, 26.0), "clock": 8.0}
+# Guard bands in ps, on each side of every budget and on the outer side of every clock offset,
+# for what still moves between two layouts of the top once its DFI port paths keep just their
+# buffer and wire: the largest motion of each between the first two rounds of release 2.1, plus
+# 1 to 2 ps (the specification derives them and holds each against its interface's window).
+# The PHY outputs are the exception: their launch register drives the pin through one
+# inverter, so the partition can't pad them, and their early window is about 8 ps. A guard
+# band there is a hold miss that nothing inside can mend, so it stays at 2 ps.
+GUARD = {"phy_in": 5.0, "phy_out": 2.0, "mc_in": 7.0, "mc_out": 12.0, "rst_n": 26.0, "clock": 7.0}
 
 
 def read_table(path):
@@ -283,19 +281,18 @@ def main(argv):
     for name in TOP_BUDGETS:
         low, high = worst[name]
         lines.append(f"# {name}: least from {low[1]}/{low[2]} at {low[3]} ({low[0]:+.1f}), greatest from {high[1]}/{high[2]} ({high[0]:+.1f})")
-    lines.append("# guard bands, least and greatest side: "
-                 + ", ".join(f"{name} {GUARD[name][0]:.0f} and {GUARD[name][1]:.0f} ps" for name in budgets))
+    lines.append("# guard bands: " + ", ".join(f"{name} {GUARD[name]:.0f} ps" for name in budgets))
     lines.append("")
     for name, (least, most) in budgets.items():
-        lines.append(f"set budget({name},min) {least - GUARD[name][0]:.1f}")
-        lines.append(f"set budget({name},max) {most + GUARD[name][1]:.1f}")
+        lines.append(f"set budget({name},min) {least - GUARD[name]:.1f}")
+        lines.append(f"set budget({name},max) {most + GUARD[name]:.1f}")
     with open(out_path, "w") as handle:
         handle.write("\n".join(lines) + "\n")
     with open(latency_path, "w") as handle:
         handle.write("\n".join(latency_lines(figures, table, commit)) + "\n")
     print("signoff/jannu_chan.toml port budgets in ns (least rounded up, greatest down):")
     for name, (least, most) in budgets.items():
-        print(f"  {name:8s} [{math.ceil(least - GUARD[name][0]) / 1000:.3f}, {math.floor(most + GUARD[name][1]) / 1000:.3f}]")
+        print(f"  {name:8s} [{math.ceil(least - GUARD[name]) / 1000:.3f}, {math.floor(most + GUARD[name]) / 1000:.3f}]")
     print(f"chan-budgets: wrote {out_path} and {latency_path}; rebuild both levels and run it again")
     return 0
 

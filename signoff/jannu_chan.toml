@@ -27,35 +27,35 @@ sdc = ["constraints/jannu_chan/shift.sdc"]
 [[timing.port]]
 name = ["phy_dfi_rddata*", "phy_dfi_rddata_valid*"]
 modes = ["func"]
-input_ns = [0.032, 0.470]
+input_ns = [0.048, 0.464]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
 
 [[timing.port]]
 name = ["phy_dfi_row*", "phy_dfi_col*", "phy_dfi_wrdata*", "phy_dfi_wrdata_en*", "phy_dfi_rddata_en*"]
 modes = ["func"]
-output_ns = [0.007, 0.562]
+output_ns = [0.003, 0.544]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
 
 [[timing.port]]
 name = ["mc_dfi_row*", "mc_dfi_col*", "mc_dfi_wrdata*", "mc_dfi_wrdata_en*", "mc_dfi_rddata_en*"]
 modes = ["func"]
-input_ns = [-0.038, 0.300]
+input_ns = [-0.024, 0.297]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
 
 [[timing.port]]
 name = ["mc_dfi_rddata*", "mc_dfi_rddata_valid*"]
 modes = ["func"]
-output_ns = [0.012, 0.363]
+output_ns = [0.013, 0.355]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
 
 [[timing.port]]
 name = "rst_n"
 modes = ["func"]
-input_ns = [0.041, 0.388]
+input_ns = [0.045, 0.396]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
 
