@@ -1843,10 +1843,9 @@ tree, with the top's trunk common to both ends.
 The shift margins are sized for those links. The tree stage keeps 10 ps for
 the routed wires. The shift ECO round aims at 11 ps, which is the gap between
 flat timing and the partition alone on same-tree links plus the 5 ps that
-flat timing wants. On the released layouts the partition alone reads +9.9 ps
-of shift hold at FF and flat timing +8.4 ps, a gap of 1.5 ps, and the
-earlier layouts of 2.1 gave 2.6 and 4.5 ps (run record r20), so 6 ps covers
-it.
+flat timing wants. On the layouts of commit 02a294a the partition alone reads
++12.8 ps of shift hold at FF and flat timing +12.6 ps, and the earlier layouts
+of 2.1 gave gaps of 1.5 to 4.5 ps (run record r20), so 6 ps covers it.
 
 Clock offsets on the partition's clocks
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1932,7 +1931,8 @@ layout of the top also moves its own ck_dfi reference registers, which sit on
 a padded branch, against the copies' clock pins, by 10 to 15 ps between
 layouts, so whole interfaces move together, and the top's trunks to the outer
 copies cross the inner ones on unbuffered wire. The guard bands were set from
-the motion of the first two rounds plus 1 to 2 ps.
+the motion of the first two rounds plus 1 to 2 ps, and the PHY outputs' at
+2 ps (below).
 
 .. list-table::
    :header-rows: 1
@@ -1943,33 +1943,45 @@ the motion of the first two rounds plus 1 to 2 ps.
      - window it is held against
    * - phy_in
      - 5 ps
-     - the PHY read capture, +45.6 ps of flat setup at SS on the released layouts
+     - the PHY read window: +56.3 ps of flat setup at SS and +13.8 ps of flat hold
+       at FF on ``phy_dfi_rddata[0]``, and the top's setup at SS, which 17 ps more
+       hold padding inside the partition breaks
    * - phy_out
      - 2 ps
-     - the PHY outputs' early window of about 8 ps, which the partition can't pad
+     - the PHY outputs' early window of about 8 ps, which the partition can't pad,
+       and the partition's own setup at SS, +5.5 ps on its worst output
    * - mc_in
      - 7 ps
-     - the controller inputs, +71 ps of flat setup at SS
+     - the controller inputs, +55.3 ps of flat setup at SS and +12.7 ps of flat hold
+       at FF
    * - mc_out
      - 12 ps
      - the controller outputs, whose 271 ps budget leaves over 100 ps in the partition
    * - rst_n
      - 26 ps
-     - the reset into the ck_half and ck_qtr registers, +4.3 ps of setup at SS in the
-       partition alone and about 30 ps flat
+     - the reset into the ck_half and ck_qtr registers, +21.5 ps of setup at SS in
+       the partition alone
    * - clock offsets
      - 7 ps
-     - the crossings between the three clocks, whose flat hold at FF is +10.1 ps
+     - the crossings between the three clocks, whose flat hold at FF is over
+       +10 ps
 
 The fourth layout's measurement lay inside the committed files at every pin and
 corner. The PHY outputs' guard band of 8 ps had then asked the partition alone
 for more hold than it can give (``phy_dfi_wrdata[0]`` read -0.1 ps at FF on
 sign-off's extraction), so it was cut to 2 ps and the files written again from
-that measurement. The layouts built from them, which are released, measure
-outside the files at three figures (``signoff/pending``), the largest the late
-offset of ck_half at ``u_chan3`` (+42.4 ps at SS against +29.2), whose trunk
-sign-off's extraction reads about 20 ps later than ck_dfi's. Flat timing passes
-every bar on them with the offsets as they are.
+that measurement. The layouts built from them measure outside the files again,
+and each later layout of the top moved the references by up to 10 ps. The
+layouts that stand, those of commit 02a294a's sources, measure outside at
+phy_in least (-4.7 ps), mc_in least (-2.7 ps), the PHY outputs' greatest
+(+16.2 ps, the top's own padding) and ck_qtr's early offset (-0.1 ps). Bands
+of 12 ps on the DFI inputs, as the motion asks, had the partition pad the PHY
+read inputs for 17 ps more hold at FF, and the top then missed setup at SS by
+41.5 ps there. The PHY read window can't take a band as wide as the motion, so
+the loop stays open (``signoff/pending``), with one flat miss: func hold at FF
+reads +3.6 ps on ``ch0_phy_dfi_rddata[1]``. A top whose reference registers
+don't move with each layout, for example on a fixed branch rather than one
+padded by steps of a BUFx2 each time, would let the loop settle.
 
 Hold repair and the area budget
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1983,6 +1995,19 @@ ck_half or ck_qtr register with little setup room can lose it. The ECO rounds
 therefore end with a setup round at SS, after the shift round. The kit's
 flops check D in shift too, so the shift repair pads rst_n and the column
 inputs as well, and only the DFI inputs are left to the func rounds.
+
+The partition's shift SDC gives three inputs and outputs their real early
+arrival instead of the port buffer's alone, because what the shift repair
+pads for them costs func setup or the top's bounds. ``rst_n`` comes from the
+top's reset register through the same path as in func, so it takes func's
+least budget (with 0 the shift repair padded it until func setup at SS
+missed by 12.3 ps on the reset pipe). The PHY outputs take func's least
+budget too, since the top pads them. Each ``scan_in`` comes from a lockup
+latch of the top, which changes only after the falling edge, so it takes the
+85 ps that the port limits allow (with 0 the repair put 240 ps of padding at
+SS behind the scan_in buffer of ``u_chan0``, and the top's one-period bound on
+that link kept 3.4 ps flat). The scan_in buffers also keep their cell, so
+that hold repair can't turn them into delay cells on their long wires.
 
 The outline stays at 123.228 x 128.52 um (15,837 um^2 of core), inside the
 die-area goal, so 68% is 10,769 um^2 of cells. ``make area-budget`` splits the
@@ -2002,8 +2027,8 @@ their change reports).
    * - logic, clock tree, port and repair buffers, taps
      - 66,854
      - 10,355.5
-     - 66,694
-     - 10,368.7
+     - 66,716
+     - 10,381.6
    * - spare groups
      - 690
      - 89.9
@@ -2012,18 +2037,18 @@ their change reports).
    * - func hold, tree stage and global route
      - 3,876
      - 538.8 (both modes)
-     - 2,709
-     - 198.5
+     - 2,736
+     - 199.9
    * - shift hold, tree stage
      - 2,611
      -
-     - 420
-     - 24.9
+     - 419
+     - 24.5
    * - shift hold, ECO round at FF
      - 1,166
      - 86.0
-     - 1,216
-     - 71.2
+     - 1,208
+     - 70.5
    * - func hold, ECO rounds
      - 0
      - 0
@@ -2032,18 +2057,18 @@ their change reports).
    * - hold buffers in all
      - 7,653
      - 624.8
-     - 4,345
-     - 294.5
+     - 4,363
+     - 294.9
    * - all cells, utilization
      - 75,197
      - 11,070.2 (69.9%)
-     - 71,744
-     - 10,755.1 (67.9%)
+     - 71,784
+     - 10,768.3 (68.0%)
 
 The target for the hold area is 350 um^2 (2.2 points), which keeps the
-partition within 68.3% with the logic and spares of 2.1. The 2.1 layouts hold
-294.5 um^2 of hold buffers, 1.86 points, against 624.8 um^2 and 3.95 points in
-2.0.1 (run record r20). Release 2.0.1 kept no list of its stages' hold buffers,
+partition within 68.3% with the logic and spares of 2.1. The layouts of commit
+02a294a hold 294.9 um^2 of hold buffers, 1.86 points, against 624.8 um^2 and
+3.95 points in 2.0.1 (run record r20). Release 2.0.1 kept no list of its stages' hold buffers,
 so its tree and global-route buffers are given together by area and by mode
 from the run record's counts. The logic is within 0.2% of 2.0.1's, and the
 spare groups came out with one more group (47).
@@ -2055,11 +2080,10 @@ The partition alone against flat timing
 write output (``phy_dfi_wrdata[0]``) and one controller input
 (``mc_dfi_wrdata[0]``) in the partition alone, with its own func SDC and
 sign-off's extraction, and flat through each of the four copies, for setup and
-hold at SS and FF. With ck_dfi as the reference and no latency on it, hold
-agrees within a few ps, the partition alone being the lower where its budget
-carries the flat hold margin and the guard band.
+hold at SS and FF. With ck_dfi as the reference and no latency on it, no
+latency counts twice, but the figures do not agree within 2 ps either.
 
-Setup at SS does not agree within 2 ps: the partition alone reads the inputs
+At SS the partition alone reads the inputs' setup
 some 25 to 30 ps better than flat timing. The budgets count from the midpoint
 of each clock's early and late arrival, at the top's reference registers and
 at the copy's clock pin, as sign-off counts port budgets from the mean
@@ -2068,8 +2092,8 @@ early along clock paths that they don't share past the root mux: the top's
 reference registers sit on a padded branch of about 150 ps, and the trunk to a
 copy is about 110 ps. With 5% on each side that is some 25 ps at SS and half
 of it at FF, which the partition alone doesn't see. Flat timing is the check
-of those paths, and it holds the +5 ps bar. The figures of the released
-layouts, in ps (run record r20):
+of those paths. The figures of the layouts of commit 02a294a, in ps (run
+record r20):
 
 .. list-table::
    :header-rows: 1
@@ -2084,40 +2108,45 @@ layouts, in ps (run record r20):
    * - ``phy_dfi_rddata[0]``
      - setup
      - SS
-     - +80.6
-     - +45.6
-     - -35.0
+     - +84.5
+     - +56.3
+     - -28.3
    * - ``phy_dfi_rddata[0]``
      - hold
      - FF
-     - +31.6
-     - +32.7
-     - +1.1
+     - +29.2
+     - +13.8
+     - -15.4
    * - ``phy_dfi_wrdata[0]``
      - setup
      - SS
-     - +4.5
-     - +21.0
-     - +16.4
+     - +22.6
+     - +28.3
+     - +5.8
    * - ``phy_dfi_wrdata[0]``
      - hold
      - FF
-     - +20.2
-     - +18.6
-     - -1.6
+     - +15.0
+     - +13.2
+     - -1.8
    * - ``mc_dfi_wrdata[0]``
      - setup
      - SS
-     - +107.2
-     - +71.2
-     - -36.0
+     - +84.1
+     - +55.3
+     - -28.8
    * - ``mc_dfi_wrdata[0]``
      - hold
      - FF
-     - +18.4
-     - +21.6
-     - +3.2
+     - +26.2
+     - +12.7
+     - -13.5
 
 The PHY output reads better flat than alone at SS because its greatest
 budget is the worst copy's, widened by the guard band, and a copy's own top
-path is shorter. At FF the hold figures agree within 3.2 ps.
+path is shorter. The inputs' hold at FF reads 13 to 15 ps worse flat than
+alone at the outer copies (``u_chan0`` and ``u_chan3``), and within 5 ps at the
+inner ones. Two things add up there: the committed least budgets come from the
+fourth layout of the top, against which this one delivers the inputs 4.7 ps
+earlier (the loop above), and the budgets take the midpoint of the early and
+late arrivals, which drops the spread of the outer copies' longer trunks.

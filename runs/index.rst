@@ -47,12 +47,25 @@ r19     c349cf7       jannu_chan         record      +30.1     0         +17.9 (
 r19     c349cf7       jannu_mbist        record      +37.6     0         +11.8 (FF)  0     col 62.2%
 r19     fc2b2e5       jannu_chan         release     +30.1     0         +17.9 (FF)  0     util 69.9%
 r19     fc2b2e5       jannu_mbist        release     +37.6     0         +11.8 (FF)  0     col 62.2%
+r20     035abde       jannu_chan         route, ECO  +7.5      0         +9.3 (FF)   0     util 68.1%
+r20     035abde       flat               flat        +16.8     0         -3.8 (FF)   n/a   both levels
+r20     95ee2b0       jannu_chan         route, ECO  +16.1     0         +11.0 (FF)  0     util 68.2%
+r20     12fe158       flat               flat        +11.9     0         -9.1 (FF)   n/a   both levels
+r20     f6e8788       jannu_chan         route, ECO  +4.2      0         +18.9 (FF)  0     util 67.9%
+r20     f6e8788       flat               flat        +8.9      0         +10.1 (FF)  n/a   both levels
+r20     02a294a       jannu_chan         route, ECO  +21.5     0         +19.2 (FF)  0     util 68.0%
+r20     02a294a       jannu_mbist        route, ECO  +11.9     0         +20.7 (FF)  0     col 62.1%
+r20     02a294a       flat               flat        +10.0     0         +3.6 (FF)   n/a   both levels
 ======  ============  =================  ==========  ========  ========  ==========  ====  ===========
 
-Overflow: none at any global route. The hold figures of r02 and r03 are with ideal
+Overflow: none at any global route up to r19. In r20 the final global routes of commit
+02a294a left 6 gcell edges short of tracks in the partition and 62 at the top, which
+detailed routing resolved with no violation. The hold figures of r02 and r03 are with ideal
 clocks. Those of r04 come from sign-off; r05's slack comes from the flow and its hold
 from sign-off (shift mode, FF). The r09 figures are the flow's timing before the
 correlation of r10; those of r11 are the flow's after it, on the ECO stage. r17's are the flow's on the ECO
 stage of the release layouts (its hold is the worst over modes), with flat timing from the
 record run. r19's two model rounds were not taken (their rows give the flow's figures on the
-ECO stage, func hold at FF), and its flat row reads sign-off's extraction.
+ECO stage, func hold at FF), and its flat row reads sign-off's extraction. r20's rows give
+the flow's figures on the ECO stage (func setup at SS, func hold at FF) and flat timing on
+sign-off's extraction; the rounds between them are in the record.
