@@ -335,5 +335,9 @@ Other work of the release
   which never applied because every spare flop input is tied, is gone; its selftest wires a
   spare flop's D to logic and needs the check to fail.
 
-Not run this session: a whole sign-off of either level of 2.1, the record run and the
-release run.
+CI (``.ci/run`` on a clean clone of commit b0d4ff9, with an empty HOME) passed in 26
+minutes: the lock, design and bench checks, the flow at full size through GDS at both
+levels, the layout checks, both equivalence proofs, the early sign-off of each placed level,
+the floorplan and spare checks, the scan flush with the new chain check, and every selftest.
+
+Not run: a whole sign-off of either level of 2.1, the record run and the release run.
