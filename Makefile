@@ -201,5 +201,6 @@ include ci.mk
 
 include tests/scan_flush/scan_flush.mk
 include tests/mutants/mutants.mk
+include tests/engines/engines.mk
 include flow/checks.mk
 include flow/handoff.mk

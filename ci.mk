@@ -25,7 +25,7 @@ ci:
 	echo "simulation exit $$simulation, implementation exit $$implementation"; \
 	test $$simulation -eq 0 && test $$implementation -eq 0
 
-ci-simulation: ci-function check-reset-x check-reset-x-selftest check-scan-exit check-scan-exit-selftest
+ci-simulation: ci-function bench-engines2 check-reset-x check-reset-x-selftest check-scan-exit check-scan-exit-selftest
 
 ci-implementation: ci-flow ci-layout ci-equivalence ci-early ci-floorplan check-spares check-spares-selftest ci-scan-flush
 
