@@ -303,7 +303,7 @@ changed. ``mc_dfi_rddata`` is meaningful only in cycles where
 
 The engines are idle, and may have their clocks gated, while their channel is
 in bypass.
-Broadcast elements and refresh requests are echoed or ignored (see the
+Broadcast elements are echoed and refresh requests are only kept (see the
 section Broadcast bus), so a channel in bypass does not hold up the sequencer.
 
 Test mode
@@ -468,7 +468,8 @@ before the read. The top sends at most one REG_READ every three ck_qtr cycles,
 so only one answer is in flight at a time.
 
 REFRESH sets the refresh-while-idle state of all engines to bit 59. It resets
-to 0 and holds until the next REFRESH. Channels in bypass ignore it.
+to 0 and holds until the next REFRESH. Every channel keeps the state, and its
+engines refresh only while the channel is in test.
 
 Partition registers
 -------------------
