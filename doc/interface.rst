@@ -361,8 +361,9 @@ Into test
   ``max(WL + 2 ck_dfi cycles, tWR, tRAS, tRFC)`` has passed since the last
   accepted controller command, rounded up to whole ck_half cycles. It then
   hands the PHY side to the engines and raises STATUS.test_active. At the
-  hand-over each engine issues PREA on its pseudo-channels, and it waits tRP
-  before its first ACT.
+  hand-over each enabled engine issues PREA on its pseudo-channels and waits
+  tRP before its first ACT. An engine enabled later does the same before its
+  first ACT.
 
 Into bypass
   The partition waits until every engine is idle, no engine read is
@@ -370,7 +371,8 @@ Into bypass
   have passed since their last PREA and REF. It then passes the controller's
   traffic again from the next cycle and lowers STATUS.test_active. The first
   controller command accepted reaches the PHY three cycles later, as in
-  bypass.
+  bypass. The controller must issue PREA before its first ACT after the change,
+  because the banks it left open may or may not have been closed.
 
 Controller data phases follow the command they belong to, not the mode in
 force when they arrive. A wrdata_en or rddata_en cycle passes to the PHY
