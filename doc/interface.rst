@@ -152,7 +152,7 @@ Its other ports are all on ck_qtr except where noted.
 ``ENGINES`` is a constant of ``jannu_pkg`` (2 as planned, 1 at the low end of
 its range). With 2, engine ``e`` serves pseudo-channel ``e``. With 1, the one
 engine serves both pseudo-channels in turn. Where a field below is given per
-engine, the bits of engine 1 read 0 when ``ENGINES`` is 1.
+engine, the bits of engine 1 read 0 when ``ENGINES`` is 1, except in MODE.
 
 DFI
 ---
@@ -492,7 +492,8 @@ and RL, which are in ck_dfi cycles.
    * - 0x00
      - MODE
      - RW
-     - [0] test request, [1] engine 0 enable, [2] engine 1 enable
+     - [0] test request, [1] engine 0 enable, [2] engine 1 enable. With
+       ``ENGINES`` at 1, MODE[2] is kept and read back but has no effect
      - 0x0000_0006
    * - 0x01
      - STATUS
