@@ -286,7 +286,9 @@ two column commands of one pseudo-channel are at least 2 ck_dfi cycles apart.
 RD and WR go only to an open bank at its open row, and ACT only to a closed
 bank. The engines keep rows open between accesses (open-page policy). The
 sustained rate is one BL8 column access every 2 ck_dfi cycles per engine, in a
-bank-fast element of one direction with its rows open and no fails.
+bank-fast element of one direction with its rows open and no fails, while RL
+plus the PHY's return latency is at most 47 ck_dfi cycles (RL up to 31 with
+the PHY at its longest return).
 
 Bypass
 ------

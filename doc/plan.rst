@@ -172,14 +172,17 @@ results update the fail map, and the entry retires into the fail FIFO, as a
 record if it failed and silently if not. The fail FIFO holds eight 192-bit
 records, written on ck_dfi and read on ck_qtr by the record link.
 
-We size the tag queue from the read loop. A read issued at time 0 reaches the
-PHY after about 3 ck_dfi cycles of launch stages, its ``rddata_en`` follows RL
-(20) cycles later, and its data has returned by RL + 18. Capture, compare and
-retirement add about 4 cycles. So a tag is held for about 3 + 20 + 18 + 4 = 45
-ck_dfi cycles, and at one read every 2 cycles about 23 reads are in flight. The
-control half issues a read only while fewer than 31 are outstanding, so the
-full read rate holds for RL up to about 37 ck_dfi cycles (2 x 31 - 25), and
-the pipeline figures here are our estimate until the RTL is written.
+We size the tag queue from the read loop. Take R as the PHY's return latency
+after the second ``rddata_en`` cycle (1 to 16). A burst retires RL + R + 10
+ck_dfi cycles after the ck_half edge that issues its RD: 2 cycles to the PHY
+pins, RL, one more for the second enable, R, one for the second data cycle and
+6 to capture, compare and retire it. The ck_half sample of the retired count,
+the read credit register and the next issue add 5 more, so a read holds its
+credit for RL + R + 15 cycles, rounded up to whole ck_half cycles. The control
+half issues a read only while fewer than 31 are outstanding, and 31 reads at
+one every 2 cycles span 62 cycles, so the full read rate holds while RL + R is
+at most 47, which is RL up to 31 at the PHY's longest return. Beyond that the
+reads wait for credit, and the gaps between them grow with RL.
 
 The fail FIFO pauses the engine when it is full. Retirement then stops, the
 results wait in the tag queue, and the control half stops issuing reads when
