@@ -900,7 +900,7 @@ UCODE_START. Starting a run clears the log counts and the element counter.
    * - op (63:60)
      - fields and action
    * - 0 END
-     - stop, with TOP_STATUS.done set
+     - stop, with TOP_STATUS.done set and TOP_STATUS.pc giving its address
    * - 1 ELEMENT
      - [59:41] element. Broadcast it with the next tag and the element
        counter, then wait until all ``st_done_tag`` bits of all channels
