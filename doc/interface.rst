@@ -892,7 +892,7 @@ Sequencer
 The sequencer runs 64-bit instructions from the microcode store (256 words,
 one instruction per word). The instruction address wraps from 255 to 0.
 Writing CTRL[0] starts it at the address in UCODE_START. Starting a run clears
-the log counts and the element counter.
+the log counts, the element counter and the loop counter.
 
 .. list-table::
    :header-rows: 1
