@@ -689,11 +689,11 @@ background. A written bit is ``background ^ value`` and a read expects
 writes all zeros, reads them back, writes all ones and reads them back.
 
 A butterfly element visits each base address of the box in the element's
-order and performs ``ops[0]`` at the base, then ``ops[1]`` at each of its
-neighbours row-1, row+1, col-1 and col+1 (in that order, skipping any that fall
-outside the box), then ``ops[2]`` and ``ops[3]`` at the base if
-``op_count_m1`` includes them. Neighbours are taken in box coordinates and then
-complemented like the other addresses.
+order and performs ``ops[0]`` at the base, then, if ``op_count_m1`` is at
+least 1, ``ops[1]`` at each of its neighbours row-1, row+1, col-1 and col+1 (in
+that order, skipping any that fall outside the box), then ``ops[2]`` and
+``ops[3]`` at the base if ``op_count_m1`` includes them. Neighbours are taken
+in box coordinates and then complemented like the other addresses.
 
 Backgrounds
 ~~~~~~~~~~~
