@@ -1079,8 +1079,9 @@ Address map
 
 Every address of the channel register window is in the map, and the partition
 handles unused and read-only registers as its register map says. CTRL[0] and CTRL[2]
-are ignored while the sequencer or lane analysis is busy. The done and illegal bits
-are cleared when a run starts, and analysis done when analysis starts.
+are ignored while the sequencer or lane analysis is busy, and must not be set in the
+same write. The done and illegal bits are cleared when a run starts, and analysis done
+when analysis starts.
 
 A microcode word must be written half 0 first, then half 1, and the word is
 complete once half 1 is written. A 16-word WRITE from ``0x010000 + 2i``
