@@ -1011,11 +1011,13 @@ code  name        meaning
 3     bad op      the header's op is neither 1 nor 2
 ===== =========== ===========================================================
 
-The whole address range of a packet is checked at its header. A packet that
-gets code 1 or 2 writes and reads nothing, but the data words of a WRITE are
-still taken. A WRITE that starts at CTRL and runs on into TOP_STATUS is
-therefore refused whole, and its CTRL word starts and aborts nothing. A header
-with a bad op is answered at once, and the next word is taken as a header.
+The whole address range of a packet is checked at its header. Where words of
+one packet get different codes, the first failing word in address order
+decides. A packet that gets code 1 or 2 writes and reads nothing, but the
+data words of a WRITE are still taken. A WRITE that starts at CTRL and runs on
+into TOP_STATUS is therefore refused whole, and its CTRL word starts and aborts
+nothing. A header with a bad op is answered at once, and the next word is
+taken as a header.
 
 A one-word READ sent to an idle endpoint (both sides out of reset, every
 earlier packet answered and ``cfg_out`` empty) has its status word written on
