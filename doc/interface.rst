@@ -977,7 +977,9 @@ Configuration packets
 
 The test controller reaches everything through a stream of 32-bit words on
 ``cfg_in`` and gets answers on ``cfg_out``, both valid/ready on ck_cfg. A word
-moves on a rising ck_cfg edge with valid and ready both high.
+moves on a rising ck_cfg edge with valid and ready both high. Once valid is
+high it stays high, with the data unchanged, until the word moves. This holds
+on both streams.
 
 A packet starts with a header. Packets are handled one at a time, in order, and
 responses come back in the same order. ``cfg_in_ready`` may stay low while a
