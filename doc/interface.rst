@@ -766,7 +766,8 @@ Refresh
 
 During an element refresh runs when both the element's refresh bit and
 REFRESH[31] are 1. Between elements it runs when the last REFRESH operation on
-the broadcast bus set it. While it runs, a refresh falls due every tREFI
+the broadcast bus set it. An engine that is disabled does not refresh, also in
+a pause. While it runs, a refresh falls due every tREFI
 ck_half cycles, counted from when refresh was enabled and then from each REF.
 Refresh that stays on from an element into a pause, or back, keeps its count.
 At the due point the engine stops issuing new accesses, lets the accesses in
