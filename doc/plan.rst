@@ -824,52 +824,52 @@ the load 5 fF.
 The partition's budgets count from its own mean ck_dfi arrival. Each is the
 top's, plus the greatest delay at SS (for the maximum) or the least at SS and FF
 (for the minimum) between the die edge and the partition pin over the four
-copies, plus the offset between the two references. The delay includes the
+copies, plus the offset between the two references, widened by the interface's
+guard band (section Release 2.1, The budget loop). The delay includes the
 top's port buffer, its wire and any hold buffer that the top placed there, so
 the top keeps the hold of its DFI paths. The offset is the top's reference less
 the copy's clock pin arrival and the partition's own mean, and is added for
 inputs and subtracted for outputs. The minimum keeps 6 ps in hand, because hold
 inside a partition read up to 6 ps worse in flat timing than alone. ``make
 chan-budgets`` derives them from the routed top into
-``constraints/jannu_chan/budgets.tcl``, whose header names the commit of the
-layouts that the set in use was taken from.
+``constraints/jannu_chan/budgets.tcl``. Its header names the commit of the
+layouts that the set in use was taken from and the pins that set the DFI figures,
+and a new layout of the top can write the file again, so the figures are read
+there. The set in use comes from the layouts of commit d6f94fb (run record
+r20, round 4), where the PHY outputs work out as follows.
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 22 22 22
+   :widths: 52 24 24
 
-   * - ports (partition)
+   * - PHY outputs
      - delay max (ps)
      - delay min (ps)
-     - margin left in the cycle (ps)
-   * - PHY inputs, ``phy_dfi_rddata*``
-     - 537.2
-     - 66.0
-     - 677.97 - 537.2 - 20.34 = 120.4
-   * - PHY outputs
-     - 520.8
-     - -11.2
-     - 677.97 - 520.8 - 20.34 = 136.8
-   * - controller inputs
-     - 455.2
-     - 8.8
-     - 202.4
-   * - controller outputs
-     - 377.0
-     - 19.1
-     - 280.6
-   * - ``rst_n``
-     - 365.3
-     - 46.4
-     - 292.3
+   * - the top's budget
+     - 441
+     - -30
+   * - top path and offset, worst pin (``u_chan1/phy_dfi_col[46]`` for the
+       maximum, ``u_chan2/phy_dfi_row[13]`` at FF for the minimum)
+     - +101.2
+     - +40.8
+   * - kept in hand for hold read flat
+     -
+     - -6
+   * - guard band
+     - +2
+     - -2
+   * - partition's budget
+     - 544.2
+     - 2.8
 
-For a PHY output, the margin of 136.8 ps carries the launch register's clock to
-output, one buffer and the pin. For a PHY input the margin of 120.4 ps carries
-the pin to its capture flop and that flop's setup. Hold at the PHY outputs asks
-for the data to change no earlier than 11.2 ps plus the 8 ps uncertainty after
-the partition's mean clock at FF, and a port register that is clocked early
-loses that much of its hold margin, which is why every DFI port register is
-held within 15 ps of the mean.
+The maximum leaves 677.97 - 544.2 - 20.34 = 113.4 ps in the cycle, which
+carries the launch register's clock to output, one buffer and the pin. At a
+PHY input, what the maximum leaves carries the pin to its capture flop and
+that flop's setup. Hold at the PHY outputs asks for the data to change no
+earlier than the 8 ps uncertainty less the 2.8 ps minimum, 5.2 ps after the
+partition's mean clock at FF, and a port register that is clocked early loses
+that much of its hold margin, which is why every DFI port register is held
+within 15 ps of the mean.
 
 The partition's other ports are on ck_qtr and cross up to about 300 um of the
 top's wiring to the column. They get half a ck_qtr period each, 1356 ps of
