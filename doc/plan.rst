@@ -874,8 +874,9 @@ within 15 ps of the mean.
 The partition's other ports are on ck_qtr and cross up to about 300 um of the
 top's wiring to the column. They get half a ck_qtr period each, 1356 ps of
 input or output delay and 0 ps minimum, which leaves the partition
-2711.86 - 1356 - 81.36 = 1274.5 ps from pin to register. The scan ports get
-half a scan_clk period in ``shift``.
+2711.86 - 1356 - 81.36 = 1274.5 ps from pin to register. In ``shift`` the scan
+ports of both levels get 2,000 ps of input or output delay, and the partition's
+``scan_in`` a least input delay of 85 ps.
 
 Flat timing counts the DFI budgets from the top's reference with every copy's
 own parasitics, so any offset that the generated budgets leave shows there.
