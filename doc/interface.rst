@@ -152,7 +152,7 @@ Its other ports are all on ck_qtr except where noted.
 ``ENGINES`` is a constant of ``jannu_pkg`` (2 as planned, 1 at the low end of
 its range). With 2, engine ``e`` serves pseudo-channel ``e``. With 1, the one
 engine serves both pseudo-channels in turn. Where a field below is given per
-engine, the bits of engine 1 read 0 when ``ENGINES`` is 1.
+engine, the bits of engine 1 read 0 when ``ENGINES`` is 1, except in MODE.
 
 DFI
 ---
@@ -286,7 +286,9 @@ two column commands of one pseudo-channel are at least 2 ck_dfi cycles apart.
 RD and WR go only to an open bank at its open row, and ACT only to a closed
 bank. The engines keep rows open between accesses (open-page policy). The
 sustained rate is one BL8 column access every 2 ck_dfi cycles per engine, in a
-bank-fast element of one direction with its rows open and no fails.
+bank-fast element of one direction with its rows open and no fails, while RL
+plus the PHY's return latency is at most 47 ck_dfi cycles (RL up to 31 with
+the PHY at its longest return).
 
 Bypass
 ------
@@ -303,7 +305,7 @@ changed. ``mc_dfi_rddata`` is meaningful only in cycles where
 
 The engines are idle, and may have their clocks gated, while their channel is
 in bypass.
-Broadcast elements and refresh requests are echoed or ignored (see the
+Broadcast elements are echoed and refresh requests are only kept (see the
 section Broadcast bus), so a channel in bypass does not hold up the sequencer.
 
 Test mode
@@ -361,8 +363,9 @@ Into test
   ``max(WL + 2 ck_dfi cycles, tWR, tRAS, tRFC)`` has passed since the last
   accepted controller command, rounded up to whole ck_half cycles. It then
   hands the PHY side to the engines and raises STATUS.test_active. At the
-  hand-over each engine issues PREA on its pseudo-channels, and it waits tRP
-  before its first ACT.
+  hand-over each enabled engine issues PREA on its pseudo-channels and waits
+  tRP before its first ACT. An engine enabled later does the same before its
+  first ACT.
 
 Into bypass
   The partition waits until every engine is idle, no engine read is
@@ -370,7 +373,8 @@ Into bypass
   have passed since their last PREA and REF. It then passes the controller's
   traffic again from the next cycle and lowers STATUS.test_active. The first
   controller command accepted reaches the PHY three cycles later, as in
-  bypass.
+  bypass. The controller must issue PREA before its first ACT after the change,
+  because the banks it left open may or may not have been closed.
 
 Controller data phases follow the command they belong to, not the mode in
 force when they arrive. A wrdata_en or rddata_en cycle passes to the PHY
@@ -468,7 +472,8 @@ before the read. The top sends at most one REG_READ every three ck_qtr cycles,
 so only one answer is in flight at a time.
 
 REFRESH sets the refresh-while-idle state of all engines to bit 59. It resets
-to 0 and holds until the next REFRESH. Channels in bypass ignore it.
+to 0 and holds until the next REFRESH. Every channel keeps the state, and its
+engines refresh only while the channel is in test.
 
 Partition registers
 -------------------
@@ -489,7 +494,8 @@ and RL, which are in ck_dfi cycles.
    * - 0x00
      - MODE
      - RW
-     - [0] test request, [1] engine 0 enable, [2] engine 1 enable
+     - [0] test request, [1] engine 0 enable, [2] engine 1 enable. With
+       ``ENGINES`` at 1, MODE[2] is kept and read back but has no effect
      - 0x0000_0006
    * - 0x01
      - STATUS
@@ -683,11 +689,11 @@ background. A written bit is ``background ^ value`` and a read expects
 writes all zeros, reads them back, writes all ones and reads them back.
 
 A butterfly element visits each base address of the box in the element's
-order and performs ``ops[0]`` at the base, then ``ops[1]`` at each of its
-neighbours row-1, row+1, col-1 and col+1 (in that order, skipping any that fall
-outside the box), then ``ops[2]`` and ``ops[3]`` at the base if
-``op_count_m1`` includes them. Neighbours are taken in box coordinates and then
-complemented like the other addresses.
+order and performs ``ops[0]`` at the base, then, if ``op_count_m1`` is at
+least 1, ``ops[1]`` at each of its neighbours row-1, row+1, col-1 and col+1 (in
+that order, skipping any that fall outside the box), then ``ops[2]`` and
+``ops[3]`` at the base if ``op_count_m1`` includes them. Neighbours are taken
+in box coordinates and then complemented like the other addresses.
 
 Backgrounds
 ~~~~~~~~~~~
@@ -760,8 +766,10 @@ Refresh
 
 During an element refresh runs when both the element's refresh bit and
 REFRESH[31] are 1. Between elements it runs when the last REFRESH operation on
-the broadcast bus set it. While it runs, a refresh falls due every tREFI
+the broadcast bus set it. An engine that is disabled does not refresh, also in
+a pause. While it runs, a refresh falls due every tREFI
 ck_half cycles, counted from when refresh was enabled and then from each REF.
+Refresh that stays on from an element into a pause, or back, keeps its count.
 At the due point the engine stops issuing new accesses, lets the accesses in
 progress finish, issues PREA as soon as the bank timings allow, waits tRP,
 issues REF and waits tRFC before its next ACT. The REF therefore follows its
@@ -884,8 +892,9 @@ Sequencer
 ---------
 
 The sequencer runs 64-bit instructions from the microcode store (256 words,
-one instruction per word). Writing CTRL[0] starts it at the address in
-UCODE_START. Starting a run clears the log counts and the element counter.
+one instruction per word). The instruction address wraps from 255 to 0.
+Writing CTRL[0] starts it at the address in UCODE_START. Starting a run clears
+the log counts, the element counter and the loop counter.
 
 .. list-table::
    :header-rows: 1
@@ -894,7 +903,7 @@ UCODE_START. Starting a run clears the log counts and the element counter.
    * - op (63:60)
      - fields and action
    * - 0 END
-     - stop, with TOP_STATUS.done set
+     - stop, with TOP_STATUS.done set and TOP_STATUS.pc giving its address
    * - 1 ELEMENT
      - [59:41] element. Broadcast it with the next tag and the element
        counter, then wait until all ``st_done_tag`` bits of all channels
@@ -970,7 +979,9 @@ Configuration packets
 
 The test controller reaches everything through a stream of 32-bit words on
 ``cfg_in`` and gets answers on ``cfg_out``, both valid/ready on ck_cfg. A word
-moves on a rising ck_cfg edge with valid and ready both high.
+moves on a rising ck_cfg edge with valid and ready both high. Once valid is
+high it stays high, with the data unchanged, until the word moves. This holds
+on both streams.
 
 A packet starts with a header. Packets are handled one at a time, in order, and
 responses come back in the same order. ``cfg_in_ready`` may stay low while a
@@ -1004,11 +1015,13 @@ code  name        meaning
 3     bad op      the header's op is neither 1 nor 2
 ===== =========== ===========================================================
 
-The whole address range of a packet is checked at its header. A packet that
-gets code 1 or 2 writes and reads nothing, but the data words of a WRITE are
-still taken. A WRITE that starts at CTRL and runs on into TOP_STATUS is
-therefore refused whole, and its CTRL word starts and aborts nothing. A header
-with a bad op is answered at once, and the next word is taken as a header.
+The whole address range of a packet is checked at its header. Where words of
+one packet get different codes, the first failing word in address order
+decides. A packet that gets code 1 or 2 writes and reads nothing, but the
+data words of a WRITE are still taken. A WRITE that starts at CTRL and runs on
+into TOP_STATUS is therefore refused whole, and its CTRL word starts and aborts
+nothing. A header with a bad op is answered at once, and the next word is
+taken as a header.
 
 A one-word READ sent to an idle endpoint (both sides out of reset, every
 earlier packet answered and ``cfg_out`` empty) has its status word written on
@@ -1072,8 +1085,9 @@ Address map
 
 Every address of the channel register window is in the map, and the partition
 handles unused and read-only registers as its register map says. CTRL[0] and CTRL[2]
-are ignored while the sequencer or lane analysis is busy. The done and illegal bits
-are cleared when a run starts, and analysis done when analysis starts.
+are ignored while the sequencer or lane analysis is busy, and must not be set in the
+same write. The done and illegal bits are cleared when a run starts, and analysis done
+when analysis starts.
 
 A microcode word must be written half 0 first, then half 1, and the word is
 complete once half 1 is written. A 16-word WRITE from ``0x010000 + 2i``

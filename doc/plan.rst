@@ -172,14 +172,17 @@ results update the fail map, and the entry retires into the fail FIFO, as a
 record if it failed and silently if not. The fail FIFO holds eight 192-bit
 records, written on ck_dfi and read on ck_qtr by the record link.
 
-We size the tag queue from the read loop. A read issued at time 0 reaches the
-PHY after about 3 ck_dfi cycles of launch stages, its ``rddata_en`` follows RL
-(20) cycles later, and its data has returned by RL + 18. Capture, compare and
-retirement add about 4 cycles. So a tag is held for about 3 + 20 + 18 + 4 = 45
-ck_dfi cycles, and at one read every 2 cycles about 23 reads are in flight. The
-control half issues a read only while fewer than 31 are outstanding, so the
-full read rate holds for RL up to about 37 ck_dfi cycles (2 x 31 - 25), and
-the pipeline figures here are our estimate until the RTL is written.
+We size the tag queue from the read loop. Take R as the PHY's return latency
+after the second ``rddata_en`` cycle (1 to 16). A burst retires RL + R + 10
+ck_dfi cycles after the ck_half edge that issues its RD: 2 cycles to the PHY
+pins, RL, one more for the second enable, R, one for the second data cycle and
+6 to capture, compare and retire it. The ck_half sample of the retired count,
+the read credit register and the next issue add 5 more, so a read holds its
+credit for RL + R + 15 cycles, rounded up to whole ck_half cycles. The control
+half issues a read only while fewer than 31 are outstanding, and 31 reads at
+one every 2 cycles span 62 cycles, so the full read rate holds while RL + R is
+at most 47, which is RL up to 31 at the PHY's longest return. Beyond that the
+reads wait for credit, and the gaps between them grow with RL.
 
 The fail FIFO pauses the engine when it is full. Retirement then stops, the
 results wait in the tag queue, and the control half stops issuing reads when
@@ -821,58 +824,59 @@ the load 5 fF.
 The partition's budgets count from its own mean ck_dfi arrival. Each is the
 top's, plus the greatest delay at SS (for the maximum) or the least at SS and FF
 (for the minimum) between the die edge and the partition pin over the four
-copies, plus the offset between the two references. The delay includes the
+copies, plus the offset between the two references, widened by the interface's
+guard band (section Release 2.1, The budget loop). The delay includes the
 top's port buffer, its wire and any hold buffer that the top placed there, so
 the top keeps the hold of its DFI paths. The offset is the top's reference less
 the copy's clock pin arrival and the partition's own mean, and is added for
 inputs and subtracted for outputs. The minimum keeps 6 ps in hand, because hold
 inside a partition read up to 6 ps worse in flat timing than alone. ``make
 chan-budgets`` derives them from the routed top into
-``constraints/jannu_chan/budgets.tcl``, whose header names the commit of the
-layouts that the set in use was taken from.
+``constraints/jannu_chan/budgets.tcl``. Its header names the commit of the
+layouts that the set in use was taken from and the pins that set the DFI figures,
+and a new layout of the top can write the file again, so the figures are read
+there. The set in use comes from the layouts of commit d6f94fb (run record
+r20, round 4), where the PHY outputs work out as follows.
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 22 22 22
+   :widths: 52 24 24
 
-   * - ports (partition)
+   * - PHY outputs
      - delay max (ps)
      - delay min (ps)
-     - margin left in the cycle (ps)
-   * - PHY inputs, ``phy_dfi_rddata*``
-     - 537.2
-     - 66.0
-     - 677.97 - 537.2 - 20.34 = 120.4
-   * - PHY outputs
-     - 520.8
-     - -11.2
-     - 677.97 - 520.8 - 20.34 = 136.8
-   * - controller inputs
-     - 455.2
-     - 8.8
-     - 202.4
-   * - controller outputs
-     - 377.0
-     - 19.1
-     - 280.6
-   * - ``rst_n``
-     - 365.3
-     - 46.4
-     - 292.3
+   * - the top's budget
+     - 441
+     - -30
+   * - top path and offset, worst pin (``u_chan1/phy_dfi_col[46]`` for the
+       maximum, ``u_chan2/phy_dfi_row[13]`` at FF for the minimum)
+     - +101.2
+     - +40.8
+   * - kept in hand for hold read flat
+     -
+     - -6
+   * - guard band
+     - +2
+     - -2
+   * - partition's budget
+     - 544.2
+     - 2.8
 
-For a PHY output, the margin of 136.8 ps carries the launch register's clock to
-output, one buffer and the pin. For a PHY input the margin of 120.4 ps carries
-the pin to its capture flop and that flop's setup. Hold at the PHY outputs asks
-for the data to change no earlier than 11.2 ps plus the 8 ps uncertainty after
-the partition's mean clock at FF, and a port register that is clocked early
-loses that much of its hold margin, which is why every DFI port register is
-held within 15 ps of the mean.
+The maximum leaves 677.97 - 544.2 - 20.34 = 113.4 ps in the cycle, which
+carries the launch register's clock to output, one buffer and the pin. At a
+PHY input, what the maximum leaves carries the pin to its capture flop and
+that flop's setup. Hold at the PHY outputs asks for the data to change no
+earlier than the 8 ps uncertainty less the 2.8 ps minimum, 5.2 ps after the
+partition's mean clock at FF, and a port register that is clocked early loses
+that much of its hold margin, which is why every DFI port register is held
+within 15 ps of the mean.
 
 The partition's other ports are on ck_qtr and cross up to about 300 um of the
 top's wiring to the column. They get half a ck_qtr period each, 1356 ps of
 input or output delay and 0 ps minimum, which leaves the partition
-2711.86 - 1356 - 81.36 = 1274.5 ps from pin to register. The scan ports get
-half a scan_clk period in ``shift``.
+2711.86 - 1356 - 81.36 = 1274.5 ps from pin to register. In ``shift`` the scan
+ports of both levels get 2,000 ps of input or output delay, and the partition's
+``scan_in`` a least input delay of 85 ps.
 
 Flat timing counts the DFI budgets from the top's reference with every copy's
 own parasitics, so any offset that the generated budgets leave shows there.
