@@ -357,9 +357,21 @@ Into test
   cycle of the last accepted WR of that pseudo-channel, and read enables pass
   up to ``Tr + RL + 1``, where ``Tr`` is that of the last accepted RD. The
   partition then waits until no controller read is outstanding (each accepted
-  RD has had its burst returned to the controller) and until
-  ``max(WL + 2 ck_dfi cycles, tWR, tRAS, tRFC)`` has passed since the last
-  accepted controller command, rounded up to whole ck_half cycles. It then
+  RD has had its burst returned to the controller) and until ``D`` ck_dfi
+  cycles have passed since the last accepted controller command of either
+  pseudo-channel, where ``D = max(WL + 1 + 2*max(tWR, tWTR_S, tWTR_L),
+  2*max(tRAS, tRC, tRRD, tFAW, tRTP, tCCD_S, tCCD_L, tRTW, tRFC))``. The
+  partition can't tell which kind of command came last, so ``D`` takes every
+  rule of the section Bank timing from that command as if it were a WR
+  (with its last data cycle WL + 1 later), an RD, an ACT and a REF at once,
+  and the hand-over PREA and every engine command after it keep those rules.
+  If that command reached the PHY in cycle ``P``, the hand-over PREA reaches
+  the PHY no earlier than cycle ``P + D``. Where neither an outstanding read
+  nor the MODE write itself holds it later, it comes in one of cycles
+  ``P + D + 16`` to ``P + D + 19``, depending on the ck_qtr phase. For
+  example, with WL 33, tWR 13 and every other timing value 1, ``D`` is
+  33 + 1 + 26 = 60. A last WR at the PHY in cycle 2163 has its data in
+  cycles 2196 and 2197, and the PREA comes in one of cycles 2239 to 2242. It then
   hands the PHY side to the engines and raises STATUS.test_active. At the
   hand-over each engine issues PREA on its pseudo-channels, and it waits tRP
   before its first ACT.

@@ -24,6 +24,15 @@ module jannu_mode_ctrl
   input  logic [7:0] t_wr,
   input  logic [7:0] t_ras,
   input  logic [9:0] t_rfc,
+  input  logic [7:0] t_rc,
+  input  logic [7:0] t_rrd,
+  input  logic [7:0] t_faw,
+  input  logic [7:0] t_rtp,
+  input  logic [7:0] t_ccd_s,
+  input  logic [7:0] t_ccd_l,
+  input  logic [7:0] t_wtr_s,
+  input  logic [7:0] t_wtr_l,
+  input  logic [7:0] t_rtw,
 
   output logic block_commands,
   output logic pass_data,
@@ -34,26 +43,37 @@ module jannu_mode_ctrl
 );
 
   // drain and read windows in ck_dfi cycles
-  logic [9:0] write_half;
-  logic [9:0] drain_half;
+  // The write path tells us only that some command was accepted, so the drain takes every
+  // bank rule from that command as if it were a WR, an RD, an ACT and a REF at once. The
+  // engines' PREA and every command after it then keep those rules. The WR rules count from
+  // its last data cycle, WL + 1 after it.
+  function automatic logic [7:0] larger(input logic [7:0] a, input logic [7:0] b);
+    return (a > b) ? a : b;
+  endfunction
+
+  logic [7:0] write_turn;
+  logic [7:0] bank_turn;
+  logic [8:0] write_end;
+  logic [9:0] bank_wait;
+  logic [9:0] write_wait;
   logic [10:0] drain_qtr;
   logic [8:0] read_qtr;
 
-  // ceil((WL + 2) / 2) ck_half cycles
-  assign write_half = 10'((9'(write_latency) + 9'd3) >> 1);
-
-  always_comb begin
-    drain_half = write_half;
-    if (10'(t_wr) > drain_half)
-      drain_half = 10'(t_wr);
-    if (10'(t_ras) > drain_half)
-      drain_half = 10'(t_ras);
-    if (t_rfc > drain_half)
-      drain_half = t_rfc;
+  // Keep this to two ck_qtr stages. A timing write in the cycle before a MODE write must
+  // reach controller_quiet by the second cycle of MODE_TO_TEST, and two stages leave two
+  // ck_dfi cycles to spare.
+  always_ff @(posedge ck_qtr) begin
+    write_turn <= larger(t_wr, larger(t_wtr_s, t_wtr_l));
+    bank_turn <= larger(larger(larger(t_ras, t_rc), larger(t_rrd, t_faw)),
+                        larger(larger(t_rtp, t_rtw), larger(t_ccd_s, t_ccd_l)));
+    write_end <= 9'(write_latency) + 9'd1;
   end
 
+  assign bank_wait = (10'(bank_turn) > t_rfc) ? 10'(bank_turn) : t_rfc;
+  assign write_wait = 10'(write_end) + {1'b0, write_turn, 1'b0};
+
   always_ff @(posedge ck_qtr) begin
-    drain_qtr <= {drain_half, 1'b0};
+    drain_qtr <= ({1'b0, write_wait} > {bank_wait, 1'b0}) ? {1'b0, write_wait} : {bank_wait, 1'b0};
     read_qtr <= 9'(read_latency) + 9'd2;
   end
 
