@@ -202,12 +202,14 @@ module jannu_cfg_endpoint
       target = TARGET_LOG;
       if (address[15:14] != '0 || address[11] || address[2:0] > 3'd5 || is_write)
         decode_code = CODE_BAD_ADDRESS;
-      else if (seq_busy)
+      else if (seq_busy || analysis_busy)
         decode_code = CODE_BUSY;
     end else if (address[23:8] == 16'h0001) begin
       target = TARGET_LANE_CLASS;
-      if (address[4:0] > 5'd17 || is_write)
+      if (address[7] || address[4:0] > 5'd17 || is_write)
         decode_code = CODE_BAD_ADDRESS;
+      else if (analysis_busy)
+        decode_code = CODE_BUSY;
     end else if (address[23:3] == '0) begin
       case (address[2:0])
         3'd0: target = TARGET_CTRL;
