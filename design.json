@@ -90,7 +90,9 @@
       "+test=turnaround",
       "+test=resets",
       "+test=config",
-      "+test=scan_hold"
+      "+test=scan_hold",
+      "+test=tag_skip_bypass",
+      "+test=tag_skip_disabled"
     ]
   },
   "spec": "doc/plan.rst",

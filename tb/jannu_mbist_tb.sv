@@ -823,10 +823,13 @@ module jannu_mbist_tb;
     end
   endtask
 
-  task automatic start_and_wait(output logic [31:0] status, input int limit = 4000);
+  task automatic start_run();
     top_write(ADDR_UCODE_START, 32'h0);
     top_write(ADDR_CTRL, 32'h1);
     run_started = now;
+  endtask
+
+  task automatic wait_run(output logic [31:0] status, input int limit = 4000);
     for (int i = 0; i < limit; i++) begin
       top_read(ADDR_TOP_STATUS, status);
       if (status[0] === 1'b0 && (status[1] === 1'b1 || status[2] === 1'b1))
@@ -835,6 +838,11 @@ module jannu_mbist_tb;
         bench_fail($sformatf("sequencer still busy, TOP_STATUS %08h", status));
     end
     run_ended = now;
+  endtask
+
+  task automatic start_and_wait(output logic [31:0] status, input int limit = 4000);
+    start_run();
+    wait_run(status, limit);
   endtask
 
   // Elements of a run on the participating channels, then the model's and the log's checks
@@ -2222,6 +2230,141 @@ module jannu_mbist_tb;
     $display("held outputs checked at %0d points, %0d failed", held_checks, held_failures);
   endtask
 
+  // Runs with a check in the middle: the model's accesses, the program, then the start
+  task automatic start_program(input bit participates [CHANNELS]);
+    logic [63:0] words[$];
+    foreach (program_elements[i])
+      words.push_back(element_word(4'(INS_ELEMENT), program_elements[i]));
+    words.push_back('0);
+    expect_program(participates);
+    load_program(words);
+    start_run();
+  endtask
+
+  task automatic end_program(input bit participates [CHANNELS]);
+    logic [31:0] status;
+    wait_run(status, 1000);
+    if (status[1] !== 1'b1 || status[2] !== 1'b0)
+      bench_fail($sformatf("TOP_STATUS %08h at the end of a legal program", status));
+    check_run_end(participates);
+    check_logs(0);
+  endtask
+
+  // accesses of an element that a pseudo-channel has still to issue
+  function automatic int accesses_left(input int c, input int pc, input int element);
+    int count;
+    count = 0;
+    foreach (memory[c][pc].expected[i])
+      if (int'(memory[c][pc].expected[i].element_index) == element)
+        count++;
+    return count;
+  endfunction
+
+  task automatic wait_element_start(input int c, input int pc, input int element);
+    for (int i = 0; i < 20000 && !memory[c][pc].element_first.exists(element); i++)
+      @(negedge ck_dfi);
+    if (!memory[c][pc].element_first.exists(element))
+      bench_fail($sformatf("channel %0d pc %0d never started element %0d", c, pc, element));
+  endtask
+
+  // Done tags after a skipped element
+  // The first access of element 1 on another channel shows that the sequencer has broadcast it.
+  localparam int SKIPPING = 2;
+
+  bit tag_watch;
+  int tag_watch_channel;
+
+  initial
+    tag_watch = 0;
+
+  always @(negedge ck_dfi)
+    if (tag_watch)
+      for (int c = 0; c < CHANNELS; c++)
+        for (int pc = 0; pc < 2; pc++)
+          if (tag_watch && c != tag_watch_channel && memory[c][pc].element_first.exists(1)) begin
+            int left0;
+            int left1;
+            tag_watch = 0;
+            left0 = accesses_left(tag_watch_channel, 0, 0);
+            left1 = accesses_left(tag_watch_channel, 1, 0);
+            if (left0 + left1 != 0)
+              bench_fail($sformatf("element 1 reached the PHY of channel %0d while channel %0d had %0d + %0d accesses of element 0 still to issue: the sequencer must wait until every done tag equals the tag of element 0",
+                                   c, tag_watch_channel, left0, left1));
+          end
+
+  // Channel 2 skips a one-element run, in bypass or in test with both engines disabled, so it has copied one
+  // tag more than its engines have finished. In the next run its first element has 64 accesses on each
+  // pseudo-channel against 4 on the others, so the sequencer must wait for it.
+  task automatic run_tag_skip(input bit disabled);
+    bit others [CHANNELS];
+    bit everyone [CHANNELS];
+    logic [31:0] status;
+    logic copied;
+    int polls;
+    all_channels(everyone);
+    for (int c = 0; c < CHANNELS; c++) begin
+      others[c] = (c != SKIPPING);
+      if (c == SKIPPING)
+        set_box(c, 0, 1, 0, 3, 0, 1, 0, 0);
+      else begin
+        set_box(c, 0, 0, 0, 0, 0, 0, 0, 0);
+        set_mode(c, 1);
+      end
+    end
+    if (disabled) begin
+      chan_write(SKIPPING, REG_MODE, 32'h1);
+      wait_status(SKIPPING, 0, 1'b1, 200, "test_active with both engines disabled");
+      in_test[SKIPPING] = 1;
+    end
+
+    // the skipped run
+    program_elements.delete();
+    program_elements.push_back(make_element(ORDER_ROW_FAST, 1'b0, BG_SOLID, 1, op_write(0)));
+    run_program(others);
+    copied = last_tag;
+    chan_read(SKIPPING, REG_STATUS, status);
+    if (status[7 +: ENGINES] !== {ENGINES{copied}})
+      bench_fail($sformatf("channel %0d STATUS %08h after skipping element 0 of tag %b: its engines must copy the tag",
+                           SKIPPING, status, copied));
+
+    // channel 2 joins with its copied tags
+    if (disabled)
+      chan_write(SKIPPING, REG_MODE, 32'h7);
+    else
+      set_mode(SKIPPING, 1);
+    chan_read(SKIPPING, REG_STATUS, status);
+    if (status[0] !== 1'b1 || status[7 +: ENGINES] !== {ENGINES{copied}})
+      bench_fail($sformatf("channel %0d STATUS %08h after joining, expected test_active and done tags %b", SKIPPING,
+                           status, copied));
+
+    program_elements.delete();
+    program_elements.push_back(make_element(ORDER_ROW_FAST, 1'b0, BG_SOLID, 4, op_write(1), op_read(1), op_write(0),
+                                            op_read(0)));
+    program_elements.push_back(make_element(ORDER_COL_FAST, 1'b1, BG_SOLID, 1, op_read(0)));
+    tag_watch_channel = SKIPPING;
+    tag_watch = 1;
+    start_program(everyone);
+
+    // The answer comes after the read, so accesses still to go then were still to go at the read.
+    polls = 0;
+    while (accesses_left(SKIPPING, 0, 0) + accesses_left(SKIPPING, 1, 0) != 0 && polls < 200) begin
+      int left;
+      chan_read(SKIPPING, REG_STATUS, status);
+      polls++;
+      left = accesses_left(SKIPPING, 0, 0) + accesses_left(SKIPPING, 1, 0);
+      if (left != 0 && status[7 +: ENGINES] !== {ENGINES{copied}}) begin
+        bench_fail($sformatf("channel %0d STATUS %08h (busy %b): done tags %b while element 0 of tag %b has %0d accesses to go; an engine that runs an element copies its tag only when it has finished, so they must stay %b",
+                             SKIPPING, status, status[2 +: ENGINES], status[7 +: ENGINES], ~copied, left,
+                             {ENGINES{copied}}));
+        break;
+      end
+    end
+    if (polls == 0)
+      bench_fail($sformatf("channel %0d finished element 0 before its STATUS was read", SKIPPING));
+    end_program(everyone);
+    tag_watch = 0;
+  endtask
+
   // Sequence of a run
   initial begin
     rst_n = 1'b0;
@@ -2270,7 +2413,7 @@ module jannu_mbist_tb;
 
     started = 1;
     if (!(test_name inside {"workload", "log_rate", "bypass", "march_prbs", "lanes", "mode_switch", "rejoin", "illegal", "turnaround", "resets", "config",
-                          "scan_hold"})) begin
+                          "scan_hold", "tag_skip_bypass", "tag_skip_disabled"})) begin
       bench_fail($sformatf("unknown test %s", test_name));
       finish_run();
     end
@@ -2392,6 +2535,26 @@ module jannu_mbist_tb;
       @(negedge ck_dfi);
     if (test_name == "scan_hold") begin
       run_scan_hold();
+      wait_dfi(40);
+      finish_run();
+    end
+  end
+
+  initial begin
+    while (!started)
+      @(negedge ck_dfi);
+    if (test_name == "tag_skip_bypass") begin
+      run_tag_skip(0);
+      wait_dfi(40);
+      finish_run();
+    end
+  end
+
+  initial begin
+    while (!started)
+      @(negedge ck_dfi);
+    if (test_name == "tag_skip_disabled") begin
+      run_tag_skip(1);
       wait_dfi(40);
       finish_run();
     end
