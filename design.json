@@ -92,7 +92,9 @@
       "+test=config",
       "+test=scan_hold",
       "+test=tag_skip_bypass",
-      "+test=tag_skip_disabled"
+      "+test=tag_skip_disabled",
+      "+test=prbs_clear_pass",
+      "+test=prbs_clear_chain"
     ]
   },
   "spec": "doc/plan.rst",

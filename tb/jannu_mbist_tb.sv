@@ -782,6 +782,7 @@ module jannu_mbist_tb;
 
   // Sequencer runs
   element_t program_elements[$];
+  access_t planned [CHANNELS][2][$];
   logic last_tag;
   longint run_started;
   longint run_ended;
@@ -793,6 +794,7 @@ module jannu_mbist_tb;
         memory[c][pc].disarm_stream();
         memory[c][pc].element_first.delete();
         memory[c][pc].element_last.delete();
+        planned[c][pc].delete();
       end
     foreach (program_elements[i])
       for (int c = 0; c < CHANNELS; c++)
@@ -800,6 +802,8 @@ module jannu_mbist_tb;
           for (int pc = 0; pc < 2; pc++) begin
             element_model::build(program_elements[i], cfg[c], pc, 8'(i), track[c][pc], accesses);
             memory[c][pc].expect_accesses(accesses);
+            foreach (accesses[j])
+              planned[c][pc].push_back(accesses[j]);
           end
     for (int c = 0; c < CHANNELS; c++)
       if (participates[c])
@@ -2231,6 +2235,8 @@ module jannu_mbist_tb;
   endtask
 
   // Runs with a check in the middle: the model's accesses, the program, then the start
+  int fails_before [CHANNELS*ENGINES];
+
   task automatic start_program(input bit participates [CHANNELS]);
     logic [63:0] words[$];
     foreach (program_elements[i])
@@ -2238,6 +2244,8 @@ module jannu_mbist_tb;
     words.push_back('0);
     expect_program(participates);
     load_program(words);
+    for (int i = 0; i < CHANNELS * ENGINES; i++)
+      fails_before[i] = results[i].fails_seen;
     start_run();
   endtask
 
@@ -2365,6 +2373,140 @@ module jannu_mbist_tb;
     tag_watch = 0;
   endtask
 
+  // PRBS data after CLEAR[3]
+  function automatic logic [PC_LANES-1:0] beat_lanes(input burst_t data, input int beat);
+    logic [PC_LANES-1:0] lanes;
+    for (int k = 0; k < PC_LANES; k++)
+      lanes[k] = data[8*k + beat];
+    return lanes;
+  endfunction
+
+  // On the fault-free memory each address must hold the last write that the model planned for it in the run,
+  // every read must return the model's data, and the log must stay empty. The first differing write is named
+  // in issue order, and the rule goes on one line for the cleared channel.
+  task automatic check_prbs_run(input int cleared, input string rule);
+    bit broken [CHANNELS];
+    for (int c = 0; c < CHANNELS; c++) begin
+      logic [31:0] value;
+      broken[c] = 0;
+      for (int pc = 0; pc < 2; pc++) begin
+        int last_write [int unsigned];
+        int writes;
+        int differ;
+        int first;
+        foreach (planned[c][pc][i])
+          if (planned[c][pc][i].write)
+            last_write[address_key(planned[c][pc][i].addr)] = i;
+        writes = 0;
+        differ = 0;
+        first = -1;
+        foreach (planned[c][pc][i])
+          if (planned[c][pc][i].write && last_write[address_key(planned[c][pc][i].addr)] == i) begin
+            writes++;
+            if (memory[c][pc].stored(planned[c][pc][i].addr) !== planned[c][pc][i].data) begin
+              differ++;
+              if (first < 0)
+                first = i;
+            end
+          end
+        if (differ != 0) begin
+          access_t access;
+          access = planned[c][pc][first];
+          broken[c] = 1;
+          bench_fail($sformatf("channel %0d pc %0d: %0d of %0d addresses hold other data than the model's PRBS beats; the first WR that differs is element %0d at sid %0d bank %0d row %0d col %0d, beat 0 %09h where the model gives %09h",
+                               c, pc, differ, writes, access.element_index, access.addr.sid, access.addr.bank,
+                               access.addr.row, access.addr.col, beat_lanes(memory[c][pc].stored(access.addr), 0),
+                               beat_lanes(access.data, 0)));
+        end
+      end
+      for (int e = 0; e < ENGINES; e++)
+        if (results[c * ENGINES + e].fails_seen != fails_before[c * ENGINES + e]) begin
+          broken[c] = 1;
+          bench_fail($sformatf("channel %0d engine %0d: %0d read bursts returned other data than the model's PRBS beats",
+                               c, e, results[c * ENGINES + e].fails_seen - fails_before[c * ENGINES + e]));
+        end
+      top_read(ADDR_LOG_COUNT + 24'(c), value);
+      if (value !== 32'h0) begin
+        broken[c] = 1;
+        bench_fail($sformatf("channel %0d LOG_COUNT %08h: fail records on a fault-free memory", c, value));
+      end
+    end
+    if (broken[cleared])
+      bench_fail($sformatf("channel %0d: %s", cleared, rule));
+  endtask
+
+  // A chain over 32 addresses in two stack IDs, with CLEAR[3] written to one channel while the pc0 pass of the
+  // descending element has more than 8 accesses to go. With one engine its pc1 pass must still start from HIGH.
+  localparam int CLEARED = 3;
+
+  task automatic run_prbs_clear_pass();
+    bit everyone [CHANNELS];
+    int left;
+    all_channels(everyone);
+    set_box_all(90, 91, 4, 7, 8, 9, 0, 1);
+    for (int c = 0; c < CHANNELS; c++)
+      chan_write(c, REG_PRBS_SEED, $urandom);
+    all_into_test();
+    program_elements.delete();
+    program_elements.push_back(make_element(ORDER_ROW_FAST, 1'b0, BG_PRBS, 1, op_write(0)));
+    program_elements.push_back(make_element(ORDER_ROW_FAST, 1'b1, BG_PRBS, 3, op_read(0), op_write(1), op_read(1)));
+    start_program(everyone);
+    wait_element_start(CLEARED, 0, 1);
+    chan_write(CLEARED, REG_CLEAR, 32'h8);
+    left = accesses_left(CLEARED, 0, 1);
+    $display("CLEAR[3] to channel %0d answered with %0d accesses of the descending element's pc0 pass to go", CLEARED,
+             left);
+    if (left <= 8)
+      bench_fail($sformatf("CLEAR[3] reached channel %0d with only %0d accesses of the pc0 pass to go, too late to test the pass",
+                           CLEARED, left));
+    end_program(everyone);
+    check_prbs_run(CLEARED, "CLEAR[3] arrived during the descending element, which must still finish on the states it started with, because a clear during an element takes effect when the element has finished");
+  endtask
+
+  // Each channel in turn gets CLEAR[3] during a run's descending element, with a new seed every second time,
+  // and the others get theirs between the runs. The second run is a new chain everywhere, so its descending
+  // element must start from the HIGH states that its first element saved.
+  task automatic run_prbs_clear_chain();
+    bit everyone [CHANNELS];
+    all_channels(everyone);
+    set_box_all(90, 91, 4, 7, 8, 9, 0, 0);
+    for (int c = 0; c < CHANNELS; c++)
+      chan_write(c, REG_PRBS_SEED, $urandom);
+    all_into_test();
+    for (int cleared = 0; cleared < CHANNELS; cleared++) begin
+      int watched;
+      bit new_seed;
+
+      // with one engine, the pc0 pass for channels 0 and 1 and the pc1 pass for 2 and 3
+      watched = cleared / 2;
+      new_seed = (cleared % 2) == 1;
+      program_elements.delete();
+      program_elements.push_back(make_element(ORDER_ROW_FAST, 1'b0, BG_PRBS, 1, op_write(0)));
+      program_elements.push_back(make_element(ORDER_ROW_FAST, 1'b1, BG_PRBS, 2, op_read(0), op_write(1)));
+      start_program(everyone);
+      wait_element_start(cleared, watched, 1);
+      chan_write(cleared, REG_CLEAR, 32'h8);
+      if (new_seed)
+        chan_write(cleared, REG_PRBS_SEED, $urandom);
+      if (accesses_left(cleared, 0, 1) + accesses_left(cleared, 1, 1) == 0)
+        bench_fail($sformatf("channel %0d finished the descending element before CLEAR[3] was answered", cleared));
+      end_program(everyone);
+      check_prbs_run(cleared, $sformatf("CLEAR[3]%s arrived during the descending element, which must still finish on the states it started with, because a clear during an element takes effect when the element has finished",
+                                        new_seed ? " and a new seed" : ""));
+
+      for (int c = 0; c < CHANNELS; c++)
+        if (c != cleared)
+          chan_write(c, REG_CLEAR, 32'h8);
+      program_elements.delete();
+      program_elements.push_back(make_element(ORDER_ROW_FAST, 1'b0, BG_PRBS, 1, op_write(1)));
+      program_elements.push_back(make_element(ORDER_ROW_FAST, 1'b1, BG_PRBS, 2, op_read(1), op_write(0)));
+      program_elements.push_back(make_element(ORDER_ROW_FAST, 1'b0, BG_PRBS, 1, op_read(0)));
+      start_program(everyone);
+      end_program(everyone);
+      check_prbs_run(cleared, "CLEAR[3] arrived during the last run's descending element and takes effect when it has finished, so this run's first PRBS element starts from the seed and saves LOW and HIGH, and the descending element must start from HIGH");
+    end
+  endtask
+
   // Sequence of a run
   initial begin
     rst_n = 1'b0;
@@ -2413,7 +2555,7 @@ module jannu_mbist_tb;
 
     started = 1;
     if (!(test_name inside {"workload", "log_rate", "bypass", "march_prbs", "lanes", "mode_switch", "rejoin", "illegal", "turnaround", "resets", "config",
-                          "scan_hold", "tag_skip_bypass", "tag_skip_disabled"})) begin
+                          "scan_hold", "tag_skip_bypass", "tag_skip_disabled", "prbs_clear_pass", "prbs_clear_chain"})) begin
       bench_fail($sformatf("unknown test %s", test_name));
       finish_run();
     end
@@ -2555,6 +2697,26 @@ module jannu_mbist_tb;
       @(negedge ck_dfi);
     if (test_name == "tag_skip_disabled") begin
       run_tag_skip(1);
+      wait_dfi(40);
+      finish_run();
+    end
+  end
+
+  initial begin
+    while (!started)
+      @(negedge ck_dfi);
+    if (test_name == "prbs_clear_pass") begin
+      run_prbs_clear_pass();
+      wait_dfi(40);
+      finish_run();
+    end
+  end
+
+  initial begin
+    while (!started)
+      @(negedge ck_dfi);
+    if (test_name == "prbs_clear_chain") begin
+      run_prbs_clear_chain();
       wait_dfi(40);
       finish_run();
     end
