@@ -94,7 +94,8 @@
       "+test=tag_skip_bypass",
       "+test=tag_skip_disabled",
       "+test=prbs_clear_pass",
-      "+test=prbs_clear_chain"
+      "+test=prbs_clear_chain",
+      "+test=cfg_codes"
     ]
   },
   "spec": "doc/plan.rst",

@@ -2507,6 +2507,149 @@ module jannu_mbist_tb;
     end
   endtask
 
+  // Configuration answers against the address map
+  // A one-word READ and every word that comes back for it. A malformed status word gives code 4'hf.
+  task automatic read_words(input logic [23:0] address, output logic [3:0] code, output int data_words);
+    logic [31:0] header[$];
+    logic [31:0] status[$];
+    header.push_back({OP_READ, 4'd0, address});
+    single_header = send_queue.size() == 0;
+    send_words(header);
+    take_words(1, status);
+    code = 4'hf;
+    if (status.size() != 0 && status[0][31:28] === 4'ha && status[0][27:24] === OP_READ && status[0][23:4] === '0)
+      code = status[0][3:0];
+    else if (status.size() != 0)
+      bench_fail($sformatf("status word %08h for a READ of %06h", status[0], address));
+    repeat (8)
+      @(negedge ck_cfg);
+    data_words = responses.size();
+    responses.delete();
+  endtask
+
+  function automatic string code_name(input logic [3:0] code);
+    case (code)
+      CODE_OK: return "OK";
+      CODE_BAD_ADDRESS: return "bad address";
+      CODE_BUSY: return "busy";
+      CODE_BAD_OP: return "bad op";
+      default: return "no status";
+    endcase
+  endfunction
+
+  // code of a one-word READ while the sequencer is idle
+  function automatic logic [3:0] map_read_code(input logic [23:0] address, input bit analysis_busy);
+    int offset;
+    if (address < ADDR_LOG_COUNT + 24'(CHANNELS))
+      return CODE_OK;
+    if (address >= ADDR_LANE_CLASS && address < ADDR_LANE_CLASS + 24'(32 * CHANNELS)) begin
+      offset = int'(address) - int'(ADDR_LANE_CLASS);
+      if (offset % 32 >= 18)
+        return CODE_BAD_ADDRESS;
+      return analysis_busy ? CODE_BUSY : CODE_OK;
+    end
+    if (address >= ADDR_UCODE && address < ADDR_UCODE + 24'd512)
+      return CODE_OK;
+    if (address >= ADDR_LOG && address < ADDR_LOG + 24'(4096 * CHANNELS)) begin
+      offset = int'(address) - int'(ADDR_LOG);
+      if (offset % 4096 >= 8 * 256 || offset % 8 >= 6)
+        return CODE_BAD_ADDRESS;
+      return analysis_busy ? CODE_BUSY : CODE_OK;
+    end
+    if (address >= ADDR_CHANNEL && address < ADDR_CHANNEL + 24'(256 * CHANNELS))
+      return CODE_OK;
+    return CODE_BAD_ADDRESS;
+  endfunction
+
+  // One READ against the map, reporting the first few wrong answers
+  localparam int ANSWER_REPORTS = 8;
+
+  int answers_wrong;
+
+  task automatic check_answer(input logic [23:0] address, input bit analysis_busy, output bit wrong);
+    logic [3:0] code;
+    logic [3:0] expected;
+    int data_words;
+    read_words(address, code, data_words);
+    expected = map_read_code(address, analysis_busy);
+    wrong = code !== expected || data_words != ((expected == CODE_OK) ? 1 : 0);
+    if (!wrong)
+      return;
+    answers_wrong++;
+    if (answers_wrong <= ANSWER_REPORTS)
+      bench_fail($sformatf("READ of %06h%s answered code %0d (%s) with %0d data words; the map and code table give code %0d (%s) with %0d",
+                           address, analysis_busy ? " while lane analysis runs" : "", code, code_name(code), data_words,
+                           expected, code_name(expected), (expected == CODE_OK) ? 1 : 0));
+    else
+      errors++;
+  endtask
+
+  function automatic string address_ranges(input logic [23:0] addresses[$]);
+    string text;
+    int first;
+    text = "";
+    first = 0;
+    while (first < addresses.size()) begin
+      int last;
+      last = first;
+      while (last + 1 < addresses.size() && addresses[last + 1] == addresses[last] + 24'd1)
+        last++;
+      if (text != "")
+        text = {text, ", "};
+      if (last == first)
+        text = {text, $sformatf("%h", 12'(addresses[first]))};
+      else
+        text = {text, $sformatf("%h to %h", 12'(addresses[first]), 12'(addresses[last]))};
+      first = last + 1;
+    end
+    return text;
+  endfunction
+
+  // Lane analysis from reset, then the map. The log and LANE_CLASS answer busy while analysis runs, LANE_CLASS
+  // has words for channels 0 to 3 only, and every address from 0 to 0x3ff and at the edges of the other
+  // regions must get the code that the map gives.
+  task automatic run_cfg_codes();
+    logic [23:0] during[6] = '{ADDR_LANE_CLASS, ADDR_LOG, ADDR_LANE_CLASS + 24'(32 * 3 + 17),
+                               ADDR_LOG + 24'(4096 * 3 + 8 * 255 + 5), ADDR_LOG_COUNT, ADDR_UCODE};
+    logic [23:0] edges[$] = '{24'h00ffff, 24'h010000, 24'h0101ff, 24'h010200, 24'h01ffff, 24'h020005, 24'h020006,
+                              24'h0207fd, 24'h020800, 24'h0237fd, 24'h023800, 24'h024000, 24'h0fffff, 24'h100000,
+                              24'h1003ff, 24'h100400, 24'h1fffff, 24'h200000, 24'hffffff};
+    logic [23:0] wrong_addresses[$];
+    logic [31:0] value;
+    bit wrong;
+    answers_wrong = 0;
+
+    top_write(ADDR_CTRL, 32'h4);
+    foreach (during[i])
+      check_answer(during[i], 1'b1, wrong);
+    top_read(ADDR_TOP_STATUS, value);
+    $display("TOP_STATUS %08h after the reads during lane analysis", value);
+    if (value[11] !== 1'b1)
+      bench_fail($sformatf("TOP_STATUS %08h: lane analysis had ended before the last read, so the busy answers are untested",
+                           value));
+    for (int i = 0; i < 4000; i++) begin
+      top_read(ADDR_TOP_STATUS, value);
+      if (value[11] === 1'b0)
+        break;
+    end
+    if (value[11] !== 1'b0 || value[12] !== 1'b1)
+      bench_fail($sformatf("lane analysis not done, TOP_STATUS %08h", value));
+
+    check_answer(24'h000180, 1'b0, wrong);
+    for (int a = 0; a < 'h400; a++) begin
+      check_answer(24'(a), 1'b0, wrong);
+      if (wrong)
+        wrong_addresses.push_back(24'(a));
+    end
+    if (wrong_addresses.size() != 0)
+      bench_fail($sformatf("%0d of the 1024 addresses from 000 to 3ff got another code than the address map gives: %s",
+                           wrong_addresses.size(), address_ranges(wrong_addresses)));
+    foreach (edges[i])
+      check_answer(edges[i], 1'b0, wrong);
+    $display("%0d answers checked against the address map, %0d wrong", 1024 + 1 + $size(during) + edges.size(),
+             answers_wrong);
+  endtask
+
   // Sequence of a run
   initial begin
     rst_n = 1'b0;
@@ -2555,7 +2698,8 @@ module jannu_mbist_tb;
 
     started = 1;
     if (!(test_name inside {"workload", "log_rate", "bypass", "march_prbs", "lanes", "mode_switch", "rejoin", "illegal", "turnaround", "resets", "config",
-                          "scan_hold", "tag_skip_bypass", "tag_skip_disabled", "prbs_clear_pass", "prbs_clear_chain"})) begin
+                          "scan_hold", "tag_skip_bypass", "tag_skip_disabled", "prbs_clear_pass", "prbs_clear_chain",
+                          "cfg_codes"})) begin
       bench_fail($sformatf("unknown test %s", test_name));
       finish_run();
     end
@@ -2717,6 +2861,16 @@ module jannu_mbist_tb;
       @(negedge ck_dfi);
     if (test_name == "prbs_clear_chain") begin
       run_prbs_clear_chain();
+      wait_dfi(40);
+      finish_run();
+    end
+  end
+
+  initial begin
+    while (!started)
+      @(negedge ck_dfi);
+    if (test_name == "cfg_codes") begin
+      run_cfg_codes();
       wait_dfi(40);
       finish_run();
     end
