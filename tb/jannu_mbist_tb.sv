@@ -782,6 +782,7 @@ module jannu_mbist_tb;
 
   // Sequencer runs
   element_t program_elements[$];
+  access_t planned [CHANNELS][2][$];
   logic last_tag;
   longint run_started;
   longint run_ended;
@@ -793,6 +794,7 @@ module jannu_mbist_tb;
         memory[c][pc].disarm_stream();
         memory[c][pc].element_first.delete();
         memory[c][pc].element_last.delete();
+        planned[c][pc].delete();
       end
     foreach (program_elements[i])
       for (int c = 0; c < CHANNELS; c++)
@@ -800,6 +802,8 @@ module jannu_mbist_tb;
           for (int pc = 0; pc < 2; pc++) begin
             element_model::build(program_elements[i], cfg[c], pc, 8'(i), track[c][pc], accesses);
             memory[c][pc].expect_accesses(accesses);
+            foreach (accesses[j])
+              planned[c][pc].push_back(accesses[j]);
           end
     for (int c = 0; c < CHANNELS; c++)
       if (participates[c])
@@ -823,10 +827,13 @@ module jannu_mbist_tb;
     end
   endtask
 
-  task automatic start_and_wait(output logic [31:0] status, input int limit = 4000);
+  task automatic start_run();
     top_write(ADDR_UCODE_START, 32'h0);
     top_write(ADDR_CTRL, 32'h1);
     run_started = now;
+  endtask
+
+  task automatic wait_run(output logic [31:0] status, input int limit = 4000);
     for (int i = 0; i < limit; i++) begin
       top_read(ADDR_TOP_STATUS, status);
       if (status[0] === 1'b0 && (status[1] === 1'b1 || status[2] === 1'b1))
@@ -835,6 +842,11 @@ module jannu_mbist_tb;
         bench_fail($sformatf("sequencer still busy, TOP_STATUS %08h", status));
     end
     run_ended = now;
+  endtask
+
+  task automatic start_and_wait(output logic [31:0] status, input int limit = 4000);
+    start_run();
+    wait_run(status, limit);
   endtask
 
   // Elements of a run on the participating channels, then the model's and the log's checks
@@ -2222,6 +2234,422 @@ module jannu_mbist_tb;
     $display("held outputs checked at %0d points, %0d failed", held_checks, held_failures);
   endtask
 
+  // Runs with a check in the middle: the model's accesses, the program, then the start
+  int fails_before [CHANNELS*ENGINES];
+
+  task automatic start_program(input bit participates [CHANNELS]);
+    logic [63:0] words[$];
+    foreach (program_elements[i])
+      words.push_back(element_word(4'(INS_ELEMENT), program_elements[i]));
+    words.push_back('0);
+    expect_program(participates);
+    load_program(words);
+    for (int i = 0; i < CHANNELS * ENGINES; i++)
+      fails_before[i] = results[i].fails_seen;
+    start_run();
+  endtask
+
+  task automatic end_program(input bit participates [CHANNELS]);
+    logic [31:0] status;
+    wait_run(status, 1000);
+    if (status[1] !== 1'b1 || status[2] !== 1'b0)
+      bench_fail($sformatf("TOP_STATUS %08h at the end of a legal program", status));
+    check_run_end(participates);
+    check_logs(0);
+  endtask
+
+  // accesses of an element that a pseudo-channel has still to issue
+  function automatic int accesses_left(input int c, input int pc, input int element);
+    int count;
+    count = 0;
+    foreach (memory[c][pc].expected[i])
+      if (int'(memory[c][pc].expected[i].element_index) == element)
+        count++;
+    return count;
+  endfunction
+
+  task automatic wait_element_start(input int c, input int pc, input int element);
+    for (int i = 0; i < 20000 && !memory[c][pc].element_first.exists(element); i++)
+      @(negedge ck_dfi);
+    if (!memory[c][pc].element_first.exists(element))
+      bench_fail($sformatf("channel %0d pc %0d never started element %0d", c, pc, element));
+  endtask
+
+  // Done tags after a skipped element
+  // The first access of element 1 on another channel shows that the sequencer has broadcast it.
+  localparam int SKIPPING = 2;
+
+  bit tag_watch;
+  int tag_watch_channel;
+
+  initial
+    tag_watch = 0;
+
+  always @(negedge ck_dfi)
+    if (tag_watch)
+      for (int c = 0; c < CHANNELS; c++)
+        for (int pc = 0; pc < 2; pc++)
+          if (tag_watch && c != tag_watch_channel && memory[c][pc].element_first.exists(1)) begin
+            int left0;
+            int left1;
+            tag_watch = 0;
+            left0 = accesses_left(tag_watch_channel, 0, 0);
+            left1 = accesses_left(tag_watch_channel, 1, 0);
+            if (left0 + left1 != 0)
+              bench_fail($sformatf("element 1 reached the PHY of channel %0d while channel %0d had %0d + %0d accesses of element 0 still to issue: the sequencer must wait until every done tag equals the tag of element 0",
+                                   c, tag_watch_channel, left0, left1));
+          end
+
+  // Channel 2 skips a one-element run, in bypass or in test with both engines disabled, so it has copied one
+  // tag more than its engines have finished. In the next run its first element has 64 accesses on each
+  // pseudo-channel against 4 on the others, so the sequencer must wait for it.
+  task automatic run_tag_skip(input bit disabled);
+    bit others [CHANNELS];
+    bit everyone [CHANNELS];
+    logic [31:0] status;
+    logic copied;
+    int polls;
+    all_channels(everyone);
+    for (int c = 0; c < CHANNELS; c++) begin
+      others[c] = (c != SKIPPING);
+      if (c == SKIPPING)
+        set_box(c, 0, 1, 0, 3, 0, 1, 0, 0);
+      else begin
+        set_box(c, 0, 0, 0, 0, 0, 0, 0, 0);
+        set_mode(c, 1);
+      end
+    end
+    if (disabled) begin
+      chan_write(SKIPPING, REG_MODE, 32'h1);
+      wait_status(SKIPPING, 0, 1'b1, 200, "test_active with both engines disabled");
+      in_test[SKIPPING] = 1;
+    end
+
+    // the skipped run
+    program_elements.delete();
+    program_elements.push_back(make_element(ORDER_ROW_FAST, 1'b0, BG_SOLID, 1, op_write(0)));
+    run_program(others);
+    copied = last_tag;
+    chan_read(SKIPPING, REG_STATUS, status);
+    if (status[7 +: ENGINES] !== {ENGINES{copied}})
+      bench_fail($sformatf("channel %0d STATUS %08h after skipping element 0 of tag %b: its engines must copy the tag",
+                           SKIPPING, status, copied));
+
+    // channel 2 joins with its copied tags
+    if (disabled)
+      chan_write(SKIPPING, REG_MODE, 32'h7);
+    else
+      set_mode(SKIPPING, 1);
+    chan_read(SKIPPING, REG_STATUS, status);
+    if (status[0] !== 1'b1 || status[7 +: ENGINES] !== {ENGINES{copied}})
+      bench_fail($sformatf("channel %0d STATUS %08h after joining, expected test_active and done tags %b", SKIPPING,
+                           status, copied));
+
+    program_elements.delete();
+    program_elements.push_back(make_element(ORDER_ROW_FAST, 1'b0, BG_SOLID, 4, op_write(1), op_read(1), op_write(0),
+                                            op_read(0)));
+    program_elements.push_back(make_element(ORDER_COL_FAST, 1'b1, BG_SOLID, 1, op_read(0)));
+    tag_watch_channel = SKIPPING;
+    tag_watch = 1;
+    start_program(everyone);
+
+    // The answer comes after the read, so accesses still to go then were still to go at the read.
+    polls = 0;
+    while (accesses_left(SKIPPING, 0, 0) + accesses_left(SKIPPING, 1, 0) != 0 && polls < 200) begin
+      int left;
+      chan_read(SKIPPING, REG_STATUS, status);
+      polls++;
+      left = accesses_left(SKIPPING, 0, 0) + accesses_left(SKIPPING, 1, 0);
+      if (left != 0 && status[7 +: ENGINES] !== {ENGINES{copied}}) begin
+        bench_fail($sformatf("channel %0d STATUS %08h (busy %b): done tags %b while element 0 of tag %b has %0d accesses to go; an engine that runs an element copies its tag only when it has finished, so they must stay %b",
+                             SKIPPING, status, status[2 +: ENGINES], status[7 +: ENGINES], ~copied, left,
+                             {ENGINES{copied}}));
+        break;
+      end
+    end
+    if (polls == 0)
+      bench_fail($sformatf("channel %0d finished element 0 before its STATUS was read", SKIPPING));
+    end_program(everyone);
+    tag_watch = 0;
+  endtask
+
+  // PRBS data after CLEAR[3]
+  function automatic logic [PC_LANES-1:0] beat_lanes(input burst_t data, input int beat);
+    logic [PC_LANES-1:0] lanes;
+    for (int k = 0; k < PC_LANES; k++)
+      lanes[k] = data[8*k + beat];
+    return lanes;
+  endfunction
+
+  // On the fault-free memory each address must hold the last write that the model planned for it in the run,
+  // every read must return the model's data, and the log must stay empty. The first differing write is named
+  // in issue order, and the rule goes on one line for the cleared channel.
+  task automatic check_prbs_run(input int cleared, input string rule);
+    bit broken [CHANNELS];
+    for (int c = 0; c < CHANNELS; c++) begin
+      logic [31:0] value;
+      broken[c] = 0;
+      for (int pc = 0; pc < 2; pc++) begin
+        int last_write [int unsigned];
+        int writes;
+        int differ;
+        int first;
+        foreach (planned[c][pc][i])
+          if (planned[c][pc][i].write)
+            last_write[address_key(planned[c][pc][i].addr)] = i;
+        writes = 0;
+        differ = 0;
+        first = -1;
+        foreach (planned[c][pc][i])
+          if (planned[c][pc][i].write && last_write[address_key(planned[c][pc][i].addr)] == i) begin
+            writes++;
+            if (memory[c][pc].stored(planned[c][pc][i].addr) !== planned[c][pc][i].data) begin
+              differ++;
+              if (first < 0)
+                first = i;
+            end
+          end
+        if (differ != 0) begin
+          access_t access;
+          access = planned[c][pc][first];
+          broken[c] = 1;
+          bench_fail($sformatf("channel %0d pc %0d: %0d of %0d addresses hold other data than the model's PRBS beats; the first WR that differs is element %0d at sid %0d bank %0d row %0d col %0d, beat 0 %09h where the model gives %09h",
+                               c, pc, differ, writes, access.element_index, access.addr.sid, access.addr.bank,
+                               access.addr.row, access.addr.col, beat_lanes(memory[c][pc].stored(access.addr), 0),
+                               beat_lanes(access.data, 0)));
+        end
+      end
+      for (int e = 0; e < ENGINES; e++)
+        if (results[c * ENGINES + e].fails_seen != fails_before[c * ENGINES + e]) begin
+          broken[c] = 1;
+          bench_fail($sformatf("channel %0d engine %0d: %0d read bursts returned other data than the model's PRBS beats",
+                               c, e, results[c * ENGINES + e].fails_seen - fails_before[c * ENGINES + e]));
+        end
+      top_read(ADDR_LOG_COUNT + 24'(c), value);
+      if (value !== 32'h0) begin
+        broken[c] = 1;
+        bench_fail($sformatf("channel %0d LOG_COUNT %08h: fail records on a fault-free memory", c, value));
+      end
+    end
+    if (broken[cleared])
+      bench_fail($sformatf("channel %0d: %s", cleared, rule));
+  endtask
+
+  // A chain over 32 addresses in two stack IDs, with CLEAR[3] written to one channel while the pc0 pass of the
+  // descending element has more than 8 accesses to go. With one engine its pc1 pass must still start from HIGH.
+  localparam int CLEARED = 3;
+
+  task automatic run_prbs_clear_pass();
+    bit everyone [CHANNELS];
+    int left;
+    all_channels(everyone);
+    set_box_all(90, 91, 4, 7, 8, 9, 0, 1);
+    for (int c = 0; c < CHANNELS; c++)
+      chan_write(c, REG_PRBS_SEED, $urandom);
+    all_into_test();
+    program_elements.delete();
+    program_elements.push_back(make_element(ORDER_ROW_FAST, 1'b0, BG_PRBS, 1, op_write(0)));
+    program_elements.push_back(make_element(ORDER_ROW_FAST, 1'b1, BG_PRBS, 3, op_read(0), op_write(1), op_read(1)));
+    start_program(everyone);
+    wait_element_start(CLEARED, 0, 1);
+    chan_write(CLEARED, REG_CLEAR, 32'h8);
+    left = accesses_left(CLEARED, 0, 1);
+    $display("CLEAR[3] to channel %0d answered with %0d accesses of the descending element's pc0 pass to go", CLEARED,
+             left);
+    if (left <= 8)
+      bench_fail($sformatf("CLEAR[3] reached channel %0d with only %0d accesses of the pc0 pass to go, too late to test the pass",
+                           CLEARED, left));
+    end_program(everyone);
+    check_prbs_run(CLEARED, "CLEAR[3] arrived during the descending element, which must still finish on the states it started with, because a clear during an element takes effect when the element has finished");
+  endtask
+
+  // Each channel in turn gets CLEAR[3] during a run's descending element, with a new seed every second time,
+  // and the others get theirs between the runs. The second run is a new chain everywhere, so its descending
+  // element must start from the HIGH states that its first element saved.
+  task automatic run_prbs_clear_chain();
+    bit everyone [CHANNELS];
+    all_channels(everyone);
+    set_box_all(90, 91, 4, 7, 8, 9, 0, 0);
+    for (int c = 0; c < CHANNELS; c++)
+      chan_write(c, REG_PRBS_SEED, $urandom);
+    all_into_test();
+    for (int cleared = 0; cleared < CHANNELS; cleared++) begin
+      int watched;
+      bit new_seed;
+
+      // with one engine, the pc0 pass for channels 0 and 1 and the pc1 pass for 2 and 3
+      watched = cleared / 2;
+      new_seed = (cleared % 2) == 1;
+      program_elements.delete();
+      program_elements.push_back(make_element(ORDER_ROW_FAST, 1'b0, BG_PRBS, 1, op_write(0)));
+      program_elements.push_back(make_element(ORDER_ROW_FAST, 1'b1, BG_PRBS, 2, op_read(0), op_write(1)));
+      start_program(everyone);
+      wait_element_start(cleared, watched, 1);
+      chan_write(cleared, REG_CLEAR, 32'h8);
+      if (new_seed)
+        chan_write(cleared, REG_PRBS_SEED, $urandom);
+      if (accesses_left(cleared, 0, 1) + accesses_left(cleared, 1, 1) == 0)
+        bench_fail($sformatf("channel %0d finished the descending element before CLEAR[3] was answered", cleared));
+      end_program(everyone);
+      check_prbs_run(cleared, $sformatf("CLEAR[3]%s arrived during the descending element, which must still finish on the states it started with, because a clear during an element takes effect when the element has finished",
+                                        new_seed ? " and a new seed" : ""));
+
+      for (int c = 0; c < CHANNELS; c++)
+        if (c != cleared)
+          chan_write(c, REG_CLEAR, 32'h8);
+      program_elements.delete();
+      program_elements.push_back(make_element(ORDER_ROW_FAST, 1'b0, BG_PRBS, 1, op_write(1)));
+      program_elements.push_back(make_element(ORDER_ROW_FAST, 1'b1, BG_PRBS, 2, op_read(1), op_write(0)));
+      program_elements.push_back(make_element(ORDER_ROW_FAST, 1'b0, BG_PRBS, 1, op_read(0)));
+      start_program(everyone);
+      end_program(everyone);
+      check_prbs_run(cleared, "CLEAR[3] arrived during the last run's descending element and takes effect when it has finished, so this run's first PRBS element starts from the seed and saves LOW and HIGH, and the descending element must start from HIGH");
+    end
+  endtask
+
+  // Configuration answers against the address map
+  // A one-word READ and every word that comes back for it. A malformed status word gives code 4'hf.
+  task automatic read_words(input logic [23:0] address, output logic [3:0] code, output int data_words);
+    logic [31:0] header[$];
+    logic [31:0] status[$];
+    header.push_back({OP_READ, 4'd0, address});
+    single_header = send_queue.size() == 0;
+    send_words(header);
+    take_words(1, status);
+    code = 4'hf;
+    if (status.size() != 0 && status[0][31:28] === 4'ha && status[0][27:24] === OP_READ && status[0][23:4] === '0)
+      code = status[0][3:0];
+    else if (status.size() != 0)
+      bench_fail($sformatf("status word %08h for a READ of %06h", status[0], address));
+    repeat (8)
+      @(negedge ck_cfg);
+    data_words = responses.size();
+    responses.delete();
+  endtask
+
+  function automatic string code_name(input logic [3:0] code);
+    case (code)
+      CODE_OK: return "OK";
+      CODE_BAD_ADDRESS: return "bad address";
+      CODE_BUSY: return "busy";
+      CODE_BAD_OP: return "bad op";
+      default: return "no status";
+    endcase
+  endfunction
+
+  // code of a one-word READ while the sequencer is idle
+  function automatic logic [3:0] map_read_code(input logic [23:0] address, input bit analysis_busy);
+    int offset;
+    if (address < ADDR_LOG_COUNT + 24'(CHANNELS))
+      return CODE_OK;
+    if (address >= ADDR_LANE_CLASS && address < ADDR_LANE_CLASS + 24'(32 * CHANNELS)) begin
+      offset = int'(address) - int'(ADDR_LANE_CLASS);
+      if (offset % 32 >= 18)
+        return CODE_BAD_ADDRESS;
+      return analysis_busy ? CODE_BUSY : CODE_OK;
+    end
+    if (address >= ADDR_UCODE && address < ADDR_UCODE + 24'd512)
+      return CODE_OK;
+    if (address >= ADDR_LOG && address < ADDR_LOG + 24'(4096 * CHANNELS)) begin
+      offset = int'(address) - int'(ADDR_LOG);
+      if (offset % 4096 >= 8 * 256 || offset % 8 >= 6)
+        return CODE_BAD_ADDRESS;
+      return analysis_busy ? CODE_BUSY : CODE_OK;
+    end
+    if (address >= ADDR_CHANNEL && address < ADDR_CHANNEL + 24'(256 * CHANNELS))
+      return CODE_OK;
+    return CODE_BAD_ADDRESS;
+  endfunction
+
+  // One READ against the map, reporting the first few wrong answers
+  localparam int ANSWER_REPORTS = 8;
+
+  int answers_wrong;
+
+  task automatic check_answer(input logic [23:0] address, input bit analysis_busy, output bit wrong);
+    logic [3:0] code;
+    logic [3:0] expected;
+    int data_words;
+    read_words(address, code, data_words);
+    expected = map_read_code(address, analysis_busy);
+    wrong = code !== expected || data_words != ((expected == CODE_OK) ? 1 : 0);
+    if (!wrong)
+      return;
+    answers_wrong++;
+    if (answers_wrong <= ANSWER_REPORTS)
+      bench_fail($sformatf("READ of %06h%s answered code %0d (%s) with %0d data words; the map and code table give code %0d (%s) with %0d",
+                           address, analysis_busy ? " while lane analysis runs" : "", code, code_name(code), data_words,
+                           expected, code_name(expected), (expected == CODE_OK) ? 1 : 0));
+    else
+      errors++;
+  endtask
+
+  function automatic string address_ranges(input logic [23:0] addresses[$]);
+    string text;
+    int first;
+    text = "";
+    first = 0;
+    while (first < addresses.size()) begin
+      int last;
+      last = first;
+      while (last + 1 < addresses.size() && addresses[last + 1] == addresses[last] + 24'd1)
+        last++;
+      if (text != "")
+        text = {text, ", "};
+      if (last == first)
+        text = {text, $sformatf("%h", 12'(addresses[first]))};
+      else
+        text = {text, $sformatf("%h to %h", 12'(addresses[first]), 12'(addresses[last]))};
+      first = last + 1;
+    end
+    return text;
+  endfunction
+
+  // Lane analysis from reset, then the map. The log and LANE_CLASS answer busy while analysis runs, LANE_CLASS
+  // has words for channels 0 to 3 only, and every address from 0 to 0x3ff and at the edges of the other
+  // regions must get the code that the map gives.
+  task automatic run_cfg_codes();
+    logic [23:0] during[6] = '{ADDR_LANE_CLASS, ADDR_LOG, ADDR_LANE_CLASS + 24'(32 * 3 + 17),
+                               ADDR_LOG + 24'(4096 * 3 + 8 * 255 + 5), ADDR_LOG_COUNT, ADDR_UCODE};
+    logic [23:0] edges[$] = '{24'h00ffff, 24'h010000, 24'h0101ff, 24'h010200, 24'h01ffff, 24'h020005, 24'h020006,
+                              24'h0207fd, 24'h020800, 24'h0237fd, 24'h023800, 24'h024000, 24'h0fffff, 24'h100000,
+                              24'h1003ff, 24'h100400, 24'h1fffff, 24'h200000, 24'hffffff};
+    logic [23:0] wrong_addresses[$];
+    logic [31:0] value;
+    bit wrong;
+    answers_wrong = 0;
+
+    top_write(ADDR_CTRL, 32'h4);
+    foreach (during[i])
+      check_answer(during[i], 1'b1, wrong);
+    top_read(ADDR_TOP_STATUS, value);
+    $display("TOP_STATUS %08h after the reads during lane analysis", value);
+    if (value[11] !== 1'b1)
+      bench_fail($sformatf("TOP_STATUS %08h: lane analysis had ended before the last read, so the busy answers are untested",
+                           value));
+    for (int i = 0; i < 4000; i++) begin
+      top_read(ADDR_TOP_STATUS, value);
+      if (value[11] === 1'b0)
+        break;
+    end
+    if (value[11] !== 1'b0 || value[12] !== 1'b1)
+      bench_fail($sformatf("lane analysis not done, TOP_STATUS %08h", value));
+
+    check_answer(24'h000180, 1'b0, wrong);
+    for (int a = 0; a < 'h400; a++) begin
+      check_answer(24'(a), 1'b0, wrong);
+      if (wrong)
+        wrong_addresses.push_back(24'(a));
+    end
+    if (wrong_addresses.size() != 0)
+      bench_fail($sformatf("%0d of the 1024 addresses from 000 to 3ff got another code than the address map gives: %s",
+                           wrong_addresses.size(), address_ranges(wrong_addresses)));
+    foreach (edges[i])
+      check_answer(edges[i], 1'b0, wrong);
+    $display("%0d answers checked against the address map, %0d wrong", 1024 + 1 + $size(during) + edges.size(),
+             answers_wrong);
+  endtask
+
   // Sequence of a run
   initial begin
     rst_n = 1'b0;
@@ -2270,7 +2698,8 @@ module jannu_mbist_tb;
 
     started = 1;
     if (!(test_name inside {"workload", "log_rate", "bypass", "march_prbs", "lanes", "mode_switch", "rejoin", "illegal", "turnaround", "resets", "config",
-                          "scan_hold"})) begin
+                          "scan_hold", "tag_skip_bypass", "tag_skip_disabled", "prbs_clear_pass", "prbs_clear_chain",
+                          "cfg_codes"})) begin
       bench_fail($sformatf("unknown test %s", test_name));
       finish_run();
     end
@@ -2392,6 +2821,56 @@ module jannu_mbist_tb;
       @(negedge ck_dfi);
     if (test_name == "scan_hold") begin
       run_scan_hold();
+      wait_dfi(40);
+      finish_run();
+    end
+  end
+
+  initial begin
+    while (!started)
+      @(negedge ck_dfi);
+    if (test_name == "tag_skip_bypass") begin
+      run_tag_skip(0);
+      wait_dfi(40);
+      finish_run();
+    end
+  end
+
+  initial begin
+    while (!started)
+      @(negedge ck_dfi);
+    if (test_name == "tag_skip_disabled") begin
+      run_tag_skip(1);
+      wait_dfi(40);
+      finish_run();
+    end
+  end
+
+  initial begin
+    while (!started)
+      @(negedge ck_dfi);
+    if (test_name == "prbs_clear_pass") begin
+      run_prbs_clear_pass();
+      wait_dfi(40);
+      finish_run();
+    end
+  end
+
+  initial begin
+    while (!started)
+      @(negedge ck_dfi);
+    if (test_name == "prbs_clear_chain") begin
+      run_prbs_clear_chain();
+      wait_dfi(40);
+      finish_run();
+    end
+  end
+
+  initial begin
+    while (!started)
+      @(negedge ck_dfi);
+    if (test_name == "cfg_codes") begin
+      run_cfg_codes();
       wait_dfi(40);
       finish_run();
     end
