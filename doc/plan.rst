@@ -195,7 +195,10 @@ per ck_qtr cycle from a register at the pins. The broadcast receiver registers
 writes the register file, so a write takes effect in the cycle after it is
 received. A read answer leaves from a register two cycles after the read
 arrives. The echo of a skipped element's tag is also done here, on ck_qtr,
-which keeps running while the engines are gated off.
+which keeps running while the engines are gated off. An engine that runs the
+element hands its tag over only in the cycle its busy falls, so a channel that
+echoed tags while the engine was idle keeps showing the last echoed tag until
+the engine has finished.
 
 Top
 ---

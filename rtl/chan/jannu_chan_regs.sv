@@ -232,10 +232,13 @@ module jannu_chan_regs
   end
 
   // element receiver
-  logic [ENGINES-1:0] follow_engine;
+  // A running engine's done tag is taken only in the cycle its busy falls. Its own done tag holds the last
+  // element that it finished, which after an odd number of copied tags already equals the next tag.
+  logic [ENGINES-1:0] engine_finished;
 
   for (genvar e = 0; e < ENGINES; e++) begin : g_run
     assign run_enable[e] = run && mode[1+e];
+    assign engine_finished[e] = st_busy[e] && !engine_busy[e];
   end
 
   always_ff @(posedge ck_qtr) begin
@@ -249,21 +252,15 @@ module jannu_chan_regs
   always_ff @(posedge ck_qtr) begin
     if (!rst_n) begin
       start <= '0;
-      follow_engine <= '0;
       st_done_tag <= '0;
       idle_refresh <= 1'b0;
     end else begin
       for (int e = 0; e < ENGINES; e++) begin
         start[e] <= element_in && run_enable[e];
-        if (element_in && !run_enable[e]) begin
-          follow_engine[e] <= 1'b0;
+        if (element_in && !run_enable[e])
           st_done_tag[e] <= bc_op_q[15];
-        end else begin
-          if (element_in)
-            follow_engine[e] <= 1'b1;
-          if (follow_engine[e])
-            st_done_tag[e] <= engine_done_tag[e];
-        end
+        else if (engine_finished[e])
+          st_done_tag[e] <= engine_done_tag[e];
       end
       if (refresh_in)
         idle_refresh <= bc_op_q[59];
