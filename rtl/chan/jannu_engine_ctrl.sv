@@ -79,7 +79,9 @@ module jannu_engine_ctrl
   logic finish_ack;
   logic quiet_half;
 
-  assign start_accept = start && run_enable;
+  // The receiver starts only engines that are enabled when the element arrives, so the start is taken as it
+  // is. A MODE write just before the element can drop run_enable in the start cycle.
+  assign start_accept = start;
 
   always_ff @(posedge ck_qtr) begin
     if (!rst_qtr_n) begin
@@ -118,6 +120,7 @@ module jannu_engine_ctrl
   logic records_pending_sample;
   logic start_capture;
   logic entry_request;
+  pass_state_e pass_state;
 
   always_ff @(posedge ck_half_free) begin
     if (!rst_half_n) begin
@@ -148,9 +151,11 @@ module jannu_engine_ctrl
   // The start pulse lasts one ck_qtr cycle, so ck_half samples it twice and acts on the first. The element
   // and cfg are captured straight from their ck_qtr registers, which hold still for that ck_qtr cycle.
   assign start_capture = start_sample && !start_seen;
-  assign entry_request = run_enable_sample && !run_enable_seen;
 
-  pass_state_e pass_state;
+  // The live enable acts only between elements. A disable during an element applies from the next one, and
+  // an enable that comes back during it needs no entry close.
+  assign entry_request = run_enable_sample && !run_enable_seen && pass_state == PASS_IDLE;
+
   element_t elem;
   engine_cfg_t elem_cfg;
   logic [7:0] elem_index;
@@ -234,8 +239,8 @@ module jannu_engine_ctrl
 
   assign running = pass_state != PASS_IDLE;
   assign pass_start = pass_state == PASS_START;
-  assign refresh_enable = run_enable_sample
-                          && (running ? elem_cfg.refresh_enable && elem.refresh : idle_refresh_sample);
+  assign refresh_enable = running ? elem_cfg.refresh_enable && elem.refresh
+                                  : run_enable_sample && idle_refresh_sample;
   assign drained = reads_done && writes_done && !reads_pending_sample && !writes_pending_sample
                    && !records_pending_sample;
 
