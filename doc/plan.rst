@@ -160,7 +160,13 @@ outputs alike, so WL and RL hold at the pins.
 The control half tells the data half about each column command in the cycle it
 leaves the engine, with the address, operation, value, element index and the
 flags that mark the first and last operation and read at an address. The data
-half uses these flags to step its PRBS states. For each read, the control half
+half uses these flags to step its PRBS states. Which state an element starts
+from (the seed, LOW or HIGH) is decided by the control half alone, when the
+element starts, from a flag that says whether the current chain has saved LOW
+and HIGH. CLEAR[3] only clears that flag, so the element in progress keeps the
+states it started with on both passes, and the next PRBS element starts from
+the seed and saves again. The seed comes from the control half's copy of the
+configuration, taken with the element. For each read, the control half
 also writes an entry into the read tag queue (32 entries, written on ck_half,
 read on ck_dfi). An entry holds the address, pseudo-channel, operation index,
 value, element index and a PRBS advance flag.

@@ -57,6 +57,7 @@ module jannu_engine
   prbs_from_e elem_prbs_from;
   logic elem_prbs_save;
   logic elem_pc;
+  logic [29:0] elem_seed;
   logic ev_valid;
   logic ev_write;
   logic ev_pc;
@@ -102,8 +103,8 @@ module jannu_engine
 
   // A read leaves the launch delay line before its burst returns, so reads_pending covers the line. The
   // ck_half enable is a term so that ck_dfi sees every ck_half edge and the edge after it.
-  assign dfi_wanted = !rst_dfi_n || half_enable || run_enable || busy || !quiet || clear_map || clear_prbs
-                      || clear_counters || reads_pending || writes_pending || records_pending;
+  assign dfi_wanted = !rst_dfi_n || half_enable || run_enable || busy || !quiet || clear_map || clear_counters
+                      || reads_pending || writes_pending || records_pending;
 
   always_ff @(posedge ck_dfi) begin
     if (dfi_wanted)
@@ -163,6 +164,7 @@ module jannu_engine
     .elem_prbs_from(elem_prbs_from),
     .elem_prbs_save(elem_prbs_save),
     .elem_pc(elem_pc),
+    .elem_seed(elem_seed),
     .ev_valid(ev_valid),
     .ev_write(ev_write),
     .ev_pc(ev_pc),
@@ -187,10 +189,8 @@ module jannu_engine
     .ck_qtr(ck_qtr),
     .rst_dfi_n(rst_dfi_n),
     .rst_qtr_n(rst_qtr_n),
-    .cfg_prbs_seed(cfg.prbs_seed),
     .cfg_write_latency(cfg.write_latency),
     .clear_map(clear_map),
-    .clear_prbs(clear_prbs),
     .clear_counters(clear_counters),
     .fail_sticky(fail_sticky),
     .record_count(record_count),
@@ -203,6 +203,7 @@ module jannu_engine
     .elem_prbs_from(elem_prbs_from),
     .elem_prbs_save(elem_prbs_save),
     .elem_pc(elem_pc),
+    .elem_seed(elem_seed),
     .ev_valid(ev_valid),
     .ev_write(ev_write),
     .ev_pc(ev_pc),

@@ -40,6 +40,7 @@ module jannu_engine_ctrl
   output prbs_from_e elem_prbs_from,
   output logic elem_prbs_save,
   output logic elem_pc,
+  output logic [29:0] elem_seed,
   output logic ev_valid,
   output logic ev_write,
   output logic ev_pc,
@@ -237,6 +238,7 @@ module jannu_engine_ctrl
   logic [1:0] drain_count;
   logic drained;
 
+  assign elem_seed = elem_cfg.prbs_seed[29:0];
   assign running = pass_state != PASS_IDLE;
   assign pass_start = pass_state == PASS_START;
   assign refresh_enable = running ? elem_cfg.refresh_enable && elem.refresh
@@ -260,8 +262,6 @@ module jannu_engine_ctrl
       half_toggle <= !half_toggle;
       half_settled <= pass_state == PASS_IDLE && command_settled && !start_sample && !clear_prbs_sample;
       quiet_half <= pass_state == PASS_IDLE && !start_sample && state_quiet && reads_done && writes_done;
-      if (clear_prbs_sample)
-        prbs_valid <= 1'b0;
 
       case (pass_state)
         PASS_IDLE: begin
@@ -277,6 +277,7 @@ module jannu_engine_ctrl
             prbs_from <= PRBS_FROM_HIGH;
           else
             prbs_from <= PRBS_FROM_LOW;
+          prbs_valid <= elem.background == BG_PRBS;
           pass_state <= PASS_START;
         end
         PASS_START: begin
@@ -306,11 +307,15 @@ module jannu_engine_ctrl
           drain_count <= drained ? drain_count + 1'b1 : '0;
           if (drained && drain_count == 2'd2) begin
             finish_toggle <= !finish_toggle;
-            prbs_valid <= elem.background == BG_PRBS && !clear_prbs_sample;
             pass_state <= PASS_IDLE;
           end
         end
       endcase
+
+      // The next element's start state is chosen in PASS_WAIT, which has already passed for the element that
+      // runs, so a clear during it leaves its states alone and acts from the next element.
+      if (clear_prbs_sample)
+        prbs_valid <= 1'b0;
     end
   end
 

@@ -20,6 +20,7 @@ module jannu_engine_data
   input  prbs_from_e elem_prbs_from,
   input  logic elem_prbs_save,
   input  logic elem_pc,
+  input  logic [29:0] elem_seed,
 
   // issue events (ck_dfi)
   input  logic ev_valid,
@@ -47,10 +48,8 @@ module jannu_engine_data
   output logic records_pending,
 
   // configuration and status (ck_qtr)
-  input  logic [31:0] cfg_prbs_seed,
   input  logic [7:0] cfg_write_latency,
   input  logic clear_map,
-  input  logic clear_prbs,
   input  logic clear_counters,
   input  logic [4:0] map_index,
   output logic [31:0] map_word,
@@ -67,7 +66,6 @@ module jannu_engine_data
   localparam int PCS = PCS_PER_ENGINE;
 
   logic clear_map_dfi;
-  logic clear_prbs_dfi;
   logic clear_counters_dfi;
   logic element_first_pass;
   logic pass_open;
@@ -133,17 +131,16 @@ module jannu_engine_data
   always_ff @(posedge ck_dfi) begin
     if (!rst_dfi_n) begin
       clear_map_dfi <= 1'b0;
-      clear_prbs_dfi <= 1'b0;
       clear_counters_dfi <= 1'b0;
     end else begin
       clear_map_dfi <= clear_map;
-      clear_prbs_dfi <= clear_prbs;
       clear_counters_dfi <= clear_counters;
     end
   end
 
-  // Seed and WL are taken at the start of the first pass, so a register write during an element
-  // reaches only the next element, also when the second pass starts later.
+  // WL is taken at the start of the first pass, so a register write during an element reaches only the
+  // next element, also when the second pass starts later. The seed is the control half's copy from the
+  // element's start.
   assign element_first_pass = elem_start && (PCS == 1 || !elem_pc);
 
   // First read of each pass
@@ -163,8 +160,7 @@ module jannu_engine_data
     .clk(ck_dfi),
     .rst_n(rst_dfi_n),
     .seed_load(element_first_pass),
-    .seed(cfg_prbs_seed[29:0]),
-    .clear_saved(clear_prbs_dfi),
+    .seed(elem_seed),
     .write_start(write_start),
     .write_start_pc(write_start_pc),
     .write_start_from(write_start_from),

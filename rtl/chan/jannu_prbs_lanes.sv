@@ -13,7 +13,6 @@ module jannu_prbs_lanes
 
   input  logic seed_load,
   input  logic [29:0] seed,
-  input  logic clear_saved,
 
   input  logic write_start,
   input  logic write_start_pc,
@@ -44,12 +43,9 @@ module jannu_prbs_lanes
   logic [PC_LANES-1:0] low_zero [PCS];
   prbs_t high_state [PCS][PC_LANES];
   prbs_t seed_state [PCS][PC_LANES];
-  logic [29:0] seed_taken;
-  logic seed_fold;
   prbs_t seed_mix;
   logic [PC_LANES-1:0] seed_zero [PCS];
   prbs_from_e write_from;
-  logic [PCS-1:0] saved_valid;
 
   logic write_start_j;
   logic write_save_j;
@@ -66,25 +62,14 @@ module jannu_prbs_lanes
     return prbs_t'((pc_lane(DUAL ? j : INDEX, k) + 1) * 15'h2f1b);
   endfunction
 
-  // The seed comes from ck_qtr, so it is held in a plain register first and folded one cycle later.
+  // The seed is the control half's copy from the element's start. It holds still through the element, so
+  // it is folded straight from there.
   always_ff @(posedge clk) begin
-    if (seed_load)
-      seed_taken <= seed;
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n)
-      seed_fold <= 1'b0;
-    else
-      seed_fold <= seed_load;
-  end
-
-  always_ff @(posedge clk) begin
-    if (seed_fold) begin
-      seed_mix <= seed_taken[14:0] ^ seed_taken[29:15];
+    if (seed_load) begin
+      seed_mix <= seed[14:0] ^ seed[29:15];
       for (int j = 0; j < PCS; j++) begin
         for (int k = 0; k < PC_LANES; k++)
-          seed_zero[j][k] <= (seed_taken[14:0] ^ seed_taken[29:15]) == lane_constant(j, k);
+          seed_zero[j][k] <= (seed[14:0] ^ seed[29:15]) == lane_constant(j, k);
       end
     end
   end
@@ -98,27 +83,17 @@ module jannu_prbs_lanes
     end
   end
 
-  // A saved state that was never written (reset, clear) falls back to the seed.
-  function automatic prbs_t start_state(input prbs_from_e from, input logic valid, input prbs_t seeded,
-                                        input prbs_t low, input prbs_t high);
-    if (valid && from == PRBS_FROM_LOW)
+  // The control half asks for LOW or HIGH only after an element of the chain has saved them.
+  function automatic prbs_t start_state(input prbs_from_e from, input prbs_t seeded, input prbs_t low,
+                                        input prbs_t high);
+    if (from == PRBS_FROM_LOW)
       return low;
-    if (valid && from == PRBS_FROM_HIGH)
+    if (from == PRBS_FROM_HIGH)
       return high;
     return seeded;
   endfunction
 
   // Saved states
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      saved_valid <= '0;
-    end else if (clear_saved) begin
-      saved_valid <= '0;
-    end else if (write_save) begin
-      saved_valid[write_save_j] <= 1'b1;
-    end
-  end
-
   // LOW is kept as the seed it came from. Only an element that started from the seed saves its states,
   // so a save after a LOW start leaves LOW as it is, and a save after a HIGH start is not supported.
   always_ff @(posedge clk) begin
@@ -141,8 +116,8 @@ module jannu_prbs_lanes
     if (write_start) begin
       write_from <= write_start_from;
       for (int k = 0; k < PC_LANES; k++)
-        write_state[k] <= start_state(write_start_from, saved_valid[write_start_j], seed_state[write_start_j][k],
-                                      low_state[write_start_j][k], high_state[write_start_j][k]);
+        write_state[k] <= start_state(write_start_from, seed_state[write_start_j][k], low_state[write_start_j][k],
+                                      high_state[write_start_j][k]);
     end else if (write_step && write_back) begin
       for (int k = 0; k < PC_LANES; k++)
         write_state[k] <= prbs_back8(write_state[k]);
@@ -156,7 +131,7 @@ module jannu_prbs_lanes
   always_ff @(posedge clk) begin
     if (expect_start) begin
       for (int k = 0; k < PC_LANES; k++)
-        expect_state[k] <= start_state(expect_start_from, saved_valid[expect_start_j], seed_state[expect_start_j][k],
+        expect_state[k] <= start_state(expect_start_from, seed_state[expect_start_j][k],
                                        low_state[expect_start_j][k], high_state[expect_start_j][k]);
     end else if (expect_step && expect_back) begin
       for (int k = 0; k < PC_LANES; k++)
