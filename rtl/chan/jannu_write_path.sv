@@ -129,6 +129,8 @@ module jannu_write_path
   logic [7:0] read_latency_q;
   logic [7:0] write_tap;
   logic [7:0] read_tap;
+  logic write_now;
+  logic read_now;
   logic [7:0] since_write;
   logic [7:0] since_read;
   logic write_expired;
@@ -143,6 +145,8 @@ module jannu_write_path
     read_latency_q <= read_latency;
     write_tap <= write_latency - 8'd1;
     read_tap <= read_latency - 8'd1;
+    write_now <= write_latency == '0;
+    read_now <= read_latency == '0;
   end
 
   // window counters, expired flags registered from the count before its step
@@ -169,15 +173,16 @@ module jannu_write_path
   // Block history. A command is dropped exactly when block_q is high in its north capture
   // cycle, so block_q of WL (RL) cycles ago tells whether the burst starting now belongs to
   // a dropped command. We keep one bit per cycle rather than a count of dropped commands,
-  // because a change can be abandoned and started again while data is still due.
-  logic [254:0] block_history;
+  // because a change can be abandoned and started again while data is still due. With WL
+  // (RL) 0 the burst comes with its command, whose block state is the one block_q takes now.
+  logic [253:0] block_history;
   logic [255:0] block_seen;
   logic write_blocked;
   logic write_blocked_last;
   logic read_blocked;
   logic read_blocked_last;
 
-  assign block_seen = {block_history, block_q};
+  assign block_seen = {1'b0, block_history, block_q};
 
   always_ff @(posedge ck_dfi) begin
     if (!rst_n) begin
@@ -187,10 +192,10 @@ module jannu_write_path
       read_blocked <= 1'b0;
       read_blocked_last <= 1'b0;
     end else begin
-      block_history <= {block_history[253:0], block_q};
-      write_blocked <= block_seen[write_tap];
+      block_history <= {block_history[252:0], block_q};
+      write_blocked <= write_now ? block_commands : block_seen[write_tap];
       write_blocked_last <= write_blocked;
-      read_blocked <= block_seen[read_tap];
+      read_blocked <= read_now ? block_commands : block_seen[read_tap];
       read_blocked_last <= read_blocked;
     end
   end
