@@ -286,7 +286,12 @@ two column commands of one pseudo-channel are at least 2 ck_dfi cycles apart.
 RD and WR go only to an open bank at its open row, and ACT only to a closed
 bank. The engines keep rows open between accesses (open-page policy). The
 sustained rate is one BL8 column access every 2 ck_dfi cycles per engine, in a
-bank-fast element of one direction with its rows open and no fails.
+bank-fast element of one direction with its rows open and no fails, while WL is
+at most 54 and RL at most 29. These are the latencies that the engine's
+32-entry write data queue and 32-entry read tag queue cover at that rate, RL
+with the PHY's longest return. With a longer WL or RL the engine holds back its
+next column command until the queue has room, which lowers the rate but keeps
+the relations under Write and read timing.
 
 Bypass
 ------
@@ -475,7 +480,9 @@ Partition registers
 
 Registers have an 8-bit address and 32 bits of data, on ck_qtr. Unused bits
 and unused addresses read 0. Timing values are in ck_half cycles except WL
-and RL, which are in ck_dfi cycles.
+and RL, which are in ck_dfi cycles. Each timing field of TIMING0 to TIMING3 and
+REFRESH may take any value of its width, except a tREFI below the least value
+given under Refresh.
 
 .. list-table::
    :header-rows: 1

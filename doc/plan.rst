@@ -149,16 +149,29 @@ the address generator and the command generator on ck_half. It keeps a bank
 table for all 4 stack IDs by 16 banks of each pseudo-channel it serves (open
 row and timers), enforces the rules of the Jannu-MBIST interface, section
 Bank timing, and issues at most one column command per ck_half cycle. Its ck_dfi launch stage
-puts each command on the engine's outputs for one ck_dfi cycle, using
-the phase flag described under Clocks, and delays ``rddata_en`` by RL cycles.
-At the PHY pins an engine's command therefore changes only on a ck_dfi edge
-that is also a ck_half edge.
+holds each command for one more ck_half cycle (the launch delay), then puts it
+on the engine's outputs for one ck_dfi cycle, using the phase flag described
+under Clocks, and raises ``rddata_en`` RL cycles after each RD. At the PHY pins
+an engine's command therefore changes only on a ck_dfi edge that is also a
+ck_half edge. The launch delay moves every command alike, so the bank timing
+is kept.
 The data half drives ``wrdata_en`` and the write data WL cycles after each
-write command. The shell adds its south launch register to all engine
-outputs alike, so WL and RL hold at the pins.
+write command. It sees each command three ck_dfi cycles before the command
+leaves the engine, which is as long as its write pipeline takes, so WL may be
+0. The shell adds its south launch register to all engine outputs alike, so
+WL and RL hold at the pins.
 
-The control half tells the data half about each column command in the cycle it
-leaves the engine, with the address, operation, value, element index and the
+Every event and pass mark enters the data half's write data queue (32 entries)
+in order. A write leaves the queue WL cycles after its event, when the
+write-side PRBS state steps and its burst is taken, and reads and marks leave
+as soon as they reach the head. The control half counts the entries it has
+sent against those the queue has passed on and issues a column command only
+while at most 29 are outstanding, so that the two marks that it never holds
+back still find room. An entry is counted for about WL + 6 ck_dfi cycles, so
+at one access every 2 cycles the full rate holds for WL up to 2 x 30 - 6 = 54.
+
+The control half tells the data half about each column command as it enters
+the launch delay, with the address, operation, value, element index and the
 flags that mark the first and last operation and read at an address. The data
 half uses these flags to step its PRBS states. Which state an element starts
 from (the seed, LOW or HIGH) is decided by the control half alone, when the
@@ -179,13 +192,13 @@ record if it failed and silently if not. The fail FIFO holds eight 192-bit
 records, written on ck_dfi and read on ck_qtr by the record link.
 
 We size the tag queue from the read loop. A read issued at time 0 reaches the
-PHY after about 3 ck_dfi cycles of launch stages, its ``rddata_en`` follows RL
-(20) cycles later, and its data has returned by RL + 18. Capture, compare and
-retirement add about 4 cycles. So a tag is held for about 3 + 20 + 18 + 4 = 45
-ck_dfi cycles, and at one read every 2 cycles about 23 reads are in flight. The
-control half issues a read only while fewer than 31 are outstanding, so the
-full read rate holds for RL up to about 37 ck_dfi cycles (2 x 31 - 25), and
-the pipeline figures here are our estimate until the RTL is written.
+PHY after about 5 ck_dfi cycles of launch delay and launch stages, its
+``rddata_en`` follows RL cycles later, and its data has returned by RL + 18 at
+the PHY's longest return. Capture, compare and retirement add about 4 cycles,
+and the retired count takes about 4 more to reach the control half. So a tag is
+counted for about RL + 31 ck_dfi cycles. The control half issues a read only
+while at most 30 are outstanding, so at one read every 2 cycles the full read
+rate holds for RL up to 2 x 30 - 31 = 29.
 
 The fail FIFO pauses the engine when it is full. Retirement then stops, the
 results wait in the tag queue, and the control half stops issuing reads when
@@ -360,7 +373,7 @@ Crossings
      - engine commands and events to the launch stage and the data half
      - single-cycle path, taken once per ck_half cycle with ``half_first``
    * - ck_dfi to ck_half
-     - retired tag count, pending flags
+     - retired tag count, write data queue count, pending flags
      - counts and levels on a single-cycle path
    * - ck_half to ck_dfi
      - read tag queue (written on ck_half, read on ck_dfi)

@@ -35,6 +35,7 @@ module jannu_cmd_gen
   input  logic mark_start_in,
   input  logic mark_end_in,
   input  logic [5:0] retired_count,
+  input  logic [5:0] events_taken,
 
   input  logic head_valid,
   input  mem_addr_t head_addr,
@@ -159,6 +160,9 @@ module jannu_cmd_gen
   logic [7:0] drain_wait;
   logic [5:0] issued_reads;
   logic read_credit;
+  logic [5:0] issued_events;
+  logic event_credit;
+  logic event_issue;
   logic [1:0] group;
 
   assign group = bank_group(head_addr.bank);
@@ -169,7 +173,7 @@ module jannu_cmd_gen
   logic head_go;
 
   always_comb begin
-    column_timing = column_ready && ccd_wait == '0 && ccd_group_wait[group] == '0;
+    column_timing = column_ready && event_credit && ccd_wait == '0 && ccd_group_wait[group] == '0;
     if (head_write)
       column_timing = column_timing && rtw_wait == '0;
     else
@@ -195,6 +199,8 @@ module jannu_cmd_gen
       drain_wait <= '0;
       issued_reads <= '0;
       read_credit <= 1'b1;
+      issued_events <= '0;
+      event_credit <= 1'b1;
       for (int g = 0; g < 4; g++) begin
         faw_wait[g] <= '0;
         ccd_group_wait[g] <= '0;
@@ -231,8 +237,19 @@ module jannu_cmd_gen
       end else begin
         read_credit <= (6'(issued_reads - retired_count) <= 6'd30);
       end
+
+      // Every column command and pass mark takes an entry of the data half's 32-entry write queue, where a
+      // write waits about WL cycles. The two marks are not held back, so two entries stay free for them.
+      if (event_issue) begin
+        issued_events <= issued_events + 1'b1;
+        event_credit <= (6'(issued_events + 1'b1 - events_taken) <= 6'd29);
+      end else begin
+        event_credit <= (6'(issued_events - events_taken) <= 6'd29);
+      end
     end
   end
+
+  assign event_issue = issue_column || mark_start_in || mark_end_in;
 
   assign reads_done = issued_reads == retired_count;
   assign writes_done = drain_wait == '0;

@@ -51,13 +51,12 @@ module jannu_engine
 
   // control to data half
   logic elem_start;
-  logic elem_end;
   background_e elem_background;
   logic elem_descending;
   prbs_from_e elem_prbs_from;
   logic elem_prbs_save;
-  logic elem_pc;
   logic [29:0] elem_seed;
+  logic [7:0] write_latency;
   logic ev_valid;
   logic ev_write;
   logic ev_pc;
@@ -65,11 +64,20 @@ module jannu_engine
   logic ev_value;
   logic [1:0] ev_op_index;
   logic [7:0] ev_element_index;
-  logic ev_first_op;
-  logic ev_last_op;
   logic ev_first_read;
   logic ev_last_read;
+  logic event_valid;
+  logic event_write;
+  logic event_pc;
+  logic event_value;
+  logic event_row0;
+  logic event_col0;
+  logic event_first_op;
+  logic event_last_op;
+  logic event_start;
+  logic event_end;
   logic [5:0] retired_count;
+  logic [5:0] events_taken;
   logic reads_pending;
   logic writes_pending;
   logic records_pending;
@@ -158,13 +166,12 @@ module jannu_engine
     .col_cmd(col_word),
     .rddata_en(rddata_en),
     .elem_start(elem_start),
-    .elem_end(elem_end),
     .elem_background(elem_background),
     .elem_descending(elem_descending),
     .elem_prbs_from(elem_prbs_from),
     .elem_prbs_save(elem_prbs_save),
-    .elem_pc(elem_pc),
     .elem_seed(elem_seed),
+    .write_latency(write_latency),
     .ev_valid(ev_valid),
     .ev_write(ev_write),
     .ev_pc(ev_pc),
@@ -172,11 +179,20 @@ module jannu_engine
     .ev_value(ev_value),
     .ev_op_index(ev_op_index),
     .ev_element_index(ev_element_index),
-    .ev_first_op(ev_first_op),
-    .ev_last_op(ev_last_op),
     .ev_first_read(ev_first_read),
     .ev_last_read(ev_last_read),
+    .event_valid(event_valid),
+    .event_write(event_write),
+    .event_pc(event_pc),
+    .event_value(event_value),
+    .event_row0(event_row0),
+    .event_col0(event_col0),
+    .event_first_op(event_first_op),
+    .event_last_op(event_last_op),
+    .event_start(event_start),
+    .event_end(event_end),
     .retired_count(retired_count),
+    .events_taken(events_taken),
     .reads_pending(reads_pending),
     .writes_pending(writes_pending),
     .records_pending(records_pending)
@@ -189,7 +205,6 @@ module jannu_engine
     .ck_qtr(ck_qtr),
     .rst_dfi_n(rst_dfi_n),
     .rst_qtr_n(rst_qtr_n),
-    .cfg_write_latency(cfg.write_latency),
     .clear_map(clear_map),
     .clear_counters(clear_counters),
     .fail_sticky(fail_sticky),
@@ -197,13 +212,12 @@ module jannu_engine
     .map_index(map_index),
     .map_word(map_word),
     .elem_start(elem_start),
-    .elem_end(elem_end),
     .elem_background(elem_background),
     .elem_descending(elem_descending),
     .elem_prbs_from(elem_prbs_from),
     .elem_prbs_save(elem_prbs_save),
-    .elem_pc(elem_pc),
     .elem_seed(elem_seed),
+    .write_latency(write_latency),
     .ev_valid(ev_valid),
     .ev_write(ev_write),
     .ev_pc(ev_pc),
@@ -211,15 +225,24 @@ module jannu_engine
     .ev_value(ev_value),
     .ev_op_index(ev_op_index),
     .ev_element_index(ev_element_index),
-    .ev_first_op(ev_first_op),
-    .ev_last_op(ev_last_op),
     .ev_first_read(ev_first_read),
     .ev_last_read(ev_last_read),
+    .event_valid(event_valid),
+    .event_write(event_write),
+    .event_pc(event_pc),
+    .event_value(event_value),
+    .event_row0(event_row0),
+    .event_col0(event_col0),
+    .event_first_op(event_first_op),
+    .event_last_op(event_last_op),
+    .event_start(event_start),
+    .event_end(event_end),
     .wrdata_en(wrdata_en),
     .wrdata(wrdata),
     .rd_valid(rd_valid),
     .rd_data(rd_data),
     .retired_count(retired_count),
+    .events_taken(events_taken),
     .reads_pending(reads_pending),
     .writes_pending(writes_pending),
     .records_pending(records_pending),

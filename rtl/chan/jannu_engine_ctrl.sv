@@ -34,13 +34,12 @@ module jannu_engine_ctrl
   output logic [PCS-1:0] rddata_en,
 
   output logic elem_start,
-  output logic elem_end,
   output background_e elem_background,
   output logic elem_descending,
   output prbs_from_e elem_prbs_from,
   output logic elem_prbs_save,
-  output logic elem_pc,
   output logic [29:0] elem_seed,
+  output logic [7:0] write_latency,
   output logic ev_valid,
   output logic ev_write,
   output logic ev_pc,
@@ -48,11 +47,20 @@ module jannu_engine_ctrl
   output logic ev_value,
   output logic [1:0] ev_op_index,
   output logic [7:0] ev_element_index,
-  output logic ev_first_op,
-  output logic ev_last_op,
   output logic ev_first_read,
   output logic ev_last_read,
+  output logic event_valid,
+  output logic event_write,
+  output logic event_pc,
+  output logic event_value,
+  output logic event_row0,
+  output logic event_col0,
+  output logic event_first_op,
+  output logic event_last_op,
+  output logic event_start,
+  output logic event_end,
   input  logic [5:0] retired_count,
+  input  logic [5:0] events_taken,
   input  logic reads_pending,
   input  logic writes_pending,
   input  logic records_pending
@@ -116,6 +124,7 @@ module jannu_engine_ctrl
   logic idle_refresh_sample;
   logic clear_prbs_sample;
   logic [5:0] retired_sample;
+  logic [5:0] taken_sample;
   logic reads_pending_sample;
   logic writes_pending_sample;
   logic records_pending_sample;
@@ -132,6 +141,7 @@ module jannu_engine_ctrl
       idle_refresh_sample <= 1'b0;
       clear_prbs_sample <= 1'b0;
       retired_sample <= '0;
+      taken_sample <= '0;
       reads_pending_sample <= 1'b0;
       writes_pending_sample <= 1'b0;
       records_pending_sample <= 1'b0;
@@ -143,6 +153,7 @@ module jannu_engine_ctrl
       idle_refresh_sample <= idle_refresh;
       clear_prbs_sample <= clear_prbs;
       retired_sample <= retired_count;
+      taken_sample <= events_taken;
       reads_pending_sample <= reads_pending;
       writes_pending_sample <= writes_pending;
       records_pending_sample <= records_pending;
@@ -193,9 +204,7 @@ module jannu_engine_ctrl
 
   always_ff @(posedge ck_half) begin
     logic [8:0] write_end;
-    logic [7:0] read_stage;
     write_end = (9'(elem_cfg.write_latency) + 9'd3) >> 1;
-    read_stage = (elem_cfg.read_latency >= 8'd2) ? elem_cfg.read_latency - 8'd2 : 8'd0;
 
     t_rcd_m1 <= minus_one(elem_cfg.t_rcd);
     t_rp_m1 <= minus_one(elem_cfg.t_rp);
@@ -216,8 +225,8 @@ module jannu_engine_ctrl
       row_mask[i] <= 4'(i) < elem_cfg.row_bits;
     for (int i = 0; i < COL_BITS; i++)
       col_mask[i] <= 3'(i) < elem_cfg.col_bits;
-    read_insert_low <= 16'd1 << read_stage[3:0];
-    read_insert_high <= 16'd1 << read_stage[7:4];
+    read_insert_low <= 16'd1 << elem_cfg.read_latency[3:0];
+    read_insert_high <= 16'd1 << elem_cfg.read_latency[7:4];
   end
 
   // pass sequencing
@@ -239,6 +248,7 @@ module jannu_engine_ctrl
   logic drained;
 
   assign elem_seed = elem_cfg.prbs_seed[29:0];
+  assign write_latency = elem_cfg.write_latency;
   assign running = pass_state != PASS_IDLE;
   assign pass_start = pass_state == PASS_START;
   assign refresh_enable = running ? elem_cfg.refresh_enable && elem.refresh
@@ -411,6 +421,7 @@ module jannu_engine_ctrl
     .mark_start_in(pass_start),
     .mark_end_in(pass_state == PASS_CLOSE),
     .retired_count(retired_sample),
+    .events_taken(taken_sample),
     .head_valid(head_valid),
     .head_addr(head_addr),
     .head_write(head_write),
@@ -450,7 +461,9 @@ module jannu_engine_ctrl
     .INDEX(INDEX)
   ) u_cmd_launch (
     .clk(ck_dfi),
+    .clk_half(ck_half),
     .rst_n(rst_dfi_n),
+    .rst_half_n(rst_half_n),
     .half_toggle(half_toggle),
     .row_op(row_op),
     .row_sid(row_sid),
@@ -480,12 +493,10 @@ module jannu_engine_ctrl
     .col_cmd(col_cmd),
     .rddata_en(rddata_en),
     .elem_start(elem_start),
-    .elem_end(elem_end),
     .elem_background(elem_background),
     .elem_descending(elem_descending),
     .elem_prbs_from(elem_prbs_from),
     .elem_prbs_save(elem_prbs_save),
-    .elem_pc(elem_pc),
     .ev_valid(ev_valid),
     .ev_write(ev_write),
     .ev_pc(ev_pc),
@@ -493,10 +504,18 @@ module jannu_engine_ctrl
     .ev_value(ev_value),
     .ev_op_index(ev_op_index),
     .ev_element_index(ev_element_index),
-    .ev_first_op(ev_first_op),
-    .ev_last_op(ev_last_op),
     .ev_first_read(ev_first_read),
-    .ev_last_read(ev_last_read)
+    .ev_last_read(ev_last_read),
+    .event_valid(event_valid),
+    .event_write(event_write),
+    .event_pc(event_pc),
+    .event_value(event_value),
+    .event_row0(event_row0),
+    .event_col0(event_col0),
+    .event_first_op(event_first_op),
+    .event_last_op(event_last_op),
+    .event_start(event_start),
+    .event_end(event_end)
   );
 
 endmodule

@@ -14,13 +14,12 @@ module jannu_engine_data
 
   // pass control (ck_dfi)
   input  logic elem_start,
-  input  logic elem_end,
   input  background_e elem_background,
   input  logic elem_descending,
   input  prbs_from_e elem_prbs_from,
   input  logic elem_prbs_save,
-  input  logic elem_pc,
   input  logic [29:0] elem_seed,
+  input  logic [7:0] write_latency,
 
   // issue events (ck_dfi)
   input  logic ev_valid,
@@ -30,10 +29,20 @@ module jannu_engine_data
   input  logic ev_value,
   input  logic [1:0] ev_op_index,
   input  logic [7:0] ev_element_index,
-  input  logic ev_first_op,
-  input  logic ev_last_op,
   input  logic ev_first_read,
   input  logic ev_last_read,
+
+  // events for the write data queue, a cycle ahead of the ones above (ck_dfi)
+  input  logic event_valid,
+  input  logic event_write,
+  input  logic event_pc,
+  input  logic event_value,
+  input  logic event_row0,
+  input  logic event_col0,
+  input  logic event_first_op,
+  input  logic event_last_op,
+  input  logic event_start,
+  input  logic event_end,
 
   // DFI data (ck_dfi)
   output logic [PCS_PER_ENGINE-1:0] wrdata_en,
@@ -43,12 +52,12 @@ module jannu_engine_data
 
   // status to the control half (ck_dfi)
   output logic [5:0] retired_count,
+  output logic [5:0] events_taken,
   output logic reads_pending,
   output logic writes_pending,
   output logic records_pending,
 
   // configuration and status (ck_qtr)
-  input  logic [7:0] cfg_write_latency,
   input  logic clear_map,
   input  logic clear_counters,
   input  logic [4:0] map_index,
@@ -67,7 +76,6 @@ module jannu_engine_data
 
   logic clear_map_dfi;
   logic clear_counters_dfi;
-  logic element_first_pass;
   logic pass_open;
   logic expect_start;
   logic expect_start_pc;
@@ -138,11 +146,6 @@ module jannu_engine_data
     end
   end
 
-  // WL is taken at the start of the first pass, so a register write during an element reaches only the
-  // next element, also when the second pass starts later. The seed is the control half's copy from the
-  // element's start.
-  assign element_first_pass = elem_start && (PCS == 1 || !elem_pc);
-
   // First read of each pass
   always_ff @(posedge ck_dfi) begin
     if (!rst_dfi_n)
@@ -158,8 +161,6 @@ module jannu_engine_data
     .INDEX(INDEX)
   ) u_prbs (
     .clk(ck_dfi),
-    .rst_n(rst_dfi_n),
-    .seed_load(element_first_pass),
     .seed(elem_seed),
     .write_start(write_start),
     .write_start_pc(write_start_pc),
@@ -185,23 +186,21 @@ module jannu_engine_data
   ) u_wdata (
     .clk(ck_dfi),
     .rst_n(rst_dfi_n),
-    .latency_load(element_first_pass),
-    .write_latency(cfg_write_latency),
-    .elem_start(elem_start),
-    .elem_end(elem_end),
+    .write_latency(write_latency),
     .elem_background(elem_background),
     .elem_descending(elem_descending),
     .elem_prbs_from(elem_prbs_from),
     .elem_prbs_save(elem_prbs_save),
-    .elem_pc(elem_pc),
-    .ev_valid(ev_valid),
-    .ev_write(ev_write),
-    .ev_pc(ev_pc),
-    .ev_value(ev_value),
-    .ev_row0(ev_addr.row[0]),
-    .ev_col0(ev_addr.col[0]),
-    .ev_first_op(ev_first_op),
-    .ev_last_op(ev_last_op),
+    .event_valid(event_valid),
+    .event_write(event_write),
+    .event_pc(event_pc),
+    .event_value(event_value),
+    .event_row0(event_row0),
+    .event_col0(event_col0),
+    .event_first_op(event_first_op),
+    .event_last_op(event_last_op),
+    .event_start(event_start),
+    .event_end(event_end),
     .write_start(write_start),
     .write_start_pc(write_start_pc),
     .write_start_from(write_start_from),
@@ -213,6 +212,7 @@ module jannu_engine_data
     .write_bits(write_bits),
     .wrdata_en(wrdata_en),
     .wrdata(wrdata_shared),
+    .events_taken(events_taken),
     .writes_pending(writes_pending)
   );
 

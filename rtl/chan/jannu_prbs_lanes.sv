@@ -9,9 +9,7 @@ module jannu_prbs_lanes
   parameter int INDEX = 0
 ) (
   input  logic clk,
-  input  logic rst_n,
 
-  input  logic seed_load,
   input  logic [29:0] seed,
 
   input  logic write_start,
@@ -62,15 +60,13 @@ module jannu_prbs_lanes
     return prbs_t'((pc_lane(DUAL ? j : INDEX, k) + 1) * 15'h2f1b);
   endfunction
 
-  // The seed is the control half's copy from the element's start. It holds still through the element, so
-  // it is folded straight from there.
+  // The seed is the control half's copy from the element's start, which holds still through the element,
+  // so the fold follows it a cycle later, long before the first pass starts.
   always_ff @(posedge clk) begin
-    if (seed_load) begin
-      seed_mix <= seed[14:0] ^ seed[29:15];
-      for (int j = 0; j < PCS; j++) begin
-        for (int k = 0; k < PC_LANES; k++)
-          seed_zero[j][k] <= (seed[14:0] ^ seed[29:15]) == lane_constant(j, k);
-      end
+    seed_mix <= seed[14:0] ^ seed[29:15];
+    for (int j = 0; j < PCS; j++) begin
+      for (int k = 0; k < PC_LANES; k++)
+        seed_zero[j][k] <= (seed[14:0] ^ seed[29:15]) == lane_constant(j, k);
     end
   end
 
