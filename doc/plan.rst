@@ -149,18 +149,38 @@ the address generator and the command generator on ck_half. It keeps a bank
 table for all 4 stack IDs by 16 banks of each pseudo-channel it serves (open
 row and timers), enforces the rules of the Jannu-MBIST interface, section
 Bank timing, and issues at most one column command per ck_half cycle. Its ck_dfi launch stage
-puts each command on the engine's outputs for one ck_dfi cycle, using
-the phase flag described under Clocks, and delays ``rddata_en`` by RL cycles.
-At the PHY pins an engine's command therefore changes only on a ck_dfi edge
-that is also a ck_half edge.
+holds each command for one more ck_half cycle (the launch delay), then puts it
+on the engine's outputs for one ck_dfi cycle, using the phase flag described
+under Clocks, and raises ``rddata_en`` RL cycles after each RD. At the PHY pins
+an engine's command therefore changes only on a ck_dfi edge that is also a
+ck_half edge. The launch delay moves every command alike, so the bank timing
+is kept.
 The data half drives ``wrdata_en`` and the write data WL cycles after each
-write command. The shell adds its south launch register to all engine
-outputs alike, so WL and RL hold at the pins.
+write command. It sees each command three ck_dfi cycles before the command
+leaves the engine, which is as long as its write pipeline takes, so WL may be
+0. The shell adds its south launch register to all engine outputs alike, so
+WL and RL hold at the pins.
 
-The control half tells the data half about each column command in the cycle it
-leaves the engine, with the address, operation, value, element index and the
+Every event and pass mark enters the data half's write data queue (32 entries)
+in order. A write leaves the queue WL cycles after its event, when the
+write-side PRBS state steps and its burst is taken, and reads and marks leave
+as soon as they reach the head. The control half counts the entries it has
+sent against those the queue has passed on and issues a column command only
+while at most 29 are outstanding, so that the two marks that it never holds
+back still find room. An entry is counted for about WL + 6 ck_dfi cycles, so
+at one access every 2 cycles the full rate holds for WL up to 2 x 30 - 6 = 54.
+The workload run gives gaps of 2 cycles at WL 54 and of 4 at WL 55.
+
+The control half tells the data half about each column command as it enters
+the launch delay, with the address, operation, value, element index and the
 flags that mark the first and last operation and read at an address. The data
-half uses these flags to step its PRBS states. For each read, the control half
+half uses these flags to step its PRBS states. Which state an element starts
+from (the seed, LOW or HIGH) is decided by the control half alone, when the
+element starts, from a flag that says whether the current chain has saved LOW
+and HIGH. CLEAR[3] only clears that flag, so the element in progress keeps the
+states it started with on both passes, and the next PRBS element starts from
+the seed and saves again. The seed comes from the control half's copy of the
+configuration, taken with the element. For each read, the control half
 also writes an entry into the read tag queue (32 entries, written on ck_half,
 read on ck_dfi). An entry holds the address, pseudo-channel, operation index,
 value, element index and a PRBS advance flag.
@@ -173,16 +193,18 @@ record if it failed and silently if not. The fail FIFO holds eight 192-bit
 records, written on ck_dfi and read on ck_qtr by the record link.
 
 We size the tag queue from the read loop. Take R as the PHY's return latency
-after the second ``rddata_en`` cycle (1 to 16). A burst retires RL + R + 10
-ck_dfi cycles after the ck_half edge that issues its RD: 2 cycles to the PHY
-pins, RL, one more for the second enable, R, one for the second data cycle and
-6 to capture, compare and retire it. The ck_half sample of the retired count,
-the read credit register and the next issue add 5 more, so a read holds its
-credit for RL + R + 15 cycles, rounded up to whole ck_half cycles. The control
-half issues a read only while fewer than 31 are outstanding, and 31 reads at
-one every 2 cycles span 62 cycles, so the full read rate holds while RL + R is
-at most 47, which is RL up to 31 at the PHY's longest return. Beyond that the
-reads wait for credit, and the gaps between them grow with RL.
+after the second ``rddata_en`` cycle (1 to 16). A burst retires RL + R + 12
+ck_dfi cycles after the ck_half edge that issues its RD: 4 cycles of launch
+delay and launch stages to the PHY pins, RL, one more for the second enable,
+R, one for the second data cycle and 6 to capture, compare and retire it. The
+ck_half sample of the retired count, the read credit register and the next
+issue add 5 more, so a read holds its credit for RL + R + 17 cycles, rounded
+up to whole ck_half cycles. The control half issues a read only while at most
+30 are outstanding, and 31 reads at one every 2 cycles span 62 cycles, so the
+full read rate holds while RL + R is at most 45, which is RL up to 29 at the
+PHY's longest return. The workload run with R of 1, 8 and 16 gives gaps of 2
+cycles at RL + R = 45 and of 4 at 46. Beyond that the reads wait for credit,
+and the gaps between them grow with RL.
 
 The fail FIFO pauses the engine when it is full. Retirement then stops, the
 results wait in the tag queue, and the control half stops issuing reads when
@@ -198,7 +220,10 @@ per ck_qtr cycle from a register at the pins. The broadcast receiver registers
 writes the register file, so a write takes effect in the cycle after it is
 received. A read answer leaves from a register two cycles after the read
 arrives. The echo of a skipped element's tag is also done here, on ck_qtr,
-which keeps running while the engines are gated off.
+which keeps running while the engines are gated off. An engine that runs the
+element hands its tag over only in the cycle its busy falls, so a channel that
+echoed tags while the engine was idle keeps showing the last echoed tag until
+the engine has finished.
 
 Top
 ---
@@ -354,7 +379,7 @@ Crossings
      - engine commands and events to the launch stage and the data half
      - single-cycle path, taken once per ck_half cycle with ``half_first``
    * - ck_dfi to ck_half
-     - retired tag count, pending flags
+     - retired tag count, write data queue count, pending flags
      - counts and levels on a single-cycle path
    * - ck_half to ck_dfi
      - read tag queue (written on ck_half, read on ck_dfi)
