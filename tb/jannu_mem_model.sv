@@ -19,6 +19,7 @@ package jannu_mem_pkg;
   } stuck_cell_t;
 
   typedef struct {
+    longint issued;
     longint due;
     bit engine;
     access_t access;
@@ -63,6 +64,7 @@ package jannu_mem_pkg;
     longint last_ref;
     longint last_prea;
     longint last_column;
+    longint last_engine_column;
     longint last_column_group[4];
     longint last_read;
     longint last_write_end;
@@ -151,6 +153,7 @@ package jannu_mem_pkg;
       last_ref = NEVER;
       last_prea = NEVER;
       last_column = NEVER;
+      last_engine_column = NEVER;
       last_read = NEVER;
       last_write_end = NEVER;
       for (int g = 0; g < 4; g++) begin
@@ -184,6 +187,13 @@ package jannu_mem_pkg;
 
     function int cycles(int half_cycles);
       return 2 * half_cycles;
+    endfunction
+
+    // A timing value T asks for at least 2T ck_dfi cycles from the earlier event to the later one.
+    function void rule(longint now, longint earlier, int value, string name, string later_event, string earlier_event);
+      if (now - earlier < cycles(value))
+        fail($sformatf("%s: %s %0d cycles after %s, %s %0d asks %0d", name, later_event, now - earlier, earlier_event,
+                       name, value, cycles(value)), now);
     endfunction
 
     function void arm_stream(engine_checker results);
@@ -311,18 +321,13 @@ package jannu_mem_pkg;
           row_command_log.push_back(now);
           if (open[index])
             fail($sformatf("ACT to open bank sid %0d bank %0d", command.sid, command.bank), now);
-          if (now - pre_at[index] < cycles(cfg.t_rp))
-            fail($sformatf("tRP: ACT %0d cycles after PRE of bank %0d", now - pre_at[index], command.bank), now);
-          if (now - last_prea < cycles(cfg.t_rp))
-            fail($sformatf("tRP: ACT %0d cycles after PREA", now - last_prea), now);
-          if (now - act_at[index] < cycles(cfg.t_rc))
-            fail($sformatf("tRC: ACT %0d cycles after ACT of bank %0d", now - act_at[index], command.bank), now);
-          if (now - last_act < cycles(cfg.t_rrd))
-            fail($sformatf("tRRD: ACT %0d cycles after last ACT", now - last_act), now);
-          if (act_history.size() >= 4 && now - act_history[act_history.size() - 4] < cycles(cfg.t_faw))
-            fail($sformatf("tFAW: five ACTs in %0d cycles", now - act_history[act_history.size() - 4]), now);
-          if (now - last_ref < cycles(cfg.t_rfc))
-            fail($sformatf("tRFC: ACT %0d cycles after REF", now - last_ref), now);
+          rule(now, pre_at[index], cfg.t_rp, "tRP", "ACT", $sformatf("PRE of bank %0d", command.bank));
+          rule(now, last_prea, cfg.t_rp, "tRP", "ACT", "PREA");
+          rule(now, act_at[index], cfg.t_rc, "tRC", "ACT", $sformatf("ACT of bank %0d", command.bank));
+          rule(now, last_act, cfg.t_rrd, "tRRD", "ACT", "the last ACT");
+          if (act_history.size() >= 4)
+            rule(now, act_history[act_history.size() - 4], cfg.t_faw, "tFAW", "fifth ACT", "the first of four");
+          rule(now, last_ref, cfg.t_rfc, "tRFC", "ACT", "REF");
           open[index] = 1;
           open_row[index] = int'(command.row);
           act_at[index] = now;
@@ -334,7 +339,7 @@ package jannu_mem_pkg;
         ROW_PRE: begin
           row_command_log.push_back(now);
           if (open[index]) begin
-            precharge_checks(now, index);
+            precharge_checks(now, index, "PRE");
             pre_at[index] = now;
           end
           open[index] = 0;
@@ -343,7 +348,7 @@ package jannu_mem_pkg;
           row_command_log.push_back(now);
           for (int i = 0; i < SIDS*BANKS; i++) begin
             if (open[i])
-              precharge_checks(now, i);
+              precharge_checks(now, i, "PREA");
             open[i] = 0;
           end
           last_prea = now;
@@ -353,16 +358,14 @@ package jannu_mem_pkg;
           row_command_log.push_back(now);
           if (open_banks() != 0)
             fail($sformatf("REF with %0d banks open", open_banks()), now);
-          if (now - last_ref < cycles(cfg.t_rfc))
-            fail($sformatf("tRFC: REF %0d cycles after REF", now - last_ref), now);
-          if (now - last_prea < cycles(cfg.t_rp))
-            fail($sformatf("tRP: REF %0d cycles after PREA", now - last_prea), now);
+          rule(now, last_ref, cfg.t_rfc, "tRFC", "REF", "REF");
+          rule(now, last_prea, cfg.t_rp, "tRP", "REF", "PREA");
           for (int i = 0; i < SIDS*BANKS; i++)
-            if (now - pre_at[i] < cycles(cfg.t_rp))
-              fail($sformatf("tRP: REF %0d cycles after PRE of bank %0d", now - pre_at[i], i % BANKS), now);
+            rule(now, pre_at[i], cfg.t_rp, "tRP", "REF", $sformatf("PRE of bank %0d", i % BANKS));
           if (refresh_armed) begin
             if (!refresh_first && now - refresh_from < cycles(cfg.t_refi))
-              fail($sformatf("REF %0d cycles after the last, before tREFI %0d ck_half", now - refresh_from, cfg.t_refi), now);
+              fail($sformatf("refresh: REF %0d cycles after the last, before tREFI %0d ck_half", now - refresh_from,
+                             cfg.t_refi), now);
             if (now - refresh_from > refresh_interval_max)
               refresh_interval_max = now - refresh_from;
             refresh_from = now;
@@ -376,16 +379,18 @@ package jannu_mem_pkg;
       endcase
     endfunction
 
-    function void precharge_checks(longint now, int index);
-      if (now - act_at[index] < cycles(cfg.t_ras))
-        fail($sformatf("tRAS: PRE %0d cycles after ACT of bank %0d", now - act_at[index], index % BANKS), now);
-      if (now - read_at[index] < cycles(cfg.t_rtp))
-        fail($sformatf("tRTP: PRE %0d cycles after RD of bank %0d", now - read_at[index], index % BANKS), now);
-      if (now - write_end_at[index] < cycles(cfg.t_wr))
-        fail($sformatf("tWR: PRE %0d cycles after write data of bank %0d", now - write_end_at[index], index % BANKS), now);
+    function void precharge_checks(longint now, int index, string command);
+      rule(now, act_at[index], cfg.t_ras, "tRAS", command, $sformatf("ACT of bank %0d", index % BANKS));
+      rule(now, read_at[index], cfg.t_rtp, "tRTP", command, $sformatf("RD of bank %0d", index % BANKS));
+      rule(now, write_end_at[index], cfg.t_wr, "tWR", command,
+           $sformatf("the last write data cycle of bank %0d", index % BANKS));
       foreach (write_due[i])
         if (int'(write_due[i].addr.sid) * BANKS + int'(write_due[i].addr.bank) == index)
-          fail($sformatf("tWR: PRE of bank %0d before its write data", index % BANKS), now);
+          fail($sformatf("tWR: %s of bank %0d before its write data", command, index % BANKS), now);
+    endfunction
+
+    function string name_of(col_op_e op);
+      return op == COL_WR ? "WR" : "RD";
     endfunction
 
     // Column commands
@@ -408,17 +413,20 @@ package jannu_mem_pkg;
       addr.col = command.col;
       if (!open[index])
         fail($sformatf("%s to closed bank sid %0d bank %0d", command.op == COL_RD ? "RD" : "WR", command.sid, command.bank), now);
-      if (now - act_at[index] < cycles(cfg.t_rcd))
-        fail($sformatf("tRCD: column command %0d cycles after ACT of bank %0d", now - act_at[index], command.bank), now);
-      if (now - last_column_group[group] < cycles(cfg.t_ccd_l))
-        fail($sformatf("tCCD_L: %0d cycles in bank group %0d", now - last_column_group[group], group), now);
-      if (now - last_column < cycles(cfg.t_ccd_s))
-        fail($sformatf("tCCD_S: %0d cycles after last column command", now - last_column), now);
+      rule(now, act_at[index], cfg.t_rcd, "tRCD", name_of(command.op), $sformatf("ACT of bank %0d", command.bank));
+      rule(now, last_column_group[group], cfg.t_ccd_l, "tCCD_L", name_of(command.op),
+           $sformatf("the last column command in bank group %0d", group));
+      rule(now, last_column, cfg.t_ccd_s, "tCCD_S", name_of(command.op), "the last column command");
 
+      due.issued = now;
       due.due = (command.op == COL_WR) ? now + int'(cfg.write_latency) : now + int'(cfg.read_latency);
       due.addr = addr;
       due.engine = stream_armed;
       if (stream_armed) begin
+        if (now - last_engine_column < 2)
+          fail($sformatf("engine column commands %0d cycles apart, one per ck_half cycle", now - last_engine_column),
+               now);
+        last_engine_column = now;
         if (expected.size() == 0) begin
           fail($sformatf("column command with no access expected: %s sid %0d bank %0d row %0h col %0h",
                          command.op == COL_RD ? "RD" : "WR", addr.sid, addr.bank, addr.row, addr.col), now);
@@ -438,11 +446,15 @@ package jannu_mem_pkg;
               refresh_partner.start_refresh_window(int'(access.element_index), access.refresh, now);
           end
           element_last[int'(access.element_index)] = now;
-          if (access.refresh && !element_pending(access.element_index)
-              && (refresh_partner == null || !refresh_partner.element_pending(access.element_index))) begin
-            disarm_refresh();
-            if (refresh_partner != null)
+          // The partner is tested apart, since the Verilator build evaluates both sides of an OR and a null
+          // partner then ends the run.
+          if (access.refresh && !element_pending(access.element_index)) begin
+            if (refresh_partner == null)
+              disarm_refresh();
+            else if (!refresh_partner.element_pending(access.element_index)) begin
+              disarm_refresh();
               refresh_partner.disarm_refresh();
+            end
           end
         end
         engine_columns++;
@@ -454,15 +466,13 @@ package jannu_mem_pkg;
 
       if (command.op == COL_WR) begin
         writes++;
-        if (now - last_read < cycles(cfg.t_rtw))
-          fail($sformatf("tRTW: WR %0d cycles after RD", now - last_read), now);
+        rule(now, last_read, cfg.t_rtw, "tRTW", "WR", "the last RD");
         write_due.push_back(due);
       end else begin
         reads++;
-        if (now - last_write_end_group[group] < cycles(cfg.t_wtr_l))
-          fail($sformatf("tWTR_L: RD %0d cycles after write data in group %0d", now - last_write_end_group[group], group), now);
-        if (now - last_write_end < cycles(cfg.t_wtr_s))
-          fail($sformatf("tWTR_S: RD %0d cycles after write data", now - last_write_end), now);
+        rule(now, last_write_end_group[group], cfg.t_wtr_l, "tWTR_L", "RD",
+             $sformatf("the last write data cycle in bank group %0d", group));
+        rule(now, last_write_end, cfg.t_wtr_s, "tWTR_S", "RD", "the last write data cycle");
         if (write_due.size() != 0 || write_half)
           fail("tWTR_S: RD while a write burst is still due", now);
         read_at[index] = now;
@@ -485,9 +495,11 @@ package jannu_mem_pkg;
       end
       if (enable !== due_now) begin
         if (enable === 1'b1)
-          fail("wrdata_en with no write due (WL)", now);
+          fail($sformatf("WL %0d: wrdata_en high with no write data due", cfg.write_latency), now);
         else
-          fail("write data due but wrdata_en low (WL)", now);
+          fail($sformatf("WL %0d: wrdata_en low in the %s data cycle of the WR in cycle %0d", cfg.write_latency,
+                         write_half ? "second" : "first", write_half ? write_current.issued : write_due[0].issued),
+               now);
       end
       if (!due_now)
         return;
@@ -534,9 +546,10 @@ package jannu_mem_pkg;
       end
       if (enable !== due_now) begin
         if (enable === 1'b1)
-          fail("rddata_en with no read due (RL)", now);
+          fail($sformatf("RL %0d: rddata_en high with no read data due", cfg.read_latency), now);
         else
-          fail("read data due but rddata_en low (RL)", now);
+          fail($sformatf("RL %0d: rddata_en low in the %s data cycle of the RD in cycle %0d", cfg.read_latency,
+                         read_half ? "second" : "first", read_due[0].issued), now);
       end
       if (!due_now)
         return;
@@ -601,8 +614,8 @@ package jannu_mem_pkg;
       read_phase(now, rddata_en);
       return_phase(now, rddata, rddata_valid);
       if (refresh_armed && now - refresh_from > refresh_limit()) begin
-        fail($sformatf("no REF for %0d cycles (tREFI %0d ck_half, at most %0d cycles)", now - refresh_from, cfg.t_refi,
-                       refresh_limit()), now);
+        fail($sformatf("refresh: no REF for %0d cycles, tREFI %0d ck_half and the REF bound allow %0d",
+                       now - refresh_from, cfg.t_refi, refresh_limit()), now);
         refresh_from = now;
       end
     endfunction
