@@ -74,7 +74,8 @@
       "+test=config",
       "+test=resets",
       "+test=record_hold",
-      "+test=mode_abandon"
+      "+test=mode_abandon",
+      "+test=disable_refresh"
     ]
   },
   "spec": "doc/plan.rst",

@@ -1281,6 +1281,66 @@ module jannu_chan_tb;
     check_maps();
   endtask
 
+  // Refresh of an element whose engine is disabled while it runs
+  task automatic run_disable_refresh();
+    element_t element;
+    logic [31:0] value;
+    int refreshes_before;
+    set_box(0, 1, 0, 5, 0, 1, 0, 0);
+    reg_write(REG_REFRESH, {1'b1, 5'd0, 10'd8, 16'd24});
+    enter_test();
+    element = make_element(ORDER_ROW_FAST, 1'b0, BG_CHECKER, 4, op_write(0), op_read(0), op_write(1), op_read(1));
+    element.refresh = 1'b1;
+    refreshes_before = memory[0].refreshes;
+
+    // engine 0 disabled after the element's third REF on pc 0, with MODE[0] kept so that the write is taken
+    fork
+      run_element(element);
+      begin
+        while (memory[0].refreshes < refreshes_before + 3)
+          @(negedge ck_dfi);
+        reg_write(REG_MODE, 32'h5);
+        $display("MODE 0x5 written in cycle %0d", now);
+      end
+    join
+    for (int pc = 0; pc < 2; pc++) begin
+      longint gap;
+      longint bound;
+      gap = refresh_gap(pc, element_started, memory[pc].element_last[element_count - 1]);
+      bound = memory[pc].cycles(int'(cfg.t_refi)) + memory[pc].refresh_slack();
+      $display("pc %0d: longest time without REF in the element %0d cycles, bound %0d", pc, gap, bound);
+      if (gap > bound)
+        bench_fail($sformatf("pc %0d: %0d cycles without REF in an element with refresh, bound %0d", pc, gap, bound));
+    end
+    reg_read(REG_MODE, value);
+    if (value[2:0] !== 3'b101)
+      bench_fail($sformatf("MODE %08h after writing 0x5 during an element", value));
+    reg_read(REG_STATUS, value);
+    if (value[6] !== 1'b0)
+      bench_fail($sformatf("MODE write keeping MODE[0] refused, STATUS %08h", value));
+
+    // The next element runs without engine 0, so with one engine nothing runs and its tag is echoed.
+    run_element(element, 60000, ENGINES == 2 ? 2'b10 : 2'b00);
+  endtask
+
+  // longest time without REF from the first REF after from up to upto
+  function automatic longint refresh_gap(input int pc, input longint from, input longint upto);
+    longint last;
+    longint gap;
+    last = -1;
+    gap = 0;
+    foreach (memory[pc].ref_log[i]) begin
+      if (memory[pc].ref_log[i] <= from || memory[pc].ref_log[i] > upto)
+        continue;
+      if (last >= 0 && memory[pc].ref_log[i] - last > gap)
+        gap = memory[pc].ref_log[i] - last;
+      last = memory[pc].ref_log[i];
+    end
+    if (last >= 0 && upto - last > gap)
+      gap = upto - last;
+    return gap;
+  endfunction
+
   // Sequence of a run
   initial begin
     int limit_us;
@@ -1338,6 +1398,7 @@ module jannu_chan_tb;
       "turnaround": run_turnaround();
       "config": run_config();
       "resets": run_resets();
+      "disable_refresh": run_disable_refresh();
       default: bench_fail($sformatf("unknown test %s", test_name));
     endcase
     wait_dfi(40);
