@@ -75,7 +75,8 @@
       "+test=resets",
       "+test=record_hold",
       "+test=mode_abandon",
-      "+test=disable_refresh"
+      "+test=disable_refresh",
+      "+test=handover_write"
     ]
   },
   "spec": "doc/plan.rst",

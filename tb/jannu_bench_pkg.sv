@@ -38,7 +38,15 @@ package jannu_bench_pkg;
     burst_t data;
   } expected_read_t;
 
-  // Memory controller of one pseudo-channel in bypass: one bank at a time, four writes then four reads
+  typedef enum int {
+    TRAFFIC_MIXED = 0,
+    TRAFFIC_WRITES = 1,
+    TRAFFIC_READS = 2,
+    TRAFFIC_ACTIVATES = 3
+  } traffic_e;
+
+  // Memory controller of one pseudo-channel in bypass. The mixed traffic works one bank at a time, four writes
+  // then four reads. The other kinds stream one command kind as fast as the bank rules let them.
   class controller_source;
     string name;
     int pc;
@@ -60,6 +68,34 @@ package jannu_bench_pkg;
     bit read_half;
     int reads_checked;
 
+    // streaming traffic and the bank history that paces it
+    traffic_e traffic;
+    int stream_bank;
+    int stream_row;
+    int stream_writes;
+    int stream_reads;
+    int activate_banks;
+    int activate_round;
+    bit activate_refresh;
+    int activates;
+    burst_t stream_data[64];
+    longint stream_written[64];
+    bit stream_known[64];
+    bit bank_open[BANKS];
+    longint bank_act[BANKS];
+    longint bank_read[BANKS];
+    longint bank_write_end[BANKS];
+    longint act_history[$];
+    longint last_act;
+    longint last_prea;
+    longint last_ref;
+    longint last_column;
+    longint last_column_group[4];
+    longint last_read;
+    longint last_write_end;
+    longint last_write_end_group[4];
+    longint last_write;
+
     function new(string name, int pc);
       this.name = name;
       this.pc = pc;
@@ -73,6 +109,13 @@ package jannu_bench_pkg;
       lane_mask = '1;
       read_half = 0;
       reads_checked = 0;
+      traffic = TRAFFIC_MIXED;
+      stream_bank = 0;
+      stream_row = 0;
+      activate_banks = 4;
+      activate_round = 4;
+      activate_refresh = 0;
+      forget_banks();
     endfunction
 
     function void fail(string message, longint now);
@@ -126,6 +169,10 @@ package jannu_bench_pkg;
         need_prea = 0;
         return;
       end
+      if (traffic != TRAFFIC_MIXED) begin
+        stream_step(t);
+        return;
+      end
       bank = bank_next % BANKS;
       bank_next++;
       row = $urandom_range(ROW_BITS'('1), 0);
@@ -163,6 +210,195 @@ package jannu_bench_pkg;
       if (next_start < t + cycles(cfg.t_rc) + 2)
         next_start = t + cycles(cfg.t_rc) + 2;
       transactions++;
+    endfunction
+
+    // Bank history of the streaming traffic. The engines close every bank when they hand the bus back, and tests
+    // let every timing value run out before the next stream, so the history starts again empty.
+    function void forget_banks();
+      for (int b = 0; b < BANKS; b++) begin
+        bank_open[b] = 0;
+        bank_act[b] = NEVER;
+        bank_read[b] = NEVER;
+        bank_write_end[b] = NEVER;
+      end
+      act_history.delete();
+      last_act = NEVER;
+      last_prea = NEVER;
+      last_ref = NEVER;
+      last_column = NEVER;
+      last_read = NEVER;
+      last_write_end = NEVER;
+      last_write = NEVER;
+      for (int g = 0; g < 4; g++) begin
+        last_column_group[g] = NEVER;
+        last_write_end_group[g] = NEVER;
+      end
+      activates = 0;
+    endfunction
+
+    function void stream_reset();
+      forget_banks();
+      stream_writes = 0;
+      stream_reads = 0;
+      for (int c = 0; c < 64; c++)
+        stream_known[c] = 0;
+    endfunction
+
+    function longint later(longint a, longint b);
+      return a > b ? a : b;
+    endfunction
+
+    function longint earliest_act(int bank);
+      longint at;
+      at = later(last_prea + cycles(cfg.t_rp), bank_act[bank] + cycles(cfg.t_rc));
+      at = later(at, last_act + cycles(cfg.t_rrd));
+      at = later(at, last_ref + cycles(cfg.t_rfc));
+      if (act_history.size() >= 4)
+        at = later(at, act_history[act_history.size() - 4] + cycles(cfg.t_faw));
+      return at;
+    endfunction
+
+    function longint earliest_column(int bank, bit write);
+      longint at;
+      int group;
+      group = int'(bank_group(BANK_BITS'(bank)));
+      at = later(bank_act[bank] + cycles(cfg.t_rcd), last_column + 2);
+      at = later(at, last_column + cycles(cfg.t_ccd_s));
+      at = later(at, last_column_group[group] + cycles(cfg.t_ccd_l));
+      if (write)
+        at = later(at, last_read + cycles(cfg.t_rtw));
+      else begin
+        at = later(at, last_write_end + cycles(cfg.t_wtr_s));
+        at = later(at, last_write_end_group[group] + cycles(cfg.t_wtr_l));
+        at = later(at, last_write_end + 1);
+      end
+      return at;
+    endfunction
+
+    function longint earliest_prea();
+      longint at;
+      at = NEVER;
+      for (int b = 0; b < BANKS; b++)
+        if (bank_open[b]) begin
+          at = later(at, bank_act[b] + cycles(cfg.t_ras));
+          at = later(at, bank_read[b] + cycles(cfg.t_rtp));
+          at = later(at, bank_write_end[b] + cycles(cfg.t_wr));
+        end
+      return at;
+    endfunction
+
+    function longint earliest_ref();
+      return later(last_prea + cycles(cfg.t_rp), last_ref + cycles(cfg.t_rfc));
+    endfunction
+
+    function void issue_row(longint t, row_op_e op, int bank, int row);
+      row_at[t] = row_word(op, 0, bank, row);
+      case (op)
+        ROW_ACT: begin
+          bank_open[bank] = 1;
+          bank_act[bank] = t;
+          last_act = t;
+          act_history.push_back(t);
+          if (act_history.size() > 4)
+            void'(act_history.pop_front());
+          activates++;
+        end
+        ROW_PREA: begin
+          for (int b = 0; b < BANKS; b++)
+            bank_open[b] = 0;
+          last_prea = t;
+        end
+        ROW_REF: last_ref = t;
+        default: ;
+      endcase
+    endfunction
+
+    function void issue_write(longint t, int bank, int col);
+      burst_t data;
+      int group;
+      group = int'(bank_group(BANK_BITS'(bank)));
+      data = random_burst();
+      col_at[t] = col_word(COL_WR, 0, bank, col);
+      write_en_at[t + cfg.write_latency] = 1'b1;
+      write_en_at[t + cfg.write_latency + 1] = 1'b1;
+      write_data_at[t + cfg.write_latency] = pc_bits(data, 0);
+      write_data_at[t + cfg.write_latency + 1] = pc_bits(data, 4);
+      stream_data[col] = data;
+      stream_written[col] = t;
+      stream_known[col] = 1;
+      bank_write_end[bank] = t + cfg.write_latency + 1;
+      last_write_end = t + cfg.write_latency + 1;
+      last_write_end_group[group] = last_write_end;
+      last_column = t;
+      last_column_group[group] = t;
+      last_write = t;
+    endfunction
+
+    function void issue_read(longint t, int bank, int col);
+      int group;
+      group = int'(bank_group(BANK_BITS'(bank)));
+      col_at[t] = col_word(COL_RD, 0, bank, col);
+      read_en_at[t + cfg.read_latency] = 1'b1;
+      read_en_at[t + cfg.read_latency + 1] = 1'b1;
+      reads.push_back('{issued: t, written: stream_known[col] ? stream_written[col] : -1, unknown: !stream_known[col],
+                        data: stream_data[col]});
+      bank_read[bank] = t;
+      last_read = t;
+      last_column = t;
+      last_column_group[group] = t;
+    endfunction
+
+    // One command of the stream at t if the bank rules allow it, else a retry at the earliest cycle that they do
+    function void stream_step(longint t);
+      longint at;
+      next_start = t + 1;
+      if (traffic == TRAFFIC_ACTIVATES) begin
+        int bank;
+        if (activates != 0 && activates % activate_round == 0 && bank_open[(activates - 1) % activate_banks]) begin
+          at = earliest_prea();
+          if (at <= t)
+            issue_row(t, ROW_PREA, 0, 0);
+          else
+            next_start = at;
+          return;
+        end
+        if (activate_refresh && activates != 0 && activates % activate_round == 0 && last_ref < last_prea) begin
+          at = earliest_ref();
+          if (at <= t)
+            issue_row(t, ROW_REF, 0, 0);
+          else
+            next_start = at;
+          return;
+        end
+        bank = activates % activate_banks;
+        at = earliest_act(bank);
+        if (at <= t)
+          issue_row(t, ROW_ACT, bank, stream_row);
+        else
+          next_start = at;
+        return;
+      end
+
+      if (!bank_open[stream_bank]) begin
+        at = earliest_act(stream_bank);
+        if (at <= t)
+          issue_row(t, ROW_ACT, stream_bank, stream_row);
+        else
+          next_start = at;
+        return;
+      end
+      at = earliest_column(stream_bank, traffic == TRAFFIC_WRITES);
+      if (at > t) begin
+        next_start = at;
+        return;
+      end
+      if (traffic == TRAFFIC_WRITES) begin
+        issue_write(t, stream_bank, stream_writes % 64);
+        stream_writes++;
+      end else begin
+        issue_read(t, stream_bank, stream_reads % (stream_writes > 64 ? 64 : stream_writes == 0 ? 64 : stream_writes));
+        stream_reads++;
+      end
     endfunction
 
     // the four UI of one half of a burst, in this pseudo-channel's lane order (bit 36p + k)
@@ -203,6 +439,9 @@ package jannu_bench_pkg;
       foreach (reads[i])
         if (reads[i].written == issued)
           reads[i].unknown = 1;
+      foreach (stream_written[c])
+        if (stream_known[c] && stream_written[c] == issued)
+          stream_known[c] = 0;
     endfunction
 
     // a read that the partition dropped never returns

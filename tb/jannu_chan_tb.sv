@@ -1341,6 +1341,101 @@ module jannu_chan_tb;
     return gap;
   endfunction
 
+  // Hand-over into test
+  typedef enum int {
+    AFTER_WRITE = 0,
+    AFTER_READ = 1,
+    AFTER_ACT = 2,
+    AFTER_ROUND = 3,
+    AFTER_REF = 4
+  } handover_sync_e;
+
+  function automatic longint sync_mark(input handover_sync_e sync);
+    case (sync)
+      AFTER_WRITE: return source[0].last_write;
+      AFTER_READ: return source[0].last_read;
+      AFTER_ACT: return source[0].last_act;
+      AFTER_ROUND: return longint'(source[0].activates / source[0].activate_round);
+      default: return source[0].last_ref;
+    endcase
+  endfunction
+
+  task automatic set_timing(input logic [31:0] timing0, input logic [31:0] timing1, input logic [31:0] timing2,
+                            input logic [31:0] timing3, input logic [31:0] refresh);
+    reg_write(REG_TIMING0, timing0);
+    reg_write(REG_TIMING1, timing1);
+    reg_write(REG_TIMING2, timing2);
+    reg_write(REG_TIMING3, timing3);
+    reg_write(REG_REFRESH, refresh);
+  endtask
+
+  // The controller streams its traffic until the given command kind has just gone out on pc 0, MODE[0] is set
+  // right behind it, and the element is broadcast as soon as STATUS shows the hand-over. The memory model
+  // checks the hand-over PREA and the engines' first commands against the controller's last ones.
+  task automatic handover_round(input string rule, input traffic_e traffic, input handover_sync_e sync,
+                                input element_t element);
+    longint mark;
+    longint synced;
+    longint written_at;
+    logic [31:0] status;
+    int polls;
+    for (int pc = 0; pc < 2; pc++) begin
+      source[pc].traffic = traffic;
+      source[pc].stream_reset();
+      source[pc].start(now);
+    end
+    bypass_check = CHECK_STRICT;
+    wait_dfi(600);
+    mark = sync_mark(sync);
+    while (sync_mark(sync) == mark)
+      @(negedge ck_dfi);
+    synced = sync == AFTER_ROUND ? source[0].last_act : sync_mark(sync);
+    bypass_check = CHECK_ACCOUNT;
+    reg_write(REG_MODE, 32'h7);
+    written_at = now;
+    wait_dfi(24);
+    for (int pc = 0; pc < 2; pc++)
+      source[pc].stop();
+
+    polls = 0;
+    status = '0;
+    while (status[0] !== 1'b1 && polls < 400) begin
+      reg_read(REG_STATUS, status);
+      polls++;
+    end
+    if (status[0] !== 1'b1)
+      bench_fail($sformatf("%s: no hand-over into test", rule));
+    $display("%s: controller command at the PHY in cycle %0d, MODE written by cycle %0d, test_active read in cycle %0d",
+             rule, synced + 3, written_at, now);
+    run_element(element);
+    wait_sources_idle(2000);
+    bypass_check = CHECK_OFF;
+    enter_bypass();
+
+    // every timing window of this round runs out before the next one starts
+    wait_dfi(1200);
+  endtask
+
+  task automatic run_handover_write();
+    element_t write_first;
+    element_t read_first;
+    set_box(0, 0, 0, 1, 0, 0, 0, 0);
+    write_first = make_element(ORDER_ROW_FAST, 1'b0, BG_CHECKER, 1, op_write(0));
+    read_first = make_element(ORDER_ROW_FAST, 1'b0, BG_CHECKER, 1, op_read(0));
+
+    // tWR 13 and WL 33: the last write data ends well after the last WR
+    set_timing(32'h0201_0101, 32'h0101_010d, 32'h0101_0101, 32'h0021_1401, 32'h8001_0a28);
+    handover_round("tWR", TRAFFIC_WRITES, AFTER_WRITE, write_first);
+
+    // tWTR 150 against the engines' first RD
+    set_timing(32'h0201_0101, 32'h0101_0101, 32'h9696_0101, 32'h0008_1401, 32'h8001_0a28);
+    handover_round("tWTR", TRAFFIC_WRITES, AFTER_WRITE, read_first);
+
+    // tCCD 150 against the engines' first WR
+    set_timing(32'h0201_0101, 32'h0101_0101, 32'h0101_9696, 32'h0008_1401, 32'h8001_0a28);
+    handover_round("tCCD", TRAFFIC_WRITES, AFTER_WRITE, write_first);
+  endtask
+
   // Sequence of a run
   initial begin
     int limit_us;
@@ -1399,6 +1494,7 @@ module jannu_chan_tb;
       "config": run_config();
       "resets": run_resets();
       "disable_refresh": run_disable_refresh();
+      "handover_write": run_handover_write();
       default: bench_fail($sformatf("unknown test %s", test_name));
     endcase
     wait_dfi(40);
