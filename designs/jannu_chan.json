@@ -76,7 +76,8 @@
       "+test=record_hold",
       "+test=mode_abandon",
       "+test=disable_refresh",
-      "+test=handover_write"
+      "+test=handover_write",
+      "+test=handover_read"
     ]
   },
   "spec": "doc/plan.rst",

@@ -1436,6 +1436,20 @@ module jannu_chan_tb;
     handover_round("tCCD", TRAFFIC_WRITES, AFTER_WRITE, write_first);
   endtask
 
+  task automatic run_handover_read();
+    element_t write_first;
+    set_box(0, 0, 0, 1, 0, 0, 0, 0);
+    write_first = make_element(ORDER_ROW_FAST, 1'b0, BG_CHECKER, 2, op_write(0), op_read(0));
+
+    // tRTP 119 with WL 4 and RL 10
+    set_timing(32'h0201_0101, 32'h0101_770d, 32'h0101_0101, 32'h0004_0a01, 32'h8001_0a28);
+    handover_round("tRTP", TRAFFIC_READS, AFTER_READ, write_first);
+
+    // tRTW 200 against the engines' first WR
+    set_timing(32'h0201_0101, 32'h0101_0101, 32'h0101_0101, 32'h0004_0ac8, 32'h8001_0a28);
+    handover_round("tRTW", TRAFFIC_READS, AFTER_READ, write_first);
+  endtask
+
   // Sequence of a run
   initial begin
     int limit_us;
@@ -1495,6 +1509,7 @@ module jannu_chan_tb;
       "resets": run_resets();
       "disable_refresh": run_disable_refresh();
       "handover_write": run_handover_write();
+      "handover_read": run_handover_read();
       default: bench_fail($sformatf("unknown test %s", test_name));
     endcase
     wait_dfi(40);
