@@ -77,7 +77,8 @@
       "+test=mode_abandon",
       "+test=disable_refresh",
       "+test=handover_write",
-      "+test=handover_read"
+      "+test=handover_read",
+      "+test=handover_rows"
     ]
   },
   "spec": "doc/plan.rst",

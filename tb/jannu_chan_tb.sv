@@ -1450,6 +1450,42 @@ module jannu_chan_tb;
     handover_round("tRTW", TRAFFIC_READS, AFTER_READ, write_first);
   endtask
 
+  task automatic run_handover_rows();
+    element_t write_first;
+    set_box(0, 0, 0, 1, 0, 0, 0, 0);
+    write_first = make_element(ORDER_ROW_FAST, 1'b0, BG_CHECKER, 1, op_write(0));
+    for (int pc = 0; pc < 2; pc++) begin
+      source[pc].activate_banks = 4;
+      source[pc].activate_round = 4;
+      source[pc].activate_refresh = 0;
+    end
+
+    // tRRD 200
+    set_timing(32'h0201_0101, 32'h01c8_0101, 32'h0101_0101, 32'h0008_1401, 32'h8001_0a28);
+    handover_round("tRRD", TRAFFIC_ACTIVATES, AFTER_ACT, write_first);
+
+    // tFAW 255, switched right after the fourth ACT of a group
+    set_timing(32'h0201_0101, 32'hff01_0101, 32'h0101_0101, 32'h0008_1401, 32'h8001_0a28);
+    handover_round("tFAW", TRAFFIC_ACTIVATES, AFTER_ROUND, write_first);
+
+    // tRC 255 on bank 0, which the element opens first
+    for (int pc = 0; pc < 2; pc++) begin
+      source[pc].activate_banks = 1;
+      source[pc].activate_round = 1;
+    end
+    set_timing(32'hff01_0101, 32'h0101_0101, 32'h0101_0101, 32'h0008_1401, 32'h8001_0a28);
+    handover_round("tRC", TRAFFIC_ACTIVATES, AFTER_ACT, write_first);
+
+    // tRFC 300 after a controller REF
+    for (int pc = 0; pc < 2; pc++) begin
+      source[pc].activate_banks = 4;
+      source[pc].activate_round = 4;
+      source[pc].activate_refresh = 1;
+    end
+    set_timing(32'h0201_0101, 32'h0101_0101, 32'h0101_0101, 32'h0008_1401, 32'h812c_0a28);
+    handover_round("tRFC", TRAFFIC_ACTIVATES, AFTER_REF, write_first);
+  endtask
+
   // Sequence of a run
   initial begin
     int limit_us;
@@ -1510,6 +1546,7 @@ module jannu_chan_tb;
       "disable_refresh": run_disable_refresh();
       "handover_write": run_handover_write();
       "handover_read": run_handover_read();
+      "handover_rows": run_handover_rows();
       default: bench_fail($sformatf("unknown test %s", test_name));
     endcase
     wait_dfi(40);
