@@ -78,7 +78,8 @@
       "+test=disable_refresh",
       "+test=handover_write",
       "+test=handover_read",
-      "+test=handover_rows"
+      "+test=handover_rows",
+      "+test=latency_range"
     ]
   },
   "spec": "doc/plan.rst",

@@ -1486,6 +1486,42 @@ module jannu_chan_tb;
     handover_round("tRFC", TRAFFIC_ACTIVATES, AFTER_REF, write_first);
   endtask
 
+  // Engine write and read enables over the whole range of WL and RL
+  task automatic run_latency_range();
+    int write_latencies[$] = '{0, 1, 2, 3, 4, 5, 8, 17, 33, 34, 35, 36, 37, 50, 63, 64, 65, 67, 68, 99, 100, 127, 128,
+                               129, 160, 200, 231, 254, 255};
+    int read_latencies[$] = '{2, 3, 4, 19, 36, 64, 100, 128, 200, 254, 255, 1, 0};
+    set_box(0, 1, 0, 1, 0, 1, 0, 0);
+    enter_test();
+    foreach (write_latencies[i])
+      latency_pair(write_latencies[i], 20);
+
+    // RL 1 and 0 go last. An engine whose rddata_en comes late gets no data from the PHY model and can hang,
+    // which would end the sweep.
+    foreach (read_latencies[i])
+      latency_pair(8, read_latencies[i]);
+  endtask
+
+  task automatic latency_pair(input int write_latency, input int read_latency);
+    int records_before;
+    int errors_before;
+    records_before = records_seen;
+    errors_before = errors + memory[0].errors + memory[1].errors;
+    reg_write(REG_TIMING3, {8'd0, 8'(write_latency), 8'(read_latency), cfg.t_rtw});
+    run_element(make_element(ORDER_ROW_FAST, 1'b0, BG_CHECKER, 1, op_write(0)), 8000);
+    run_element(make_element(ORDER_ROW_FAST, 1'b1, BG_CHECKER, 3, op_read(0), op_write(1), op_read(1)), 8000);
+    if (records_seen != records_before)
+      bench_fail($sformatf("WL %0d RL %0d: %0d records from a fault-free memory", write_latency, read_latency,
+                           records_seen - records_before));
+    $display("WL %0d RL %0d: %0d errors", write_latency, read_latency,
+             errors + memory[0].errors + memory[1].errors - errors_before);
+
+    // A failing value can leave records owed or numbered out of step, so each value starts from cleared counters.
+    for (int e = 0; e < ENGINES; e++)
+      results[e].expected.delete();
+    reg_write(REG_CLEAR, 32'h4);
+  endtask
+
   // Sequence of a run
   initial begin
     int limit_us;
@@ -1547,6 +1583,7 @@ module jannu_chan_tb;
       "handover_write": run_handover_write();
       "handover_read": run_handover_read();
       "handover_rows": run_handover_rows();
+      "latency_range": run_latency_range();
       default: bench_fail($sformatf("unknown test %s", test_name));
     endcase
     wait_dfi(40);

@@ -24,6 +24,7 @@ package jannu_mem_pkg;
     bit engine;
     access_t access;
     mem_addr_t addr;
+    burst_t data;
   } burst_due_t;
 
   typedef struct {
@@ -477,6 +478,10 @@ package jannu_mem_pkg;
           fail("tWTR_S: RD while a write burst is still due", now);
         read_at[index] = now;
         last_read = now;
+
+        // The read returns the cell as it is at the RD. With RL above WL + tRTW, a later WR to the same cell
+        // stores its data before this read's data cycles.
+        due.data = stored(addr);
         read_due.push_back(due);
       end
       last_column = now;
@@ -567,7 +572,7 @@ package jannu_mem_pkg;
         entry.at = at;
         entry.engine = current.engine;
         entry.access = current.access;
-        entry.got = faulty(current.addr, stored(current.addr));
+        entry.got = faulty(current.addr, current.data);
         entry.data = entry.got;
         returns.push_back(entry);
         last_return_end = at + 1;
