@@ -394,6 +394,10 @@ package jannu_mem_pkg;
       return op == COL_WR ? "WR" : "RD";
     endfunction
 
+    function string half_name(bit second);
+      return second ? "second" : "first";
+    endfunction
+
     // Column commands
     function void column_command(longint now, col_cmd_t command);
       int index;
@@ -503,7 +507,7 @@ package jannu_mem_pkg;
           fail($sformatf("WL %0d: wrdata_en high with no write data due", cfg.write_latency), now);
         else
           fail($sformatf("WL %0d: wrdata_en low in the %s data cycle of the WR in cycle %0d", cfg.write_latency,
-                         write_half ? "second" : "first", write_half ? write_current.issued : write_due[0].issued),
+                         half_name(write_half), write_half ? write_current.issued : write_due[0].issued),
                now);
       end
       if (!due_now)
@@ -554,7 +558,7 @@ package jannu_mem_pkg;
           fail($sformatf("RL %0d: rddata_en high with no read data due", cfg.read_latency), now);
         else
           fail($sformatf("RL %0d: rddata_en low in the %s data cycle of the RD in cycle %0d", cfg.read_latency,
-                         read_half ? "second" : "first", read_due[0].issued), now);
+                         half_name(read_half), read_due[0].issued), now);
       end
       if (!due_now)
         return;
