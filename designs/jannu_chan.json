@@ -74,7 +74,12 @@
       "+test=config",
       "+test=resets",
       "+test=record_hold",
-      "+test=mode_abandon"
+      "+test=mode_abandon",
+      "+test=disable_refresh",
+      "+test=handover_write",
+      "+test=handover_read",
+      "+test=handover_rows",
+      "+test=latency_range"
     ]
   },
   "spec": "doc/plan.rst",

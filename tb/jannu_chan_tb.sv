@@ -1281,6 +1281,247 @@ module jannu_chan_tb;
     check_maps();
   endtask
 
+  // Refresh of an element whose engine is disabled while it runs
+  task automatic run_disable_refresh();
+    element_t element;
+    logic [31:0] value;
+    int refreshes_before;
+    set_box(0, 1, 0, 5, 0, 1, 0, 0);
+    reg_write(REG_REFRESH, {1'b1, 5'd0, 10'd8, 16'd24});
+    enter_test();
+    element = make_element(ORDER_ROW_FAST, 1'b0, BG_CHECKER, 4, op_write(0), op_read(0), op_write(1), op_read(1));
+    element.refresh = 1'b1;
+    refreshes_before = memory[0].refreshes;
+
+    // engine 0 disabled after the element's third REF on pc 0, with MODE[0] kept so that the write is taken
+    fork
+      run_element(element);
+      begin
+        while (memory[0].refreshes < refreshes_before + 3)
+          @(negedge ck_dfi);
+        reg_write(REG_MODE, 32'h5);
+        $display("MODE 0x5 written in cycle %0d", now);
+      end
+    join
+    for (int pc = 0; pc < 2; pc++) begin
+      longint gap;
+      longint bound;
+      gap = refresh_gap(pc, element_started, memory[pc].element_last[element_count - 1]);
+      bound = memory[pc].cycles(int'(cfg.t_refi)) + memory[pc].refresh_slack();
+      $display("pc %0d: longest time without REF in the element %0d cycles, bound %0d", pc, gap, bound);
+      if (gap > bound)
+        bench_fail($sformatf("pc %0d: %0d cycles without REF in an element with refresh, bound %0d", pc, gap, bound));
+    end
+    reg_read(REG_MODE, value);
+    if (value[2:0] !== 3'b101)
+      bench_fail($sformatf("MODE %08h after writing 0x5 during an element", value));
+    reg_read(REG_STATUS, value);
+    if (value[6] !== 1'b0)
+      bench_fail($sformatf("MODE write keeping MODE[0] refused, STATUS %08h", value));
+
+    // The next element runs without engine 0, so with one engine nothing runs and its tag is echoed.
+    run_element(element, 60000, ENGINES == 2 ? 2'b10 : 2'b00);
+  endtask
+
+  // longest time without REF from the first REF after from up to upto
+  function automatic longint refresh_gap(input int pc, input longint from, input longint upto);
+    longint last;
+    longint gap;
+    last = -1;
+    gap = 0;
+    foreach (memory[pc].ref_log[i]) begin
+      if (memory[pc].ref_log[i] <= from || memory[pc].ref_log[i] > upto)
+        continue;
+      if (last >= 0 && memory[pc].ref_log[i] - last > gap)
+        gap = memory[pc].ref_log[i] - last;
+      last = memory[pc].ref_log[i];
+    end
+    if (last >= 0 && upto - last > gap)
+      gap = upto - last;
+    return gap;
+  endfunction
+
+  // Hand-over into test
+  typedef enum int {
+    AFTER_WRITE = 0,
+    AFTER_READ = 1,
+    AFTER_ACT = 2,
+    AFTER_ROUND = 3,
+    AFTER_REF = 4
+  } handover_sync_e;
+
+  function automatic longint sync_mark(input handover_sync_e sync);
+    case (sync)
+      AFTER_WRITE: return source[0].last_write;
+      AFTER_READ: return source[0].last_read;
+      AFTER_ACT: return source[0].last_act;
+      AFTER_ROUND: return longint'(source[0].activates / source[0].activate_round);
+      default: return source[0].last_ref;
+    endcase
+  endfunction
+
+  task automatic set_timing(input logic [31:0] timing0, input logic [31:0] timing1, input logic [31:0] timing2,
+                            input logic [31:0] timing3, input logic [31:0] refresh);
+    reg_write(REG_TIMING0, timing0);
+    reg_write(REG_TIMING1, timing1);
+    reg_write(REG_TIMING2, timing2);
+    reg_write(REG_TIMING3, timing3);
+    reg_write(REG_REFRESH, refresh);
+  endtask
+
+  // The controller streams its traffic until the given command kind has just gone out on pc 0, MODE[0] is set
+  // right behind it, and the element is broadcast as soon as STATUS shows the hand-over. The memory model
+  // checks the hand-over PREA and the engines' first commands against the controller's last ones.
+  task automatic handover_round(input string rule, input traffic_e traffic, input handover_sync_e sync,
+                                input element_t element);
+    longint mark;
+    longint synced;
+    longint written_at;
+    logic [31:0] status;
+    int polls;
+    for (int pc = 0; pc < 2; pc++) begin
+      source[pc].traffic = traffic;
+      source[pc].stream_reset();
+      source[pc].start(now);
+    end
+    bypass_check = CHECK_STRICT;
+    wait_dfi(600);
+    mark = sync_mark(sync);
+    while (sync_mark(sync) == mark)
+      @(negedge ck_dfi);
+    synced = sync == AFTER_ROUND ? source[0].last_act : sync_mark(sync);
+    bypass_check = CHECK_ACCOUNT;
+    reg_write(REG_MODE, 32'h7);
+    written_at = now;
+    wait_dfi(24);
+    for (int pc = 0; pc < 2; pc++)
+      source[pc].stop();
+
+    polls = 0;
+    status = '0;
+    while (status[0] !== 1'b1 && polls < 400) begin
+      reg_read(REG_STATUS, status);
+      polls++;
+    end
+    if (status[0] !== 1'b1)
+      bench_fail($sformatf("%s: no hand-over into test", rule));
+    $display("%s: controller command at the PHY in cycle %0d, MODE written by cycle %0d, test_active read in cycle %0d",
+             rule, synced + 3, written_at, now);
+    run_element(element);
+    wait_sources_idle(2000);
+    bypass_check = CHECK_OFF;
+    enter_bypass();
+
+    // every timing window of this round runs out before the next one starts
+    wait_dfi(1200);
+  endtask
+
+  task automatic run_handover_write();
+    element_t write_first;
+    element_t read_first;
+    set_box(0, 0, 0, 1, 0, 0, 0, 0);
+    write_first = make_element(ORDER_ROW_FAST, 1'b0, BG_CHECKER, 1, op_write(0));
+    read_first = make_element(ORDER_ROW_FAST, 1'b0, BG_CHECKER, 1, op_read(0));
+
+    // tWR 13 and WL 33: the last write data ends well after the last WR
+    set_timing(32'h0201_0101, 32'h0101_010d, 32'h0101_0101, 32'h0021_1401, 32'h8001_0a28);
+    handover_round("tWR", TRAFFIC_WRITES, AFTER_WRITE, write_first);
+
+    // tWTR 150 against the engines' first RD
+    set_timing(32'h0201_0101, 32'h0101_0101, 32'h9696_0101, 32'h0008_1401, 32'h8001_0a28);
+    handover_round("tWTR", TRAFFIC_WRITES, AFTER_WRITE, read_first);
+
+    // tCCD 150 against the engines' first WR
+    set_timing(32'h0201_0101, 32'h0101_0101, 32'h0101_9696, 32'h0008_1401, 32'h8001_0a28);
+    handover_round("tCCD", TRAFFIC_WRITES, AFTER_WRITE, write_first);
+  endtask
+
+  task automatic run_handover_read();
+    element_t write_first;
+    set_box(0, 0, 0, 1, 0, 0, 0, 0);
+    write_first = make_element(ORDER_ROW_FAST, 1'b0, BG_CHECKER, 2, op_write(0), op_read(0));
+
+    // tRTP 119 with WL 4 and RL 10
+    set_timing(32'h0201_0101, 32'h0101_770d, 32'h0101_0101, 32'h0004_0a01, 32'h8001_0a28);
+    handover_round("tRTP", TRAFFIC_READS, AFTER_READ, write_first);
+
+    // tRTW 200 against the engines' first WR
+    set_timing(32'h0201_0101, 32'h0101_0101, 32'h0101_0101, 32'h0004_0ac8, 32'h8001_0a28);
+    handover_round("tRTW", TRAFFIC_READS, AFTER_READ, write_first);
+  endtask
+
+  task automatic run_handover_rows();
+    element_t write_first;
+    set_box(0, 0, 0, 1, 0, 0, 0, 0);
+    write_first = make_element(ORDER_ROW_FAST, 1'b0, BG_CHECKER, 1, op_write(0));
+    for (int pc = 0; pc < 2; pc++) begin
+      source[pc].activate_banks = 4;
+      source[pc].activate_round = 4;
+      source[pc].activate_refresh = 0;
+    end
+
+    // tRRD 200
+    set_timing(32'h0201_0101, 32'h01c8_0101, 32'h0101_0101, 32'h0008_1401, 32'h8001_0a28);
+    handover_round("tRRD", TRAFFIC_ACTIVATES, AFTER_ACT, write_first);
+
+    // tFAW 255, switched right after the fourth ACT of a group
+    set_timing(32'h0201_0101, 32'hff01_0101, 32'h0101_0101, 32'h0008_1401, 32'h8001_0a28);
+    handover_round("tFAW", TRAFFIC_ACTIVATES, AFTER_ROUND, write_first);
+
+    // tRC 255 on bank 0, which the element opens first
+    for (int pc = 0; pc < 2; pc++) begin
+      source[pc].activate_banks = 1;
+      source[pc].activate_round = 1;
+    end
+    set_timing(32'hff01_0101, 32'h0101_0101, 32'h0101_0101, 32'h0008_1401, 32'h8001_0a28);
+    handover_round("tRC", TRAFFIC_ACTIVATES, AFTER_ACT, write_first);
+
+    // tRFC 300 after a controller REF
+    for (int pc = 0; pc < 2; pc++) begin
+      source[pc].activate_banks = 4;
+      source[pc].activate_round = 4;
+      source[pc].activate_refresh = 1;
+    end
+    set_timing(32'h0201_0101, 32'h0101_0101, 32'h0101_0101, 32'h0008_1401, 32'h812c_0a28);
+    handover_round("tRFC", TRAFFIC_ACTIVATES, AFTER_REF, write_first);
+  endtask
+
+  // Engine write and read enables over the whole range of WL and RL
+  task automatic run_latency_range();
+    int write_latencies[$] = '{0, 1, 2, 3, 4, 5, 8, 17, 33, 34, 35, 36, 37, 50, 63, 64, 65, 67, 68, 99, 100, 127, 128,
+                               129, 160, 200, 231, 254, 255};
+    int read_latencies[$] = '{2, 3, 4, 19, 36, 64, 100, 128, 200, 254, 255, 1, 0};
+    set_box(0, 1, 0, 1, 0, 1, 0, 0);
+    enter_test();
+    foreach (write_latencies[i])
+      latency_pair(write_latencies[i], 20);
+
+    // RL 1 and 0 go last. An engine whose rddata_en comes late gets no data from the PHY model and can hang,
+    // which would end the sweep.
+    foreach (read_latencies[i])
+      latency_pair(8, read_latencies[i]);
+  endtask
+
+  task automatic latency_pair(input int write_latency, input int read_latency);
+    int records_before;
+    int errors_before;
+    records_before = records_seen;
+    errors_before = errors + memory[0].errors + memory[1].errors;
+    reg_write(REG_TIMING3, {8'd0, 8'(write_latency), 8'(read_latency), cfg.t_rtw});
+    run_element(make_element(ORDER_ROW_FAST, 1'b0, BG_CHECKER, 1, op_write(0)), 8000);
+    run_element(make_element(ORDER_ROW_FAST, 1'b1, BG_CHECKER, 3, op_read(0), op_write(1), op_read(1)), 8000);
+    if (records_seen != records_before)
+      bench_fail($sformatf("WL %0d RL %0d: %0d records from a fault-free memory", write_latency, read_latency,
+                           records_seen - records_before));
+    $display("WL %0d RL %0d: %0d errors", write_latency, read_latency,
+             errors + memory[0].errors + memory[1].errors - errors_before);
+
+    // A failing value can leave records owed or numbered out of step, so each value starts from cleared counters.
+    for (int e = 0; e < ENGINES; e++)
+      results[e].expected.delete();
+    reg_write(REG_CLEAR, 32'h4);
+  endtask
+
   // Sequence of a run
   initial begin
     int limit_us;
@@ -1338,6 +1579,11 @@ module jannu_chan_tb;
       "turnaround": run_turnaround();
       "config": run_config();
       "resets": run_resets();
+      "disable_refresh": run_disable_refresh();
+      "handover_write": run_handover_write();
+      "handover_read": run_handover_read();
+      "handover_rows": run_handover_rows();
+      "latency_range": run_latency_range();
       default: bench_fail($sformatf("unknown test %s", test_name));
     endcase
     wait_dfi(40);
