@@ -1599,19 +1599,25 @@ module jannu_mbist_tb;
 
   // Into test with controller reads outstanding. With an offset, the MODE write is sent that many cycles after
   // a transaction starts, which lands it between the RD and the rddata_en of the transaction's last read.
-  // The engines' PREA at the hand-over must come no earlier than the drain time after the last controller
-  // command, both seen at the PHY.
+  // The engines' PREA at the hand-over must come no earlier than the drain time D after the last controller
+  // command, both seen at the PHY, with D in ck_dfi cycles as the interface gives it.
   task automatic switch_attempt(input int c, input int offset);
     logic [31:0] value;
     int drain;
     int count;
-    drain = (int'(cfg[c].write_latency) + 3) / 2;
-    if (int'(cfg[c].t_wr) > drain)
-      drain = int'(cfg[c].t_wr);
-    if (int'(cfg[c].t_ras) > drain)
-      drain = int'(cfg[c].t_ras);
-    if (int'(cfg[c].t_rfc) > drain)
-      drain = int'(cfg[c].t_rfc);
+    int write_rules [3];
+    int other_rules [9];
+    write_rules = '{int'(cfg[c].t_wr), int'(cfg[c].t_wtr_s), int'(cfg[c].t_wtr_l)};
+    other_rules = '{int'(cfg[c].t_ras), int'(cfg[c].t_rc), int'(cfg[c].t_rrd), int'(cfg[c].t_faw), int'(cfg[c].t_rtp),
+                    int'(cfg[c].t_ccd_s), int'(cfg[c].t_ccd_l), int'(cfg[c].t_rtw), int'(cfg[c].t_rfc)};
+    drain = 0;
+    foreach (write_rules[i])
+      if (write_rules[i] > drain)
+        drain = write_rules[i];
+    drain = int'(cfg[c].write_latency) + 1 + 2 * drain;
+    foreach (other_rules[i])
+      if (2 * other_rules[i] > drain)
+        drain = 2 * other_rules[i];
     last_forwarded_at[c] = -1;
     first_engine_at[c] = -1;
     first_dropped_at[c] = -1;
@@ -1639,15 +1645,15 @@ module jannu_mbist_tb;
     wait_sources_idle(3000);
     bypass_check[c] = CHECK_OFF;
     $display("channel %0d: last controller command in cycle %0d, engine PREA in cycle %0d, drain %0d cycles", c,
-             last_forwarded_at[c], first_engine_at[c], 2 * drain);
+             last_forwarded_at[c], first_engine_at[c], drain);
     $display("channel %0d: first dropped command in cycle %0d, %0d rddata_en cycles passed after it", c,
              first_dropped_at[c], reads_after_block[c]);
 
     if (last_forwarded_at[c] < 0 || first_engine_at[c] < 0)
       bench_fail($sformatf("channel %0d: no controller command or no engine PREA seen around the switch", c));
-    else if (first_engine_at[c] - last_forwarded_at[c] < 2 * drain)
+    else if (first_engine_at[c] - last_forwarded_at[c] < drain)
       bench_fail($sformatf("channel %0d: engine PREA %0d cycles after the last controller command, drain is %0d", c,
-                           first_engine_at[c] - last_forwarded_at[c], 2 * drain));
+                           first_engine_at[c] - last_forwarded_at[c], drain));
     chan_read(c, REG_DROP_CMD, value);
     if (value !== 32'(dropped_commands[c]))
       bench_fail($sformatf("channel %0d DROP_CMD %0d, %0d commands dropped", c, value, dropped_commands[c]));
