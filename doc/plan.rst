@@ -1240,6 +1240,47 @@ Configuration packets.
        the sequencer runs, microcode and log access
      - yes
      - no
+   * - tag_skip_bypass, tag_skip_disabled
+     - a channel that copied an odd number of tags (in bypass, or in test with
+       its engine disabled) joins a run with a longer box than the others. Its
+       done tags stay at the old tag until its engine has finished, and the
+       next element reaches no channel before that
+     - yes
+     - no
+   * - prbs_clear_pass, prbs_clear_chain
+     - CLEAR[3] (and a new PRBS_SEED) during a descending PRBS element. The
+       element finishes on the states it started with, on both passes of one
+       engine, and the next run's descending element starts from HIGH. Every
+       address holds the model's beats and the log stays empty
+     - yes
+     - no
+   * - cfg_codes
+     - reads of the log and LANE_CLASS while lane analysis runs get code 2,
+       and every address from 0x000 to 0x3ff gets the code of the address map
+     - yes
+     - no
+   * - disable_refresh
+     - MODE 0x5 during an element with refresh. REFs keep their bound until
+       the element has finished, and the disable acts from the next element
+     - no
+     - yes
+   * - handover_write, handover_read, handover_rows
+     - into test right behind controller writes, reads, ACTs and REFs at
+       their fastest, with small timing values. The model checks the
+       hand-over PREA and the engines' first commands against every bank
+       rule from the controller's last ones
+     - no
+     - yes
+   * - latency_range
+     - WL from 0 to 255 (RL 20) and RL from 0 to 255 (WL 8) over an ascending
+       w0 and a descending r0 w1 r1 element. Enables at WL and RL, data
+       compared, no record from a fault-free memory
+     - no
+     - yes
+
+Sign-off runs both benches at the design's ``ENGINES`` setting. ``make
+bench-engines2`` runs every one of their runs again on a build copy of the
+package with ``ENGINES`` at 2, and CI runs it too.
 
 The project's own scripts cover what sign-off does not: a scan shift simulation
 through each chain, a short four-state simulation in which no control output
