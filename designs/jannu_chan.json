@@ -74,12 +74,7 @@
       "+test=config",
       "+test=resets",
       "+test=record_hold",
-      "+test=mode_abandon",
-      "+test=disable_refresh",
-      "+test=handover_write",
-      "+test=handover_read",
-      "+test=handover_rows",
-      "+test=latency_range"
+      "+test=mode_abandon"
     ]
   },
   "spec": "doc/plan.rst",

@@ -1522,9 +1522,130 @@ module jannu_chan_tb;
     reg_write(REG_CLEAR, 32'h4);
   endtask
 
+  // Models and the run state
+  int retired_model_errors;
+
+  function automatic int model_errors();
+    int count;
+    count = retired_model_errors;
+    for (int pc = 0; pc < 2; pc++)
+      count += memory[pc].errors + source[pc].errors;
+    return count;
+  endfunction
+
+  // The errors of models that are replaced still count for the run.
+  function automatic void new_models();
+    for (int pc = 0; pc < 2; pc++) begin
+      if (memory[pc] != null)
+        retired_model_errors += memory[pc].errors + source[pc].errors;
+      memory[pc] = new($sformatf("pc%0d memory", pc), int'(CHANNEL), pc);
+      source[pc] = new($sformatf("pc%0d controller", pc), pc);
+      track[pc] = new();
+    end
+    for (int e = 0; e < ENGINES; e++)
+      results[e] = new(int'(CHANNEL), e);
+
+    // one engine counts refresh for both pseudo-channels from the element's start
+    if (ENGINES == 1) begin
+      memory[0].refresh_partner = memory[1];
+      memory[1].refresh_partner = memory[0];
+    end
+  endfunction
+
+  function automatic void clear_run_state();
+    bypass_check = CHECK_OFF;
+    dropped_commands = 0;
+    dropped_write_cycles = 0;
+    forwarded_commands = 0;
+    for (int pc = 0; pc < 2; pc++)
+      read_forwarded_at[pc].delete();
+    broadcast_queue.delete();
+    ready_stalls = 0;
+    ready_held = 0;
+    stall_left = 0;
+    accepted_last = -1;
+    waiting_run = 0;
+    log_gap = 0;
+    measure_log_gap = 0;
+    records_seen = 0;
+  endfunction
+
+  // Parts of a run
+  // A run may hold several parts. Each part after the first starts as a run of its own does, from a reset
+  // of the partition with new models, so a failing part leaves nothing behind for the next one.
+  string parts[$];
+  string verdicts[$];
+  string part_name;
+  int part_bench_before;
+  int part_model_before;
+
+  task automatic restart();
+    @(negedge ck_qtr);
+    rst_n <= 1'b0;
+    models_on = 0;
+    repeat ($urandom_range(24, 16))
+      @(negedge ck_qtr);
+    new_models();
+    reset_models();
+    clear_run_state();
+    rst_n <= 1'b1;
+    @(negedge ck_qtr);
+    models_on = 1;
+    repeat (4)
+      @(negedge ck_qtr);
+  endtask
+
+  task automatic begin_part(input string name);
+    if (verdicts.size() != 0)
+      restart();
+    part_name = name;
+    part_bench_before = errors;
+    part_model_before = model_errors();
+    if (parts.size() > 1)
+      $display("part %s", name);
+  endtask
+
+  function automatic void close_part();
+    int bench_count;
+    int model_count;
+    bench_count = errors - part_bench_before;
+    model_count = model_errors() - part_model_before;
+    if (bench_count == 0 && model_count == 0)
+      verdicts.push_back("pass");
+    else
+      verdicts.push_back($sformatf("fail (%0d bench errors, %0d model errors)", bench_count, model_count));
+    part_name = "";
+  endfunction
+
+  task automatic end_part();
+    wait_dfi(40);
+    close_part();
+  endtask
+
+  task automatic run_part(input string name);
+    case (name)
+      "workload": run_workload();
+      "bypass": run_bypass();
+      "march_prbs": run_march_prbs();
+      "lanes": run_lanes();
+      "log_rate": run_log_rate();
+      "record_hold": run_record_hold();
+      "mode_switch": run_mode_switch();
+      "handover_write": run_handover_write();
+      "handover_read": run_handover_read();
+      "handover_rows": run_handover_rows();
+      "mode_abandon": run_mode_abandon();
+      "disable_refresh": run_disable_refresh();
+      "turnaround": run_turnaround();
+      "latency_range": run_latency_range();
+      "config": run_config();
+      "resets": run_resets();
+      default: bench_fail($sformatf("unknown part %s", name));
+    endcase
+  endtask
+
   // Sequence of a run
   initial begin
-    int limit_us;
     rst_n = 1'b0;
     bc_valid = 1'b0;
     bc_op = '0;
@@ -1542,21 +1663,18 @@ module jannu_chan_tb;
     dropped_commands = 0;
     dropped_write_cycles = 0;
     forwarded_commands = 0;
+    retired_model_errors = 0;
+    part_name = "";
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
-    for (int pc = 0; pc < 2; pc++) begin
-      memory[pc] = new($sformatf("pc%0d memory", pc), int'(CHANNEL), pc);
-      source[pc] = new($sformatf("pc%0d controller", pc), pc);
-      track[pc] = new();
-    end
-    for (int e = 0; e < ENGINES; e++)
-      results[e] = new(int'(CHANNEL), e);
-
-    // one engine counts refresh for both pseudo-channels from the element's start
-    if (ENGINES == 1) begin
-      memory[0].refresh_partner = memory[1];
-      memory[1].refresh_partner = memory[0];
-    end
+    case (test_name)
+      "mode_switch": parts = '{"mode_switch", "handover_write", "handover_read", "handover_rows"};
+      "mode_abandon": parts = '{"mode_abandon", "disable_refresh"};
+      "turnaround": parts = '{"turnaround", "latency_range"};
+      "workload", "bypass", "march_prbs", "lanes", "log_rate", "record_hold", "config", "resets": parts = '{test_name};
+      default: bench_fail($sformatf("unknown test %s", test_name));
+    endcase
+    new_models();
     reset_models();
 
     repeat ($urandom_range(24, 16))
@@ -1567,39 +1685,31 @@ module jannu_chan_tb;
     repeat (4)
       @(negedge ck_qtr);
 
-    case (test_name)
-      "workload": run_workload();
-      "bypass": run_bypass();
-      "march_prbs": run_march_prbs();
-      "lanes": run_lanes();
-      "log_rate": run_log_rate();
-      "record_hold": run_record_hold();
-      "mode_switch": run_mode_switch();
-      "mode_abandon": run_mode_abandon();
-      "turnaround": run_turnaround();
-      "config": run_config();
-      "resets": run_resets();
-      "disable_refresh": run_disable_refresh();
-      "handover_write": run_handover_write();
-      "handover_read": run_handover_read();
-      "handover_rows": run_handover_rows();
-      "latency_range": run_latency_range();
-      default: bench_fail($sformatf("unknown test %s", test_name));
-    endcase
-    wait_dfi(40);
+    foreach (parts[i]) begin
+      begin_part(parts[i]);
+      run_part(parts[i]);
+      end_part();
+    end
+    if (parts.size() == 0)
+      wait_dfi(40);
     finish_run();
   end
 
   function automatic void finish_run();
-    int model_errors;
-    model_errors = 0;
-    for (int pc = 0; pc < 2; pc++)
-      model_errors += memory[pc].errors + source[pc].errors;
+    int model_count;
+    if (part_name != "")
+      close_part();
+    model_count = model_errors();
     finished = 1;
-    if (errors == 0 && model_errors == 0)
+    while (verdicts.size() < parts.size())
+      verdicts.push_back("not reached");
+    if (parts.size() > 1)
+      foreach (parts[i])
+        $display("part %s: %s", parts[i], verdicts[i]);
+    if (errors == 0 && model_count == 0)
       $display("BENCH PASS");
     else
-      $display("BENCH FAIL (%0d bench errors, %0d model errors)", errors, model_errors);
+      $display("BENCH FAIL (%0d bench errors, %0d model errors)", errors, model_count);
     $finish;
   endfunction
 
@@ -1607,7 +1717,10 @@ module jannu_chan_tb;
   initial begin
     #(400000.0);
     if (!finished) begin
-      $display("watchdog: run %s did not finish", test_name);
+      if (part_name != "")
+        $display("watchdog: run %s did not finish, part %s was running", test_name, part_name);
+      else
+        $display("watchdog: run %s did not finish", test_name);
       errors++;
       finish_run();
     end
