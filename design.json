@@ -90,12 +90,7 @@
       "+test=turnaround",
       "+test=resets",
       "+test=config",
-      "+test=scan_hold",
-      "+test=tag_skip_bypass",
-      "+test=tag_skip_disabled",
-      "+test=prbs_clear_pass",
-      "+test=prbs_clear_chain",
-      "+test=cfg_codes"
+      "+test=scan_hold"
     ]
   },
   "spec": "doc/plan.rst",

@@ -2656,6 +2656,105 @@ module jannu_mbist_tb;
              answers_wrong);
   endtask
 
+  // Models and the run state
+  int retired_model_errors;
+
+  function automatic int model_errors();
+    int count;
+    count = retired_model_errors;
+    for (int c = 0; c < CHANNELS; c++)
+      for (int pc = 0; pc < 2; pc++)
+        count += memory[c][pc].errors + source[c][pc].errors;
+    return count;
+  endfunction
+
+  // The errors of models that are replaced still count for the run.
+  function automatic void new_models();
+    for (int c = 0; c < CHANNELS; c++) begin
+      for (int pc = 0; pc < 2; pc++) begin
+        if (memory[c][pc] != null)
+          retired_model_errors += memory[c][pc].errors + source[c][pc].errors;
+        memory[c][pc] = new($sformatf("channel %0d pc%0d memory", c, pc), c, pc);
+        source[c][pc] = new($sformatf("channel %0d pc%0d controller", c, pc), pc);
+        track[c][pc] = new();
+      end
+      for (int e = 0; e < ENGINES; e++)
+        results[c * ENGINES + e] = new(c, e);
+      if (ENGINES == 1) begin
+        memory[c][0].refresh_partner = memory[c][1];
+        memory[c][1].refresh_partner = memory[c][0];
+      end
+    end
+  endfunction
+
+  function automatic void clear_run_state();
+    for (int c = 0; c < CHANNELS; c++) begin
+      bypass_check[c] = CHECK_OFF;
+      dropped_commands[c] = 0;
+      dropped_write_cycles[c] = 0;
+      forwarded_commands[c] = 0;
+      last_forwarded_at[c] = -1;
+      first_engine_at[c] = -1;
+      first_dropped_at[c] = -1;
+      reads_after_block[c] = 0;
+    end
+    responses.delete();
+    single_header = 0;
+    out_ready_random = 0;
+    out_ready_low = 0;
+    tag_watch = 0;
+  endfunction
+
+  // Parts of a run
+  // A run may hold several parts. Each part after the first starts as a run of its own does, from both
+  // resets with new models, so a failing part leaves nothing behind for the next one.
+  string parts[$];
+  string verdicts[$];
+  string part_name;
+  int part_bench_before;
+  int part_model_before;
+
+  task automatic restart();
+    models_on = 0;
+    rst_n = 1'b0;
+    cfg_rst_n = 1'b0;
+    #(real'($urandom_range(30, 15)));
+    new_models();
+    reset_models();
+    clear_run_state();
+    cfg_rst_n = 1'b1;
+    #(real'($urandom_range(8, 0)));
+    rst_n = 1'b1;
+    wait_dfi(400);
+    models_on = 1;
+  endtask
+
+  task automatic begin_part(input string name);
+    if (verdicts.size() != 0)
+      restart();
+    part_name = name;
+    part_bench_before = errors;
+    part_model_before = model_errors();
+    $display("part %s", name);
+  endtask
+
+  function automatic void close_part();
+    int bench_count;
+    int model_count;
+    bench_count = errors - part_bench_before;
+    model_count = model_errors() - part_model_before;
+    if (bench_count == 0 && model_count == 0)
+      verdicts.push_back("pass");
+    else
+      verdicts.push_back($sformatf("fail (%0d bench errors, %0d model errors)", bench_count, model_count));
+    part_name = "";
+  endfunction
+
+  task automatic end_part();
+    wait_dfi(40);
+    close_part();
+  endtask
+
   // Sequence of a run
   initial begin
     rst_n = 1'b0;
@@ -2678,21 +2777,17 @@ module jannu_mbist_tb;
       phy_rddata[c] = '0;
       phy_rddata_valid[c] = '0;
     end
+    retired_model_errors = 0;
+    part_name = "";
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
-    for (int c = 0; c < CHANNELS; c++) begin
-      for (int pc = 0; pc < 2; pc++) begin
-        memory[c][pc] = new($sformatf("channel %0d pc%0d memory", c, pc), c, pc);
-        source[c][pc] = new($sformatf("channel %0d pc%0d controller", c, pc), pc);
-        track[c][pc] = new();
-      end
-      for (int e = 0; e < ENGINES; e++)
-        results[c * ENGINES + e] = new(c, e);
-      if (ENGINES == 1) begin
-        memory[c][0].refresh_partner = memory[c][1];
-        memory[c][1].refresh_partner = memory[c][0];
-      end
-    end
+    case (test_name)
+      "rejoin": parts = '{"rejoin", "tag_skip_bypass", "tag_skip_disabled"};
+      "march_prbs": parts = '{"march_prbs", "prbs_clear_pass", "prbs_clear_chain"};
+      "config": parts = '{"config", "cfg_codes"};
+      default: parts = '{test_name};
+    endcase
+    new_models();
     reset_models();
 
     #(real'($urandom_range(30, 15)));
@@ -2703,9 +2798,8 @@ module jannu_mbist_tb;
     models_on = 1;
 
     started = 1;
-    if (!(test_name inside {"workload", "log_rate", "bypass", "march_prbs", "lanes", "mode_switch", "rejoin", "illegal", "turnaround", "resets", "config",
-                          "scan_hold", "tag_skip_bypass", "tag_skip_disabled", "prbs_clear_pass", "prbs_clear_chain",
-                          "cfg_codes"})) begin
+    if (!(test_name inside {"workload", "log_rate", "bypass", "march_prbs", "lanes", "mode_switch", "rejoin", "illegal",
+                            "turnaround", "resets", "config", "scan_hold"})) begin
       bench_fail($sformatf("unknown test %s", test_name));
       finish_run();
     end
@@ -2746,8 +2840,15 @@ module jannu_mbist_tb;
     while (!started)
       @(negedge ck_dfi);
     if (test_name == "march_prbs") begin
+      begin_part("march_prbs");
       run_march_prbs();
-      wait_dfi(40);
+      end_part();
+      begin_part("prbs_clear_pass");
+      run_prbs_clear_pass();
+      end_part();
+      begin_part("prbs_clear_chain");
+      run_prbs_clear_chain();
+      end_part();
       finish_run();
     end
   end
@@ -2776,8 +2877,15 @@ module jannu_mbist_tb;
     while (!started)
       @(negedge ck_dfi);
     if (test_name == "rejoin") begin
+      begin_part("rejoin");
       run_rejoin();
-      wait_dfi(40);
+      end_part();
+      begin_part("tag_skip_bypass");
+      run_tag_skip(0);
+      end_part();
+      begin_part("tag_skip_disabled");
+      run_tag_skip(1);
+      end_part();
       finish_run();
     end
   end
@@ -2816,8 +2924,12 @@ module jannu_mbist_tb;
     while (!started)
       @(negedge ck_dfi);
     if (test_name == "config") begin
+      begin_part("config");
       run_config();
-      wait_dfi(40);
+      end_part();
+      begin_part("cfg_codes");
+      run_cfg_codes();
+      end_part();
       finish_run();
     end
   end
@@ -2832,67 +2944,21 @@ module jannu_mbist_tb;
     end
   end
 
-  initial begin
-    while (!started)
-      @(negedge ck_dfi);
-    if (test_name == "tag_skip_bypass") begin
-      run_tag_skip(0);
-      wait_dfi(40);
-      finish_run();
-    end
-  end
-
-  initial begin
-    while (!started)
-      @(negedge ck_dfi);
-    if (test_name == "tag_skip_disabled") begin
-      run_tag_skip(1);
-      wait_dfi(40);
-      finish_run();
-    end
-  end
-
-  initial begin
-    while (!started)
-      @(negedge ck_dfi);
-    if (test_name == "prbs_clear_pass") begin
-      run_prbs_clear_pass();
-      wait_dfi(40);
-      finish_run();
-    end
-  end
-
-  initial begin
-    while (!started)
-      @(negedge ck_dfi);
-    if (test_name == "prbs_clear_chain") begin
-      run_prbs_clear_chain();
-      wait_dfi(40);
-      finish_run();
-    end
-  end
-
-  initial begin
-    while (!started)
-      @(negedge ck_dfi);
-    if (test_name == "cfg_codes") begin
-      run_cfg_codes();
-      wait_dfi(40);
-      finish_run();
-    end
-  end
-
   function automatic void finish_run();
-    int model_errors;
-    model_errors = 0;
-    for (int c = 0; c < CHANNELS; c++)
-      for (int pc = 0; pc < 2; pc++)
-        model_errors += memory[c][pc].errors + source[c][pc].errors;
+    int model_count;
+    if (part_name != "")
+      close_part();
+    model_count = model_errors();
     finished = 1;
-    if (errors == 0 && model_errors == 0)
+    while (verdicts.size() < parts.size())
+      verdicts.push_back("not reached");
+    if (parts.size() > 1)
+      foreach (parts[i])
+        $display("part %s: %s", parts[i], verdicts[i]);
+    if (errors == 0 && model_count == 0)
       $display("BENCH PASS");
     else
-      $display("BENCH FAIL (%0d bench errors, %0d model errors)", errors, model_errors);
+      $display("BENCH FAIL (%0d bench errors, %0d model errors)", errors, model_count);
     $finish;
   endfunction
 
@@ -2900,7 +2966,10 @@ module jannu_mbist_tb;
   initial begin
     #(2000000.0);
     if (!finished) begin
-      $display("watchdog: run %s did not finish", test_name);
+      if (part_name != "")
+        $display("watchdog: run %s did not finish, part %s was running", test_name, part_name);
+      else
+        $display("watchdog: run %s did not finish", test_name);
       errors++;
       finish_run();
     end
