@@ -457,11 +457,14 @@ SDC puts on ck_half and ck_qtr, and adds no exception.
        the one timed here.
    * - partition
      - func
-     - ``set_false_path -from``
+     - ``set_max_delay -ignore_clock_latency 677.97`` and
+       ``set_false_path -hold``, both ``-from``
      - ``scan_in`` (input delay on ck_dfi) to the SI pin of each chain's first
-       flop, on ck_dfi or ck_qtr
+       flop, on ck_dfi, ck_half or ck_qtr
      - scan_in reaches only SI pins, and no flop takes SI while scan_en is
-       low.
+       low, so hold is cut. Setup keeps one ck_dfi period, because sign-off's
+       constrained check needs a bound where the first flop is on ck_half or
+       ck_qtr.
      - The equivalence check with scan_en at 0. The RTL leaves scan_in unread
        and the netlist leads it into the chains, so the proof shows it unread.
    * - partition
@@ -1197,7 +1200,11 @@ Configuration packets.
    * - march_prbs
      - March C- with a PRBS background on a fault-free memory (no fails) and
        with stuck cells (exact records), including two descending elements in
-       a row
+       a row. At the top, parts prbs_clear_pass and prbs_clear_chain write
+       CLEAR[3] (and a new PRBS_SEED) during a descending PRBS element. The
+       element finishes on the states it started with, on both passes of one
+       engine, and the next run's descending element starts from HIGH. Every
+       address holds the model's beats and the log stays empty
      - yes
      - yes
    * - lanes
@@ -1209,13 +1216,30 @@ Configuration packets.
    * - mode_switch
      - switches in each direction with controller writes and reads in flight,
        open banks and a refresh in progress. Bypass data, engine compares, the
-       refused status and the model's bank checks
+       refused status and the model's bank checks. In the partition, parts
+       handover_write, handover_read and handover_rows switch into test right
+       behind controller writes, reads, ACTs and REFs at their fastest, with
+       small timing values. The model checks the hand-over PREA and the
+       engines' first commands against every bank rule from the controller's
+       last ones
      - yes
+     - yes
+   * - mode_abandon
+     - MODE[0] set and cleared again in the next cycle, in the write phase of a
+       controller transaction. The channel stays in bypass, and a dropped WR
+       leaves no data phases at the PHY. Part disable_refresh writes MODE 0x5
+       during an element with refresh. REFs keep their bound until the element
+       has finished, and the disable acts from the next element
+     - no
      - yes
    * - rejoin
      - a channel in bypass for one test and back in test for the next, with a
        failing lane, each element finishing on all channels before the next
-       starts
+       starts. At the top, in parts tag_skip_bypass and tag_skip_disabled, a
+       channel that copied an odd number of tags (in bypass, or in test with
+       its engine disabled) joins a run with a longer box than the others. Its
+       done tags stay at the old tag until its engine has finished, and the
+       next element reaches no channel before that
      - yes
      - done tag echo
    * - illegal
@@ -1226,7 +1250,11 @@ Configuration packets.
    * - turnaround
      - a read-write element on one open row, checked by the model for
        turnaround, and write-only elements with refresh due near their end,
-       checking that done comes only after the last write's data
+       checking that done comes only after the last write's data. In the
+       partition, part latency_range sweeps WL from 0 to 255 (RL 20) and RL
+       from 0 to 255 (WL 8) over an ascending w0 and a descending r0 w1 r1
+       element. Enables at WL and RL, data compared, no record from a
+       fault-free memory
      - yes
      - yes
    * - resets
@@ -1237,46 +1265,11 @@ Configuration packets.
      - yes
    * - config
      - all packet types and status codes, the address map, busy answers while
-       the sequencer runs, microcode and log access
+       the sequencer runs, microcode and log access. In part cfg_codes, reads
+       of the log and LANE_CLASS while lane analysis runs get code 2, and
+       every address from 0x000 to 0x3ff gets the code of the address map
      - yes
      - no
-   * - tag_skip_bypass, tag_skip_disabled
-     - a channel that copied an odd number of tags (in bypass, or in test with
-       its engine disabled) joins a run with a longer box than the others. Its
-       done tags stay at the old tag until its engine has finished, and the
-       next element reaches no channel before that
-     - yes
-     - no
-   * - prbs_clear_pass, prbs_clear_chain
-     - CLEAR[3] (and a new PRBS_SEED) during a descending PRBS element. The
-       element finishes on the states it started with, on both passes of one
-       engine, and the next run's descending element starts from HIGH. Every
-       address holds the model's beats and the log stays empty
-     - yes
-     - no
-   * - cfg_codes
-     - reads of the log and LANE_CLASS while lane analysis runs get code 2,
-       and every address from 0x000 to 0x3ff gets the code of the address map
-     - yes
-     - no
-   * - disable_refresh
-     - MODE 0x5 during an element with refresh. REFs keep their bound until
-       the element has finished, and the disable acts from the next element
-     - no
-     - yes
-   * - handover_write, handover_read, handover_rows
-     - into test right behind controller writes, reads, ACTs and REFs at
-       their fastest, with small timing values. The model checks the
-       hand-over PREA and the engines' first commands against every bank
-       rule from the controller's last ones
-     - no
-     - yes
-   * - latency_range
-     - WL from 0 to 255 (RL 20) and RL from 0 to 255 (WL 8) over an ascending
-       w0 and a descending r0 w1 r1 element. Enables at WL and RL, data
-       compared, no record from a fault-free memory
-     - no
-     - yes
 
 Sign-off runs both benches at the design's ``ENGINES`` setting. ``make
 bench-engines2`` runs every one of their runs again on a build copy of the
