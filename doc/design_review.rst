@@ -55,7 +55,8 @@ ECO level builds.
        ck_qtr receiver, the echo resets to the sequencer's reset tag, and
        done needs the last read retired and the last record accepted. An
        engine that runs the element copies its tag only when its busy falls.
-     - ``test=rejoin``, ``test=tag_skip_bypass`` and ``test=tag_skip_disabled``
+     - ``test=rejoin``, with its parts ``tag_skip_bypass`` and
+       ``tag_skip_disabled``
    * - R4
      - DFI packs the 288 bits by phase, so a lane-major split put engine 0 on
        two beats of all 72 lanes and pseudo-channel 0's ECC lanes with
@@ -140,8 +141,8 @@ ECO level builds.
        keeps every bank rule from the controller's last accepted command, and
        start with PREA and tRP. Into bypass, the engines close every bank and
        wait tRP and tRFC.
-     - ``test=mode_switch``, ``test=handover_write``, ``test=handover_read``
-       and ``test=handover_rows`` of the partition bench
+     - ``test=mode_switch``, with the partition bench's parts
+       ``handover_write``, ``handover_read`` and ``handover_rows``
    * - S2
      - Once the log was full, lane analysis had no records left to tell a TSV
        fault from a cell fault on the remaining lanes.
