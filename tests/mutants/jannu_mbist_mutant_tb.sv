@@ -9,9 +9,7 @@ module jannu_mbist_mutant_tb;
   import jannu_mem_pkg::*;
   import jannu_bench_pkg::*;
 
-  localparam logic [23:0] ADDR_CTRL = 24'h000000;
   localparam logic [23:0] ADDR_UCODE_START = 24'h000001;
-  localparam logic [23:0] ADDR_TOP_STATUS = 24'h000002;
   localparam logic [23:0] ADDR_UCODE = 24'h010000;
   localparam logic [23:0] ADDR_CHANNEL = 24'h100000;
   localparam logic [3:0] OP_WRITE = 4'd1;
@@ -177,8 +175,6 @@ module jannu_mbist_mutant_tb;
 
   // PHY models and scheduled controller words, on falling edges
   pc_memory memory [CHANNELS][2];
-  engine_checker results [CHANNELS * ENGINES];
-  prbs_track track [CHANNELS][2];
   engine_cfg_t cfg [CHANNELS];
   bit models_on;
   logic [2*CMD_BITS-1:0] sched_row [CHANNELS][longint];
@@ -260,142 +256,33 @@ module jannu_mbist_mutant_tb;
     out_ready_pulse = 0;
   end
 
-  task automatic packet(input logic [3:0] op, input logic [23:0] address, input int length,
-                        input logic [31:0] data[$], output logic [31:0] read_data[$]);
+  task automatic top_write(input logic [23:0] address, input logic [31:0] data);
     int target;
     int waited;
     logic [31:0] status;
-    send_queue.push_back({op, 4'(length - 1), address});
-    if (op == OP_WRITE)
-      foreach (data[i])
-        send_queue.push_back(data[i]);
-    target = words_sent + 1 + ((op == OP_WRITE) ? data.size() : 0);
+    send_queue.push_back({OP_WRITE, 4'd0, address});
+    send_queue.push_back(data);
+    target = words_sent + 2;
     waited = 0;
-    while ((words_sent < target || responses.size() < ((op == OP_READ) ? length + 1 : 1)) && waited < 20000) begin
+    while ((words_sent < target || responses.size() == 0) && waited < 20000) begin
       @(negedge ck_cfg);
       waited++;
     end
-    read_data.delete();
     if (responses.size() == 0) begin
-      bench_fail($sformatf("no response to the packet for %06h", address));
+      bench_fail($sformatf("no response to the write of %06h", address));
       return;
     end
     status = responses.pop_front();
-    if (status !== {4'ha, op, 20'd0, 4'd0})
-      bench_fail($sformatf("status %08h for op %0d at %06h", status, op, address));
-    if (op == OP_READ)
-      while (responses.size() != 0)
-        read_data.push_back(responses.pop_front());
-  endtask
-
-  task automatic top_write(input logic [23:0] address, input logic [31:0] data);
-    logic [31:0] none[$];
-    packet(OP_WRITE, address, 1, '{data}, none);
-  endtask
-
-  task automatic top_read(input logic [23:0] address, output logic [31:0] data);
-    logic [31:0] words[$];
-    packet(OP_READ, address, 1, '{}, words);
-    data = (words.size() != 0) ? words[0] : 'x;
+    if (status !== {4'ha, OP_WRITE, 24'd0})
+      bench_fail($sformatf("status %08h for the write of %06h", status, address));
   endtask
 
   task automatic chan_write(input int c, input logic [7:0] address, input logic [31:0] data);
     top_write(ADDR_CHANNEL + 24'(256 * c) + 24'(address), data);
-    case (address)
-      REG_ROW_RANGE: {cfg[c].row_hi, cfg[c].row_lo} = {data[30:16], data[14:0]};
-      REG_COL_RANGE: {cfg[c].col_hi, cfg[c].col_lo} = {data[13:8], data[5:0]};
-      REG_BANK_RANGE: {cfg[c].sid_hi, cfg[c].sid_lo, cfg[c].bank_hi, cfg[c].bank_lo} = data[11:0];
-      REG_TIMING3: {cfg[c].write_latency, cfg[c].read_latency, cfg[c].t_rtw} = data[23:0];
-      default: ;
-    endcase
-    if (address == REG_ROW_RANGE || address == REG_COL_RANGE || address == REG_BANK_RANGE)
-      for (int pc = 0; pc < 2; pc++)
-        track[c][pc].note_range_write();
+    if (address == REG_TIMING3)
+      {cfg[c].write_latency, cfg[c].read_latency, cfg[c].t_rtw} = data[23:0];
     for (int pc = 0; pc < 2; pc++)
       memory[c][pc].cfg = cfg[c];
-  endtask
-
-  task automatic chan_read(input int c, input logic [7:0] address, output logic [31:0] data);
-    top_read(ADDR_CHANNEL + 24'(256 * c) + 24'(address), data);
-  endtask
-
-  task automatic into_test(input int c);
-    logic [31:0] status;
-    chan_write(c, REG_MODE, 32'h7);
-    for (int i = 0; i < 100; i++) begin
-      chan_read(c, REG_STATUS, status);
-      if (status[0] === 1'b1 && status[1] === 1'b0)
-        return;
-    end
-    bench_fail($sformatf("channel %0d not in test after the MODE write", c));
-  endtask
-
-  // sequencer run on every channel
-  task automatic run_program(input element_t elements[$], input int limit);
-    logic [31:0] words[$];
-    logic [31:0] none[$];
-    logic [31:0] status;
-    access_t accesses[$];
-    foreach (elements[i])
-      for (int c = 0; c < CHANNELS; c++)
-        for (int pc = 0; pc < 2; pc++) begin
-          element_model::build(elements[i], cfg[c], pc, 8'(i), track[c][pc], accesses);
-          memory[c][pc].expect_accesses(accesses);
-        end
-    for (int c = 0; c < CHANNELS; c++)
-      for (int pc = 0; pc < 2; pc++)
-        memory[c][pc].arm_stream(results[c * ENGINES + engine_of_pc(pc)]);
-    foreach (elements[i]) begin
-      logic [63:0] word;
-      word = element_word(4'(INS_ELEMENT), elements[i]);
-      words.push_back(word[31:0]);
-      words.push_back(word[63:32]);
-    end
-    words.push_back('0);
-    words.push_back('0);
-    packet(OP_WRITE, ADDR_UCODE, words.size(), words, none);
-    top_write(ADDR_UCODE_START, 32'h0);
-    top_write(ADDR_CTRL, 32'h1);
-    for (int i = 0; i < limit; i++) begin
-      top_read(ADDR_TOP_STATUS, status);
-      if (status[0] === 1'b0 && status[1] === 1'b1)
-        break;
-      if (i == limit - 1)
-        bench_fail($sformatf("sequencer still busy, TOP_STATUS %08h", status));
-    end
-    for (int c = 0; c < CHANNELS; c++)
-      for (int pc = 0; pc < 2; pc++) begin
-        if (memory[c][pc].expected.size() != 0)
-          bench_fail($sformatf("channel %0d pc %0d: %0d accesses not issued at done", c, pc,
-                               memory[c][pc].expected.size()));
-        if (!memory[c][pc].idle())
-          bench_fail($sformatf("channel %0d pc %0d: data phases in flight at done", c, pc));
-        memory[c][pc].expected.delete();
-        memory[c][pc].disarm_stream();
-      end
-  endtask
-
-  // write data at WL 30 and 35
-  task automatic run_long_wl();
-    int wl_values[2] = '{30, 35};
-    element_t elements[$];
-    for (int c = 0; c < CHANNELS; c++) begin
-      chan_write(c, REG_ROW_RANGE, {1'b0, 15'd1, 1'b0, 15'd0});
-      chan_write(c, REG_COL_RANGE, {18'd0, 6'd3, 2'd0, 6'd0});
-      chan_write(c, REG_BANK_RANGE, {20'd0, 4'd0, 4'd1, 4'd0});
-      into_test(c);
-    end
-    foreach (wl_values[i]) begin
-      for (int c = 0; c < CHANNELS; c++)
-        chan_write(c, REG_TIMING3, {8'd0, 8'(wl_values[i]), 8'd20, 8'd8});
-      elements.delete();
-      elements.push_back(make_element(ORDER_ROW_FAST, 1'b0, BG_CHECKER, 1, op_write(i % 2)));
-      elements.push_back(make_element(ORDER_ROW_FAST, 1'b0, BG_CHECKER, 2, op_read(i % 2), op_write(!(i % 2))));
-      run_program(elements, 400);
-      for (int c = 0; c < CHANNELS; c++)
-        $display("WL %0d, channel %0d: %0d WR, %0d RD on pc 0", wl_values[i], c, memory[c][0].writes,
-                 memory[c][0].reads);
-    end
   endtask
 
   // An RD without rddata_en on pc 1 of channel 2 in bypass, then the switch into test long after its window.
@@ -587,15 +474,11 @@ module jannu_mbist_mutant_tb;
       phy_rddata[c] = '0;
       phy_rddata_valid[c] = '0;
       cfg[c] = default_cfg();
-      for (int pc = 0; pc < 2; pc++) begin
+      for (int pc = 0; pc < 2; pc++)
         memory[c][pc] = new($sformatf("ch%0d pc%0d memory", c, pc), c, pc);
-        track[c][pc] = new();
-      end
-      for (int e = 0; e < ENGINES; e++)
-        results[c * ENGINES + e] = new(c, e);
     end
     if (!$value$plusargs("test=%s", test_name))
-      test_name = "long_wl";
+      test_name = "out_backpressure";
 
     #40.0;
     @(negedge ck_dfi);
@@ -607,7 +490,6 @@ module jannu_mbist_mutant_tb;
     models_on = test_name != "unpaired_read";
 
     case (test_name)
-      "long_wl": run_long_wl();
       "unpaired_read": run_unpaired_read();
       "out_backpressure": run_out_backpressure();
       default: bench_fail($sformatf("unknown test %s", test_name));

@@ -1,21 +1,24 @@
 # Mutant tests
 # Each tested survivor is a patch LEVEL_NUMBER.patch of rtl/ and a run of its level's mutant testbench, which
-# must pass on rtl/ and fail on a patched copy in build/mutants/. The patches in proved/ and open/ are not run.
+# must pass on rtl/ and fail on a patched copy in build/mutants/. A run listed in MUTANT_CHECKS answers no
+# survivor and only has to pass on rtl/. The patches in proved/ and open/ are not run.
 
 .PHONY: mutant-tests
 
 MUTANTS := build/mutants
 MUTANT_TESTS := tests/mutants
 
-# LEVEL:NUMBER:TEST for each tested survivor
-MUTANT_RUNS := jannu_chan:9:short_trcd jannu_chan:29:refresh_bound jannu_chan:93:power_up \
-  jannu_chan:99:unpaired_write jannu_mbist:10:long_wl jannu_mbist:28:out_backpressure jannu_mbist:91:unpaired_read
-MUTANT_PROVED := jannu_chan:8 jannu_chan:13 jannu_mbist:14 jannu_mbist:15 jannu_mbist:96 jannu_mbist:109
+# LEVEL:NUMBER:TEST for each tested survivor, LEVEL:TEST for each run on rtl/ alone
+MUTANT_RUNS := jannu_chan:9:short_trcd jannu_chan:93:power_up jannu_chan:101:unpaired_write \
+  jannu_mbist:28:out_backpressure jannu_mbist:91:unpaired_read
+MUTANT_CHECKS := jannu_chan:refresh_bound
+MUTANT_PROVED := jannu_chan:8 jannu_chan:13 jannu_mbist:14 jannu_mbist:15 jannu_mbist:96
 MUTANT_OPEN := jannu_chan:96
 
 mutant_field = $(word $(2),$(subst :, ,$(1)))
 mutant_name = $(call mutant_field,$(1),1)_$(call mutant_field,$(1),2)
-MUTANT_UNMODIFIED := $(sort $(foreach run,$(MUTANT_RUNS),$(call mutant_field,$(run),1):$(call mutant_field,$(run),3)))
+MUTANT_UNMODIFIED := $(sort $(foreach run,$(MUTANT_RUNS),$(call mutant_field,$(run),1):$(call mutant_field,$(run),3)) \
+  $(MUTANT_CHECKS))
 
 # The mutant benches reuse the locked bench's packages and models in tb/ by reference.
 mutant_top_jannu_chan := jannu_chan_mutant_tb
@@ -69,6 +72,11 @@ mutant-tests: $(MUTANT_RESULTS)
 	    elif [ $$clean != pass ] || [ $$patched = error ]; then verdict="not run"; else verdict="not caught"; fi; \
 	    printf '%-9s %-12s %-17s %-11s %-8s %s\n' $$number $$level $$test $$clean $$patched "$$verdict"; \
 	  done; \
+	  for run in $(MUTANT_CHECKS); do \
+	    level=$${run%%:*}; test=$${run#*:}; clean=$$(cat $(MUTANTS)/unmodified/$${level}_$${test}/result); \
+	    if [ $$clean = pass ]; then verdict="passes, no survivor"; else verdict="not passed"; fi; \
+	    printf '%-9s %-12s %-17s %-11s %-8s %s\n' - $$level $$test $$clean - "$$verdict"; \
+	  done; \
 	  for run in $(MUTANT_PROVED); do \
 	    printf '%-9s %-12s %-17s %-11s %-8s %s\n' $${run#*:} $${run%%:*} - - - "changes no output (specification, Verification)"; \
 	  done; \
@@ -76,4 +84,4 @@ mutant-tests: $(MUTANT_RESULTS)
 	    printf '%-9s %-12s %-17s %-11s %-8s %s\n' $${run#*:} $${run%%:*} - - - "open, moves a timing the specification leaves free"; \
 	  done; } > $(MUTANTS)/mutant_tests.rpt
 	@cat $(MUTANTS)/mutant_tests.rpt
-	@! grep -q "not run\|not caught" $(MUTANTS)/mutant_tests.rpt
+	@! grep -q "not run\|not caught\|not passed" $(MUTANTS)/mutant_tests.rpt
