@@ -528,6 +528,44 @@ module jannu_chan_mutant_tb;
       bench_fail($sformatf("DROP_CMD %0d, %0d probe commands blocked", value, blocked_cycles));
   endtask
 
+  // One column access every 2 ck_dfi cycles per engine in a bank-fast element of one direction with its rows
+  // open, at WL 8 and RL 20 and again at the longest latencies that keep that rate: WL 54, and RL 29 with the
+  // PHY's longest return of 16 cycles.
+  task automatic run_column_rate();
+    int latencies[2][2] = '{'{8, 20}, '{54, 29}};
+    set_box(0, 0, 0, 15, 0, 15);
+    enter_test();
+    for (int pc = 0; pc < 2; pc++)
+      memory[pc].keep_column_log = 1;
+    foreach (latencies[i]) begin
+      reg_write(REG_TIMING3, {8'd0, 8'(latencies[i][0]), 8'(latencies[i][1]), 8'd8});
+      if (i == 1)
+        for (int pc = 0; pc < 2; pc++)
+          memory[pc].return_latency_min = memory[pc].return_latency_max;
+      for (int direction = 0; direction < 2; direction++) begin
+        element_t element;
+        element = make_element(ORDER_BANK_FAST, 1'b0, BG_CHECKER, 1, (direction == 0) ? op_write(0) : op_read(0));
+        run_element(element, 4000);
+        for (int pc = 0; pc < 2; pc++) begin
+          int gap;
+          int columns;
+          gap = column_gap(memory[pc].column_log, memory[pc].row_command_log, element_started, element_ended);
+          columns = 0;
+          foreach (memory[pc].column_log[j])
+            if (memory[pc].column_log[j].at >= element_started && memory[pc].column_log[j].at <= element_ended)
+              columns++;
+          $display("WL %0d, RL %0d, %s: pc %0d, %0d column commands, longest gap %0d ck_dfi cycles",
+                   cfg.write_latency, cfg.read_latency, (direction == 0) ? "writes" : "reads", pc, columns, gap);
+          if (columns != 256)
+            bench_fail($sformatf("pc %0d: %0d column commands in the element, expected 256", pc, columns));
+          if (gap > 2)
+            bench_fail($sformatf("pc %0d: %0d ck_dfi cycles between two %s with their rows open, at most 2", pc,
+                                 gap, (direction == 0) ? "writes" : "reads"));
+        end
+      end
+    end
+  endtask
+
   initial begin
     rst_n = 1'b0;
     bc_valid = 1'b0;
@@ -572,6 +610,7 @@ module jannu_chan_mutant_tb;
       "refresh_bound": run_refresh_bound();
       "power_up": run_power_up();
       "unpaired_write": run_unpaired_write();
+      "column_rate": run_column_rate();
       default: bench_fail($sformatf("unknown test %s", test_name));
     endcase
     wait_dfi(40);

@@ -9,8 +9,8 @@ MUTANTS := build/mutants
 MUTANT_TESTS := tests/mutants
 
 # LEVEL:NUMBER:TEST for each tested survivor, LEVEL:TEST for each run on rtl/ alone
-MUTANT_RUNS := jannu_chan:9:short_trcd jannu_chan:93:power_up jannu_chan:101:unpaired_write \
-  jannu_mbist:28:out_backpressure jannu_mbist:91:unpaired_read
+MUTANT_RUNS := jannu_chan:9:short_trcd jannu_chan:25:column_rate jannu_chan:93:power_up \
+  jannu_chan:101:unpaired_write jannu_mbist:28:out_backpressure jannu_mbist:91:unpaired_read
 MUTANT_CHECKS := jannu_chan:refresh_bound
 MUTANT_PROVED := jannu_chan:8 jannu_chan:13 jannu_mbist:14 jannu_mbist:15 jannu_mbist:96
 MUTANT_OPEN := jannu_chan:96
