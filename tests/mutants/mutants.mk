@@ -1,7 +1,7 @@
 # Mutant tests
 # Each tested survivor is a patch LEVEL_NUMBER.patch of rtl/ and a run of its level's mutant testbench, which
 # must pass on rtl/ and fail on a patched copy in build/mutants/. A run listed in MUTANT_CHECKS answers no
-# survivor and only has to pass on rtl/. The patches in proved/ and open/ are not run.
+# survivor and only has to pass on rtl/. The patches in proved/ and open/ are not run, but each must apply.
 
 .PHONY: mutant-tests
 
@@ -12,8 +12,8 @@ MUTANT_TESTS := tests/mutants
 MUTANT_RUNS := jannu_chan:9:short_trcd jannu_chan:25:column_rate jannu_chan:93:power_up \
   jannu_chan:101:unpaired_write jannu_mbist:28:out_backpressure jannu_mbist:91:unpaired_read
 MUTANT_CHECKS := jannu_chan:refresh_bound
-MUTANT_PROVED := jannu_chan:8 jannu_chan:13 jannu_mbist:14 jannu_mbist:15 jannu_mbist:96
-MUTANT_OPEN := jannu_chan:96
+MUTANT_PROVED := jannu_chan:14 jannu_mbist:13 jannu_mbist:14 jannu_mbist:98
+MUTANT_OPEN := jannu_chan:8 jannu_chan:98
 
 mutant_field = $(word $(2),$(subst :, ,$(1)))
 mutant_name = $(call mutant_field,$(1),1)_$(call mutant_field,$(1),2)
@@ -78,10 +78,14 @@ mutant-tests: $(MUTANT_RESULTS)
 	    printf '%-9s %-12s %-17s %-11s %-8s %s\n' - $$level $$test $$clean - "$$verdict"; \
 	  done; \
 	  for run in $(MUTANT_PROVED); do \
-	    printf '%-9s %-12s %-17s %-11s %-8s %s\n' $${run#*:} $${run%%:*} - - - "changes no output (specification, Verification)"; \
+	    verdict="changes no output (specification, Mutant tests)"; \
+	    patch -s --dry-run -p1 < $(MUTANT_TESTS)/proved/$${run%%:*}_$${run#*:}.patch > /dev/null 2>&1 || verdict="not run, patch does not apply"; \
+	    printf '%-9s %-12s %-17s %-11s %-8s %s\n' $${run#*:} $${run%%:*} - - - "$$verdict"; \
 	  done; \
 	  for run in $(MUTANT_OPEN); do \
-	    printf '%-9s %-12s %-17s %-11s %-8s %s\n' $${run#*:} $${run%%:*} - - - "open, moves a timing the specification leaves free"; \
+	    verdict="open (specification, Mutant tests)"; \
+	    patch -s --dry-run -p1 < $(MUTANT_TESTS)/open/$${run%%:*}_$${run#*:}.patch > /dev/null 2>&1 || verdict="not run, patch does not apply"; \
+	    printf '%-9s %-12s %-17s %-11s %-8s %s\n' $${run#*:} $${run%%:*} - - - "$$verdict"; \
 	  done; } > $(MUTANTS)/mutant_tests.rpt
 	@cat $(MUTANTS)/mutant_tests.rpt
 	@! grep -q "not run\|not caught\|not passed" $(MUTANTS)/mutant_tests.rpt
