@@ -1294,18 +1294,21 @@ final layout's spare groups to its spare list.
 Mutant tests
 ~~~~~~~~~~~~
 
-Sign-off's mutant check of release 2.0.1 left seven survivors at each level.
-The locked benches stay as released, so the survivors are answered outside
-sign-off, in ``tests/mutants/``. Each survivor's mutation is a patch of
-``rtl/``. Two mutant benches, written from this specification and the
-interface and reusing the locked bench's packages and models in ``tb/``, test
-what the locked benches do not reach: ``jannu_chan_mutant_tb`` at the
-partition's ports and ``jannu_mbist_mutant_tb`` at the top's. ``make
-mutant-tests`` (``tests/mutants/mutants.mk``) runs each of their runs in
-four-state simulation (``sim_four_state``) once on ``rtl/`` and once on a
-patched copy of it in ``build/mutants/``, and writes the table
+Sign-off's mutant check of the current RTL leaves seven survivors in the
+partition and five at the top. The locked benches stay as released, so the
+survivors are answered outside sign-off, in ``tests/mutants/``. Each
+survivor's mutation is a patch of ``rtl/``. Two mutant benches, written from
+this specification and the interface and reusing the locked bench's packages
+and models in ``tb/``, test what the locked benches do not reach:
+``jannu_chan_mutant_tb`` at the partition's ports and
+``jannu_mbist_mutant_tb`` at the top's. ``make mutant-tests``
+(``tests/mutants/mutants.mk``) runs each of their runs in four-state
+simulation (``sim_four_state``) once on ``rtl/`` and once on a patched copy of
+it in ``build/mutants/``, and writes the table
 ``build/mutants/mutant_tests.rpt``. It fails unless every run passes on
-``rtl/`` and fails on its patch. The runs take about 2 s each.
+``rtl/`` and fails on its patch, and unless every patch in
+``tests/mutants/proved/`` and ``tests/mutants/open/`` still applies. The runs
+take a second or two each.
 
 .. list-table::
    :header-rows: 1
@@ -1321,13 +1324,14 @@ patched copy of it in ``build/mutants/``, and writes the table
        max(19, tRFC + tRP + tRCD + 2), every element finishes and the memory
        model's bank and refresh checks hold
      - 9
-   * - ``refresh_bound``
+   * - ``column_rate``
      - partition
-     - with tRP 60 against tRAS, tRTP and tWR of 1 to 4 and tREFI swept, each
-       REF inside an element follows the one before by at most tREFI +
-       max(tRAS, tRTP, tWR + ceil((WL+2)/2)) + tRP + 2 ck_half cycles, also
-       when the refresh falls due in the tRP wait of a pass-end close
-     - 29
+     - in bank-fast write and read elements with their rows open (one row,
+       16 columns, 16 banks), at WL 8 and RL 20 and again at WL 54 and RL 29
+       with the PHY's longest return, two column commands of one
+       pseudo-channel with no row command between them are at most 2 ck_dfi
+       cycles apart
+     - 25
    * - ``power_up``
      - partition
      - from power-up, after the first reset the engine runs elements that
@@ -1339,12 +1343,14 @@ patched copy of it in ``build/mutants/``, and writes the table
        WL 30. A probe command in every cycle shows the block, and the
        controller wrdata_en driven after it, which no accepted WR owns, never
        reaches the PHY and counts in DROP_WR
-     - 99
-   * - ``long_wl``
-     - top
-     - WL 30 and 35 on all four channels, with each write's wrdata_en and
-       data at WL and WL + 1, checked by the memory model
-     - 10
+     - 101
+   * - ``refresh_bound``
+     - partition
+     - with tRP 60 against tRAS, tRTP and tWR of 1 to 4 and tREFI swept, each
+       REF inside an element follows the one before by at most tREFI +
+       max(tRAS, tRTP, tWR + ceil((WL+2)/2)) + tRP + 2 ck_half cycles, also
+       when the refresh falls due in the tRP wait of a pass-end close
+     - none
    * - ``out_backpressure``
      - top
      - with cfg_out and cfg_in full, a word taken from cfg_out on ck_cfg edge
@@ -1361,18 +1367,35 @@ patched copy of it in ``build/mutants/``, and writes the table
        the block never reaches the PHY
      - 91
 
-Survivor 93 loses the reset of the tFAW timer ``faw_wait[1]``, so the timer
-keeps its unknown power-up value, and in four-state simulation the engine
-stalls before its second ACT. In two-state terms it would only delay the
-second ACT after a reset, by at most tFAW. Survivors 10, 15, 91, 96 and 109 of
-the top lie in the partition's RTL, and their patches change every copy of
-it where sign-off's mutant changed one.
+Survivor 25 inverts bit 5 of ``issued_events``, the command generator's count
+of the entries it has sent to the write data queue, at the register's output.
+The register reloads from that output in every cycle, so the bit flips on
+every ck_half edge and the entry credit drops in every second cycle. Column
+commands then come 4 ck_dfi cycles apart instead of 2. The workload run only
+prints this gap as a figure, and ``column_rate`` holds it to the sustained
+rate of the Jannu-MBIST interface, section Bank timing.
 
-Six survivors change no output under any inputs after the first reset. Their
-patches are in ``tests/mutants/proved/``. Every run of the locked bench and
-of the mutant bench of each level that holds the patched RTL also gives port
-traces equal to the original's in every ck_dfi cycle, which supports the
-arguments below without replacing them.
+Survivor 93 loses the reset of the tFAW timer ``faw_wait[1]``, so the timer
+keeps its power-up value. In four-state simulation that value is unknown and
+the engine stalls before its second ACT, and most runs of the partition bench
+fail on it there too. Sign-off runs the benches in two states from zeros,
+where the timer starts at 0. In two-state terms the mutant only delays the
+second ACT after a reset, by what was left in the timer.
+
+``refresh_bound`` answers no survivor. It stays because no other run holds
+the REF bound when a refresh falls due in the tRP wait of a pass-end close.
+With ``close_state == CLOSE_WAIT_RP`` inverted in ``close_promote``, such a
+refresh waits for a close of its own, and every run of both locked benches
+still passes.
+
+Survivors 14, 91 and 98 of the top lie in the partition's RTL, and their
+patches change every copy of it where sign-off's mutant changed one.
+
+Four survivors change no output under any inputs after the first reset.
+Their patches are in ``tests/mutants/proved/``. Every run of both locked
+benches and of the mutant bench of each level that holds the patched RTL also
+gives port traces equal to the original's in every ck_dfi cycle, which
+supports the arguments below without replacing them.
 
 .. list-table::
    :header-rows: 1
@@ -1380,71 +1403,79 @@ arguments below without replacing them.
 
    * - survivor
      - why it changes no output
-   * - partition 8
-     - pc 1's LOW start states read ``low_mix[0]`` instead of ``low_mix[1]``.
-       They are read only when an element starts pc 1 from LOW with pc 1's
-       saved states valid, that is inside a chain. ``low_mix[j]`` is written
-       only at the end of pass j of an element that started from the seed,
-       and such an element runs pass 0 and then pass 1 and writes both from
-       the same ``seed_mix``, which changes only at the start of an element's
-       first pass. An element starts from LOW only if the one before it was
-       a PRBS element of the same chain, with no reset, CLEAR[3] or non-PRBS
-       element between, so going back along the chain reaches the element
-       that started it from the seed. The chain's later elements start from
-       LOW or HIGH and write neither, so a LOW start on pc 1 always finds the
-       two equal.
-   * - top 14
+   * - top 13
      - ``control_write`` becomes true also for target TOP_STATUS, in state
        ACCESS of a WRITE. The check state tests every address of a packet
        before any access, a WRITE to TOP_STATUS is a bad address and goes to
        DRAIN, and ACCESS then walks the same addresses from the same base, so
        a WRITE never reaches ACCESS at TOP_STATUS.
-   * - partition 13, top 15, top 96
-     - These change only the engine's clock gates. 15 holds the ck_half gate
-       open, and with it the ck_dfi gate through the ``half_enable`` term. 13
-       keeps the ck_half gate open once it has been idle, and drops the one
-       edge after three ck_half cycles with ``half_wanted`` low. 96 takes the
-       three-cycle hold off the ck_dfi gate, which then closes on the edge
-       after ``dfi_wanted`` falls. Each added or removed edge comes after
-       at least one cycle with every term of the domain's enable low (for 13,
-       three), and there the domain is at rest: no element starts or runs, no
-       clear, read, write or record is pending, the pass sequencer is idle,
-       and ``half_settled`` shows every bank and pseudo-channel timer at zero,
-       refresh off and no close pending. Under such an edge every flag,
-       pointer, counter and timer keeps its value. ``half_toggle`` flips, but
-       it is read only against ``half_seen``, which follows it on the same
-       ck_dfi edges, and the launch stage then puts out NOP words. The data
-       and field copies that still load (compare pipeline, tag, record, event
-       and element fields, the write data line) are read only with a valid
-       flag, event or mark that stays low, and each is loaded again on the
-       edge that raises it. The write data register, which drives the PHY
-       pins in test, settles two edges after the last write's second phase,
-       while ``writes_pending`` still holds the gate open. For 96, a CLEAR
-       pulse that begins on the last held edge is taken one ck_dfi cycle
-       later, and its result is read only on ck_qtr, whose next edge comes
-       after both.
-   * - top 109
-     - Stage 23 of the write data delay line keeps its value through a reset.
-       After a reset the tap is at stage 4 and moves only while the line is
-       empty, so a mark held there reaches only stages 24 to 31, and through
-       the line-busy term keeps ``writes_pending`` high for at most nine
-       ck_dfi cycles after the partition's reset ends. That flag feeds the
-       engine's gate enables (extra edges, as for 15), the pass sequencer's
-       drain test, read only in PASS_DRAIN, and the engine's quiet flag, read
-       only in the mode control's MODE_TO_BYPASS. A channel leaves reset in
-       bypass and idle, and reaches either state only after a MODE write and
-       an element, far later.
+   * - partition 14, top 14, top 98
+     - These change only the engine's clock gates. Top 14 holds the ck_half
+       gate open, and with it the ck_dfi gate through the ``half_enable``
+       term. Partition 14 keeps the ck_half gate open once it has been idle,
+       and drops the one edge after three ck_half cycles with
+       ``half_wanted`` low. Top 98 takes the three-cycle hold off the ck_dfi
+       gate, which then closes on the edge after ``dfi_wanted`` falls, still
+       after the ck_dfi edge that follows the last ck_half edge. Each added or
+       removed edge comes after at least one cycle with every term of the
+       domain's enable low (for partition 14, three), and there the domain is
+       at rest. The engine is out of test or disabled, no element starts or
+       runs, no clear, read, write or record is pending, the pass sequencer
+       is idle, and ``half_settled`` shows every bank and pseudo-channel
+       timer at zero, refresh off and no close pending. The control half's
+       samples of ck_qtr and ck_dfi signals run on the free ck_half clock, so
+       the first gated edge after a term rises finds them as it would without
+       the gate. Under an added or removed edge every flag, pointer and timer
+       keeps its value. ``half_toggle`` flips, but it is read only against
+       ``half_seen``, which follows it on the same ck_dfi edges, and the
+       launch stage then puts out NOP words. The write data queue's cycle
+       count ``now`` moves, but it is read only against the due cycles of
+       entries stamped from it, and the queue is empty. The data and field
+       copies that still load (compare pipeline, tag, record, event and
+       element fields) are read only with a valid flag, event or mark that
+       stays low, and each is loaded again on the edge that raises it. The
+       write data register, which drives the PHY pins in test, last changes
+       with the last write's second phase, while ``writes_pending`` still
+       holds the gate open. For top 98, a CLEAR pulse that begins on the last
+       held edge is taken one ck_dfi cycle later, and its result is read only
+       on ck_qtr, whose next edge comes after both. Top 98 also never loads
+       ``dfi_hold``, which has no reset. In two-state terms it counts down to
+       zero within three ck_dfi cycles of power-up, and in four-state
+       simulation it stays unknown.
 
-Survivor 96 of the partition stays open. It changes the count of
-``drain_wait``, the command generator's wait for the last write's data, so
-that from ``write_drain`` of 1 mod 4 it takes two ck_half cycles more and from
-3 mod 4 two fewer. The data half's own ``writes_pending`` still holds the
-element until its last write data has left, so done never comes early, but
-where ``drain_wait`` binds done comes later: with WL 35 and tWR 0 a
-one-access element reports done one ck_qtr cycle later than the original.
-The specification bounds done only from below, so no test written from it
-can catch this survivor, and it is no proof either. Its patch is in
-``tests/mutants/open/``.
+Two survivors stay open, with their patches in ``tests/mutants/open/``.
+Neither changes the port traces of any run of either bench.
+
+Survivor 8 of the partition makes pc 1's LOW start states read
+``low_mix[0]`` instead of ``low_mix[1]``. They are read only when an element
+starts pc 1 from LOW, which the control half asks for only while its chain
+flag is set. An element that starts from the seed sets the flag, and a reset,
+CLEAR[3] or non-PRBS element clears it. ``low_mix[j]`` is written only at the
+end of pass j of an element that started from the seed, and such an element
+runs pass 0 and then pass 1 and writes both from the seed of the
+configuration copy it took when it started. The chain's later elements write
+neither, so as long as each element keeps that copy, a LOW start on pc 1
+always finds the two equal. The copy is taken again, though, by every
+ELEMENT that reaches the engine, also while it is busy. With a new
+PRBS_SEED and a second ELEMENT during the pc 1 pass, pass 1 saves LOW from the
+new seed, and the chain's next ascending element then writes other data on
+pc 1 than the original does. The sequencer never sends an ELEMENT before all
+done tags have come back, and the interface does not say what a busy engine
+does with one. So no test written from it can catch this survivor, and it is
+no proof either.
+
+Survivor 98 of the partition changes the count of ``drain_wait``, the
+command generator's wait for the last write's data, so that from
+``write_drain`` of 1 mod 4 it takes two ck_half cycles more and from 3 mod 4
+two fewer. The data half's own ``writes_pending`` still holds the element
+until its last write data has left, so done never comes early, but where
+``drain_wait`` binds done comes later. It binds only behind a short close.
+With tWR, tRTP and tRP 0 and tRAS and tRC 1, a one-access write element
+reports done one ck_qtr cycle later than the original at WL 11 and 12 and
+every eighth WL after them (19, 20, 27, 28 and so on). At the default timing
+values the pass-end close outlasts the wait. The interface bounds done only
+from below, so no test written from it can catch this survivor, and it is no
+proof either.
 
 Targets
 -------
