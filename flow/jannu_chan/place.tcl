@@ -25,10 +25,13 @@ buffer_ports -inputs -buffer_cell BUFx2_ASAP7_75t_R
 
 # Timing repair may take a port buffer out and hang logic on the port itself (rst_n in one
 # layout), which the port buffer rule of sign-off's electrical check refuses. The net from
-# each buffered input to its buffer is kept as it is.
+# each buffered column-facing input to its buffer is kept as it is. The DFI inputs are left
+# free, because their hold padding goes into the port buffer itself: kept, the PHY read
+# inputs took the slower delay cells and the top missed setup there by 9.5 ps.
 set kept_port_nets 0
 foreach bterm [[ord::get_db_block] getBTerms] {
   if {[$bterm getIoType] ne "INPUT"} continue
+  if {[string match "*_dfi_*" [$bterm getName]]} continue
   set net [$bterm getNet]
   if {$net eq "NULL"} continue
   set loads [$net getITerms]
