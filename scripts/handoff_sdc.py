@@ -9,6 +9,7 @@ HELPER = "/opt/signoff/sdc.tcl"
 BUDGET_LINE = re.compile(r"set budget\([a-z_]+,(min|max)\) -?[0-9.]+$")
 OFFSET_LINE = re.compile(r"set clock_offset\((SS|FF|TT),ck_(half|qtr),(early|late)\) -?[0-9.]+$")
 OFFSET_CHOICE = "if {[info exists ::env(SIGNOFF_CORNER)]} {"
+BEFORE_TREE = "if {![info exists ::clock_tree_built] || !$::clock_tree_built} {"
 REFERENCE_SET = re.compile(r"set (\w+) \[(at_mean_arrival|budget_reference) (\w+)\]$")
 REFERENCE_CALL = re.compile(r"\{\*\}\[(at_mean_arrival|budget_reference) (\w+)\]")
 LEFT_OVER = re.compile(r"(?<![-\w])(source|at_mean_arrival|budget_reference|mean_clock_arrival|flat_reference|clock_tree_built|::env)\b")
@@ -109,8 +110,18 @@ def main():
     variables = {}
     lines = []
     skipping = False
+    before_tree = False
     for number, line in enumerate(source_lines, 1):
         text = line.strip()
+        if before_tree:
+            # Lines for the stages before the clock tree have no place in the SDC of a
+            # routed layout.
+            if line.rstrip("\n") == "}":
+                before_tree = False
+            continue
+        if text == BEFORE_TREE:
+            before_tree = True
+            continue
         if skipping:
             # The SDC picks its clock offsets by the corner that the session names. This
             # file is of one corner, so the choice is written out.
@@ -139,6 +150,9 @@ def main():
             variables[name] = words(clock)
         else:
             lines.append(line)
+
+    if before_tree or skipping:
+        fail(f"{args.sdc}: a block is not closed")
 
     # each use of a reference variable, and each call used in place, written out
     written = []

@@ -111,11 +111,16 @@ set_output_delay {*}$qtr_clock -min 0 $column_outputs
 # delay here so that every port is constrained.
 set_input_delay -clock ck_dfi 0 [get_ports {scan_in[*]}]
 set_output_delay -clock ck_dfi 0 [get_ports {scan_out[*]}]
-# The chain inputs reach only SI pins, and no flop takes SI while scan_en is low, so hold is
-# cut. Setup keeps a bound of one ck_dfi period, because a chain's first flop may sit on
-# ck_half or ck_qtr, and sign-off's constrained check needs a bound on that crossing.
-set_false_path -hold -from [get_ports {scan_in[*]}]
-set_max_delay -ignore_clock_latency $dfi_period -from [get_ports {scan_in[*]}]
+# The chain inputs reach only SI pins, and no flop takes SI while scan_en is low. Where the
+# tree is built before these constraints are read (sign-off, the views, the routed stages),
+# they get the chain links' bound and cut hold below in place of a false path, because a
+# chain's first flop may sit on ck_half or ck_qtr and sign-off's constrained check needs a
+# bound on that crossing. A session that reads them before the tree keeps the false path, so
+# that the tree builder, which spends skew on the slack it sees, is not steered by paths that
+# no flop captures in this mode.
+if {![info exists ::clock_tree_built] || !$::clock_tree_built} {
+  set_false_path -from [get_ports {scan_in[*]}]
+}
 # The chain outputs come from the lockup latch at the end of each chain, whose value only
 # the next segment's SI takes, in shift.
 set_false_path -to [get_ports {scan_out[*]}]

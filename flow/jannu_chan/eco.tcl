@@ -24,6 +24,65 @@ set_propagated_clock [all_clocks]
 set before [instance_masters]
 set slack_before [worst_slacks]
 
+# port buffers
+# Timing repair may take an input's port buffer out and hang logic on the port itself (rst_n
+# in one layout), which the port buffer rule of sign-off's electrical check refuses. The last
+# round puts a buffer back between each such input and its loads, ahead of its setup repair.
+# Every other cell is locked meanwhile, so that only the new buffers move and only their nets
+# are routed again.
+if {$round == 4} {
+  set block [ord::get_db_block]
+  set bare_nets {}
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getName] in {ck_dfi ck_half ck_qtr scan_en}} continue
+    set net [$bterm getNet]
+    if {$net eq "NULL"} continue
+    foreach iterm [$net getITerms] {
+      if {![regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} {
+        lappend bare_nets [$net getName]
+        break
+      }
+    }
+  }
+  puts "inputs without a port buffer: [llength $bare_nets] $bare_nets"
+  if {[llength $bare_nets] > 0} {
+    remove_fillers
+    set placed {}
+    foreach inst [$block getInsts] {
+      if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend placed $inst
+      }
+    }
+    global_route -start_incremental
+    set touched_nets {}
+    foreach name $bare_nets {
+      regsub -all {[^A-Za-z0-9_]} $name _ base
+      insert_buffer -net $name -buffer_cell BUFx2_ASAP7_75t_R -buffer_name ${base}_port -net_name ${base}_port
+      set port_net [$block findNet $name]
+      lappend touched_nets $port_net
+      foreach iterm [$port_net getITerms] {
+        lappend touched_nets [[[$iterm getInst] findITerm Y] getNet]
+      }
+    }
+    detailed_placement
+    foreach inst $placed {
+      $inst setPlacementStatus PLACED
+    }
+    foreach net $touched_nets {
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+    }
+    global_route -end_incremental
+    detailed_route -output_drc $build/eco/drc_ports.rpt
+    filler_placement $fillers
+    global_connect
+    extract_parasitics -for_timing {*}$extraction_args
+  }
+}
+
 # Only setup or hold that misses its margin is repaired, so a clean layout goes through
 # unchanged. In shift, scan_en is left free as in the tree stage, so that every chain link
 # is timed.

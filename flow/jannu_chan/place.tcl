@@ -22,25 +22,6 @@ if {$utilization > $utilization_limit} {
 # Inputs get a buffer. Outputs keep the inverter that synthesis put behind each launch
 # register's QN, which is the one cell allowed between register and pin.
 buffer_ports -inputs -buffer_cell BUFx2_ASAP7_75t_R
-
-# Timing repair may take a port buffer out and hang logic on the port itself (rst_n in one
-# layout), which the port buffer rule of sign-off's electrical check refuses. The net from
-# each buffered column-facing input to its buffer is kept as it is. The DFI inputs are left
-# free, because their hold padding goes into the port buffer itself: kept, the PHY read
-# inputs took the slower delay cells and the top missed setup there by 9.5 ps.
-set kept_port_nets 0
-foreach bterm [[ord::get_db_block] getBTerms] {
-  if {[$bterm getIoType] ne "INPUT"} continue
-  if {[string match "*_dfi_*" [$bterm getName]]} continue
-  set net [$bterm getNet]
-  if {$net eq "NULL"} continue
-  set loads [$net getITerms]
-  if {[llength $loads] != 1} continue
-  if {[[[[lindex $loads 0] getInst] getMaster] getName] ne "BUFx2_ASAP7_75t_R"} continue
-  set_dont_touch [get_nets [$net getName]]
-  incr kept_port_nets
-}
-puts "input port nets kept on their buffer: $kept_port_nets"
 hold_output_drivers [lmap port [get_ports {mc_dfi_* phy_dfi_*} -filter "direction == output"] {get_name $port}] x4
 
 # port registers at their pins
