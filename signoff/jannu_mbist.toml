@@ -532,6 +532,14 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches at the end of every chain segment, so that a chain may pass from one clock tree to another in shift"
 
+# The chains are stitched one clock tree at a time, so the top's last segment of chain 7
+# ends on the ck_cfg tree, and its lockup latch hands the bit on to u_chan0's chain on ck_dfi.
+[[crossing]]
+scheme = "other"
+from = ["scan_lockup_7_top"]
+to = ["u_chan0.scan_in"]
+reason = "scan data, which moves only in shift, where scan_clk clocks both ends and the lockup latch holds the bit for half a period; in func scan_en is low and no flop takes its SI"
+
 # crossings between ck_cfg and the core clocks, all in the configuration endpoint
 [[crossing]]
 scheme = "synchroniser"
