@@ -262,7 +262,8 @@ check-handoff-sdc-selftest:
 	grep -v '^jannu_chan shift SS ' $(HANDOFF)/jannu_mbist_sdc_references.txt | sed 's/^jannu_chan shift FF /jannu_chan shift SS /' \
 	  > $(SDC_SELFTEST)/ff_references.txt
 	python3 scripts/handoff_sdc.py constraints/jannu_chan/shift.sdc $(SDC_SELFTEST)/handoff/jannu_chan_shift_ss.sdc \
-	  --level jannu_chan --mode shift --corner SS --references $(SDC_SELFTEST)/ff_references.txt
+	  --level jannu_chan --mode shift --corner SS --references $(SDC_SELFTEST)/ff_references.txt \
+	  --budgets constraints/jannu_chan/budgets.tcl --offsets constraints/jannu_chan/clock_latency.tcl
 	! cmp -s $(HANDOFF)/jannu_chan_shift_ss.sdc $(SDC_SELFTEST)/handoff/jannu_chan_shift_ss.sdc
 	cp $(HANDOFF)/jannu_chan_shift_ff.sdc $(SDC_SELFTEST)/handoff/
 	! $(MAKE) --no-print-directory judge-handoff-sdc-copy
