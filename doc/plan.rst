@@ -457,14 +457,17 @@ SDC puts on ck_half and ck_qtr, and adds no exception.
        the one timed here.
    * - partition
      - func
-     - ``set_max_delay -ignore_clock_latency 677.97`` and
-       ``set_false_path -hold``, both ``-from``
+     - ``set_false_path -from``, only in a session that reads the
+       constraints before the clock tree is built
      - ``scan_in`` (input delay on ck_dfi) to the SI pin of each chain's first
        flop, on ck_dfi, ck_half or ck_qtr
      - scan_in reaches only SI pins, and no flop takes SI while scan_en is
-       low, so hold is cut. Setup keeps one ck_dfi period, because sign-off's
-       constrained check needs a bound where the first flop is on ck_half or
-       ck_qtr.
+       low. Where the tree is built first (sign-off, the views, the routed
+       stages), the SI pins' one-period bound and cut hold (the SI row below) cover
+       these paths, since sign-off's constrained check needs a bound where the
+       first flop is on ck_half or ck_qtr. Before the tree the false path
+       stays, so that the tree builder, which spends skew on the slack that it
+       sees, is not steered by paths that nothing captures (run record r21).
      - The equivalence check with scan_en at 0. The RTL leaves scan_in unread
        and the netlist leads it into the chains, so the proof shows it unread.
    * - partition
@@ -2089,6 +2092,14 @@ ck_half or ck_qtr register with little setup room can lose it. The ECO rounds
 therefore end with a setup round at SS, after the shift round. The kit's
 flops check D in shift too, so the shift repair pads rst_n and the column
 inputs as well, and only the DFI inputs are left to the func rounds.
+
+Timing repair may take an input's port buffer out and hang logic on the port
+itself (``rst_n``, at placement). The last ECO round
+therefore starts by putting a buffer back between each such input and its
+loads, with every other cell locked, routes the two nets, and then repairs
+setup at SS as usual. Keeping the port nets from placement on instead changed
+the DFI inputs' hold padding, and the top then missed setup at the PHY read
+inputs (run record r21).
 
 The partition's shift SDC gives three inputs and outputs their real early
 arrival instead of the port buffer's alone, because what the shift repair

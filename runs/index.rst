@@ -56,6 +56,14 @@ r20     f6e8788       flat               flat        +8.9      0         +10.1 (
 r20     02a294a       jannu_chan         route, ECO  +21.5     0         +19.2 (FF)  0     util 68.0%
 r20     02a294a       jannu_mbist        route, ECO  +11.9     0         +20.7 (FF)  0     col 62.1%
 r20     02a294a       flat               flat        +10.0     0         +3.6 (FF)   n/a   both levels
+r21     b9e78bd       jannu_chan         route, ECO  +33.8     0         +12.0 (FF)  0     util 68.8%
+r21     b9e78bd       jannu_mbist        route, ECO  +10.1     0         +10.1 (FF)  0     col 62.1%
+r21     b9e78bd       flat               flat        -1.9      -72.9     +10.4 (FF)  n/a   both levels
+r21     2e81237       jannu_mbist        route, ECO  -9.5      n/a       n/a         n/a   col 62.3%
+r21     0b102cc       jannu_mbist        route, ECO  -17.6     -91.5     +9.4 (FF)   n/a   col 62.3%
+r21     4779178       jannu_chan         sign-off    +0.4      0         +7.1 (FF)   0     util 68.8%
+r21     4779178       jannu_mbist        sign-off    +14.7     0         +12.5 (FF)  0     col 62.0%
+r21     4779178       flat               flat        +0.1      0         +11.9 (FF)  n/a   both levels
 ======  ============  =================  ==========  ========  ========  ==========  ====  ===========
 
 Overflow: none at any global route up to r19. In r20 the final global routes of commit
@@ -68,4 +76,6 @@ stage of the release layouts (its hold is the worst over modes), with flat timin
 record run. r19's two model rounds were not taken (their rows give the flow's figures on the
 ECO stage, func hold at FF), and its flat row reads sign-off's extraction. r20's rows give
 the flow's figures on the ECO stage (func setup at SS, func hold at FF) and flat timing on
-sign-off's extraction; the rounds between them are in the record.
+sign-off's extraction; the rounds between them are in the record. r21's route rows give the flow's
+figures on the ECO stage (func setup at SS, the worst hold over modes at FF), its sign-off
+rows the record run's.
