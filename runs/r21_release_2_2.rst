@@ -206,7 +206,8 @@ model (72 rows within 5.0 ps of flat timing), the hand-off SDCs (154 rows, large
 difference 0.000 ps), the floorplan and spare checks and the mutant tests.
 
 With the views committed and the crossing listed, a clean clone of commit 21791f7 ran
-``make signoff SIGNOFF_FLAGS=--record`` again, with nothing else beside it. Its layouts,
+``make signoff SIGNOFF_FLAGS=--record`` again in 76 minutes, with nothing else beside it
+after its first minutes. Its layouts,
 views and figures are byte-equal to the first run's (``runs/signoff.csv`` identical). The
 partition gave SIGNOFF PASS (27 checks), and the top passed 30 checks and failed one::
 
@@ -219,7 +220,8 @@ The fault's clean run failed as in the first run, in the two flat sessions, and 
 listed in ``signoff/pending`` with that evidence. Sign-off's copy keeps no session log, and
 a clean and a damaged run that shared the copy's ``build/handoff/timing_model``, which each
 run empties first, would explain it, but that was not shown. The project's checks came out
-as in the first run. CI on a clean clone of 4779178 with an empty HOME passed in 26.5
+as in the first run: flat timing, the die trial and the hand-off SDC selftest (mended after
+this run, in 01a18a9) failed, and every other check passed. CI on a clean clone of 4779178 with an empty HOME passed in 26.5
 minutes, beside the first record run.
 
 .. list-table::
