@@ -222,7 +222,7 @@ a clean and a damaged run that shared the copy's ``build/handoff/timing_model``,
 run empties first, would explain it, but that was not shown. The project's checks came out
 as in the first run: flat timing, the die trial and the hand-off SDC selftest (mended after
 this run, in 01a18a9) failed, and every other check passed. CI on a clean clone of 4779178 with an empty HOME passed in 26.5
-minutes, beside the first record run, and on a clean clone of the record commit 943e429
+minutes, beside the first record run, and on a clean clone of 943e429, which records the run,
 in 19.3 minutes, alone.
 
 .. list-table::
