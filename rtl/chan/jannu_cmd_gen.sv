@@ -230,12 +230,13 @@ module jannu_cmd_gen
       drain_wait <= (issue_column && head_write) ? write_drain : count_down8(drain_wait);
 
       // The read credit is registered for the next cycle, from the count after this cycle's issue, so the
-      // subtraction stays off the decision path.
+      // subtraction stays off the decision path. A read may take the tag queue's last entry, since the
+      // retired count lags and never shows more room than the queue has.
       if (issue_column && !head_write) begin
         issued_reads <= issued_reads + 1'b1;
-        read_credit <= (6'(issued_reads + 1'b1 - retired_count) <= 6'd30);
+        read_credit <= (6'(issued_reads + 1'b1 - retired_count) <= 6'd31);
       end else begin
-        read_credit <= (6'(issued_reads - retired_count) <= 6'd30);
+        read_credit <= (6'(issued_reads - retired_count) <= 6'd31);
       end
 
       // Every column command and pass mark takes an entry of the data half's 32-entry write queue, where a
