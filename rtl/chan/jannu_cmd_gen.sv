@@ -100,6 +100,7 @@ module jannu_cmd_gen
   logic refresh_restart;
   logic close_take;
   logic close_promote;
+  logic act_room;
   logic block;
 
   assign block = close_state != CLOSE_IDLE || refresh_due || entry_pending || close_pending;
@@ -178,7 +179,7 @@ module jannu_cmd_gen
       column_timing = column_timing && rtw_wait == '0;
     else
       column_timing = column_timing && wtr_wait == '0 && wtr_group_wait[group] == '0 && read_credit;
-    act_timing = act_ready && rrd_wait == '0 && faw_wait[faw_pointer] == '0;
+    act_timing = act_ready && rrd_wait == '0 && faw_wait[faw_pointer] == '0 && act_room;
     head_go = run && head_valid && !block;
     issue_column = head_go && hit && column_timing;
     issue_pre = head_go && conflict && pre_ready;
@@ -288,6 +289,17 @@ module jannu_cmd_gen
       else if (!refresh_enable || close_take || close_promote)
         refresh_due <= 1'b0;
     end
+  end
+
+  // An ACT goes only if its column command can follow before the next due point. Otherwise the refresh
+  // closes the row unused, and the tRC of that ACT holds the next ACT to the bank past the column's room
+  // in the next interval too, so an element at a short tREFI could lose every access. The flag is taken
+  // from the count a cycle early, which the count can't undercut by more than one.
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      act_room <= 1'b1;
+    else
+      act_room <= !refresh_enable || refresh_count > {8'd0, t_rcd_m1} + 16'd1;
   end
 
   // close unit
