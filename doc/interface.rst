@@ -374,10 +374,10 @@ Into test
   If that command reached the PHY in cycle ``P``, the hand-over PREA reaches
   the PHY no earlier than cycle ``P + D``. Where neither an outstanding read
   nor the MODE write itself holds it later, it comes in one of cycles
-  ``P + D + 16`` to ``P + D + 19``, depending on the ck_qtr phase. For
+  ``P + D + 18`` to ``P + D + 21``, depending on the ck_qtr phase. For
   example, with WL 33, tWR 13 and every other timing value 1, ``D`` is
   33 + 1 + 26 = 60. A last WR at the PHY in cycle 2163 has its data in
-  cycles 2196 and 2197, and the PREA comes in one of cycles 2239 to 2242. It then
+  cycles 2196 and 2197, and the PREA comes in one of cycles 2241 to 2244. It then
   hands the PHY side to the engines and raises STATUS.test_active. At the
   hand-over each enabled engine issues PREA on its pseudo-channels and waits
   tRP before its first ACT. An engine enabled later does the same before its
