@@ -287,8 +287,8 @@ RD and WR go only to an open bank at its open row, and ACT only to a closed
 bank. The engines keep rows open between accesses (open-page policy). The
 sustained rate is one BL8 column access every 2 ck_dfi cycles per engine, in a
 bank-fast element of one direction with its rows open and no fails, while WL is
-at most 54 and RL plus the PHY's return latency is at most 45 ck_dfi cycles
-(RL up to 29 with the PHY at its longest return). These are the latencies that
+at most 54 and RL plus the PHY's return latency is at most 47 ck_dfi cycles
+(RL up to 31 with the PHY at its longest return). These are the latencies that
 the engine's 32-entry write data queue and 32-entry read tag queue cover at
 that rate. With a longer WL or RL the engine holds back its next column command
 until the queue has room, which lowers the rate but keeps the relations under
@@ -795,10 +795,15 @@ due point by at most ``max(tRAS, tRTP, tWR + ceil((WL+2)/2)) + tRP + 2``
 ck_half cycles. With ``ENGINES`` at 1, the engine refreshes both
 pseudo-channels at each due point.
 
+An engine issues an ACT only if its column command can come before the next
+due point. A row opened later would be closed unused by the refresh, and the
+tRC of that ACT would hold back the next ACT to the bank.
+
 The bound needs room for an access between refreshes, so tREFI must be at least
-``max(19, tRFC + tRP + tRCD + 2)`` ck_half cycles. With a shorter tREFI the
-engine can spend every interval on PREA and REF, so an element may never
-finish and the bound is not kept.
+``max(19, tRFC + tRP + tRCD + 2)`` ck_half cycles. Then an ACT that comes tRFC
+after a REF has room for its column command, so every element finishes. With a
+shorter tREFI the engine can spend every interval on PREA and REF, so an
+element may never finish and the bound is not kept.
 
 Element boundaries and passes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
