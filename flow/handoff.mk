@@ -206,7 +206,10 @@ define judge_timing_model
 	  MODEL_LIB=$(2)/jannu_mbist_ss.lib REPORT=$(1)/model_SS.txt)
 	-$(call check_run,flow/handoff/port_timing.tcl,$(1)/model_FF.log,$(call model_check_vars,$(1)) VIEW=model CORNER=FF \
 	  MODEL_LIB=$(2)/jannu_mbist_ff.lib REPORT=$(1)/model_FF.txt)
-	python3 scripts/timing_model_check.py $(1) SS FF > $(1)/table.txt; status=$$?; cat $(1)/table.txt; exit $$status
+	python3 scripts/timing_model_check.py $(1) SS FF > $(1)/table.txt; status=$$?; cat $(1)/table.txt; \
+	for session in flat_SS flat_FF model_SS model_FF; do \
+	  test -s $(1)/$$session.txt || { echo "session $$session left no report, its log ends:"; tail -n 12 $(1)/$$session.log; }; \
+	done; exit $$status
 endef
 
 # It reads the final layouts and what make handoff has left, and builds nothing, so that it
