@@ -9,10 +9,10 @@ def = "build/jannu_mbist/final/jannu_mbist.def"
 gds = "build/jannu_mbist/final/jannu_mbist.gds"
 
 [power]
-# Each partition draws what its own whole sign-off run measured at TT (46.23 mW, record run
-# of release 2.0). Without this its Liberty view gives it no power at all, and the top's drop
+# Each partition draws what its own whole sign-off run measured at TT (46.99 mW, record run
+# of release 2.2). Without this its Liberty view gives it no power at all, and the top's drop
 # leaves it out.
-macro_mw.jannu_chan = 46.23
+macro_mw.jannu_chan = 46.99
 # Feed points of the bumps, written by flow/jannu_mbist/bumps.tcl from the droute stage's grid
 # VDD: 39 bumps
 sources.VDD = [
