@@ -1185,7 +1185,11 @@ Configuration packets.
        tCCD_S binds). Prints ``FIGURE column_gap_cycles N``, the longest gap in
        ck_dfi cycles between consecutive column commands of one engine, of the
        same direction with no row command or refresh between them. Gives the
-       activity for power
+       activity for power. In the partition, part long_read_latency runs
+       bank-fast w0, r0, w1 and r1 elements over 16 banks at RL 29 to 31 with
+       every burst returned 16 cycles late, and every same-direction gap must
+       be 2. It also prints the longest read gap at RL + R of 47 and 48 for R
+       of 1, 8 and 16
      - yes
      - yes
    * - log_rate

@@ -487,10 +487,18 @@ package jannu_bench_pkg;
   // Longest gap between consecutive same-direction column commands with no row command between them
   function automatic int column_gap(ref column_event_t events[$], ref longint row_commands[$], input longint from,
                                     input longint upto);
+    int pairs;
+    return column_gap_pairs(events, row_commands, from, upto, pairs);
+  endfunction
+
+  // The same, with the number of pairs that it measured
+  function automatic int column_gap_pairs(ref column_event_t events[$], ref longint row_commands[$],
+                                          input longint from, input longint upto, output int pairs);
     int gap;
     int r;
     gap = 0;
     r = 0;
+    pairs = 0;
     for (int i = 1; i < events.size(); i++) begin
       bit row_between;
       if (events[i-1].at < from || events[i].at > upto)
@@ -502,7 +510,10 @@ package jannu_bench_pkg;
         r++;
       if (r < row_commands.size() && row_commands[r] <= events[i].at)
         row_between = 1;
-      if (!row_between && events[i].at - events[i-1].at > gap)
+      if (row_between)
+        continue;
+      pairs++;
+      if (events[i].at - events[i-1].at > gap)
         gap = int'(events[i].at - events[i-1].at);
     end
     return gap;

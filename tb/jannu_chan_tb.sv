@@ -701,6 +701,90 @@ module jannu_chan_tb;
     check_maps();
   endtask
 
+  // Full column rate with RL + R at 47, the most that the read tag queue covers
+  task automatic run_long_read_latency();
+    int read_latencies[3] = '{31, 30, 29};
+    int returns[3] = '{1, 8, 16};
+    string names[4] = '{"ascending w0", "ascending r0", "descending w1", "descending r1"};
+    element_t read_all;
+    enter_test();
+    for (int pc = 0; pc < 2; pc++)
+      memory[pc].keep_column_log = 1;
+    return_latency(16);
+    foreach (read_latencies[i]) begin
+      int columns;
+      columns = 10 - i;
+      set_box(0, 0, 0, columns - 1, 0, 15, 0, 0);
+      reg_write(REG_TIMING3, {8'd0, 8'd8, 8'(read_latencies[i]), cfg.t_rtw});
+      march.delete();
+      march.push_back(make_element(ORDER_BANK_FAST, 1'b0, BG_CHECKER, 1, op_write(0)));
+      march.push_back(make_element(ORDER_BANK_FAST, 1'b0, BG_CHECKER, 1, op_read(0)));
+      march.push_back(make_element(ORDER_BANK_FAST, 1'b1, BG_CHECKER, 1, op_write(1)));
+      march.push_back(make_element(ORDER_BANK_FAST, 1'b1, BG_CHECKER, 1, op_read(1)));
+      foreach (march[j]) begin
+        int reads_before;
+        reads_before = reads_checked();
+        run_element(march[j]);
+        full_rate($sformatf("RL %0d, %s", read_latencies[i], names[j]), columns);
+        if (!march[j].ops[0].write && reads_checked() - reads_before != 2 * 16 * columns)
+          bench_fail($sformatf("RL %0d, %s: %0d reads compared of %0d", read_latencies[i], names[j],
+                               reads_checked() - reads_before, 2 * 16 * columns));
+      end
+    end
+    if (records_seen != 0)
+      bench_fail($sformatf("%0d records from a fault-free memory", records_seen));
+
+    // Longest gaps just inside and just beyond the read loop, printed only
+    set_box(0, 0, 0, 9, 0, 15, 0, 0);
+    run_element(make_element(ORDER_BANK_FAST, 1'b0, BG_CHECKER, 1, op_write(0)));
+    read_all = make_element(ORDER_BANK_FAST, 1'b0, BG_CHECKER, 1, op_read(0));
+    foreach (returns[i])
+      for (int loop = 47; loop <= 48; loop++) begin
+        int gap;
+        return_latency(returns[i]);
+        reg_write(REG_TIMING3, {8'd0, 8'd8, 8'(loop - returns[i]), cfg.t_rtw});
+        run_element(read_all);
+        gap = 0;
+        for (int pc = 0; pc < 2; pc++) begin
+          int pc_gap;
+          pc_gap = column_gap(memory[pc].column_log, memory[pc].row_command_log, element_started, element_ended);
+          if (pc_gap > gap)
+            gap = pc_gap;
+        end
+        $display("RL %0d R %0d (RL + R %0d): longest read gap %0d", loop - returns[i], returns[i], loop, gap);
+      end
+    if (records_seen != 0)
+      bench_fail($sformatf("%0d records from a fault-free memory", records_seen));
+  endtask
+
+  function automatic void return_latency(input int cycles);
+    for (int pc = 0; pc < 2; pc++) begin
+      memory[pc].return_latency_min = cycles;
+      memory[pc].return_latency_max = cycles;
+    end
+  endfunction
+
+  function automatic int reads_checked();
+    int count;
+    count = 0;
+    for (int e = 0; e < ENGINES; e++)
+      count += results[e].reads_checked;
+    return count;
+  endfunction
+
+  // Every same-direction gap of the last element is 2, after the ACTs of a bank-fast box of 16 banks
+  function automatic void full_rate(input string what, input int columns);
+    for (int pc = 0; pc < 2; pc++) begin
+      int gap;
+      int pairs;
+      gap = column_gap_pairs(memory[pc].column_log, memory[pc].row_command_log, element_started, element_ended,
+                             pairs);
+      if (gap != 2 || pairs < 16 * (columns - 1))
+        bench_fail($sformatf("%s: pc %0d longest column gap %0d over %0d pairs, expected 2 over at least %0d", what,
+                             pc, gap, pairs, 16 * (columns - 1)));
+    end
+  endfunction
+
   task automatic run_bypass();
     logic [31:0] value;
     bypass_check = CHECK_STRICT;
@@ -1625,6 +1709,7 @@ module jannu_chan_tb;
   task automatic run_part(input string name);
     case (name)
       "workload": run_workload();
+      "long_read_latency": run_long_read_latency();
       "bypass": run_bypass();
       "march_prbs": run_march_prbs();
       "lanes": run_lanes();
@@ -1671,7 +1756,8 @@ module jannu_chan_tb;
       "mode_switch": parts = '{"mode_switch", "handover_write", "handover_read", "handover_rows"};
       "mode_abandon": parts = '{"mode_abandon", "disable_refresh"};
       "turnaround": parts = '{"turnaround", "latency_range"};
-      "workload", "bypass", "march_prbs", "lanes", "log_rate", "record_hold", "config", "resets": parts = '{test_name};
+      "workload": parts = '{"workload", "long_read_latency"};
+      "bypass", "march_prbs", "lanes", "log_rate", "record_hold", "config", "resets": parts = '{test_name};
       default: bench_fail($sformatf("unknown test %s", test_name));
     endcase
     new_models();
