@@ -1236,7 +1236,12 @@ Configuration packets.
        controller transaction. The channel stays in bypass, and a dropped WR
        leaves no data phases at the PHY. Part disable_refresh writes MODE 0x5
        during an element with refresh. REFs keep their bound until the element
-       has finished, and the disable acts from the next element
+       has finished, and the disable acts from the next element. Part
+       least_refresh_interval runs a bank-fast w0 r0 element with refresh at
+       the least tREFI, max(19, tRFC + tRP + tRCD + 2), for seven sets of
+       timing values and boxes. Each element must finish within a bound built
+       from the REF bound and tRC, tRRD and tFAW, with the model's checks clean
+       and no record
      - no
      - yes
    * - rejoin

@@ -1407,6 +1407,70 @@ module jannu_chan_tb;
     run_element(element, 60000, ENGINES == 2 ? 2'b10 : 2'b00);
   endtask
 
+  // Elements with refresh at the least tREFI. The tRC of 24 with tRAS 3 and of 72 with tRFC 40 bring the ACT that
+  // waits for tRC in just before a due point, too late for its column command, as in the base case.
+  task automatic run_least_refresh_interval();
+    refresh_floor("base", 32'h1e0b_0204, 32'h0802_0506, 5, 2, 2, 1, 0);
+    refresh_floor("tRC 120", 32'h780b_0204, 32'h0802_0506, 5, 2, 2, 1, 0);
+    refresh_floor("tRRD 40", 32'h1e0b_0204, 32'h0828_0506, 5, 2, 2, 1, 0);
+    refresh_floor("tRAS 3, tRCD 12", 32'h1803_020c, 32'h0802_0506, 5, 2, 2, 1, 0);
+    refresh_floor("tRCD 0, tRP 0", 32'h1e0b_0000, 32'h0802_0506, 17, 2, 2, 1, 0);
+    refresh_floor("tRFC 40", 32'h4811_0507, 32'h0802_0506, 40, 2, 2, 1, 0);
+    refresh_floor("long box", 32'h1e0b_0204, 32'h0802_0506, 5, 1, 7, 3, 1);
+  endtask
+
+  // One bank-fast w0 r0 element with tREFI at max(19, tRFC + tRP + tRCD + 2)
+  task automatic refresh_floor(input string name, input logic [31:0] timing0, input logic [31:0] timing1,
+                               input int t_rfc, input int row_hi, input int col_hi, input int bank_hi, input int sid_hi);
+    element_t element;
+    int t_refi;
+    int columns;
+    int blocking;
+    int refreshes;
+    longint interval;
+    longint bound;
+    set_box(0, row_hi, 0, col_hi, 0, bank_hi, 0, sid_hi);
+    reg_write(REG_TIMING0, timing0);
+    reg_write(REG_TIMING1, timing1);
+    t_refi = t_rfc + int'(cfg.t_rp) + int'(cfg.t_rcd) + 2;
+    if (t_refi < 19)
+      t_refi = 19;
+    reg_write(REG_REFRESH, {1'b1, 5'd0, 10'(t_rfc), 16'(t_refi)});
+    enter_test();
+
+    // Bound in ck_dfi cycles. REF follows REF by at most tREFI and the REF bound, and by at least tREFI + tRP. An
+    // ACT tRFC after a REF has room for its column command once tRC, tRRD and tFAW from the ACTs before have run
+    // out, so every column command takes at most that many intervals and one more.
+    columns = 2 * (row_hi + 1) * (col_hi + 1) * (bank_hi + 1) * (sid_hi + 1);
+    blocking = int'(cfg.t_rc);
+    if (int'(cfg.t_rrd) > blocking)
+      blocking = int'(cfg.t_rrd);
+    if (int'(cfg.t_faw) > blocking)
+      blocking = int'(cfg.t_faw);
+    interval = memory[0].cycles(t_refi) + memory[0].refresh_slack();
+    bound = PCS_PER_ENGINE * columns * (1 + (blocking + t_refi + int'(cfg.t_rp) - 1) / (t_refi + int'(cfg.t_rp)))
+            * interval + interval + cfg.read_latency + 40;
+
+    element = make_element(ORDER_BANK_FAST, 1'b0, BG_CHECKER, 2, op_write(0), op_read(0));
+    element.refresh = 1'b1;
+    refreshes = memory[0].refreshes;
+    run_element(element, int'(bound / 4) + 1);
+    if (st_done_tag === {ENGINES{tag}})
+      $display("%s: tREFI %0d, done in %0d cycles with %0d REFs on pc 0, bound %0d", name, t_refi,
+               element_ended - element_started, memory[0].refreshes - refreshes, bound);
+    else
+      bench_fail($sformatf("%s: tREFI %0d, not done in %0d cycles, %0d REFs on pc 0", name, t_refi,
+                           element_ended - element_started, memory[0].refreshes - refreshes));
+    if (records_seen != 0)
+      bench_fail($sformatf("%s: %0d records from a fault-free memory", name, records_seen));
+
+    // A hung engine stays busy, so the next case starts from a reset.
+    if (st_done_tag !== {ENGINES{tag}})
+      restart();
+    else
+      enter_bypass();
+  endtask
+
   // longest time without REF from the first REF after from up to upto
   function automatic longint refresh_gap(input int pc, input longint from, input longint upto);
     longint last;
@@ -1721,6 +1785,7 @@ module jannu_chan_tb;
       "handover_rows": run_handover_rows();
       "mode_abandon": run_mode_abandon();
       "disable_refresh": run_disable_refresh();
+      "least_refresh_interval": run_least_refresh_interval();
       "turnaround": run_turnaround();
       "latency_range": run_latency_range();
       "config": run_config();
@@ -1754,7 +1819,7 @@ module jannu_chan_tb;
       test_name = "workload";
     case (test_name)
       "mode_switch": parts = '{"mode_switch", "handover_write", "handover_read", "handover_rows"};
-      "mode_abandon": parts = '{"mode_abandon", "disable_refresh"};
+      "mode_abandon": parts = '{"mode_abandon", "disable_refresh", "least_refresh_interval"};
       "turnaround": parts = '{"turnaround", "latency_range"};
       "workload": parts = '{"workload", "long_read_latency"};
       "bypass", "march_prbs", "lanes", "log_rate", "record_hold", "config", "resets": parts = '{test_name};
