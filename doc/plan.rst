@@ -1185,7 +1185,11 @@ Configuration packets.
        tCCD_S binds). Prints ``FIGURE column_gap_cycles N``, the longest gap in
        ck_dfi cycles between consecutive column commands of one engine, of the
        same direction with no row command or refresh between them. Gives the
-       activity for power
+       activity for power. In the partition, part long_read_latency runs
+       bank-fast w0, r0, w1 and r1 elements over 16 banks at RL 29 to 31 with
+       every burst returned 16 cycles late, and every same-direction gap must
+       be 2. It also prints the longest read gap at RL + R of 47 and 48 for R
+       of 1, 8 and 16
      - yes
      - yes
    * - log_rate
@@ -1232,7 +1236,12 @@ Configuration packets.
        controller transaction. The channel stays in bypass, and a dropped WR
        leaves no data phases at the PHY. Part disable_refresh writes MODE 0x5
        during an element with refresh. REFs keep their bound until the element
-       has finished, and the disable acts from the next element
+       has finished, and the disable acts from the next element. Part
+       least_refresh_interval runs a bank-fast w0 r0 element with refresh at
+       the least tREFI, max(19, tRFC + tRP + tRCD + 2), for seven sets of
+       timing values and boxes. Each element must finish within a bound built
+       from the REF bound and tRC, tRRD and tFAW, with the model's checks clean
+       and no record
      - no
      - yes
    * - rejoin

@@ -701,6 +701,90 @@ module jannu_chan_tb;
     check_maps();
   endtask
 
+  // Full column rate with RL + R at 47, the most that the read tag queue covers
+  task automatic run_long_read_latency();
+    int read_latencies[3] = '{31, 30, 29};
+    int returns[3] = '{1, 8, 16};
+    string names[4] = '{"ascending w0", "ascending r0", "descending w1", "descending r1"};
+    element_t read_all;
+    enter_test();
+    for (int pc = 0; pc < 2; pc++)
+      memory[pc].keep_column_log = 1;
+    return_latency(16);
+    foreach (read_latencies[i]) begin
+      int columns;
+      columns = 10 - i;
+      set_box(0, 0, 0, columns - 1, 0, 15, 0, 0);
+      reg_write(REG_TIMING3, {8'd0, 8'd8, 8'(read_latencies[i]), cfg.t_rtw});
+      march.delete();
+      march.push_back(make_element(ORDER_BANK_FAST, 1'b0, BG_CHECKER, 1, op_write(0)));
+      march.push_back(make_element(ORDER_BANK_FAST, 1'b0, BG_CHECKER, 1, op_read(0)));
+      march.push_back(make_element(ORDER_BANK_FAST, 1'b1, BG_CHECKER, 1, op_write(1)));
+      march.push_back(make_element(ORDER_BANK_FAST, 1'b1, BG_CHECKER, 1, op_read(1)));
+      foreach (march[j]) begin
+        int reads_before;
+        reads_before = reads_checked();
+        run_element(march[j]);
+        full_rate($sformatf("RL %0d, %s", read_latencies[i], names[j]), columns);
+        if (!march[j].ops[0].write && reads_checked() - reads_before != 2 * 16 * columns)
+          bench_fail($sformatf("RL %0d, %s: %0d reads compared of %0d", read_latencies[i], names[j],
+                               reads_checked() - reads_before, 2 * 16 * columns));
+      end
+    end
+    if (records_seen != 0)
+      bench_fail($sformatf("%0d records from a fault-free memory", records_seen));
+
+    // Longest gaps just inside and just beyond the read loop, printed only
+    set_box(0, 0, 0, 9, 0, 15, 0, 0);
+    run_element(make_element(ORDER_BANK_FAST, 1'b0, BG_CHECKER, 1, op_write(0)));
+    read_all = make_element(ORDER_BANK_FAST, 1'b0, BG_CHECKER, 1, op_read(0));
+    foreach (returns[i])
+      for (int loop = 47; loop <= 48; loop++) begin
+        int gap;
+        return_latency(returns[i]);
+        reg_write(REG_TIMING3, {8'd0, 8'd8, 8'(loop - returns[i]), cfg.t_rtw});
+        run_element(read_all);
+        gap = 0;
+        for (int pc = 0; pc < 2; pc++) begin
+          int pc_gap;
+          pc_gap = column_gap(memory[pc].column_log, memory[pc].row_command_log, element_started, element_ended);
+          if (pc_gap > gap)
+            gap = pc_gap;
+        end
+        $display("RL %0d R %0d (RL + R %0d): longest read gap %0d", loop - returns[i], returns[i], loop, gap);
+      end
+    if (records_seen != 0)
+      bench_fail($sformatf("%0d records from a fault-free memory", records_seen));
+  endtask
+
+  function automatic void return_latency(input int cycles);
+    for (int pc = 0; pc < 2; pc++) begin
+      memory[pc].return_latency_min = cycles;
+      memory[pc].return_latency_max = cycles;
+    end
+  endfunction
+
+  function automatic int reads_checked();
+    int count;
+    count = 0;
+    for (int e = 0; e < ENGINES; e++)
+      count += results[e].reads_checked;
+    return count;
+  endfunction
+
+  // Every same-direction gap of the last element is 2, after the ACTs of a bank-fast box of 16 banks
+  function automatic void full_rate(input string what, input int columns);
+    for (int pc = 0; pc < 2; pc++) begin
+      int gap;
+      int pairs;
+      gap = column_gap_pairs(memory[pc].column_log, memory[pc].row_command_log, element_started, element_ended,
+                             pairs);
+      if (gap != 2 || pairs < 16 * (columns - 1))
+        bench_fail($sformatf("%s: pc %0d longest column gap %0d over %0d pairs, expected 2 over at least %0d", what,
+                             pc, gap, pairs, 16 * (columns - 1)));
+    end
+  endfunction
+
   task automatic run_bypass();
     logic [31:0] value;
     bypass_check = CHECK_STRICT;
@@ -1323,6 +1407,70 @@ module jannu_chan_tb;
     run_element(element, 60000, ENGINES == 2 ? 2'b10 : 2'b00);
   endtask
 
+  // Elements with refresh at the least tREFI. The tRC of 24 with tRAS 3 and of 72 with tRFC 40 bring the ACT that
+  // waits for tRC in just before a due point, too late for its column command, as in the base case.
+  task automatic run_least_refresh_interval();
+    refresh_floor("base", 32'h1e0b_0204, 32'h0802_0506, 5, 2, 2, 1, 0);
+    refresh_floor("tRC 120", 32'h780b_0204, 32'h0802_0506, 5, 2, 2, 1, 0);
+    refresh_floor("tRRD 40", 32'h1e0b_0204, 32'h0828_0506, 5, 2, 2, 1, 0);
+    refresh_floor("tRAS 3, tRCD 12", 32'h1803_020c, 32'h0802_0506, 5, 2, 2, 1, 0);
+    refresh_floor("tRCD 0, tRP 0", 32'h1e0b_0000, 32'h0802_0506, 17, 2, 2, 1, 0);
+    refresh_floor("tRFC 40", 32'h4811_0507, 32'h0802_0506, 40, 2, 2, 1, 0);
+    refresh_floor("long box", 32'h1e0b_0204, 32'h0802_0506, 5, 1, 7, 3, 1);
+  endtask
+
+  // One bank-fast w0 r0 element with tREFI at max(19, tRFC + tRP + tRCD + 2)
+  task automatic refresh_floor(input string name, input logic [31:0] timing0, input logic [31:0] timing1,
+                               input int t_rfc, input int row_hi, input int col_hi, input int bank_hi, input int sid_hi);
+    element_t element;
+    int t_refi;
+    int columns;
+    int blocking;
+    int refreshes;
+    longint interval;
+    longint bound;
+    set_box(0, row_hi, 0, col_hi, 0, bank_hi, 0, sid_hi);
+    reg_write(REG_TIMING0, timing0);
+    reg_write(REG_TIMING1, timing1);
+    t_refi = t_rfc + int'(cfg.t_rp) + int'(cfg.t_rcd) + 2;
+    if (t_refi < 19)
+      t_refi = 19;
+    reg_write(REG_REFRESH, {1'b1, 5'd0, 10'(t_rfc), 16'(t_refi)});
+    enter_test();
+
+    // Bound in ck_dfi cycles. REF follows REF by at most tREFI and the REF bound, and by at least tREFI + tRP. An
+    // ACT tRFC after a REF has room for its column command once tRC, tRRD and tFAW from the ACTs before have run
+    // out, so every column command takes at most that many intervals and one more.
+    columns = 2 * (row_hi + 1) * (col_hi + 1) * (bank_hi + 1) * (sid_hi + 1);
+    blocking = int'(cfg.t_rc);
+    if (int'(cfg.t_rrd) > blocking)
+      blocking = int'(cfg.t_rrd);
+    if (int'(cfg.t_faw) > blocking)
+      blocking = int'(cfg.t_faw);
+    interval = memory[0].cycles(t_refi) + memory[0].refresh_slack();
+    bound = PCS_PER_ENGINE * columns * (1 + (blocking + t_refi + int'(cfg.t_rp) - 1) / (t_refi + int'(cfg.t_rp)))
+            * interval + interval + cfg.read_latency + 40;
+
+    element = make_element(ORDER_BANK_FAST, 1'b0, BG_CHECKER, 2, op_write(0), op_read(0));
+    element.refresh = 1'b1;
+    refreshes = memory[0].refreshes;
+    run_element(element, int'(bound / 4) + 1);
+    if (st_done_tag === {ENGINES{tag}})
+      $display("%s: tREFI %0d, done in %0d cycles with %0d REFs on pc 0, bound %0d", name, t_refi,
+               element_ended - element_started, memory[0].refreshes - refreshes, bound);
+    else
+      bench_fail($sformatf("%s: tREFI %0d, not done in %0d cycles, %0d REFs on pc 0", name, t_refi,
+                           element_ended - element_started, memory[0].refreshes - refreshes));
+    if (records_seen != 0)
+      bench_fail($sformatf("%s: %0d records from a fault-free memory", name, records_seen));
+
+    // A hung engine stays busy, so the next case starts from a reset.
+    if (st_done_tag !== {ENGINES{tag}})
+      restart();
+    else
+      enter_bypass();
+  endtask
+
   // longest time without REF from the first REF after from up to upto
   function automatic longint refresh_gap(input int pc, input longint from, input longint upto);
     longint last;
@@ -1625,6 +1773,7 @@ module jannu_chan_tb;
   task automatic run_part(input string name);
     case (name)
       "workload": run_workload();
+      "long_read_latency": run_long_read_latency();
       "bypass": run_bypass();
       "march_prbs": run_march_prbs();
       "lanes": run_lanes();
@@ -1636,6 +1785,7 @@ module jannu_chan_tb;
       "handover_rows": run_handover_rows();
       "mode_abandon": run_mode_abandon();
       "disable_refresh": run_disable_refresh();
+      "least_refresh_interval": run_least_refresh_interval();
       "turnaround": run_turnaround();
       "latency_range": run_latency_range();
       "config": run_config();
@@ -1669,9 +1819,10 @@ module jannu_chan_tb;
       test_name = "workload";
     case (test_name)
       "mode_switch": parts = '{"mode_switch", "handover_write", "handover_read", "handover_rows"};
-      "mode_abandon": parts = '{"mode_abandon", "disable_refresh"};
+      "mode_abandon": parts = '{"mode_abandon", "disable_refresh", "least_refresh_interval"};
       "turnaround": parts = '{"turnaround", "latency_range"};
-      "workload", "bypass", "march_prbs", "lanes", "log_rate", "record_hold", "config", "resets": parts = '{test_name};
+      "workload": parts = '{"workload", "long_read_latency"};
+      "bypass", "march_prbs", "lanes", "log_rate", "record_hold", "config", "resets": parts = '{test_name};
       default: bench_fail($sformatf("unknown test %s", test_name));
     endcase
     new_models();
