@@ -199,12 +199,14 @@ delay and launch stages to the PHY pins, RL, one more for the second enable,
 R, one for the second data cycle and 6 to capture, compare and retire it. The
 ck_half sample of the retired count, the read credit register and the next
 issue add 5 more, so a read holds its credit for RL + R + 17 cycles, rounded
-up to whole ck_half cycles. The control half issues a read only while at most
-30 are outstanding, and 31 reads at one every 2 cycles span 62 cycles, so the
-full read rate holds while RL + R is at most 45, which is RL up to 29 at the
-PHY's longest return. The workload run with R of 1, 8 and 16 gives gaps of 2
-cycles at RL + R = 45 and of 4 at 46. Beyond that the reads wait for credit,
-and the gaps between them grow with RL.
+up to whole ck_half cycles. The control half issues a read while at most 31
+are outstanding, so the 32nd read takes the queue's last entry. The retired
+count that it reads lags the queue and never shows more room than there is.
+32 reads at one every 2 cycles span 64 cycles, so the full read rate holds
+while RL + R is at most 47, which is RL up to 31 at the PHY's longest return.
+The workload run's part long_read_latency, with R of 1, 8 and 16, gives gaps
+of 2 cycles at RL + R = 47 and of 4 at 48. Beyond that the reads wait for
+credit, and the gaps between them grow with RL.
 
 The fail FIFO pauses the engine when it is full. Retirement then stops, the
 results wait in the tag queue, and the control half stops issuing reads when
@@ -1286,6 +1288,13 @@ Configuration packets.
 Sign-off runs both benches at the design's ``ENGINES`` setting. ``make
 bench-engines2`` runs every one of their runs again on a build copy of the
 package with ``ENGINES`` at 2, and CI runs it too.
+
+Two statements of the interface have no check in either bench. The hand-over
+parts hold the hand-over PREA to its earliest cycle ``P + D`` but not to its
+latest, ``P + D + 21``. The column gap skips every pair of column commands
+with a row command between them, so a gap that a needless ACT or PRE widens
+is not measured; part long_read_latency asks for a least number of measured
+pairs, which covers this only in part.
 
 The project's own scripts cover what sign-off does not: a scan shift simulation
 through each chain, a short four-state simulation in which no control output
