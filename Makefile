@@ -143,6 +143,8 @@ define eco_rounds
 	$(call layout_run,$(1),$(2),$(2)/eco/eco_2.log,$(3) ROUND=2 MODE=func CORNER=FF)
 	$(call layout_run,$(1),$(2),$(2)/eco/eco_3.log,$(3) ROUND=3 MODE=func CORNER=SS)
 	$(call layout_run,$(1),$(2),$(2)/eco/eco_4.log,$(3) ROUND=4 MODE=shift CORNER=FF)
+	$(call layout_run,$(1),$(2),$(2)/eco/eco_5.log,$(3) ROUND=5 MODE=func CORNER=SS)
+	$(call layout_run,$(1),$(2),$(2)/eco/eco_6.log,$(3) ROUND=6 MODE=func CORNER=FF)
 endef
 
 # The partition's shift round comes before the last setup round, because the kit's flops check
