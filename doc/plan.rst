@@ -2032,6 +2032,24 @@ on, for the setup at SS that the top's padding takes. The partition's shift
 SDC gives the PHY outputs func's least budget early, which carries the top's
 path, where it had assumed the port buffer alone.
 
+The hold repair of the tree and route stages pads these paths with margins
+and estimated wires, and on the routed top part of that padding is surplus.
+On the first top of release 2.3 the PHY outputs kept 11 to 36 ps of flat hold
+at FF, while ``ch0_phy_dfi_wrdata_en[1]``, behind two BUFx2 hold buffers of
+30 ps each at SS, read -1.2 ps of flat setup. Two last ECO rounds of the top
+take the surplus out. Round 5, at SS, writes each PHY output's setup slack.
+Round 6, at FF, takes hold buffers off every output whose setup slack is under
+25 ps, the largest first, as long as the output keeps 3 ps of hold, and routes
+only the joined nets again. Both rounds time the port budgets as flat timing
+does (the reference pin's arrival on the capture side, with credit for the
+shared tree), not as sign-off does. Against flat timing, that session reads
+the PHY outputs' setup 2 to 17 ps high and their hold 3 to 14 ps low, by copy,
+because the flow's extraction of the trunks to the copies differs from
+sign-off's. So a trimmed output keeps at least 5 ps of flat hold, and one that
+is left alone has at least 8 ps of flat setup. On that layout 536 buffers came
+off, and flat setup at SS rose to +6.7 ps while flat hold at FF fell to
++5.8 ps.
+
 Each budget carries a guard band on both sides, and each clock offset one on
 its outer side. ``make chan-budgets`` measures the routed top and compares
 every figure with the committed files. If each lies inside, the files are left
