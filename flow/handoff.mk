@@ -193,8 +193,12 @@ views: $(HANDOFF)/views/stamp
 
 # the timing model against flat timing of the layout, at SS and FF
 MODEL_CHECK := $(HANDOFF)/timing_model
+# Flat timing here reads the hand-off's copies of sign-off's extraction, because sign-off's
+# copy of the project, where a fault runs this check, leaves out its own parasitics folders.
 model_check_vars = $(HANDOFF_CHECK_VARS) MODEL_LEF=$(HANDOFF)/jannu_mbist.lef \
-  MODEL_WRAPPER=$(1)/model_wrapper.v
+  MODEL_WRAPPER=$(1)/model_wrapper.v \
+  CHAN_SPEF_SS=$(HANDOFF)/jannu_chan_ss.spef CHAN_SPEF_FF=$(HANDOFF)/jannu_chan_ff.spef \
+  TOP_SPEF_SS=$(HANDOFF)/jannu_mbist_ss.spef TOP_SPEF_FF=$(HANDOFF)/jannu_mbist_ff.spef
 
 # judge_timing_model FOLDER, model folder: each session of the check, then the table
 define judge_timing_model

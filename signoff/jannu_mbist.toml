@@ -617,7 +617,7 @@ build = "python3 scripts/damage_liberty.py build/handoff/jannu_mbist_ss.lib buil
 command = "make check-timing-model"
 says = "FAIL timing model: 2 of 72 rows beyond 5.0 ps, 0 other faults"
 needs = ["build/jannu_chan/final/jannu_chan.v", "build/jannu_mbist/final/jannu_mbist.v",
-  "build/parasitics/jannu_chan/parasitics/SS.spef", "build/parasitics/jannu_chan/parasitics/FF.spef",
-  "build/parasitics/jannu_mbist/parasitics/SS.spef", "build/parasitics/jannu_mbist/parasitics/FF.spef",
+  "build/handoff/jannu_chan_ss.spef", "build/handoff/jannu_chan_ff.spef",
+  "build/handoff/jannu_mbist_ss.spef", "build/handoff/jannu_mbist_ff.spef",
   "build/handoff/jannu_mbist.lef", "build/handoff/jannu_mbist_ss.lib", "build/handoff/jannu_mbist_ff.lib",
   "build/handoff/work/reference_func_SS.tcl", "build/handoff/work/reference_func_FF.tcl"]
