@@ -9,15 +9,17 @@ The die connects its DFI, configuration, clock, reset and scan ports at the nort
 south edges, lands its supply grid on the block's M8 and M9 straps, and times the
 interfaces with the block's Liberty model.
 
-This is release 2.2. The block holds its control outputs idle while ``scan_mode`` is
+This is release 2.3. The block holds its control outputs idle while ``scan_mode`` is
 high, and ``scan_out`` at 0 while it is low (see Scan), as releases 1.1 and 2.0 did. Both
 levels carry spare cells for metal-only changes (see Spare cells and metal-only changes).
 Release 2.1 laid out both levels again with the scan chains stitched by clock tree and less
 hold padding in the partitions, and release 2.2 lays them out once more with six RTL
 defects mended (done tags, enables and CLEAR[3] during an element, the hand-over drain,
-every WL and RL, and the configuration endpoint's codes). Of these, only the hand-over into
-test bears on the memory controller's traffic: it now waits the drain that the Jannu-MBIST
-interface gives under Mode changes. The outline, the ports and their pin positions are those of 2.0, and the SDCs,
+every WL and RL, and the configuration endpoint's codes). Release 2.3 mends the engines'
+read rate at long RL and their refresh at the least tREFI, and lays both levels out again.
+Of these changes, only the hand-over into test bears on the memory controller's traffic: it
+waits the drain that the Jannu-MBIST interface gives under Mode changes, and its PREA comes
+in the window given there. The outline, the ports and their pin positions are those of 2.0, and the SDCs,
 models and parasitics of the hand-off are new.
 
 Everything the die needs is in ``build/handoff/`` after ``make handoff``, which takes the

@@ -1308,8 +1308,10 @@ final layout's spare groups to its spare list.
 Mutant tests
 ~~~~~~~~~~~~
 
-Sign-off's mutant check of the current RTL leaves seven survivors in the
-partition and five at the top. The locked benches stay as released, so the
+Sign-off's mutant check of the current RTL leaves five survivors in the
+partition (8, 14, 93, 98 and 101) and five at the top (13, 14, 28, 91 and
+98). Partition survivors 9 and 25 of release 2.2's draw survive no longer,
+and their runs stay. The locked benches stay as released, so the
 survivors are answered outside sign-off, in ``tests/mutants/``. Each
 survivor's mutation is a patch of ``rtl/``. Two mutant benches, written from
 this specification and the interface and reusing the locked bench's packages

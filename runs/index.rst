@@ -64,6 +64,13 @@ r21     0b102cc       jannu_mbist        route, ECO  -17.6     -91.5     +9.4 (F
 r21     4779178       jannu_chan         sign-off    +0.4      0         +7.1 (FF)   0     util 68.8%
 r21     4779178       jannu_mbist        sign-off    +14.7     0         +12.5 (FF)  0     col 62.0%
 r21     4779178       flat               flat        +0.1      0         +11.9 (FF)  n/a   both levels
+r22     d657ddc       jannu_chan         route, ECO  +14.5     0         +12.7 (FF)  0     util 69.0%
+r22     d657ddc       jannu_mbist        route, ECO  +6.3      0         +10.7 (FF)  0     n/a
+r22     d657ddc       flat               flat        -1.2      -1.2      +11.2 (FF)  n/a   both levels
+r22     995eab3       jannu_mbist        route, ECO  +6.3      0         +10.7 (FF)  0     col 62.0%
+r22     995eab3       flat               flat        +6.7      0         +5.8 (FF)   n/a   both levels
+r22     3c4f29f       jannu_chan         sign-off    +13.2     0         +6.4 (FF)   0     util 69.0%
+r22     3c4f29f       jannu_mbist        sign-off    +10.1     0         +11.2 (FF)  0     col 62.0%
 ======  ============  =================  ==========  ========  ========  ==========  ====  ===========
 
 Overflow: none at any global route up to r19. In r20 the final global routes of commit
@@ -78,4 +85,5 @@ ECO stage, func hold at FF), and its flat row reads sign-off's extraction. r20's
 the flow's figures on the ECO stage (func setup at SS, func hold at FF) and flat timing on
 sign-off's extraction; the rounds between them are in the record. r21's route rows give the flow's
 figures on the ECO stage (func setup at SS, the worst hold over modes at FF), its sign-off
-rows the record run's.
+rows the record run's. r22's rows read the same way, and its flat rows are the project's
+flat timing on sign-off's extraction (995eab3's equals the record run's).
