@@ -233,4 +233,6 @@ the specification as before.
 
 The top's drop counts each partition at 46.99 mW, release 2.2's figure, 0.7 mW over what
 the partition now draws. Not run: the release run (``--release``). CI on a clean clone of
-CI_COMMIT with an empty HOME passed in CI_TIME minutes.
+94ac11b, which records the run, with an empty HOME passed in 23.9 minutes, alone; a first
+try ended 15 minutes in with no result and no error in its log, after being started
+without detaching it from its shell, and was run again detached.
