@@ -795,15 +795,18 @@ due point by at most ``max(tRAS, tRTP, tWR + ceil((WL+2)/2)) + tRP + 2``
 ck_half cycles. With ``ENGINES`` at 1, the engine refreshes both
 pseudo-channels at each due point.
 
-An engine issues an ACT only if its column command can come before the next
-due point. A row opened later would be closed unused by the refresh, and the
-tRC of that ACT would hold back the next ACT to the bank.
+An engine issues an ACT only if tRCD from it ends by the next due point. A row
+opened later would be closed unused by the refresh, and its tRC would hold back
+the next ACT to the bank. The rule weighs tRCD alone: a row whose column
+command other timings (tRTW, tWTR, tCCD, the read credit) hold past the due
+point is still opened, and the refresh closes it unused.
 
 The bound needs room for an access between refreshes, so tREFI must be at least
-``max(19, tRFC + tRP + tRCD + 2)`` ck_half cycles. Then an ACT that comes tRFC
-after a REF has room for its column command, so every element finishes. With a
-shorter tREFI the engine can spend every interval on PREA and REF, so an
-element may never finish and the bound is not kept.
+``max(19, tRFC + tRP + tRCD + 2)`` ck_half cycles. Then tRCD from an ACT that
+comes tRFC after a REF ends before the next due point, and the other timings
+that hold a column command run down across refreshes, so every element
+finishes. With a shorter tREFI the engine can spend every interval on PREA and
+REF, so an element may never finish and the bound is not kept.
 
 Element boundaries and passes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -32,8 +32,8 @@ mended RTL, with ``ENGINES`` at 1 and at 2, in four-state simulation.
      - pass / pass
    * - at the least tREFI with a long tRC, an element with refresh loses every access to the
        refresh and never finishes
-     - an ACT goes only if its column command can come before the next due point (0078039),
-       so no ACT is closed unused and its tRC no longer holds the next one past its room
+     - an ACT goes only if tRCD from it ends by the next due point (0078039), so no ACT is
+       closed unused for want of tRCD and its tRC no longer holds the next one past its room
      - partition ``mode_abandon``, part ``least_refresh_interval`` (seven cases at
        ``max(19, tRFC + tRP + tRCD + 2)``, each to finish within a bound from the REF bound)
      - fail / fail
